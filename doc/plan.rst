@@ -1,0 +1,121 @@
+Plateau-RCE specification
+=========================
+
+Plateau-RCE is the relocation engine of a memory compression controller. When the compressor finds that a recompressed line of a packed 4 KB page has grown, the engine shifts the rest of the page's data to make room, spilling into the page's overflow chunk, and rewrites the page's size vector. It reads and writes memory over a 256-bit AXI4 master, and it tells the processor's request pipeline, through two hazard lookup ports, which memory blocks are being moved. One engine serves each DDR5 channel.
+
+The block is ``rce``, one flat ASAP7 layout at 800 MHz with about 50,000 standard cells and 18 SRAM macros at four moves in flight. Its ports, registers and every outcome seen at them are given in the Plateau-RCE interface document. This document gives the function, the structure behind it, and the sizes and margins it is built to.
+
+Data layout
+-----------
+
+A page has 64 lines, and line i takes c(i) sectors of 8 bytes, from 0 to 8. The 64 four-bit codes form the size vector, 256 bits, which is one AXI beat. The page's packed data is one stream of at most 512 sectors. Line i starts at stream sector O(i), the sum of c(0) to c(i-1), and the stream ends at E = O(64).
+
+The first H sectors of the stream (``HOME_SECTORS``) lie in the page's home frame, and the rest in its overflow chunk, a 4 KB frame at ``OVF_BASE + 4096 * ovf``. H is a multiple of 4 from 128 to 512, so a 32-byte beat never spans the two regions. With legal codes E is at most 512 and the overflow part at most 384 sectors (3 KB), so it never leaves its chunk.
+
+Each page has a 64-byte record at ``META_BASE + 64 * page`` with its size vector in bytes 0 to 31 and its 12-bit overflow index in bytes 32 and 33.
+
+A move
+------
+
+A grow request for line L of page p from size ``old`` to ``new`` is carried out in these steps.
+
+1. Intake queues the request. It dispatches the oldest request whose page has no move in flight, no older queued request and no written acknowledge outstanding, once a context is free and no configuration change is waiting.
+2. The size-vector cache looks up p. A hit marks the way busy. A miss fills the least recently used way of the set that is not busy, with a 2-beat read of the record. A fill is written only if every code is at most 8, the reserved bits are 0 and both beats return OKAY. A miss whose set has both ways busy waits. A lookup waits while an earlier lookup or fill to its set has not written its tag state, so two moves never take one way.
+3. The request is checked against the vector: ``old`` must equal c(L), ``new`` must be above ``old`` and at most 8. Reserved bits and the opcode are checked at intake. A failed check completes the move with an error status.
+4. The offset generator forms S = O(L + 1), E = O(64) and d = new - old. The span [S, E) moves to [S + d, E + d).
+5. The move takes its hazard windows, which cover stream sectors [S, E + d) in the home frame and in the overflow chunk, each only where that range has sectors.
+6. After ``HZ_DRAIN`` cycles the span read starts. It reads every beat that holds a sector of [S, E) into the context's staging macro, in bursts of up to 16 beats.
+7. Once every read beat has returned OKAY, the write phase reads the staging macro in order through the funnel shifter and writes every beat that holds a sector of [S + d, E + d), with strobes on exactly the new span's sectors. A read error ends the move here with no write.
+8. The new vector is written into the busy way and to the record, with the context's AXI ID, after the span's last AW.
+9. The windows are dropped at the vector write's W handshake.
+10. Once every B response of the move has arrived the completion is sent, the way's busy bit is cleared, and after an OK completion the page waits for the compressor's written acknowledge before its next request is dispatched.
+
+The written acknowledge exists because the request carries no line data. The compressor writes the grown line at its new offset after the completion, and a second move of the same page dispatched before that write would shift the line's old contents over it. The acknowledge table holds 8 pages. An invalidate request follows the same order and clears the page's cached way, so that another agent can rewrite a record and have the next move read it again.
+
+Units
+-----
+
+=====================  ============================================================================
+module                 function
+=====================  ============================================================================
+``rce``                top: reset synchronizers, units, macros, clock gates, port registers
+``rce_intake``         request queue of 8, request checks, same-page order, written acknowledge table, dispatch
+``rce_svc``            size-vector cache: lookup, tag compare, way select, fill and its check, update, LRU
+``rce_offsets``        running sums of the codes, S, E, d, and the two windows, in three stages
+``rce_slot``           the sequencers of one slot's two contexts (MOVES instances)
+``rce_shifter``        staging read select, 32-byte funnel shifter, write data and strobes
+``rce_axi``            AR and AW arbitration, R and B routing by ID, W order, port registers and skid buffers
+``rce_hazard``         hazard windows (4 x MOVES entries) and the two lookup pipelines
+``rce_regs``           register port, register file, configuration and status crossing
+``rce_sram_*``         wrappers of the three macros
+``rce_clock_gate``     wrapper of the integrated clock gate
+``rce_sync``           two-flop synchronizer, also used as the reset synchronizer
+=====================  ============================================================================
+
+Each slot has two staging macros and two contexts, one a macro. The two contexts of a slot run independent moves, each with its own AXI ID and its own two hazard entries, so one can read while the other writes or reads. A move of more than 64 beats takes both contexts of its slot. At MOVES = 4 there are 8 contexts, 8 IDs and 16 hazard entries.
+
+Memories
+--------
+
+===================  =====  =================================================  ===============
+macro                count  use                                                size (um)
+===================  =====  =================================================  ===============
+fakeram_256x64       8      vectors, 2 ways x 4 macros x 64 bits, 256 sets     16.72 x 42.0
+fakeram7_256x34      2      per way: tag (20), valid, busy, overflow index     8.93 x 42.0
+fakeram7_64x256      8      staging, one a context, 64 beats                   33.25 x 46.8
+===================  =====  =================================================  ===============
+
+The set index is page[7:0] and the tag page[27:8]. LRU state (one bit a set) is kept in flip-flops. Every macro is single-ported, and each staging macro belongs to one move at a time, written in its read phase and read in its write phase, so no macro is asked for two accesses in one cycle.
+
+The kit has no model of fakeram7_64x256, and its models of the other two OR a write into the old word. The project's own models replace the word on a write and hold the read data on a cycle without a read. The macro Liberty views are typical-only and take a 10% derate, so every SRAM timing figure here is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+============  ========  =======  =========================================
+clock         func      shift    domain
+============  ========  =======  =========================================
+``clk``       1.25 ns   10 ns    everything but the register file
+``reg_clk``   5.0 ns    10 ns    register port and register file
+============  ========  =======  =========================================
+
+The clocks are asynchronous. The configuration crosses to the core, and the status back, over a four-phase request and acknowledge handshake with held data. The request and the acknowledge each pass a two-flop synchronizer, and nothing else crosses.
+
+Each reset is asserted asynchronously into a two-flop synchronizer and released synchronously. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``test_mode`` bypasses both synchronizers.
+
+The minimum lengths follow from what each reset must clear. The core reset must pass its synchronizer (2 cycles) and reach every flop (1 cycle), and it must also hold the core's acknowledge low long enough for the register side to see it fall (2 ``reg_clk`` cycles through the synchronizer) so that a transfer cut by the reset restarts cleanly. With margin this gives 16 ``clk`` cycles and 4 ``reg_clk`` cycles, whichever is longer. The register reset is bounded the same way from the other side. A transfer cut by either reset is repeated whole, since the register side sends the full configuration on every round and the core takes it only when it differs from its own.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and the clock gates are open through their test enables. There are 8 scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``. The synchronizers' flops are not scanned.
+
+Sizes and margins
+-----------------
+
+Hazard compare cycle
+   The lookup is registered at the port and compared in the next cycle. The cycle is 1250 ps less 40 ps of uncertainty, and with 5% OCV on the launch and capture clocks about 1150 ps remain. The path is clock-to-output (about 50 ps), buffered fan-out of the 40-bit address to 16 entries and the window being taken (about 150 ps), a 28-bit equality and a 6-bit window check (about 250 ps), an OR over 17 terms (about 100 ps) and the output register's setup (about 30 ps), near 600 ps at SS. The windows are kept as decoded block masks, so the window check is one AND and OR.
+
+Vector cycle
+   The tag and vector macros are read in one cycle, and the next cycle holds the tag compare and the 256-bit way select into registers: 218 ps of macro clock-to-output plus 10%, two 20-bit compares and a 2:1 select, about 640 ps.
+
+Port paths
+   Every input is registered at the port and every output leaves a register, so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
+
+Throughput
+   One R beat and one W beat a cycle are 51.2 GB/s together. On the stated workload (64-cycle read latency, no backpressure, random lines of pages packed to about half) a move reads about 32 beats and writes about 33 beats and the vector. A context holds its staging macro from its first AR to its last W, about 64 + 32 + 34 cycles, plus lookup, offsets and the drain, near 150 cycles a move. The read channel needs 0.95 x 150 / 32 = 4.5 contexts busy, so MOVES = 4 (8 contexts) meets 95% with margin and the W channel, which carries more beats than R, sets the figure. MOVES = 2 (4 contexts) reaches about 4 x 32 / 150 = 0.85 of the read channel by this estimate. A staging pool shared at beat level would remove the limit, and is not built.
+
+Cell count and MOVES
+   MOVES is chosen after the first synthesis to come nearest 50,000 cells and 18 macros. One step of MOVES moves about 1,900 cells and two staging macros.
+
+Outline
+   The outline is an L: the bounding box W x H less a notch of 0.4 W x 0.45 H at the north-east corner, where the compressor sits. Its area is 0.82 W H. At 46% starting utilization over macros and cells, with 18,817 um2 of macros, the core is (18,817 + cell area) / 0.46. The outline is fixed at RTL freeze from the measured cell area.
+
+Power
+   For the IR analysis each active 64x256 or 256x64 macro takes 3 mW and each 256x34 macro 1 mW, 50 mW at MOVES = 4, plus the logic at the workload's activity. The static drop must stay within 3% of the supply on VDD and on VSS, with the feed points where the die's bumps would be.
+
+Floorplan
+---------
+
+The data flow sets the floorplan. The 256-bit paths run between the AXI data pins on the south edge, the R capture and W registers, the shifter and the staging macros, so the staging macros sit in the south band in two rows of four, the two macros of each slot mirrored so that their pin edges face a shared channel, with the shifter and the data registers between them and the south edge. These paths never turn the L's inner corner.
+
+The vector and tag macros stand in the west arm against the notch's west edge, next to the request pins on the notch's inner edges. The lookup pipeline and the offset generator lie between them and the inner corner, where intake also sits. The hazard table lies against the west edge in front of its lookup pins, and the register file and its crossing at the north end of the west edge. The slot sequencers and the AXI arbiters sit in the south band between the inner corner and the staging macros.
+
+Macros are placed R0 or MY, since all their pins are on one edge in M4. Signals route on M1 to M7, and M8 and M9 carry only power.

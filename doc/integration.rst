@@ -27,9 +27,10 @@ Clocks and resets
 What the neighbours must guarantee
 ----------------------------------
 
-* The processor's request pipeline samples the hazard answer two cycles after it presents a lookup (it allows four), retries a blocked access, and orders in memory every write that passed its lookup within ``HZ_DRAIN`` cycles of the lookup. ``HZ_DRAIN`` must be set to at least that time.
+* The processor's request pipeline samples the hazard answer two cycles after it presents a lookup (it allows four), retries a blocked access, and orders in memory every read and write that passed its lookup within ``HZ_DRAIN`` cycles of the lookup. ``HZ_DRAIN`` must be set to at least that time.
 * The compressor accepts a completion in every cycle, writes the grown line after an OK completion and then sends the written acknowledge, and keeps request identifiers unique among moves that await an acknowledge.
 * Any agent that rewrites a page's record sends an invalidate request for the page first and waits for its completion.
+* A B response from the interconnect means that later reads by any agent see the write, since the engine's port has no AWCACHE and its vector write must be visible when the windows are dropped.
 * The AXI interconnect keeps the order of beats and responses within one ID and returns ``axi_rdata`` and ``axi_bresp`` with no backpressure, since the engine holds ``axi_rready`` and ``axi_bready`` high.
 * Software sets ``META_BASE``, ``OVF_BASE`` and ``HOME_SECTORS`` before the first request, and reads ``STATUS.APPLIED`` after a change.
 

@@ -89,7 +89,7 @@ Ordering:
 
 * Requests for one page run one at a time, in arrival order. A page is in flight from the dispatch of its request until its completion, and after an OK grow completion until the written acknowledge with that identifier arrives.
 * Requests for different pages may run at once and complete in any order.
-* The compressor writes the grown line's data at its new offset after the OK completion, and then raises ``req_written_valid`` for one cycle with the identifier. The next request for that page is not dispatched before that. An identifier must not be reused while its move awaits this acknowledge. An acknowledge whose identifier matches no awaiting move is ignored. Up to 8 moves can await an acknowledge; a further grow request waits in the queue while the table is full.
+* The compressor writes the grown line's data at its new offset after the OK completion, waits until that write is ordered in memory, and then raises ``req_written_valid`` for one cycle with the identifier. The next request for that page is not dispatched before that. An identifier must not be reused while its move awaits this acknowledge. An acknowledge whose identifier matches no awaiting move is ignored. Up to 8 moves can await an acknowledge; a further grow request waits in the queue while the table is full.
 * ``cpl_valid`` is a pulse of one cycle per request, with no backpressure. Every accepted request completes exactly once, unless a core reset intervenes.
 
 Data layout
@@ -152,10 +152,12 @@ A lookup names the 64-byte block ``addr[39:6]``. The answer to a lookup sampled 
 Each grow move that reaches its span read holds up to two windows, a home window on the page's home frame and an overflow window on its overflow chunk, covering the memory of stream sectors [S, E + d) in each region where that range has sectors. A window covers every 64-byte block that holds one of its sectors. A lookup is answered 1 when its block lies in a held window.
 
 * A move's windows are taken at an edge a, after its vector is known and before its span read. Lookups sampled from edge a on are answered 1.
-* The first AR of the span read is presented no earlier than edge a + ``HZ_DRAIN``. The processor pipeline must have ordered in memory, within ``HZ_DRAIN`` cycles of the lookup's sampling edge, every write whose lookup was answered 0 (the integration notes give the reasoning). So every lookup into the window sampled at the edges from r - ``HZ_DRAIN`` to r is answered 1, where r is the edge at which that AR is first presented.
+* The first AR of the span read is presented no earlier than edge a + ``HZ_DRAIN``. The processor pipeline must have ordered in memory, within ``HZ_DRAIN`` cycles of the lookup's sampling edge, every read and write whose lookup was answered 0 (the integration notes give the reasoning). So every lookup into the window sampled at the edges from r - ``HZ_DRAIN`` to r is answered 1, where r is the edge at which that AR is first presented.
 * The windows are dropped with the vector write's W handshake at edge w. Lookups sampled up to edge w are answered 1, and those sampled from edge w + 3 on are answered 0 unless another window holds the block. The answer to lookups sampled at w + 1 and w + 2 is free.
 * A move that ends without a vector write drops its windows at its completion, with the same window of two free edges.
-* Invalidate requests, failed requests and fills hold no window.
+* Because the lookup is compared with the window being taken in the same cycle, a lookup sampled at edge a - 1 is answered 1 as well.
+* Invalidate requests, failed requests, fills and moves with an empty span (S = E) hold no window.
+* The growing line's own sectors [O(line), S) are not covered. The processor must not access that line from the grow request until the written acknowledge, and no access of it may be in flight when the request is sent.
 
 AXI4 master
 -----------

@@ -119,3 +119,79 @@ The data flow sets the floorplan. The 256-bit paths run between the AXI data pin
 The vector and tag macros stand in the west arm against the notch's west edge, next to the request pins on the notch's inner edges. The lookup pipeline and the offset generator lie between them and the inner corner, where intake also sits. The hazard table lies against the west edge in front of its lookup pins, and the register file and its crossing at the north end of the west edge. The slot sequencers and the AXI arbiters sit in the south band between the inner corner and the staging macros.
 
 Macros are placed R0 or MY, since all their pins are on one edge in M4. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+Protocol models
+---------------
+
+Two Murphi models check the engine's protocol. ``model/protocol.m`` holds the messages between the engine, the compressor, the processor's hazard lookups and an AXI memory. ``model/pipeline.m`` holds the intake, size-vector cache and hazard pipeline cycle by cycle. ``make model`` runs both through ``model/run_models.sh``, which builds each with rumur, compiles it with ``-O2 -mcx16``, runs it with 4 threads and a limit of 5 minutes, and fails on an error, a time-out or a model that cannot be built. A message that the receiving state does not expect is an error in both models. The runner prints a ``passed, failed`` line. It was seen to fail on ``tests/cases/protocol_no_drain.m``, a copy of the protocol model without the HZ_DRAIN wait.
+
+Results
+~~~~~~~
+
+=====================  ==============================  ===========  ==========  ========
+run                    release rule                    states       rules       time
+=====================  ==============================  ===========  ==========  ========
+``protocol``           W handshake (frozen)            fails        fails       < 1 s
+``protocol_eco``       B response, window + 1 block    46,326       111,159     2 s
+(scratch)              B response, no extension        46,326       111,159     2 s
+(scratch)              W handshake, window + 1 block   fails        fails       < 1 s
+``pipeline``           W handshake                     51,486       566,238     32 s
+``protocol_no_drain``  B response, no HZ_DRAIN wait    fails        fails       < 1 s
+=====================  ==============================  ===========  ==========  ========
+
+The frozen release rule fails the protocol model, so ``make model`` fails for the frozen design. This failure is the one that the ECO addresses and it stays in.
+
+The protocol model
+~~~~~~~~~~~~~~~~~~
+
+The model has one page of 4 lines, codes starting at 1 and growing to at most 3, a stream of 8 sectors, blocks of 2 sectors and beats of 1 sector. Two contexts serve two grow requests, so the second request of the page can only be kept back by the same-page rule and not by a lack of contexts. Two processor accesses, each a read or a write of any line, are made at any time, one at a time. A processor access translates its line with the record as it stands in memory, looks up the blocks of that line, and if it passes travels to memory and lands later. The HZ_DRAIN rule is modelled as a bound: a window take notes every passed access still in flight, and the first span AR waits until it has landed. The memory serves reads and lands writes in order within one ID and in any order across IDs, and returns B after the write lands. The compressor writes the grown line after the OK completion, and then sends the written acknowledge.
+
+The checks are:
+
+* Ownership: at most one move of the page from dispatch to written acknowledge, and the move's windows cover [S, E + d) from its first AR until its last data write has landed.
+* Data: a processor read returns the line's last write, and when every request and access is done each line of the record's vector holds its last write in memory, the record equals the compressor's sequential vector, and a valid cached vector equals the record.
+* Order: completions come in arrival order.
+* Deadlock: no state without a successor before every request is acknowledged, and from every state the end can be reached.
+
+Left out: the overflow chunk (one region only), bursts and strobes (one sector a beat), every error status, invalidate requests, configuration changes and resets, a second page (pages share no memory, and their meeting in a cache set is in the pipeline model), the two moves of a slot and the staging macro alternation, R and B channels deeper than one, and a B response later than its landing (a later B only delays the engine). The read and write lookup ports are one port.
+
+The pipeline model
+~~~~~~~~~~~~~~~~~~
+
+One rule is one rising edge of ``clk``. Its parameters are the inputs at that edge: a request offered, a lookup, and the memory's fill return, end of data and last B for any context. The model has 3 contexts, 3 pages that share one set of 2 ways, a queue of 2 and 3 requests in all, one lookup port, and HZ_DRAIN = 2. It holds the queue, every context's state, page and way, the tag state of both ways, a replacement bit, the set lock, the registered lookup and the windows. The set lock is taken when a lookup reads the tags and is freed by its tag-state write, or for a miss by the fill's tag-state write. The lookup compares the window taken in its own cycle (the merge). At most one window is taken and one dropped in a cycle. Arbitration among contexts is by lowest index. The checks are: a page is never in two contexts, two moves never hold one way, a held way is busy and tagged with its page, a waiting lookup holds no window, no lookup passes in the cycle its window is taken, no lookup into a window passes within HZ_DRAIN of the first span AR, and every request completes.
+
+Left out: windows are whole pages (the block compare is in the protocol model), the offset generator takes 1 cycle instead of 3, the data phase is a single event, there is one set, fills never fail, and invalidate requests, the written acknowledge table and resets are not modelled.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each of these is a directed test of the testbench.
+
+Frozen release, data still moving. Line 2 grows from 1 to 2 (S = 3, E = 4, d = 1, window blocks 1 and 2). The span beat is read and its write to sector 4 is accepted. The vector write's W is accepted and the windows are dropped, while the write to sector 4 has not yet landed. Windows must therefore be held until every write of the move has its B response.
+
+Frozen release, processor write to the tail line. With the same move, the write to sector 4 lands and the vector write's W is accepted, so the windows are dropped. A processor write of line 3 (the tail line) translates with the record in memory, which still holds the old vector, and goes to sector 3. Block 1 is no longer held, so it passes. The vector write lands (line 2 now has code 2), the move completes, and the compressor writes the grown line 2 into sectors 2 and 3. The processor write then lands in sector 3. Under the new vector line 3 is in sector 4, which holds the old data, so the processor write is lost and the grown line 2 is overwritten. A processor read of line 2 in the same interval returns line 3's moved data. Holding the windows until the vector write's B removes both failures. Extending the windows by one block without that hold does not. With the hold, the model passes with or without the extension, so the extension is not needed for anything that the model covers.
+
+No HZ_DRAIN wait (``protocol_no_drain``). Line 1 grows from 1 to 2 (S = 2, E = 4). A processor read of line 3 (sector 3) passes before the windows are taken. The windows are taken, sectors 2 and 3 are read and the write of line 2's data to sector 3 lands before the processor read reaches memory. The read returns line 2's data. A passed write is lost in the same way.
+
+Busy clear during a lookup (``CLEAR_TAKES_LOCK`` false). Pages 1 and 2 miss and fill ways 0 and 1. Page 0 is dispatched and reads the tags at edge t, when both ways are busy. The move of page 1 clears its busy bit at edge t + 1 and the move of page 2 at edge t + 2. At edge t + 2 the lookup of page 0 decides from the tags it read that both ways are busy and waits for a completion in the set, but none is left, so the request never completes.
+
+No merge (``MERGE_TAKE`` false). A lookup of page 1 is sampled at edge a - 1 and page 1's window is taken at edge a. Compared only with the entries valid before edge a, the lookup is answered 0 in the cycle in which its window is taken.
+
+Model error found on the way. A processor write of line 3 was in flight when the compressor sent a grow request for line 3. The compressor's grown line landed first and the processor write then overwrote part of it. This is a rule of the processor side, listed below, and the model now keeps it.
+
+Rules for the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models rest on these decisions, which the specification should state:
+
+* The processor translates a line with the record as it is in memory. A lookup that passes after a window is dropped therefore uses the record that memory then holds, which is why the frozen release loses writes.
+* The growing line itself is not covered by a window, because its old place [O(line), S) lies before the span. The processor must not access that line from the grow request to the written acknowledge, and no processor access of the line may be in flight when the request is sent.
+* The compressor's grown-line write must be ordered in memory before ``req_written_valid``, because the next move of the page may read that line.
+* The HZ_DRAIN bound applies to passed reads as well as passed writes. A read served after the first span write of its block returns moved data.
+* A B response of the vector write must mean that later reads by the processor see the new record. The AXI port list has no ``axi_awcache``, so the writes must be non-bufferable by the interconnect's default, or the port must be added with the bufferable bit at 0.
+* Where the replacement state is kept. The 256x34 tag macros hold the tag (20 bits), valid, busy and the overflow index (12 bits), which leaves no room for a replacement bit. The model keeps one bit for each set in flops.
+* The tag macros are single-ported. The model gives a tag write priority over a lookup's tag read in the same cycle, and the lookup then waits one cycle.
+* A miss holds its set's lock until its fill has written the tag state, so every other lookup in that set waits for the fill's read latency. The specification should state this stall, or free the lock at the miss's own tag write (tag and busy).
+* A busy clear at completion is a tag-state write and waits for the set lock like a lookup. Without this rule a waiting miss can lose its wake-up (the counterexample above). A waiting miss that retries on every completion in its set since its own tag read is an equal fix.
+* A lookup sampled one edge before the window take is answered 1, because of the merge. The interface states only the edges from the take on.
+* A move whose span is empty (S = E) takes no window, since it makes no span read or write.

@@ -1,0 +1,25 @@
+module fakeram7_256x34 (
+  output logic [33:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [33:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [33:0] memory [256];
+
+  // a write replaces the word and leaves the read data as it was
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

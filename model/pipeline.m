@@ -55,7 +55,7 @@ var
   lookup_page: Page;
   pass_age: array [Page] of 0..HZ_DRAIN + 1;
 
--- helpers
+-- functions
 
 function holds_way(s: State): boolean;
 begin

@@ -156,7 +156,7 @@ Each grow move that reaches its span read holds up to two windows, a home window
 * The windows are dropped with the vector write's W handshake at edge w. Lookups sampled up to edge w are answered 1, and those sampled from edge w + 3 on are answered 0 unless another window holds the block. The answer to lookups sampled at w + 1 and w + 2 is free.
 * A move that ends without a vector write drops its windows at its completion, with the same window of two free edges.
 * Because the lookup is compared with the window being taken in the same cycle, a lookup sampled at edge a - 1 is answered 1 as well.
-* Invalidate requests, failed requests, fills and moves with an empty span (S = E) hold no window.
+* Invalidate requests, failed requests and fills hold no window. A move with an empty span (S = E) takes its windows over [S, S + d) and waits ``HZ_DRAIN`` like any other, though it reads nothing.
 * The growing line's own sectors [O(line), S) are not covered. The processor must not access that line from the grow request until the written acknowledge, and no access of it may be in flight when the request is sent.
 
 AXI4 master

@@ -1,0 +1,53 @@
+package rce_pkg;
+
+  // completion status
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_REQUEST = 2'd1;
+  localparam logic [1:0] STATUS_RECORD = 2'd2;
+  localparam logic [1:0] STATUS_BUS = 2'd3;
+
+  // request operations
+  localparam logic [1:0] OP_GROW = 2'd0;
+  localparam logic [1:0] OP_INVALIDATE = 2'd1;
+
+  // request fields
+  localparam int REQ_PAGE_LSB = 0;
+  localparam int REQ_LINE_LSB = 28;
+  localparam int REQ_NEW_LSB = 34;
+  localparam int REQ_OLD_LSB = 38;
+  localparam int REQ_ID_LSB = 42;
+  localparam int REQ_OP_LSB = 50;
+  localparam int REQ_RSVD_LSB = 52;
+
+  // tag word of a cache way
+  localparam int TAG_VALID = 20;
+  localparam int TAG_BUSY = 21;
+  localparam int TAG_OVF_LSB = 22;
+
+  // lookup outcomes
+  localparam logic [1:0] LOOKUP_DONE = 2'd0;
+  localparam logic [1:0] LOOKUP_MISS = 2'd1;
+  localparam logic [1:0] LOOKUP_WAIT = 2'd2;
+  localparam logic [1:0] LOOKUP_HIT = 2'd3;
+
+  // move phases of a context
+  typedef enum logic [4:0] {
+    PHASE_IDLE,
+    PHASE_LOOKUP,
+    PHASE_LOOKUP_WAIT,
+    PHASE_WAIT_SET,
+    PHASE_FILL_AR,
+    PHASE_FILL_R,
+    PHASE_FILL_TAG,
+    PHASE_OFFSETS,
+    PHASE_PARAMS,
+    PHASE_SIZE,
+    PHASE_MACRO,
+    PHASE_DRAIN,
+    PHASE_READ,
+    PHASE_WRITE,
+    PHASE_RELEASE,
+    PHASE_COMPLETE
+  } phase_t;
+
+endpackage

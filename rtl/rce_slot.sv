@@ -54,7 +54,7 @@ module rce_slot
   input  logic [9:0] ofs_new_end,
   input  logic [3:0] ofs_growth,
 
-  // context fields for the shared units
+  // context fields for the common units
   output logic [1:0][27:0] ctx_page,
   output logic [1:0][5:0] ctx_line,
   output logic [1:0][3:0] ctx_new,

@@ -1,0 +1,71 @@
+# synthesis, equivalence and simulation commands, for inclusion in the top Makefile
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+PYTHON ?= python3
+
+design_key = $(shell $(PYTHON) -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))' 2>/dev/null)
+RTL_FILES ?= $(call design_key,["files"])
+BENCH_TOP ?= $(call design_key,["bench"]["top"])
+BENCH_FILES ?= $(call design_key,["bench"]["files"])
+MACRO_MODELS ?= $(wildcard rtl/macros/*.sv)
+
+# synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/rce.v
+SYNTH_SDC ?= constraints/rce_func.sdc
+SYNTH_THREADS ?= 8
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files" >&2; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log >&2; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[FLOW-04)' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/summary.txt
+
+# equivalence of a netlist with the RTL, macros compared at their pins
+# a netlist with stitched chains needs EQCHECK_REMOVE = scan_out
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR ?= build/eqcheck
+EQCHECK_REMOVE ?=
+EQCHECK_THREADS ?= 4
+
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top rce $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) $(addprefix --remove-port ,$(EQCHECK_REMOVE)) \
+		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	$(PYTHON) tools/eqcheck_job.py --work $(EQCHECK_DIR) --reference $(EQCHECK_DIR)/in/ref.v --netlist $(EQCHECK_NETLIST) \
+		--libraries $(SYNTH_DIR)/libraries.txt --stages $(SYNTH_DIR)/stages --clock clk --clock reg_clk --constant scan_en=0 \
+		--threads $(EQCHECK_THREADS) $(addprefix --remove-port ,$(EQCHECK_REMOVE))
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
+
+# simulation
+# the clock gate cell comes from the kit's own models; gatesyn writes the rest from the Liberty
+SIM_PLUSARGS ?= +test=workload
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS ?= $(SYNTH_DIR)/cells.v
+
+.PHONY: sim-rtl sim-gates
+sim-rtl:
+	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) -v $(KIT_MODELS) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
+		$(SIM_PLUSARGS) --seed $(SIM_SEED)
+
+$(CELL_MODELS): $(SYNTH_NETLIST)
+	$(GATESYN) models $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) -o $@
+
+sim-gates: $(SYNTH_NETLIST) $(CELL_MODELS)
+	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) -nospecify $(CELL_MODELS) -v $(KIT_MODELS) $(SYNTH_NETLIST) \
+		$(MACRO_MODELS) $(BENCH_FILES) $(SIM_PLUSARGS) --seed $(SIM_SEED)
+
+# the placed netlist, whose chains are stitched, without naming the tool outside this folder
+.PHONY: equiv-netlist
+equiv-netlist:
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(NETLIST_UNDER_CHECK) EQCHECK_DIR=build/eqcheck/placed $(if $(STITCHED),EQCHECK_REMOVE=scan_out)

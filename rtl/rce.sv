@@ -78,33 +78,22 @@ module rce
   localparam int OFFSETS_LATENCY = 3;
 
   // resets
-  logic rst_n_sync;
-  logic reg_rst_n_sync;
   logic rst;
   logic reg_rst;
 
-  rce_sync #(
-    .WIDTH(1),
-    .CLEAR(1)
-  ) u_core_reset (
+  rce_reset_sync u_core_reset (
     .clk(clk),
-    .clear_n(rst_n),
-    .d(1'b1),
-    .q(rst_n_sync)
+    .reset_n(rst_n),
+    .test_mode(test_mode),
+    .rst(rst)
   );
 
-  rce_sync #(
-    .WIDTH(1),
-    .CLEAR(1)
-  ) u_reg_reset (
+  rce_reset_sync u_reg_reset (
     .clk(reg_clk),
-    .clear_n(reg_rst_n),
-    .d(1'b1),
-    .q(reg_rst_n_sync)
+    .reset_n(reg_rst_n),
+    .test_mode(test_mode),
+    .rst(reg_rst)
   );
-
-  assign rst = ~(test_mode ? rst_n : rst_n_sync);
-  assign reg_rst = ~(test_mode ? reg_rst_n : reg_rst_n_sync);
 
   // the chains are stitched in the layout
   assign scan_out = 8'd0;

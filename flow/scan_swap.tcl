@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage scan_swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set enable_port [$block findBTerm $scan_enable_port]
+set scan_enable [$enable_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block $scan_enable_port]
+  $enable_port connect $scan_enable
+}
+
+# Each plain flop is rebuilt as the scan flop of the same drive and flavour, under its own name,
+# with the scan enable joined and the scan input left for stitching. Flops with an asynchronous
+# clear (the reset synchronizers) have no scan twin and are left as they are.
+set swapped 0
+foreach inst [$block getInsts] {
+  set old_master [[$inst getMaster] getName]
+  if {![regexp {^(DFFHQNx[0-9]+)_ASAP7_75t_(R|L|SL)$} $old_master -> base flavour]} {
+    continue
+  }
+  set index [lsearch -exact $scan_swap $base]
+  if {$index < 0 || $index % 2 != 0} {
+    error "no scan flop for $old_master ([$inst getName])"
+  }
+  set new_master [$db findMaster "[lindex $scan_swap [expr {$index + 1}]]_ASAP7_75t_$flavour"]
+  set name [$inst getName]
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $block $new_master $name]
+  dict for {pin net} $nets {
+    [$new findITerm $pin] connect $net
+  }
+  [$new findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+
+# every other register must already be a scan flop or a synchronizer's clearing flop
+set left {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^DFFASRHQN} $master]} {
+    lappend left "[$inst getName] ($master)"
+  }
+}
+if {[llength $left] > 0} {
+  error "registers without a scan flop: [join [lrange $left 0 19] {, }]"
+}
+puts "scan swap: $swapped flops"
+
+save_stage scan_swap

@@ -1,0 +1,105 @@
+# inputs and outputs
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design rce
+set platform_dir [setting_from_env PLATFORM_DIR [file join [setting_from_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set netlist [setting_from_env NETLIST build/synth/rce.v]
+set func_sdc [setting_from_env FUNC_SDC constraints/rce_func.sdc]
+set results_dir [setting_from_env RESULTS_DIR build/layout]
+set threads 4
+
+set stages {floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place}
+
+# libraries
+set vt_flavours {R L SL}
+set corner SS
+set macro_masters {fakeram_256x64 fakeram7_256x34 fakeram7_64x256}
+
+# floorplan
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set utilization 46.0
+set utilization_tolerance 0.5
+set aspect_ratio 1.0
+set notch_width_share 0.40
+set notch_height_share 0.45
+set core_margin 2.16
+
+# macros
+set macro_counts {fakeram_256x64 8 fakeram7_256x34 2 fakeram7_64x256 8}
+set macro_halo 2.16
+set staging_channel 21.6
+set staging_clearance_north 10.8
+set staging_row_gap 4.32
+set vector_channel 10.8
+set vector_gap 2.16
+set vector_clearance_north 2.16
+set vector_row_gap 4.32
+set allowed_orientations {R0 MY}
+
+# pins: edge, span as shares of the edge from its west or south end, order, ports
+# Interleaved groups spread each bus over the whole span, so that the R and W data bits of
+# each byte lie together under the staging macros.
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+set pin_depth 0.084
+set pin_groups {
+  south       0.02  0.22  in_turn     {axi_arid axi_araddr axi_arlen axi_arsize axi_arburst axi_arvalid
+                                       axi_arready axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst
+                                       axi_awvalid axi_awready axi_rid axi_rresp axi_rlast axi_rvalid
+                                       axi_rready axi_bid axi_bresp axi_bvalid axi_bready}
+  south       0.24  0.49  interleaved {axi_rdata[127:0] axi_wdata[127:0] axi_wstrb[15:0]}
+  south       0.495 0.505 in_turn     {clk rst_n}
+  south       0.51  0.98  interleaved {axi_rdata[255:128] axi_wdata[255:128] axi_wstrb[31:16]
+                                       axi_wlast axi_wvalid axi_wready}
+  west        0.30  0.55  in_turn     {hz_rd_valid hz_rd_addr hz_rd_block hz_wr_valid hz_wr_addr hz_wr_block}
+  west        0.78  0.98  in_turn     {reg_clk reg_rst_n reg_req reg_ack reg_we reg_addr reg_wdata reg_rdata
+                                       scan_en test_mode scan_in scan_out}
+  notch_west  0.02  0.13  in_turn     {req_valid req_ready req_data}
+  notch_south 0.02  0.20  in_turn     {req_written_valid req_written_id cpl_valid cpl_id cpl_status}
+}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set row_min_width 2.16
+
+# power grid
+# straps: width, spacing of the VDD and VSS pair, pitch, offset
+# layer rc: resistance and capacitance per um, in the libraries' kohm and fF
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.16 10.8 1.2}
+set strap_m8 {1.6 1.0 21.6 4.0}
+set strap_m9 {1.6 1.0 21.6 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+set rc_m8 {0.0084 0.0}
+set rc_m9 {0.0089 0.0}
+set supply_pin_layer M9
+
+# scan
+set scan_chains 8
+set scan_chains_by_clock {clk {0 1 2 3 4 5 6} reg_clk {7}}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_enable_fanout 32
+set scan_band 6.48
+
+# routing layers, M8 and M9 for the supplies alone
+set signal_layers M1-M7
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+
+# placement
+set place_density 0.60
+set random_seed 1

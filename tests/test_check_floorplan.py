@@ -1,0 +1,51 @@
+import filecmp
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def check(case):
+    folder = CASES / case
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(folder / "placed.def"),
+         "--netlist", str(folder / "netlist.v"), "--settings", str(folder / "settings.tcl")],
+        capture_output=True, text=True, cwd=ROOT, timeout=120)
+
+
+def test_good_case_passes():
+    result = check("floorplan_good")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "FLOORPLAN PASS"
+
+
+def test_bad_case_fails_on_each_fault():
+    result = check("floorplan_bad")
+    assert result.returncode == 1, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    for name in ("utilization", "orientation", "keep-outs", "pins", "scan", "layers"):
+        assert any(line.startswith("FAIL  " + name) for line in lines), name
+    assert any(line.startswith("PASS  outline") for line in lines)
+    for cause in ("starting utilization 20.90% is not 14.0%", "u_tag_w1 is MX", "b_cpl lies in the halo of u_tag_w0",
+                  "hz_rd_valid is on south, not west", "axi_rvalid is on M8", "chain 0 mixes the clocks clk and reg_clk",
+                  "signal net req_valid is routed on M8"):
+        assert cause in result.stdout, cause
+
+
+def test_missing_def_fails():
+    folder = CASES / "floorplan_good"
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(folder / "absent.def"),
+         "--netlist", str(folder / "netlist.v"), "--settings", str(folder / "settings.tcl")],
+        capture_output=True, text=True, cwd=ROOT, timeout=120)
+    assert result.returncode == 2
+    assert "FLOORPLAN FAIL" in result.stdout
+
+
+def test_cases_match_their_generator(tmp_path):
+    subprocess.run([sys.executable, str(CASES / "make_floorplan_cases.py"), str(tmp_path)], check=True, timeout=60)
+    for case in ("floorplan_good", "floorplan_bad"):
+        for name in ("placed.def", "netlist.v", "settings.tcl"):
+            assert filecmp.cmp(tmp_path / case / name, CASES / case / name, shallow=False), f"{case}/{name}"

@@ -1,0 +1,12 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is at the SS corner in ``func`` with 5% OCV and 40 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is only indicative.
+
+====  ==========  ====================  ===========  ==========  =========  ========  =====  ==============  =================================
+run   commit      stage reached         WNS (ps)     TNS (ps)    hold (ps)  overflow  DRC    area (um2)      record
+====  ==========  ====================  ===========  ==========  =========  ========  =====  ==============  =================================
+1     b1cfe09     synthesis, MOVES 2-6  \-           \-          \-         \-        \-     5,717 cells     :doc:`synthesis_moves`
+2     583e283     synthesis             \-32 (est.)  \-122       \-22       \-        \-     5,744 cells     :doc:`reset_bypass`
+3     26c561f     detailed placement    +10.1        0           \-8.6      \-        \-     55,652 die L    :doc:`first_placement`
+====  ==========  ====================  ===========  ==========  =========  ========  =====  ==============  =================================

@@ -9,7 +9,8 @@ PLACED_NETLIST := $(LAYOUT_DIR)/rce_placed.v
 .PHONY: place
 place: $(PLACED_NETLIST)
 
-$(PLACED_NETLIST): $(LAYOUT_NETLIST) $(wildcard flow/*.tcl) constraints/rce_func.sdc
+$(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) common settings check_placed)) \
+		constraints/rce_func.sdc tools/placed_checks.tcl
 	mkdir -p $(LAYOUT_DIR)
 	for stage in $(LAYOUT_STAGES); do \
 		echo "layout: $$stage"; \
@@ -22,3 +23,91 @@ $(PLACED_NETLIST): $(LAYOUT_NETLIST) $(wildcard flow/*.tcl) constraints/rce_func
 		$(LAYPNR) --no-guess -exit tools/placed_checks.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1 \
 		|| { tail -30 $(LAYOUT_DIR)/check_placed.log >&2; exit 1; }
 	grep -E '^(tns|wns)' $(LAYOUT_DIR)/detail_place.log
+
+# routing stages from the placed database, each saving its .odb and .def; make restarts from the
+# stage whose script, settings or input changed
+ROUTE_STAGES := spares cts global_route detail_route finish
+ROUTED_DEF := $(LAYOUT_DIR)/rce.def
+LAYOUT_GDS := $(LAYOUT_DIR)/rce.gds
+STAGE_INPUTS := flow/common.tcl flow/settings.tcl constraints/rce_func.sdc constraints/rce_shift.sdc
+
+define route_stage
+$(LAYOUT_DIR)/$(3)_$(2).odb: $(1) flow/$(2).tcl $(STAGE_INPUTS)
+	@echo "layout: $(2)"
+	NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=constraints/rce_func.sdc RESULTS_DIR=$(LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/$(2).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+		|| { tail -30 $(LAYOUT_DIR)/$(2).log >&2; exit 1; }
+	grep -E '^timing ' $(LAYOUT_DIR)/$(2).log || true
+endef
+$(eval $(call route_stage,$(PLACED_NETLIST),spares,11))
+$(eval $(call route_stage,$(LAYOUT_DIR)/11_spares.odb,cts,12))
+$(eval $(call route_stage,$(LAYOUT_DIR)/12_cts.odb,global_route,13))
+$(eval $(call route_stage,$(LAYOUT_DIR)/13_global_route.odb,detail_route,14))
+$(eval $(call route_stage,$(LAYOUT_DIR)/14_detail_route.odb,finish,15))
+
+$(ROUTED_DEF): $(LAYOUT_DIR)/15_finish.odb
+
+.PHONY: route gds
+route: $(LAYOUT_DIR)/15_finish.odb
+
+# the kit's cells and the macros' layouts merged under the routed DEF; the macros have no GDS in
+# the kit, so their cells stay empty as in the stock flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(LAYOUT_GDS)
+
+$(LAYOUT_GDS): $(LAYOUT_DIR)/15_finish.odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(ROUTED_DEF) --top rce --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' -o $@ \
+		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(LAYOUT_DIR)/gds.log >&2; exit 1; }
+
+# hand-off views, each Liberty corner in a session of its own, from constraints without driving cells
+VIEWS_DIR ?= build/views
+VIEW_SDC := $(VIEWS_DIR)/rce_views.sdc
+
+.PHONY: views
+views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
+	$(VIEWS_DIR)/rce.spef $(VIEWS_DIR)/rce_func.sdc $(VIEWS_DIR)/rce_shift.sdc
+
+$(VIEW_SDC): constraints/rce_func.sdc
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/rce.gds: $(LAYOUT_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/rce.v: $(LAYOUT_DIR)/15_finish.odb
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/rce_routed.v $@
+
+$(VIEWS_DIR)/rce_%.sdc: constraints/rce_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce.spef &: $(LAYOUT_DIR)/15_finish.odb flow/views.tcl $(VIEW_SDC)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log >&2; exit 1; }
+
+$(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib: $(VIEWS_DIR)/rce_%.lib: $(LAYOUT_DIR)/15_finish.odb flow/views.tcl $(VIEW_SDC)
+	VIEW=liberty VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/liberty_$*.log >&2; exit 1; }
+
+# project checks on the final layout: clocks on the parasitics that sign-off extracted
+CLOCK_REPORT_DIR ?= $(LAYOUT_DIR)/clock_report
+CLOCK_TIMER ?= $(LAYPNR) -exit
+CLOCK_PARASITICS ?= build/signoff/rce/parasitics
+CLOCK_CORNERS ?= SS FF TT
+CLOCK_MODES ?= func=constraints/rce_func.sdc shift=constraints/rce_shift.sdc
+
+.PHONY: clock-report slvt-share
+clock-report: $(LAYOUT_DIR)/15_finish.odb
+	CLOCK_TIMER="$(CLOCK_TIMER)" $(PYTHON) scripts/clock_report.py --def $(ROUTED_DEF) --out $(CLOCK_REPORT_DIR) \
+		$(foreach corner,$(CLOCK_CORNERS),--corner $(corner)=$(CLOCK_PARASITICS)/$(corner).spef) \
+		$(addprefix --mode ,$(CLOCK_MODES))
+
+slvt-share: $(LAYOUT_DIR)/15_finish.odb
+	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/rce_routed.v

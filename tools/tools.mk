@@ -69,3 +69,20 @@ sim-gates: $(SYNTH_NETLIST) $(CELL_MODELS)
 .PHONY: equiv-netlist
 equiv-netlist:
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(NETLIST_UNDER_CHECK) EQCHECK_DIR=build/eqcheck/placed $(if $(STITCHED),EQCHECK_REMOVE=scan_out)
+
+# the workload at MOVES = 2, from a copy of the top with that default, since the bench never overrides parameters
+MOVES2_DIR ?= build/moves2
+STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: throughput-moves2
+throughput-moves2:
+	mkdir -p $(MOVES2_DIR)
+	sed 's/parameter int MOVES = 4/parameter int MOVES = 2/' rtl/rce.sv > $(MOVES2_DIR)/rce.sv
+	grep -q 'parameter int MOVES = 2' $(MOVES2_DIR)/rce.sv
+	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
+		$(filter-out rtl/rce.sv,$(RTL_FILES)) $(MOVES2_DIR)/rce.sv $(MACRO_MODELS) $(BENCH_FILES) \
+		+test=workload +moves=2 +period_ns=1.25 > $(MOVES2_DIR)/workload.log 2>&1 || true
+	tail -3 $(MOVES2_DIR)/workload.log
+	grep -E '^FIGURE axi_gbps' $(MOVES2_DIR)/workload.log > $(MOVES2_DIR)/figure.txt
+	cat $(MOVES2_DIR)/figure.txt
+	awk '{ if ($$3 < 48.6) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.6"; exit 1 } }' $(MOVES2_DIR)/figure.txt

@@ -1,0 +1,3052 @@
+`timescale 1ns/1ps
+
+module rce_tb;
+  import rce_ref_pkg::*;
+
+  localparam int MAX_PAGES = 160;
+  localparam int MAX_REQUESTS = 4096;
+  localparam int MAX_BURSTS = 256;
+  localparam int MAX_WINDOWS = 64;
+  localparam int RING = 4096;
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  localparam int KIND_INVALIDATE = 0;
+  localparam int KIND_STATIC = 1;
+  localparam int KIND_GROW = 2;
+
+  localparam int FILL_FORBIDDEN = 0;
+  localparam int FILL_REQUIRED = 1;
+  localparam int FILL_ALLOWED = 2;
+
+  localparam int UNCACHED = 0;
+  localparam int CACHED = 1;
+  localparam int MAYBE = 2;
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_FILL = 1;
+  localparam int FAULT_READ = 2;
+  localparam int FAULT_WRITE = 3;
+  localparam int FAULT_VECTOR = 4;
+
+  localparam int REGION_NONE = 0;
+  localparam int REGION_HOME = 1;
+  localparam int REGION_OVF = 2;
+  localparam int REGION_RECORD = 3;
+
+  localparam logic [39:0] META_BASE = 40'hC0_0000_0000;
+  localparam logic [39:0] META_OTHER = 40'hC8_0000_0040;
+  localparam logic [39:0] OVF_BASE = 40'hE0_0000_0000;
+  localparam logic [39:0] OVF_OTHER = 40'hE4_0010_0000;
+
+  // run settings
+  string test_name;
+  int seed;
+  real clk_period;
+  real reg_period;
+  real reg_phase;
+  int moves;
+  int watchdog_us;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic req_valid;
+  logic req_ready;
+  logic [95:0] req_data;
+  logic req_written_valid;
+  logic [7:0] req_written_id;
+  logic cpl_valid;
+  logic [7:0] cpl_id;
+  logic [1:0] cpl_status;
+  logic hz_rd_valid;
+  logic [39:0] hz_rd_addr;
+  logic hz_rd_block;
+  logic hz_wr_valid;
+  logic [39:0] hz_wr_addr;
+  logic hz_wr_block;
+  logic [3:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [3:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [3:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  rce dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .req_written_valid(req_written_valid),
+    .req_written_id(req_written_id),
+    .cpl_valid(cpl_valid),
+    .cpl_id(cpl_id),
+    .cpl_status(cpl_status),
+    .hz_rd_valid(hz_rd_valid),
+    .hz_rd_addr(hz_rd_addr),
+    .hz_rd_block(hz_rd_block),
+    .hz_wr_valid(hz_wr_valid),
+    .hz_wr_addr(hz_wr_addr),
+    .hz_wr_block(hz_wr_block),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rce_ref_check u_ref_check ();
+
+  // when counters and reset state per when
+  int cyc = 0;
+  int core_release = 0;
+  bit core_reset_at [RING];
+  bit core_seen_reset = 0;
+  int reg_cyc = 0;
+  int reg_release = 0;
+  bit reg_reset_at [RING];
+  bit reg_seen_reset = 0;
+
+  // errors and random numbers
+  int errors = 0;
+  logic [63:0] random_state = 64'h2545F4914F6CDD1D;
+
+  logic [27:0] trace_page = '1;
+
+  function automatic void trace(logic [27:0] number, string message);
+    if (number == trace_page) $display("trace %0d: page %07h %s", cyc, number, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0.3f ns, clk edge %0d: %s", cyc * clk_period, cyc, message);
+    if (errors == 30) $display("further errors are counted only");
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = next_random(random_state);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+    if (!rst_n) core_release = 0;
+    else if (core_release < 3) core_release = core_release + 1;
+    core_reset_at[cyc % RING] = !rst_n || core_release < 3;
+    if (!rst_n) core_seen_reset = 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_cyc = reg_cyc + 1;
+    if (!reg_rst_n) reg_release = 0;
+    else if (reg_release < 3) reg_release = reg_release + 1;
+    reg_reset_at[reg_cyc % RING] = !reg_rst_n || reg_release < 3;
+    if (!reg_rst_n) reg_seen_reset = 1;
+  end
+
+  function automatic bit core_in_reset(int when);
+    return core_reset_at[when % RING];
+  endfunction
+
+  function automatic bit reg_in_reset(int when);
+    return reg_reset_at[when % RING];
+  endfunction
+
+  // configuration: register file model and the one the core uses
+  logic [31:0] rf_meta_lo;
+  logic [31:0] rf_meta_hi;
+  logic [31:0] rf_ovf_lo;
+  logic [31:0] rf_ovf_hi;
+  logic [39:0] rf_meta;
+  logic [39:0] rf_ovf;
+  int rf_home;
+  int rf_drain;
+  config_t cfg_core;
+
+  function automatic void rf_reset();
+    rf_meta_lo = 0;
+    rf_meta_hi = 0;
+    rf_ovf_lo = 0;
+    rf_ovf_hi = 0;
+    rf_meta = 0;
+    rf_ovf = 0;
+    rf_home = 512;
+    rf_drain = 16;
+  endfunction
+
+  function automatic config_t rf_config();
+    config_t c;
+    c.meta_base = rf_meta;
+    c.ovf_base = rf_ovf;
+    c.home = rf_home;
+    c.hz_drain = rf_drain;
+    return c;
+  endfunction
+
+  function automatic void rf_write(logic [15:0] address, logic [31:0] data);
+    case (address[15:2])
+      14'h2: rf_meta_lo = {data[31:6], 6'd0};
+      14'h3: begin
+        rf_meta_hi = {24'd0, data[7:0]};
+        rf_meta = {rf_meta_hi[7:0], rf_meta_lo};
+      end
+      14'h4: rf_ovf_lo = {data[31:12], 12'd0};
+      14'h5: begin
+        rf_ovf_hi = {24'd0, data[7:0]};
+        rf_ovf = {rf_ovf_hi[7:0], rf_ovf_lo};
+      end
+      14'h6: if (data < 1024 && data[1:0] == 0 && data >= 128 && data <= 512) rf_home = int'(data);
+      14'h7: rf_drain = int'(data[7:0]);
+      default: ;
+    endcase
+  endfunction
+
+  // register fields with a defined value, and the value they must read
+  function automatic logic [31:0] rf_mask(logic [15:0] address);
+    case (address[15:2])
+      14'h0: return 32'hFFFF_FFFF;
+      // STATUS follows the engine's state and is read where its value is known
+      14'h1: return 32'h0000_0000;
+      14'h2: return 32'hFFFF_FFFF;
+      14'h3: return 32'h0000_00FF;
+      14'h4: return 32'hFFFF_FFFF;
+      14'h5: return 32'h0000_00FF;
+      14'h6: return 32'h0000_03FF;
+      14'h7: return 32'h0000_00FF;
+      14'h8: return 32'hFFFF_FFFF;
+      14'h9: return 32'hFFFF_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] rf_expected(logic [15:0] address);
+    case (address[15:2])
+      14'h0: return 32'h5243_4501;
+      14'h2: return rf_meta_lo;
+      14'h3: return rf_meta_hi;
+      14'h4: return rf_ovf_lo;
+      14'h5: return rf_ovf_hi;
+      14'h6: return 32'(rf_home);
+      14'h7: return 32'(rf_drain);
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // memory model, one 64-bit word a sector
+  logic [63:0] memory [logic [36:0]];
+  logic [63:0] shadow [logic [36:0]];
+
+  function automatic logic [63:0] memory_read(logic [39:0] address);
+    if (memory.exists(address[39:3])) return memory[address[39:3]];
+    return initial_sector(address);
+  endfunction
+
+  function automatic logic [63:0] shadow_read(logic [39:0] address);
+    if (shadow.exists(address[39:3])) return shadow[address[39:3]];
+    return initial_sector(address);
+  endfunction
+
+  function automatic logic [255:0] memory_beat(logic [39:0] address);
+    logic [255:0] beat;
+    for (int lane = 0; lane < 4; lane++) beat[64 * lane +: 64] = memory_read(address + 40'(8 * lane));
+    return beat;
+  endfunction
+
+  function automatic void poke(logic [39:0] address, logic [63:0] value);
+    memory[address[39:3]] = value;
+    shadow[address[39:3]] = value;
+  endfunction
+
+  // pages
+  int page_count = 0;
+  logic [27:0] page_number [MAX_PAGES];
+  logic [11:0] page_ovf [MAX_PAGES];
+  int page_cache [MAX_PAGES];
+  int page_queue [MAX_PAGES][$];
+  int page_await [MAX_PAGES];
+  logic [255:0] page_predicted [MAX_PAGES];
+  bit page_synced [MAX_PAGES];
+  int page_of_frame [logic [27:0]];
+  int page_of_ovf [logic [11:0]];
+
+  function automatic logic [39:0] record_address(int page);
+    return cfg_core.meta_base + {6'd0, page_number[page], 6'd0};
+  endfunction
+
+  function automatic void write_record(logic [39:0] base, int page, logic [255:0] vector, logic [255:0] beat1);
+    logic [39:0] address;
+    address = base + {6'd0, page_number[page], 6'd0};
+    for (int i = 0; i < 4; i++) poke(address + 40'(8 * i), vector[64 * i +: 64]);
+    for (int i = 0; i < 4; i++) poke(address + 40'(32 + 8 * i), beat1[64 * i +: 64]);
+  endfunction
+
+  function automatic logic [255:0] record_beat1(int page);
+    return {244'd0, page_ovf[page]};
+  endfunction
+
+  function automatic logic [255:0] read_vector(int page);
+    logic [255:0] vector;
+    logic [39:0] address;
+    address = record_address(page);
+    for (int i = 0; i < 4; i++) vector[64 * i +: 64] = memory_read(address + 40'(8 * i));
+    return vector;
+  endfunction
+
+  function automatic int add_page(logic [27:0] number, logic [11:0] ovf, logic [255:0] vector);
+    int page;
+    page = page_count;
+    page_count++;
+    page_number[page] = number;
+    page_ovf[page] = ovf;
+    page_cache[page] = UNCACHED;
+    page_queue[page].delete();
+    page_await[page] = -1;
+    page_of_frame[number] = page;
+    page_of_ovf[ovf] = page;
+    write_record(cfg_core.meta_base, page, vector, record_beat1(page));
+    page_predicted[page] = vector;
+    page_synced[page] = 1;
+    return page;
+  endfunction
+
+  function automatic logic [255:0] random_vector(int low, int high);
+    logic [255:0] vector;
+    for (int line = 0; line < 64; line++) vector[4 * line +: 4] = 4'(random_range(low, high));
+    return vector;
+  endfunction
+
+  function automatic logic [27:0] fresh_frame(int set);
+    logic [27:0] number;
+    do begin
+      number = {8'(random_range(16, 127)), 12'(random_word()), 8'(set)};
+    end while (page_of_frame.exists(number));
+    return number;
+  endfunction
+
+  function automatic logic [11:0] fresh_ovf();
+    logic [11:0] ovf;
+    do ovf = 12'(random_word()); while (page_of_ovf.exists(ovf));
+    return ovf;
+  endfunction
+
+  function automatic int new_page(int set, logic [255:0] vector);
+    return add_page(fresh_frame(set), fresh_ovf(), vector);
+  endfunction
+
+  // requests
+  localparam int RQ_WAITING = 0;
+  localparam int RQ_ACCEPTED = 1;
+  localparam int RQ_STARTED = 2;
+  localparam int RQ_COMPLETED = 3;
+  localparam int RQ_DONE = 4;
+
+  int request_count = 0;
+  logic [95:0] rq_word [MAX_REQUESTS];
+  int rq_page [MAX_REQUESTS];
+  int rq_fault [MAX_REQUESTS];
+  int rq_fault_resp [MAX_REQUESTS];
+  int rq_state [MAX_REQUESTS];
+  int rq_status [MAX_REQUESTS];
+  int rq_expected [MAX_REQUESTS];
+  int id_request [256];
+  int send_queue [$];
+  int offer = -1;
+  int awaiting = 0;
+  int ack_auto = 1;
+  int ack_delay_low = 1;
+  int ack_delay_high = 8;
+  int ack_queue_request [$];
+  int ack_queue_id [$];
+  int ack_queue_edge [$];
+  int completed_ok = 0;
+  int completed_failed = 0;
+  int completions = 0;
+  int last_progress = 0;
+  int outstanding_requests = 0;
+
+  // moves: the head request of each page, once it may be dispatched
+  bit mv_active [MAX_PAGES];
+  int mv_request [MAX_PAGES];
+  int mv_start [MAX_PAGES];
+  int mv_kind [MAX_PAGES];
+  int mv_fill [MAX_PAGES];
+  bit mv_fill_seen [MAX_PAGES];
+  bit mv_fill_bad [MAX_PAGES];
+  int mv_fill_beats [MAX_PAGES];
+  int mv_fill_edge [MAX_PAGES];
+  logic [255:0] mv_vector [MAX_PAGES];
+  logic [11:0] mv_ovf [MAX_PAGES];
+  bit mv_record_legal [MAX_PAGES];
+  bit mv_stale [MAX_PAGES];
+  plan_t mv_plan [MAX_PAGES];
+  config_t mv_config [MAX_PAGES];
+  int mv_fault [MAX_PAGES];
+  logic [1:0] mv_fault_resp [MAX_PAGES];
+  int mv_fault_beat [MAX_PAGES];
+  int mv_id [MAX_PAGES];
+  bit mv_started [MAX_PAGES];
+  bit [127:0] mv_read_asked [MAX_PAGES];
+  int mv_read_returned [MAX_PAGES];
+  bit mv_read_error [MAX_PAGES];
+  int mv_read_last_edge [MAX_PAGES];
+  int mv_first_ar [MAX_PAGES];
+  bit [127:0] mv_write_asked [MAX_PAGES];
+  bit [127:0] mv_write_data [MAX_PAGES];
+  int mv_write_acked [MAX_PAGES];
+  bit mv_write_error [MAX_PAGES];
+  bit mv_vector_aw [MAX_PAGES];
+  bit mv_vector_w [MAX_PAGES];
+  bit mv_vector_b [MAX_PAGES];
+  bit mv_vector_error [MAX_PAGES];
+  int mv_outstanding [MAX_PAGES];
+  int mv_window [MAX_PAGES];
+  bit mv_table_full [MAX_PAGES];
+  logic [63:0] mv_snapshot [MAX_PAGES][512];
+
+  // hazard windows
+  bit win_used [MAX_WINDOWS];
+  int win_page [MAX_WINDOWS];
+  plan_t win_plan [MAX_WINDOWS];
+  bit win_hold [MAX_WINDOWS];
+  int win_start [MAX_WINDOWS];
+  int win_fill [MAX_WINDOWS];
+  int win_fill_edge [MAX_WINDOWS];
+  int win_first_ar [MAX_WINDOWS];
+  int win_drop [MAX_WINDOWS];
+  int win_drain [MAX_WINDOWS];
+  int win_last_zero [MAX_WINDOWS];
+  int win_first_one [MAX_WINDOWS];
+  int win_pending_zero [MAX_WINDOWS];
+
+  // lookups
+  int lookup_rate = 30;
+  int lookup_mode = 0;
+  bit lk_valid [2][16];
+  logic [33:0] lk_block [2][16];
+  logic [33:0] lookup_targets [$];
+  int lookup_target_next [2];
+  int lookups_blocked = 0;
+  int lookups_total = 0;
+
+  // AXI slave
+  int ar_ready_percent = 100;
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int read_latency_low = 64;
+  int read_latency_high = 64;
+  int b_delay_low = 4;
+  int b_delay_high = 4;
+  int r_gap_percent = 0;
+  bit interleave = 0;
+  bit reorder_b = 0;
+  bit slave_started = 0;
+
+  bit rb_used [MAX_BURSTS];
+  logic [39:0] rb_address [MAX_BURSTS];
+  int rb_length [MAX_BURSTS];
+  int rb_id [MAX_BURSTS];
+  int rb_page [MAX_BURSTS];
+  int rb_region [MAX_BURSTS];
+  int rb_next [MAX_BURSTS];
+  int rb_ready [MAX_BURSTS];
+  logic [1:0] rb_resp [MAX_BURSTS][16];
+  int read_queue [16][$];
+  int r_current = -1;
+
+  bit wb_used [MAX_BURSTS];
+  logic [39:0] wb_address [MAX_BURSTS];
+  int wb_length [MAX_BURSTS];
+  int wb_id [MAX_BURSTS];
+  int wb_page [MAX_BURSTS];
+  int wb_region [MAX_BURSTS];
+  int wb_got [MAX_BURSTS];
+  int wb_ready [MAX_BURSTS];
+  logic [1:0] wb_resp [MAX_BURSTS];
+  logic [255:0] wb_data [MAX_BURSTS][16];
+  logic [31:0] wb_strobe [MAX_BURSTS][16];
+  int w_order [$];
+  int b_queue [16][$];
+  logic [255:0] early_data [$];
+  logic [31:0] early_strobe [$];
+  bit early_last [$];
+  int early_edge [$];
+
+  bit ar_holding = 0;
+  int ar_present = 0;
+  logic [55:0] ar_held;
+  bit aw_holding = 0;
+  logic [55:0] aw_held;
+  bit w_holding = 0;
+  logic [288:0] w_held;
+  int id_busy [16];
+  int id_page [16];
+
+  int r_beats = 0;
+  int w_beats = 0;
+  int cpl_edge_log [$];
+  int cpl_beat_log [$];
+
+  function automatic int mask_count(bit [127:0] mask);
+    int count;
+    count = 0;
+    for (int i = 0; i < 128; i++) count += int'(mask[i]);
+    return count;
+  endfunction
+
+  function automatic bit [127:0] beat_range(int first, int last);
+    bit [127:0] mask;
+    mask = '0;
+    for (int i = first; i <= last; i++) mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic int set_of(int page);
+    return int'(page_number[page][7:0]);
+  endfunction
+
+  // address classification under the configuration the core uses
+  function automatic void classify(logic [39:0] address, output int page, output int region, output int beat);
+    logic [39:0] offset;
+    logic [27:0] frame;
+    logic [27:0] ovf_frame;
+    page = -1;
+    region = REGION_NONE;
+    beat = 0;
+    offset = address - cfg_core.meta_base;
+    if (offset[39:34] == 0 && page_of_frame.exists(offset[33:6])) begin
+      page = page_of_frame[offset[33:6]];
+      region = REGION_RECORD;
+      beat = int'(offset[5]);
+      return;
+    end
+    frame = address[39:12];
+    ovf_frame = frame - cfg_core.ovf_base[39:12];
+    if (ovf_frame[27:12] == 0 && page_of_ovf.exists(ovf_frame[11:0])) begin
+      page = page_of_ovf[ovf_frame[11:0]];
+      region = REGION_OVF;
+      beat = cfg_core.home / 4 + int'(address[11:5]);
+      return;
+    end
+    if (page_of_frame.exists(frame)) begin
+      page = page_of_frame[frame];
+      region = REGION_HOME;
+      beat = int'(address[11:5]);
+    end
+  endfunction
+
+  // windows
+  function automatic int window_open(int page);
+    for (int k = 0; k < MAX_WINDOWS; k++) begin
+      if (!win_used[k]) begin
+        win_used[k] = 1;
+        win_page[k] = page;
+        win_plan[k] = mv_plan[page];
+        win_hold[k] = mv_plan[page].span_start < mv_plan[page].span_end;
+        win_start[k] = mv_start[page];
+        win_fill[k] = mv_fill[page];
+        win_fill_edge[k] = -1;
+        win_first_ar[k] = -1;
+        win_drop[k] = -1;
+        win_drain[k] = mv_config[page].hz_drain;
+        win_last_zero[k] = -1;
+        win_first_one[k] = NEVER;
+        win_pending_zero[k] = NEVER;
+        return k;
+      end
+    end
+    fail("bench: no free window record");
+    return -1;
+  endfunction
+
+  function automatic void window_dropped(int k, int when);
+    if (k < 0) return;
+    if (win_drop[k] >= 0) return;
+    win_drop[k] = when;
+    if (win_pending_zero[k] <= when)
+      fail($sformatf("lookup at edge %0d answered 0 inside the window of page %07h (dropped at %0d)",
+                     win_pending_zero[k], page_number[win_page[k]], when));
+    win_pending_zero[k] = NEVER;
+  endfunction
+
+  function automatic void window_first_ar(int k, int when);
+    if (k < 0) return;
+    win_first_ar[k] = when;
+    if (win_last_zero[k] >= when - win_drain[k])
+      fail($sformatf("lookup at edge %0d answered 0 within HZ_DRAIN of the first span AR at %0d (page %07h)",
+                     win_last_zero[k], when, page_number[win_page[k]]));
+  endfunction
+
+  function automatic void judge_lookup(int port, int sample, logic [33:0] block, logic answer);
+    bit must;
+    int may;
+    int only;
+    must = 0;
+    may = 0;
+    only = -1;
+    for (int k = 0; k < MAX_WINDOWS; k++) begin
+      if (!win_used[k] || !window_holds(win_plan[k], block)) continue;
+      if (win_hold[k] && answer == 1'b0) begin
+        if (win_first_ar[k] < 0) begin
+          if (sample > win_last_zero[k]) win_last_zero[k] = sample;
+        end else if (sample >= win_first_ar[k] - win_drain[k] && (win_drop[k] < 0 || sample <= win_drop[k])) begin
+          if (win_drop[k] < 0 && early_data.size() > 0) begin
+            if (sample < win_pending_zero[k]) win_pending_zero[k] = sample;
+          end else begin
+            must = 1;
+          end
+        end
+      end
+      if (sample <= win_start[k]) continue;
+      if (win_fill[k] == FILL_REQUIRED && (win_fill_edge[k] < 0 || sample <= win_fill_edge[k])) continue;
+      if (win_fill_edge[k] >= 0 && sample <= win_fill_edge[k]) continue;
+      if (win_drop[k] >= 0 && sample > win_drop[k] + 2) continue;
+      may++;
+      only = k;
+    end
+    lookups_total++;
+    if (answer) lookups_blocked++;
+    if (must)
+      fail($sformatf("%s lookup of block %09h at edge %0d answered 0 inside a held window", port ? "write" : "read",
+                     block, sample));
+    if (answer && may == 0)
+      fail($sformatf("%s lookup of block %09h at edge %0d answered 1 with no window", port ? "write" : "read",
+                     block, sample));
+    if (answer && may == 1 && win_fill[only] == FILL_ALLOWED && win_fill_edge[only] < 0 && sample < win_first_one[only])
+      win_first_one[only] = sample;
+  endfunction
+
+  function automatic void retire_windows(int now);
+    for (int k = 0; k < MAX_WINDOWS; k++) begin
+      if (win_used[k] && win_drop[k] >= 0 && now > win_drop[k] + 8) win_used[k] = 0;
+    end
+  endfunction
+
+  function automatic int pick_beat(int first, int last, int position);
+    if (position == 1) return first;
+    if (position == 2) return last;
+    return random_range(first, last);
+  endfunction
+
+  // a move becomes eligible when its request heads its page's queue and no acknowledge is awaited
+  function automatic void make_eligible(int page, int when);
+    int index;
+    request_t request;
+    logic [255:0] beat1;
+    int error;
+    int want;
+    int position;
+    index = page_queue[page][0];
+    request = decode_request(rq_word[index % MAX_REQUESTS]);
+    mv_active[page] = 1;
+    mv_request[page] = index;
+    mv_start[page] = when;
+    mv_config[page] = cfg_core;
+    mv_fill_seen[page] = 0;
+    mv_fill_bad[page] = 0;
+    mv_fill_beats[page] = 0;
+    mv_fill_edge[page] = -1;
+    mv_stale[page] = 0;
+    mv_fault[page] = FAULT_NONE;
+    mv_fault_resp[page] = RESP_OKAY;
+    mv_fault_beat[page] = 0;
+    mv_id[page] = -1;
+    mv_started[page] = 0;
+    mv_read_asked[page] = '0;
+    mv_read_returned[page] = 0;
+    mv_read_error[page] = 0;
+    mv_read_last_edge[page] = -1;
+    mv_first_ar[page] = -1;
+    mv_write_asked[page] = '0;
+    mv_write_data[page] = '0;
+    mv_write_acked[page] = 0;
+    mv_write_error[page] = 0;
+    mv_vector_aw[page] = 0;
+    mv_vector_w[page] = 0;
+    mv_vector_b[page] = 0;
+    mv_vector_error[page] = 0;
+    mv_outstanding[page] = 0;
+    mv_window[page] = -1;
+    mv_table_full[page] = 0;
+    rq_state[index % MAX_REQUESTS] = RQ_ACCEPTED;
+    trace(page_number[page], $sformatf("eligible at %0d: request %0d line %0d %0d to %0d", when, index, request.line,
+                                       request.old_code, request.new_code));
+
+    mv_vector[page] = read_vector(page);
+    for (int i = 0; i < 4; i++) beat1[64 * i +: 64] = memory_read(record_address(page) + 40'(32 + 8 * i));
+    mv_ovf[page] = beat1[11:0];
+    mv_record_legal[page] = record_legal(mv_vector[page], beat1);
+
+    error = static_error(request);
+    if (error >= 0) mv_kind[page] = KIND_STATIC;
+    else if (request.op == OP_INVALIDATE) mv_kind[page] = KIND_INVALIDATE;
+    else mv_kind[page] = KIND_GROW;
+
+    if (page_cache[page] == CACHED) mv_fill[page] = FILL_FORBIDDEN;
+    else if (page_cache[page] == MAYBE) mv_fill[page] = FILL_ALLOWED;
+    else mv_fill[page] = FILL_REQUIRED;
+    if (mv_kind[page] == KIND_INVALIDATE) mv_fill[page] = FILL_FORBIDDEN;
+    if (mv_kind[page] == KIND_STATIC && mv_fill[page] == FILL_REQUIRED) mv_fill[page] = FILL_ALLOWED;
+
+    // a miss of another page of the set may evict this one before its lookup
+    for (int other = 0; other < page_count; other++) begin
+      if (other == page || !mv_active[other] || set_of(other) != set_of(page)) continue;
+      if (mv_fill[page] == FILL_FORBIDDEN && mv_kind[page] != KIND_INVALIDATE && !mv_started[other]
+          && mv_fill[other] != FILL_FORBIDDEN && mv_kind[other] != KIND_INVALIDATE)
+        mv_fill[page] = FILL_ALLOWED;
+      if (mv_fill[other] == FILL_FORBIDDEN && mv_kind[other] != KIND_INVALIDATE && !mv_started[other]
+          && mv_fill[page] != FILL_FORBIDDEN && mv_kind[page] != KIND_INVALIDATE)
+        mv_fill[other] = FILL_ALLOWED;
+    end
+
+    want = rq_fault[index % MAX_REQUESTS];
+    position = rq_fault_resp[index % MAX_REQUESTS] >> 2;
+    if (mv_kind[page] == KIND_GROW) begin
+      if (want == FAULT_FILL && mv_fill[page] == FILL_REQUIRED) begin
+        mv_fault[page] = FAULT_FILL;
+        mv_fault_beat[page] = position == 0 ? random_below(2) : position - 1;
+      end
+      if (mv_fill[page] != FILL_FORBIDDEN && (!mv_record_legal[page] || mv_fault[page] == FAULT_FILL)) begin
+        if (mv_fill[page] != FILL_REQUIRED) fail("bench: a record that fails on a page that may be cached");
+      end else begin
+        mv_stale[page] = code_of(mv_vector[page], request.line) != request.old_code;
+        if (!mv_stale[page]) begin
+          mv_plan[page] = make_plan(cfg_core, page_number[page], mv_ovf[page], mv_vector[page], request.line,
+                                    request.old_code, request.new_code);
+          for (int k = mv_plan[page].span_start; k < mv_plan[page].span_end; k++)
+            mv_snapshot[page][k] = memory_read(stream_address(cfg_core, page_number[page], mv_ovf[page], k));
+          if (want == FAULT_READ && mv_plan[page].read_last >= mv_plan[page].read_first) begin
+            mv_fault[page] = FAULT_READ;
+            mv_fault_beat[page] = pick_beat(mv_plan[page].read_first, mv_plan[page].read_last, position);
+          end
+          if (want == FAULT_WRITE && mv_plan[page].write_last >= mv_plan[page].write_first) begin
+            mv_fault[page] = FAULT_WRITE;
+            mv_fault_beat[page] = pick_beat(mv_plan[page].write_first, mv_plan[page].write_last, position);
+          end
+          if (want == FAULT_VECTOR) mv_fault[page] = FAULT_VECTOR;
+          mv_window[page] = window_open(page);
+        end
+      end
+    end
+    if (mv_fault[page] != FAULT_NONE) mv_fault_resp[page] = rq_fault_resp[index % MAX_REQUESTS] % 4 == 3 ? RESP_DECERR : RESP_SLVERR;
+    if (mv_kind[page] == KIND_GROW && awaiting >= 8) mv_table_full[page] = 1;
+  endfunction
+
+  function automatic void next_move(int page, int when);
+    mv_active[page] = 0;
+    if (page_queue[page].size() > 0 && page_await[page] < 0) make_eligible(page, when);
+  endfunction
+
+  function automatic void accept_request(int index, int when);
+    int page;
+    page = rq_page[index % MAX_REQUESTS];
+    rq_state[index % MAX_REQUESTS] = RQ_ACCEPTED;
+    trace(page_number[page], $sformatf("accepted at %0d: request %0d", when, index));
+    page_queue[page].push_back(index);
+    if (page_queue[page].size() == 1 && page_await[page] < 0) make_eligible(page, when);
+  endfunction
+
+  // every AXI transaction of a move
+  function automatic void note_axi(int page, int id, string what);
+    int busy_pages;
+    int ids;
+    bit [15:0] seen;
+    if (!mv_started[page]) begin
+      mv_started[page] = 1;
+      rq_state[mv_request[page] % MAX_REQUESTS] = RQ_STARTED;
+      if (mv_table_full[page]) fail($sformatf("page %07h dispatched while 8 moves await the acknowledge", page_number[page]));
+      busy_pages = 0;
+      for (int other = 0; other < page_count; other++) begin
+        if (other != page && mv_active[other] && mv_started[other] && set_of(other) == set_of(page)) busy_pages++;
+      end
+      if (busy_pages >= 2) fail($sformatf("third page of set %02h in flight (%s of page %07h)", set_of(page), what,
+                                          page_number[page]));
+    end
+    if (mv_id[page] < 0) begin
+      for (int other = 0; other < page_count; other++) begin
+        if (other != page && mv_active[other] && mv_started[other] && mv_id[other] == id)
+          fail($sformatf("ID %0d used by pages %07h and %07h at once", id, page_number[page], page_number[other]));
+      end
+      mv_id[page] = id;
+    end else if (mv_id[page] != id) begin
+      fail($sformatf("%s of page %07h uses ID %0d, the move uses %0d", what, page_number[page], id, mv_id[page]));
+    end
+    seen = '0;
+    ids = 0;
+    for (int other = 0; other < page_count; other++) begin
+      if (mv_active[other] && mv_started[other] && mv_id[other] >= 0 && !seen[mv_id[other]]) begin
+        seen[mv_id[other]] = 1;
+        ids++;
+      end
+    end
+    if (ids > 2 * moves) fail($sformatf("%0d IDs in use, more than 2 x MOVES", ids));
+  endfunction
+
+  function automatic bit reads_complete(int page);
+    int count;
+    count = mv_plan[page].read_last - mv_plan[page].read_first + 1;
+    return mv_read_asked[page] == beat_range(mv_plan[page].read_first, mv_plan[page].read_last)
+        && mv_read_returned[page] == count && !mv_read_error[page];
+  endfunction
+
+  function automatic bit pending_write_overlaps(logic [39:0] address, int length);
+    for (int k = 0; k < MAX_BURSTS; k++) begin
+      if (wb_used[k] && wb_address[k][39:12] == address[39:12]
+          && wb_address[k][11:5] <= address[11:5] + 7'(length) && address[11:5] <= wb_address[k][11:5] + 7'(wb_length[k]))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void on_ar(logic [39:0] address, int length, int size, int burst, int id, int present, int when);
+    int page;
+    int region;
+    int beat;
+    int slot;
+    int latency;
+    request_t request;
+    if (length > 15) fail($sformatf("AR of %0d beats", length + 1));
+    if (size != 5 || burst != 1) fail($sformatf("AR size %0d burst %0d", size, burst));
+    if (address[4:0] != 0) fail($sformatf("AR address %010h not 32-byte aligned", address));
+    if (int'(address[11:0]) + 32 * (length + 1) > 4096) fail($sformatf("AR at %010h crosses 4 KB", address));
+    classify(address, page, region, beat);
+    if (page < 0) begin
+      fail($sformatf("AR at %010h outside every expected region", address));
+      return;
+    end
+    if (!mv_active[page]) begin
+      fail($sformatf("AR at %010h for page %07h, which has no move that may run", address, page_number[page]));
+      return;
+    end
+    note_axi(page, id, "AR");
+    trace(page_number[page], $sformatf("AR %010h length %0d ID %0d presented %0d", address, length + 1, id, present));
+    request = decode_request(rq_word[mv_request[page] % MAX_REQUESTS]);
+    if (region == REGION_RECORD) begin
+      if (beat != 0 || length != 1) fail($sformatf("record read at %010h is not the 2-beat fill", address));
+      if (mv_kind[page] == KIND_INVALIDATE) fail("an invalidate request read memory");
+      if (mv_fill[page] == FILL_FORBIDDEN) fail($sformatf("fill of page %07h, whose vector is cached", page_number[page]));
+      if (mv_fill_seen[page]) fail($sformatf("second fill for one move of page %07h", page_number[page]));
+      if (mv_first_ar[page] >= 0) fail("fill after the span read");
+      mv_fill_seen[page] = 1;
+      for (int other = 0; other < page_count; other++) begin
+        if (other != page && set_of(other) == set_of(page) && page_cache[other] == CACHED) page_cache[other] = MAYBE;
+      end
+    end else begin
+      if (mv_kind[page] != KIND_GROW || mv_window[page] < 0) begin
+        fail($sformatf("span read at %010h for a move of page %07h that reads no span", address, page_number[page]));
+        return;
+      end
+      if ((mv_fill[page] == FILL_REQUIRED || mv_fill_seen[page]) && mv_fill_edge[page] < 0)
+        fail($sformatf("span read of page %07h before its vector is known", page_number[page]));
+      if (mv_write_asked[page] != 0 || mv_vector_aw[page]) fail("span read after the write phase began");
+      for (int i = 0; i <= length; i++) begin
+        if (beat + i < mv_plan[page].read_first || beat + i > mv_plan[page].read_last)
+          fail($sformatf("read of stream beat %0d of page %07h, outside the span (beats %0d to %0d)", beat + i, page_number[page],
+                         mv_plan[page].read_first, mv_plan[page].read_last));
+        else if (mv_read_asked[page][beat + i]) fail($sformatf("stream beat %0d of page %07h read twice", beat + i, page_number[page]));
+        else mv_read_asked[page][beat + i] = 1;
+      end
+      if (region == REGION_HOME && beat + length >= cfg_core.home / 4) fail("home read past H");
+      if (region == REGION_OVF && beat + length - cfg_core.home / 4 > 127) fail("overflow read past the chunk");
+      if (mv_first_ar[page] < 0) begin
+        mv_first_ar[page] = present;
+        if (present < mv_start[page] + 1 + mv_config[page].hz_drain)
+          fail($sformatf("first span AR of page %07h at edge %0d, less than HZ_DRAIN after it could take its window at %0d",
+                         page_number[page], present, mv_start[page] + 1));
+        if (mv_fill_edge[page] >= 0 && present < mv_fill_edge[page] + 1 + mv_config[page].hz_drain)
+          fail($sformatf("first span AR of page %07h at edge %0d, less than HZ_DRAIN after its fill at %0d",
+                         page_number[page], present, mv_fill_edge[page]));
+        window_first_ar(mv_window[page], present);
+      end
+    end
+    if (pending_write_overlaps(address, length)) fail($sformatf("AR at %010h overtakes a write not yet acknowledged", address));
+
+    slot = -1;
+    for (int k = 0; k < MAX_BURSTS; k++) begin
+      if (!rb_used[k]) begin
+        slot = k;
+        break;
+      end
+    end
+    if (slot < 0) begin
+      fail("bench: read burst pool full");
+      return;
+    end
+    latency = random_range(read_latency_low, read_latency_high);
+    rb_used[slot] = 1;
+    rb_address[slot] = address;
+    rb_length[slot] = length;
+    rb_id[slot] = id;
+    rb_page[slot] = page;
+    rb_region[slot] = region;
+    rb_next[slot] = 0;
+    rb_ready[slot] = when + latency;
+    for (int i = 0; i < 16; i++) begin
+      rb_resp[slot][i] = RESP_OKAY;
+      if (region == REGION_RECORD && mv_fault[page] == FAULT_FILL && i == mv_fault_beat[page]) rb_resp[slot][i] = mv_fault_resp[page];
+      if (region != REGION_RECORD && mv_fault[page] == FAULT_READ && beat + i == mv_fault_beat[page]) rb_resp[slot][i] = mv_fault_resp[page];
+    end
+    read_queue[id].push_back(slot);
+    mv_outstanding[page]++;
+    id_busy[id]++;
+  endfunction
+
+  function automatic void on_r_beat(int slot, int beat, logic [1:0] resp, int when);
+    int page;
+    page = rb_page[slot];
+    r_beats++;
+    if (!mv_active[page]) return;
+    if (rb_region[slot] == REGION_RECORD) begin
+      mv_fill_beats[page]++;
+      if (resp != RESP_OKAY || !mv_record_legal[page]) mv_fill_bad[page] = 1;
+      if (beat == rb_length[slot]) begin
+        mv_fill_edge[page] = when;
+        if (mv_window[page] >= 0) begin
+          win_fill_edge[mv_window[page]] = when;
+          if (win_first_one[mv_window[page]] <= when)
+            fail($sformatf("lookup at edge %0d answered 1 for page %07h before its vector was known at %0d",
+                           win_first_one[mv_window[page]], page_number[page], when));
+        end
+      end
+    end else begin
+      mv_read_returned[page]++;
+      mv_read_last_edge[page] = when;
+      if (resp != RESP_OKAY) mv_read_error[page] = 1;
+    end
+    if (beat == rb_length[slot]) begin
+      mv_outstanding[page]--;
+      id_busy[rb_id[slot]]--;
+    end
+  endfunction
+
+  function automatic void on_aw(logic [39:0] address, int length, int size, int burst, int id, int when);
+    int page;
+    int region;
+    int beat;
+    int slot;
+    if (length > 15) fail($sformatf("AW of %0d beats", length + 1));
+    if (size != 5 || burst != 1) fail($sformatf("AW size %0d burst %0d", size, burst));
+    if (address[4:0] != 0) fail($sformatf("AW address %010h not 32-byte aligned", address));
+    if (int'(address[11:0]) + 32 * (length + 1) > 4096) fail($sformatf("AW at %010h crosses 4 KB", address));
+    classify(address, page, region, beat);
+    slot = -1;
+    for (int k = 0; k < MAX_BURSTS; k++) begin
+      if (!wb_used[k]) begin
+        slot = k;
+        break;
+      end
+    end
+    if (slot < 0) begin
+      fail("bench: write burst pool full");
+      return;
+    end
+    wb_used[slot] = 1;
+    wb_address[slot] = address;
+    wb_length[slot] = length;
+    wb_id[slot] = id;
+    wb_page[slot] = page;
+    wb_region[slot] = region;
+    wb_got[slot] = 0;
+    wb_ready[slot] = -1;
+    wb_resp[slot] = RESP_OKAY;
+    w_order.push_back(slot);
+    b_queue[id].push_back(slot);
+    id_busy[id]++;
+    if (page < 0) begin
+      fail($sformatf("AW at %010h outside every expected region", address));
+    end else if (!mv_active[page]) begin
+      fail($sformatf("AW at %010h for page %07h, which has no move that may run", address, page_number[page]));
+      wb_page[slot] = -1;
+    end else begin
+      note_axi(page, id, "AW");
+      trace(page_number[page], $sformatf("AW %010h length %0d ID %0d", address, length + 1, id));
+      mv_outstanding[page]++;
+      if (mv_kind[page] != KIND_GROW || mv_window[page] < 0) fail($sformatf("write for a move of page %07h that writes nothing", page_number[page]));
+      else if (mv_read_error[page]) fail($sformatf("write of page %07h after a read error", page_number[page]));
+      else if (mv_plan[page].read_last >= mv_plan[page].read_first && !reads_complete(page))
+        fail($sformatf("AW of page %07h before every span read beat arrived", page_number[page]));
+      if (region == REGION_RECORD) begin
+        if (beat != 0 || length != 0) fail($sformatf("record write at %010h is not the 1-beat vector write", address));
+        if (mv_vector_aw[page]) fail("second vector write");
+        if (mv_write_asked[page] != beat_range(mv_plan[page].write_first, mv_plan[page].write_last))
+          fail($sformatf("vector AW of page %07h before every span AW", page_number[page]));
+        mv_vector_aw[page] = 1;
+        if (mv_fault[page] == FAULT_VECTOR) wb_resp[slot] = mv_fault_resp[page];
+      end else begin
+        if (mv_vector_aw[page]) fail("span AW after the vector AW");
+        for (int i = 0; i <= length; i++) begin
+          if (beat + i < mv_plan[page].write_first || beat + i > mv_plan[page].write_last)
+            fail($sformatf("write of stream beat %0d of page %07h, outside the new span", beat + i, page_number[page]));
+          else if (mv_write_asked[page][beat + i]) fail($sformatf("stream beat %0d of page %07h written twice", beat + i, page_number[page]));
+          else mv_write_asked[page][beat + i] = 1;
+          if (mv_fault[page] == FAULT_WRITE && beat + i == mv_fault_beat[page]) wb_resp[slot] = mv_fault_resp[page];
+        end
+        if (region == REGION_HOME && beat + length >= cfg_core.home / 4) fail("home write past H");
+      end
+    end
+    while (early_data.size() > 0 && wb_got[slot] <= wb_length[slot]) begin
+      w_assign(slot, early_data.pop_front(), early_strobe.pop_front(), early_last.pop_front(), early_edge.pop_front());
+    end
+  endfunction
+
+  function automatic void w_assign(int slot, logic [255:0] data, logic [31:0] strobe, bit last, int when);
+    int page;
+    int beat;
+    int region;
+    int index;
+    logic [31:0] expected;
+    logic [63:0] want;
+    index = wb_got[slot];
+    wb_data[slot][index] = data;
+    wb_strobe[slot][index] = strobe;
+    wb_got[slot]++;
+    if (last != (index == wb_length[slot])) fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", last, index, wb_length[slot] + 1));
+    if (wb_got[slot] == wb_length[slot] + 1) begin
+      void'(w_order.pop_front());
+      wb_ready[slot] = when + random_range(b_delay_low, b_delay_high);
+    end
+    page = wb_page[slot];
+    if (page < 0 || !mv_active[page]) return;
+    if (when <= mv_read_last_edge[page]) fail($sformatf("W beat of page %07h before the last span read beat", page_number[page]));
+    if (wb_region[slot] == REGION_RECORD) begin
+      if (strobe != '1) fail($sformatf("vector write of page %07h with WSTRB %08h", page_number[page], strobe));
+      if (data != mv_plan[page].new_vector)
+        fail($sformatf("vector write of page %07h carries %064h, expected %064h", page_number[page], data, mv_plan[page].new_vector));
+      mv_vector_w[page] = 1;
+      window_dropped(mv_window[page], when);
+    end else begin
+      classify(wb_address[slot] + 40'(32 * index), page, region, beat);
+      if (page != wb_page[slot]) return;
+      expected = write_strobe(mv_plan[page], beat);
+      if (strobe != expected)
+        fail($sformatf("write of stream beat %0d of page %07h with WSTRB %08h, expected %08h", beat, page_number[page], strobe, expected));
+      for (int lane = 0; lane < 4; lane++) begin
+        if (expected[8 * lane]) begin
+          want = mv_snapshot[page][4 * beat + lane - mv_plan[page].growth];
+          if (data[64 * lane +: 64] != want)
+            fail($sformatf("sector %0d of page %07h written %016h, expected %016h", 4 * beat + lane, page_number[page],
+                           data[64 * lane +: 64], want));
+        end
+      end
+      mv_write_data[page][beat] = 1;
+    end
+  endfunction
+
+  function automatic void on_w(logic [255:0] data, logic [31:0] strobe, bit last, int when);
+    w_beats++;
+    if (w_order.size() > 0) begin
+      w_assign(w_order[0], data, strobe, last, when);
+    end else begin
+      early_data.push_back(data);
+      early_strobe.push_back(strobe);
+      early_last.push_back(last);
+      early_edge.push_back(when);
+      if (early_data.size() > 64) fail("more than 64 W beats ahead of their AW");
+    end
+  endfunction
+
+  function automatic void on_b(int slot, int when);
+    int page;
+    logic [39:0] address;
+    logic [63:0] word;
+    page = wb_page[slot];
+    if (wb_resp[slot] == RESP_OKAY) begin
+      for (int index = 0; index <= wb_length[slot]; index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          address = wb_address[slot] + 40'(32 * index + 8 * lane);
+          word = memory_read(address);
+          for (int b = 0; b < 8; b++) begin
+            if (wb_strobe[slot][index][8 * lane + b]) word[8 * b +: 8] = wb_data[slot][index][64 * lane + 8 * b +: 8];
+          end
+          if (wb_strobe[slot][index][8 * lane +: 8] != 0) memory[address[39:3]] = word;
+        end
+      end
+    end
+    id_busy[wb_id[slot]]--;
+    wb_used[slot] = 0;
+    if (page < 0 || !mv_active[page]) return;
+    mv_outstanding[page]--;
+    if (wb_region[slot] == REGION_RECORD) begin
+      mv_vector_b[page] = 1;
+      if (wb_resp[slot] != RESP_OKAY) mv_vector_error[page] = 1;
+    end else begin
+      mv_write_acked[page] += wb_length[slot] + 1;
+      if (wb_resp[slot] != RESP_OKAY) mv_write_error[page] = 1;
+    end
+  endfunction
+
+  // the expected memory of a move that ended OK
+  function automatic void shadow_apply(int page);
+    plan_t plan;
+    logic [39:0] address;
+    plan = mv_plan[page];
+    for (int k = plan.span_start; k < plan.span_end; k++) begin
+      address = stream_address(mv_config[page], page_number[page], mv_ovf[page], k + plan.growth);
+      shadow[address[39:3]] = mv_snapshot[page][k];
+    end
+    address = mv_config[page].meta_base + {6'd0, page_number[page], 6'd0};
+    for (int i = 0; i < 4; i++) shadow[address[39:3] + 37'(i)] = plan.new_vector[64 * i +: 64];
+  endfunction
+
+  function automatic void shadow_resync(int page);
+    logic [39:0] address;
+    for (int i = 0; i < 512; i++) begin
+      address = {page_number[page], 12'd0} + 40'(8 * i);
+      if (memory.exists(address[39:3])) shadow[address[39:3]] = memory[address[39:3]];
+      address = cfg_core.ovf_base + {16'd0, page_ovf[page], 12'd0} + 40'(8 * i);
+      if (memory.exists(address[39:3])) shadow[address[39:3]] = memory[address[39:3]];
+    end
+    for (int i = 0; i < 8; i++) begin
+      address = record_address(page) + 40'(8 * i);
+      if (memory.exists(address[39:3])) shadow[address[39:3]] = memory[address[39:3]];
+    end
+  endfunction
+
+  function automatic void on_completion(int id, int status, int when);
+    int index;
+    int page;
+    int expected;
+    bit allowed;
+    request_t request;
+    completions++;
+    last_progress = when;
+    cpl_edge_log.push_back(when);
+    cpl_beat_log.push_back(r_beats + w_beats);
+    index = id_request[id];
+    if (index < 0 || rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) begin
+      fail($sformatf("completion with ID %02h, which no outstanding request has", id));
+      return;
+    end
+    page = rq_page[index % MAX_REQUESTS];
+    request = decode_request(rq_word[index % MAX_REQUESTS]);
+    trace(page_number[page], $sformatf("completion at %0d: request %0d status %0d", when, index, status));
+    if (page_queue[page].size() == 0 || page_queue[page][0] != index || !mv_active[page] || mv_request[page] != index) begin
+      fail($sformatf("completion of request %02h of page %07h out of order, or before it could be dispatched", id, page_number[page]));
+      return;
+    end
+    if (mv_table_full[page] && mv_kind[page] == KIND_GROW)
+      fail($sformatf("page %07h completed while 8 moves await the acknowledge", page_number[page]));
+    if (mv_outstanding[page] != 0) fail($sformatf("completion of page %07h with %0d AXI transactions open", page_number[page], mv_outstanding[page]));
+    if (mv_fill_seen[page] && mv_fill_edge[page] < 0) fail("completion before the fill returned");
+
+    allowed = 0;
+    expected = STATUS_OK;
+    case (mv_kind[page])
+      KIND_INVALIDATE: begin
+        expected = STATUS_OK;
+        if (mv_started[page]) fail("an invalidate request made an AXI access");
+        allowed = status == STATUS_OK;
+      end
+      KIND_STATIC: begin
+        expected = STATUS_REQUEST;
+        allowed = status == STATUS_REQUEST || (status == STATUS_RECORD && mv_fill_seen[page] && mv_fill_bad[page]);
+      end
+      default: begin
+        if (mv_fill[page] == FILL_REQUIRED && !mv_fill_seen[page]) fail($sformatf("move of page %07h never read its record", page_number[page]));
+        if (mv_fill_seen[page] && mv_fill_bad[page]) expected = STATUS_RECORD;
+        else if (mv_stale[page]) expected = STATUS_REQUEST;
+        else if (mv_read_error[page]) expected = STATUS_BUS;
+        else begin
+          if (mv_plan[page].read_last >= mv_plan[page].read_first && !reads_complete(page))
+            fail($sformatf("page %07h completed without its whole span read", page_number[page]));
+          if (mv_write_data[page] != beat_range(mv_plan[page].write_first, mv_plan[page].write_last)
+              || mv_write_acked[page] != mask_count(mv_write_data[page]))
+            fail($sformatf("page %07h completed without its whole span written and acknowledged", page_number[page]));
+          if (mv_write_error[page]) begin
+            expected = STATUS_BUS;
+            if (mv_vector_aw[page] && !(mv_vector_w[page] && mv_vector_b[page])) fail("vector write unfinished at completion");
+          end else begin
+            if (!(mv_vector_aw[page] && mv_vector_w[page] && mv_vector_b[page]))
+              fail($sformatf("page %07h completed without its vector write", page_number[page]));
+            expected = mv_vector_error[page] ? STATUS_BUS : STATUS_OK;
+          end
+        end
+        allowed = status == expected;
+      end
+    endcase
+    if (!allowed)
+      fail($sformatf("request %02h of page %07h completed with status %0d, expected %0d", id, page_number[page], status, expected));
+    if (rq_expected[index % MAX_REQUESTS] >= 0 && status != rq_expected[index % MAX_REQUESTS])
+      fail($sformatf("request %02h completed with status %0d, the model gives %0d", id, status, rq_expected[index % MAX_REQUESTS]));
+
+    // the windows of a move without a vector write drop here
+    // a record retired after the vector write may already serve another page
+    if (mv_window[page] >= 0 && win_used[mv_window[page]] && win_page[mv_window[page]] == page)
+      window_dropped(mv_window[page], when);
+
+    // cache state
+    case (mv_kind[page])
+      KIND_INVALIDATE: page_cache[page] = UNCACHED;
+      KIND_STATIC: begin
+        if (request.op == OP_INVALIDATE && page_cache[page] == CACHED) page_cache[page] = MAYBE;
+        if (mv_fill_seen[page]) page_cache[page] = mv_fill_bad[page] ? UNCACHED : MAYBE;
+      end
+      default: begin
+        if (mv_fill_seen[page]) page_cache[page] = mv_fill_bad[page] ? UNCACHED : CACHED;
+        if (mv_write_error[page] || mv_vector_error[page]) page_cache[page] = UNCACHED;
+      end
+    endcase
+
+    if (status == STATUS_OK && mv_kind[page] == KIND_GROW) shadow_apply(page);
+    if (mv_write_error[page] || mv_vector_error[page]) shadow_resync(page);
+
+    rq_status[index % MAX_REQUESTS] = status;
+    rq_state[index % MAX_REQUESTS] = RQ_COMPLETED;
+    void'(page_queue[page].pop_front());
+    if (status == STATUS_OK) completed_ok++;
+    else completed_failed++;
+    if (status == STATUS_OK && request.op == OP_GROW) begin
+      page_await[page] = index;
+      awaiting++;
+      if (awaiting > 8) fail("more than 8 moves await the written acknowledge");
+      if (ack_auto) begin
+        ack_queue_request.push_back(index);
+        ack_queue_id.push_back(request.id);
+        ack_queue_edge.push_back(when + random_range(ack_delay_low, ack_delay_high));
+      end
+    end else begin
+      id_request[id] = -1;
+      rq_state[index % MAX_REQUESTS] = RQ_DONE;
+      outstanding_requests--;
+    end
+    next_move(page, when);
+  endfunction
+
+  // the compressor writes the grown line, then acknowledges
+  function automatic void written(int index, int when);
+    int page;
+    request_t request;
+    logic [255:0] vector;
+    int start;
+    logic [39:0] address;
+    page = rq_page[index % MAX_REQUESTS];
+    request = decode_request(rq_word[index % MAX_REQUESTS]);
+    if (page_await[page] != index) return;
+    vector = read_vector(page);
+    start = offset_of(vector, request.line);
+    for (int k = start; k < start + code_of(vector, request.line); k++) begin
+      address = stream_address(cfg_core, page_number[page], page_ovf[page], k);
+      poke(address, grown_sector(page_number[page], request.id, k));
+    end
+    page_await[page] = -1;
+    awaiting--;
+    for (int other = 0; other < page_count; other++) mv_table_full[other] = 0;
+    id_request[request.id] = -1;
+    rq_state[index % MAX_REQUESTS] = RQ_DONE;
+    outstanding_requests--;
+    if (page_queue[page].size() > 0) make_eligible(page, when);
+  endfunction
+
+  // core reset: everything in flight is lost
+  function automatic void scoreboard_reset(bit with_slave);
+    for (int page = 0; page < page_count; page++) begin
+      foreach (page_queue[page][i]) begin
+        id_request[decode_request(rq_word[page_queue[page][i] % MAX_REQUESTS]).id] = -1;
+        rq_state[page_queue[page][i] % MAX_REQUESTS] = RQ_DONE;
+      end
+      if (page_await[page] >= 0) begin
+        id_request[decode_request(rq_word[page_await[page] % MAX_REQUESTS]).id] = -1;
+        rq_state[page_await[page] % MAX_REQUESTS] = RQ_DONE;
+      end
+      if (mv_active[page] && (mv_started[page] || mv_kind[page] != KIND_INVALIDATE)) shadow_resync(page);
+      page_queue[page].delete();
+      page_await[page] = -1;
+      mv_active[page] = 0;
+      page_cache[page] = UNCACHED;
+      page_synced[page] = 0;
+    end
+    foreach (send_queue[i]) begin
+      id_request[decode_request(rq_word[send_queue[i] % MAX_REQUESTS]).id] = -1;
+      rq_state[send_queue[i] % MAX_REQUESTS] = RQ_DONE;
+    end
+    if (offer >= 0) begin
+      id_request[decode_request(rq_word[offer % MAX_REQUESTS]).id] = -1;
+      rq_state[offer % MAX_REQUESTS] = RQ_DONE;
+    end
+    send_queue.delete();
+    offer = -1;
+    outstanding_requests = 0;
+    awaiting = 0;
+    ack_queue_request.delete();
+    ack_queue_id.delete();
+    ack_queue_edge.delete();
+    for (int k = 0; k < MAX_WINDOWS; k++) win_used[k] = 0;
+    completed_ok = 0;
+    completed_failed = 0;
+    if (with_slave) slave_reset();
+  endfunction
+
+  function automatic void slave_reset();
+    for (int k = 0; k < MAX_BURSTS; k++) begin
+      if (wb_used[k] && wb_page[k] >= 0) shadow_resync(wb_page[k]);
+      rb_used[k] = 0;
+      wb_used[k] = 0;
+    end
+    for (int id = 0; id < 16; id++) begin
+      read_queue[id].delete();
+      b_queue[id].delete();
+      id_busy[id] = 0;
+    end
+    w_order.delete();
+    early_data.delete();
+    early_strobe.delete();
+    early_last.delete();
+    early_edge.delete();
+    r_current = -1;
+    ar_holding = 0;
+    aw_holding = 0;
+    w_holding = 0;
+  endfunction
+
+  function automatic bit slave_idle();
+    for (int k = 0; k < MAX_BURSTS; k++) if (rb_used[k] || wb_used[k]) return 0;
+    return early_data.size() == 0;
+  endfunction
+
+  // per-when work of the core side, at the falling when between when cyc and when cyc + 1
+  function automatic void drive_core_idle();
+    req_valid = 0;
+    req_written_valid = 0;
+    axi_rvalid = 0;
+    axi_bvalid = 0;
+    axi_arready = chance(50);
+    axi_awready = chance(50);
+    axi_wready = chance(50);
+  endfunction
+
+  function automatic void check_core_reset_outputs();
+    if (req_ready !== 1'b0 || cpl_valid !== 1'b0) fail("req_ready or cpl_valid not 0 in core reset");
+    if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) fail("AXI valid not 0 in core reset");
+    if (axi_rready !== 1'b0 || axi_bready !== 1'b0) fail("RREADY or BREADY not 0 in core reset");
+  endfunction
+
+  function automatic void check_core_outputs();
+    if ($isunknown({req_ready, cpl_valid, hz_rd_block, hz_wr_block, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready,
+                    axi_bready}))
+      fail("unknown control output");
+    if (axi_rready !== 1'b1 || axi_bready !== 1'b1) fail("RREADY or BREADY low outside reset");
+    if (cpl_valid === 1'b1 && $isunknown({cpl_id, cpl_status})) fail("unknown completion");
+    if (axi_arvalid === 1'b1 && $isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst})) fail("unknown AR");
+    if (axi_awvalid === 1'b1 && $isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst})) fail("unknown AW");
+    if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast})) fail("unknown W");
+  endfunction
+
+  function automatic void check_lookups(int now);
+    logic answer;
+    int sample;
+    sample = now - 1;
+    for (int port = 0; port < 2; port++) begin
+      answer = port ? hz_wr_block : hz_rd_block;
+      if (core_in_reset(now)) begin
+        if (answer !== 1'b1) fail($sformatf("%s block not 1 in core reset", port ? "write" : "read"));
+      end else if (core_in_reset(sample)) begin
+        if (lk_valid[port][sample % 16] && answer !== 1'b1) fail("lookup sampled in core reset not answered 1");
+      end else if (!lk_valid[port][sample % 16]) begin
+        if (answer !== 1'b0) fail($sformatf("%s block 1 with no lookup at edge %0d", port ? "write" : "read", sample));
+      end else begin
+        judge_lookup(port, sample, lk_block[port][sample % 16], answer);
+      end
+    end
+  endfunction
+
+  function automatic logic [33:0] pick_block(int port);
+    int k;
+    int tries;
+    int page;
+    plan_t plan;
+    if (lookup_mode == 1 && lookup_targets.size() > 0) begin
+      lookup_target_next[port] = (lookup_target_next[port] + 1 + port) % lookup_targets.size();
+      return lookup_targets[lookup_target_next[port]];
+    end
+    if (chance(75)) begin
+      for (tries = 0; tries < 4; tries++) begin
+        k = random_below(MAX_WINDOWS);
+        if (!win_used[k]) continue;
+        plan = win_plan[k];
+        if (plan.home_valid && (!plan.ovf_valid || chance(50)))
+          return plan.home_first + 34'(random_range(-1, int'(plan.home_last - plan.home_first) + 1));
+        if (plan.ovf_valid) return plan.ovf_first + 34'(random_range(-1, int'(plan.ovf_last - plan.ovf_first) + 1));
+      end
+    end
+    if (page_count == 0) return 34'(random_word());
+    page = random_below(page_count);
+    if (chance(10)) return record_address(page) >> 6;
+    if (chance(30)) return {cfg_core.ovf_base[39:12] + {16'd0, page_ovf[page]}, 6'(random_word())};
+    return {page_number[page], 6'(random_word())};
+  endfunction
+
+  function automatic void drive_lookups(int now);
+    logic [33:0] block;
+    for (int port = 0; port < 2; port++) begin
+      lk_valid[port][(now + 1) % 16] = 0;
+      if (chance(lookup_rate)) begin
+        block = pick_block(port);
+        lk_valid[port][(now + 1) % 16] = 1;
+        lk_block[port][(now + 1) % 16] = block;
+        if (port == 0) hz_rd_addr = {block, 6'(random_word())};
+        else hz_wr_addr = {block, 6'(random_word())};
+      end
+    end
+    hz_rd_valid = lk_valid[0][(now + 1) % 16];
+    hz_wr_valid = lk_valid[1][(now + 1) % 16];
+  endfunction
+
+  function automatic void r_channel(int now);
+    int choice;
+    int count;
+    int slot;
+    int beat;
+    logic [39:0] address;
+    axi_rvalid = 0;
+    if (r_gap_percent > 0 && chance(r_gap_percent)) return;
+    choice = -1;
+    if (r_current >= 0 && rb_used[r_current] && read_queue[rb_id[r_current]].size() > 0
+        && read_queue[rb_id[r_current]][0] == r_current && (!interleave || chance(50)))
+      choice = r_current;
+    if (choice < 0) begin
+      count = 0;
+      for (int id = 0; id < 16; id++) begin
+        if (read_queue[id].size() == 0 || rb_ready[read_queue[id][0]] > now + 1) continue;
+        slot = read_queue[id][0];
+        if (interleave) begin
+          count++;
+          if (random_below(count) == 0) choice = slot;
+        end else if (choice < 0 || rb_ready[slot] < rb_ready[choice]) begin
+          choice = slot;
+        end
+      end
+    end
+    if (choice < 0 || rb_ready[choice] > now + 1) return;
+    slot = choice;
+    r_current = slot;
+    beat = rb_next[slot];
+    address = rb_address[slot] + 40'(32 * beat);
+    axi_rvalid = 1;
+    axi_rid = 4'(rb_id[slot]);
+    axi_rdata = memory_beat(address);
+    axi_rresp = rb_resp[slot][beat];
+    axi_rlast = beat == rb_length[slot];
+    on_r_beat(slot, beat, rb_resp[slot][beat], now + 1);
+    rb_next[slot]++;
+    if (beat == rb_length[slot]) begin
+      void'(read_queue[rb_id[slot]].pop_front());
+      rb_used[slot] = 0;
+      r_current = -1;
+    end
+  endfunction
+
+  function automatic void b_channel(int now);
+    int choice;
+    int count;
+    int slot;
+    axi_bvalid = 0;
+    choice = -1;
+    count = 0;
+    for (int id = 0; id < 16; id++) begin
+      if (b_queue[id].size() == 0) continue;
+      slot = b_queue[id][0];
+      if (wb_ready[slot] < 0 || wb_ready[slot] > now + 1) continue;
+      if (reorder_b) begin
+        count++;
+        if (random_below(count) == 0) choice = slot;
+      end else if (choice < 0 || wb_ready[slot] < wb_ready[choice]) begin
+        choice = slot;
+      end
+    end
+    if (choice < 0) return;
+    axi_bvalid = 1;
+    axi_bid = 4'(wb_id[choice]);
+    axi_bresp = wb_resp[choice];
+    void'(b_queue[wb_id[choice]].pop_front());
+    on_b(choice, now + 1);
+  endfunction
+
+  function automatic void ar_channel(int now);
+    logic [55:0] payload;
+    bit ready;
+    payload = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst[0]};
+    if (axi_arvalid === 1'b1) begin
+      if (ar_holding && payload != ar_held) fail("AR payload changed before its handshake");
+      if (!ar_holding) ar_present = now + 1;
+      ready = chance(ar_ready_percent);
+      axi_arready = ready;
+      if (ready) begin
+        on_ar(axi_araddr, int'(axi_arlen), int'(axi_arsize), int'(axi_arburst), int'(axi_arid), ar_present, now + 1);
+        ar_holding = 0;
+      end else begin
+        ar_holding = 1;
+        ar_held = payload;
+      end
+    end else begin
+      if (ar_holding) fail("ARVALID dropped before its handshake");
+      ar_holding = 0;
+      axi_arready = chance(ar_ready_percent);
+    end
+  endfunction
+
+  function automatic void aw_channel(int now);
+    logic [55:0] payload;
+    bit ready;
+    payload = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst[0]};
+    if (axi_awvalid === 1'b1) begin
+      if (aw_holding && payload != aw_held) fail("AW payload changed before its handshake");
+      ready = chance(aw_ready_percent);
+      axi_awready = ready;
+      if (ready) begin
+        on_aw(axi_awaddr, int'(axi_awlen), int'(axi_awsize), int'(axi_awburst), int'(axi_awid), now + 1);
+        aw_holding = 0;
+      end else begin
+        aw_holding = 1;
+        aw_held = payload;
+      end
+    end else begin
+      if (aw_holding) fail("AWVALID dropped before its handshake");
+      aw_holding = 0;
+      axi_awready = chance(aw_ready_percent);
+    end
+  endfunction
+
+  function automatic void w_channel(int now);
+    logic [288:0] payload;
+    bit ready;
+    payload = {axi_wdata, axi_wstrb, axi_wlast};
+    if (axi_wvalid === 1'b1) begin
+      if (w_holding && payload != w_held) fail("W payload changed before its handshake");
+      ready = chance(w_ready_percent);
+      axi_wready = ready;
+      if (ready) begin
+        on_w(axi_wdata, axi_wstrb, axi_wlast, now + 1);
+        w_holding = 0;
+      end else begin
+        w_holding = 1;
+        w_held = payload;
+      end
+    end else begin
+      if (w_holding) fail("WVALID dropped before its handshake");
+      w_holding = 0;
+      axi_wready = chance(w_ready_percent);
+    end
+  endfunction
+
+  function automatic void drive_requests(int now);
+    if (offer < 0 && send_queue.size() > 0) offer = send_queue.pop_front();
+    req_valid = offer >= 0;
+    if (offer < 0) return;
+    req_data = rq_word[offer % MAX_REQUESTS];
+    if (req_ready === 1'b1) begin
+      accept_request(offer, now + 1);
+      offer = -1;
+    end
+  endfunction
+
+  function automatic void drive_acks(int now);
+    req_written_valid = 0;
+    if (ack_queue_edge.size() == 0 || ack_queue_edge[0] > now + 1) return;
+    req_written_valid = 1;
+    req_written_id = 8'(ack_queue_id[0]);
+    if (ack_queue_request[0] >= 0) written(ack_queue_request[0], now + 1);
+    void'(ack_queue_request.pop_front());
+    void'(ack_queue_id.pop_front());
+    void'(ack_queue_edge.pop_front());
+  endfunction
+
+  bit core_started = 0;
+
+  always @(negedge clk) begin
+    int now;
+    now = cyc;
+    if (core_in_reset(now) && core_seen_reset) begin
+      core_started = 1;
+      check_core_reset_outputs();
+      check_lookups(now);
+      drive_core_idle();
+      drive_lookups(now);
+    end else if (!rst_n || !core_started) begin
+      drive_core_idle();
+      drive_lookups(now);
+    end else begin
+      check_core_outputs();
+      check_lookups(now);
+      retire_windows(now);
+      if (cpl_valid === 1'b1) on_completion(int'(cpl_id), int'(cpl_status), now);
+      r_channel(now);
+      b_channel(now);
+      ar_channel(now);
+      aw_channel(now);
+      w_channel(now);
+      drive_requests(now);
+      drive_acks(now);
+      drive_lookups(now);
+      if (outstanding_requests > 0 && now - last_progress > 20000) begin
+        fail("no completion for 20000 cycles with requests outstanding");
+        last_progress = now;
+      end
+    end
+  end
+
+  // register port: one transfer at a time, posted by the test
+  bit reg_cmd_valid = 0;
+  bit reg_cmd_write;
+  logic [15:0] reg_cmd_address;
+  logic [31:0] reg_cmd_data;
+  logic [31:0] reg_cmd_result;
+  bit reg_cmd_aborted;
+  int reg_cmd_done = 0;
+  int reg_busy = 0;
+  int reg_first = 0;
+  bit reg_started = 0;
+
+  function automatic void reg_start(int now);
+    reg_req = 1;
+    reg_we = reg_cmd_write;
+    reg_addr = reg_cmd_address;
+    reg_wdata = reg_cmd_data;
+    reg_busy = 1;
+    reg_first = now + 1;
+    reg_cmd_valid = 0;
+  endfunction
+
+  function automatic void reg_abort();
+    if (reg_busy) begin
+      reg_busy = 0;
+      reg_cmd_aborted = 1;
+      reg_cmd_done++;
+    end
+    reg_req = 0;
+  endfunction
+
+  always @(negedge reg_clk) begin
+    int now;
+    now = reg_cyc;
+    if (reg_in_reset(now) && reg_seen_reset) begin
+      reg_started = 1;
+      if (reg_ack !== 1'b0) fail("reg_ack not 0 in register reset");
+      reg_abort();
+      if (reg_release == 2 && reg_rst_n && reg_cmd_valid) reg_start(now);
+    end else if (!reg_rst_n || !reg_started) begin
+      reg_abort();
+    end else if (reg_busy) begin
+      if ($isunknown(reg_ack)) fail("unknown reg_ack");
+      if (reg_ack === 1'b1) begin
+        if (now - reg_first < 2 || now - reg_first > 4)
+          fail($sformatf("reg_ack %0d cycles after the request was sampled", now - reg_first));
+        reg_cmd_result = reg_rdata;
+        if (reg_cmd_write) rf_write(reg_cmd_address, reg_cmd_data);
+        reg_req = 0;
+        reg_busy = 0;
+        reg_cmd_aborted = 0;
+        reg_cmd_done++;
+      end else if (now - reg_first > 4) begin
+        fail($sformatf("no reg_ack for the transfer at %04h", reg_cmd_address));
+        reg_abort();
+      end
+    end else begin
+      if (reg_ack !== 1'b0) fail("reg_ack without a transfer, or longer than one cycle");
+      if (reg_cmd_valid) reg_start(now);
+    end
+  end
+
+  task automatic reg_transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] result,
+                              output bit aborted);
+    int target;
+    target = reg_cmd_done + 1;
+    reg_cmd_write = write;
+    reg_cmd_address = address;
+    reg_cmd_data = data;
+    reg_cmd_valid = 1;
+    wait (reg_cmd_done >= target);
+    result = reg_cmd_result;
+    aborted = reg_cmd_aborted;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] result;
+    bit aborted;
+    reg_transfer(1, address, data, result, aborted);
+    if (aborted) fail($sformatf("write of %04h cut by a reset", address));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit aborted;
+    reg_transfer(0, address, 0, data, aborted);
+    if (aborted) fail($sformatf("read of %04h cut by a reset", address));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address);
+    logic [31:0] data;
+    logic [31:0] mask;
+    reg_read(address, data);
+    mask = rf_mask(address);
+    if ((data & mask) !== (rf_expected(address) & mask))
+      fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", address, data, rf_expected(address), mask));
+  endtask
+
+  task automatic reg_expect_value(logic [15:0] address, logic [31:0] value, logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("register %04h reads %08h, expected %08h", address, data, value));
+  endtask
+
+  // test steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_reg_cycles(int count);
+    repeat (count) @(negedge reg_clk);
+  endtask
+
+  function automatic bit all_done();
+    return send_queue.size() == 0 && offer < 0 && outstanding_requests == 0 && slave_idle() && ack_queue_edge.size() == 0;
+  endfunction
+
+  task automatic drain();
+    int limit;
+    limit = cyc + 60000;
+    while (!all_done() && cyc < limit) @(negedge clk);
+    if (!all_done()) fail($sformatf("traffic did not drain (%0d requests outstanding)", outstanding_requests));
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_dispatched();
+    int limit;
+    bit pending;
+    limit = cyc + 20000;
+    do begin
+      @(negedge clk);
+      pending = send_queue.size() > 0 || offer >= 0;
+      for (int page = 0; page < page_count; page++) begin
+        if (page_queue[page].size() > 0 && !(mv_active[page] && mv_started[page] && page_queue[page].size() == 1)) pending = 1;
+      end
+    end while (pending && cyc < limit);
+    if (pending) fail("requests were not all dispatched");
+  endtask
+
+  function automatic int free_id();
+    int id;
+    for (int tries = 0; tries < 1024; tries++) begin
+      id = random_below(256);
+      if (id_request[id] < 0) return id;
+    end
+    for (id = 0; id < 256; id++) if (id_request[id] < 0) return id;
+    return -1;
+  endfunction
+
+  function automatic int post(int page, int line, int new_code, int old_code, int op, logic [43:0] rsvd, int fault,
+                              int resp);
+    int index;
+    int id;
+    index = request_count;
+    request_count++;
+    id = free_id();
+    if (id < 0) fail("bench: no free request identifier");
+    rq_word[index % MAX_REQUESTS] = encode_request(page_number[page], line, new_code, old_code, id, op, rsvd);
+    rq_page[index % MAX_REQUESTS] = page;
+    rq_fault[index % MAX_REQUESTS] = fault;
+    rq_fault_resp[index % MAX_REQUESTS] = resp;
+    rq_state[index % MAX_REQUESTS] = RQ_WAITING;
+    rq_status[index % MAX_REQUESTS] = -1;
+    rq_expected[index % MAX_REQUESTS] = -1;
+    id_request[id] = index;
+    send_queue.push_back(index);
+    outstanding_requests++;
+    return index;
+  endfunction
+
+  function automatic int grow(int page, int line, int growth);
+    int old_code;
+    int new_code;
+    if (!page_synced[page] || (page_queue[page].size() == 0 && page_await[page] < 0 && !queued(page))) begin
+      page_predicted[page] = read_vector(page);
+      page_synced[page] = 1;
+    end
+    old_code = code_of(page_predicted[page], line);
+    new_code = old_code + growth;
+    if (new_code > 8) new_code = 8;
+    if (new_code <= old_code) begin
+      for (int i = 0; i < 64; i++) begin
+        line = (line + 1) % 64;
+        old_code = code_of(page_predicted[page], line);
+        if (old_code < 8) break;
+      end
+      new_code = old_code + 1;
+    end
+    page_predicted[page][4 * line +: 4] = 4'(new_code);
+    return post(page, line, new_code, old_code, OP_GROW, 0, FAULT_NONE, 0);
+  endfunction
+
+  function automatic bit queued(int page);
+    foreach (send_queue[i]) if (rq_page[send_queue[i] % MAX_REQUESTS] == page) return 1;
+    if (offer >= 0 && rq_page[offer % MAX_REQUESTS] == page) return 1;
+    return 0;
+  endfunction
+
+  function automatic int invalidate(int page);
+    return post(page, 0, 0, 0, OP_INVALIDATE, 0, FAULT_NONE, 0);
+  endfunction
+
+  task automatic wait_request(int index);
+    int limit;
+    limit = cyc + 30000;
+    while (rq_state[index % MAX_REQUESTS] < RQ_COMPLETED && cyc < limit) @(negedge clk);
+    if (rq_state[index % MAX_REQUESTS] < RQ_COMPLETED) fail("request did not complete");
+  endtask
+
+  task automatic expect_status(int index, int status);
+    wait_request(index);
+    if (rq_status[index % MAX_REQUESTS] != status)
+      fail($sformatf("request %0d completed with %0d, the test expects %0d", index, rq_status[index % MAX_REQUESTS], status));
+  endtask
+
+  task automatic wait_ready();
+    int limit;
+    limit = cyc + 4000;
+    while (req_ready !== 1'b1 && cyc < limit) @(negedge clk);
+    if (req_ready !== 1'b1) fail("req_ready did not rise after reset");
+  endtask
+
+  // configuration through the register port, then wait until the core uses it
+  task automatic apply_config(logic [39:0] meta, logic [39:0] ovf, int home, int drain);
+    logic [31:0] status;
+    bit drop;
+    int tries;
+    drop = meta != rf_meta || home != rf_home;
+    if (meta != cfg_core.meta_base) for (int page = 0; page < page_count; page++) copy_record(page, cfg_core.meta_base, meta);
+    reg_write(16'h08, meta[31:0]);
+    reg_write(16'h0C, {24'd0, meta[39:32]});
+    reg_write(16'h10, ovf[31:0]);
+    reg_write(16'h14, {24'd0, ovf[39:32]});
+    reg_write(16'h18, home);
+    reg_write(16'h1C, drain);
+    wait_applied();
+    cfg_core = rf_config();
+    if (drop) for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
+  endtask
+
+  task automatic wait_applied();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(16'h04, status);
+      tries++;
+    end while (!status[1] && tries < 400);
+    if (!status[1]) fail("STATUS.APPLIED did not rise");
+  endtask
+
+  function automatic void copy_record(int page, logic [39:0] from, logic [39:0] to);
+    logic [39:0] source;
+    logic [39:0] target;
+    source = from + {6'd0, page_number[page], 6'd0};
+    target = to + {6'd0, page_number[page], 6'd0};
+    for (int i = 0; i < 8; i++) poke(target + 40'(8 * i), memory_read(source + 40'(8 * i)));
+  endfunction
+
+  task automatic core_reset(real length, bit with_slave);
+    @(negedge clk);
+    #(clk_period * (0.05 + 0.4 * random_below(100) / 100.0));
+    if (!with_slave && !slave_idle()) fail("bench: core reset alone during AXI traffic");
+    rst_n = 0;
+    scoreboard_reset(with_slave);
+    #(length);
+    rst_n = 1;
+    cfg_core = rf_config();
+  endtask
+
+  task automatic reg_reset(real length);
+    #(reg_period * (0.05 + 0.9 * random_below(100) / 100.0));
+    reg_rst_n = 0;
+    rf_reset();
+    #(length);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic both_reset(real length, real skew);
+    @(negedge clk);
+    #(clk_period * 0.3);
+    rst_n = 0;
+    scoreboard_reset(1);
+    #(skew);
+    reg_rst_n = 0;
+    rf_reset();
+    #(length);
+    rst_n = 1;
+    #(skew);
+    reg_rst_n = 1;
+    cfg_core = rf_config();
+  endtask
+
+  task automatic check_counters();
+    wait_reg_cycles(40);
+    reg_expect_value(16'h20, completed_ok, '1);
+    reg_expect_value(16'h24, completed_failed, '1);
+  endtask
+
+  task automatic check_status_idle();
+    wait_reg_cycles(40);
+    reg_expect_value(16'h04, 32'h7, 32'h7);
+  endtask
+
+  function automatic void slave_profile(int ar, int aw, int w, int latency_low, int latency_high, int b_low, int b_high,
+                                        int gap, bit interleaved, bit reordered);
+    ar_ready_percent = ar;
+    aw_ready_percent = aw;
+    w_ready_percent = w;
+    read_latency_low = latency_low;
+    read_latency_high = latency_high;
+    b_delay_low = b_low;
+    b_delay_high = b_high;
+    r_gap_percent = gap;
+    interleave = interleaved;
+    reorder_b = reordered;
+  endfunction
+
+  task automatic power_up();
+    #(0.3);
+    rst_n = 0;
+    reg_rst_n = 0;
+    rf_reset();
+    cfg_core = rf_config();
+    #(40.0);
+    reg_rst_n = 1;
+    #(clk_period * 0.37);
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  // test sequences
+  task automatic standard_config(int home, int drain);
+    apply_config(META_BASE, OVF_BASE, home, drain);
+  endtask
+
+  task automatic wait_outstanding_below(int limit);
+    while (outstanding_requests >= limit) @(negedge clk);
+  endtask
+
+  function automatic int random_legal_line(int page);
+    int line;
+    line = random_below(64);
+    for (int i = 0; i < 64; i++) begin
+      if (code_of(page_predicted[page], (line + i) % 64) < 8) return (line + i) % 64;
+    end
+    return line;
+  endfunction
+
+  function automatic void sync_prediction(int page);
+    if (page_queue[page].size() == 0 && page_await[page] < 0 && !queued(page)) begin
+      page_predicted[page] = read_vector(page);
+      page_synced[page] = 1;
+    end
+  endfunction
+
+  // one request of a random mix; returns its index
+  function automatic int random_request(int page, int error_percent, int fault_percent);
+    int pick;
+    int line;
+    int old_code;
+    int index;
+    int fault;
+    sync_prediction(page);
+    pick = random_below(100);
+    line = random_legal_line(page);
+    old_code = code_of(page_predicted[page], line);
+    if (pick < error_percent) begin
+      case (random_below(7))
+        0: return post(page, line, old_code + 1, (old_code + 1 + random_below(7)) % 9, OP_GROW, 0, FAULT_NONE, 0);
+        1: return post(page, line, old_code, old_code, OP_GROW, 0, FAULT_NONE, 0);
+        2: return post(page, line, random_range(9, 15), old_code, OP_GROW, 0, FAULT_NONE, 0);
+        3: return post(page, line, old_code + 1, old_code, OP_GROW, 44'd1 << random_below(44), FAULT_NONE, 0);
+        4: return post(page, line, old_code + 1, old_code, random_range(2, 3), 0, FAULT_NONE, 0);
+        5: return invalidate(page);
+        default: return post(page, line, old_code == 0 ? 0 : old_code - 1, old_code, OP_GROW, 0, FAULT_NONE, 0);
+      endcase
+    end
+    fault = random_below(100) < fault_percent ? random_range(FAULT_FILL, FAULT_VECTOR) : FAULT_NONE;
+    index = grow(page, line, random_range(1, 3));
+    rq_fault[index % MAX_REQUESTS] = fault;
+    rq_fault_resp[index % MAX_REQUESTS] = random_range(2, 3);
+    if (fault != FAULT_NONE) page_synced[page] = 0;
+    return index;
+  endfunction
+
+  task automatic random_traffic(int count, int limit, int error_percent, int fault_percent, int same_page_percent);
+    int page;
+    int index;
+    for (int i = 0; i < count; i++) begin
+      wait_outstanding_below(limit);
+      if (chance(same_page_percent) && request_count > 0) page = rq_page[(request_count - 1) % MAX_REQUESTS];
+      else page = random_below(page_count);
+      index = random_request(page, error_percent, fault_percent);
+      if (chance(10)) wait_cycles(random_range(1, 40));
+    end
+  endtask
+
+  task automatic test_workload();
+    logic [255:0] words [1024];
+    logic [255:0] header;
+    int pages;
+    int requests;
+    int first_page;
+    int start;
+    int finish;
+    int low;
+    int high;
+    int index;
+    int page;
+    logic [95:0] word;
+    logic [63:0] value;
+    logic [39:0] address;
+    real gbps;
+    for (int i = 0; i < 1024; i++) words[i] = '0;
+    $readmemh("tb/vectors/workload.hex", words);
+    header = words[0];
+    pages = int'(header[15:0]);
+    requests = int'(header[31:16]);
+    if (pages == 0 || requests == 0 || 1 + 3 * pages + requests > 1024) fail("workload vectors missing or too long");
+    slave_profile(100, 100, 100, 64, 64, 4, 4, 0, 0, 0);
+    lookup_rate = 25;
+    ack_delay_low = 1;
+    ack_delay_high = 4;
+    apply_config(header[89:50], header[129:90], int'(header[41:32]), int'(header[49:42]));
+    first_page = page_count;
+    for (int p = 0; p < pages; p++) begin
+      page = add_page(words[1 + 3 * p][27:0], words[1 + 3 * p][39:28], words[2 + 3 * p]);
+    end
+    start = cyc;
+    for (int r = 0; r < requests; r++) begin
+      word = words[1 + 3 * pages + r][95:0];
+      while (id_request[word[49:42]] >= 0 || send_queue.size() >= 4) @(negedge clk);
+      index = request_count;
+      request_count++;
+      rq_word[index % MAX_REQUESTS] = word;
+      rq_page[index % MAX_REQUESTS] = page_of_frame[word[27:0]];
+      rq_fault[index % MAX_REQUESTS] = FAULT_NONE;
+      rq_fault_resp[index % MAX_REQUESTS] = 0;
+      rq_state[index % MAX_REQUESTS] = RQ_WAITING;
+      rq_status[index % MAX_REQUESTS] = -1;
+      rq_expected[index % MAX_REQUESTS] = int'(words[1 + 3 * pages + r][97:96]);
+      id_request[word[49:42]] = index;
+      send_queue.push_back(index);
+      outstanding_requests++;
+    end
+    drain();
+    finish = cpl_edge_log.size() > 0 ? cpl_edge_log[cpl_edge_log.size() - 1] : cyc;
+
+    low = cpl_edge_log.size() / 8;
+    high = cpl_edge_log.size() * 7 / 8;
+    if (completions != requests) fail($sformatf("%0d completions for %0d workload requests", completions, requests));
+    if (high > low && cpl_edge_log[high] > cpl_edge_log[low]) begin
+      gbps = (cpl_beat_log[high] - cpl_beat_log[low]) * 32.0 / ((cpl_edge_log[high] - cpl_edge_log[low]) * clk_period);
+      $display("FIGURE axi_gbps %0.2f", gbps);
+      $display("steady state from edge %0d to %0d, %0d beats", cpl_edge_log[low], cpl_edge_log[high],
+               cpl_beat_log[high] - cpl_beat_log[low]);
+    end
+    $display("FIGURE cycles %0d", finish - start);
+
+    for (int p = 0; p < pages; p++) begin
+      page = first_page + p;
+      value = DIGEST_START;
+      for (int i = 0; i < 512; i++) value = fold(value, memory_read({page_number[page], 12'd0} + 40'(8 * i)));
+      for (int i = 0; i < 512; i++) begin
+        address = cfg_core.ovf_base + {16'd0, page_ovf[page], 12'd0} + 40'(8 * i);
+        value = fold(value, memory_read(address));
+      end
+      if (value != words[1 + 3 * p][103:40]) fail($sformatf("page %07h differs from the model's final image", page_number[page]));
+      if (read_vector(page) != words[3 + 3 * p]) fail($sformatf("vector of page %07h differs from the model's", page_number[page]));
+    end
+    check_counters();
+    check_status_idle();
+  endtask
+
+  task automatic test_random();
+    int pages;
+    int home;
+    home = 4 * random_range(32, 128);
+    if (seed % 2 == 1) slave_profile(75, 75, 75, 1, 90, 0, 60, 10, 1, 1);
+    else slave_profile(40, 50, 45, 20, 120, 0, 150, 25, 1, 1);
+    lookup_rate = 60;
+    ack_delay_low = 0;
+    ack_delay_high = 40;
+    standard_config(home, random_range(2, 24));
+    $display("random traffic: H %0d, HZ_DRAIN %0d", cfg_core.home, cfg_core.hz_drain);
+    for (int set = 0; set < 12; set++) begin
+      for (int i = 0; i < (set < 3 ? 3 : 2); i++) begin
+        pages = new_page(8'h40 + set, random_vector(0, random_range(4, 8)));
+      end
+    end
+    random_traffic(seed % 2 == 1 ? 300 : 200, 14, 12, 6, 20);
+    drain();
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // vector with the span start at the given alignment, in the given region of H = 256
+  function automatic logic [255:0] shaped_vector(int region, int growth, int alignment, output int line);
+    logic [255:0] vector;
+    int start;
+    int finish;
+    for (int tries = 0; tries < 400; tries++) begin
+      case (region)
+        0: vector = random_vector(0, 3);
+        1: vector = random_vector(2, 6);
+        default: vector = random_vector(5, 8);
+      endcase
+      line = region == 0 ? random_below(60) : region == 1 ? random_range(16, 40) : random_range(52, 62);
+      vector[4 * line +: 4] = 4'(random_range(0, 8 - growth));
+      start = offset_of(vector, line + 1);
+      finish = offset_of(vector, 64);
+      if (start % 4 != alignment) continue;
+      if (start == finish) continue;
+      if (region == 0 && finish + growth > 256) continue;
+      if (region == 1 && !(start < 256 && finish + growth > 256)) continue;
+      if (region == 2 && start < 256) continue;
+      return vector;
+    end
+    fail("bench: could not shape a vector");
+    return vector;
+  endfunction
+
+  task automatic test_grow();
+    int page;
+    int line;
+    int index;
+    logic [255:0] vector;
+    slave_profile(85, 85, 85, 8, 40, 0, 20, 5, 1, 1);
+    lookup_rate = 40;
+    standard_config(256, 12);
+
+    // every growth at every start alignment, in home, across H and in the overflow chunk
+    for (int region = 0; region < 3; region++) begin
+      for (int growth = 1; growth <= 8; growth++) begin
+        for (int alignment = 0; alignment < 4; alignment++) begin
+          vector = shaped_vector(region, growth, alignment, line);
+          page = new_page(random_below(256), vector);
+          wait_outstanding_below(12);
+          index = post(page, line, code_of(vector, line) + growth, code_of(vector, line), OP_GROW, 0, FAULT_NONE, 0);
+          rq_expected[index % MAX_REQUESTS] = STATUS_OK;
+        end
+      end
+    end
+
+    // empty spans: the last line, and a line followed only by empty lines
+    for (int growth = 1; growth <= 8; growth++) begin
+      vector = random_vector(0, 8);
+      vector[4 * 63 +: 4] = 4'(8 - growth);
+      page = new_page(random_below(256), vector);
+      index = post(page, 63, 8, 8 - growth, OP_GROW, 0, FAULT_NONE, 0);
+      vector = random_vector(0, 8);
+      line = random_range(20, 50);
+      for (int i = line; i < 64; i++) vector[4 * i +: 4] = 0;
+      page = new_page(random_below(256), vector);
+      wait_outstanding_below(12);
+      index = post(page, line, growth, 0, OP_GROW, 0, FAULT_NONE, 0);
+    end
+
+    // the longest move: E + d = 512
+    vector = '1;
+    for (int i = 0; i < 64; i++) vector[4 * i +: 4] = 8;
+    vector[4 * 3 +: 4] = 7;
+    page = new_page(random_below(256), vector);
+    index = post(page, 3, 8, 7, OP_GROW, 0, FAULT_NONE, 0);
+    drain();
+
+    // H at its limits
+    standard_config(128, 16);
+    for (int i = 0; i < 20; i++) begin
+      page = new_page(random_below(256), random_vector(1, 8));
+      index = grow(page, random_below(64), random_range(1, 8));
+    end
+    drain();
+    standard_config(512, 16);
+    for (int i = 0; i < 20; i++) index = grow(random_below(page_count), random_below(64), random_range(1, 4));
+    drain();
+    check_counters();
+  endtask
+
+  // lookups every cycle on both ports at the edges and inside the windows of one move at a time
+  task automatic target_move(int page, int line, int growth);
+    plan_t plan;
+    logic [255:0] vector;
+    int old_code;
+    sync_prediction(page);
+    vector = page_predicted[page];
+    old_code = code_of(vector, line);
+    plan = make_plan(cfg_core, page_number[page], page_ovf[page], vector, line, old_code,
+                     old_code + growth > 8 ? 8 : old_code + growth);
+    lookup_targets.delete();
+    if (plan.home_valid) begin
+      lookup_targets.push_back(plan.home_first - 1);
+      lookup_targets.push_back(plan.home_first);
+      lookup_targets.push_back(plan.home_first + (plan.home_last - plan.home_first) / 2);
+      lookup_targets.push_back(plan.home_last);
+      lookup_targets.push_back(plan.home_last + 1);
+    end
+    if (plan.ovf_valid) begin
+      lookup_targets.push_back(plan.ovf_first - 1);
+      lookup_targets.push_back(plan.ovf_first);
+      lookup_targets.push_back(plan.ovf_last);
+      lookup_targets.push_back(plan.ovf_last + 1);
+    end
+    if (lookup_targets.size() == 0) lookup_targets.push_back({page_number[page], 6'd0});
+  endtask
+
+  task automatic hazard_move(int page, int line, int growth, int fault, int resp);
+    int index;
+    request_t request;
+    sync_prediction(page);
+    index = grow(page, line, growth);
+    request = decode_request(rq_word[index % MAX_REQUESTS]);
+    page_predicted[page][4 * request.line +: 4] = 4'(request.old_code);
+    target_move(page, request.line, request.new_code - request.old_code);
+    page_predicted[page][4 * request.line +: 4] = 4'(request.new_code);
+    rq_fault[index % MAX_REQUESTS] = fault;
+    rq_fault_resp[index % MAX_REQUESTS] = resp;
+    wait_request(index);
+    wait_cycles(random_range(20, 40));
+  endtask
+
+  task automatic test_hazard();
+    int pages [8];
+    int index;
+    int other;
+    logic [255:0] vector;
+    slave_profile(100, 100, 100, 16, 40, 2, 10, 0, 0, 0);
+    standard_config(256, 16);
+    lookup_mode = 1;
+    lookup_rate = 100;
+    ack_delay_low = 1;
+    ack_delay_high = 3;
+    for (int i = 0; i < 8; i++) pages[i] = new_page(random_below(256), random_vector(2, 6));
+
+    // a miss, then hits, at every phase of the move
+    hazard_move(pages[0], 30, 1, FAULT_NONE, 0);
+    hazard_move(pages[0], 10, 2, FAULT_NONE, 0);
+    hazard_move(pages[0], 50, 3, FAULT_NONE, 0);
+
+    // write data slowed down, and the B responses held long after the vector write
+    slave_profile(100, 100, 30, 16, 40, 80, 120, 0, 0, 0);
+    hazard_move(pages[1], 20, 2, FAULT_NONE, 0);
+    hazard_move(pages[1], 40, 1, FAULT_NONE, 0);
+    slave_profile(50, 50, 60, 16, 40, 2, 10, 0, 0, 0);
+    hazard_move(pages[2], 5, 1, FAULT_NONE, 0);
+
+    // moves that end without a clean vector write
+    slave_profile(100, 100, 100, 16, 40, 2, 10, 0, 0, 0);
+    hazard_move(pages[3], 20, 1, FAULT_READ, 2);
+    hazard_move(pages[3], 20, 1, FAULT_WRITE, 3);
+    hazard_move(pages[4], 30, 2, FAULT_VECTOR, 2);
+    hazard_move(pages[4], 30, 1, FAULT_NONE, 0);
+
+    // requests that hold no window
+    target_move(pages[5], 7, 1);
+    sync_prediction(pages[5]);
+    index = post(pages[5], 7, 9, code_of(page_predicted[pages[5]], 7), OP_GROW, 0, FAULT_NONE, 0);
+    wait_request(index);
+    index = post(pages[5], 7, 8, (code_of(page_predicted[pages[5]], 7) + 1) % 8, OP_GROW, 0, FAULT_NONE, 0);
+    wait_request(index);
+    index = invalidate(pages[5]);
+    wait_request(index);
+    hazard_move(pages[5], 7, 1, FAULT_NONE, 0);
+
+    // an empty span
+    vector = random_vector(1, 6);
+    for (int i = 40; i < 64; i++) vector[4 * i +: 4] = 0;
+    other = new_page(random_below(256), vector);
+    hazard_move(other, 39, 3, FAULT_NONE, 0);
+
+    // other drain settings: the first span AR waits HZ_DRAIN cycles
+    standard_config(256, 0);
+    hazard_move(pages[6], 12, 1, FAULT_NONE, 0);
+    hazard_move(pages[6], 44, 2, FAULT_NONE, 0);
+    standard_config(300, 40);
+    hazard_move(pages[7], 30, 1, FAULT_NONE, 0);
+    hazard_move(pages[7], 60, 2, FAULT_NONE, 0);
+    standard_config(256, 200);
+    hazard_move(pages[0], 25, 1, FAULT_NONE, 0);
+
+    // back-to-back moves of one page, acknowledged at once
+    standard_config(256, 8);
+    ack_delay_low = 0;
+    ack_delay_high = 0;
+    target_move(pages[1], 33, 1);
+    index = grow(pages[1], 33, 1);
+    index = grow(pages[1], 34, 1);
+    index = grow(pages[1], 35, 2);
+    wait_request(index);
+
+    // random lookups against concurrent moves
+    lookup_mode = 0;
+    lookup_rate = 90;
+    ack_delay_high = 10;
+    random_traffic(40, 10, 5, 5, 25);
+  endtask
+
+  task automatic test_cache();
+    int set_pages [6];
+    int index;
+    int a;
+    int b;
+    int c;
+    logic [255:0] vector;
+    slave_profile(100, 100, 100, 30, 60, 20, 50, 0, 1, 1);
+    lookup_rate = 30;
+    standard_config(256, 16);
+    for (int i = 0; i < 6; i++) set_pages[i] = new_page(8'h34, random_vector(1, 6));
+    a = set_pages[0];
+    b = set_pages[1];
+    c = set_pages[2];
+
+    // a miss, then a hit with nothing else in the set
+    index = grow(a, 10, 1);
+    wait_request(index);
+    wait_cycles(20);
+    index = grow(a, 11, 1);
+    wait_request(index);
+    wait_cycles(20);
+
+    // hit, miss, and a miss with both ways in flight, dispatched in consecutive cycles
+    index = grow(a, 12, 1);
+    index = grow(b, 12, 2);
+    index = grow(c, 12, 1);
+    drain();
+    index = grow(a, 13, 1);
+    index = grow(b, 13, 1);
+    index = grow(c, 13, 1);
+    index = grow(set_pages[3], 13, 1);
+    drain();
+
+    // both ways busy with cached pages, then a third
+    index = grow(b, 14, 1);
+    index = grow(c, 14, 1);
+    wait_request(index);
+    wait_cycles(30);
+    index = grow(b, 15, 1);
+    index = grow(c, 15, 1);
+    index = grow(a, 15, 1);
+    index = grow(set_pages[4], 15, 1);
+    drain();
+
+    // requests that fail on a cached page make no access
+    index = grow(a, 16, 1);
+    wait_request(index);
+    wait_cycles(10);
+    if (page_cache[a] == CACHED) begin
+      sync_prediction(a);
+      index = post(a, 16, 8, (code_of(page_predicted[a], 16) + 3) % 8, OP_GROW, 0, FAULT_NONE, 0);
+      index = post(a, 16, code_of(page_predicted[a], 16), code_of(page_predicted[a], 16), OP_GROW, 0, FAULT_NONE, 0);
+      index = post(a, 16, 12, code_of(page_predicted[a], 16), OP_GROW, 0, FAULT_NONE, 0);
+      index = post(a, 16, 8, 1, OP_GROW, 44'h800_0000_0000, FAULT_NONE, 0);
+      index = post(a, 16, 8, 1, 3, 0, FAULT_NONE, 0);
+      drain();
+    end else begin
+      fail("bench: page expected cached");
+    end
+
+    // another agent rewrites a cached record, then invalidates it
+    vector = random_vector(0, 7);
+    write_record(cfg_core.meta_base, a, vector, record_beat1(a));
+    index = invalidate(a);
+    wait_request(index);
+    page_synced[a] = 0;
+    index = grow(a, 20, 1);
+    index = grow(a, 21, 1);
+    drain();
+
+    // invalidate a page that is not cached, and one between two moves of the page
+    index = invalidate(set_pages[5]);
+    index = grow(b, 22, 1);
+    index = invalidate(b);
+    index = grow(b, 23, 1);
+    drain();
+
+    // a mix over three sets of four pages
+    for (int set = 0; set < 2; set++) for (int i = 0; i < 4; i++) index = new_page(8'h50 + set, random_vector(0, 6));
+    slave_profile(90, 90, 90, 10, 70, 0, 60, 5, 1, 1);
+    random_traffic(120, 10, 10, 0, 20);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_order();
+    int p;
+    int q;
+    int index;
+    int first;
+    int table_pages [9];
+    logic [255:0] vector;
+    slave_profile(100, 100, 100, 5, 40, 40, 120, 0, 1, 1);
+    lookup_rate = 40;
+    standard_config(256, 16);
+    for (int i = 0; i < 64; i++) vector[4 * i +: 4] = 4;
+    p = new_page(8'h07, vector);
+    q = new_page(8'h08, random_vector(2, 6));
+
+    // back-to-back requests for one page with delayed, reordered B responses
+    ack_delay_low = 0;
+    ack_delay_high = 2;
+    index = post(p, 10, 6, 4, OP_GROW, 0, FAULT_NONE, 0);
+    page_predicted[p][4 * 10 +: 4] = 6;
+    page_synced[p] = 1;
+    index = grow(q, 5, 2);
+    index = grow(p, 20, 1);
+    index = grow(q, 6, 1);
+    index = grow(p, 21, 2);
+    index = grow(p, 9, 1);
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      index = grow(p, random_below(64), random_range(1, 2));
+      index = grow(q, random_below(64), 1);
+      index = grow(p, random_below(64), 1);
+    end
+    drain();
+
+    // the next move of a page waits for the written acknowledge
+    ack_auto = 0;
+    first = grow(p, 30, 1);
+    index = grow(p, 31, 1);
+    wait_request(first);
+    wait_cycles(300);
+    if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("same-page request ran before the written acknowledge");
+    for (int i = 0; i < 4; i++) begin
+      ack_queue_request.push_back(-1);
+      ack_queue_id.push_back(free_id());
+      ack_queue_edge.push_back(cyc);
+    end
+    wait_cycles(200);
+    if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("an unmatched acknowledge released the page");
+    release_ack(first);
+    wait_request(index);
+    release_ack(index);
+
+    // eight moves await the acknowledge, so a ninth grow waits
+    for (int i = 0; i < 9; i++) table_pages[i] = new_page(random_below(256), random_vector(1, 6));
+    for (int i = 0; i < 8; i++) index = grow(table_pages[i], random_below(64), 1);
+    while (awaiting < 8) @(negedge clk);
+    index = grow(table_pages[8], random_below(64), 1);
+    wait_cycles(400);
+    if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("a grow request ran while 8 moves await the acknowledge");
+    release_ack(page_await[table_pages[3]]);
+    wait_request(index);
+    for (int i = 0; i < 9; i++) if (page_await[table_pages[i]] >= 0) release_ack(page_await[table_pages[i]]);
+    ack_auto = 1;
+    drain();
+    check_counters();
+  endtask
+
+  task automatic release_ack(int index);
+    ack_queue_request.push_back(index);
+    ack_queue_id.push_back(decode_request(rq_word[index % MAX_REQUESTS]).id);
+    ack_queue_edge.push_back(cyc);
+  endtask
+
+  task automatic fault_case(int fault, int resp, int position, int expected, bit cached_after);
+    int page;
+    int index;
+    page = new_page(random_below(256), random_vector(2, 6));
+    index = grow(page, random_range(5, 25), 2);
+    rq_fault[index % MAX_REQUESTS] = fault;
+    rq_fault_resp[index % MAX_REQUESTS] = resp | position << 2;
+    rq_expected[index % MAX_REQUESTS] = expected;
+    wait_request(index);
+    page_synced[page] = 0;
+    if ((page_cache[page] == CACHED) != cached_after) fail($sformatf("cache state %0d after fault %0d", page_cache[page], fault));
+    index = grow(page, random_range(30, 60), 1);
+    rq_expected[index % MAX_REQUESTS] = STATUS_OK;
+  endtask
+
+  task automatic test_errors();
+    int page;
+    int index;
+    logic [255:0] vector;
+    logic [255:0] beat1;
+    slave_profile(90, 90, 90, 5, 30, 0, 30, 0, 1, 1);
+    lookup_rate = 30;
+    standard_config(256, 8);
+
+    // every response error on every kind of access
+    for (int resp = 2; resp <= 3; resp++) begin
+      for (int position = 0; position < 3; position++) begin
+        fault_case(FAULT_FILL, resp, position, STATUS_RECORD, 0);
+        fault_case(FAULT_READ, resp, position, STATUS_BUS, 1);
+        fault_case(FAULT_WRITE, resp, position, STATUS_BUS, 0);
+      end
+      fault_case(FAULT_VECTOR, resp, 0, STATUS_BUS, 0);
+    end
+    drain();
+
+    // an illegal code at every line position, then the record repaired
+    for (int line = 0; line < 64; line++) begin
+      vector = random_vector(0, 8);
+      vector[4 * line +: 4] = 4'(9 + line % 7);
+      vector[4 * ((line + 7) % 64) +: 4] = 4'(random_below(8));
+      page = new_page(random_below(256), vector);
+      wait_outstanding_below(12);
+      index = post(page, (line + 7) % 64, 8, code_of(vector, (line + 7) % 64), OP_GROW, 0, FAULT_NONE, 0);
+      rq_expected[index % MAX_REQUESTS] = STATUS_RECORD;
+    end
+    drain();
+    for (int p = page_count - 64; p < page_count; p++) begin
+      vector = read_vector(p);
+      for (int line = 0; line < 64; line++) if (code_of(vector, line) > 8) vector[4 * line +: 4] = 4'(random_below(8));
+      write_record(cfg_core.meta_base, p, vector, record_beat1(p));
+      page_synced[p] = 0;
+      wait_outstanding_below(12);
+      index = grow(p, random_below(64), 1);
+      rq_expected[index % MAX_REQUESTS] = STATUS_OK;
+    end
+    drain();
+
+    // reserved record bits: bits 15:12 of the overflow index and every reserved byte
+    for (int bit_index = 12; bit_index < 256; bit_index += (bit_index < 16 ? 1 : 8)) begin
+      vector = random_vector(0, 7);
+      page = new_page(random_below(256), vector);
+      beat1 = record_beat1(page);
+      beat1[bit_index + (bit_index < 16 ? 0 : random_below(8))] = 1'b1;
+      write_record(cfg_core.meta_base, page, vector, beat1);
+      wait_outstanding_below(12);
+      index = grow(page, 0, 1);
+      rq_expected[index % MAX_REQUESTS] = STATUS_RECORD;
+    end
+    drain();
+
+    // illegal requests on a cached page and on pages that are not cached
+    page = new_page(random_below(256), random_vector(1, 5));
+    index = grow(page, 3, 1);
+    wait_request(index);
+    wait_cycles(10);
+    for (int round = 0; round < 2; round++) begin
+      for (int code = 9; code < 16; code++) illegal(page, 5, code, -1, OP_GROW, 0);
+      illegal(page, 5, -2, -1, OP_GROW, 0);
+      illegal(page, 5, -3, -1, OP_GROW, 0);
+      illegal(page, 5, -1, -4, OP_GROW, 0);
+      for (int b = 0; b < 44; b++) illegal(page, 5, -1, -1, OP_GROW, 44'd1 << b);
+      illegal(page, 5, -1, -1, 2, 0);
+      illegal(page, 5, -1, -1, 3, 0);
+      illegal(page, 5, -1, -1, OP_INVALIDATE, 44'd1 << random_below(44));
+      drain();
+      page = new_page(random_below(256), random_vector(1, 5));
+    end
+    check_counters();
+  endtask
+
+  // new -1: old + 1, -2: equal to old, -3: below old; old -1: the cached code, -4: stale
+  task automatic illegal(int page, int line, int new_code, int old_code, int op, logic [43:0] rsvd);
+    int code;
+    int index;
+    sync_prediction(page);
+    code = code_of(page_predicted[page], line);
+    if (old_code == -1) old_code = code;
+    if (old_code == -4) old_code = (code + 2) % 8;
+    if (new_code == -1) new_code = old_code + 1;
+    if (new_code == -2) new_code = old_code;
+    if (new_code == -3) new_code = old_code > 0 ? old_code - 1 : 0;
+    wait_outstanding_below(8);
+    index = post(page, line, new_code, old_code, op, rsvd, FAULT_NONE, 0);
+    rq_expected[index % MAX_REQUESTS] = STATUS_REQUEST;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int pages [10];
+    int index;
+    int home_values [10] = '{0, 64, 124, 126, 130, 513, 516, 1020, 1023, 2};
+    lookup_rate = 20;
+    slave_profile(90, 90, 90, 10, 40, 0, 20, 0, 1, 1);
+
+    // reset values, unused addresses and the ignored low address bits
+    wait_reg_cycles(40);
+    for (int address = 0; address <= 16'h24; address += 4) reg_expect(16'(address));
+    reg_expect_value(16'h04, 32'h7, 32'h7);
+    reg_expect_value(16'h01, 32'h5243_4501, '1);
+    reg_expect_value(16'h03, 32'h5243_4501, '1);
+    reg_expect_value(16'h1A, 512, 32'h3FF);
+    for (int i = 0; i < 6; i++) reg_expect(16'(16'h28 + 4 * i));
+    reg_expect(16'h0100);
+    reg_expect(16'h8000);
+    reg_expect(16'hFFFC);
+
+    // writes that must be ignored
+    reg_write(16'h00, 32'h0);
+    reg_write(16'h04, 32'hFFFF_FFFF);
+    reg_write(16'h20, 32'h1234);
+    reg_write(16'h24, 32'h1234);
+    reg_write(16'h40, 32'hFFFF_FFFF);
+    reg_write(16'hFFFC, 32'hFFFF_FFFF);
+    for (int address = 0; address <= 16'h44; address += 4) reg_expect(16'(address));
+    reg_expect(16'hFFFC);
+
+    // every field, and HOME_SECTORS values that are not accepted
+    reg_write(16'h08, 32'hFFFF_FFFF);
+    reg_write(16'h0C, 32'hFFFF_FFFF);
+    reg_write(16'h10, 32'hFFFF_FFFF);
+    reg_write(16'h14, 32'hFFFF_FFFF);
+    reg_write(16'h1C, 32'hFFFF_FFFF);
+    reg_write(16'h18, 300);
+    for (int address = 8; address <= 16'h1C; address += 4) reg_expect(16'(address));
+    foreach (home_values[i]) begin
+      reg_write(16'h18, home_values[i]);
+      reg_expect(16'h18);
+    end
+    reg_write(16'h18, 128);
+    reg_expect(16'h18);
+    reg_write(16'h18, 512);
+    reg_expect(16'h18);
+    standard_config(256, 16);
+    for (int address = 8; address <= 16'h1C; address += 4) reg_expect(16'(address));
+
+    for (int i = 0; i < 10; i++) pages[i] = new_page(random_below(256), random_vector(2, 7));
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    drain();
+
+    // a LO write waits for its HI write
+    reg_write(16'h08, 32'h1000_0000);
+    reg_expect(16'h08);
+    wait_reg_cycles(40);
+    reg_expect_value(16'h04, 32'h2, 32'h2);
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    drain();
+    for (int page = 0; page < page_count; page++) copy_record(page, META_BASE, {META_BASE[39:32], 32'h1000_0000});
+    reg_write(16'h0C, {24'd0, META_BASE[39:32]});
+    wait_applied();
+    cfg_core = rf_config();
+    for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
+    if (cfg_core.meta_base != {META_BASE[39:32], 32'h1000_0000}) fail("bench: record base model");
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    drain();
+
+    // overflow base, LO then HI
+    reg_write(16'h10, OVF_OTHER[31:0]);
+    for (int i = 0; i < 5; i++) index = grow(pages[i], random_below(64), 2);
+    drain();
+    reg_write(16'h14, {24'd0, OVF_OTHER[39:32]});
+    wait_applied();
+    cfg_core = rf_config();
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    drain();
+
+    // configuration written while moves run: they finish under the old one
+    slave_profile(90, 90, 90, 60, 100, 10, 40, 0, 1, 1);
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    wait_dispatched();
+    reg_write(16'h18, 300);
+    reg_write(16'h1C, 24);
+    wait_applied();
+    cfg_core = rf_config();
+    for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 2);
+    drain();
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    wait_dispatched();
+    reg_write(16'h08, META_OTHER[31:0]);
+    reg_write(16'h0C, {24'd0, META_OTHER[39:32]});
+    wait_applied();
+    for (int page = 0; page < page_count; page++) copy_record(page, cfg_core.meta_base, META_OTHER);
+    cfg_core = rf_config();
+    for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
+    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    drain();
+
+    // STATUS while the engine is busy, and the counters
+    slave_profile(100, 100, 100, 200, 240, 10, 20, 0, 0, 0);
+    for (int i = 0; i < 30; i++) index = grow(pages[i % 10], random_below(64), 1);
+    wait_reg_cycles(60);
+    if (outstanding_requests > 0) begin
+      reg_read(16'h04, data);
+      if (outstanding_requests > 0 && data[0]) fail("STATUS.IDLE read 1 during traffic");
+      if (!data[2]) fail("STATUS.READY read 0");
+    end
+    drain();
+    check_counters();
+    check_status_idle();
+    for (int address = 8; address <= 16'h1C; address += 4) reg_expect(16'(address));
+  endtask
+
+  task automatic reset_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      wait_outstanding_below(12);
+      void'(random_request(random_below(page_count), 5, 3));
+    end
+  endtask
+
+  task automatic reset_config_back();
+    wait_applied();
+    cfg_core = rf_config();
+    for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
+    for (int page = 0; page < page_count; page++) page_synced[page] = 0;
+  endtask
+
+  task automatic test_reset();
+    int index;
+    int low_cycles;
+    int page;
+    slave_profile(85, 85, 85, 10, 60, 0, 40, 5, 1, 1);
+    lookup_rate = 60;
+    standard_config(256, 20);
+    for (int i = 0; i < 16; i++) page = new_page(random_below(256), random_vector(1, 7));
+
+    // core reset alone at idle: the configuration is copied again, the first request waits for req_ready
+    reset_traffic(20);
+    drain();
+    check_status_idle();
+    lookup_rate = 100;
+    core_reset(20.0, 0);
+    index = grow(3, 10, 1);
+    low_cycles = 0;
+    while (req_ready !== 1'b1 && low_cycles < 4000) begin
+      @(negedge clk);
+      low_cycles++;
+    end
+    if (low_cycles < 256) fail($sformatf("req_ready rose %0d cycles after reset, before the tag clear", low_cycles));
+    wait_request(index);
+    lookup_rate = 60;
+    reset_traffic(10);
+    drain();
+    check_counters();
+
+    // core and interconnect reset in mid-traffic, at three points
+    for (int round = 0; round < 3; round++) begin
+      // without written acknowledges no more than 8 grows can finish, so that round starts drained and sends 8
+      if (round == 1) drain();
+      ack_auto = round != 1;
+      reset_traffic(round == 1 ? 8 : 14);
+      wait_cycles(random_range(50, 400));
+      core_reset(round == 2 ? 60.0 : 20.0, 1);
+      ack_auto = 1;
+      wait_ready();
+      reset_traffic(10);
+    end
+    drain();
+    check_counters();
+
+    // register reset alone while moves run: they finish, then the core takes the reset values
+    for (int i = 0; i < 8; i++) index = grow(i, random_below(64), 1);
+    wait_dispatched();
+    reg_reset_then_read(20.0, 16'h18);
+    if (reg_cmd_result != 512) fail($sformatf("HOME_SECTORS read %0d in the first transfer after register reset", reg_cmd_result));
+    drain();
+    for (int address = 0; address <= 16'h1C; address += 4) if (address != 4) reg_expect(16'(address));
+    after_register_reset(META_BASE);
+    if (cfg_core.meta_base != 0 || cfg_core.home != 512) fail("bench: reset configuration");
+    reset_traffic(16);
+    drain();
+    standard_config(256, 20);
+
+    // both resets together in mid-traffic, then at idle apart and in either order
+    reset_traffic(14);
+    wait_cycles(150);
+    both_reset(20.0, 0.0);
+    wait_ready();
+    after_register_reset(META_BASE);
+    reset_traffic(10);
+    drain();
+    standard_config(256, 20);
+    drain();
+    both_reset(20.0, 3.3);
+    wait_ready();
+    after_register_reset(META_BASE);
+    standard_config(256, 20);
+    reset_traffic(8);
+    drain();
+    check_status_idle();
+    reg_reset(20.0);
+    wait_cycles(3);
+    core_reset(20.0, 0);
+    wait_ready();
+    after_register_reset(META_BASE);
+    reset_traffic(8);
+    drain();
+    standard_config(256, 20);
+    reset_traffic(8);
+    drain();
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // records follow the record base back to its reset value
+  task automatic after_register_reset(logic [39:0] meta);
+    for (int p = 0; p < page_count; p++) copy_record(p, meta, 40'd0);
+    wait_applied();
+    cfg_core = rf_config();
+    for (int page = 0; page < page_count; page++) begin
+      page_cache[page] = UNCACHED;
+      page_synced[page] = 0;
+    end
+  endtask
+
+  task automatic reg_reset_then_read(real length, logic [15:0] address);
+    #(reg_period * (0.05 + 0.9 * random_below(100) / 100.0));
+    reg_rst_n = 0;
+    rf_reset();
+    reg_cmd_write = 0;
+    reg_cmd_address = address;
+    reg_cmd_valid = 1;
+    #(length);
+    reg_rst_n = 1;
+    wait (reg_cmd_valid == 0);
+    wait (reg_busy == 0);
+  endtask
+
+  // a reset of each kind in each cycle of a configuration transfer
+  task automatic test_reset_sweep();
+    int page;
+    int index;
+    int start;
+    logic [255:0] vector;
+    slave_profile(100, 100, 100, 4, 12, 0, 4, 0, 0, 0);
+    lookup_rate = 50;
+    standard_config(256, 4);
+    for (int i = 0; i < 64; i++) vector[4 * i +: 4] = 6;
+    page = new_page(8'h11, vector);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        drain();
+        reg_cmd_write = 1;
+        reg_cmd_address = 16'h18;
+        reg_cmd_data = cfg_core.home == 256 ? 260 : 256;
+        reg_cmd_valid = 1;
+        wait (reg_busy == 1);
+        start = reg_cyc;
+        while (reg_cyc < start + offset) @(negedge reg_clk);
+        #(reg_period * random_below(100) / 100.0);
+        if (kind == 0) begin
+          if (!slave_idle()) fail("bench: sweep not idle");
+          rst_n = 0;
+          scoreboard_reset(1);
+          #(20.0);
+          rst_n = 1;
+        end else if (kind == 1) begin
+          reg_rst_n = 0;
+          rf_reset();
+          #(20.0);
+          reg_rst_n = 1;
+        end else begin
+          rst_n = 0;
+          scoreboard_reset(1);
+          reg_rst_n = 0;
+          rf_reset();
+          #(20.0);
+          rst_n = 1;
+          reg_rst_n = 1;
+        end
+        wait (reg_busy == 0);
+        wait_ready();
+        if (kind != 0) after_register_reset(META_BASE);
+        else reset_config_back();
+        reg_expect(16'h18);
+        index = grow(page, random_range(20, 40), 1);
+        wait_request(index);
+        if (kind != 0) standard_config(256, 4);
+      end
+    end
+  endtask
+
+  // run selection, clocks and watchdog
+  initial begin
+    clk = 0;
+    reg_clk = 0;
+    rst_n = 1;
+    reg_rst_n = 1;
+    req_valid = 0;
+    req_data = '0;
+    req_written_valid = 0;
+    req_written_id = 0;
+    hz_rd_valid = 0;
+    hz_rd_addr = '0;
+    hz_wr_valid = 0;
+    hz_wr_addr = '0;
+    axi_arready = 0;
+    axi_rid = 0;
+    axi_rdata = '0;
+    axi_rresp = 0;
+    axi_rlast = 0;
+    axi_rvalid = 0;
+    axi_awready = 0;
+    axi_wready = 0;
+    axi_bid = 0;
+    axi_bresp = 0;
+    axi_bvalid = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    for (int id = 0; id < 256; id++) id_request[id] = -1;
+    for (int id = 0; id < 16; id++) id_busy[id] = 0;
+    for (int k = 0; k < MAX_BURSTS; k++) begin
+      rb_used[k] = 0;
+      wb_used[k] = 0;
+    end
+    for (int k = 0; k < MAX_WINDOWS; k++) win_used[k] = 0;
+    for (int page = 0; page < MAX_PAGES; page++) mv_active[page] = 0;
+    for (int when = 0; when < RING; when++) begin
+      core_reset_at[when] = 1;
+      reg_reset_at[when] = 1;
+    end
+    for (int port = 0; port < 2; port++) for (int i = 0; i < 16; i++) lk_valid[port][i] = 0;
+    lookup_target_next[0] = 0;
+    lookup_target_next[1] = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    if (!$value$plusargs("moves=%d", moves)) moves = 4;
+    if (!$value$plusargs("trace=%h", trace_page)) trace_page = '1;
+    reg_period = 4.0 * clk_period;
+    reg_phase = 1.1;
+    if (test_name == "resetsweep") reg_period = 4.0 * clk_period * 1.0071;
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'(test_name.len());
+    for (int i = 0; i < test_name.len(); i++) random_state = mix64(random_state ^ 64'(test_name[i]));
+    watchdog_us = 200;
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(reg_phase);
+        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        $display("ERROR watchdog: run %s did not finish in %0d us", test_name, watchdog_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    wait (u_ref_check.done);
+    if (u_ref_check.failures != 0) fail("the bench's reference functions differ from the model's cases");
+    $display("run %s seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period, reg_period);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "grow": test_grow();
+      "hazard": test_hazard();
+      "cache": test_cache();
+      "order": test_order();
+      "errors": test_errors();
+      "registers": test_registers();
+      "reset": test_reset();
+      "resetsweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    drain();
+    check_memory();
+    $display("%0d completions (%0d OK, %0d failed since the last core reset), %0d R and %0d W beats, %0d of %0d lookups blocked",
+             completions, completed_ok, completed_failed, r_beats, w_beats, lookups_blocked, lookups_total);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic check_memory();
+    int bad;
+    bad = 0;
+    foreach (memory[key]) begin
+      if (memory[key] !== shadow_read({key, 3'd0})) begin
+        bad++;
+        if (bad <= 5) $display("sector %010h holds %016h, expected %016h", {key, 3'd0}, memory[key], shadow_read({key, 3'd0}));
+      end
+    end
+    foreach (shadow[key]) begin
+      if (shadow[key] !== memory_read({key, 3'd0})) begin
+        bad++;
+        if (bad <= 5) $display("sector %010h holds %016h, expected %016h", {key, 3'd0}, memory_read({key, 3'd0}), shadow[key]);
+      end
+    end
+    if (bad != 0) fail($sformatf("final memory differs from the expected in %0d sectors", bad));
+  endtask
+
+endmodule

@@ -3,14 +3,17 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 file mkdir $results_dir
 
-proc library_files {} {
-  global platform_dir vt_flavours corner macro_masters
+proc library_files {{library_corner ""}} {
+  global platform_dir vt_flavours corner macro_masters library_releases
+  if {$library_corner eq ""} {
+    set library_corner $corner
+  }
   set lefs [list [file join $platform_dir lef asap7_tech_1x_201209.lef]]
   set libs {}
   foreach flavour $vt_flavours {
     lappend lefs [file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_2*.lib*]]
+    dict for {group release} $library_releases {
+      lappend libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${flavour}VT_${library_corner}_nldm_${release}.lib*]]
     }
   }
   foreach master $macro_masters {
@@ -20,10 +23,21 @@ proc library_files {} {
   return [list $lefs $libs]
 }
 
-proc read_libraries {} {
-  lassign [library_files] lefs libs
-  foreach lib $libs {
-    read_liberty $lib
+# one corner by default; with several, each gets its own libraries, the macros' typical view in each
+proc read_libraries {{corners {}}} {
+  if {[llength $corners] == 0} {
+    lassign [library_files] lefs libs
+    foreach lib $libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach library_corner $corners {
+    lassign [library_files $library_corner] lefs libs
+    foreach lib $libs {
+      read_liberty -corner $library_corner $lib
+    }
   }
 }
 
@@ -42,14 +56,41 @@ proc stage_file {stage extension} {
   return [file join $results_dir "${index}_${stage}.$extension"]
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners {}}} {
   global func_sdc route_signal_layers route_clock_layers
   set previous [lindex $::stages [expr {[lsearch -exact $::stages $stage] - 1}]]
-  read_libraries
+  read_libraries $corners
   read_db [stage_file $previous odb]
-  read_sdc $func_sdc
+
+  # port budgets follow the tree once it stands
+  set ::clock_tree_built [expr {[lsearch -exact $::stages $stage] > [lsearch -exact $::stages cts]}]
+  read_constraints $corners
   read_parasitics_model
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+}
+
+# The functional mode alone before the tree. Behind it, with several corners, the shift mode is
+# timed beside it, so that repairs see its hold and removal checks, which the functional mode's
+# case analysis and reset exceptions hide.
+proc read_constraints {corners} {
+  global func_sdc shift_sdc
+  if {[llength $corners] == 0 || !$::clock_tree_built} {
+    read_sdc $func_sdc
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    return
+  }
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  foreach corner $corners {
+    lassign [library_files $corner] lefs libs
+    define_scene shift_$corner -mode shift -liberty $libs
+  }
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {
@@ -82,4 +123,36 @@ proc macro_instances {master} {
     lappend found [dict get $by_name $name]
   }
   return $found
+}
+
+# worst slack and total negative slack at each corner, in ps
+proc report_corner_timing {label} {
+  foreach scene [sta::scenes] {
+    set line [format "timing %-12s %-3s" $label [$scene name]]
+    foreach {check side} {setup max hold min} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      append line [format "  %s worst %8.1f tns %10.1f" $check $worst $total]
+    }
+    puts $line
+  }
+}
+
+# the scan enable must reach its flops through a buffer tree, not straight from the port
+proc check_scan_enable {} {
+  set net [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]
+  set loads [llength [$net getITerms]]
+  if {$loads > $::scan_enable_fanout} {
+    error "the scan enable port drives $loads pins, over $::scan_enable_fanout"
+  }
+  puts "scan enable port drives $loads pins"
+}
+
+# Case analysis holds the test controls constant, so repairs see no slew on their trees and may
+# rebuild them weak. Their limits are repaired with the case lifted for the while.
+proc repair_test_controls {} {
+  set ports [get_ports $::case_held_ports]
+  unset_case_analysis $ports
+  repair_design
+  set_case_analysis 0 $ports
 }

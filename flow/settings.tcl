@@ -10,14 +10,17 @@ set design rce
 set platform_dir [setting_from_env PLATFORM_DIR [file join [setting_from_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set netlist [setting_from_env NETLIST build/synth/rce.v]
 set func_sdc [setting_from_env FUNC_SDC constraints/rce_func.sdc]
+set shift_sdc [setting_from_env SHIFT_SDC constraints/rce_shift.sdc]
 set results_dir [setting_from_env RESULTS_DIR build/layout]
 set threads 4
 
-set stages {floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place}
+set stages {floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place
+  spares cts global_route detail_route finish}
 
 # libraries
 set vt_flavours {R L SL}
 set corner SS
+set library_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set macro_masters {fakeram_256x64 fakeram7_256x34 fakeram7_64x256}
 
 # floorplan
@@ -103,3 +106,40 @@ set route_clock_layers M4-M7
 # placement
 set place_density 0.60
 set random_seed 1
+
+# spare cells
+# Clusters go where the ECO is expected: the hazard table first, then each slot's sequencer.
+# Each entry names the registers whose spread the clusters follow, and how many clusters.
+set spare_clusters {hazard {u_hazard.*} 5 slot {g_slot*.u_slot.*} 3 intake {u_intake.*} 1}
+set spare_cluster_cells {NAND2x2 4 NOR2x2 4 INVx2 4 BUFx4 3 AND2x2 2 OR2x2 2 AO21x1 2 AO22x1 2
+  OA21x2 2 OA22x2 2 XOR2x2 2 XNOR2x2 1 SDFHx1 3}
+set spare_flavour R
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 24
+set spare_pitch {1.62 0.54}
+
+# clock tree
+set timing_corners {SS FF}
+set port_buffer BUFx4_ASAP7_75t_R
+set case_held_ports {scan_en test_mode}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 40
+set cts_max_slew 70
+set cts_sink_cluster_size 24
+set cts_sink_cluster_diameter 30
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 10
+
+# global route
+set route_hold_margin 4
+set route_adjustments {M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+
+# detailed route
+set route_threads 4
+set routed_hold_margin 7
+
+# finish
+# each threshold flavour has its own implant, so its rows need fillers of the same flavour
+set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

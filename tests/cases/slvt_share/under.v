@@ -1,0 +1,15 @@
+module rce (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+
+  NAND2x1_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_R u_inv (.A(n1), .Y(n2));
+  BUFx4_ASAP7_75t_R u_buf (.A(n2), .Y(y));
+  TIELOx1_ASAP7_75t_L u_tie (.L());
+  DECAPx10_ASAP7_75t_SL FILLER_0_1 ();
+  DECAPx10_ASAP7_75t_SL FILLER_0_2 ();
+  FILLER_ASAP7_75t_SL FILLER_0_3 ();
+endmodule

@@ -96,7 +96,7 @@ Cases on the fixed plan
    * - C4
      - With one reading move a slot, MOVES = 2 reaches about 67% of the required throughput.
      - serious
-     - Two contexts a slot run independent moves. By the estimate in the specification this raises MOVES = 2 to about 85%, still short of 95%. A staging pool allocated by the beat would meet it, and is not built, so this stays open.
+     - Two contexts a slot run independent moves. The estimate in the specification gave about 85% at MOVES = 2, but the workload measured 34.08 GB/s (67%), since a context's next move touches AXI only after the last move's B responses, so that each ID serves one move at a time. A staging pool allocated by the beat would meet the figure, and is not built, so this stays open.
      - the project test at MOVES = 2, whose figure is recorded
    * - C5
      - A single request channel carrying the written acknowledge deadlocks when the queue is full of requests for pages that wait for it.

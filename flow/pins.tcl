@@ -79,6 +79,18 @@ foreach {edge from to order entries} $pin_groups {
   set high [expr {$start + round($to * $length)}]
   set free [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
 
+  # Pins on the vertical strap layer keep clear of the M5 strap pairs, which the grid stage lays
+  # from the core's west edge and which reach the die's notch edge.
+  if {$layer_name eq "M5"} {
+    lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+    set pair_start [expr {$core_margin + $strap_offset - $strap_clearance}]
+    set pair_width [expr {2 * $strap_width + $strap_spacing + 2 * $strap_clearance}]
+    set free [lmap track $free {
+      set phase [expr {fmod(double($track) / $dbu - $pair_start, $strap_pitch)}]
+      expr {$phase >= 0 && $phase <= $pair_width ? [continue] : $track}
+    }]
+  }
+
   set lists [lmap entry $entries {port_bits $entry}]
   if {$order eq "interleaved"} {
     set names [interleave $lists]

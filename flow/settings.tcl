@@ -52,6 +52,7 @@ set allowed_orientations {R0 MY}
 set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
 set pin_depth 0.084
+set strap_clearance 0.1
 set pin_groups {
   south       0.02  0.22  in_turn     {axi_arid axi_araddr axi_arlen axi_arsize axi_arburst axi_arvalid
                                        axi_arready axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst

@@ -14,16 +14,16 @@ Runs are recorded in [runs/](runs/index.rst), each with the commit it was made f
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +67.8 ps (TT +270.6, FF +345.8) | run 4, sign-off slack check |
-| hold | SS and FF, 10 ps uncertainty | SS +9.9 ps, FF +3.1 ps | run 4 |
-| `shift` mode, 100 MHz | met | setup +964.7 ps, hold +3.1 ps | run 4 |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met within the setup and hold figures; port skew 24.1 ps | run 4 |
-| clock tree | signoff's clocks check | latency 245 ps, skew 37.5 ps, pin slew 40.8 ps at TT | run 4 |
+| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +95.9 ps (TT +263.1, FF +333.8) | run 5, sign-off slack check |
+| hold | SS and FF, 10 ps uncertainty | SS +17.7 ps, FF +3.7 ps | run 5 |
+| `shift` mode, 100 MHz | met | setup +957.1 ps, hold +3.7 ps | run 5 |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met within the setup and hold figures; port skew 19.1 ps | run 5 |
+| clock tree | signoff's clocks check | latency 239 ps, skew 37.5 ps, pin slew 40.9 ps at TT | run 5 |
 | cells | about 50,000 | 38,664 after synthesis, 46,647 placed (MOVES = 4) | runs 2 and 4 |
 | SRAM macros | 18 | 18 | run 2 |
 | starting utilization of the L | 46% | 45.98% | run 3, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 2.1% after synthesis, 3.3% routed | run 2, `make slvt-share` |
-| routing | no marker, M1 to M7 for signals | 2 markers at one pin in run 4, mended in run 5 | runs 4 and 5 |
+| routing | no marker, M1 to M7 for signals | 0 markers (2 at one pin in run 4) | run 5 |
 | static IR drop | within 3% on VDD and VSS | not judged; own vectorless estimate 1.61% and 1.67% | run 4 |
 | throughput `bench_axi_gbps` | at least 48.6 GB/s | 49.70 GB/s in the team's simulator; the run fails its checks in Verilator | `test=workload` |
 | throughput at MOVES = 2 | holds | 34.08 GB/s | `make throughput-moves2` |

@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=grow",
       "+test=hazard",
       "+test=cache",

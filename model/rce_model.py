@@ -288,10 +288,13 @@ class Engine:
             return "allowed"
         return "required"
 
-    def _filled(self, page):
+    def _evict_others(self, page):
         for other in list(self.cache):
             if other != page and (other & 0xFF) == (page & 0xFF) and self.cache[other] == "cached":
                 self.cache[other] = "maybe"
+
+    def _filled(self, page):
+        self._evict_others(page)
         self.cache[page] = "cached"
 
     def drop_cache(self):
@@ -305,19 +308,17 @@ class Engine:
         error = static_error(request)
 
         if error is not None:
-            fill = self._fill_expectation(page)
-            fill = "none" if fill == "forbidden" else "allowed"
+            # a request that fails on its own fields may still read the record of a page not known to be cached
+            fill = "none" if self._fill_expectation(page) == "forbidden" else "allowed"
+            state = self.cache.get(page)
             if fill == "allowed":
-                state = self.cache.get(page)
-                self._filled(page)
-                if fill_fails:
-                    self.cache[page] = state
-                    if state is None:
-                        self.cache.pop(page)
-                else:
-                    self.cache[page] = "maybe"
-            if request.op == INVALIDATE and self.cache.get(page) == "cached":
-                self.cache[page] = "maybe"
+                self._evict_others(page)
+                if not fill_fails:
+                    state = "maybe"
+            if request.op == INVALIDATE and state == "cached":
+                state = "maybe"
+            if state is not None:
+                self.cache[page] = state
             also = (RECORD,) if fill == "allowed" and fill_fails else ()
             return Outcome(request, error, fill, also=also)
 

@@ -16,6 +16,9 @@ package rce_ref_pkg;
 
   localparam logic [63:0] DIGEST_START = 64'hCBF29CE484222325;
 
+  // a variable rather than a constant, so that the simulator keeps the loops over lines as loops
+  int line_count = 64;
+
   typedef struct {
     logic [27:0] page;
     int line;
@@ -120,7 +123,7 @@ package rce_ref_pkg;
   endfunction
 
   function automatic logic record_legal(logic [255:0] beat0, logic [255:0] beat1);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < line_count; i++) begin
       if (code_of(beat0, i) > 8) return 1'b0;
     end
     return beat1[255:12] == '0;
@@ -142,7 +145,7 @@ package rce_ref_pkg;
     int low;
     int high;
     plan.span_start = offset_of(vector, line + 1);
-    plan.span_end = offset_of(vector, 64);
+    plan.span_end = offset_of(vector, line_count);
     plan.growth = new_code - old_code;
     plan.new_vector = vector;
     plan.new_vector[4 * line +: 4] = 4'(new_code);
@@ -186,14 +189,5 @@ package rce_ref_pkg;
         || (plan.ovf_valid && block >= plan.ovf_first && block <= plan.ovf_last);
   endfunction
 
-  // xorshift generator, so that the stimulus does not follow the simulator's seeding
-  function automatic logic [63:0] next_random(logic [63:0] state);
-    logic [63:0] x;
-    x = state;
-    x = x ^ (x << 13);
-    x = x ^ (x >> 7);
-    x = x ^ (x << 17);
-    return x;
-  endfunction
 
 endpackage

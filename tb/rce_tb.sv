@@ -168,7 +168,7 @@ module rce_tb;
 
   rce_ref_check u_ref_check ();
 
-  // when counters and reset state per when
+  // edge counters and reset state per edge
   int cyc = 0;
   int core_release = 0;
   bit core_reset_at [RING];
@@ -195,21 +195,19 @@ module rce_tb;
   endfunction
 
   function automatic int unsigned random_word();
-    random_state = next_random(random_state);
-    return random_state[47:16];
+    return $urandom;
   endfunction
 
   function automatic int random_below(int limit);
-    if (limit <= 1) return 0;
-    return int'(random_word() % limit);
+    return limit <= 1 ? 0 : int'($urandom % limit);
   endfunction
 
   function automatic int random_range(int low, int high);
-    return low + random_below(high - low + 1);
+    return high <= low ? low : low + int'($urandom % (high - low + 1));
   endfunction
 
   function automatic bit chance(int percent);
-    return random_below(100) < percent;
+    return int'($urandom % 100) < percent;
   endfunction
 
   always @(posedge clk) begin
@@ -341,12 +339,48 @@ module rce_tb;
     shadow[address[39:3]] = value;
   endfunction
 
+  // fixed queues: one a page, one a read ID, one a write ID
+  localparam int FIFO_READ = MAX_PAGES;
+  localparam int FIFO_B = MAX_PAGES + 16;
+  localparam int FIFOS = MAX_PAGES + 32;
+  localparam int FIFO_DEPTH = 64;
+  int fifo_data [FIFOS][FIFO_DEPTH];
+  int fifo_head [FIFOS];
+  int fifo_count [FIFOS];
+
+  function automatic int fifo_at(int fifo, int position);
+    return fifo_data[fifo][(fifo_head[fifo] + position) % FIFO_DEPTH];
+  endfunction
+
+  function automatic int fifo_front(int fifo);
+    return fifo_at(fifo, 0);
+  endfunction
+
+  function automatic void fifo_push(int fifo, int value);
+    if (fifo_count[fifo] == FIFO_DEPTH) begin
+      $display("ERROR bench queue %0d full", fifo);
+      return;
+    end
+    fifo_data[fifo][(fifo_head[fifo] + fifo_count[fifo]) % FIFO_DEPTH] = value;
+    fifo_count[fifo]++;
+  endfunction
+
+  function automatic void fifo_pop(int fifo);
+    if (fifo_count[fifo] == 0) return;
+    fifo_head[fifo] = (fifo_head[fifo] + 1) % FIFO_DEPTH;
+    fifo_count[fifo]--;
+  endfunction
+
+  function automatic void fifo_clear(int fifo);
+    fifo_head[fifo] = 0;
+    fifo_count[fifo] = 0;
+  endfunction
+
   // pages
   int page_count = 0;
   logic [27:0] page_number [MAX_PAGES];
   logic [11:0] page_ovf [MAX_PAGES];
   int page_cache [MAX_PAGES];
-  int page_queue [MAX_PAGES][$];
   int page_await [MAX_PAGES];
   logic [255:0] page_predicted [MAX_PAGES];
   bit page_synced [MAX_PAGES];
@@ -383,7 +417,7 @@ module rce_tb;
     page_number[page] = number;
     page_ovf[page] = ovf;
     page_cache[page] = UNCACHED;
-    page_queue[page].delete();
+    fifo_clear(page);
     page_await[page] = -1;
     page_of_frame[number] = page;
     page_of_ovf[ovf] = page;
@@ -395,7 +429,7 @@ module rce_tb;
 
   function automatic logic [255:0] random_vector(int low, int high);
     logic [255:0] vector;
-    for (int line = 0; line < 64; line++) vector[4 * line +: 4] = 4'(random_range(low, high));
+    for (int line = 0; line < line_count; line++) vector[4 * line +: 4] = 4'(random_range(low, high));
     return vector;
   endfunction
 
@@ -413,7 +447,7 @@ module rce_tb;
     return ovf;
   endfunction
 
-  function automatic int new_page(int set, logic [255:0] vector);
+  function automatic int new_page_now(int set, logic [255:0] vector);
     return add_page(fresh_frame(set), fresh_ovf(), vector);
   endfunction
 
@@ -534,7 +568,6 @@ module rce_tb;
   int rb_next [MAX_BURSTS];
   int rb_ready [MAX_BURSTS];
   logic [1:0] rb_resp [MAX_BURSTS][16];
-  int read_queue [16][$];
   int r_current = -1;
 
   bit wb_used [MAX_BURSTS];
@@ -549,7 +582,6 @@ module rce_tb;
   logic [255:0] wb_data [MAX_BURSTS][16];
   logic [31:0] wb_strobe [MAX_BURSTS][16];
   int w_order [$];
-  int b_queue [16][$];
   logic [255:0] early_data [$];
   logic [31:0] early_strobe [$];
   bit early_last [$];
@@ -719,7 +751,7 @@ module rce_tb;
     int error;
     int want;
     int position;
-    index = page_queue[page][0];
+    index = fifo_front(page);
     request = decode_request(rq_word[index % MAX_REQUESTS]);
     mv_active[page] = 1;
     mv_request[page] = index;
@@ -817,7 +849,7 @@ module rce_tb;
 
   function automatic void next_move(int page, int when);
     mv_active[page] = 0;
-    if (page_queue[page].size() > 0 && page_await[page] < 0) make_eligible(page, when);
+    if (fifo_count[page] > 0 && page_await[page] < 0) make_eligible(page, when);
   endfunction
 
   function automatic void accept_request(int index, int when);
@@ -825,8 +857,8 @@ module rce_tb;
     page = rq_page[index % MAX_REQUESTS];
     rq_state[index % MAX_REQUESTS] = RQ_ACCEPTED;
     trace(page_number[page], $sformatf("accepted at %0d: request %0d", when, index));
-    page_queue[page].push_back(index);
-    if (page_queue[page].size() == 1 && page_await[page] < 0) make_eligible(page, when);
+    fifo_push(page, index);
+    if (fifo_count[page] == 1 && page_await[page] < 0) make_eligible(page, when);
   endfunction
 
   // every AXI transaction of a move
@@ -969,7 +1001,7 @@ module rce_tb;
       if (region == REGION_RECORD && mv_fault[page] == FAULT_FILL && i == mv_fault_beat[page]) rb_resp[slot][i] = mv_fault_resp[page];
       if (region != REGION_RECORD && mv_fault[page] == FAULT_READ && beat + i == mv_fault_beat[page]) rb_resp[slot][i] = mv_fault_resp[page];
     end
-    read_queue[id].push_back(slot);
+    fifo_push(FIFO_READ + id, slot);
     mv_outstanding[page]++;
     id_busy[id]++;
   endfunction
@@ -1033,7 +1065,7 @@ module rce_tb;
     wb_ready[slot] = -1;
     wb_resp[slot] = RESP_OKAY;
     w_order.push_back(slot);
-    b_queue[id].push_back(slot);
+    fifo_push(FIFO_B + id, slot);
     id_busy[id]++;
     if (page < 0) begin
       fail($sformatf("AW at %010h outside every expected region", address));
@@ -1203,7 +1235,7 @@ module rce_tb;
     page = rq_page[index % MAX_REQUESTS];
     request = decode_request(rq_word[index % MAX_REQUESTS]);
     trace(page_number[page], $sformatf("completion at %0d: request %0d status %0d", when, index, status));
-    if (page_queue[page].size() == 0 || page_queue[page][0] != index || !mv_active[page] || mv_request[page] != index) begin
+    if (fifo_count[page] == 0 || fifo_front(page) != index || !mv_active[page] || mv_request[page] != index) begin
       fail($sformatf("completion of request %02h of page %07h out of order, or before it could be dispatched", id, page_number[page]));
       return;
     end
@@ -1275,7 +1307,7 @@ module rce_tb;
 
     rq_status[index % MAX_REQUESTS] = status;
     rq_state[index % MAX_REQUESTS] = RQ_COMPLETED;
-    void'(page_queue[page].pop_front());
+    fifo_pop(page);
     if (status == STATUS_OK) completed_ok++;
     else completed_failed++;
     if (status == STATUS_OK && request.op == OP_GROW) begin
@@ -1317,22 +1349,22 @@ module rce_tb;
     id_request[request.id] = -1;
     rq_state[index % MAX_REQUESTS] = RQ_DONE;
     outstanding_requests--;
-    if (page_queue[page].size() > 0) make_eligible(page, when);
+    if (fifo_count[page] > 0) make_eligible(page, when);
   endfunction
 
   // core reset: everything in flight is lost
   function automatic void scoreboard_reset(bit with_slave);
     for (int page = 0; page < page_count; page++) begin
-      foreach (page_queue[page][i]) begin
-        id_request[decode_request(rq_word[page_queue[page][i] % MAX_REQUESTS]).id] = -1;
-        rq_state[page_queue[page][i] % MAX_REQUESTS] = RQ_DONE;
+      for (int i = 0; i < fifo_count[page]; i++) begin
+        id_request[decode_request(rq_word[fifo_at(page, i) % MAX_REQUESTS]).id] = -1;
+        rq_state[fifo_at(page, i) % MAX_REQUESTS] = RQ_DONE;
       end
       if (page_await[page] >= 0) begin
         id_request[decode_request(rq_word[page_await[page] % MAX_REQUESTS]).id] = -1;
         rq_state[page_await[page] % MAX_REQUESTS] = RQ_DONE;
       end
       if (mv_active[page] && (mv_started[page] || mv_kind[page] != KIND_INVALIDATE)) shadow_resync(page);
-      page_queue[page].delete();
+      fifo_clear(page);
       page_await[page] = -1;
       mv_active[page] = 0;
       page_cache[page] = UNCACHED;
@@ -1366,8 +1398,8 @@ module rce_tb;
       wb_used[k] = 0;
     end
     for (int id = 0; id < 16; id++) begin
-      read_queue[id].delete();
-      b_queue[id].delete();
+      fifo_clear(FIFO_READ + id);
+      fifo_clear(FIFO_B + id);
       id_busy[id] = 0;
     end
     w_order.delete();
@@ -1386,7 +1418,7 @@ module rce_tb;
     return early_data.size() == 0;
   endfunction
 
-  // per-when work of the core side, at the falling when between when cyc and when cyc + 1
+  // core side, at the falling edge between edges cyc and cyc + 1
   function automatic void drive_core_idle();
     req_valid = 0;
     req_written_valid = 0;
@@ -1438,7 +1470,8 @@ module rce_tb;
     int page;
     plan_t plan;
     if (lookup_mode == 1 && lookup_targets.size() > 0) begin
-      lookup_target_next[port] = (lookup_target_next[port] + 1 + port) % lookup_targets.size();
+      if (port == 1) return lookup_targets[0];
+      lookup_target_next[port] = (lookup_target_next[port] + 1) % lookup_targets.size();
       return lookup_targets[lookup_target_next[port]];
     end
     if (chance(75)) begin
@@ -1483,14 +1516,14 @@ module rce_tb;
     axi_rvalid = 0;
     if (r_gap_percent > 0 && chance(r_gap_percent)) return;
     choice = -1;
-    if (r_current >= 0 && rb_used[r_current] && read_queue[rb_id[r_current]].size() > 0
-        && read_queue[rb_id[r_current]][0] == r_current && (!interleave || chance(50)))
+    if (r_current >= 0 && rb_used[r_current] && fifo_count[FIFO_READ + rb_id[r_current]] > 0
+        && fifo_front(FIFO_READ + rb_id[r_current]) == r_current && (!interleave || chance(50)))
       choice = r_current;
     if (choice < 0) begin
       count = 0;
       for (int id = 0; id < 16; id++) begin
-        if (read_queue[id].size() == 0 || rb_ready[read_queue[id][0]] > now + 1) continue;
-        slot = read_queue[id][0];
+        if (fifo_count[FIFO_READ + id] == 0 || rb_ready[fifo_front(FIFO_READ + id)] > now + 1) continue;
+        slot = fifo_front(FIFO_READ + id);
         if (interleave) begin
           count++;
           if (random_below(count) == 0) choice = slot;
@@ -1512,7 +1545,7 @@ module rce_tb;
     on_r_beat(slot, beat, rb_resp[slot][beat], now + 1);
     rb_next[slot]++;
     if (beat == rb_length[slot]) begin
-      void'(read_queue[rb_id[slot]].pop_front());
+      fifo_pop(FIFO_READ + rb_id[slot]);
       rb_used[slot] = 0;
       r_current = -1;
     end
@@ -1526,8 +1559,8 @@ module rce_tb;
     choice = -1;
     count = 0;
     for (int id = 0; id < 16; id++) begin
-      if (b_queue[id].size() == 0) continue;
-      slot = b_queue[id][0];
+      if (fifo_count[FIFO_B + id] == 0) continue;
+      slot = fifo_front(FIFO_B + id);
       if (wb_ready[slot] < 0 || wb_ready[slot] > now + 1) continue;
       if (reorder_b) begin
         count++;
@@ -1540,7 +1573,7 @@ module rce_tb;
     axi_bvalid = 1;
     axi_bid = 4'(wb_id[choice]);
     axi_bresp = wb_resp[choice];
-    void'(b_queue[wb_id[choice]].pop_front());
+    fifo_pop(FIFO_B + wb_id[choice]);
     on_b(choice, now + 1);
   endfunction
 
@@ -1799,7 +1832,7 @@ module rce_tb;
       @(negedge clk);
       pending = send_queue.size() > 0 || offer >= 0;
       for (int page = 0; page < page_count; page++) begin
-        if (page_queue[page].size() > 0 && !(mv_active[page] && mv_started[page] && page_queue[page].size() == 1)) pending = 1;
+        if (fifo_count[page] > 0 && !(mv_active[page] && mv_started[page] && fifo_count[page] == 1)) pending = 1;
       end
     end while (pending && cyc < limit);
     if (pending) fail("requests were not all dispatched");
@@ -1815,7 +1848,7 @@ module rce_tb;
     return -1;
   endfunction
 
-  function automatic int post(int page, int line, int new_code, int old_code, int op, logic [43:0] rsvd, int fault,
+  function automatic int post_now(int page, int line, int new_code, int old_code, int op, logic [43:0] rsvd, int fault,
                               int resp);
     int index;
     int id;
@@ -1836,10 +1869,10 @@ module rce_tb;
     return index;
   endfunction
 
-  function automatic int grow(int page, int line, int growth);
+  function automatic int grow_now(int page, int line, int growth);
     int old_code;
     int new_code;
-    if (!page_synced[page] || (page_queue[page].size() == 0 && page_await[page] < 0 && !queued(page))) begin
+    if (!page_synced[page] || (fifo_count[page] == 0 && page_await[page] < 0 && !queued(page))) begin
       page_predicted[page] = read_vector(page);
       page_synced[page] = 1;
     end
@@ -1847,7 +1880,7 @@ module rce_tb;
     new_code = old_code + growth;
     if (new_code > 8) new_code = 8;
     if (new_code <= old_code) begin
-      for (int i = 0; i < 64; i++) begin
+      for (int i = 0; i < line_count; i++) begin
         line = (line + 1) % 64;
         old_code = code_of(page_predicted[page], line);
         if (old_code < 8) break;
@@ -1855,7 +1888,7 @@ module rce_tb;
       new_code = old_code + 1;
     end
     page_predicted[page][4 * line +: 4] = 4'(new_code);
-    return post(page, line, new_code, old_code, OP_GROW, 0, FAULT_NONE, 0);
+    return post_now(page, line, new_code, old_code, OP_GROW, 0, FAULT_NONE, 0);
   endfunction
 
   function automatic bit queued(int page);
@@ -1864,8 +1897,8 @@ module rce_tb;
     return 0;
   endfunction
 
-  function automatic int invalidate(int page);
-    return post(page, 0, 0, 0, OP_INVALIDATE, 0, FAULT_NONE, 0);
+  function automatic int invalidate_now(int page);
+    return post_now(page, 0, 0, 0, OP_INVALIDATE, 0, FAULT_NONE, 0);
   endfunction
 
   task automatic wait_request(int index);
@@ -1894,7 +1927,7 @@ module rce_tb;
     bit drop;
     int tries;
     drop = meta != rf_meta || home != rf_home;
-    if (meta != cfg_core.meta_base) for (int page = 0; page < page_count; page++) copy_record(page, cfg_core.meta_base, meta);
+    if (meta != cfg_core.meta_base) for (int page = 0; page < page_count; page++) move_record(page, cfg_core.meta_base, meta);
     reg_write(16'h08, meta[31:0]);
     reg_write(16'h0C, {24'd0, meta[39:32]});
     reg_write(16'h10, ovf[31:0]);
@@ -1997,6 +2030,120 @@ module rce_tb;
     wait_ready();
   endtask
 
+  // the test thread hands the work below to one process, so that the simulator does not copy it into every call site
+  localparam int SERVICE_GROW = 0;
+  localparam int SERVICE_POST = 1;
+  localparam int SERVICE_INVALIDATE = 2;
+  localparam int SERVICE_NEW_PAGE = 3;
+  localparam int SERVICE_RANDOM = 4;
+  localparam int SERVICE_SYNC = 5;
+  localparam int SERVICE_FETCH = 6;
+  localparam int SERVICE_STORE = 7;
+  localparam int SERVICE_MOVE = 8;
+
+  int service_op;
+  int service_args [8];
+  logic [255:0] service_vector;
+  logic [255:0] service_beat;
+  logic [43:0] service_bits;
+  logic [39:0] service_from;
+  logic [39:0] service_to;
+  int service_result;
+  int service_requested = 0;
+  int service_completed = 0;
+  int discard;
+
+  always @(service_requested) begin
+    if (service_requested != service_completed) case (service_op)
+      SERVICE_GROW: service_result = grow_now(service_args[0], service_args[1], service_args[2]);
+      SERVICE_POST: service_result = post_now(service_args[0], service_args[1], service_args[2], service_args[3],
+                                              service_args[4], service_bits, service_args[5], service_args[6]);
+      SERVICE_INVALIDATE: service_result = invalidate_now(service_args[0]);
+      SERVICE_NEW_PAGE: service_result = new_page_now(service_args[0], service_vector);
+      SERVICE_RANDOM: service_result = random_request_now(service_args[0], service_args[1], service_args[2]);
+      SERVICE_SYNC: sync_now(service_args[0]);
+      SERVICE_FETCH: service_vector = read_vector(service_args[0]);
+      SERVICE_STORE: write_record(service_from, service_args[0], service_vector, service_beat);
+      default: copy_record(service_args[0], service_from, service_to);
+    endcase
+    service_completed = service_requested;
+  end
+
+  task automatic service(int op);
+    service_op = op;
+    service_requested++;
+    wait (service_completed == service_requested);
+  endtask
+
+  task automatic grow(int page, int line, int growth, output int index);
+    service_args[0] = page;
+    service_args[1] = line;
+    service_args[2] = growth;
+    service(SERVICE_GROW);
+    index = service_result;
+  endtask
+
+  task automatic post(int page, int line, int new_code, int old_code, int op, logic [43:0] rsvd, int fault, int resp,
+                      output int index);
+    service_args[0] = page;
+    service_args[1] = line;
+    service_args[2] = new_code;
+    service_args[3] = old_code;
+    service_args[4] = op;
+    service_bits = rsvd;
+    service_args[5] = fault;
+    service_args[6] = resp;
+    service(SERVICE_POST);
+    index = service_result;
+  endtask
+
+  task automatic invalidate(int page, output int index);
+    service_args[0] = page;
+    service(SERVICE_INVALIDATE);
+    index = service_result;
+  endtask
+
+  task automatic new_page(int set, logic [255:0] vector, output int page);
+    service_args[0] = set;
+    service_vector = vector;
+    service(SERVICE_NEW_PAGE);
+    page = service_result;
+  endtask
+
+  task automatic random_request(int page, int error_percent, int fault_percent, output int index);
+    service_args[0] = page;
+    service_args[1] = error_percent;
+    service_args[2] = fault_percent;
+    service(SERVICE_RANDOM);
+    index = service_result;
+  endtask
+
+  task automatic sync_prediction(int page);
+    service_args[0] = page;
+    service(SERVICE_SYNC);
+  endtask
+
+  task automatic fetch_vector(int page, output logic [255:0] vector);
+    service_args[0] = page;
+    service(SERVICE_FETCH);
+    vector = service_vector;
+  endtask
+
+  task automatic store_record(logic [39:0] base, int page, logic [255:0] vector, logic [255:0] beat1);
+    service_from = base;
+    service_args[0] = page;
+    service_vector = vector;
+    service_beat = beat1;
+    service(SERVICE_STORE);
+  endtask
+
+  task automatic move_record(int page, logic [39:0] from, logic [39:0] to);
+    service_args[0] = page;
+    service_from = from;
+    service_to = to;
+    service(SERVICE_MOVE);
+  endtask
+
   // test sequences
   task automatic standard_config(int home, int drain);
     apply_config(META_BASE, OVF_BASE, home, drain);
@@ -2009,43 +2156,43 @@ module rce_tb;
   function automatic int random_legal_line(int page);
     int line;
     line = random_below(64);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < line_count; i++) begin
       if (code_of(page_predicted[page], (line + i) % 64) < 8) return (line + i) % 64;
     end
     return line;
   endfunction
 
-  function automatic void sync_prediction(int page);
-    if (page_queue[page].size() == 0 && page_await[page] < 0 && !queued(page)) begin
+  function automatic void sync_now(int page);
+    if (fifo_count[page] == 0 && page_await[page] < 0 && !queued(page)) begin
       page_predicted[page] = read_vector(page);
       page_synced[page] = 1;
     end
   endfunction
 
   // one request of a random mix; returns its index
-  function automatic int random_request(int page, int error_percent, int fault_percent);
+  function automatic int random_request_now(int page, int error_percent, int fault_percent);
     int pick;
     int line;
     int old_code;
     int index;
     int fault;
-    sync_prediction(page);
+    sync_now(page);
     pick = random_below(100);
     line = random_legal_line(page);
     old_code = code_of(page_predicted[page], line);
     if (pick < error_percent) begin
       case (random_below(7))
-        0: return post(page, line, old_code + 1, (old_code + 1 + random_below(7)) % 9, OP_GROW, 0, FAULT_NONE, 0);
-        1: return post(page, line, old_code, old_code, OP_GROW, 0, FAULT_NONE, 0);
-        2: return post(page, line, random_range(9, 15), old_code, OP_GROW, 0, FAULT_NONE, 0);
-        3: return post(page, line, old_code + 1, old_code, OP_GROW, 44'd1 << random_below(44), FAULT_NONE, 0);
-        4: return post(page, line, old_code + 1, old_code, random_range(2, 3), 0, FAULT_NONE, 0);
-        5: return invalidate(page);
-        default: return post(page, line, old_code == 0 ? 0 : old_code - 1, old_code, OP_GROW, 0, FAULT_NONE, 0);
+        0: return post_now(page, line, old_code + 1, (old_code + 1 + random_below(7)) % 9, OP_GROW, 0, FAULT_NONE, 0);
+        1: return post_now(page, line, old_code, old_code, OP_GROW, 0, FAULT_NONE, 0);
+        2: return post_now(page, line, random_range(9, 15), old_code, OP_GROW, 0, FAULT_NONE, 0);
+        3: return post_now(page, line, old_code + 1, old_code, OP_GROW, 44'd1 << random_below(44), FAULT_NONE, 0);
+        4: return post_now(page, line, old_code + 1, old_code, random_range(2, 3), 0, FAULT_NONE, 0);
+        5: return invalidate_now(page);
+        default: return post_now(page, line, old_code == 0 ? 0 : old_code - 1, old_code, OP_GROW, 0, FAULT_NONE, 0);
       endcase
     end
     fault = random_below(100) < fault_percent ? random_range(FAULT_FILL, FAULT_VECTOR) : FAULT_NONE;
-    index = grow(page, line, random_range(1, 3));
+    index = grow_now(page, line, random_range(1, 3));
     rq_fault[index % MAX_REQUESTS] = fault;
     rq_fault_resp[index % MAX_REQUESTS] = random_range(2, 3);
     if (fault != FAULT_NONE) page_synced[page] = 0;
@@ -2059,7 +2206,7 @@ module rce_tb;
       wait_outstanding_below(limit);
       if (chance(same_page_percent) && request_count > 0) page = rq_page[(request_count - 1) % MAX_REQUESTS];
       else page = random_below(page_count);
-      index = random_request(page, error_percent, fault_percent);
+      random_request(page, error_percent, fault_percent, index);
       if (chance(10)) wait_cycles(random_range(1, 40));
     end
   endtask
@@ -2154,7 +2301,7 @@ module rce_tb;
     $display("random traffic: H %0d, HZ_DRAIN %0d", cfg_core.home, cfg_core.hz_drain);
     for (int set = 0; set < 12; set++) begin
       for (int i = 0; i < (set < 3 ? 3 : 2); i++) begin
-        pages = new_page(8'h40 + set, random_vector(0, random_range(4, 8)));
+        new_page(8'h40 + set, random_vector(0, random_range(4, 8)), pages);
       end
     end
     random_traffic(seed % 2 == 1 ? 300 : 200, 14, 12, 6, 20);
@@ -2177,7 +2324,7 @@ module rce_tb;
       line = region == 0 ? random_below(60) : region == 1 ? random_range(16, 40) : random_range(52, 62);
       vector[4 * line +: 4] = 4'(random_range(0, 8 - growth));
       start = offset_of(vector, line + 1);
-      finish = offset_of(vector, 64);
+      finish = offset_of(vector, line_count);
       if (start % 4 != alignment) continue;
       if (start == finish) continue;
       if (region == 0 && finish + growth > 256) continue;
@@ -2203,9 +2350,9 @@ module rce_tb;
       for (int growth = 1; growth <= 8; growth++) begin
         for (int alignment = 0; alignment < 4; alignment++) begin
           vector = shaped_vector(region, growth, alignment, line);
-          page = new_page(random_below(256), vector);
+          new_page(random_below(256), vector, page);
           wait_outstanding_below(12);
-          index = post(page, line, code_of(vector, line) + growth, code_of(vector, line), OP_GROW, 0, FAULT_NONE, 0);
+          post(page, line, code_of(vector, line) + growth, code_of(vector, line), OP_GROW, 0, FAULT_NONE, 0, index);
           rq_expected[index % MAX_REQUESTS] = STATUS_OK;
         end
       end
@@ -2215,38 +2362,39 @@ module rce_tb;
     for (int growth = 1; growth <= 8; growth++) begin
       vector = random_vector(0, 8);
       vector[4 * 63 +: 4] = 4'(8 - growth);
-      page = new_page(random_below(256), vector);
-      index = post(page, 63, 8, 8 - growth, OP_GROW, 0, FAULT_NONE, 0);
+      new_page(random_below(256), vector, page);
+      post(page, 63, 8, 8 - growth, OP_GROW, 0, FAULT_NONE, 0, index);
       vector = random_vector(0, 8);
       line = random_range(20, 50);
-      for (int i = line; i < 64; i++) vector[4 * i +: 4] = 0;
-      page = new_page(random_below(256), vector);
+      for (int i = line; i < line_count; i++) vector[4 * i +: 4] = 0;
+      new_page(random_below(256), vector, page);
       wait_outstanding_below(12);
-      index = post(page, line, growth, 0, OP_GROW, 0, FAULT_NONE, 0);
+      post(page, line, growth, 0, OP_GROW, 0, FAULT_NONE, 0, index);
     end
 
     // the longest move: E + d = 512
     vector = '1;
-    for (int i = 0; i < 64; i++) vector[4 * i +: 4] = 8;
+    for (int i = 0; i < line_count; i++) vector[4 * i +: 4] = 8;
     vector[4 * 3 +: 4] = 7;
-    page = new_page(random_below(256), vector);
-    index = post(page, 3, 8, 7, OP_GROW, 0, FAULT_NONE, 0);
+    new_page(random_below(256), vector, page);
+    post(page, 3, 8, 7, OP_GROW, 0, FAULT_NONE, 0, index);
     drain();
 
     // H at its limits
     standard_config(128, 16);
     for (int i = 0; i < 20; i++) begin
-      page = new_page(random_below(256), random_vector(1, 8));
-      index = grow(page, random_below(64), random_range(1, 8));
+      new_page(random_below(256), random_vector(1, 8), page);
+      grow(page, random_below(64), random_range(1, 8), index);
     end
     drain();
     standard_config(512, 16);
-    for (int i = 0; i < 20; i++) index = grow(random_below(page_count), random_below(64), random_range(1, 4));
+    for (int i = 0; i < 20; i++) grow(random_below(page_count), random_below(64), random_range(1, 4), index);
     drain();
     check_counters();
   endtask
 
-  // lookups every cycle on both ports at the edges and inside the windows of one move at a time
+  // lookups every cycle on both ports at the edges and inside the windows of one move at a time, the write port
+  // always on the block that holds the end of the moved span
   task automatic target_move(int page, int line, int growth);
     plan_t plan;
     logic [255:0] vector;
@@ -2271,13 +2419,14 @@ module rce_tb;
       lookup_targets.push_back(plan.ovf_last + 1);
     end
     if (lookup_targets.size() == 0) lookup_targets.push_back({page_number[page], 6'd0});
+    else lookup_targets.push_front(plan.ovf_valid ? plan.ovf_last : plan.home_last);
   endtask
 
   task automatic hazard_move(int page, int line, int growth, int fault, int resp);
     int index;
     request_t request;
     sync_prediction(page);
-    index = grow(page, line, growth);
+    grow(page, line, growth, index);
     request = decode_request(rq_word[index % MAX_REQUESTS]);
     page_predicted[page][4 * request.line +: 4] = 4'(request.old_code);
     target_move(page, request.line, request.new_code - request.old_code);
@@ -2299,7 +2448,7 @@ module rce_tb;
     lookup_rate = 100;
     ack_delay_low = 1;
     ack_delay_high = 3;
-    for (int i = 0; i < 8; i++) pages[i] = new_page(random_below(256), random_vector(2, 6));
+    for (int i = 0; i < 8; i++) new_page(random_below(256), random_vector(2, 6), pages[i]);
 
     // a miss, then hits, at every phase of the move
     hazard_move(pages[0], 30, 1, FAULT_NONE, 0);
@@ -2323,18 +2472,18 @@ module rce_tb;
     // requests that hold no window
     target_move(pages[5], 7, 1);
     sync_prediction(pages[5]);
-    index = post(pages[5], 7, 9, code_of(page_predicted[pages[5]], 7), OP_GROW, 0, FAULT_NONE, 0);
+    post(pages[5], 7, 9, code_of(page_predicted[pages[5]], 7), OP_GROW, 0, FAULT_NONE, 0, index);
     wait_request(index);
-    index = post(pages[5], 7, 8, (code_of(page_predicted[pages[5]], 7) + 1) % 8, OP_GROW, 0, FAULT_NONE, 0);
+    post(pages[5], 7, 8, (code_of(page_predicted[pages[5]], 7) + 1) % 8, OP_GROW, 0, FAULT_NONE, 0, index);
     wait_request(index);
-    index = invalidate(pages[5]);
+    invalidate(pages[5], index);
     wait_request(index);
     hazard_move(pages[5], 7, 1, FAULT_NONE, 0);
 
     // an empty span
     vector = random_vector(1, 6);
-    for (int i = 40; i < 64; i++) vector[4 * i +: 4] = 0;
-    other = new_page(random_below(256), vector);
+    for (int i = 40; i < line_count; i++) vector[4 * i +: 4] = 0;
+    new_page(random_below(256), vector, other);
     hazard_move(other, 39, 3, FAULT_NONE, 0);
 
     // other drain settings: the first span AR waits HZ_DRAIN cycles
@@ -2352,9 +2501,9 @@ module rce_tb;
     ack_delay_low = 0;
     ack_delay_high = 0;
     target_move(pages[1], 33, 1);
-    index = grow(pages[1], 33, 1);
-    index = grow(pages[1], 34, 1);
-    index = grow(pages[1], 35, 2);
+    grow(pages[1], 33, 1, index);
+    grow(pages[1], 34, 1, index);
+    grow(pages[1], 35, 2, index);
     wait_request(index);
 
     // random lookups against concurrent moves
@@ -2374,52 +2523,52 @@ module rce_tb;
     slave_profile(100, 100, 100, 30, 60, 20, 50, 0, 1, 1);
     lookup_rate = 30;
     standard_config(256, 16);
-    for (int i = 0; i < 6; i++) set_pages[i] = new_page(8'h34, random_vector(1, 6));
+    for (int i = 0; i < 6; i++) new_page(8'h34, random_vector(1, 6), set_pages[i]);
     a = set_pages[0];
     b = set_pages[1];
     c = set_pages[2];
 
     // a miss, then a hit with nothing else in the set
-    index = grow(a, 10, 1);
+    grow(a, 10, 1, index);
     wait_request(index);
     wait_cycles(20);
-    index = grow(a, 11, 1);
+    grow(a, 11, 1, index);
     wait_request(index);
     wait_cycles(20);
 
     // hit, miss, and a miss with both ways in flight, dispatched in consecutive cycles
-    index = grow(a, 12, 1);
-    index = grow(b, 12, 2);
-    index = grow(c, 12, 1);
+    grow(a, 12, 1, index);
+    grow(b, 12, 2, index);
+    grow(c, 12, 1, index);
     drain();
-    index = grow(a, 13, 1);
-    index = grow(b, 13, 1);
-    index = grow(c, 13, 1);
-    index = grow(set_pages[3], 13, 1);
+    grow(a, 13, 1, index);
+    grow(b, 13, 1, index);
+    grow(c, 13, 1, index);
+    grow(set_pages[3], 13, 1, index);
     drain();
 
     // both ways busy with cached pages, then a third
-    index = grow(b, 14, 1);
-    index = grow(c, 14, 1);
+    grow(b, 14, 1, index);
+    grow(c, 14, 1, index);
     wait_request(index);
     wait_cycles(30);
-    index = grow(b, 15, 1);
-    index = grow(c, 15, 1);
-    index = grow(a, 15, 1);
-    index = grow(set_pages[4], 15, 1);
+    grow(b, 15, 1, index);
+    grow(c, 15, 1, index);
+    grow(a, 15, 1, index);
+    grow(set_pages[4], 15, 1, index);
     drain();
 
     // requests that fail on a cached page make no access
-    index = grow(a, 16, 1);
+    grow(a, 16, 1, index);
     wait_request(index);
     wait_cycles(10);
     if (page_cache[a] == CACHED) begin
       sync_prediction(a);
-      index = post(a, 16, 8, (code_of(page_predicted[a], 16) + 3) % 8, OP_GROW, 0, FAULT_NONE, 0);
-      index = post(a, 16, code_of(page_predicted[a], 16), code_of(page_predicted[a], 16), OP_GROW, 0, FAULT_NONE, 0);
-      index = post(a, 16, 12, code_of(page_predicted[a], 16), OP_GROW, 0, FAULT_NONE, 0);
-      index = post(a, 16, 8, 1, OP_GROW, 44'h800_0000_0000, FAULT_NONE, 0);
-      index = post(a, 16, 8, 1, 3, 0, FAULT_NONE, 0);
+      post(a, 16, 8, (code_of(page_predicted[a], 16) + 3) % 8, OP_GROW, 0, FAULT_NONE, 0, index);
+      post(a, 16, code_of(page_predicted[a], 16), code_of(page_predicted[a], 16), OP_GROW, 0, FAULT_NONE, 0, index);
+      post(a, 16, 12, code_of(page_predicted[a], 16), OP_GROW, 0, FAULT_NONE, 0, index);
+      post(a, 16, 8, 1, OP_GROW, 44'h800_0000_0000, FAULT_NONE, 0, index);
+      post(a, 16, 8, 1, 3, 0, FAULT_NONE, 0, index);
       drain();
     end else begin
       fail("bench: page expected cached");
@@ -2427,23 +2576,23 @@ module rce_tb;
 
     // another agent rewrites a cached record, then invalidates it
     vector = random_vector(0, 7);
-    write_record(cfg_core.meta_base, a, vector, record_beat1(a));
-    index = invalidate(a);
+    store_record(cfg_core.meta_base, a, vector, record_beat1(a));
+    invalidate(a, index);
     wait_request(index);
     page_synced[a] = 0;
-    index = grow(a, 20, 1);
-    index = grow(a, 21, 1);
+    grow(a, 20, 1, index);
+    grow(a, 21, 1, index);
     drain();
 
     // invalidate a page that is not cached, and one between two moves of the page
-    index = invalidate(set_pages[5]);
-    index = grow(b, 22, 1);
-    index = invalidate(b);
-    index = grow(b, 23, 1);
+    invalidate(set_pages[5], index);
+    grow(b, 22, 1, index);
+    invalidate(b, index);
+    grow(b, 23, 1, index);
     drain();
 
     // a mix over three sets of four pages
-    for (int set = 0; set < 2; set++) for (int i = 0; i < 4; i++) index = new_page(8'h50 + set, random_vector(0, 6));
+    for (int set = 0; set < 2; set++) for (int i = 0; i < 4; i++) new_page(8'h50 + set, random_vector(0, 6), index);
     slave_profile(90, 90, 90, 10, 70, 0, 60, 5, 1, 1);
     random_traffic(120, 10, 10, 0, 20);
     drain();
@@ -2460,33 +2609,33 @@ module rce_tb;
     slave_profile(100, 100, 100, 5, 40, 40, 120, 0, 1, 1);
     lookup_rate = 40;
     standard_config(256, 16);
-    for (int i = 0; i < 64; i++) vector[4 * i +: 4] = 4;
-    p = new_page(8'h07, vector);
-    q = new_page(8'h08, random_vector(2, 6));
+    for (int i = 0; i < line_count; i++) vector[4 * i +: 4] = 4;
+    new_page(8'h07, vector, p);
+    new_page(8'h08, random_vector(2, 6), q);
 
     // back-to-back requests for one page with delayed, reordered B responses
     ack_delay_low = 0;
     ack_delay_high = 2;
-    index = post(p, 10, 6, 4, OP_GROW, 0, FAULT_NONE, 0);
+    post(p, 10, 6, 4, OP_GROW, 0, FAULT_NONE, 0, index);
     page_predicted[p][4 * 10 +: 4] = 6;
     page_synced[p] = 1;
-    index = grow(q, 5, 2);
-    index = grow(p, 20, 1);
-    index = grow(q, 6, 1);
-    index = grow(p, 21, 2);
-    index = grow(p, 9, 1);
+    grow(q, 5, 2, index);
+    grow(p, 20, 1, index);
+    grow(q, 6, 1, index);
+    grow(p, 21, 2, index);
+    grow(p, 9, 1, index);
     drain();
     for (int round = 0; round < 6; round++) begin
-      index = grow(p, random_below(64), random_range(1, 2));
-      index = grow(q, random_below(64), 1);
-      index = grow(p, random_below(64), 1);
+      grow(p, random_below(64), random_range(1, 2), index);
+      grow(q, random_below(64), 1, index);
+      grow(p, random_below(64), 1, index);
     end
     drain();
 
     // the next move of a page waits for the written acknowledge
     ack_auto = 0;
-    first = grow(p, 30, 1);
-    index = grow(p, 31, 1);
+    grow(p, 30, 1, first);
+    grow(p, 31, 1, index);
     wait_request(first);
     wait_cycles(300);
     if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("same-page request ran before the written acknowledge");
@@ -2502,10 +2651,10 @@ module rce_tb;
     release_ack(index);
 
     // eight moves await the acknowledge, so a ninth grow waits
-    for (int i = 0; i < 9; i++) table_pages[i] = new_page(random_below(256), random_vector(1, 6));
-    for (int i = 0; i < 8; i++) index = grow(table_pages[i], random_below(64), 1);
+    for (int i = 0; i < 9; i++) new_page(random_below(256), random_vector(1, 6), table_pages[i]);
+    for (int i = 0; i < 8; i++) grow(table_pages[i], random_below(64), 1, index);
     while (awaiting < 8) @(negedge clk);
-    index = grow(table_pages[8], random_below(64), 1);
+    grow(table_pages[8], random_below(64), 1, index);
     wait_cycles(400);
     if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("a grow request ran while 8 moves await the acknowledge");
     release_ack(page_await[table_pages[3]]);
@@ -2525,15 +2674,15 @@ module rce_tb;
   task automatic fault_case(int fault, int resp, int position, int expected, bit cached_after);
     int page;
     int index;
-    page = new_page(random_below(256), random_vector(2, 6));
-    index = grow(page, random_range(5, 25), 2);
+    new_page(random_below(256), random_vector(2, 6), page);
+    grow(page, random_range(5, 25), 2, index);
     rq_fault[index % MAX_REQUESTS] = fault;
     rq_fault_resp[index % MAX_REQUESTS] = resp | position << 2;
     rq_expected[index % MAX_REQUESTS] = expected;
     wait_request(index);
     page_synced[page] = 0;
     if ((page_cache[page] == CACHED) != cached_after) fail($sformatf("cache state %0d after fault %0d", page_cache[page], fault));
-    index = grow(page, random_range(30, 60), 1);
+    grow(page, random_range(30, 60), 1, index);
     rq_expected[index % MAX_REQUESTS] = STATUS_OK;
   endtask
 
@@ -2558,23 +2707,23 @@ module rce_tb;
     drain();
 
     // an illegal code at every line position, then the record repaired
-    for (int line = 0; line < 64; line++) begin
+    for (int line = 0; line < line_count; line++) begin
       vector = random_vector(0, 8);
       vector[4 * line +: 4] = 4'(9 + line % 7);
       vector[4 * ((line + 7) % 64) +: 4] = 4'(random_below(8));
-      page = new_page(random_below(256), vector);
+      new_page(random_below(256), vector, page);
       wait_outstanding_below(12);
-      index = post(page, (line + 7) % 64, 8, code_of(vector, (line + 7) % 64), OP_GROW, 0, FAULT_NONE, 0);
+      post(page, (line + 7) % 64, 8, code_of(vector, (line + 7) % 64), OP_GROW, 0, FAULT_NONE, 0, index);
       rq_expected[index % MAX_REQUESTS] = STATUS_RECORD;
     end
     drain();
     for (int p = page_count - 64; p < page_count; p++) begin
-      vector = read_vector(p);
-      for (int line = 0; line < 64; line++) if (code_of(vector, line) > 8) vector[4 * line +: 4] = 4'(random_below(8));
-      write_record(cfg_core.meta_base, p, vector, record_beat1(p));
+      fetch_vector(p, vector);
+      for (int line = 0; line < line_count; line++) if (code_of(vector, line) > 8) vector[4 * line +: 4] = 4'(random_below(8));
+      store_record(cfg_core.meta_base, p, vector, record_beat1(p));
       page_synced[p] = 0;
       wait_outstanding_below(12);
-      index = grow(p, random_below(64), 1);
+      grow(p, random_below(64), 1, index);
       rq_expected[index % MAX_REQUESTS] = STATUS_OK;
     end
     drain();
@@ -2582,19 +2731,19 @@ module rce_tb;
     // reserved record bits: bits 15:12 of the overflow index and every reserved byte
     for (int bit_index = 12; bit_index < 256; bit_index += (bit_index < 16 ? 1 : 8)) begin
       vector = random_vector(0, 7);
-      page = new_page(random_below(256), vector);
+      new_page(random_below(256), vector, page);
       beat1 = record_beat1(page);
       beat1[bit_index + (bit_index < 16 ? 0 : random_below(8))] = 1'b1;
-      write_record(cfg_core.meta_base, page, vector, beat1);
+      store_record(cfg_core.meta_base, page, vector, beat1);
       wait_outstanding_below(12);
-      index = grow(page, 0, 1);
+      grow(page, 0, 1, index);
       rq_expected[index % MAX_REQUESTS] = STATUS_RECORD;
     end
     drain();
 
     // illegal requests on a cached page and on pages that are not cached
-    page = new_page(random_below(256), random_vector(1, 5));
-    index = grow(page, 3, 1);
+    new_page(random_below(256), random_vector(1, 5), page);
+    grow(page, 3, 1, index);
     wait_request(index);
     wait_cycles(10);
     for (int round = 0; round < 2; round++) begin
@@ -2607,7 +2756,7 @@ module rce_tb;
       illegal(page, 5, -1, -1, 3, 0);
       illegal(page, 5, -1, -1, OP_INVALIDATE, 44'd1 << random_below(44));
       drain();
-      page = new_page(random_below(256), random_vector(1, 5));
+      new_page(random_below(256), random_vector(1, 5), page);
     end
     check_counters();
   endtask
@@ -2624,7 +2773,7 @@ module rce_tb;
     if (new_code == -2) new_code = old_code;
     if (new_code == -3) new_code = old_code > 0 ? old_code - 1 : 0;
     wait_outstanding_below(8);
-    index = post(page, line, new_code, old_code, op, rsvd, FAULT_NONE, 0);
+    post(page, line, new_code, old_code, op, rsvd, FAULT_NONE, 0, index);
     rq_expected[index % MAX_REQUESTS] = STATUS_REQUEST;
   endtask
 
@@ -2677,8 +2826,8 @@ module rce_tb;
     standard_config(256, 16);
     for (int address = 8; address <= 16'h1C; address += 4) reg_expect(16'(address));
 
-    for (int i = 0; i < 10; i++) pages[i] = new_page(random_below(256), random_vector(2, 7));
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) new_page(random_below(256), random_vector(2, 7), pages[i]);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     drain();
 
     // a LO write waits for its HI write
@@ -2686,52 +2835,52 @@ module rce_tb;
     reg_expect(16'h08);
     wait_reg_cycles(40);
     reg_expect_value(16'h04, 32'h2, 32'h2);
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     drain();
-    for (int page = 0; page < page_count; page++) copy_record(page, META_BASE, {META_BASE[39:32], 32'h1000_0000});
+    for (int page = 0; page < page_count; page++) move_record(page, META_BASE, {META_BASE[39:32], 32'h1000_0000});
     reg_write(16'h0C, {24'd0, META_BASE[39:32]});
     wait_applied();
     cfg_core = rf_config();
     for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
     if (cfg_core.meta_base != {META_BASE[39:32], 32'h1000_0000}) fail("bench: record base model");
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     drain();
 
     // overflow base, LO then HI
     reg_write(16'h10, OVF_OTHER[31:0]);
-    for (int i = 0; i < 5; i++) index = grow(pages[i], random_below(64), 2);
+    for (int i = 0; i < 5; i++) grow(pages[i], random_below(64), 2, index);
     drain();
     reg_write(16'h14, {24'd0, OVF_OTHER[39:32]});
     wait_applied();
     cfg_core = rf_config();
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     drain();
 
     // configuration written while moves run: they finish under the old one
     slave_profile(90, 90, 90, 60, 100, 10, 40, 0, 1, 1);
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     wait_dispatched();
     reg_write(16'h18, 300);
     reg_write(16'h1C, 24);
     wait_applied();
     cfg_core = rf_config();
     for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 2);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 2, index);
     drain();
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     wait_dispatched();
     reg_write(16'h08, META_OTHER[31:0]);
     reg_write(16'h0C, {24'd0, META_OTHER[39:32]});
     wait_applied();
-    for (int page = 0; page < page_count; page++) copy_record(page, cfg_core.meta_base, META_OTHER);
+    for (int page = 0; page < page_count; page++) move_record(page, cfg_core.meta_base, META_OTHER);
     cfg_core = rf_config();
     for (int page = 0; page < page_count; page++) page_cache[page] = UNCACHED;
-    for (int i = 0; i < 10; i++) index = grow(pages[i], random_below(64), 1);
+    for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     drain();
 
     // STATUS while the engine is busy, and the counters
     slave_profile(100, 100, 100, 200, 240, 10, 20, 0, 0, 0);
-    for (int i = 0; i < 30; i++) index = grow(pages[i % 10], random_below(64), 1);
+    for (int i = 0; i < 30; i++) grow(pages[i % 10], random_below(64), 1, index);
     wait_reg_cycles(60);
     if (outstanding_requests > 0) begin
       reg_read(16'h04, data);
@@ -2747,7 +2896,7 @@ module rce_tb;
   task automatic reset_traffic(int count);
     for (int i = 0; i < count; i++) begin
       wait_outstanding_below(12);
-      void'(random_request(random_below(page_count), 5, 3));
+      random_request(random_below(page_count), 5, 3, discard);
     end
   endtask
 
@@ -2765,7 +2914,7 @@ module rce_tb;
     slave_profile(85, 85, 85, 10, 60, 0, 40, 5, 1, 1);
     lookup_rate = 60;
     standard_config(256, 20);
-    for (int i = 0; i < 16; i++) page = new_page(random_below(256), random_vector(1, 7));
+    for (int i = 0; i < 16; i++) new_page(random_below(256), random_vector(1, 7), page);
 
     // core reset alone at idle: the configuration is copied again, the first request waits for req_ready
     reset_traffic(20);
@@ -2773,7 +2922,7 @@ module rce_tb;
     check_status_idle();
     lookup_rate = 100;
     core_reset(20.0, 0);
-    index = grow(3, 10, 1);
+    grow(3, 10, 1, index);
     low_cycles = 0;
     while (req_ready !== 1'b1 && low_cycles < 4000) begin
       @(negedge clk);
@@ -2802,7 +2951,7 @@ module rce_tb;
     check_counters();
 
     // register reset alone while moves run: they finish, then the core takes the reset values
-    for (int i = 0; i < 8; i++) index = grow(i, random_below(64), 1);
+    for (int i = 0; i < 8; i++) grow(i, random_below(64), 1, index);
     wait_dispatched();
     reg_reset_then_read(20.0, 16'h18);
     if (reg_cmd_result != 512) fail($sformatf("HOME_SECTORS read %0d in the first transfer after register reset", reg_cmd_result));
@@ -2847,7 +2996,7 @@ module rce_tb;
 
   // records follow the record base back to its reset value
   task automatic after_register_reset(logic [39:0] meta);
-    for (int p = 0; p < page_count; p++) copy_record(p, meta, 40'd0);
+    for (int p = 0; p < page_count; p++) move_record(p, meta, 40'd0);
     wait_applied();
     cfg_core = rf_config();
     for (int page = 0; page < page_count; page++) begin
@@ -2878,8 +3027,8 @@ module rce_tb;
     slave_profile(100, 100, 100, 4, 12, 0, 4, 0, 0, 0);
     lookup_rate = 50;
     standard_config(256, 4);
-    for (int i = 0; i < 64; i++) vector[4 * i +: 4] = 6;
-    page = new_page(8'h11, vector);
+    for (int i = 0; i < line_count; i++) vector[4 * i +: 4] = 6;
+    new_page(8'h11, vector, page);
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < 14; offset++) begin
         drain();
@@ -2916,7 +3065,7 @@ module rce_tb;
         if (kind != 0) after_register_reset(META_BASE);
         else reset_config_back();
         reg_expect(16'h18);
-        index = grow(page, random_range(20, 40), 1);
+        grow(page, random_range(20, 40), 1, index);
         wait_request(index);
         if (kind != 0) standard_config(256, 4);
       end
@@ -2963,6 +3112,7 @@ module rce_tb;
     end
     for (int k = 0; k < MAX_WINDOWS; k++) win_used[k] = 0;
     for (int page = 0; page < MAX_PAGES; page++) mv_active[page] = 0;
+    for (int fifo = 0; fifo < FIFOS; fifo++) fifo_clear(fifo);
     for (int when = 0; when < RING; when++) begin
       core_reset_at[when] = 1;
       reg_reset_at[when] = 1;
@@ -2981,6 +3131,7 @@ module rce_tb;
     if (test_name == "resetsweep") reg_period = 4.0 * clk_period * 1.0071;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) random_state = mix64(random_state ^ 64'(test_name[i]));
+    void'($urandom(random_state[31:0]));
     watchdog_us = 200;
 
     fork
@@ -3020,8 +3171,8 @@ module rce_tb;
   task automatic finish_run();
     drain();
     check_memory();
-    $display("%0d completions (%0d OK, %0d failed since the last core reset), %0d R and %0d W beats, %0d of %0d lookups blocked",
-             completions, completed_ok, completed_failed, r_beats, w_beats, lookups_blocked, lookups_total);
+    $display("%0d clk cycles, %0d completions (%0d OK, %0d failed since the last core reset), %0d R and %0d W beats, %0d of %0d lookups blocked",
+             cyc, completions, completed_ok, completed_failed, r_beats, w_beats, lookups_blocked, lookups_total);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -12,7 +12,7 @@ SIGNOFF_DIR := build/signoff
 ci: function place equiv-placed early check-floorplan pytest
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_NETLIST)

@@ -6,7 +6,7 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 The picture is the placed design of run 3 (staging macros in the south band, vector and tag macros in the west arm, compressor notch at the north-east).
 
-The design is **not signed off**. It is synthesized, placed, routed and merged to GDS, but the testbench fails in Verilator, so the sign-off command's power, IR, gate-level and mutant checks cannot run yet, and no whole sign-off run has been made (see below).
+The design is **not signed off**. It is synthesized, placed, routed and merged to GDS, and the testbench passes, but no whole sign-off run has been made, so power, IR, gate-level simulation, coverage, DRC and LVS are not yet judged (see below).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Runs are recorded in [runs/](runs/index.rst), each with the commit it was made f
 | SLVT share | at most 25% of cells | 2.1% after synthesis, 3.3% routed | run 2, `make slvt-share` |
 | routing | no marker, M1 to M7 for signals | 0 markers (2 at one pin in run 4) | run 5 |
 | static IR drop | within 3% on VDD and VSS | not judged; own vectorless estimate 1.61% and 1.67% | run 4 |
-| throughput `bench_axi_gbps` | at least 48.6 GB/s | 49.70 GB/s in the team's simulator; the run fails its checks in Verilator | `test=workload` |
+| throughput `bench_axi_gbps` | at least 48.6 GB/s | 49.73 GB/s | sign-off bench check, `test=workload` |
 | throughput at MOVES = 2 | holds | 34.08 GB/s | `make throughput-moves2` |
 | ECO | at most 3% of instances | not started | |
 
@@ -35,7 +35,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command on the lock, the design description and the testbench (`signoff run signoff/rce.toml --only lock,design,bench`; mutants join once the testbench passes in Verilator), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
+It runs the sign-off command on the lock, the design description and the testbench (`signoff run signoff/rce.toml --only lock,design,bench,mutants`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/`), `make clock-report`, `make slvt-share`, `make throughput-moves2`, and `make model` (the protocol models), all outside CI.
 
@@ -52,7 +52,7 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The testbench passes all 10 runs in the team's simulator but fails 9 of them in Verilator, which the sign-off command uses. In the workload run the bench plans a second move of one page before the design has started the first, so the fault lies in the bench's own prediction; the cause is not yet found. Mutants, coverage, gate-level simulation, power and IR wait for it.
+- The testbench's 11 runs pass in Verilator and in the team's simulator. Mutants run in CI (6 survivors within the bars); coverage, gate-level simulation, power and IR wait for the whole sign-off run.
 - MOVES = 2 does not reach the required throughput (review case C4).
 - No whole sign-off run, DRC, LVS, RTL freeze or ECO yet.
 - The protocol model shows that the frozen release rule loses a processor write to the tail line of a move; this is the defect that the planned ECO removes, so `make model` fails for the frozen design.

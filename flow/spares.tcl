@@ -89,11 +89,14 @@ foreach {label pattern count} $spare_clusters {
         $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+          if {[$mterm getIoType] ne "INPUT"} {
             continue
           }
-          if {[$mterm getName] eq "CLK"} {
+          if {[$mterm getSigType] eq "CLOCK"} {
             $iterm connect $clock_net
+            continue
+          }
+          if {[$mterm getSigType] ne "SIGNAL"} {
             continue
           }
           if {$tie_loads >= $spare_tie_fanout} {
@@ -118,6 +121,12 @@ foreach {label pattern count} $spare_clusters {
 }
 close $report
 global_connect
+
+foreach inst $flops {
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "spares: [$inst getName] has no clock"
+  }
+}
 
 # Gates and ties are kept from every later repair. Spare flops stay free, because the tree
 # builder refuses a register under dont_touch.

@@ -82,8 +82,11 @@ set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.16 10.8 1.2}
-set strap_m8 {1.6 1.0 21.6 4.0}
-set strap_m9 {1.6 1.0 21.6 4.0}
+# The top straps stand twice as dense as the bumps need, near the layers' 2 um width limit, because
+# the static drop with one 1.6 um strap pair each 21.6 um reached 3.9% on VSS in the west arm beside
+# the notch, over 35 um from the nearest VSS bump.
+set strap_m8 {1.8 1.0 10.8 4.0}
+set strap_m9 {1.8 1.0 10.8 4.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114

@@ -43,12 +43,17 @@ def main():
         if rail not in straps:
             sys.exit(f"power_bumps: no M9 strap of {rail} in {args.def_file}")
 
-    # Each rail's bumps stand on every second strap of that rail, one pitch apart along it; the
-    # second rail's lattice is shifted by half a pitch both ways, so that the two rails alternate.
+    # Each rail's bumps stand on the straps one pitch apart, one pitch apart along them; the second
+    # rail's lattice is shifted by half a pitch both ways, so that the two rails alternate.
     print("# feed points at the bumps, written by scripts/power_bumps.py")
     for shift, rail in enumerate(args.rails):
         columns = sorted({x for x, _, _ in straps[rail]})
-        chosen = columns[shift::2]
+        if len(columns) < 2:
+            sys.exit(f"power_bumps: {rail} has fewer than two M9 straps")
+        step = round(args.pitch / (columns[1] - columns[0]))
+        if step < 2 or step % 2 or abs(step * (columns[1] - columns[0]) - args.pitch) > 0.01:
+            sys.exit(f"power_bumps: the {rail} strap pitch does not divide the bump pitch {args.pitch}")
+        chosen = columns[shift * step // 2::step]
         points = []
         y_start = args.pitch / 4 + shift * args.pitch / 2
         for x in chosen:

@@ -50,19 +50,20 @@ eqcheck: $(EQCHECK_NETLIST)
 SIM_PLUSARGS ?= +test=workload
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
-KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the clock gate and the reset bypass select are kit cells in the RTL
+KIT_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v)
 CELL_MODELS ?= $(SYNTH_DIR)/cells.v
 
 .PHONY: sim-rtl sim-gates
 sim-rtl:
-	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) -v $(KIT_MODELS) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
+	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
 		$(SIM_PLUSARGS) --seed $(SIM_SEED)
 
 $(CELL_MODELS): $(SYNTH_NETLIST)
 	$(GATESYN) models $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) -o $@
 
 sim-gates: $(SYNTH_NETLIST) $(CELL_MODELS)
-	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) -nospecify $(CELL_MODELS) -v $(KIT_MODELS) $(SYNTH_NETLIST) \
+	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) -nospecify $(CELL_MODELS) $(addprefix -v ,$(KIT_MODELS)) $(SYNTH_NETLIST) \
 		$(MACRO_MODELS) $(BENCH_FILES) $(SIM_PLUSARGS) --seed $(SIM_SEED)
 
 # the placed netlist, whose chains are stitched, without naming the tool outside this folder

@@ -3,7 +3,7 @@
 module rce_tb;
   import rce_ref_pkg::*;
 
-  localparam int MAX_PAGES = 160;
+  localparam int MAX_PAGES = 224;
   localparam int MAX_REQUESTS = 4096;
   localparam int MAX_BURSTS = 256;
   localparam int MAX_WINDOWS = 64;
@@ -36,7 +36,7 @@ module rce_tb;
   localparam logic [39:0] META_BASE = 40'hC0_0000_0000;
   localparam logic [39:0] META_OTHER = 40'hC8_0000_0040;
   localparam logic [39:0] OVF_BASE = 40'hE0_0000_0000;
-  localparam logic [39:0] OVF_OTHER = 40'hE4_0010_0000;
+  localparam logic [39:0] OVF_OTHER = 40'hA4_00F0_0000;
 
   // run settings
   string test_name;
@@ -191,7 +191,11 @@ module rce_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= 30) $display("ERROR %0.3f ns, clk edge %0d: %s", cyc * clk_period, cyc, message);
-    if (errors == 30) $display("further errors are counted only");
+    if (errors == 30) begin
+      $display("the run stops after 30 errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic int unsigned random_word();
@@ -412,6 +416,10 @@ module rce_tb;
 
   function automatic int add_page(logic [27:0] number, logic [11:0] ovf, logic [255:0] vector);
     int page;
+    if (page_count == MAX_PAGES) begin
+      fail("bench: page table full");
+      return page_count - 1;
+    end
     page = page_count;
     page_count++;
     page_number[page] = number;
@@ -539,6 +547,7 @@ module rce_tb;
   // lookups
   int lookup_rate = 30;
   int lookup_mode = 0;
+  int lookup_pair_percent = 0;
   bit lk_valid [2][16];
   logic [33:0] lk_block [2][16];
   logic [33:0] lookup_targets [$];
@@ -1446,10 +1455,29 @@ module rce_tb;
     if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast})) fail("unknown W");
   endfunction
 
+  // A lookup sampled one or two edges after a window's drop may be answered either way. While W beats wait for
+  // their AW, a vector write may already have dropped its window at an edge that is not known yet.
+  function automatic bit lookup_answer_free(int sample, logic [33:0] block);
+    for (int k = 0; k < MAX_WINDOWS; k++) begin
+      if (!win_used[k] || !window_holds(win_plan[k], block)) continue;
+      if (win_drop[k] >= 0 && sample > win_drop[k] && sample <= win_drop[k] + 2) return 1;
+      if (win_drop[k] < 0 && early_data.size() > 0) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void check_lookups(int now);
     logic answer;
     int sample;
     sample = now - 1;
+
+    // the two ports answer alike
+    if (!core_in_reset(now) && !core_in_reset(sample) && lk_valid[0][sample % 16] && lk_valid[1][sample % 16]
+        && lk_block[0][sample % 16] == lk_block[1][sample % 16] && hz_rd_block !== hz_wr_block
+        && !lookup_answer_free(sample, lk_block[0][sample % 16]))
+      fail($sformatf("read and write lookups of block %09h at edge %0d answered %b and %b", lk_block[0][sample % 16],
+                     sample, hz_rd_block, hz_wr_block));
+
     for (int port = 0; port < 2; port++) begin
       answer = port ? hz_wr_block : hz_rd_block;
       if (core_in_reset(now)) begin
@@ -1469,6 +1497,7 @@ module rce_tb;
     int tries;
     int page;
     plan_t plan;
+    if (lookup_mode == 2 && lookup_targets.size() > 0) return lookup_targets[random_below(lookup_targets.size())];
     if (lookup_mode == 1 && lookup_targets.size() > 0) begin
       if (port == 1) return lookup_targets[0];
       lookup_target_next[port] = (lookup_target_next[port] + 1) % lookup_targets.size();
@@ -1493,10 +1522,14 @@ module rce_tb;
 
   function automatic void drive_lookups(int now);
     logic [33:0] block;
+    bit paired;
     for (int port = 0; port < 2; port++) begin
       lk_valid[port][(now + 1) % 16] = 0;
       if (chance(lookup_rate)) begin
-        block = pick_block(port);
+        paired = 0;
+        if (port == 1 && lookup_pair_percent > 0 && lk_valid[0][(now + 1) % 16]) paired = chance(lookup_pair_percent);
+        if (paired) block = lk_block[0][(now + 1) % 16];
+        else block = pick_block(port);
         lk_valid[port][(now + 1) % 16] = 1;
         lk_block[port][(now + 1) % 16] = block;
         if (port == 0) hz_rd_addr = {block, 6'(random_word())};
@@ -2295,6 +2328,7 @@ module rce_tb;
     if (seed % 2 == 1) slave_profile(75, 75, 75, 1, 90, 0, 60, 10, 1, 1);
     else slave_profile(40, 50, 45, 20, 120, 0, 150, 25, 1, 1);
     lookup_rate = 60;
+    lookup_pair_percent = 25;
     ack_delay_low = 0;
     ack_delay_high = 40;
     standard_config(home, random_range(2, 24));
@@ -2506,8 +2540,15 @@ module rce_tb;
     grow(pages[1], 35, 2, index);
     wait_request(index);
 
+    // both ports on one block in every cycle, from the take of each window to its drop
+    lookup_mode = 2;
+    lookup_pair_percent = 100;
+    ack_delay_high = 3;
+    for (int i = 0; i < 8; i++) hazard_move(pages[i], 6 + 7 * i, 1 + i % 3, FAULT_NONE, 0);
+
     // random lookups against concurrent moves
     lookup_mode = 0;
+    lookup_pair_percent = 25;
     lookup_rate = 90;
     ack_delay_high = 10;
     random_traffic(40, 10, 5, 5, 25);
@@ -2706,18 +2747,20 @@ module rce_tb;
     end
     drain();
 
-    // an illegal code at every line position, then the record repaired
-    for (int line = 0; line < line_count; line++) begin
-      vector = random_vector(0, 8);
-      vector[4 * line +: 4] = 4'(9 + line % 7);
-      vector[4 * ((line + 7) % 64) +: 4] = 4'(random_below(8));
-      new_page(random_below(256), vector, page);
-      wait_outstanding_below(12);
-      post(page, (line + 7) % 64, 8, code_of(vector, (line + 7) % 64), OP_GROW, 0, FAULT_NONE, 0, index);
-      rq_expected[index % MAX_REQUESTS] = STATUS_RECORD;
+    // an illegal code at every line position, 9 first and then the others in turn, then the records repaired
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int line = 0; line < line_count; line++) begin
+        vector = random_vector(0, 8);
+        vector[4 * line +: 4] = 4'(pass == 0 ? 9 : 10 + line % 6);
+        vector[4 * ((line + 7) % 64) +: 4] = 4'(random_below(8));
+        new_page(random_below(256), vector, page);
+        wait_outstanding_below(12);
+        post(page, (line + 7) % 64, 8, code_of(vector, (line + 7) % 64), OP_GROW, 0, FAULT_NONE, 0, index);
+        rq_expected[index % MAX_REQUESTS] = STATUS_RECORD;
+      end
     end
     drain();
-    for (int p = page_count - 64; p < page_count; p++) begin
+    for (int p = page_count - 128; p < page_count; p++) begin
       fetch_vector(p, vector);
       for (int line = 0; line < line_count; line++) if (code_of(vector, line) > 8) vector[4 * line +: 4] = 4'(random_below(8));
       store_record(cfg_core.meta_base, p, vector, record_beat1(p));
@@ -2758,6 +2801,11 @@ module rce_tb;
       drain();
       new_page(random_below(256), random_vector(1, 5), page);
     end
+
+    // failures among many moves in flight, so that their completions and tag writes meet
+    slave_profile(100, 100, 100, 5, 30, 0, 12, 0, 1, 1);
+    random_traffic(200, 14, 25, 25, 5);
+    drain();
     check_counters();
   endtask
 
@@ -2826,7 +2874,8 @@ module rce_tb;
     standard_config(256, 16);
     for (int address = 8; address <= 16'h1C; address += 4) reg_expect(16'(address));
 
-    for (int i = 0; i < 10; i++) new_page(random_below(256), random_vector(2, 7), pages[i]);
+    // pages in pairs of one set, so that both ways hold vectors
+    for (int i = 0; i < 10; i++) new_page(8'h60 + i / 2, random_vector(2, 7), pages[i]);
     for (int i = 0; i < 10; i++) grow(pages[i], random_below(64), 1, index);
     drain();
 
@@ -2891,6 +2940,24 @@ module rce_tb;
     check_counters();
     check_status_idle();
     for (int address = 8; address <= 16'h1C; address += 4) reg_expect(16'(address));
+
+    // MOVES_DONE past 4096, mostly from invalidate requests, which complete OK without memory access, with grows,
+    // grows that meet a response error and failing requests among them
+    slave_profile(100, 100, 100, 10, 40, 0, 20, 0, 0, 0);
+    for (int i = 0; i < 5200; i++) begin
+      wait_outstanding_below(12);
+      case (i % 32)
+        3: grow(pages[(i / 16 + 3) % 10], random_below(64), 1, index);
+        7: post(pages[i % 10], 5, 1 + i % 8, 1 + i % 8, OP_GROW, 0, FAULT_NONE, 0, index);
+        15: post(pages[i % 10], 5, 9 + i % 7, 1, OP_GROW, 0, FAULT_NONE, 0, index);
+        19: random_request(pages[(i / 16 + 3) % 10], 0, 100, index);
+        23: post(pages[i % 10], 5, 6, 2, 2 + i % 2, 0, FAULT_NONE, 0, index);
+        31: post(pages[i % 10], 5, 6, 2, OP_GROW, 44'd1 << (i % 44), FAULT_NONE, 0, index);
+        default: invalidate(pages[i % 10], index);
+      endcase
+    end
+    drain();
+    check_counters();
   endtask
 
   task automatic reset_traffic(int count);

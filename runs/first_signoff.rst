@@ -19,7 +19,7 @@ Causes and fixes
 
 The 27 spare flops had no clock. The spare stage skipped every pin whose use is ``CLOCK`` before it reached the line that connects ``CLK`` to the core clock, so the clock pins stayed open through the tree and routing. The stage now connects clock pins first and stops if a spare flop is left without a clock. The spare flops then join the tree as ordinary sinks.
 
-The VSS drop peaked under the tag macros at the north end of the west arm. The notch cuts the VSS bump column at x = 160 um below y = 143 um, so the strip between that column and the notch's west edge is fed from the column at x = 117 um, 33 um away, through 1.6 um straps on M8 and M9 (0.4 ohm a square on M9). VDD, whose column at x = 136 um runs the full height, dropped 2.14%. Both top layers have a width limit of 2 um, so the fix is twice as many straps, 1.8 um wide each 10.8 um, which raises the share of each layer that carries a rail from 15% to 33%. The bumps stay where they were.
+The VSS drop peaked under the tag macros at the north end of the west arm. The VSS bump column at x = 160 um ends at the notch, at y = 143 um, so the strip between that column and the notch's west edge is fed from the column at x = 117 um, 33 um away, through 1.6 um straps on M8 and M9 (0.4 ohm a square on M9). VDD, whose column at x = 136 um runs the full height, dropped 2.14%. Both top layers have a width limit of 2 um, so the fix is twice as many straps, 1.8 um wide each 10.8 um, which raises the share of each layer that carries a rail from 15% to 33%. The bumps stay where they were.
 
 The record check wants the figures of a recorded run in ``runs/signoff.csv``. The next whole run is made with ``--record``.
 

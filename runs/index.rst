@@ -11,4 +11,6 @@ run   commit      stage reached         WNS (ps)     TNS (ps)    hold (ps)  over
 3     26c561f     detailed placement    +10.1        0           \-8.6      \-        \-     55,652 die L    :doc:`first_placement`
 4     2e39119     fill, GDS             +67.8        0           +3.1 (FF)  0         2      55,652 die L    :doc:`first_route`
 5     bef0362     fill, GDS             +95.9        0           +3.7 (FF)  0         0      55,652 die L    :doc:`pin_clearance`
+6     9a97594     whole sign-off: FAIL  +95.9        0           +3.7 (FF)  0         0      55,652 die L    :doc:`first_signoff`
+7     a668eca     whole sign-off: PASS  +156.7       0           +9.8 (FF)  0         0      55,652 die L    :doc:`whole_signoff`
 ====  ==========  ====================  ===========  ==========  =========  ========  =====  ==============  =================================

@@ -111,6 +111,8 @@ Outline
 Power
    For the IR analysis each active 64x256 or 256x64 macro takes 3 mW and each 256x34 macro 1 mW, 50 mW at MOVES = 4, plus the logic at the workload's activity. The static drop must stay within 3% of the supply on VDD and on VSS, with the feed points where the die's bumps would be.
 
+   The block is fed from a micro-bump array over it. Each rail's bumps form a square lattice of 43.2 um, four pitches of the M9 straps, so that every bump stands on a strap of its own rail, and the VSS lattice is offset from the VDD lattice by half a pitch in both directions. Neighbouring bumps are then 30.5 um apart, and a 16 um pad leaves 14 um between pads. The L holds 32 VDD and 27 VSS bumps, since the notch removes part of the lattice. At the workload's power of about 105 mW, 150 mA flows in each rail, under 6 mA a bump. The grid spreads the current from the bumps on M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, down through M7 to M5 straps and the M1 and M2 rails.
+
 Floorplan
 ---------
 
@@ -195,3 +197,27 @@ The models rest on these decisions, which the specification should state:
 * A busy clear at completion is a tag-state write and waits for the set lock like a lookup. Without this rule a waiting miss can lose its wake-up (the counterexample above). A waiting miss that retries on every completion in its set since its own tag read is an equal fix.
 * A lookup sampled one edge before the window take is answered 1, because of the merge. The interface states only the edges from the take on.
 * A move whose span is empty (S = E) still takes its windows over [S, S + d) and waits the drain. The models leave such moves out.
+
+Verification
+------------
+
+The self-checking testbench drives only the block's ports, models the memory and the processor from this specification, and compares every completion, AXI burst, vector write and hazard answer with the reference model's expectation. It has eleven runs, which pass in Verilator (the sign-off bench) and in the team's simulator.
+
+==================  ==========================================================================================
+run                 content
+==================  ==========================================================================================
+``workload``        sustained moves of random lines in half-packed pages, 64-cycle read latency, no backpressure; prints ``FIGURE axi_gbps`` and gives the activity for power
+``random`` (2)      random requests, sizes and lookups with READY dropped at random on AR, AW and W, and a quarter of the write-port lookups on the read port's block; seeds 1 and 2
+``grow``            every growth 1 to 8 at every start alignment, in home, across H and in the overflow chunk, empty spans, the longest move and H at its limits
+``hazard``          lookups on both ports in every cycle of a move, misses and hits in every phase, slowed W data and late B responses, HZ_DRAIN settings, both ports on one block in every cycle
+``cache``           fills and hits, both ways busy, a third page in a full set, failed requests on cached pages, records rewritten by another agent, invalidates
+``order``           back-to-back requests for one page with reordered B responses, the written acknowledge and its table of eight
+``errors``          SLVERR and DECERR on every kind of access, every illegal size code at every line, every reserved bit, failures among many moves in flight
+``registers``       reset values, ignored writes, every field, configuration written during traffic, status and counters past 4,096
+``reset``           each reset alone and both together in mid-traffic and at idle, an access in the first cycle after each reset
+``resetsweep``      resets at their minimum length in each cycle of a configuration transfer between the clocks
+==================  ==========================================================================================
+
+The sign-off command adds coverage (100% of the RTL's lines and branches), 50 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Two mutants survive, and both change only what the interface leaves free. One changes the round-robin order in which contexts win the vector lookup, which the interface does not fix (the workload figure falls from 49.74 to 49.64 GB/s). The other reloads the status word in the register handshake until the request falls instead of holding it, so a status read returns a value a few ``reg_clk`` cycles newer, within the staleness that the interface allows. The crossing's held-data rule is stated in the sign-off configuration, but no simulation without timing can see it broken.
+
+Two checks of the routed netlist stand beside these. The scan check shifts a pseudo-random stream through all eight chains in ``shift`` mode and requires each chain's length and parity. The reset check starts every flop and memory word at X, applies both resets for their minimum length, and requires every control output to be known from the first edge after release. Neither check is timed.

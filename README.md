@@ -4,27 +4,37 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed design of run 3 (staging macros in the south band, vector and tag macros in the west arm, compressor notch at the north-east).
+The picture, drawn by `scripts/layout_picture.py`, is the placed design of run 7: staging macros in two rows of four in the south band, vector and tag macros in the west arm, and the compressor's notch at the north-east. [doc/routed.png](doc/routed.png) shows its routing on M2 to M7, drawn from the GDS by `scripts/gds_picture.py`.
 
-The design is **not signed off**. It is synthesized, placed, routed and merged to GDS, and the testbench passes, but no whole sign-off run has been made, so power, IR, gate-level simulation, coverage, DRC and LVS are not yet judged (see below).
+The design is **signed off**: run 7 gave `SIGNOFF PASS` for the whole `signoff run signoff/rce.toml`, and the project's own checks passed beside it (`make signoff`, commit a668eca, recorded in [runs/whole_signoff.rst](runs/whole_signoff.rst) and `runs/signoff.csv`). One requirement stays open: the throughput at MOVES = 2.
+
+## RTL freeze
+
+The RTL is frozen at commit a668eca. Its files have not changed since commit 583e283, and the signed-off layout of run 7 was built from them. Any later RTL change needs a reason from a report, a review finding or a failing test. The outline was fixed from the synthesized cell area (5,744 um2) and the macros (18,817 um2) at 46% starting utilization of the L's core: a bounding box of 260.442 x 260.550 um (67,858 um2, the sign-off figure `die_area_um2`) less a notch of 104.166 x 117.180 um, an L of 55,652 um2.
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from.
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 7 unless another run is named.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +95.9 ps (TT +263.1, FF +333.8) | run 5, sign-off slack check |
-| hold | SS and FF, 10 ps uncertainty | SS +17.7 ps, FF +3.7 ps | run 5 |
-| `shift` mode, 100 MHz | met | setup +957.1 ps, hold +3.7 ps | run 5 |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met within the setup and hold figures; port skew 19.1 ps | run 5 |
-| clock tree | signoff's clocks check | latency 239 ps, skew 37.5 ps, pin slew 40.9 ps at TT | run 5 |
-| cells | about 50,000 | 38,664 after synthesis, 46,647 placed (MOVES = 4) | runs 2 and 4 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 7, `make signoff` |
+| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +156.7 ps (TT +311.9, FF +369.4) | sign-off slack check |
+| hold | SS and FF, 10 ps uncertainty | SS +30.7 ps, FF +9.8 ps | sign-off slack check |
+| `shift` mode, 100 MHz | met | setup +949.4 ps, hold +9.8 ps | sign-off slack check |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met within the setup and hold figures; port skew 14.2 ps | sign-off slack and clocks checks |
+| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | latency 253 ps, skew 30.5 ps, register clock-pin slew 40.3 ps at TT | sign-off clocks check, `make clock-report` |
+| cells | about 50,000 | 38,664 after synthesis, 47,880 placed (MOVES = 4) | runs 2 and 7 |
 | SRAM macros | 18 | 18 | run 2 |
-| starting utilization of the L | 46% | 45.98% | run 3, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 2.1% after synthesis, 3.3% routed | run 2, `make slvt-share` |
-| routing | no marker, M1 to M7 for signals | 0 markers (2 at one pin in run 4) | run 5 |
-| static IR drop | within 3% on VDD and VSS | not judged; own vectorless estimate 1.61% and 1.67% | run 4 |
+| starting utilization of the L | 46% | 45.98% | `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 2.1% after synthesis, 3.0% routed | run 2, `make slvt-share` |
+| routing and DRC | no marker, M1 to M7 for signals | 0 router markers, 0 DRC violations in the 146 windows drawn | sign-off routing and drc checks |
+| LVS | every pin on its net | passed (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off lvs check |
+| static IR drop | within 3% on VDD and VSS at the workload's power | VDD 1.28%, VSS 2.03% at 105.5 mW | sign-off ir and power checks |
+| scan | every chain shifts | 8 chains, 9,488 flops, all lengths and parities right | `make scan-shift` |
+| reset | no control output unknown after reset | 10 control outputs known from release on | `make reset-xcheck` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
+| mutants | 85% of all, 70% of control | 96.7% and 95% (2 survivors, see below) | sign-off mutants check |
 | throughput `bench_axi_gbps` | at least 48.6 GB/s | 49.73 GB/s | sign-off bench check, `test=workload` |
 | throughput at MOVES = 2 | holds | 34.08 GB/s | `make throughput-moves2` |
 | ECO | at most 3% of instances | not started | |
@@ -35,11 +45,17 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command on the lock, the design description and the testbench (`signoff run signoff/rce.toml --only lock,design,bench,mutants`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
+It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/`), `make clock-report`, `make slvt-share`, `make throughput-moves2`, and `make model` (the protocol models), all outside CI.
+The whole sign-off, from a clean checkout or after `make clean`:
 
-Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the picture, Python 3 with pytest, Tcl, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
+    make signoff
+
+It builds the layout to GDS, runs `signoff run signoff/rce.toml` whole (about 22 minutes on 8 cores and 10 GB), and then the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/`), `make slvt-share`, `make throughput-moves2`, `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the pictures, Python 3 with pytest, Tcl, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
@@ -52,7 +68,8 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The testbench's 11 runs pass in Verilator and in the team's simulator. Mutants run in CI (6 survivors within the bars); coverage, gate-level simulation, power and IR wait for the whole sign-off run.
-- MOVES = 2 does not reach the required throughput (review case C4).
-- No whole sign-off run, DRC, LVS, RTL freeze or ECO yet.
-- The protocol model shows that the frozen release rule loses a processor write to the tail line of a move; this is the defect that the planned ECO removes, so `make model` fails for the frozen design.
+- MOVES = 2 does not reach the required throughput (34.08 GB/s against 48.6, review case C4). A staging pool allocated by the beat would remove the limit and is not built.
+- Two mutants survive. One changes the round-robin order of the vector lookup, the other reloads the status word of the register handshake until the request falls. Both change only what the interface leaves free (see the verification section of the specification).
+- Hold at FF has 9.8 ps of margin, bought with 2,453 hold buffers, most of them on scan links.
+- DRC was judged on the 146 windows that the sign-off command drew, not on the whole die, and the kit has no antenna rules or device-level LVS deck.
+- The protocol model shows that the frozen release rule loses a processor write to the tail line of a move. This is the defect that the planned ECO removes, so `make model` fails for the frozen design. The ECO is not started.

@@ -96,7 +96,7 @@ Cases on the fixed plan
    * - C4
      - With one reading move a slot, MOVES = 2 reaches about 67% of the required throughput.
      - serious
-     - Two contexts a slot run independent moves. The estimate in the specification gave about 85% at MOVES = 2, but the workload measured 34.08 GB/s (67%), since a context's next move touches AXI only after the last move's B responses, so that each ID serves one move at a time. A staging pool allocated by the beat would meet the figure, and is not built, so this stays open.
+     - Two contexts a slot run independent moves, and a move's B responses are taken by a tail beside the context's next move. The workload still measures 34.08 GB/s (67%). A move holds its context for HZ_DRAIN, the 64-cycle read latency, 32.7 read beats and 33.3 write beats on average, at least 16 + 64 + 32.7 + 33.3 = 146 cycles, while 95% of the read channel with four moves in flight allows at most 4 x 32.7 / 0.95 = 137 cycles. Measured, a move holds its context for 225 cycles (``make phases-moves2``). With the plan's one reading move a slot, the bound is 2 x 32.7 / (64 + 32.7) = 68%. MOVES = 2 can meet the figure only with more moves in flight than two a slot, and so more hazard entries than 4 x MOVES, which the plan fixes. This stays open.
      - the project test at MOVES = 2, whose figure is recorded
    * - C5
      - A single request channel carrying the written acknowledge deadlocks when the queue is full of requests for pages that wait for it.

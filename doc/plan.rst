@@ -100,7 +100,7 @@ Port paths
    Every input is registered at the port and every output leaves a register, so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
 
 Throughput
-   One R beat and one W beat a cycle are 51.2 GB/s together. On the stated workload (64-cycle read latency, no backpressure, random lines of pages packed to about half) a move reads about 32 beats and writes about 33 beats and the vector. A context holds its staging macro from its first AR to its last W, about 64 + 32 + 34 cycles, plus lookup, offsets and the drain, near 150 cycles a move. The read channel needs 0.95 x 150 / 32 = 4.5 contexts busy, so MOVES = 4 (8 contexts) meets 95% with margin and the W channel, which carries more beats than R, sets the figure. MOVES = 2 (4 contexts) would reach about 4 x 32 / 150 = 0.85 of the read channel by this estimate, but the workload measured 34.08 GB/s (67%), because a context also holds its ID until the move's B responses return. A staging pool allocated by the beat would remove the limit, and is not built.
+   One R beat and one W beat a cycle are 51.2 GB/s together. On the stated workload (64-cycle read latency, no backpressure, random lines of pages packed to about half) a move reads about 32 beats and writes about 33 beats and the vector. A context holds its staging macro from its first AR to its last W, about 64 + 32 + 34 cycles, plus lookup, offsets and the drain, near 150 cycles a move. The read channel needs 0.95 x 150 / 32 = 4.5 contexts busy, so MOVES = 4 (8 contexts) meets 95% with margin and the W channel, which carries more beats than R, sets the figure. MOVES = 2 (4 contexts) cannot reach 95%: a move holds its context for HZ_DRAIN, the read latency and its reads and writes, at least 146 cycles, and 95% of the read channel with four moves in flight needs 137 or fewer. The workload measured 34.08 GB/s (67%), with 225 cycles a move.
 
 Cell count and MOVES
    MOVES is chosen after the first synthesis to come nearest 50,000 cells and 18 macros. One step of MOVES moves about 1,900 cells and two staging macros.

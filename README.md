@@ -68,7 +68,7 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 Every miss stands in `signoff/pending` with its figure.
 
-- MOVES = 2 does not reach the required throughput (34.08 GB/s against 48.6, review case C4). A staging pool allocated by the beat would remove the limit and is not built.
+- MOVES = 2 does not reach the required throughput (34.08 GB/s against 48.6, review case C4). A move holds its context for at least 146 cycles, and 95% of the read channel with four moves in flight needs 137 or fewer, so the plan's two moves a slot and 4 x MOVES hazard entries cannot meet it ([runs/moves2_limit.rst](runs/moves2_limit.rst), `make phases-moves2`).
 - Two mutants survive. One changes the round-robin order of the vector lookup, the other reloads the status word of the register handshake until the request falls. Both change only what the interface leaves free (see the verification section of the specification).
 - Hold at FF has 9.8 ps of margin, bought with 2,453 hold buffers, most of them on scan links.
 - DRC was judged on the 146 windows that the sign-off command drew, not on the whole die, and the kit has no antenna rules or device-level LVS deck.

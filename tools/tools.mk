@@ -54,17 +54,27 @@ SIM_THREADS ?= 4
 KIT_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v)
 CELL_MODELS ?= $(SYNTH_DIR)/cells.v
 
+SIM_DIR ?= build/sim
+
+# the bench stops with BENCH FAIL and no error status after 30 errors, so the verdict line decides
+define bench_verdict
+status=$$?; tail -4 $(1); \
+test $$status -eq 0 && tail -1 $(1) | grep -q '^BENCH PASS' || { echo "bench failed, see $(1)"; exit 1; }
+endef
+
 .PHONY: sim-rtl sim-gates
 sim-rtl:
+	mkdir -p $(SIM_DIR)
 	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
-		$(SIM_PLUSARGS) --seed $(SIM_SEED)
+		$(SIM_PLUSARGS) --seed $(SIM_SEED) > $(SIM_DIR)/rtl.log 2>&1; $(call bench_verdict,$(SIM_DIR)/rtl.log)
 
 $(CELL_MODELS): $(SYNTH_NETLIST)
 	$(GATESYN) models $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) -o $@
 
 sim-gates: $(SYNTH_NETLIST) $(CELL_MODELS)
+	mkdir -p $(SIM_DIR)
 	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) -nospecify $(CELL_MODELS) $(addprefix -v ,$(KIT_MODELS)) $(SYNTH_NETLIST) \
-		$(MACRO_MODELS) $(BENCH_FILES) $(SIM_PLUSARGS) --seed $(SIM_SEED)
+		$(MACRO_MODELS) $(BENCH_FILES) $(SIM_PLUSARGS) --seed $(SIM_SEED) > $(SIM_DIR)/gates.log 2>&1; $(call bench_verdict,$(SIM_DIR)/gates.log)
 
 # the placed netlist, whose chains are stitched, without naming the tool outside this folder
 .PHONY: equiv-netlist

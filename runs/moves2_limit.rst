@@ -1,7 +1,7 @@
 Where a move's cycles go at MOVES = 2
 =====================================
 
-The project test at MOVES = 2 measures 34.08 GB/s against the 48.6 GB/s that the workload must reach. ``make phases-moves2`` runs the same workload on a copy of the slot with a counter of the cycles that each context spends in each phase, and divides them by the moves. It was run at commit f3bf6ba.
+The project test at MOVES = 2 measures 34.08 GB/s against the 48.6 GB/s that the workload must reach. ``make phases-moves2`` runs the same workload on a copy of the slot with a counter of the cycles that each context spends in each phase, and divides them by the moves. It was run on the RTL of commit f3bf6ba, with the target added in the commit that follows it.
 
 ::
 

@@ -14,4 +14,6 @@ run   commit      stage reached         WNS (ps)     TNS (ps)    hold (ps)  over
 6     9a97594     whole sign-off: FAIL  +95.9        0           +3.7 (FF)  0         0      55,652 die L    :doc:`first_signoff`
 7     a668eca     whole sign-off: PASS  +156.7       0           +9.8 (FF)  0         0      55,652 die L    :doc:`whole_signoff`
 8     f3bf6ba     workload, MOVES = 2   \-           \-          \-         \-        \-     34.08 GB/s      :doc:`moves2_limit`
+9     2ea52d8     DRC, three more draws \-           \-          \-         \-        0      55,652 die L    :doc:`final_signoff`
+10    2ea52d8     whole sign-off: PASS  +156.7       0           +9.8 (FF)  0         0      55,652 die L    :doc:`final_signoff`
 ====  ==========  ====================  ===========  ==========  =========  ========  =====  ==============  =================================

@@ -6,7 +6,7 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 The picture, drawn by `scripts/layout_picture.py`, is the placed design of run 7: staging macros in two rows of four in the south band, vector and tag macros in the west arm, and the compressor's notch at the north-east. [doc/routed.png](doc/routed.png) shows its routing on M2 to M7, drawn from the GDS by `scripts/gds_picture.py`.
 
-The design is **signed off**: run 7 gave `SIGNOFF PASS` for the whole `signoff run signoff/rce.toml`, and the project's own checks passed beside it (`make signoff`, commit a668eca, recorded in [runs/whole_signoff.rst](runs/whole_signoff.rst) and `runs/signoff.csv`). One requirement stays open: the throughput at MOVES = 2.
+The design is **signed off**: run 7 gave `SIGNOFF PASS` for the whole `signoff run signoff/rce.toml`, and the project's own checks passed beside it (`make signoff`, commit a668eca, recorded in [runs/whole_signoff.rst](runs/whole_signoff.rst) and `runs/signoff.csv`). Run 10 repeated it on the same layout at commit 2ea52d8 with the planted faults and the record check, and passed 30 checks ([runs/final_signoff.rst](runs/final_signoff.rst)). One requirement stays open: the throughput at MOVES = 2.
 
 ## RTL freeze
 
@@ -18,7 +18,7 @@ Runs are recorded in [runs/](runs/index.rst), each with the commit it was made f
 
 | target | required | measured | source |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 7, `make signoff` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 10, `make signoff` (run 7: 28, before faults and record) |
 | setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +156.7 ps (TT +311.9, FF +369.4) | sign-off slack check |
 | hold | SS and FF, 10 ps uncertainty | SS +30.7 ps, FF +9.8 ps | sign-off slack check |
 | `shift` mode, 100 MHz | met | setup +949.4 ps, hold +9.8 ps | sign-off slack check |
@@ -28,13 +28,14 @@ Runs are recorded in [runs/](runs/index.rst), each with the commit it was made f
 | SRAM macros | 18 | 18 | run 2 |
 | starting utilization of the L | 46% | 45.98% | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 2.1% after synthesis, 3.0% routed | run 2, `make slvt-share` |
-| routing and DRC | no marker, M1 to M7 for signals | 0 router markers, 0 DRC violations in the 146 windows drawn | sign-off routing and drc checks |
+| routing and DRC | no marker, M1 to M7 for signals | 0 router markers, 0 DRC violations in four draws of 146 windows each | sign-off routing and drc checks, runs 7 and 9 |
 | LVS | every pin on its net | passed (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off lvs check |
 | static IR drop | within 3% on VDD and VSS at the workload's power | VDD 1.28%, VSS 2.03% at 105.5 mW | sign-off ir and power checks |
 | scan | every chain shifts | 8 chains, 9,488 flops, all lengths and parities right | `make scan-shift` |
 | reset | no control output unknown after reset | 10 control outputs known from release on | `make reset-xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
 | mutants | 85% of all, 70% of control | 96.7% and 95% (2 survivors, see below) | sign-off mutants check |
+| planted faults | each caught | 3 of 3: no HZ_DRAIN wait (bench), a broken scan link (`make scan-shift`), an output without reset (`make reset-xcheck`) | sign-off faults check, run 10 |
 | throughput `bench_axi_gbps` | at least 48.6 GB/s | 49.73 GB/s | sign-off bench check, `test=workload` |
 | throughput at MOVES = 2 | holds | 34.08 GB/s | `make throughput-moves2` |
 | ECO | at most 3% of instances | not started | |
@@ -71,5 +72,5 @@ Every miss stands in `signoff/pending` with its figure.
 - MOVES = 2 does not reach the required throughput (34.08 GB/s against 48.6, review case C4). A move holds its context for at least 146 cycles, and 95% of the read channel with four moves in flight needs 137 or fewer, so the plan's two moves a slot and 4 x MOVES hazard entries cannot meet it ([runs/moves2_limit.rst](runs/moves2_limit.rst), `make phases-moves2`).
 - Two mutants survive. One changes the round-robin order of the vector lookup, the other reloads the status word of the register handshake until the request falls. Both change only what the interface leaves free (see the verification section of the specification).
 - Hold at FF has 9.8 ps of margin, bought with 2,453 hold buffers, most of them on scan links.
-- DRC was judged on the 146 windows that the sign-off command drew, not on the whole die, and the kit has no antenna rules or device-level LVS deck.
+- DRC was judged on four draws of 146 windows that the sign-off command made (seeds 1 to 4), not on the whole die, and the kit has no antenna rules or device-level LVS deck.
 - The protocol model shows that the frozen release rule loses a processor write to the tail line of a move. This is the defect that the planned ECO removes, so `make model` fails for the frozen design. The ECO is not started.

@@ -72,3 +72,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_axi_gbps"
 min = 48.6
+
+# outline fixed at RTL freeze: 260.442 x 260.550 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 67860

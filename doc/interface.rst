@@ -124,6 +124,10 @@ The engine's AXI traffic for one move, in order:
 
 A span with S = E (the last line grows, or every later line is empty) has no span read or write.
 
+Up to 4 x MOVES moves of different pages are in flight at once. Their span reads, span writes and vector writes may come in any order relative to one another, but the W beats of one move's bursts are never interleaved with another move's, since W follows the AW order. The ARs of a move's span read are issued in stream order.
+
+A response other than OKAY on any beat of a span read ends the move with BUS, and on either beat of a fill with RECORD. The engine may still issue ARs of that move after the failing beat. It sends the completion only after the last beat (``axi_rlast``) of every burst that it issued for the move has arrived, and it makes no write for the move. The move's windows are then released like those of any move that ends without a vector write.
+
 An invalidate request on a page that has no move in flight clears the cached vector if there is one and completes OK, with no AXI traffic.
 
 The size-vector cache
@@ -165,20 +169,20 @@ AXI4 master
 ===================  =====  =====  ======================================
 port                 dir    width  function
 ===================  =====  =====  ======================================
-``axi_arid``         out    4      read ID
+``axi_arid``         out    ID     read ID
 ``axi_araddr``       out    40     read address, 32-byte aligned
 ``axi_arlen``        out    8      beats less one, at most 15
 ``axi_arsize``       out    3      always 5 (32 bytes)
 ``axi_arburst``      out    2      always 1 (INCR)
 ``axi_arvalid``      out    1
 ``axi_arready``      in     1
-``axi_rid``          in     4
+``axi_rid``          in     ID
 ``axi_rdata``        in     256
 ``axi_rresp``        in     2
 ``axi_rlast``        in     1
 ``axi_rvalid``       in     1
 ``axi_rready``       out    1      1 outside reset
-``axi_awid``         out    4      write ID
+``axi_awid``         out    ID     write ID
 ``axi_awaddr``       out    40     write address, 32-byte aligned
 ``axi_awlen``        out    8      beats less one, at most 15
 ``axi_awsize``       out    3      always 5
@@ -190,18 +194,21 @@ port                 dir    width  function
 ``axi_wlast``        out    1
 ``axi_wvalid``       out    1
 ``axi_wready``       in     1
-``axi_bid``          in     4
+``axi_bid``          in     ID
 ``axi_bresp``        in     2
 ``axi_bvalid``       in     1
 ``axi_bready``       out    1      1 outside reset
 ===================  =====  =====  ======================================
+
+The ID width (ID above) is the number of bits of 4 x MOVES + 4: 5 at MOVES = 4, 4 at MOVES = 2 and 3, and 5 at MOVES = 5 and 6.
 
 The master follows AXI4 with these limits:
 
 * Bursts are INCR of 32-byte beats, at most 16 beats, and never cross a 4 KB boundary. A burst lies wholly in the home frame, the overflow chunk or the record.
 * Valid outputs stay high with their payload unchanged until their handshake.
 * W beats follow the order of their AWs. A W beat may come before its AW.
-* The engine uses one ID for each move it holds in flight, and at most 2 x MOVES IDs at once (8 at the planned size). R beats of different IDs may interleave and B responses of different IDs may come in any order. Beats and responses of one ID must come in the order of their requests.
+* The engine uses one ID for each move it holds in flight and one for each fill, at most 4 x MOVES + 4 IDs at once (20 at the planned size). A move's span read, span write and vector write all carry one ID. Which ID a move or fill takes is free.
+* The slave may interleave R beats of different IDs at any beat, and may return B responses of different IDs in any order. Beats and responses of one ID must come in the order of their requests.
 * ``axi_rready`` and ``axi_bready`` stay high outside reset, because every AR is issued with staging space reserved. The slave may hold ``axi_arready``, ``axi_awready`` and ``axi_wready`` low for any time.
 
 Register port
@@ -242,7 +249,7 @@ Other addresses read 0 and ignore writes.
 * A write to a LO register is held until the matching HI register is written, and the 40-bit base then changes at once. A read of a LO register returns the value last written to it.
 * A write to ``HOME_SECTORS`` of a value that is not a multiple of 4 from 128 to 512 is ignored.
 * STATUS and the counters are sampled in the core and sent back over the crossing, so a read returns values up to about 20 ``reg_clk`` cycles old. The counters wrap at 2^32 and are cleared by a core reset only. A read during a core reset returns the values from before it or after it.
-* ``STATUS.IDLE`` is 1 when no request is queued and no move is in flight. ``STATUS.READY`` is 1 once the core is out of reset and has cleared its tags. ``STATUS.APPLIED`` is 1 when the configuration that the core uses equals the register file.
+* ``STATUS.IDLE`` is 1 when no request is queued, no move is in flight and no R beat or B response is still due to the engine. ``STATUS.READY`` is 1 once the core is out of reset and has cleared its tags. ``STATUS.APPLIED`` is 1 when the configuration that the core uses equals the register file.
 
 The configuration (``META_BASE``, ``OVF_BASE``, ``HOME_SECTORS``, ``HZ_DRAIN``) reaches the core over a request and acknowledge handshake with held data. When the core sees a configuration that differs from its own, it stops dispatching, lets every move in flight complete, and then takes the new one. If ``META_BASE`` or ``HOME_SECTORS`` changed, the cache is dropped. Each move therefore runs wholly under one configuration. Moves whose requests are sent after ``STATUS.APPLIED`` reads 1 run under the new one. A written acknowledge may still be awaited across the change.
 

@@ -17,18 +17,18 @@ Each page has a 64-byte record at ``META_BASE + 64 * page`` with its size vector
 A move
 ------
 
-A grow request for line L of page p from size ``old`` to ``new`` is carried out in these steps.
+A grow request for line L of page p from size ``old`` to ``new`` is carried out in these steps. Steps 2 to 4 run in one of four lookup contexts, ahead of the move contexts, and steps 5 to 10 in a move context.
 
-1. Intake queues the request. It dispatches the oldest request whose page has no move in flight, no older queued request and no written acknowledge outstanding, once a context is free and no configuration change is waiting.
-2. The size-vector cache looks up p. A hit marks the way busy. A miss fills the least recently used way of the set that is not busy, with a 2-beat read of the record. A fill is written only if every code is at most 8, the reserved bits are 0 and both beats return OKAY. A miss whose set has both ways busy waits. A lookup waits while an earlier lookup or fill to its set has not written its tag state, so two moves never take one way.
-3. The request is checked against the vector: ``old`` must equal c(L), ``new`` must be above ``old`` and at most 8. Reserved bits and the opcode are checked at intake. A failed check completes the move with an error status.
-4. The offset generator forms S = O(L + 1), E = O(64) and d = new - old. The span [S, E) moves to [S + d, E + d).
-5. The move takes its hazard windows, which cover stream sectors [S, E + d) in the home frame and in the overflow chunk, each only where that range has sectors.
-6. After ``HZ_DRAIN`` cycles the span read starts. It reads every beat that holds a sector of [S, E) into the context's staging macro, in bursts of up to 16 beats.
-7. Once every read beat has returned OKAY, the write phase reads the staging macro in order through the funnel shifter and writes every beat that holds a sector of [S + d, E + d), with strobes on exactly the new span's sectors. A read error ends the move here with no write.
+1. Intake queues the request. It dispatches the oldest request whose page has no move in flight, no older queued request and no written acknowledge outstanding, once a lookup context is free and no configuration change is waiting.
+2. The size-vector cache looks up p. A hit marks the way busy. A miss fills the least recently used way of the set that is not busy, with a 2-beat read of the record under the lookup context's own AXI ID. A fill is written only if every code is at most 8, the reserved bits are 0 and both beats return OKAY. A miss whose set has both ways busy waits. A lookup waits while an earlier lookup or fill to its set has not written its tag state, so two moves never take one way.
+3. The request is checked against the vector: ``old`` must equal c(L), ``new`` must be above ``old`` and at most 8. Reserved bits and the opcode are checked at intake. A failed check completes the request from the lookup context with an error status, and so does an invalidate request.
+4. The offset generator forms S = O(L + 1), E = O(64) and d = new - old. The span [S, E) moves to [S + d, E + d). The lookup context then holds the move, with its way busy, until a move context is free.
+5. The move is bound to a free move context. In the same cycle its hazard entry is taken, with a home window and an overflow window that cover stream sectors [S, E + d) in the home frame and in the overflow chunk, each only where that range has sectors.
+6. The move reserves the beats of its span in its slot's staging pool. From ``HZ_DRAIN`` cycles after the take, the span read fetches every beat that holds a sector of [S, E) into the reserved beats, in bursts of up to 16 beats under the context's AXI ID.
+7. Once every read beat has returned OKAY and has been written into the pool, and the slot's older moves have started their writes, the write phase reads the beats in order through the funnel shifter and writes every beat that holds a sector of [S + d, E + d), with strobes on exactly the new span's sectors. Each beat is freed as it is read. A read error ends the move with no write, once the last beat of every burst that the move issued has arrived.
 8. The new vector is written into the busy way and to the record, with the context's AXI ID, after the span's last AW.
-9. The windows are dropped at the vector write's W handshake.
-10. Once every B response of the move has arrived the completion is sent, the way's busy bit is cleared, and after an OK completion the page waits for the compressor's written acknowledge before its next request is dispatched.
+9. The hazard entry is released at the vector write's W handshake, or at the completion for a move that ends without a vector write.
+10. Once every B response of the move has arrived the way's busy bit is cleared, the completion is sent and the move context is free. After an OK completion the page waits for the compressor's written acknowledge before its next request is dispatched.
 
 The written acknowledge exists because the request carries no line data. The compressor writes the grown line at its new offset after the completion, and a second move of the same page dispatched before that write would shift the line's old contents over it. The acknowledge table holds 8 pages. An invalidate request follows the same order and clears the page's cached way, so that another agent can rewrite a record and have the next move read it again.
 
@@ -40,19 +40,22 @@ module                 function
 =====================  ============================================================================
 ``rce``                top: reset synchronizers, units, macros, clock gates, port registers
 ``rce_intake``         request queue of 8, request checks, same-page order, written acknowledge table, dispatch
+``rce_lookup``         four lookup contexts: lookup, fill, record and request checks, offsets, binding to a move context
 ``rce_svc``            size-vector cache: lookup, tag compare, way select, fill and its check, update, LRU
 ``rce_offsets``        running sums of the codes, S, E, d, and the two windows, in three stages
-``rce_slot``           the sequencers of one slot's two contexts (MOVES instances)
+``rce_slot``           one slot: four move contexts, the staging pool and its R write queue (MOVES instances)
 ``rce_shifter``        staging read select, 32-byte funnel shifter, write data and strobes
 ``rce_axi``            AR and AW arbitration, R and B routing by ID, W order, port registers and skid buffers
-``rce_hazard``         hazard windows (4 x MOVES entries) and the two lookup pipelines
+``rce_hazard``         hazard entries (4 x MOVES, one a move context) and the two lookup pipelines
 ``rce_regs``           register port, register file, configuration and status crossing
 ``rce_sram_*``         wrappers of the three macros
 ``rce_clock_gate``     wrapper of the integrated clock gate
 ``rce_sync``           two-flop synchronizer, also used as the reset synchronizer
 =====================  ============================================================================
 
-Each slot has two staging macros and two contexts, one a macro. The two contexts of a slot run independent moves, each with its own AXI ID and its own two hazard entries, so one can read while the other writes or reads. A move of more than 64 beats takes both contexts of its slot. At MOVES = 4 there are 8 contexts, 8 IDs and 16 hazard entries.
+A request whose vector is ready waits in its lookup context for a move context, so the read latency of a fill and the checks never hold a move context. Each slot runs four move contexts, 4 x MOVES in all. A move context is bound from the take of its hazard entry to its completion, and holds the move's sequencer, its AXI ID, its hazard entry and its extent of the staging pool. At MOVES = 4 there are 16 move contexts and 16 hazard entries, and 20 AXI IDs with the four fill IDs.
+
+The staging pool of a slot is its two macros taken as one ring of 128 beats (4 KB, the longest span), even beats in one macro and odd beats in the other. A move reserves exactly the beats of its span before its first AR and frees them in order as its write phase reads them, so the write phases of a slot follow the order of their reservations. A move that ends without writes frees its whole extent once every older extent of the slot is free. A move with an empty span reserves nothing. An R beat is never refused. It is written into its macro at once, or, when the write phase reads that macro in the same cycle, into the slot's short R write queue, which writes it in a later cycle. The write phase of a move starts only when every beat of its span is in the macros.
 
 Memories
 --------
@@ -62,10 +65,10 @@ macro                count  use                                                s
 ===================  =====  =================================================  ===============
 fakeram_256x64       8      vectors, 2 ways x 4 macros x 64 bits, 256 sets     16.72 x 42.0
 fakeram7_256x34      2      per way: tag (20), valid, busy, overflow index     8.93 x 42.0
-fakeram7_64x256      8      staging, one a context, 64 beats                   33.25 x 46.8
+fakeram7_64x256      8      staging, two a slot as a pool of 128 beats         33.25 x 46.8
 ===================  =====  =================================================  ===============
 
-The set index is page[7:0] and the tag page[27:8]. LRU state (one bit a set) is kept in flip-flops. Every macro is single-ported, and each staging macro belongs to one move at a time, written in its read phase and read in its write phase, so no macro is asked for two accesses in one cycle.
+The set index is page[7:0] and the tag page[27:8]. LRU state (one bit a set) is kept in flip-flops. Every macro is single-ported. A staging macro can be asked for an R write and a write-phase read in one cycle, and the R write then waits in the slot's R write queue.
 
 The kit has no model of fakeram7_64x256, and its models of the other two OR a write into the old word. The project's own models replace the word on a write and hold the read data on a cycle without a read. The macro Liberty views are typical-only and take a 10% derate, so every SRAM timing figure here is an estimate.
 
@@ -91,7 +94,7 @@ Sizes and margins
 -----------------
 
 Hazard compare cycle
-   The lookup is registered at the port and compared in the next cycle. The cycle is 1250 ps less 40 ps of uncertainty, and with 5% OCV on the launch and capture clocks about 1150 ps remain. The path is clock-to-output (about 50 ps), buffered fan-out of the 40-bit address to 16 entries and the window being taken (about 150 ps), a 28-bit equality and a 6-bit window check (about 250 ps), an OR over 17 terms (about 100 ps) and the output register's setup (about 30 ps), near 600 ps at SS. The windows are kept as decoded block masks, so the window check is one AND and OR.
+   The lookup is registered at the port and compared in the next cycle. The cycle is 1250 ps less 40 ps of uncertainty, and with 5% OCV on the launch and capture clocks about 1150 ps remain. Each entry holds two frames, the home frame and the overflow chunk, so each lookup's 40-bit address fans out to 32 frame compares at MOVES = 4 and to the two of the entry being taken. The path is clock-to-output (about 50 ps), the buffered fan-out (about 200 ps), a 28-bit equality beside a 7-bit window compare done as numbers (about 250 ps), an OR over 34 terms (about 120 ps) and the output register's setup (about 30 ps), near 650 ps at SS. At MOVES = 6 the fan-out reaches 48 compares and the path about 700 ps.
 
 Vector cycle
    The tag and vector macros are read in one cycle, and the next cycle holds the tag compare and the 256-bit way select into registers: 218 ps of macro clock-to-output plus 10%, two 20-bit compares and a 2:1 select, about 640 ps.
@@ -100,10 +103,21 @@ Port paths
    Every input is registered at the port and every output leaves a register, so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
 
 Throughput
-   One R beat and one W beat a cycle are 51.2 GB/s together. On the stated workload (64-cycle read latency, no backpressure, random lines of pages packed to about half) a move reads about 32 beats and writes about 33 beats and the vector. A context holds its staging macro from its first AR to its last W, about 64 + 32 + 34 cycles, plus lookup, offsets and the drain, near 150 cycles a move. The read channel needs 0.95 x 150 / 32 = 4.5 contexts busy, so MOVES = 4 (8 contexts) meets 95% with margin and the W channel, which carries more beats than R, sets the figure. MOVES = 2 (4 contexts) cannot reach 95%: a move holds its context for HZ_DRAIN, the read latency and its reads and writes, at least 146 cycles, and 95% of the read channel with four moves in flight needs 137 or fewer. The workload measured 34.08 GB/s (67%), with 225 cycles a move.
+   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.7 beats and writes 33.3 beats and the vector on average. The W channel therefore carries 34.3 beats a move against 32.7 on R, and with W saturated the figure is (32.7 + 34.3) / (2 x 34.3) = 97.7%. W may be idle for only about one cycle a move.
+
+   A move context lives from the take to the completion: ``HZ_DRAIN`` (16 cycles), the read latency and the span read (97), a wait for the W channel (about 22), the writes (34), the B responses (about 20) and the handovers between steps (about 18), near 207 cycles. At 95%, W carries 0.972 beats a cycle, one move each 35.3 cycles, so 207 / 35.3 = 5.9 contexts are busy on average. MOVES = 2 gives 8 and MOVES = 4 gives 16. The lookup, the fill and the offsets run in the lookup contexts and add nothing to this life. These figures are estimates, and the phase probe (``make phases-moves2``) measures where the cycles go.
+
+Staging pool
+   A move holds its reserved beats from the reservation, before its first AR, until the write phase reads them, on average the latency, the reads, the wait for W and half the writes, about 136 cycles for 32.7 beats. One move each 35.3 cycles gives 32.7 x 136 / 35.3 = 126 beats reserved on average, of 256 at MOVES = 2 and 512 at MOVES = 4. The longest span, 127 beats, fits one slot's 128.
+
+Hazard entries
+   One entry a move context, 4 x MOVES entries. An entry is held from the take to the vector write's W handshake, about 169 cycles, so 4.8 entries are held on average under the frozen release rule and about 5.4 with the ECO's release at the B response, of 8 at MOVES = 2.
+
+AXI IDs
+   Each move context has its own ID and each lookup context its own fill ID, so the ID width is the bits of 4 x MOVES + 4: 4 bits at MOVES = 2 and 3, 5 bits at MOVES = 4 to 6.
 
 Cell count and MOVES
-   MOVES is chosen after the first synthesis to come nearest 50,000 cells and 18 macros. One step of MOVES moves about 1,900 cells and two staging macros.
+   MOVES is chosen after the first synthesis to come nearest 50,000 cells and 18 macros, and stays at 4. The design must build and meet the throughput at MOVES = 2 as well. The synthesized cells and macros at MOVES = 2 to 6 are recorded in the runs.
 
 Outline
    The outline is an L: the bounding box W x H less a notch of 0.4 W x 0.45 H at the north-east corner, where the compressor sits. Its area is 0.82 W H. At 46% starting utilization over macros and cells, with 18,817 um2 of macros, the core is (18,817 + cell area) / 0.46. The outline is fixed at RTL freeze from the measured cell area.
@@ -118,7 +132,7 @@ Floorplan
 
 The data flow sets the floorplan. The 256-bit paths run between the AXI data pins on the south edge, the R capture and W registers, the shifter and the staging macros, so the staging macros sit in the south band in two rows of four, the two macros of each slot mirrored so that their pin edges face a common channel, with the shifter and the data registers between them and the south edge. These paths never turn the L's inner corner.
 
-The vector and tag macros stand in the west arm against the notch's west edge, next to the request pins on the notch's inner edges. The lookup pipeline and the offset generator lie between them and the inner corner, where intake also sits. The hazard table lies against the west edge in front of its lookup pins, and the register file and its crossing at the north end of the west edge. The slot sequencers and the AXI arbiters sit in the south band between the inner corner and the staging macros.
+The vector and tag macros stand in the west arm against the notch's west edge, next to the request pins on the notch's inner edges. The lookup pipeline and the offset generator lie between them and the inner corner, where intake also sits. The hazard table lies against the west edge in front of its lookup pins, and the register file and its crossing at the north end of the west edge. Each slot's move contexts and its R write queue sit beside the slot's staging macros, and the AXI arbiters between the slots and the inner corner. The lookup contexts lie with the lookup pipeline.
 
 Macros are placed R0 or MY, since all their pins are on one edge in M4. Signals route on M1 to M7, and M8 and M9 carry only power.
 

@@ -11,6 +11,7 @@
     "rtl/rce_regs.sv",
     "rtl/rce_hazard.sv",
     "rtl/rce_offsets.sv",
+    "rtl/rce_lookup.sv",
     "rtl/rce_intake.sv",
     "rtl/rce_svc.sv",
     "rtl/rce_slot.sv",

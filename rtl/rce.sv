@@ -1,7 +1,8 @@
 module rce
   import rce_pkg::*;
 #(
-  parameter int MOVES = 4
+  parameter int MOVES = 4,
+  localparam int ID_W = $clog2(4 * MOVES + LOOKUPS)
 ) (
   // clocks and resets
   input  logic clk,
@@ -28,20 +29,20 @@ module rce
   output logic hz_wr_block,
 
   // AXI4 master
-  output logic [3:0] axi_arid,
+  output logic [ID_W-1:0] axi_arid,
   output logic [39:0] axi_araddr,
   output logic [7:0] axi_arlen,
   output logic [2:0] axi_arsize,
   output logic [1:0] axi_arburst,
   output logic axi_arvalid,
   input  logic axi_arready,
-  input  logic [3:0] axi_rid,
+  input  logic [ID_W-1:0] axi_rid,
   input  logic [255:0] axi_rdata,
   input  logic [1:0] axi_rresp,
   input  logic axi_rlast,
   input  logic axi_rvalid,
   output logic axi_rready,
-  output logic [3:0] axi_awid,
+  output logic [ID_W-1:0] axi_awid,
   output logic [39:0] axi_awaddr,
   output logic [7:0] axi_awlen,
   output logic [2:0] axi_awsize,
@@ -53,7 +54,7 @@ module rce
   output logic axi_wlast,
   output logic axi_wvalid,
   input  logic axi_wready,
-  input  logic [3:0] axi_bid,
+  input  logic [ID_W-1:0] axi_bid,
   input  logic [1:0] axi_bresp,
   input  logic axi_bvalid,
   output logic axi_bready,
@@ -73,8 +74,12 @@ module rce
   output logic [7:0] scan_out
 );
 
-  localparam int CTX = 2 * MOVES;
-  localparam int CTX_W = $clog2(CTX);
+  localparam int CONTEXTS = 4 * MOVES;
+  localparam int CONTEXT_W = $clog2(CONTEXTS);
+  localparam int SLOT_W = CONTEXT_W - 2;
+  localparam int LOOKUP_W = $clog2(LOOKUPS);
+  localparam int WRITERS = LOOKUPS + CONTEXTS;
+  localparam int ENDS = LOOKUPS + CONTEXTS;
   localparam int OFFSETS_LATENCY = 3;
 
   // resets
@@ -116,7 +121,7 @@ module rce
   assign cfg_home_beats = cfg_home_sectors[9:2];
 
   // dispatch
-  logic [CTX-1:0] dispatch_select;
+  logic [LOOKUPS-1:0] dispatch_select;
   logic [27:0] dispatch_page;
   logic [5:0] dispatch_line;
   logic [3:0] dispatch_new;
@@ -125,37 +130,70 @@ module rce
   logic dispatch_invalidate;
   logic dispatch_bad;
 
-  // context fields
-  logic [CTX-1:0][27:0] ctx_page;
-  logic [CTX-1:0][5:0] ctx_line;
-  logic [CTX-1:0][3:0] ctx_new;
-  logic [CTX-1:0][3:0] ctx_old;
-  logic [CTX-1:0] ctx_invalidate;
-  logic [CTX-1:0] ctx_way;
-  logic [CTX-1:0][27:0] ctx_ovf_frame;
-  logic [CTX-1:0][33:0] ctx_meta_block;
-  logic [CTX-1:0] ctx_big;
-  logic [CTX-1:0] ctx_has_span;
-  logic [CTX-1:0] ctx_k_first;
-  logic [CTX-1:0][6:0] ctx_w0;
-  logic [CTX-1:0][6:0] ctx_w1;
-  logic [CTX-1:0][1:0] ctx_sd_lo;
-  logic [CTX-1:0][1:0] ctx_ne_lo;
-  logic [CTX-1:0][1:0] ctx_shift;
+  // lookup contexts
+  logic [LOOKUPS-1:0][27:0] look_page;
+  logic [LOOKUPS-1:0][5:0] look_line;
+  logic [LOOKUPS-1:0][3:0] look_new;
+  logic [LOOKUPS-1:0][3:0] look_old;
+  logic [LOOKUPS-1:0] look_invalidate;
+  logic [LOOKUPS-1:0] look_way;
+  logic [LOOKUPS-1:0] fill_req;
+  logic [LOOKUPS-1:0][39:0] fill_addr;
+  logic [LOOKUPS-1:0] fill_grant;
+
+  // binding of a ready lookup to a move context
+  logic [CONTEXTS-1:0] move_free;
+  logic [MOVES-1:0][7:0] slot_space;
+  logic [LOOKUPS-1:0] bind_lookup;
+  logic [CONTEXTS-1:0] bind_select;
+  logic [27:0] bind_page;
+  logic [7:0] bind_id;
+  logic [5:0] bind_line;
+  logic [3:0] bind_new;
+  logic bind_way;
+  logic [11:0] bind_ovf;
+  logic [27:0] bind_ovf_frame;
+  logic bind_has_span;
+  logic [6:0] bind_read_first;
+  logic [6:0] bind_read_last;
+  logic [7:0] bind_home_last;
+  logic [7:0] bind_read_beats;
+  logic bind_k_first;
+  logic [6:0] bind_w0;
+  logic [6:0] bind_w1;
+  logic [1:0] bind_sd_lo;
+  logic [1:0] bind_ne_lo;
+  logic [1:0] bind_shift;
+
+  // move context fields
+  logic [CONTEXTS-1:0][27:0] ctx_page;
+  logic [CONTEXTS-1:0][5:0] ctx_line;
+  logic [CONTEXTS-1:0][3:0] ctx_new;
+  logic [CONTEXTS-1:0] ctx_way;
+  logic [CONTEXTS-1:0][27:0] ctx_ovf_frame;
+  logic [CONTEXTS-1:0] ctx_has_span;
+  logic [CONTEXTS-1:0] ctx_k_first;
+  logic [CONTEXTS-1:0][6:0] ctx_w0;
+  logic [CONTEXTS-1:0][6:0] ctx_w1;
+  logic [CONTEXTS-1:0][1:0] ctx_sd_lo;
+  logic [CONTEXTS-1:0][1:0] ctx_ne_lo;
+  logic [CONTEXTS-1:0][1:0] ctx_shift;
+  logic [CONTEXTS-1:0][6:0] ctx_base;
+  logic [CONTEXTS-1:0][7:0] ctx_read_beats;
 
   // cache requests and results
-  logic [CTX-1:0] lookup_req;
-  logic [CTX-1:0] lookup_grant;
-  logic [CTX-1:0] tagw_req;
-  logic [CTX-1:0] tagw_valid;
-  logic [CTX-1:0] tagw_busy;
-  logic [CTX-1:0][27:0] tagw_page;
-  logic [CTX-1:0] tagw_way;
-  logic [CTX-1:0][11:0] tagw_ovf;
-  logic [CTX-1:0] tagw_grant;
-  logic [CTX-1:0] fill_beat;
+  logic [LOOKUPS-1:0] lookup_req;
+  logic [LOOKUPS-1:0] lookup_grant;
+  logic [WRITERS-1:0] tagw_req;
+  logic [WRITERS-1:0] tagw_valid;
+  logic [WRITERS-1:0] tagw_busy;
+  logic [WRITERS-1:0][27:0] tagw_page;
+  logic [WRITERS-1:0] tagw_way;
+  logic [WRITERS-1:0][11:0] tagw_ovf;
+  logic [WRITERS-1:0] tagw_grant;
+  logic [LOOKUPS-1:0] fill_beat;
   logic result_valid;
-  logic [CTX_W-1:0] result_ctx;
+  logic [LOOKUP_W-1:0] result_ctx;
   logic [1:0] result_kind;
   logic [1:0] result_status;
   logic result_way;
@@ -172,7 +210,7 @@ module rce
   logic [3:0] ofs_old;
   logic [3:0] ofs_new;
   logic ofs_valid;
-  logic [OFFSETS_LATENCY:0][CTX_W-1:0] ofs_ctx_q;
+  logic [OFFSETS_LATENCY:0][LOOKUP_W-1:0] ofs_ctx_q;
   logic [9:0] ofs_start;
   logic [9:0] ofs_end;
   logic [3:0] ofs_growth;
@@ -184,69 +222,77 @@ module rce
   logic [6:0] ofs_ovf_lo;
   logic [6:0] ofs_ovf_hi;
 
-  // hazard windows
-  logic [CTX-1:0] drop_req;
-  logic [CTX-1:0] drop_grant;
+  // hazard entries
+  logic take_valid;
+  logic [CONTEXT_W-1:0] take_ctx;
+  logic take_home_en;
+  logic [27:0] take_home_frame;
+  logic [6:0] take_home_lo;
+  logic [6:0] take_home_hi;
+  logic take_ovf_en;
+  logic [27:0] take_ovf_frame;
+  logic [6:0] take_ovf_lo;
+  logic [6:0] take_ovf_hi;
+  logic [CONTEXTS-1:0] vector_written;
+  logic [CONTEXTS-1:0] ended;
 
   // AXI side
-  logic [CTX-1:0] ar_req;
-  logic [CTX-1:0] ar_pending;
-  logic [CTX-1:0][39:0] ar_addr;
-  logic [CTX-1:0][3:0] ar_len;
-  logic [CTX-1:0] ar_grant;
+  logic [CONTEXTS-1:0] ar_req;
+  logic [CONTEXTS-1:0] ar_pending;
+  logic [CONTEXTS-1:0][39:0] ar_addr;
+  logic [CONTEXTS-1:0][3:0] ar_len;
+  logic [CONTEXTS-1:0] ar_grant;
   logic r_valid;
-  logic [3:0] r_id;
+  logic [ID_W-1:0] r_id;
   logic [1:0] r_resp;
+  logic r_last;
   logic [255:0] r_data;
   logic r_codes_ok;
   logic r_reserved_ok;
   logic [11:0] r_ovf;
   logic b_valid;
-  logic [3:0] b_id;
+  logic [ID_W-1:0] b_id;
   logic [1:0] b_resp;
-  logic [CTX-1:0] wq_req;
-  logic [CTX-1:0] wq_grant;
+  logic [CONTEXTS-1:0] wq_req;
+  logic [CONTEXTS-1:0] wq_grant;
   logic w_job_valid;
-  logic [CTX_W-1:0] w_job_ctx;
+  logic [CONTEXT_W-1:0] w_job_ctx;
   logic w_job_pop;
   logic aw_event_valid;
-  logic [CTX_W-1:0] aw_event_ctx;
+  logic [CONTEXT_W-1:0] aw_event_ctx;
   logic aw_event_vector;
   logic w_ready;
   logic w_push;
   logic [255:0] w_data;
   logic [31:0] w_strb;
   logic w_last;
-  logic [CTX_W-1:0] w_ctx;
+  logic [CONTEXT_W-1:0] w_ctx;
   logic w_vector;
   logic wv_valid;
-  logic [CTX_W-1:0] wv_ctx;
+  logic [CONTEXT_W-1:0] wv_ctx;
 
   // write path
   logic w_read_valid;
-  logic [CTX_W-1:0] w_read_macro;
-  logic [5:0] w_read_addr;
-  logic w_read_done;
-  logic [CTX_W-1:0] w_read_done_ctx;
-  logic [CTX-1:0][255:0] stage_rdata;
+  logic [SLOT_W-1:0] w_read_slot;
+  logic [6:0] w_read_index;
+  logic w_read_free;
+  logic [2*MOVES-1:0][255:0] stage_rdata;
+  logic [MOVES-1:0] stage_full;
   logic update_req;
-  logic [CTX_W-1:0] update_ctx;
+  logic [CONTEXT_W-1:0] update_ctx;
   logic update_grant;
   logic [1:0][255:0] vector_out;
   logic [1:0] vector_full;
   logic vector_taken;
   logic vector_taken_slot;
 
-  // completion
-  logic [CTX-1:0] cpl_req;
-  logic [CTX-1:0][1:0] cpl_req_status;
-  logic [CTX-1:0][7:0] cpl_req_id;
-  logic [CTX-1:0] cpl_req_grow;
-  logic [CTX-1:0][27:0] cpl_req_page;
-  logic [CTX-1:0] cpl_req_tail;
-  logic [CTX-1:0] handover;
-  logic [CTX-1:0][27:0] tail_page;
-  logic [CTX-1:0] cpl_grant;
+  // completion, of the lookup contexts then the move contexts
+  logic [ENDS-1:0] cpl_req;
+  logic [ENDS-1:0][1:0] cpl_req_status;
+  logic [ENDS-1:0][7:0] cpl_req_id;
+  logic [ENDS-1:0] cpl_req_grow;
+  logic [ENDS-1:0][27:0] cpl_req_page;
+  logic [ENDS-1:0] cpl_grant;
 
   // register port and configuration
   rce_regs u_regs (
@@ -302,16 +348,119 @@ module rce
     .dispatch_id(dispatch_id),
     .dispatch_invalidate(dispatch_invalidate),
     .dispatch_bad(dispatch_bad),
-    .ctx_page(ctx_page),
+    .look_page(look_page),
+    .move_page(ctx_page),
+    .bind_lookup(bind_lookup),
+    .bind_select(bind_select),
     .cpl_req(cpl_req),
     .cpl_req_status(cpl_req_status),
     .cpl_req_id(cpl_req_id),
     .cpl_req_grow(cpl_req_grow),
     .cpl_req_page(cpl_req_page),
-    .cpl_req_tail(cpl_req_tail),
-    .cpl_grant(cpl_grant),
-    .handover(handover),
-    .tail_page(tail_page)
+    .cpl_grant(cpl_grant)
+  );
+
+  // lookup contexts, ahead of the move contexts
+  rce_lookup #(
+    .MOVES(MOVES)
+  ) u_lookup (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .cfg_home_beats(cfg_home_beats),
+    .dispatch_select(dispatch_select),
+    .dispatch_page(dispatch_page),
+    .dispatch_line(dispatch_line),
+    .dispatch_new(dispatch_new),
+    .dispatch_old(dispatch_old),
+    .dispatch_id(dispatch_id),
+    .dispatch_invalidate(dispatch_invalidate),
+    .dispatch_bad(dispatch_bad),
+    .lookup_req(lookup_req),
+    .lookup_grant(lookup_grant),
+    .tagw_req(tagw_req[LOOKUPS-1:0]),
+    .tagw_valid(tagw_valid[LOOKUPS-1:0]),
+    .tagw_busy(tagw_busy[LOOKUPS-1:0]),
+    .tagw_page(tagw_page[LOOKUPS-1:0]),
+    .tagw_way(tagw_way[LOOKUPS-1:0]),
+    .tagw_ovf(tagw_ovf[LOOKUPS-1:0]),
+    .tagw_grant(tagw_grant[LOOKUPS-1:0]),
+    .result_valid(result_valid),
+    .result_ctx(result_ctx),
+    .result_kind(result_kind),
+    .result_status(result_status),
+    .result_way(result_way),
+    .result_ovf(result_ovf),
+    .result_ovf_frame(result_ovf_frame),
+    .result_meta_block(result_meta_block),
+    .set_event_valid(set_event_valid),
+    .set_event_set(set_event_set),
+    .fill_beat(fill_beat),
+    .look_page(look_page),
+    .look_line(look_line),
+    .look_new(look_new),
+    .look_old(look_old),
+    .look_invalidate(look_invalidate),
+    .look_way(look_way),
+    .ofs_valid(ofs_valid),
+    .ofs_ctx(ofs_ctx_q[OFFSETS_LATENCY]),
+    .ofs_start(ofs_start),
+    .ofs_end(ofs_end),
+    .ofs_new_end(ofs_new_end),
+    .ofs_growth(ofs_growth),
+    .ofs_home_en(ofs_home_en),
+    .ofs_home_lo(ofs_home_lo),
+    .ofs_home_hi(ofs_home_hi),
+    .ofs_ovf_en(ofs_ovf_en),
+    .ofs_ovf_lo(ofs_ovf_lo),
+    .ofs_ovf_hi(ofs_ovf_hi),
+    .fill_req(fill_req),
+    .fill_addr(fill_addr),
+    .fill_grant(fill_grant),
+    .r_valid(r_valid),
+    .r_id(r_id),
+    .r_resp(r_resp),
+    .r_codes_ok(r_codes_ok),
+    .r_reserved_ok(r_reserved_ok),
+    .r_ovf(r_ovf),
+    .cpl_req(cpl_req[LOOKUPS-1:0]),
+    .cpl_status(cpl_req_status[LOOKUPS-1:0]),
+    .cpl_id(cpl_req_id[LOOKUPS-1:0]),
+    .cpl_grow(cpl_req_grow[LOOKUPS-1:0]),
+    .cpl_page(cpl_req_page[LOOKUPS-1:0]),
+    .cpl_grant(cpl_grant[LOOKUPS-1:0]),
+    .move_free(move_free),
+    .slot_space(slot_space),
+    .bind_lookup(bind_lookup),
+    .bind_select(bind_select),
+    .bind_page(bind_page),
+    .bind_id(bind_id),
+    .bind_line(bind_line),
+    .bind_new(bind_new),
+    .bind_way(bind_way),
+    .bind_ovf(bind_ovf),
+    .bind_ovf_frame(bind_ovf_frame),
+    .bind_has_span(bind_has_span),
+    .bind_read_first(bind_read_first),
+    .bind_read_last(bind_read_last),
+    .bind_home_last(bind_home_last),
+    .bind_read_beats(bind_read_beats),
+    .bind_k_first(bind_k_first),
+    .bind_w0(bind_w0),
+    .bind_w1(bind_w1),
+    .bind_sd_lo(bind_sd_lo),
+    .bind_ne_lo(bind_ne_lo),
+    .bind_shift(bind_shift),
+    .take_valid(take_valid),
+    .take_ctx(take_ctx),
+    .take_home_en(take_home_en),
+    .take_home_frame(take_home_frame),
+    .take_home_lo(take_home_lo),
+    .take_home_hi(take_home_hi),
+    .take_ovf_en(take_ovf_en),
+    .take_ovf_frame(take_ovf_frame),
+    .take_ovf_lo(take_ovf_lo),
+    .take_ovf_hi(take_ovf_hi)
   );
 
   // size-vector cache
@@ -325,12 +474,16 @@ module rce
     .cfg_ovf_base(cfg_ovf_base),
     .cfg_flush(cfg_flush),
     .init_done(init_done),
-    .ctx_page(ctx_page),
-    .ctx_line(ctx_line),
-    .ctx_new(ctx_new),
-    .ctx_old(ctx_old),
-    .ctx_invalidate(ctx_invalidate),
-    .ctx_way(ctx_way),
+    .look_page(look_page),
+    .look_line(look_line),
+    .look_new(look_new),
+    .look_old(look_old),
+    .look_invalidate(look_invalidate),
+    .look_way(look_way),
+    .move_page(ctx_page),
+    .move_line(ctx_line),
+    .move_new(ctx_new),
+    .move_way(ctx_way),
     .lookup_req(lookup_req),
     .lookup_grant(lookup_grant),
     .tagw_req(tagw_req),
@@ -366,7 +519,7 @@ module rce
     .vector_taken_slot(vector_taken_slot)
   );
 
-  // offset generator, with the context number carried beside its fixed latency
+  // offset generator, with the lookup context number carried beside its fixed latency
   rce_offsets u_offsets (
     .clk(clk),
     .rst(rst),
@@ -398,63 +551,13 @@ module rce
     end
   end
 
-  // hazard table, whose windows are taken from the offsets as they arrive
-  logic take_q;
-  logic [CTX_W-1:0] take_ctx_q;
-  logic take_home_en_q;
-  logic [27:0] take_home_frame_q;
-  logic [6:0] take_home_lo_q;
-  logic [6:0] take_home_hi_q;
-  logic take_ovf_en_q;
-  logic [27:0] take_ovf_frame_q;
-  logic [6:0] take_ovf_lo_q;
-  logic [6:0] take_ovf_hi_q;
-  logic drop_any;
-  logic [CTX_W-1:0] drop_index;
-  logic win_drop;
-  logic [CTX_W-1:0] win_drop_ctx;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      take_q <= 1'b0;
-    end else begin
-      take_q <= ofs_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ofs_valid) begin
-      take_ctx_q <= ofs_ctx_q[OFFSETS_LATENCY];
-      take_home_en_q <= ofs_home_en;
-      take_home_frame_q <= ctx_page[ofs_ctx_q[OFFSETS_LATENCY]];
-      take_home_lo_q <= ofs_home_lo;
-      take_home_hi_q <= ofs_home_hi;
-      take_ovf_en_q <= ofs_ovf_en;
-      take_ovf_frame_q <= ctx_ovf_frame[ofs_ctx_q[OFFSETS_LATENCY]];
-      take_ovf_lo_q <= ofs_ovf_lo;
-      take_ovf_hi_q <= ofs_ovf_hi;
-    end
-  end
-
-  // the vector write's handshake drops its windows at once, and a move that ended without one
-  // waits a cycle at most
+  // hazard table, one entry a move context, taken in the cycle after the bind
   always_comb begin
-    drop_any = 1'b0;
-    drop_index = '0;
-    for (int n = CTX - 1; n >= 0; n--) begin
-      if (drop_req[n]) begin
-        drop_any = 1'b1;
-        drop_index = CTX_W'(n);
-      end
-    end
-    drop_grant = '0;
-    if (drop_any & ~wv_valid) begin
-      drop_grant[drop_index] = 1'b1;
+    vector_written = '0;
+    if (wv_valid) begin
+      vector_written[wv_ctx] = 1'b1;
     end
   end
-
-  assign win_drop = wv_valid | drop_any;
-  assign win_drop_ctx = wv_valid ? wv_ctx : drop_index;
 
   rce_hazard #(
     .MOVES(MOVES)
@@ -467,21 +570,21 @@ module rce
     .hz_wr_valid(hz_wr_valid),
     .hz_wr_addr(hz_wr_addr),
     .hz_wr_block(hz_wr_block),
-    .win_take(take_q),
-    .win_take_ctx(take_ctx_q),
-    .win_home_en(take_home_en_q),
-    .win_home_frame(take_home_frame_q),
-    .win_home_lo(take_home_lo_q),
-    .win_home_hi(take_home_hi_q),
-    .win_ovf_en(take_ovf_en_q),
-    .win_ovf_frame(take_ovf_frame_q),
-    .win_ovf_lo(take_ovf_lo_q),
-    .win_ovf_hi(take_ovf_hi_q),
-    .win_drop(win_drop),
-    .win_drop_ctx(win_drop_ctx)
+    .win_take(take_valid),
+    .win_take_ctx(take_ctx),
+    .win_home_en(take_home_en),
+    .win_home_frame(take_home_frame),
+    .win_home_lo(take_home_lo),
+    .win_home_hi(take_home_hi),
+    .win_ovf_en(take_ovf_en),
+    .win_ovf_frame(take_ovf_frame),
+    .win_ovf_lo(take_ovf_lo),
+    .win_ovf_hi(take_ovf_hi),
+    .vector_written(vector_written),
+    .ended(ended)
   );
 
-  // move slots, two contexts and two staging macros each
+  // move slots, four move contexts and a staging pool of two macros each
   for (genvar s = 0; s < MOVES; s++) begin : g_slot
     rce_slot #(
       .MOVES(MOVES),
@@ -492,72 +595,60 @@ module rce
       .scan_en(scan_en),
       .cfg_hz_drain(cfg_hz_drain),
       .cfg_home_beats(cfg_home_beats),
-      .dispatch_select(dispatch_select[2*s +: 2]),
-      .dispatch_page(dispatch_page),
-      .dispatch_line(dispatch_line),
-      .dispatch_new(dispatch_new),
-      .dispatch_old(dispatch_old),
-      .dispatch_id(dispatch_id),
-      .dispatch_invalidate(dispatch_invalidate),
-      .dispatch_bad(dispatch_bad),
-      .lookup_req(lookup_req[2*s +: 2]),
-      .lookup_grant(lookup_grant[2*s +: 2]),
-      .tagw_req(tagw_req[2*s +: 2]),
-      .tagw_valid(tagw_valid[2*s +: 2]),
-      .tagw_busy(tagw_busy[2*s +: 2]),
-      .tagw_page(tagw_page[2*s +: 2]),
-      .tagw_way(tagw_way[2*s +: 2]),
-      .tagw_ovf(tagw_ovf[2*s +: 2]),
-      .tagw_grant(tagw_grant[2*s +: 2]),
-      .result_valid(result_valid),
-      .result_ctx(result_ctx),
-      .result_kind(result_kind),
-      .result_status(result_status),
-      .result_way(result_way),
-      .result_ovf(result_ovf),
-      .result_ovf_frame(result_ovf_frame),
-      .result_meta_block(result_meta_block),
-      .set_event_valid(set_event_valid),
-      .set_event_set(set_event_set),
-      .fill_beat(fill_beat[2*s +: 2]),
-      .ofs_valid(ofs_valid),
-      .ofs_ctx(ofs_ctx_q[OFFSETS_LATENCY]),
-      .ofs_start(ofs_start),
-      .ofs_end(ofs_end),
-      .ofs_new_end(ofs_new_end),
-      .ofs_growth(ofs_growth),
-      .ctx_page(ctx_page[2*s +: 2]),
-      .ctx_line(ctx_line[2*s +: 2]),
-      .ctx_new(ctx_new[2*s +: 2]),
-      .ctx_old(ctx_old[2*s +: 2]),
-      .ctx_invalidate(ctx_invalidate[2*s +: 2]),
-      .ctx_way(ctx_way[2*s +: 2]),
-      .ctx_ovf_frame(ctx_ovf_frame[2*s +: 2]),
-      .ctx_meta_block(ctx_meta_block[2*s +: 2]),
-      .ctx_big(ctx_big[2*s +: 2]),
-      .ctx_has_span(ctx_has_span[2*s +: 2]),
-      .ctx_k_first(ctx_k_first[2*s +: 2]),
-      .ctx_w0(ctx_w0[2*s +: 2]),
-      .ctx_w1(ctx_w1[2*s +: 2]),
-      .ctx_sd_lo(ctx_sd_lo[2*s +: 2]),
-      .ctx_ne_lo(ctx_ne_lo[2*s +: 2]),
-      .ctx_shift(ctx_shift[2*s +: 2]),
-      .drop_req(drop_req[2*s +: 2]),
-      .drop_grant(drop_grant[2*s +: 2]),
-      .ar_req(ar_req[2*s +: 2]),
-      .ar_pending(ar_pending[2*s +: 2]),
-      .ar_addr(ar_addr[2*s +: 2]),
-      .ar_len(ar_len[2*s +: 2]),
-      .ar_grant(ar_grant[2*s +: 2]),
+      .bind_select(bind_select[4*s +: 4]),
+      .bind_page(bind_page),
+      .bind_id(bind_id),
+      .bind_line(bind_line),
+      .bind_new(bind_new),
+      .bind_way(bind_way),
+      .bind_ovf(bind_ovf),
+      .bind_ovf_frame(bind_ovf_frame),
+      .bind_has_span(bind_has_span),
+      .bind_read_first(bind_read_first),
+      .bind_read_last(bind_read_last),
+      .bind_home_last(bind_home_last),
+      .bind_read_beats(bind_read_beats),
+      .bind_k_first(bind_k_first),
+      .bind_w0(bind_w0),
+      .bind_w1(bind_w1),
+      .bind_sd_lo(bind_sd_lo),
+      .bind_ne_lo(bind_ne_lo),
+      .bind_shift(bind_shift),
+      .move_free(move_free[4*s +: 4]),
+      .space(slot_space[s]),
+      .ctx_page(ctx_page[4*s +: 4]),
+      .ctx_line(ctx_line[4*s +: 4]),
+      .ctx_new(ctx_new[4*s +: 4]),
+      .ctx_way(ctx_way[4*s +: 4]),
+      .ctx_ovf_frame(ctx_ovf_frame[4*s +: 4]),
+      .ctx_has_span(ctx_has_span[4*s +: 4]),
+      .ctx_k_first(ctx_k_first[4*s +: 4]),
+      .ctx_w0(ctx_w0[4*s +: 4]),
+      .ctx_w1(ctx_w1[4*s +: 4]),
+      .ctx_sd_lo(ctx_sd_lo[4*s +: 4]),
+      .ctx_ne_lo(ctx_ne_lo[4*s +: 4]),
+      .ctx_shift(ctx_shift[4*s +: 4]),
+      .ctx_base(ctx_base[4*s +: 4]),
+      .ctx_read_beats(ctx_read_beats[4*s +: 4]),
+      .tagw_req(tagw_req[LOOKUPS+4*s +: 4]),
+      .tagw_valid(tagw_valid[LOOKUPS+4*s +: 4]),
+      .tagw_page(tagw_page[LOOKUPS+4*s +: 4]),
+      .tagw_way(tagw_way[LOOKUPS+4*s +: 4]),
+      .tagw_ovf(tagw_ovf[LOOKUPS+4*s +: 4]),
+      .tagw_grant(tagw_grant[LOOKUPS+4*s +: 4]),
+      .ended(ended[4*s +: 4]),
+      .ar_req(ar_req[4*s +: 4]),
+      .ar_pending(ar_pending[4*s +: 4]),
+      .ar_addr(ar_addr[4*s +: 4]),
+      .ar_len(ar_len[4*s +: 4]),
+      .ar_grant(ar_grant[4*s +: 4]),
       .r_valid(r_valid),
       .r_id(r_id),
       .r_resp(r_resp),
+      .r_last(r_last),
       .r_data(r_data),
-      .r_codes_ok(r_codes_ok),
-      .r_reserved_ok(r_reserved_ok),
-      .r_ovf(r_ovf),
-      .wq_req(wq_req[2*s +: 2]),
-      .wq_grant(wq_grant[2*s +: 2]),
+      .wq_req(wq_req[4*s +: 4]),
+      .wq_grant(wq_grant[4*s +: 4]),
       .aw_event_valid(aw_event_valid),
       .aw_event_ctx(aw_event_ctx),
       .aw_event_vector(aw_event_vector),
@@ -567,21 +658,20 @@ module rce
       .b_id(b_id),
       .b_resp(b_resp),
       .w_read_valid(w_read_valid),
-      .w_read_macro(w_read_macro),
-      .w_read_addr(w_read_addr),
-      .w_read_done(w_read_done),
-      .w_read_done_ctx(w_read_done_ctx),
+      .w_read_slot(w_read_slot),
+      .w_read_index(w_read_index),
+      .w_read_free(w_read_free),
       .stage_rdata(stage_rdata[2*s +: 2]),
-      .cpl_req(cpl_req[2*s +: 2]),
-      .cpl_status(cpl_req_status[2*s +: 2]),
-      .cpl_id(cpl_req_id[2*s +: 2]),
-      .cpl_grow(cpl_req_grow[2*s +: 2]),
-      .cpl_page(cpl_req_page[2*s +: 2]),
-      .cpl_tail(cpl_req_tail[2*s +: 2]),
-      .cpl_grant(cpl_grant[2*s +: 2]),
-      .handover(handover[2*s +: 2]),
-      .tail_page(tail_page[2*s +: 2])
+      .stage_full(stage_full[s]),
+      .cpl_req(cpl_req[LOOKUPS+4*s +: 4]),
+      .cpl_status(cpl_req_status[LOOKUPS+4*s +: 4]),
+      .cpl_id(cpl_req_id[LOOKUPS+4*s +: 4]),
+      .cpl_page(cpl_req_page[LOOKUPS+4*s +: 4]),
+      .cpl_grant(cpl_grant[LOOKUPS+4*s +: 4])
     );
+
+    assign tagw_busy[LOOKUPS+4*s +: 4] = 4'd0;
+    assign cpl_req_grow[LOOKUPS+4*s +: 4] = 4'hf;
   end
 
   // write data path
@@ -595,7 +685,6 @@ module rce
     .w_job_valid(w_job_valid),
     .w_job_ctx(w_job_ctx),
     .w_job_pop(w_job_pop),
-    .ctx_big(ctx_big),
     .ctx_has_span(ctx_has_span),
     .ctx_k_first(ctx_k_first),
     .ctx_w0(ctx_w0),
@@ -603,12 +692,14 @@ module rce
     .ctx_sd_lo(ctx_sd_lo),
     .ctx_ne_lo(ctx_ne_lo),
     .ctx_shift(ctx_shift),
+    .ctx_base(ctx_base),
+    .ctx_read_beats(ctx_read_beats),
     .w_read_valid(w_read_valid),
-    .w_read_macro(w_read_macro),
-    .w_read_addr(w_read_addr),
+    .w_read_slot(w_read_slot),
+    .w_read_index(w_read_index),
+    .w_read_free(w_read_free),
     .stage_rdata(stage_rdata),
-    .w_read_done(w_read_done),
-    .w_read_done_ctx(w_read_done_ctx),
+    .stage_full(stage_full),
     .update_req(update_req),
     .update_ctx(update_ctx),
     .update_grant(update_grant),
@@ -662,9 +753,11 @@ module rce
     .axi_bvalid(axi_bvalid),
     .axi_bready(axi_bready),
     .cfg_home_beats(cfg_home_beats),
+    .cfg_meta_base(cfg_meta_base),
     .r_valid(r_valid),
     .r_id(r_id),
     .r_resp(r_resp),
+    .r_last(r_last),
     .r_data(r_data),
     .r_codes_ok(r_codes_ok),
     .r_reserved_ok(r_reserved_ok),
@@ -677,6 +770,9 @@ module rce
     .ar_addr(ar_addr),
     .ar_len(ar_len),
     .ar_grant(ar_grant),
+    .fill_req(fill_req),
+    .fill_addr(fill_addr),
+    .fill_grant(fill_grant),
     .wq_req(wq_req),
     .wq_grant(wq_grant),
     .w_job_valid(w_job_valid),
@@ -684,7 +780,6 @@ module rce
     .w_job_pop(w_job_pop),
     .ctx_page(ctx_page),
     .ctx_ovf_frame(ctx_ovf_frame),
-    .ctx_meta_block(ctx_meta_block),
     .ctx_has_span(ctx_has_span),
     .ctx_w0(ctx_w0),
     .ctx_w1(ctx_w1),

@@ -2,16 +2,18 @@ module rce_axi
   import rce_pkg::*;
 #(
   parameter int MOVES = 4,
-  localparam int CTX = 2 * MOVES,
-  localparam int CTX_W = $clog2(CTX),
-  localparam int RING = 1 << CTX_W
+  localparam int CONTEXTS = 4 * MOVES,
+  localparam int CONTEXT_W = $clog2(CONTEXTS),
+  localparam int ID_W = $clog2(CONTEXTS + LOOKUPS),
+  localparam int LOOKUP_W = $clog2(LOOKUPS),
+  localparam int RING = 1 << CONTEXT_W
 ) (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
 
   // read address channel
-  output logic [3:0] axi_arid,
+  output logic [ID_W-1:0] axi_arid,
   output logic [39:0] axi_araddr,
   output logic [7:0] axi_arlen,
   output logic [2:0] axi_arsize,
@@ -20,7 +22,7 @@ module rce_axi
   input  logic axi_arready,
 
   // read data channel
-  input  logic [3:0] axi_rid,
+  input  logic [ID_W-1:0] axi_rid,
   input  logic [255:0] axi_rdata,
   input  logic [1:0] axi_rresp,
   input  logic axi_rlast,
@@ -28,7 +30,7 @@ module rce_axi
   output logic axi_rready,
 
   // write address channel
-  output logic [3:0] axi_awid,
+  output logic [ID_W-1:0] axi_awid,
   output logic [39:0] axi_awaddr,
   output logic [7:0] axi_awlen,
   output logic [2:0] axi_awsize,
@@ -44,49 +46,53 @@ module rce_axi
   input  logic axi_wready,
 
   // write response channel
-  input  logic [3:0] axi_bid,
+  input  logic [ID_W-1:0] axi_bid,
   input  logic [1:0] axi_bresp,
   input  logic axi_bvalid,
   output logic axi_bready,
 
   // configuration
   input  logic [7:0] cfg_home_beats,
+  input  logic [39:6] cfg_meta_base,
 
   // read beats and responses, as captured at the port
   output logic r_valid,
-  output logic [3:0] r_id,
+  output logic [ID_W-1:0] r_id,
   output logic [1:0] r_resp,
+  output logic r_last,
   output logic [255:0] r_data,
   output logic r_codes_ok,
   output logic r_reserved_ok,
   output logic [11:0] r_ovf,
   output logic b_valid,
-  output logic [3:0] b_id,
+  output logic [ID_W-1:0] b_id,
   output logic [1:0] b_resp,
 
-  // read requests of the contexts
-  input  logic [CTX-1:0] ar_req,
-  input  logic [CTX-1:0] ar_pending,
-  input  logic [CTX-1:0][39:0] ar_addr,
-  input  logic [CTX-1:0][3:0] ar_len,
-  output logic [CTX-1:0] ar_grant,
+  // span reads of the move contexts and fills of the lookup contexts
+  input  logic [CONTEXTS-1:0] ar_req,
+  input  logic [CONTEXTS-1:0] ar_pending,
+  input  logic [CONTEXTS-1:0][39:0] ar_addr,
+  input  logic [CONTEXTS-1:0][3:0] ar_len,
+  output logic [CONTEXTS-1:0] ar_grant,
+  input  logic [LOOKUPS-1:0] fill_req,
+  input  logic [LOOKUPS-1:0][39:0] fill_addr,
+  output logic [LOOKUPS-1:0] fill_grant,
 
   // write order
-  input  logic [CTX-1:0] wq_req,
-  output logic [CTX-1:0] wq_grant,
+  input  logic [CONTEXTS-1:0] wq_req,
+  output logic [CONTEXTS-1:0] wq_grant,
   output logic w_job_valid,
-  output logic [CTX_W-1:0] w_job_ctx,
+  output logic [CONTEXT_W-1:0] w_job_ctx,
   input  logic w_job_pop,
 
   // write jobs
-  input  logic [CTX-1:0][27:0] ctx_page,
-  input  logic [CTX-1:0][27:0] ctx_ovf_frame,
-  input  logic [CTX-1:0][33:0] ctx_meta_block,
-  input  logic [CTX-1:0] ctx_has_span,
-  input  logic [CTX-1:0][6:0] ctx_w0,
-  input  logic [CTX-1:0][6:0] ctx_w1,
+  input  logic [CONTEXTS-1:0][27:0] ctx_page,
+  input  logic [CONTEXTS-1:0][27:0] ctx_ovf_frame,
+  input  logic [CONTEXTS-1:0] ctx_has_span,
+  input  logic [CONTEXTS-1:0][6:0] ctx_w0,
+  input  logic [CONTEXTS-1:0][6:0] ctx_w1,
   output logic aw_event_valid,
-  output logic [CTX_W-1:0] aw_event_ctx,
+  output logic [CONTEXT_W-1:0] aw_event_ctx,
   output logic aw_event_vector,
 
   // write beats from the shifter
@@ -95,10 +101,10 @@ module rce_axi
   input  logic [255:0] w_data,
   input  logic [31:0] w_strb,
   input  logic w_last,
-  input  logic [CTX_W-1:0] w_ctx,
+  input  logic [CONTEXT_W-1:0] w_ctx,
   input  logic w_vector,
   output logic wv_valid,
-  output logic [CTX_W-1:0] wv_ctx
+  output logic [CONTEXT_W-1:0] wv_ctx
 );
 
   // fixed burst form
@@ -132,6 +138,7 @@ module rce_axi
   always_ff @(posedge clk) begin
     r_id <= axi_rid;
     r_resp <= axi_rresp;
+    r_last <= axi_rlast;
     r_data <= axi_rdata;
     b_id <= axi_bid;
     b_resp <= axi_bresp;
@@ -150,31 +157,34 @@ module rce_axi
   assign r_reserved_ok = r_data[255:12] == '0;
   assign r_ovf = r_data[11:0];
 
-  // read address, round robin over the contexts into the skid buffer. A context keeps its turn
-  // until its span is issued, so that a memory that serves in order returns one span at a time.
+  // read address into the skid buffer. A fill goes first. The span reads take turns, and a context
+  // keeps its turn until its span is issued, so that a memory that serves in order returns one span
+  // at a time. The ID is the requester's number, fills after the move contexts.
   logic ar_up_ready;
   logic ar_any;
-  logic [CTX_W-1:0] ar_index;
-  logic [CTX_W-1:0] ar_rr_q;
+  logic [CONTEXT_W-1:0] ar_index;
+  logic [CONTEXT_W-1:0] ar_rr_q;
   logic ar_hold;
+  logic fill_any;
+  logic [LOOKUP_W-1:0] fill_index;
   logic ar_push;
   logic ar_spare_q;
-  logic [47:0] ar_spare_data_q;
-  logic [47:0] ar_push_data;
+  logic [ID_W+43:0] ar_spare_data_q;
+  logic [ID_W+43:0] ar_push_data;
   logic ar_load;
 
   always_comb begin
     ar_any = 1'b0;
     ar_index = '0;
-    for (int n = CTX - 1; n >= 0; n--) begin
+    for (int n = CONTEXTS - 1; n >= 0; n--) begin
       if (ar_req[n]) begin
         ar_any = 1'b1;
-        ar_index = CTX_W'(n);
+        ar_index = CONTEXT_W'(n);
       end
     end
-    for (int n = CTX - 1; n >= 0; n--) begin
-      if (ar_req[n] & (CTX_W'(n) > ar_rr_q)) begin
-        ar_index = CTX_W'(n);
+    for (int n = CONTEXTS - 1; n >= 0; n--) begin
+      if (ar_req[n] & (CONTEXT_W'(n) > ar_rr_q)) begin
+        ar_index = CONTEXT_W'(n);
       end
     end
     if (ar_hold) begin
@@ -183,14 +193,35 @@ module rce_axi
     end
   end
 
+  always_comb begin
+    fill_any = 1'b0;
+    fill_index = '0;
+    for (int n = LOOKUPS - 1; n >= 0; n--) begin
+      if (fill_req[n]) begin
+        fill_any = 1'b1;
+        fill_index = LOOKUP_W'(n);
+      end
+    end
+  end
+
   assign ar_hold = ar_pending[ar_rr_q];
   assign ar_up_ready = ~ar_spare_q;
-  assign ar_push = ar_any & ar_up_ready;
-  assign ar_push_data = {4'(ar_index), ar_len[ar_index], ar_addr[ar_index]};
+  assign ar_push = (fill_any | ar_any) & ar_up_ready;
+
+  always_comb begin
+    if (fill_any) begin
+      ar_push_data = {ID_W'(CONTEXTS) + ID_W'(fill_index), 4'd1, fill_addr[fill_index]};
+    end else begin
+      ar_push_data = {ID_W'(ar_index), ar_len[ar_index], ar_addr[ar_index]};
+    end
+  end
 
   always_comb begin
     ar_grant = '0;
-    if (ar_push) begin
+    fill_grant = '0;
+    if (ar_push & fill_any) begin
+      fill_grant[fill_index] = 1'b1;
+    end else if (ar_push) begin
       ar_grant[ar_index] = 1'b1;
     end
   end
@@ -204,7 +235,7 @@ module rce_axi
       ar_spare_q <= 1'b0;
       ar_rr_q <= '0;
     end else begin
-      if (ar_push) begin
+      if (ar_push & ~fill_any) begin
         ar_rr_q <= ar_index;
       end
       if (ar_load) begin
@@ -235,20 +266,20 @@ module rce_axi
   assign axi_arlen[7:4] = 4'd0;
 
   // write order queue, read by the address sequencer and the data sequencer
-  logic [RING-1:0][CTX_W-1:0] ring_q;
-  logic [CTX_W:0] tail_q;
-  logic [CTX_W:0] aw_head_q;
-  logic [CTX_W:0] w_head_q;
+  logic [RING-1:0][CONTEXT_W-1:0] ring_q;
+  logic [CONTEXT_W:0] tail_q;
+  logic [CONTEXT_W:0] aw_head_q;
+  logic [CONTEXT_W:0] w_head_q;
   logic wq_any;
-  logic [CTX_W-1:0] wq_index;
+  logic [CONTEXT_W-1:0] wq_index;
 
   always_comb begin
     wq_any = 1'b0;
     wq_index = '0;
-    for (int n = CTX - 1; n >= 0; n--) begin
+    for (int n = CONTEXTS - 1; n >= 0; n--) begin
       if (wq_req[n]) begin
         wq_any = 1'b1;
-        wq_index = CTX_W'(n);
+        wq_index = CONTEXT_W'(n);
       end
     end
     wq_grant = '0;
@@ -259,24 +290,24 @@ module rce_axi
 
   always_ff @(posedge clk) begin
     if (wq_any) begin
-      ring_q[tail_q[CTX_W-1:0]] <= wq_index;
+      ring_q[tail_q[CONTEXT_W-1:0]] <= wq_index;
     end
   end
 
   assign w_job_valid = w_head_q != tail_q;
-  assign w_job_ctx = ring_q[w_head_q[CTX_W-1:0]];
+  assign w_job_ctx = ring_q[w_head_q[CONTEXT_W-1:0]];
 
   // write address sequencer
   logic aw_job_q;
   logic aw_span_q;
-  logic [CTX_W-1:0] aw_ctx_q;
+  logic [CONTEXT_W-1:0] aw_ctx_q;
   logic [7:0] aw_ptr_q;
   logic [6:0] aw_last_q;
   logic [27:0] aw_page_q;
   logic [27:0] aw_ovf_frame_q;
   logic [33:0] aw_meta_block_q;
   logic aw_load;
-  logic [CTX_W-1:0] aw_next_ctx;
+  logic [CONTEXT_W-1:0] aw_next_ctx;
   logic aw_home;
   logic [7:0] aw_limit;
   logic [7:0] aw_left;
@@ -285,14 +316,14 @@ module rce_axi
   logic [39:0] aw_addr;
   logic aw_gen;
   logic aw_stage_q;
-  logic [47:0] aw_stage_data_q;
+  logic [ID_W+43:0] aw_stage_data_q;
   logic aw_up_ready;
   logic aw_spare_q;
-  logic [47:0] aw_spare_data_q;
+  logic [ID_W+43:0] aw_spare_data_q;
   logic aw_out_load;
   logic aw_stage_move;
 
-  assign aw_next_ctx = ring_q[aw_head_q[CTX_W-1:0]];
+  assign aw_next_ctx = ring_q[aw_head_q[CONTEXT_W-1:0]];
   assign aw_load = ~aw_job_q & (aw_head_q != tail_q);
 
   assign aw_home = aw_ptr_q < cfg_home_beats;
@@ -352,10 +383,10 @@ module rce_axi
       aw_last_q <= ctx_w1[aw_next_ctx];
       aw_page_q <= ctx_page[aw_next_ctx];
       aw_ovf_frame_q <= ctx_ovf_frame[aw_next_ctx];
-      aw_meta_block_q <= ctx_meta_block[aw_next_ctx];
+      aw_meta_block_q <= cfg_meta_base + 34'(ctx_page[aw_next_ctx]);
     end
     if (aw_gen) begin
-      aw_stage_data_q <= {4'(aw_ctx_q), aw_span_q ? aw_len : 4'd0, aw_addr};
+      aw_stage_data_q <= {ID_W'(aw_ctx_q), aw_span_q ? aw_len : 4'd0, aw_addr};
     end
   end
 
@@ -420,9 +451,9 @@ module rce_axi
   logic [31:0] w_spare_strb_q;
   logic w_spare_last_q;
   logic w_spare_vector_q;
-  logic [CTX_W-1:0] w_spare_ctx_q;
+  logic [CONTEXT_W-1:0] w_spare_ctx_q;
   logic w_out_vector_q;
-  logic [CTX_W-1:0] w_out_ctx_q;
+  logic [CONTEXT_W-1:0] w_out_ctx_q;
 
   assign w_ready = ~w_spare_q;
   assign w_out_load = ~axi_wvalid | axi_wready;

@@ -1,63 +1,74 @@
 module rce_hazard #(
   parameter int MOVES = 4,
-  localparam int CTX = 2 * MOVES,
-  localparam int CTX_W = $clog2(CTX),
-  localparam int ENTRIES = 2 * CTX
+  localparam int ENTRIES = 4 * MOVES,
+  localparam int ENTRY_W = $clog2(ENTRIES)
 ) (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic               clk,
+  input  logic               rst,
 
-  input  logic             hz_rd_valid,
-  input  logic [39:0]      hz_rd_addr,
-  output logic             hz_rd_block,
-  input  logic             hz_wr_valid,
-  input  logic [39:0]      hz_wr_addr,
-  output logic             hz_wr_block,
+  input  logic               hz_rd_valid,
+  input  logic [39:0]        hz_rd_addr,
+  output logic               hz_rd_block,
+  input  logic               hz_wr_valid,
+  input  logic [39:0]        hz_wr_addr,
+  output logic               hz_wr_block,
 
-  input  logic             win_take,
-  input  logic [CTX_W-1:0] win_take_ctx,
-  input  logic             win_home_en,
-  input  logic [27:0]      win_home_frame,
-  input  logic [6:0]       win_home_lo,
-  input  logic [6:0]       win_home_hi,
-  input  logic             win_ovf_en,
-  input  logic [27:0]      win_ovf_frame,
-  input  logic [6:0]       win_ovf_lo,
-  input  logic [6:0]       win_ovf_hi,
+  input  logic               win_take,
+  input  logic [ENTRY_W-1:0] win_take_ctx,
+  input  logic               win_home_en,
+  input  logic [27:0]        win_home_frame,
+  input  logic [6:0]         win_home_lo,
+  input  logic [6:0]         win_home_hi,
+  input  logic               win_ovf_en,
+  input  logic [27:0]        win_ovf_frame,
+  input  logic [6:0]         win_ovf_lo,
+  input  logic [6:0]         win_ovf_hi,
 
-  input  logic             win_drop,
-  input  logic [CTX_W-1:0] win_drop_ctx
+  // vector write's W handshake, and the completion of a move without a vector write
+  input  logic [ENTRIES-1:0] vector_written,
+  input  logic [ENTRIES-1:0] ended
 );
 
-  // entry table, entry 2c home and 2c+1 overflow of context c
-  logic [ENTRIES-1:0] entry_valid;
-  logic [27:0]        entry_frame [ENTRIES];
-  logic [6:0]         entry_lo [ENTRIES];
-  logic [6:0]         entry_hi [ENTRIES];
+  // one entry a move context, with the home frame and the overflow chunk
+  logic [ENTRIES-1:0] home_en;
+  logic [27:0]        home_frame [ENTRIES];
+  logic [6:0]         home_lo [ENTRIES];
+  logic [6:0]         home_hi [ENTRIES];
+  logic [ENTRIES-1:0] ovf_en;
+  logic [27:0]        ovf_frame [ENTRIES];
+  logic [6:0]         ovf_lo [ENTRIES];
+  logic [6:0]         ovf_hi [ENTRIES];
+  logic [ENTRIES-1:0] release_entry;
+
+  // release rule
+  assign release_entry = vector_written | ended;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        entry_frame[e] <= '0;
-        entry_lo[e] <= '0;
-        entry_hi[e] <= '0;
-      end
+      home_en <= '0;
+      ovf_en <= '0;
     end else begin
-      for (int c = 0; c < CTX; c++) begin
-        if (win_take && (win_take_ctx == CTX_W'(c))) begin
-          entry_valid[2*c] <= win_home_en;
-          entry_frame[2*c] <= win_home_frame;
-          entry_lo[2*c] <= win_home_lo;
-          entry_hi[2*c] <= win_home_hi;
-          entry_valid[2*c+1] <= win_ovf_en;
-          entry_frame[2*c+1] <= win_ovf_frame;
-          entry_lo[2*c+1] <= win_ovf_lo;
-          entry_hi[2*c+1] <= win_ovf_hi;
-        end else if (win_drop && (win_drop_ctx == CTX_W'(c))) begin
-          entry_valid[2*c] <= 1'b0;
-          entry_valid[2*c+1] <= 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (win_take && (win_take_ctx == ENTRY_W'(e))) begin
+          home_en[e] <= win_home_en;
+          ovf_en[e] <= win_ovf_en;
+        end else if (release_entry[e]) begin
+          home_en[e] <= 1'b0;
+          ovf_en[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (win_take && (win_take_ctx == ENTRY_W'(e))) begin
+        home_frame[e] <= win_home_frame;
+        home_lo[e] <= win_home_lo;
+        home_hi[e] <= win_home_hi;
+        ovf_frame[e] <= win_ovf_frame;
+        ovf_lo[e] <= win_ovf_lo;
+        ovf_hi[e] <= win_ovf_hi;
       end
     end
   end
@@ -86,11 +97,12 @@ module rce_hazard #(
     end
   end
 
-  // compare against every entry and the windows being taken
+  // compare against both frames of every entry and of the entry being taken
   logic [1:0] conflict;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [ENTRIES-1:0] entry_hit;
+    logic [ENTRIES-1:0] home_hit;
+    logic [ENTRIES-1:0] ovf_hit;
     logic [6:0]         block;
     logic               take_home_hit;
     logic               take_ovf_hit;
@@ -100,12 +112,13 @@ module rce_hazard #(
     // Bounds are compared as numbers: this runs beside the frame equality and was
     // both faster and half the size of a decoded block mask per entry.
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign entry_hit[e] = entry_valid[e] && (entry_frame[e] == look_frame[p]) && (block >= entry_lo[e]) && (block < entry_hi[e]);
+      assign home_hit[e] = home_en[e] && (home_frame[e] == look_frame[p]) && (block >= home_lo[e]) && (block < home_hi[e]);
+      assign ovf_hit[e] = ovf_en[e] && (ovf_frame[e] == look_frame[p]) && (block >= ovf_lo[e]) && (block < ovf_hi[e]);
     end
 
     assign take_home_hit = win_take && win_home_en && (win_home_frame == look_frame[p]) && (block >= win_home_lo) && (block < win_home_hi);
     assign take_ovf_hit = win_take && win_ovf_en && (win_ovf_frame == look_frame[p]) && (block >= win_ovf_lo) && (block < win_ovf_hi);
-    assign conflict[p] = look_valid[p] && (|entry_hit || take_home_hit || take_ovf_hit);
+    assign conflict[p] = look_valid[p] && (|home_hit || |ovf_hit || take_home_hit || take_ovf_hit);
   end
 
   // answers, 1 in reset and for a lookup sampled in reset

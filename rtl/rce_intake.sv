@@ -2,7 +2,8 @@ module rce_intake
   import rce_pkg::*;
 #(
   parameter int MOVES = 4,
-  localparam int CTX = 2 * MOVES,
+  localparam int CONTEXTS = 4 * MOVES,
+  localparam int ENDS = LOOKUPS + CONTEXTS,
   localparam int DEPTH = 8,
   localparam int ACKS = 8
 ) (
@@ -27,8 +28,8 @@ module rce_intake
   output logic cpl_ok,
   output logic cpl_fail,
 
-  // dispatch to a context
-  output logic [CTX-1:0] dispatch_select,
+  // dispatch to a lookup context
+  output logic [LOOKUPS-1:0] dispatch_select,
   output logic [27:0] dispatch_page,
   output logic [5:0] dispatch_line,
   output logic [3:0] dispatch_new,
@@ -37,19 +38,19 @@ module rce_intake
   output logic dispatch_invalidate,
   output logic dispatch_bad,
 
-  // completion requests of the contexts
-  input  logic [CTX-1:0][27:0] ctx_page,
-  input  logic [CTX-1:0] cpl_req,
-  input  logic [CTX-1:0][1:0] cpl_req_status,
-  input  logic [CTX-1:0][7:0] cpl_req_id,
-  input  logic [CTX-1:0] cpl_req_grow,
-  input  logic [CTX-1:0][27:0] cpl_req_page,
-  input  logic [CTX-1:0] cpl_req_tail,
-  output logic [CTX-1:0] cpl_grant,
+  // pages of the lookup and move contexts, and the binds between them
+  input  logic [LOOKUPS-1:0][27:0] look_page,
+  input  logic [CONTEXTS-1:0][27:0] move_page,
+  input  logic [LOOKUPS-1:0] bind_lookup,
+  input  logic [CONTEXTS-1:0] bind_select,
 
-  // written moves whose tails wait for their B responses
-  input  logic [CTX-1:0] handover,
-  input  logic [CTX-1:0][27:0] tail_page
+  // completion requests, of the lookup contexts then the move contexts
+  input  logic [ENDS-1:0] cpl_req,
+  input  logic [ENDS-1:0][1:0] cpl_req_status,
+  input  logic [ENDS-1:0][7:0] cpl_req_id,
+  input  logic [ENDS-1:0] cpl_req_grow,
+  input  logic [ENDS-1:0][27:0] cpl_req_page,
+  output logic [ENDS-1:0] cpl_grant
 );
 
   // port registers
@@ -73,16 +74,16 @@ module rce_intake
 
   // what each entry waits for: older entries, contexts and acknowledges of its page
   logic [DEPTH-1:0][DEPTH-1:0] wait_entry_q;
-  logic [DEPTH-1:0][CTX-1:0] wait_ctx_q;
-  logic [DEPTH-1:0][CTX-1:0] wait_tail_q;
+  logic [DEPTH-1:0][LOOKUPS-1:0] wait_look_q;
+  logic [DEPTH-1:0][CONTEXTS-1:0] wait_move_q;
   logic [DEPTH-1:0][ACKS-1:0] wait_ack_q;
   logic [DEPTH-1:0] clear_q;
 
   // contexts and acknowledge table
-  logic [CTX-1:0] active_q;
-  logic [CTX-1:0] tail_active_q;
-  logic [CTX-1:0] main_done;
-  logic [CTX-1:0] tail_done;
+  logic [LOOKUPS-1:0] look_active_q;
+  logic [CONTEXTS-1:0] move_active_q;
+  logic [LOOKUPS-1:0] look_done;
+  logic [CONTEXTS-1:0] move_done;
   logic [ACKS-1:0] ack_valid_q;
   logic [ACKS-1:0][7:0] ack_id_q;
   logic [ACKS-1:0][27:0] ack_page_q;
@@ -99,8 +100,8 @@ module rce_intake
   logic in_bad;
   logic in_grow;
   logic [DEPTH-1:0] in_same_entry;
-  logic [CTX-1:0] in_same_ctx;
-  logic [CTX-1:0] in_same_tail;
+  logic [LOOKUPS-1:0] in_same_look;
+  logic [CONTEXTS-1:0] in_same_move;
   logic [ACKS-1:0] in_same_ack;
   logic [$clog2(DEPTH)-1:0] in_slot;
 
@@ -108,15 +109,15 @@ module rce_intake
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] oldest;
   logic pick_found;
-  logic [CTX-1:0] free_onehot;
+  logic [LOOKUPS-1:0] free_onehot;
   logic free_found;
   logic dispatch;
   logic [DEPTH-1:0] dispatch_entry;
-  logic [CTX-1:0] dispatch_onehot;
+  logic [LOOKUPS-1:0] dispatch_onehot;
 
   // completion
   logic cpl_any;
-  logic [CTX-1:0] cpl_onehot;
+  logic [ENDS-1:0] cpl_onehot;
   logic cpl_awaits;
   logic [7:0] cpl_selected_id;
   logic [1:0] cpl_selected_status;
@@ -156,9 +157,11 @@ module rce_intake
     for (int e = 0; e < DEPTH; e++) begin
       in_same_entry[e] = valid_q[e] & (page_q[e] == in_page);
     end
-    for (int c = 0; c < CTX; c++) begin
-      in_same_ctx[c] = active_q[c] & (ctx_page[c] == in_page);
-      in_same_tail[c] = tail_active_q[c] & (tail_page[c] == in_page);
+    for (int c = 0; c < LOOKUPS; c++) begin
+      in_same_look[c] = look_active_q[c] & (look_page[c] == in_page);
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      in_same_move[c] = move_active_q[c] & (move_page[c] == in_page);
     end
     for (int a = 0; a < ACKS; a++) begin
       in_same_ack[a] = ack_valid_q[a] & (ack_page_q[a] == in_page);
@@ -188,11 +191,11 @@ module rce_intake
       end
     end
     pick_found = |oldest;
-    free_found = ~&(active_q & ~handover);
-    for (int c = 0; c < CTX; c++) begin
-      free_onehot[c] = ~active_q[c] | handover[c];
+    free_found = ~&look_active_q;
+    for (int c = 0; c < LOOKUPS; c++) begin
+      free_onehot[c] = ~look_active_q[c];
       for (int b = 0; b < c; b++) begin
-        if (~active_q[b] | handover[b]) begin
+        if (~look_active_q[b]) begin
           free_onehot[c] = 1'b0;
         end
       end
@@ -202,7 +205,7 @@ module rce_intake
   // the oldest eligible entry is unique, so its one-hot vector selects the fields
   assign dispatch = pick_found & free_found & ~cfg_hold;
   assign dispatch_entry = oldest & {DEPTH{dispatch}};
-  assign dispatch_onehot = free_onehot & {CTX{dispatch}};
+  assign dispatch_onehot = free_onehot & {LOOKUPS{dispatch}};
   assign dispatch_select = dispatch_onehot;
 
   always_comb begin
@@ -228,7 +231,7 @@ module rce_intake
 
   // completion, one a cycle; every grow in flight holds an acknowledge entry from its dispatch on
   always_comb begin
-    for (int c = 0; c < CTX; c++) begin
+    for (int c = 0; c < ENDS; c++) begin
       cpl_onehot[c] = cpl_req[c];
       for (int b = 0; b < c; b++) begin
         if (cpl_req[b]) begin
@@ -241,7 +244,7 @@ module rce_intake
     cpl_page = '0;
     cpl_selected_id = '0;
     cpl_selected_status = '0;
-    for (int c = 0; c < CTX; c++) begin
+    for (int c = 0; c < ENDS; c++) begin
       if (cpl_onehot[c]) begin
         cpl_awaits = cpl_awaits | (cpl_req_grow[c] & (cpl_req_status[c] == STATUS_OK));
         cpl_page = cpl_page | cpl_req_page[c];
@@ -252,8 +255,8 @@ module rce_intake
   end
 
   assign cpl_grant = cpl_onehot;
-  assign main_done = cpl_onehot & ~cpl_req_tail;
-  assign tail_done = cpl_onehot & cpl_req_tail;
+  assign look_done = cpl_onehot[LOOKUPS-1:0];
+  assign move_done = cpl_onehot[ENDS-1:LOOKUPS];
 
   always_comb begin
     for (int a = 0; a < ACKS; a++) begin
@@ -292,17 +295,17 @@ module rce_intake
 
   // contexts in flight and the acknowledge table, with the entries that grows in flight hold
   assign reserve_taken = |(dispatch_entry & grow_entry_q);
-  assign reserve_dropped = cpl_any & ~cpl_awaits & (((main_done | tail_done) & cpl_req_grow) != '0);
+  assign reserve_dropped = cpl_any & ~cpl_awaits & ((cpl_onehot & cpl_req_grow) != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active_q <= '0;
-      tail_active_q <= '0;
+      look_active_q <= '0;
+      move_active_q <= '0;
       ack_valid_q <= '0;
       reserved_q <= 4'd0;
     end else begin
-      active_q <= (active_q & ~main_done & ~handover) | dispatch_onehot;
-      tail_active_q <= (tail_active_q & ~tail_done) | handover;
+      look_active_q <= (look_active_q & ~look_done & ~bind_lookup) | dispatch_onehot;
+      move_active_q <= (move_active_q & ~move_done) | bind_select;
       ack_valid_q <= (ack_valid_q & ~ack_free) | ack_alloc;
       reserved_q <= reserved_q + 4'(reserve_taken) - 4'(reserve_dropped) - ack_freed;
     end
@@ -346,26 +349,26 @@ module rce_intake
     end
   end
 
-  // age and wait masks, in which a dispatch, a hand-over and an awaited completion move an entry's
-  // wait to the context, its tail or the acknowledge entry in the same edge
+  // age and wait masks, in which a dispatch, a bind and an awaited completion move an entry's
+  // wait to the lookup context, the move context or the acknowledge entry in the same edge
   always_ff @(posedge clk) begin
     if (rst) begin
       older_q <= '0;
       wait_entry_q <= '0;
-      wait_ctx_q <= '0;
-      wait_tail_q <= '0;
+      wait_look_q <= '0;
+      wait_move_q <= '0;
       wait_ack_q <= '0;
       clear_q <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
         logic [DEPTH-1:0] entry_wait;
-        logic [CTX-1:0] ctx_wait;
-        logic [CTX-1:0] tail_wait;
+        logic [LOOKUPS-1:0] look_wait;
+        logic [CONTEXTS-1:0] move_wait;
         logic [ACKS-1:0] ack_wait;
         if (in_valid_q & (in_slot == ($clog2(DEPTH))'(e))) begin
           entry_wait = in_same_entry;
-          ctx_wait = in_same_ctx;
-          tail_wait = in_same_tail;
+          look_wait = in_same_look;
+          move_wait = in_same_move;
           ack_wait = in_same_ack;
           for (int f = 0; f < DEPTH; f++) begin
             older_q[f][e] <= valid_q[f] & ~dispatch_entry[f];
@@ -373,27 +376,29 @@ module rce_intake
           end
         end else begin
           entry_wait = wait_entry_q[e];
-          ctx_wait = wait_ctx_q[e];
-          tail_wait = wait_tail_q[e];
+          look_wait = wait_look_q[e];
+          move_wait = wait_move_q[e];
           ack_wait = wait_ack_q[e];
         end
-        tail_wait = tail_wait | (ctx_wait & handover);
-        ctx_wait = ctx_wait & ~handover;
+        if ((look_wait & bind_lookup) != '0) begin
+          move_wait = move_wait | bind_select;
+        end
+        look_wait = look_wait & ~bind_lookup;
         if ((entry_wait & dispatch_entry) != '0) begin
-          ctx_wait = ctx_wait | dispatch_onehot;
+          look_wait = look_wait | dispatch_onehot;
         end
         entry_wait = entry_wait & ~dispatch_entry;
-        if (cpl_awaits & (((ctx_wait & main_done) | (tail_wait & tail_done)) != '0)) begin
+        if (cpl_awaits & (((look_wait & look_done) != '0) | ((move_wait & move_done) != '0))) begin
           ack_wait = ack_wait | ack_alloc;
         end
-        ctx_wait = ctx_wait & ~main_done;
-        tail_wait = tail_wait & ~tail_done;
+        look_wait = look_wait & ~look_done;
+        move_wait = move_wait & ~move_done;
         ack_wait = ack_wait & ~ack_free;
         wait_entry_q[e] <= entry_wait;
-        wait_ctx_q[e] <= ctx_wait;
-        wait_tail_q[e] <= tail_wait;
+        wait_look_q[e] <= look_wait;
+        wait_move_q[e] <= move_wait;
         wait_ack_q[e] <= ack_wait;
-        clear_q[e] <= (entry_wait == '0) & (ctx_wait == '0) & (tail_wait == '0) & (ack_wait == '0);
+        clear_q[e] <= (entry_wait == '0) & (look_wait == '0) & (move_wait == '0) & (ack_wait == '0);
       end
     end
   end
@@ -416,6 +421,6 @@ module rce_intake
   end
 
   assign queue_empty = (valid_q == '0) & ~in_valid_q;
-  assign drained = (active_q == '0) & (tail_active_q == '0);
+  assign drained = (look_active_q == '0) & (move_active_q == '0);
 
 endmodule

@@ -30,24 +30,36 @@ package rce_pkg;
   localparam logic [1:0] LOOKUP_WAIT = 2'd2;
   localparam logic [1:0] LOOKUP_HIT = 2'd3;
 
-  // move phases of a context
-  typedef enum logic [4:0] {
-    PHASE_IDLE,
-    PHASE_LOOKUP,
-    PHASE_LOOKUP_WAIT,
-    PHASE_WAIT_SET,
-    PHASE_FILL_AR,
-    PHASE_FILL_R,
-    PHASE_FILL_TAG,
-    PHASE_OFFSETS,
-    PHASE_PARAMS,
-    PHASE_SIZE,
-    PHASE_MACRO,
-    PHASE_DRAIN,
-    PHASE_READ,
-    PHASE_WRITE,
-    PHASE_RELEASE,
-    PHASE_COMPLETE
-  } phase_t;
+  // lookup contexts ahead of the move contexts
+  localparam int LOOKUPS = 4;
+
+  // phases of a lookup context
+  typedef enum logic [3:0] {
+    LOOK_IDLE,
+    LOOK_LOOKUP,
+    LOOK_RESULT,
+    LOOK_WAIT_SET,
+    LOOK_FILL_AR,
+    LOOK_FILL_R,
+    LOOK_FILL_TAG,
+    LOOK_OFFSETS,
+    LOOK_PARAMS,
+    LOOK_SIZE,
+    LOOK_READY,
+    LOOK_COMPLETE
+  } look_phase_t;
+
+  // phases of a move context
+  typedef enum logic [3:0] {
+    MOVE_IDLE,
+    MOVE_DRAIN,
+    MOVE_READ,
+    MOVE_ORDER,
+    MOVE_WRITE,
+    MOVE_RESPONSE,
+    MOVE_ERROR,
+    MOVE_RELEASE,
+    MOVE_COMPLETE
+  } move_phase_t;
 
 endpackage

@@ -2,8 +2,9 @@ module rce_shifter
   import rce_pkg::*;
 #(
   parameter int MOVES = 4,
-  localparam int CTX = 2 * MOVES,
-  localparam int CTX_W = $clog2(CTX)
+  localparam int CONTEXTS = 4 * MOVES,
+  localparam int CONTEXT_W = $clog2(CONTEXTS),
+  localparam int SLOT_W = CONTEXT_W - 2
 ) (
   input  logic clk,
   input  logic rst,
@@ -13,30 +14,31 @@ module rce_shifter
 
   // write order
   input  logic w_job_valid,
-  input  logic [CTX_W-1:0] w_job_ctx,
+  input  logic [CONTEXT_W-1:0] w_job_ctx,
   output logic w_job_pop,
 
-  // span parameters of the contexts
-  input  logic [CTX-1:0] ctx_big,
-  input  logic [CTX-1:0] ctx_has_span,
-  input  logic [CTX-1:0] ctx_k_first,
-  input  logic [CTX-1:0][6:0] ctx_w0,
-  input  logic [CTX-1:0][6:0] ctx_w1,
-  input  logic [CTX-1:0][1:0] ctx_sd_lo,
-  input  logic [CTX-1:0][1:0] ctx_ne_lo,
-  input  logic [CTX-1:0][1:0] ctx_shift,
+  // span parameters of the move contexts
+  input  logic [CONTEXTS-1:0] ctx_has_span,
+  input  logic [CONTEXTS-1:0] ctx_k_first,
+  input  logic [CONTEXTS-1:0][6:0] ctx_w0,
+  input  logic [CONTEXTS-1:0][6:0] ctx_w1,
+  input  logic [CONTEXTS-1:0][1:0] ctx_sd_lo,
+  input  logic [CONTEXTS-1:0][1:0] ctx_ne_lo,
+  input  logic [CONTEXTS-1:0][1:0] ctx_shift,
+  input  logic [CONTEXTS-1:0][6:0] ctx_base,
+  input  logic [CONTEXTS-1:0][7:0] ctx_read_beats,
 
-  // staging macros
+  // staging pools
   output logic w_read_valid,
-  output logic [CTX_W-1:0] w_read_macro,
-  output logic [5:0] w_read_addr,
-  input  logic [CTX-1:0][255:0] stage_rdata,
-  output logic w_read_done,
-  output logic [CTX_W-1:0] w_read_done_ctx,
+  output logic [SLOT_W-1:0] w_read_slot,
+  output logic [6:0] w_read_index,
+  output logic w_read_free,
+  input  logic [2*MOVES-1:0][255:0] stage_rdata,
+  input  logic [MOVES-1:0] stage_full,
 
   // new vector from the cache
   output logic update_req,
-  output logic [CTX_W-1:0] update_ctx,
+  output logic [CONTEXT_W-1:0] update_ctx,
   input  logic update_grant,
   input  logic [1:0][255:0] vector_out,
   input  logic [1:0] vector_full,
@@ -49,14 +51,15 @@ module rce_shifter
   output logic [255:0] w_data,
   output logic [31:0] w_strb,
   output logic w_last,
-  output logic [CTX_W-1:0] w_ctx,
+  output logic [CONTEXT_W-1:0] w_ctx,
   output logic w_vector
 );
 
   // current job
   logic job_q;
-  logic [CTX_W-1:0] ctx_q;
-  logic big_q;
+  logic [CONTEXT_W-1:0] ctx_q;
+  logic [6:0] base_q;
+  logic [7:0] beats_q;
   logic span_q;
   logic k_first_q;
   logic [7:0] k_q;
@@ -74,7 +77,7 @@ module rce_shifter
   // item of this cycle
   logic advance;
   logic prime;
-  logic [CTX_W-1:0] prime_macro;
+  logic job_stall;
   logic span_issue;
   logic vector_issue;
   logic load;
@@ -93,10 +96,10 @@ module rce_shifter
   logic p1_valid_q;
   logic p1_vector_q;
   logic p1_emit_q;
-  logic [CTX_W-1:0] p1_macro_q;
+  logic [SLOT_W:0] p1_macro_q;
   logic [3:0] p1_strobe_q;
   logic p1_last_q;
-  logic [CTX_W-1:0] p1_ctx_q;
+  logic [CONTEXT_W-1:0] p1_ctx_q;
   logic [1:0] p1_shift_q;
   logic p1_slot_q;
 
@@ -106,7 +109,7 @@ module rce_shifter
   logic p2_emit_q;
   logic [3:0] p2_strobe_q;
   logic p2_last_q;
-  logic [CTX_W-1:0] p2_ctx_q;
+  logic [CONTEXT_W-1:0] p2_ctx_q;
   logic [1:0] p2_shift_q;
   logic p2_slot_q;
   logic [255:0] p2_beat_q;
@@ -115,15 +118,16 @@ module rce_shifter
   logic [7:0][63:0] pair;
   logic [3:0][63:0] shifted;
 
+  // a staging read waits while its slot's R write queue is full
   assign advance = ~p2_valid_q | ~p2_emit_q | w_ready;
-  assign span_issue = job_q & span_q & advance;
+  assign job_stall = stage_full[ctx_q[CONTEXT_W-1:2]];
+  assign span_issue = job_q & span_q & advance & ~job_stall;
   assign vector_issue = job_q & ~span_q & update_got_q & vector_full[slot_q] & advance;
   assign load = (~job_q | vector_issue) & w_job_valid;
   assign w_job_pop = load;
 
   // the vector beat reads no staging macro, so its cycle primes the funnel with beat 0 of the next job
-  assign prime = vector_issue & w_job_valid & ctx_has_span[w_job_ctx] & ctx_k_first[w_job_ctx];
-  assign prime_macro = ctx_big[w_job_ctx] ? {w_job_ctx[CTX_W-1:1], 1'b0} : w_job_ctx;
+  assign prime = vector_issue & w_job_valid & ctx_has_span[w_job_ctx] & ctx_k_first[w_job_ctx] & ~stage_full[w_job_ctx[CONTEXT_W-1:2]];
 
   assign update_req = job_q & ~update_got_q;
   assign update_ctx = ctx_q;
@@ -198,7 +202,8 @@ module rce_shifter
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_q <= '0;
-      big_q <= 1'b0;
+      base_q <= 7'd0;
+      beats_q <= 8'd0;
       k_first_q <= 1'b0;
       w1_q <= 7'd0;
       sd_lo_q <= 2'd0;
@@ -206,7 +211,8 @@ module rce_shifter
       shift_q <= 2'd0;
     end else if (load) begin
       ctx_q <= w_job_ctx;
-      big_q <= ctx_big[w_job_ctx];
+      base_q <= ctx_base[w_job_ctx];
+      beats_q <= ctx_read_beats[w_job_ctx];
       k_first_q <= ctx_k_first[w_job_ctx];
       w1_q <= ctx_w1[w_job_ctx];
       sd_lo_q <= ctx_sd_lo[w_job_ctx];
@@ -215,12 +221,12 @@ module rce_shifter
     end
   end
 
-  // staging read in order, a long move reading its second macro from beat 64 on
+  // staging read in order from the move's extent, each beat freed as it is read. The last read of a
+  // span may lie one beat past the extent, whose sectors the strobes then clear, so it frees nothing.
   assign w_read_valid = span_issue | prime;
-  assign w_read_macro = prime ? prime_macro : (big_q ? {ctx_q[CTX_W-1:1], k_q[6]} : ctx_q);
-  assign w_read_addr = prime ? 6'd0 : k_q[5:0];
-  assign w_read_done = vector_issue;
-  assign w_read_done_ctx = ctx_q;
+  assign w_read_slot = prime ? w_job_ctx[CONTEXT_W-1:2] : ctx_q[CONTEXT_W-1:2];
+  assign w_read_index = prime ? ctx_base[w_job_ctx] : (base_q + k_q[6:0]);
+  assign w_read_free = prime | (k_q < beats_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,7 +251,7 @@ module rce_shifter
       p1_valid_q <= span_issue | vector_issue;
       p1_vector_q <= vector_issue;
       p1_emit_q <= vector_issue | emit;
-      p1_macro_q <= w_read_macro;
+      p1_macro_q <= {w_read_slot, w_read_index[0]};
       p1_strobe_q <= vector_issue ? 4'hf : (emit ? strobe : 4'd0);
       p1_last_q <= vector_issue | last;
       p1_ctx_q <= ctx_q;

@@ -2,8 +2,11 @@ module rce_svc
   import rce_pkg::*;
 #(
   parameter int MOVES = 4,
-  localparam int CTX = 2 * MOVES,
-  localparam int CTX_W = $clog2(CTX)
+  localparam int CONTEXTS = 4 * MOVES,
+  localparam int CONTEXT_W = $clog2(CONTEXTS),
+  localparam int LOOKUP_W = $clog2(LOOKUPS),
+  localparam int WRITERS = LOOKUPS + CONTEXTS,
+  localparam int WRITER_W = $clog2(WRITERS)
 ) (
   input  logic clk,
   input  logic rst,
@@ -15,28 +18,34 @@ module rce_svc
   input  logic cfg_flush,
   output logic init_done,
 
-  // context fields
-  input  logic [CTX-1:0][27:0] ctx_page,
-  input  logic [CTX-1:0][5:0] ctx_line,
-  input  logic [CTX-1:0][3:0] ctx_new,
-  input  logic [CTX-1:0][3:0] ctx_old,
-  input  logic [CTX-1:0] ctx_invalidate,
-  input  logic [CTX-1:0] ctx_way,
+  // lookup context fields
+  input  logic [LOOKUPS-1:0][27:0] look_page,
+  input  logic [LOOKUPS-1:0][5:0] look_line,
+  input  logic [LOOKUPS-1:0][3:0] look_new,
+  input  logic [LOOKUPS-1:0][3:0] look_old,
+  input  logic [LOOKUPS-1:0] look_invalidate,
+  input  logic [LOOKUPS-1:0] look_way,
 
-  // lookups and tag writes of the contexts
-  input  logic [CTX-1:0] lookup_req,
-  output logic [CTX-1:0] lookup_grant,
-  input  logic [CTX-1:0] tagw_req,
-  input  logic [CTX-1:0] tagw_valid,
-  input  logic [CTX-1:0] tagw_busy,
-  input  logic [CTX-1:0][27:0] tagw_page,
-  input  logic [CTX-1:0] tagw_way,
-  input  logic [CTX-1:0][11:0] tagw_ovf,
-  output logic [CTX-1:0] tagw_grant,
+  // move context fields
+  input  logic [CONTEXTS-1:0][27:0] move_page,
+  input  logic [CONTEXTS-1:0][5:0] move_line,
+  input  logic [CONTEXTS-1:0][3:0] move_new,
+  input  logic [CONTEXTS-1:0] move_way,
+
+  // lookups, and tag writes of the lookup contexts then the move contexts
+  input  logic [LOOKUPS-1:0] lookup_req,
+  output logic [LOOKUPS-1:0] lookup_grant,
+  input  logic [WRITERS-1:0] tagw_req,
+  input  logic [WRITERS-1:0] tagw_valid,
+  input  logic [WRITERS-1:0] tagw_busy,
+  input  logic [WRITERS-1:0][27:0] tagw_page,
+  input  logic [WRITERS-1:0] tagw_way,
+  input  logic [WRITERS-1:0][11:0] tagw_ovf,
+  output logic [WRITERS-1:0] tagw_grant,
 
   // lookup result
   output logic result_valid,
-  output logic [CTX_W-1:0] result_ctx,
+  output logic [LOOKUP_W-1:0] result_ctx,
   output logic [1:0] result_kind,
   output logic [1:0] result_status,
   output logic result_way,
@@ -54,12 +63,12 @@ module rce_svc
   output logic [3:0] ofs_new,
 
   // fill beats
-  input  logic [CTX-1:0] fill_beat,
+  input  logic [LOOKUPS-1:0] fill_beat,
   input  logic [255:0] r_data,
 
   // new vector for the write path
   input  logic update_req,
-  input  logic [CTX_W-1:0] update_ctx,
+  input  logic [CONTEXT_W-1:0] update_ctx,
   output logic update_grant,
   output logic [1:0][255:0] vector_out,
   output logic [1:0] vector_full,
@@ -81,7 +90,7 @@ module rce_svc
   logic flush_q;
   logic done_q;
 
-  logic [CTX_W-1:0] op_ctx_q;
+  logic [LOOKUP_W-1:0] op_ctx_q;
   logic [27:0] op_page_q;
   logic [5:0] op_line_q;
   logic [3:0] op_new_q;
@@ -96,11 +105,11 @@ module rce_svc
   logic grant_lookup;
   logic grant_tag;
   logic grant_update;
-  logic [CTX_W-1:0] lookup_index;
-  logic [CTX_W-1:0] tag_index;
+  logic [LOOKUP_W-1:0] lookup_index;
+  logic [WRITER_W-1:0] tag_index;
   logic lookup_any;
   logic tag_any;
-  logic [CTX_W-1:0] rr_q;
+  logic [LOOKUP_W-1:0] rr_q;
 
   // macros
   logic [1:0] tag_ce;
@@ -120,7 +129,7 @@ module rce_svc
   logic [7:0] fill_set_q;
   logic [255:0] fill_data_q;
   logic fill_any;
-  logic [CTX_W-1:0] fill_index;
+  logic [LOOKUP_W-1:0] fill_index;
   logic fill_gclk;
 
   // lookup pipeline
@@ -170,15 +179,15 @@ module rce_svc
   always_comb begin
     lookup_any = 1'b0;
     lookup_index = '0;
-    for (int n = CTX - 1; n >= 0; n--) begin
+    for (int n = LOOKUPS - 1; n >= 0; n--) begin
       if (lookup_req[n]) begin
         lookup_any = 1'b1;
-        lookup_index = CTX_W'(n);
+        lookup_index = LOOKUP_W'(n);
       end
     end
-    for (int n = CTX - 1; n >= 0; n--) begin
-      if (lookup_req[n] & (CTX_W'(n) > rr_q)) begin
-        lookup_index = CTX_W'(n);
+    for (int n = LOOKUPS - 1; n >= 0; n--) begin
+      if (lookup_req[n] & (LOOKUP_W'(n) > rr_q)) begin
+        lookup_index = LOOKUP_W'(n);
       end
     end
   end
@@ -186,10 +195,10 @@ module rce_svc
   always_comb begin
     tag_any = 1'b0;
     tag_index = '0;
-    for (int n = CTX - 1; n >= 0; n--) begin
+    for (int n = WRITERS - 1; n >= 0; n--) begin
       if (tagw_req[n]) begin
         tag_any = 1'b1;
-        tag_index = CTX_W'(n);
+        tag_index = WRITER_W'(n);
       end
     end
   end
@@ -254,23 +263,21 @@ module rce_svc
 
   always_ff @(posedge clk) begin
     if (grant_update) begin
-      op_ctx_q <= update_ctx;
-      op_page_q <= ctx_page[update_ctx];
-      op_line_q <= ctx_line[update_ctx];
-      op_new_q <= ctx_new[update_ctx];
-      op_way_q <= ctx_way[update_ctx];
+      op_page_q <= move_page[update_ctx];
+      op_line_q <= move_line[update_ctx];
+      op_new_q <= move_new[update_ctx];
+      op_way_q <= move_way[update_ctx];
     end else if (grant_tag) begin
-      op_ctx_q <= tag_index;
       op_page_q <= tagw_page[tag_index];
       op_way_q <= tagw_way[tag_index];
       op_word_q <= {tagw_ovf[tag_index], tagw_busy[tag_index], tagw_valid[tag_index], tagw_page[tag_index][27:8]};
     end else if (grant_lookup) begin
       op_ctx_q <= lookup_index;
-      op_page_q <= ctx_page[lookup_index];
-      op_line_q <= ctx_line[lookup_index];
-      op_new_q <= ctx_new[lookup_index];
-      op_old_q <= ctx_old[lookup_index];
-      op_invalidate_q <= ctx_invalidate[lookup_index];
+      op_page_q <= look_page[lookup_index];
+      op_line_q <= look_line[lookup_index];
+      op_new_q <= look_new[lookup_index];
+      op_old_q <= look_old[lookup_index];
+      op_invalidate_q <= look_invalidate[lookup_index];
     end
   end
 
@@ -278,10 +285,10 @@ module rce_svc
   always_comb begin
     fill_any = 1'b0;
     fill_index = '0;
-    for (int n = CTX - 1; n >= 0; n--) begin
+    for (int n = LOOKUPS - 1; n >= 0; n--) begin
       if (fill_beat[n]) begin
         fill_any = 1'b1;
-        fill_index = CTX_W'(n);
+        fill_index = LOOKUP_W'(n);
       end
     end
   end
@@ -294,8 +301,8 @@ module rce_svc
   );
 
   always_ff @(posedge fill_gclk) begin
-    fill_way_q <= ctx_way[fill_index];
-    fill_set_q <= ctx_page[fill_index][7:0];
+    fill_way_q <= look_way[fill_index];
+    fill_set_q <= look_page[fill_index][7:0];
     fill_data_q <= r_data;
   end
 

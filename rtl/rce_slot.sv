@@ -378,7 +378,19 @@ module rce_slot
     assign tagw_way[x] = way_q;
     assign tagw_ovf[x] = ovf_q;
 
-    assign ended[x] = (phase_q == MOVE_COMPLETE) & cpl_grant[x] & ~w_done_q;
+    // the entry of a move without a vector write is dropped in the cycle after its completion
+    // leaves, so that lookups up to the completion's edge are still answered 1
+    logic ended_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ended_q <= 1'b0;
+      end else begin
+        ended_q <= (phase_q == MOVE_COMPLETE) & cpl_grant[x] & ~w_done_q;
+      end
+    end
+
+    assign ended[x] = ended_q;
 
     // no further burst of a move is asked for once one of its beats has failed
     assign ar_req[x] = (phase_q == MOVE_READ) & has_span_q & ar_more & ~ar_stale_q & ~read_error_q;

@@ -98,15 +98,16 @@ throughput-moves2:
 	cat $(MOVES2_DIR)/figure.txt
 	awk '{ if ($$3 < 48.6) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.6"; exit 1 } }' $(MOVES2_DIR)/figure.txt
 
-# where the cycles of a move go at MOVES = 2, from a copy of the slot with a phase counter
+# where the cycles of a move go at MOVES = 2, from copies of the slot and the lookup contexts with phase counters
 .PHONY: phases-moves2
 phases-moves2:
 	mkdir -p $(MOVES2_DIR)/phases
 	sed 's/parameter int MOVES = 4/parameter int MOVES = 2/' rtl/rce.sv > $(MOVES2_DIR)/phases/rce.sv
 	grep -q 'parameter int MOVES = 2' $(MOVES2_DIR)/phases/rce.sv
-	$(PYTHON) scripts/phase_probe.py instrument --slot rtl/rce_slot.sv --out $(MOVES2_DIR)/phases/rce_slot.sv
+	$(PYTHON) scripts/phase_probe.py instrument --slot rtl/rce_slot.sv --lookup rtl/rce_lookup.sv --out $(MOVES2_DIR)/phases
 	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
-		$(filter-out rtl/rce.sv rtl/rce_slot.sv,$(RTL_FILES)) $(MOVES2_DIR)/phases/rce.sv $(MOVES2_DIR)/phases/rce_slot.sv \
-		$(MACRO_MODELS) $(BENCH_FILES) +test=workload +moves=2 +period_ns=1.25 > $(MOVES2_DIR)/phases/workload.log 2>&1
+		$(filter-out rtl/rce.sv rtl/rce_slot.sv rtl/rce_lookup.sv,$(RTL_FILES)) \
+		$(addprefix $(MOVES2_DIR)/phases/,rce.sv rce_slot.sv rce_lookup.sv) \
+		$(MACRO_MODELS) $(BENCH_FILES) +test=workload +moves=2 +period_ns=1.25 $(PHASE_PLUSARGS) > $(MOVES2_DIR)/phases/workload.log 2>&1
 	grep -E '^FIGURE axi_gbps' $(MOVES2_DIR)/phases/workload.log
 	$(PYTHON) scripts/phase_probe.py summarize --pkg rtl/rce_pkg.sv $(MOVES2_DIR)/phases/workload.log

@@ -107,6 +107,9 @@ module rce_svc
   logic grant_update;
   logic [LOOKUP_W-1:0] lookup_index;
   logic [WRITER_W-1:0] tag_index;
+  logic [27:0] tag_page;
+  logic tag_way;
+  logic [33:0] tag_word;
   logic lookup_any;
   logic tag_any;
   logic [LOOKUP_W-1:0] rr_q;
@@ -195,10 +198,16 @@ module rce_svc
   always_comb begin
     tag_any = 1'b0;
     tag_index = '0;
+    tag_page = '0;
+    tag_way = 1'b0;
+    tag_word = '0;
     for (int n = WRITERS - 1; n >= 0; n--) begin
       if (tagw_req[n]) begin
         tag_any = 1'b1;
         tag_index = WRITER_W'(n);
+        tag_page = tagw_page[n];
+        tag_way = tagw_way[n];
+        tag_word = {tagw_ovf[n], tagw_busy[n], tagw_valid[n], tagw_page[n][27:8]};
       end
     end
   end
@@ -268,9 +277,9 @@ module rce_svc
       op_new_q <= move_new[update_ctx];
       op_way_q <= move_way[update_ctx];
     end else if (grant_tag) begin
-      op_page_q <= tagw_page[tag_index];
-      op_way_q <= tagw_way[tag_index];
-      op_word_q <= {tagw_ovf[tag_index], tagw_busy[tag_index], tagw_valid[tag_index], tagw_page[tag_index][27:8]};
+      op_page_q <= tag_page;
+      op_way_q <= tag_way;
+      op_word_q <= tag_word;
     end else if (grant_lookup) begin
       op_ctx_q <= lookup_index;
       op_page_q <= look_page[lookup_index];

@@ -152,7 +152,6 @@ module rce
   logic [3:0] bind_new;
   logic bind_way;
   logic [11:0] bind_ovf;
-  logic [27:0] bind_ovf_frame;
   logic bind_has_span;
   logic [6:0] bind_read_first;
   logic [6:0] bind_read_last;
@@ -170,7 +169,7 @@ module rce
   logic [CONTEXTS-1:0][5:0] ctx_line;
   logic [CONTEXTS-1:0][3:0] ctx_new;
   logic [CONTEXTS-1:0] ctx_way;
-  logic [CONTEXTS-1:0][27:0] ctx_ovf_frame;
+  logic [CONTEXTS-1:0][11:0] ctx_ovf;
   logic [CONTEXTS-1:0] ctx_has_span;
   logic [CONTEXTS-1:0] ctx_k_first;
   logic [CONTEXTS-1:0][6:0] ctx_w0;
@@ -239,7 +238,7 @@ module rce
   // AXI side
   logic [CONTEXTS-1:0] ar_req;
   logic [CONTEXTS-1:0] ar_pending;
-  logic [CONTEXTS-1:0][39:0] ar_addr;
+  logic [CONTEXTS-1:0][7:0] ar_beat;
   logic [CONTEXTS-1:0][3:0] ar_len;
   logic [CONTEXTS-1:0] ar_grant;
   logic r_valid;
@@ -439,7 +438,6 @@ module rce
     .bind_new(bind_new),
     .bind_way(bind_way),
     .bind_ovf(bind_ovf),
-    .bind_ovf_frame(bind_ovf_frame),
     .bind_has_span(bind_has_span),
     .bind_read_first(bind_read_first),
     .bind_read_last(bind_read_last),
@@ -602,7 +600,6 @@ module rce
       .bind_new(bind_new),
       .bind_way(bind_way),
       .bind_ovf(bind_ovf),
-      .bind_ovf_frame(bind_ovf_frame),
       .bind_has_span(bind_has_span),
       .bind_read_first(bind_read_first),
       .bind_read_last(bind_read_last),
@@ -620,7 +617,7 @@ module rce
       .ctx_line(ctx_line[4*s +: 4]),
       .ctx_new(ctx_new[4*s +: 4]),
       .ctx_way(ctx_way[4*s +: 4]),
-      .ctx_ovf_frame(ctx_ovf_frame[4*s +: 4]),
+      .ctx_ovf(ctx_ovf[4*s +: 4]),
       .ctx_has_span(ctx_has_span[4*s +: 4]),
       .ctx_k_first(ctx_k_first[4*s +: 4]),
       .ctx_w0(ctx_w0[4*s +: 4]),
@@ -639,7 +636,7 @@ module rce
       .ended(ended[4*s +: 4]),
       .ar_req(ar_req[4*s +: 4]),
       .ar_pending(ar_pending[4*s +: 4]),
-      .ar_addr(ar_addr[4*s +: 4]),
+      .ar_beat(ar_beat[4*s +: 4]),
       .ar_len(ar_len[4*s +: 4]),
       .ar_grant(ar_grant[4*s +: 4]),
       .r_valid(r_valid),
@@ -754,6 +751,7 @@ module rce
     .axi_bready(axi_bready),
     .cfg_home_beats(cfg_home_beats),
     .cfg_meta_base(cfg_meta_base),
+    .cfg_ovf_base(cfg_ovf_base),
     .r_valid(r_valid),
     .r_id(r_id),
     .r_resp(r_resp),
@@ -767,7 +765,7 @@ module rce
     .b_resp(b_resp),
     .ar_req(ar_req),
     .ar_pending(ar_pending),
-    .ar_addr(ar_addr),
+    .ar_beat(ar_beat),
     .ar_len(ar_len),
     .ar_grant(ar_grant),
     .fill_req(fill_req),
@@ -779,7 +777,7 @@ module rce
     .w_job_ctx(w_job_ctx),
     .w_job_pop(w_job_pop),
     .ctx_page(ctx_page),
-    .ctx_ovf_frame(ctx_ovf_frame),
+    .ctx_ovf(ctx_ovf),
     .ctx_has_span(ctx_has_span),
     .ctx_w0(ctx_w0),
     .ctx_w1(ctx_w1),

@@ -54,6 +54,7 @@ module rce_axi
   // configuration
   input  logic [7:0] cfg_home_beats,
   input  logic [39:6] cfg_meta_base,
+  input  logic [39:12] cfg_ovf_base,
 
   // read beats and responses, as captured at the port
   output logic r_valid,
@@ -71,7 +72,7 @@ module rce_axi
   // span reads of the move contexts and fills of the lookup contexts
   input  logic [CONTEXTS-1:0] ar_req,
   input  logic [CONTEXTS-1:0] ar_pending,
-  input  logic [CONTEXTS-1:0][39:0] ar_addr,
+  input  logic [CONTEXTS-1:0][7:0] ar_beat,
   input  logic [CONTEXTS-1:0][3:0] ar_len,
   output logic [CONTEXTS-1:0] ar_grant,
   input  logic [LOOKUPS-1:0] fill_req,
@@ -87,7 +88,7 @@ module rce_axi
 
   // write jobs
   input  logic [CONTEXTS-1:0][27:0] ctx_page,
-  input  logic [CONTEXTS-1:0][27:0] ctx_ovf_frame,
+  input  logic [CONTEXTS-1:0][11:0] ctx_ovf,
   input  logic [CONTEXTS-1:0] ctx_has_span,
   input  logic [CONTEXTS-1:0][6:0] ctx_w0,
   input  logic [CONTEXTS-1:0][6:0] ctx_w1,
@@ -167,6 +168,10 @@ module rce_axi
   logic ar_hold;
   logic fill_any;
   logic [LOOKUP_W-1:0] fill_index;
+  logic [7:0] ar_stream_beat;
+  logic ar_home;
+  logic [6:0] ar_offset;
+  logic [39:0] ar_span_addr;
   logic ar_push;
   logic ar_spare_q;
   logic [ID_W+43:0] ar_spare_data_q;
@@ -204,6 +209,19 @@ module rce_axi
     end
   end
 
+  // address of the winning span read, in the home frame or the overflow chunk
+  assign ar_stream_beat = ar_beat[ar_index];
+  assign ar_home = ar_stream_beat < cfg_home_beats;
+  assign ar_offset = ar_stream_beat[6:0] - cfg_home_beats[6:0];
+
+  always_comb begin
+    if (ar_home) begin
+      ar_span_addr = {ctx_page[ar_index], ar_stream_beat[6:0], 5'd0};
+    end else begin
+      ar_span_addr = {cfg_ovf_base + 28'(ctx_ovf[ar_index]), ar_offset, 5'd0};
+    end
+  end
+
   assign ar_hold = ar_pending[ar_rr_q];
   assign ar_up_ready = ~ar_spare_q;
   assign ar_push = (fill_any | ar_any) & ar_up_ready;
@@ -212,7 +230,7 @@ module rce_axi
     if (fill_any) begin
       ar_push_data = {ID_W'(CONTEXTS) + ID_W'(fill_index), 4'd1, fill_addr[fill_index]};
     end else begin
-      ar_push_data = {ID_W'(ar_index), ar_len[ar_index], ar_addr[ar_index]};
+      ar_push_data = {ID_W'(ar_index), ar_len[ar_index], ar_span_addr};
     end
   end
 
@@ -382,7 +400,7 @@ module rce_axi
       aw_ctx_q <= aw_next_ctx;
       aw_last_q <= ctx_w1[aw_next_ctx];
       aw_page_q <= ctx_page[aw_next_ctx];
-      aw_ovf_frame_q <= ctx_ovf_frame[aw_next_ctx];
+      aw_ovf_frame_q <= cfg_ovf_base + 28'(ctx_ovf[aw_next_ctx]);
       aw_meta_block_q <= cfg_meta_base + 34'(ctx_page[aw_next_ctx]);
     end
     if (aw_gen) begin

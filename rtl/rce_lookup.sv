@@ -96,7 +96,6 @@ module rce_lookup
   output logic [3:0] bind_new,
   output logic bind_way,
   output logic [11:0] bind_ovf,
-  output logic [27:0] bind_ovf_frame,
   output logic bind_has_span,
   output logic [6:0] bind_read_first,
   output logic [6:0] bind_read_last,
@@ -509,7 +508,6 @@ module rce_lookup
   assign bind_new = look_new[ready_index];
   assign bind_way = look_way[ready_index];
   assign bind_ovf = ctx_ovf[ready_index];
-  assign bind_ovf_frame = ctx_ovf_frame[ready_index];
   assign bind_has_span = ctx_has_span[ready_index];
   assign bind_read_first = ctx_read_first[ready_index];
   assign bind_read_last = ctx_read_last[ready_index];

@@ -24,7 +24,6 @@ module rce_slot
   input  logic [3:0] bind_new,
   input  logic bind_way,
   input  logic [11:0] bind_ovf,
-  input  logic [27:0] bind_ovf_frame,
   input  logic bind_has_span,
   input  logic [6:0] bind_read_first,
   input  logic [6:0] bind_read_last,
@@ -44,7 +43,7 @@ module rce_slot
   output logic [3:0][5:0] ctx_line,
   output logic [3:0][3:0] ctx_new,
   output logic [3:0] ctx_way,
-  output logic [3:0][27:0] ctx_ovf_frame,
+  output logic [3:0][11:0] ctx_ovf,
   output logic [3:0] ctx_has_span,
   output logic [3:0] ctx_k_first,
   output logic [3:0][6:0] ctx_w0,
@@ -69,7 +68,7 @@ module rce_slot
   // read channel
   output logic [3:0] ar_req,
   output logic [3:0] ar_pending,
-  output logic [3:0][39:0] ar_addr,
+  output logic [3:0][7:0] ar_beat,
   output logic [3:0][3:0] ar_len,
   input  logic [3:0] ar_grant,
   input  logic r_valid,
@@ -145,7 +144,6 @@ module rce_slot
     logic [3:0] new_q;
     logic way_q;
     logic [11:0] ovf_q;
-    logic [27:0] ovf_frame_q;
     logic has_span_q;
     logic [6:0] read_last_q;
     logic [7:0] home_last_q;
@@ -160,13 +158,11 @@ module rce_slot
     // read issue
     logic [7:0] ar_ptr_q;
     logic ar_stale_q;
-    logic [39:0] ar_addr_q;
     logic [3:0] ar_len_q;
     logic ar_more;
     logic ar_home;
     logic [7:0] ar_limit;
     logic [7:0] ar_left;
-    logic [6:0] ar_offset;
 
     // progress
     logic [7:0] drain_q;
@@ -204,7 +200,6 @@ module rce_slot
       new_q <= bind_new;
       way_q <= bind_way;
       ovf_q <= bind_ovf;
-      ovf_frame_q <= bind_ovf_frame;
       has_span_q <= bind_has_span;
       read_last_q <= bind_read_last;
       home_last_q <= bind_home_last;
@@ -221,7 +216,6 @@ module rce_slot
     assign ar_home = ar_ptr_q < cfg_home_beats;
     assign ar_limit = ar_home ? home_last_q : 8'(read_last_q);
     assign ar_left = ar_limit - ar_ptr_q;
-    assign ar_offset = ar_ptr_q[6:0] - cfg_home_beats[6:0];
     assign ar_more = has_span_q & (ar_ptr_q <= 8'(read_last_q));
 
     rce_clock_gate u_read_gate (
@@ -232,11 +226,6 @@ module rce_slot
     );
 
     always_ff @(posedge read_gclk) begin
-      if (ar_home) begin
-        ar_addr_q <= {page_q, ar_ptr_q[6:0], 5'd0};
-      end else begin
-        ar_addr_q <= {ovf_frame_q, ar_offset, 5'd0};
-      end
       ar_len_q <= (ar_left > 8'd15) ? 4'd15 : ar_left[3:0];
     end
 
@@ -361,7 +350,7 @@ module rce_slot
     assign ctx_line[x] = line_q;
     assign ctx_new[x] = new_q;
     assign ctx_way[x] = way_q;
-    assign ctx_ovf_frame[x] = ovf_frame_q;
+    assign ctx_ovf[x] = ovf_q;
     assign ctx_has_span[x] = has_span_q;
     assign ctx_k_first[x] = k_first_q;
     assign ctx_w0[x] = w0_q;
@@ -395,7 +384,7 @@ module rce_slot
     // no further burst of a move is asked for once one of its beats has failed
     assign ar_req[x] = (phase_q == MOVE_READ) & has_span_q & ar_more & ~ar_stale_q & ~read_error_q;
     assign ar_pending[x] = (phase_q == MOVE_READ) & has_span_q & ar_more & ~read_error_q;
-    assign ar_addr[x] = ar_addr_q;
+    assign ar_beat[x] = ar_ptr_q;
     assign ar_len[x] = ar_len_q;
 
     assign cpl_req[x] = phase_q == MOVE_COMPLETE;

@@ -238,7 +238,8 @@ module rce
   // AXI side
   logic [CONTEXTS-1:0] ar_req;
   logic [CONTEXTS-1:0] ar_pending;
-  logic [CONTEXTS-1:0][7:0] ar_beat;
+  logic [CONTEXTS-1:0] ar_home;
+  logic [CONTEXTS-1:0][6:0] ar_frame_beat;
   logic [CONTEXTS-1:0][3:0] ar_len;
   logic [CONTEXTS-1:0] ar_grant;
   logic r_valid;
@@ -636,7 +637,8 @@ module rce
       .ended(ended[4*s +: 4]),
       .ar_req(ar_req[4*s +: 4]),
       .ar_pending(ar_pending[4*s +: 4]),
-      .ar_beat(ar_beat[4*s +: 4]),
+      .ar_home(ar_home[4*s +: 4]),
+      .ar_frame_beat(ar_frame_beat[4*s +: 4]),
       .ar_len(ar_len[4*s +: 4]),
       .ar_grant(ar_grant[4*s +: 4]),
       .r_valid(r_valid),
@@ -765,7 +767,8 @@ module rce
     .b_resp(b_resp),
     .ar_req(ar_req),
     .ar_pending(ar_pending),
-    .ar_beat(ar_beat),
+    .ar_home(ar_home),
+    .ar_frame_beat(ar_frame_beat),
     .ar_len(ar_len),
     .ar_grant(ar_grant),
     .fill_req(fill_req),

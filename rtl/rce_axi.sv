@@ -72,7 +72,8 @@ module rce_axi
   // span reads of the move contexts and fills of the lookup contexts
   input  logic [CONTEXTS-1:0] ar_req,
   input  logic [CONTEXTS-1:0] ar_pending,
-  input  logic [CONTEXTS-1:0][7:0] ar_beat,
+  input  logic [CONTEXTS-1:0] ar_home,
+  input  logic [CONTEXTS-1:0][6:0] ar_frame_beat,
   input  logic [CONTEXTS-1:0][3:0] ar_len,
   output logic [CONTEXTS-1:0] ar_grant,
   input  logic [LOOKUPS-1:0] fill_req,
@@ -168,9 +169,6 @@ module rce_axi
   logic ar_hold;
   logic fill_any;
   logic [LOOKUP_W-1:0] fill_index;
-  logic [7:0] ar_stream_beat;
-  logic ar_home;
-  logic [6:0] ar_offset;
   logic [39:0] ar_span_addr;
   logic ar_push;
   logic ar_spare_q;
@@ -210,15 +208,11 @@ module rce_axi
   end
 
   // address of the winning span read, in the home frame or the overflow chunk
-  assign ar_stream_beat = ar_beat[ar_index];
-  assign ar_home = ar_stream_beat < cfg_home_beats;
-  assign ar_offset = ar_stream_beat[6:0] - cfg_home_beats[6:0];
-
   always_comb begin
-    if (ar_home) begin
-      ar_span_addr = {ctx_page[ar_index], ar_stream_beat[6:0], 5'd0};
+    if (ar_home[ar_index]) begin
+      ar_span_addr = {ctx_page[ar_index], ar_frame_beat[ar_index], 5'd0};
     end else begin
-      ar_span_addr = {cfg_ovf_base + 28'(ctx_ovf[ar_index]), ar_offset, 5'd0};
+      ar_span_addr = {cfg_ovf_base + 28'(ctx_ovf[ar_index]), ar_frame_beat[ar_index], 5'd0};
     end
   end
 

@@ -77,6 +77,10 @@ module rce_shifter
   // item of this cycle
   logic advance;
   logic prime;
+  logic next_valid_q;
+  logic next_prime_q;
+  logic [SLOT_W-1:0] next_stage_q;
+  logic [6:0] next_base_q;
   logic job_stall;
   logic span_issue;
   logic vector_issue;
@@ -126,8 +130,24 @@ module rce_shifter
   assign load = (~job_q | vector_issue) & w_job_valid;
   assign w_job_pop = load;
 
-  // the vector beat reads no staging macro, so its cycle primes the funnel with beat 0 of the next job
-  assign prime = vector_issue & w_job_valid & ctx_has_span[w_job_ctx] & ctx_k_first[w_job_ctx] & ~stage_full[w_job_ctx[CONTEXT_W-1:2]];
+  // The vector beat reads no staging macro, so its cycle primes the funnel with beat 0 of the next
+  // job. The next job's fields are taken a cycle ahead, which keeps the order queue's lookup off the
+  // path into the staging macros, and hold while that job stays at the head of the queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid_q <= 1'b0;
+    end else begin
+      next_valid_q <= w_job_valid & ~load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_prime_q <= ctx_has_span[w_job_ctx] & ctx_k_first[w_job_ctx];
+    next_stage_q <= w_job_ctx[CONTEXT_W-1:2];
+    next_base_q <= ctx_base[w_job_ctx];
+  end
+
+  assign prime = vector_issue & next_valid_q & next_prime_q & ~stage_full[next_stage_q];
 
   assign update_req = job_q & ~update_got_q;
   assign update_ctx = ctx_q;
@@ -224,8 +244,8 @@ module rce_shifter
   // staging read in order from the move's extent, each beat freed as it is read. The last read of a
   // span may lie one beat past the extent, whose sectors the strobes then clear, so it frees nothing.
   assign w_read_valid = span_issue | prime;
-  assign w_read_slot = prime ? w_job_ctx[CONTEXT_W-1:2] : ctx_q[CONTEXT_W-1:2];
-  assign w_read_index = prime ? ctx_base[w_job_ctx] : (base_q + k_q[6:0]);
+  assign w_read_slot = prime ? next_stage_q : ctx_q[CONTEXT_W-1:2];
+  assign w_read_index = prime ? next_base_q : (base_q + k_q[6:0]);
   assign w_read_free = prime | (k_q < beats_q);
 
   always_ff @(posedge clk) begin

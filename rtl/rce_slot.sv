@@ -68,7 +68,8 @@ module rce_slot
   // read channel
   output logic [3:0] ar_req,
   output logic [3:0] ar_pending,
-  output logic [3:0][7:0] ar_beat,
+  output logic [3:0] ar_home,
+  output logic [3:0][6:0] ar_frame_beat,
   output logic [3:0][3:0] ar_len,
   input  logic [3:0] ar_grant,
   input  logic r_valid,
@@ -158,9 +159,12 @@ module rce_slot
     // read issue
     logic [7:0] ar_ptr_q;
     logic ar_stale_q;
+    logic ar_more_q;
+    logic ar_final_q;
+    logic ar_home_q;
+    logic [6:0] ar_frame_beat_q;
     logic [3:0] ar_len_q;
-    logic ar_more;
-    logic ar_home;
+    logic ar_in_home;
     logic [7:0] ar_limit;
     logic [7:0] ar_left;
 
@@ -212,11 +216,10 @@ module rce_slot
       shift_q <= bind_shift;
     end
 
-    // next read burst, recomputed each cycle of the read
-    assign ar_home = ar_ptr_q < cfg_home_beats;
-    assign ar_limit = ar_home ? home_last_q : 8'(read_last_q);
+    // next read burst, registered in each cycle of the read and taken only a cycle after a grant
+    assign ar_in_home = ar_ptr_q < cfg_home_beats;
+    assign ar_limit = ar_in_home ? home_last_q : 8'(read_last_q);
     assign ar_left = ar_limit - ar_ptr_q;
-    assign ar_more = has_span_q & (ar_ptr_q <= 8'(read_last_q));
 
     rce_clock_gate u_read_gate (
       .clk(clk),
@@ -226,6 +229,10 @@ module rce_slot
     );
 
     always_ff @(posedge read_gclk) begin
+      ar_more_q <= has_span_q & (ar_ptr_q <= 8'(read_last_q));
+      ar_final_q <= (ar_left <= 8'd15) & (ar_limit == 8'(read_last_q));
+      ar_home_q <= ar_in_home;
+      ar_frame_beat_q <= ar_in_home ? ar_ptr_q[6:0] : (ar_ptr_q[6:0] - cfg_home_beats[6:0]);
       ar_len_q <= (ar_left > 8'd15) ? 4'd15 : ar_left[3:0];
     end
 
@@ -297,7 +304,7 @@ module rce_slot
           MOVE_READ: begin
             if (read_error_q) begin
               phase_q <= MOVE_ERROR;
-            end else if (~ar_more & (written_q == read_beats_q)) begin
+            end else if (~ar_more_q & (written_q == read_beats_q)) begin
               phase_q <= MOVE_ORDER;
             end
           end
@@ -382,9 +389,10 @@ module rce_slot
     assign ended[x] = ended_q;
 
     // no further burst of a move is asked for once one of its beats has failed
-    assign ar_req[x] = (phase_q == MOVE_READ) & has_span_q & ar_more & ~ar_stale_q & ~read_error_q;
-    assign ar_pending[x] = (phase_q == MOVE_READ) & has_span_q & ar_more & ~read_error_q;
-    assign ar_beat[x] = ar_ptr_q;
+    assign ar_req[x] = (phase_q == MOVE_READ) & ar_more_q & ~ar_stale_q & ~read_error_q;
+    assign ar_pending[x] = (phase_q == MOVE_READ) & ar_more_q & ~(ar_stale_q & ar_final_q) & ~read_error_q;
+    assign ar_home[x] = ar_home_q;
+    assign ar_frame_beat[x] = ar_frame_beat_q;
     assign ar_len[x] = ar_len_q;
 
     assign cpl_req[x] = phase_q == MOVE_COMPLETE;

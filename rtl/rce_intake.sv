@@ -87,10 +87,7 @@ module rce_intake
   logic [ACKS-1:0] ack_valid_q;
   logic [ACKS-1:0][7:0] ack_id_q;
   logic [ACKS-1:0][27:0] ack_page_q;
-  logic [3:0] reserved_q;
-  logic reserve_taken;
-  logic reserve_dropped;
-  logic [3:0] ack_freed;
+  logic ack_full;
 
   // incoming request
   logic [27:0] in_page;
@@ -117,6 +114,7 @@ module rce_intake
 
   // completion
   logic cpl_any;
+  logic [ENDS-1:0] cpl_ready;
   logic [ENDS-1:0] cpl_onehot;
   logic cpl_awaits;
   logic [7:0] cpl_selected_id;
@@ -180,7 +178,7 @@ module rce_intake
   // oldest entry whose page is free
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      eligible[e] = valid_q[e] & clear_q[e] & (~grow_entry_q[e] | (reserved_q < 4'(ACKS)));
+      eligible[e] = valid_q[e] & clear_q[e] & (~grow_entry_q[e] | ~ack_full);
     end
     for (int e = 0; e < DEPTH; e++) begin
       oldest[e] = eligible[e];
@@ -229,17 +227,23 @@ module rce_intake
     end
   end
 
-  // completion, one a cycle; every grow in flight holds an acknowledge entry from its dispatch on
+  // Completion, one a cycle. A grow is dispatched only while the acknowledge table has room, but
+  // up to 4 x MOVES grows can be in flight, so an OK grow waits here while the table is full.
+  assign ack_full = &ack_valid_q;
+
   always_comb begin
     for (int c = 0; c < ENDS; c++) begin
-      cpl_onehot[c] = cpl_req[c];
+      cpl_ready[c] = cpl_req[c] & ~(ack_full & cpl_req_grow[c] & (cpl_req_status[c] == STATUS_OK));
+    end
+    for (int c = 0; c < ENDS; c++) begin
+      cpl_onehot[c] = cpl_ready[c];
       for (int b = 0; b < c; b++) begin
-        if (cpl_req[b]) begin
+        if (cpl_ready[b]) begin
           cpl_onehot[c] = 1'b0;
         end
       end
     end
-    cpl_any = |cpl_req;
+    cpl_any = |cpl_ready;
     cpl_awaits = 1'b0;
     cpl_page = '0;
     cpl_selected_id = '0;
@@ -268,10 +272,8 @@ module rce_intake
       end
     end
     ack_alloc = ack_slot & {ACKS{cpl_awaits}};
-    ack_freed = 4'd0;
     for (int a = 0; a < ACKS; a++) begin
       ack_free[a] = written_valid_q & ack_valid_q[a] & (ack_id_q[a] == written_id_q);
-      ack_freed = ack_freed + 4'(ack_free[a]);
     end
   end
 
@@ -293,21 +295,16 @@ module rce_intake
     end
   end
 
-  // contexts in flight and the acknowledge table, with the entries that grows in flight hold
-  assign reserve_taken = |(dispatch_entry & grow_entry_q);
-  assign reserve_dropped = cpl_any & ~cpl_awaits & ((cpl_onehot & cpl_req_grow) != '0);
-
+  // contexts in flight and the acknowledge table
   always_ff @(posedge clk) begin
     if (rst) begin
       look_active_q <= '0;
       move_active_q <= '0;
       ack_valid_q <= '0;
-      reserved_q <= 4'd0;
     end else begin
       look_active_q <= (look_active_q & ~look_done & ~bind_lookup) | dispatch_onehot;
       move_active_q <= (move_active_q & ~move_done) | bind_select;
       ack_valid_q <= (ack_valid_q & ~ack_free) | ack_alloc;
-      reserved_q <= reserved_q + 4'(reserve_taken) - 4'(reserve_dropped) - ack_freed;
     end
   end
 

@@ -110,6 +110,7 @@ module rce_slot
   logic [6:0] pool_head_q;
   logic [6:0] pool_tail_q;
   logic [7:0] pool_free_q;
+  logic [8:0] promised_q;
   logic [3:0] reserved_q;
   logic [3:0][6:0] base_q;
 
@@ -452,6 +453,7 @@ module rce_slot
       pool_head_q <= 7'd0;
       pool_tail_q <= 7'd0;
       pool_free_q <= 8'd128;
+      promised_q <= 9'd0;
       reserved_q <= 4'd0;
       order_head_q <= 3'd0;
       order_reserve_q <= 3'd0;
@@ -460,6 +462,7 @@ module rce_slot
       pool_head_q <= pool_head_q + reserve_beats[6:0];
       pool_tail_q <= pool_tail_q + freed[6:0];
       pool_free_q <= pool_free_q + freed - reserve_beats;
+      promised_q <= promised_q + (order_push ? 9'(bind_read_beats) : 9'd0) - 9'(reserve_beats);
       reserved_q <= reserved_q & ~bind_select;
       if (reserve_take) begin
         reserved_q[reserve_index] <= 1'b1;
@@ -483,7 +486,9 @@ module rce_slot
     end
   end
 
-  assign space = pool_free_q;
+  // free beats less those that bound moves will still reserve, so that binds in consecutive
+  // cycles spread over the slots
+  assign space = (9'(pool_free_q) > promised_q) ? 8'(9'(pool_free_q) - promised_q) : 8'd0;
 
   // a move's write phase follows the older reservations of the slot
   for (genvar x = 0; x < 4; x++) begin : g_order

@@ -89,7 +89,7 @@ Ordering:
 
 * Requests for one page run one at a time, in arrival order. A page is in flight from the dispatch of its request until its completion, and after an OK grow completion until the written acknowledge with that identifier arrives.
 * Requests for different pages may run at once and complete in any order.
-* The compressor writes the grown line's data at its new offset after the OK completion, waits until that write is ordered in memory, and then raises ``req_written_valid`` for one cycle with the identifier. The next request for that page is not dispatched before that. An identifier must not be reused while its move awaits this acknowledge. An acknowledge whose identifier matches no awaiting move is ignored. Up to 8 moves can await an acknowledge; a further grow request waits in the queue while the table is full.
+* The compressor writes the grown line's data at its new offset after the OK completion, waits until that write is ordered in memory, and then raises ``req_written_valid`` for one cycle with the identifier. The next request for that page is not dispatched before that. An identifier must not be reused while its move awaits this acknowledge. An acknowledge whose identifier matches no awaiting move is ignored. Up to 8 moves can await an acknowledge. An OK grow completion takes one of the 8 entries, so while all 8 are taken a grow request waits in the queue and an OK completion of a move already in flight is held back until an acknowledge frees an entry.
 * ``cpl_valid`` is a pulse of one cycle per request, with no backpressure. Every accepted request completes exactly once, unless a core reset intervenes.
 
 Data layout

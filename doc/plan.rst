@@ -30,7 +30,7 @@ A grow request for line L of page p from size ``old`` to ``new`` is carried out 
 9. The hazard entry is released at the vector write's W handshake, or at the completion for a move that ends without a vector write.
 10. Once every B response of the move has arrived the way's busy bit is cleared, the completion is sent and the move context is free. After an OK completion the page waits for the compressor's written acknowledge before its next request is dispatched.
 
-The written acknowledge exists because the request carries no line data. The compressor writes the grown line at its new offset after the completion, and a second move of the same page dispatched before that write would shift the line's old contents over it. The acknowledge table holds 8 pages. An invalidate request follows the same order and clears the page's cached way, so that another agent can rewrite a record and have the next move read it again.
+The written acknowledge exists because the request carries no line data. The compressor writes the grown line at its new offset after the completion, and a second move of the same page dispatched before that write would shift the line's old contents over it. The acknowledge table holds 8 pages. An entry is taken at the OK completion, not at dispatch, so that all 4 x MOVES move contexts can hold grows at once, and an OK completion waits while the table is full. An invalidate request follows the same order and clears the page's cached way, so that another agent can rewrite a record and have the next move read it again.
 
 Units
 -----

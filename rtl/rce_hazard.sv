@@ -24,7 +24,7 @@ module rce_hazard #(
   input  logic [6:0]         win_ovf_lo,
   input  logic [6:0]         win_ovf_hi,
 
-  // vector write's W handshake, and the completion of a move without a vector write
+  // vector write's W handshake, and the end of every move
   input  logic [ENTRIES-1:0] vector_written,
   input  logic [ENTRIES-1:0] ended
 );

@@ -375,15 +375,16 @@ module rce_slot
     assign tagw_way[x] = way_q;
     assign tagw_ovf[x] = ovf_q;
 
-    // the entry of a move without a vector write is dropped in the cycle after its completion
-    // leaves, so that lookups up to the completion's edge are still answered 1
+    // Every move reports its end a cycle after its completion leaves, so that lookups up to the
+    // completion's edge are still answered 1. A move with a vector write has released its entry by
+    // then, and the report lets the release move to the completion without touching the slot.
     logic ended_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         ended_q <= 1'b0;
       end else begin
-        ended_q <= (phase_q == MOVE_COMPLETE) & cpl_grant[x] & ~w_done_q;
+        ended_q <= (phase_q == MOVE_COMPLETE) & cpl_grant[x];
       end
     end
 

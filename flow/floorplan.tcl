@@ -24,27 +24,24 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 
 # outline
 # The die is the bounding box less the north-east notch, and the core is the die inset by the
-# margin on every side, so the notch has the same size in both. Width and height are stepped on
-# the site and row grid until the core reaches the area that the utilization asks for.
+# margin on every side, so the notch has the same size in both.
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
 set margin_dbu [expr {round($core_margin * $dbu)}]
-set width_sites [expr {int(sqrt($core_target / (1.0 - $notch_width_share * $notch_height_share)) / $site_width) - 1}]
-while {1} {
-  incr width_sites
-  set die_width [expr {$width_sites * $site_dbu}]
-  set die_height [expr {round($die_width * $aspect_ratio / $row_dbu) * $row_dbu}]
-  set notch_width [expr {round($notch_width_share * $die_width / $site_dbu) * $site_dbu}]
-  set notch_height [expr {round($notch_height_share * $die_height / $row_dbu) * $row_dbu}]
-  set core_area [expr {(double($die_width - 2 * $margin_dbu) * ($die_height - 2 * $margin_dbu) - double($notch_width) * $notch_height) / ($dbu * $dbu)}]
-  if {$core_area >= $core_target} {
-    break
+set die_width [expr {round($die_width * $dbu)}]
+set die_height [expr {round($die_height * $dbu)}]
+set notch_width [expr {round($notch_width * $dbu)}]
+set notch_height [expr {round($notch_height * $dbu)}]
+foreach {name length step} [list die_width $die_width $site_dbu die_height $die_height $row_dbu \
+    notch_width $notch_width $site_dbu notch_height $notch_height $row_dbu] {
+  if {$length % $step} {
+    error "$name is off the site and row grid"
   }
 }
+set core_area [expr {(double($die_width - 2 * $margin_dbu) * ($die_height - 2 * $margin_dbu) - double($notch_width) * $notch_height) / ($dbu * $dbu)}]
 set corner_x [expr {$die_width - $notch_width}]
 set corner_y [expr {$die_height - $notch_height}]
 
@@ -61,8 +58,8 @@ initialize_floorplan -site $site -die_area $die_polygon -core_area $core_polygon
 set die_area [expr {(double($die_width) * $die_height - double($notch_width) * $notch_height) / ($dbu * $dbu)}]
 puts [format "outline: W %.3f um, H %.3f um, notch %.3f x %.3f um, L area %.1f um2" \
   [microns $die_width] [microns $die_height] [microns $notch_width] [microns $notch_height] $die_area]
-puts [format "core: L area %.1f um2 (target %.1f), cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" \
-  $core_area $core_target $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "core: L area %.1f um2, cells %.1f um2, macros %.1f um2, starting utilization %.2f%% (specified %.1f%%)" \
+  $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $utilization]
 
 # routing tracks: layer, x offset and pitch, y offset and pitch
 foreach {layer x_offset x_pitch y_offset y_pitch} {

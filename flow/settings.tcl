@@ -27,12 +27,18 @@ set macro_masters {fakeram_256x64 fakeram7_256x34 fakeram7_64x256}
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set utilization 46.0
-set utilization_tolerance 0.5
-set aspect_ratio 1.0
+set core_margin 2.16
+
+# The outline was fixed at the first RTL freeze, when 46% starting utilization gave this L. The
+# rebuilt slot is placed in the same outline, so utilization is now measured, not set.
+set die_width 260.442
+set die_height 260.550
+set notch_width 104.166
+set notch_height 117.180
 set notch_width_share 0.40
 set notch_height_share 0.45
-set core_margin 2.16
+set utilization 46.0
+set utilization_tolerance 0.5
 
 # macros
 set macro_counts {fakeram_256x64 8 fakeram7_256x34 2 fakeram7_64x256 8}

@@ -7,11 +7,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 
 
-def check(case):
+def check(case, pending=""):
     folder = CASES / case
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(folder / "placed.def"),
-         "--netlist", str(folder / "netlist.v"), "--settings", str(folder / "settings.tcl")],
+         "--netlist", str(folder / "netlist.v"), "--settings", str(folder / "settings.tcl"), "--pending", str(pending)],
         capture_output=True, text=True, cwd=ROOT, timeout=120)
 
 
@@ -49,3 +49,21 @@ def test_cases_match_their_generator(tmp_path):
     for case in ("floorplan_good", "floorplan_bad"):
         for name in ("placed.def", "netlist.v", "settings.tcl"):
             assert filecmp.cmp(tmp_path / case / name, CASES / case / name, shallow=False), f"{case}/{name}"
+
+
+def test_pending_row_holds_only_its_own_miss(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("starting_utilization   over the specified figure in the fixed outline\n")
+    result = check("floorplan_bad", pending)
+    assert result.returncode == 1, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    assert any(line.startswith("OPEN  utilization") for line in lines)
+    assert any(line.startswith("FAIL  orientation") for line in lines)
+
+
+def test_pending_row_over_a_met_target_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("starting_utilization   over the specified figure in the fixed outline\n")
+    result = check("floorplan_good", pending)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "signoff/pending lists starting_utilization, which is met" in result.stdout

@@ -16,6 +16,10 @@ set vt_flavours {R}
 set macro_masters {fakeram7_256x34}
 set site_width 0.054
 set row_height 0.27
+set die_width 86.4
+set die_height 86.4
+set notch_width 34.56
+set notch_height 38.88
 set utilization 14.0
 set utilization_tolerance 0.5
 set notch_width_share 0.40

@@ -138,6 +138,19 @@ proc report_corner_timing {label} {
   }
 }
 
+# worst hold slack of every endpoint in each scene, in ps, which the hold margins are derived from
+proc report_hold_endpoints {stage} {
+  set report [file join $::results_dir ${stage}_hold_endpoints.rpt]
+  file delete $report
+  foreach scene [sta::scenes] {
+    set handle [open $report a]
+    puts $handle "scene [$scene name]"
+    close $handle
+    report_checks -scenes [$scene name] -path_delay min -format end -group_path_count 1000000 \
+      -endpoint_path_count 1 -digits 3 >> $report
+  }
+}
+
 # the scan enable must reach its flops through a buffer tree, not straight from the port
 proc check_scan_enable {} {
   set net [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]

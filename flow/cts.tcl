@@ -114,5 +114,6 @@ foreach corner $timing_corners {
   report_clock_latency -scenes $corner -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout >> $report
+report_hold_endpoints cts
 
 save_stage cts

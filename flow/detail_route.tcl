@@ -11,6 +11,7 @@ detailed_route -output_drc [file join $results_dir detail_route_drc.rpt]
 repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} -design_args {-case_ports} \
   -route_args [list -output_drc [file join $results_dir detail_route_drc.rpt]]
 report_corner_timing routed
+report_hold_endpoints detail_route
 puts "antenna violations: [check_antennas]"
 
 save_stage detail_route

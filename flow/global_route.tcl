@@ -34,6 +34,7 @@ foreach corner $timing_corners {
   report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout >> $report
+report_hold_endpoints global_route
 
 # the kit has no antenna rules, but the check runs so that a rule added later is seen
 puts "antenna violations: [check_antennas]"

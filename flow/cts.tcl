@@ -73,6 +73,8 @@ foreach clock [all_clocks] {
   }
 }
 
+source [file join [file dirname [info script]] scan_leaves.tcl]
+
 # timing repair against the tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again now,
 # with the shift mode beside the functional one.

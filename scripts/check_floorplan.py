@@ -522,6 +522,14 @@ class Checker:
                 self.pin_nets[(component, pin)] = net
         components = self.design["components"]
         flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+        # spare flops have their scan enable tied low and stay off the chains
+        spares = set()
+        for name in flops:
+            enable = self.net_of(name, "SE")
+            source = self.driver(enable) if enable else None
+            if source and source[0] != "PIN" and components[source[0]]["master"].startswith("TIELO"):
+                spares.add(name)
+        flops -= spares
         others = sorted(name for name, c in components.items()
                         if re.match(r"(DFF|DHL|DLL)", c["master"]) and not c["master"].startswith("DFFASRHQN"))
         chains = int(self.value("scan_chains"))
@@ -596,8 +604,8 @@ class Checker:
             direct = len(self.design["nets"][enable_net]["connections"]) - 1
             if direct > fanout:
                 failures.append("%s drives %d pins unbuffered, more than %d" % (enable, direct, fanout))
-        self.report("scan", failures, "%d chains of %s flops, %d scan flops" % (
-            len(lengths), "/".join(str(n) for n in lengths), len(flops)))
+        self.report("scan", failures, "%d chains of %s flops, %d scan flops, %d spares" % (
+            len(lengths), "/".join(str(n) for n in lengths), len(flops), len(spares)))
 
     def check_layers(self):
         failures = []

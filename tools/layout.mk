@@ -44,6 +44,7 @@ $(eval $(call route_stage,$(LAYOUT_DIR)/11_spares.odb,cts,12))
 $(eval $(call route_stage,$(LAYOUT_DIR)/12_cts.odb,global_route,13))
 $(eval $(call route_stage,$(LAYOUT_DIR)/13_global_route.odb,detail_route,14))
 $(eval $(call route_stage,$(LAYOUT_DIR)/14_detail_route.odb,finish,15))
+$(LAYOUT_DIR)/12_cts.odb: flow/scan_leaves.tcl
 
 $(ROUTED_DEF): $(LAYOUT_DIR)/15_finish.odb
 

@@ -6,7 +6,7 @@ set_thread_count $route_threads
 detailed_route -output_drc [file join $results_dir detail_route_drc.rpt]
 
 # hold on extracted wires
-# Global routes read hold up to 7 ps better than sign-off's extraction at the fast corner, so the
+# Global routes read hold up to 21 ps better than sign-off's extraction at the fast corner, so the
 # ends that extraction puts under the margin are padded and rerouted here.
 repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} -design_args {-case_ports} \
   -route_args [list -output_drc [file join $results_dir detail_route_drc.rpt]]

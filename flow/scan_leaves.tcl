@@ -1,7 +1,6 @@
-# Chains are stitched by location before the tree exists, so neighbouring flops often hang from
-# different leaf buffers, and the skew between those leaves makes most scan links short of hold.
-# Once the tree stands, each clock's chains are stitched again: the flops of one leaf are linked in
-# a row, the leaves are visited along a short path, and the path is cut into the clock's chains.
+# The chains stitched at placement join flops of different leaf buffers, and the skew between
+# leaves puts most such links short of hold. Once the tree stands they are stitched again, so
+# that the flops of one leaf follow each other.
 
 proc scan_pass_through {inst} {
   return [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"}]

@@ -16,7 +16,7 @@ The hold margins were flat (12, 12 and 14 ps). Each of the three repairing stage
 
 The tree stage's figure at FF was 11.67 ps at the 99th percentile and 29.68 ps at worst, and global route's 6.68 and 20.57 ps. The script fails on a missing report, on a line it cannot read, on a missing scene and on a missing sign-off table, for example ``hold margin: FAIL .../cut.rpt:500: cannot read 'u_axi.r_data[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  192.71  206.81'``.
 
-Run 11 is the layout from the synthesized netlist to fill with both changes (commit feeee8c), timed by ``signoff run signoff/rce.toml -D layout=... --only corners,parasitics,slack,clocks,electrical,placement,routing,structure,crossings,equiv``. Every check that ran passed. ``make scan-shift`` passed on its routed netlist and chain list (8 chains, 9,488 flops, 21,840 scan output bits compared), and the floorplan check passed its chain checks after the tree and on the routed DEF. The hold buffers were counted on each routed netlist by ``scripts/hold_buffers.py``, by the pin that each one drives.
+Run 11 is the layout from the synthesized netlist to fill with both changes (commit feeee8c), timed by ``signoff run signoff/rce.toml -D layout=... --only corners,parasitics,slack,clocks,electrical,placement,routing,structure,crossings,equiv -j 4`` in 17 minutes. All ten checks passed, with clock skew 33.0 ps, port skew 16.2 ps and clock-pin slew 40.6 ps at TT. ``make scan-shift`` passed on its routed netlist and chain list (8 chains, 9,488 flops, 21,840 scan output bits compared), and the floorplan check passed its chain checks after the tree and on the routed DEF. The hold buffers were counted on each routed netlist by ``scripts/hold_buffers.py``, by the pin that each one drives.
 
 =================================  ==================  ==================  ==================
 figure                             run 7               chains by leaf      run 11
@@ -34,7 +34,7 @@ added at tree / GR / routed        1,823 / 287 / 343   645 / 40 / 87       678 /
 setup, func, SS / FF               +156.7 / +369.4 ps  +160.1 / +371.9 ps  +165.3 / +371.2 ps
 hold, func, SS / FF                +30.7 / +9.8 ps     +34.0 / +11.3 ps    +27.5 / +5.6 ps
 setup, shift, SS                   +949.4 ps           +957.9 ps           +951.7 ps
-placed cells                       47,880              46,203              46,126
+placed cells (cell area, um2)      47,880 (7,099)      46,203              46,126 (6,999)
 layout time, netlist to fill       3 min 16 s          \-                  3 min 29 s
 =================================  ==================  ==================  ==================
 

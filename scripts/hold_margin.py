@@ -75,7 +75,7 @@ def main():
                         "in the order of the flow")
     parser.add_argument("--signoff", required=True, help="sign-off timing folder, holding MODE/CORNER/sta.tsv")
     parser.add_argument("--main-mode", default="func", help="mode of the scenes named by their corner alone")
-    parser.add_argument("--extra", type=float, default=1.0, help="ps added to the worst difference")
+    parser.add_argument("--extra", type=float, default=1.0, help="ps added to the difference that a margin covers")
     parser.add_argument("--window", type=float, default=50.0,
                         help="ps of router slack within which endpoints count for the margin")
     parser.add_argument("--scenes", default="SS FF shift_SS shift_FF",
@@ -104,7 +104,9 @@ def main():
             last = position == len(stages) - 1
             worst = None
             print(f"stage {name}: router - sign-off hold slack, ps")
-            print(f"  {'scene':9s} {'ends':>6s} {'near':>6s} {'median':>7s} {'p%g' % (100 * args.share):>7s} {'p99.9':>7s} {'max':>7s} {'all':>7s}  worst end")
+            share = "p%g" % (100 * args.share)
+            print(f"  {'scene':9s} {'ends':>6s} {'near':>6s} {'median':>7s} {share:>7s} {'p99.9':>7s} {'max':>7s} "
+                  f"{'all':>7s}  worst end")
             for scene, router in sorted(scenes.items()):
                 mode, corner = scene.split("_", 1) if "_" in scene else (args.main_mode, scene)
                 key = (mode, corner)

@@ -35,6 +35,7 @@ setup, func, SS / FF               +156.7 / +369.4 ps  +160.1 / +371.9 ps  +165.
 hold, func, SS / FF                +30.7 / +9.8 ps     +34.0 / +11.3 ps    +27.5 / +5.6 ps
 setup, shift, SS                   +949.4 ps           +957.9 ps           +951.7 ps
 placed cells (cell area, um2)      47,880 (7,099)      46,203              46,126 (6,999)
+power, workload, TT                105.5 mW            \-                  105.4 mW
 layout time, netlist to fill       3 min 16 s          \-                  3 min 29 s
 =================================  ==================  ==================  ==================
 
@@ -42,4 +43,6 @@ The middle column is the restitched chains with the old margins, timed by ``--on
 
 The margin script run on run 11's own reports and sign-off gives 8 ps again for the routed stage (worst 6.72 ps), 7 ps for global route and 15 ps for the tree. The earlier stages' differences include what the later stages add, so their margins move with the later ones and were not iterated further.
 
-Not run on this layout: the sign-off DRC, LVS, IR drop, power, the bench and the constraint audit, and the reset check. The routing check of the sign-off command passed.
+The power check ran alone afterwards (``--only power``, 5 minutes). The project's clock report passed on the sign-off parasitics, with the registers of ``clk`` within 34.7 ps at SS.
+
+Not run on this layout: the sign-off DRC, LVS, IR drop, the bench, the constraint audit (sdc, constrained, exceptions) and the reset check. The routing check of the sign-off command passed.

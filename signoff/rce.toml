@@ -46,11 +46,6 @@ names = ["axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst",
          "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
 reason = "every burst is INCR of at most 16 beats of 32 bytes, so size, burst type and the high length bits are fixed"
 
-[[allow]]
-what = "unread_input"
-names = ["axi_rlast"]
-reason = "each context counts the beats of its own bursts, so the last-beat flag adds nothing"
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -96,8 +96,8 @@ Cases on the fixed plan
    * - C4
      - With one reading move a slot, MOVES = 2 reaches about 67% of the required throughput.
      - serious
-     - Two contexts a slot run independent moves, and a move's B responses are taken by a tail beside the context's next move. The workload still measures 34.08 GB/s (67%). A move holds its context for HZ_DRAIN, the 64-cycle read latency, 32.7 read beats and 33.3 write beats on average, at least 16 + 64 + 32.7 + 33.3 = 146 cycles, while 95% of the read channel with four moves in flight allows at most 4 x 32.7 / 0.95 = 137 cycles. Measured, a move holds its context for 225 cycles (``make phases-moves2``). With the plan's one reading move a slot, the bound is 2 x 32.7 / (64 + 32.7) = 68%. MOVES = 2 can meet the figure only with more moves in flight than two a slot, and so more hazard entries than 4 x MOVES, which the plan fixes. This stays open.
-     - the project test at MOVES = 2, whose figure is recorded
+     - The first fix, two contexts a slot with a tail taking the B responses, still measured 34.08 GB/s (67%): a move held its context for 225 cycles, and one reading move a slot bounds the read channel at 2 x 32.7 / (64 + 32.7) = 68%. The slot was then rebuilt (findings A1 to A5 below): lookup contexts ahead, four move contexts a slot, one hazard entry a move and a staging pool of 128 beats a slot.
+     - ``make throughput-moves2`` and ``make phases-moves2``
    * - C5
      - A single request channel carrying the written acknowledge deadlocks when the queue is full of requests for pages that wait for it.
      - serious
@@ -108,3 +108,44 @@ Cases on the fixed plan
      - minor
      - A waiting change stops dispatch until the moves in flight complete.
      - ``test=regs``: a register write during traffic
+
+Findings on the rebuilt slot
+----------------------------
+
+The rebuilt slot was reviewed the same way, after the first sign-off had measured 34.08 GB/s at MOVES = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The budget at MOVES = 2 left out the fill and the waits for R and W. With a workload over 512 pages every move misses, and a context living 298 cycles (fill 66, waits for W and R of about 22 and 20) needs 8.5 of 8 contexts, 46.1 GB/s.
+     - serious
+     - Lookup, fill and checks run in lookup contexts ahead of the move contexts, with fill IDs of their own, and a move context is bound at the take of its hazard entry. The workload's page set is stated (40 pages in 40 sets, 14% of requests miss, all in the first round), and the contexts and the pool are sized by the bench at MOVES = 2 and 4.
+     - ``make throughput-moves2`` and ``test=workload`` (``bench_axi_gbps``), with ``make phases-moves2``
+   * - A2
+     - A read error left the extent, the entry and stray R beats behind. At MOVES = 2 a 44-beat read with SLVERR on beat 5 frees neither the 44 beats nor the entry, and beats 6 to 43 on the reused ID land as the next page's data.
+     - serious
+     - On a read error the move context issues no further AR, waits for the last beat of every burst it issued and discards them, and only then frees its extent, its entry and its ID and completes. ``STATUS.IDLE`` counts issued bursts.
+     - ``test=readerror``: SLVERR and DECERR on the first, a middle and the last beat of spans and fills, each followed by a move on the same ID; ``test=pool``: read errors on different beats in every context, then spans that need the whole pool
+   * - A3
+     - The outline was to be fixed after the rebuilt design's sign-off, so sign-off would run on one outline and the freeze fix another.
+     - serious
+     - The outline of the first freeze stays and is locked (``die_area_um2`` at most 67,860). RTL freeze is declared again once the rebuilt RTL passes the bench and its first synthesis, before closure.
+     - ``make check-floorplan`` (fixed outline) and the locked goal in every sign-off run
+   * - A4
+     - Interleaved R bursts of two IDs collide with the write phase's staging reads. Two moves of a slot whose extents start at even beats, with R beats alternating, write macros 0, 0, 1, 1, and the write phase runs at half rate.
+     - minor
+     - Even beats lie in one macro and odd beats in the other, each slot has a two-entry R write queue, and the interface states that the memory side may interleave R beats of different IDs at any beat.
+     - ``test=workload`` with ``+rorder=alternate`` (a bench run of its own), and ``test=random`` with R interleaved at random
+   * - A5
+     - The ID width and the vector write's ID did not follow the contexts. MOVES = 6 needs 24 move IDs on 4 bits, and the vector write named the slot's ID, which no longer exists.
+     - minor
+     - The ID width is the bits of 4 x MOVES + 4 (5 at MOVES = 4), and the vector write uses the move's own ID.
+     - synthesis at MOVES = 2 to 6 (runs); ``test=border``: the vector write's AW after the move's data AWs on the same ID, B reordered across IDs
+

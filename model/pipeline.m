@@ -1,41 +1,86 @@
--- cycle model: three contexts, three pages in one cache set of two ways, one lookup port
+-- cycle model: lookup contexts ahead of one slot's move contexts, three pages in two sets of two ways, one staging pool
 
 const
-  CONTEXTS: 3;
+  LOOKUPS: 2;
+  CONTEXTS: 2;
   PAGES: 3;
+  SETS: 2;
   WAYS: 2;
   QUEUE: 2;
   REQUESTS: 3;
+  POOL: 3;
   HZ_DRAIN: 2;
+  READ_ERRORS: 1;
 
-  -- the lookup compare includes the window taken in its cycle
+  -- the lookup compare includes the entry taken in its cycle
   MERGE_TAKE: true;
   -- a busy clear at completion waits for the set lock like a lookup
   CLEAR_TAKES_LOCK: true;
+  -- false: the entry is released at the vector write's W handshake (frozen design)
+  RELEASE_AT_B: false;
+  -- a read error ends a move or fill only after the last beat of every burst it issued
+  WAIT_RLAST: true;
+  -- a move that ends without writes frees its extent only once every older extent is free
+  FREE_AT_TAIL: true;
 
 type
+  Lookup: 0..LOOKUPS-1;
+  LookupOption: 0..LOOKUPS;
   Context: 0..CONTEXTS-1;
   ContextOption: 0..CONTEXTS;
   Page: scalarset(PAGES);
+  CacheSet: scalarset(SETS);
   Way: 0..WAYS-1;
   Slot: 0..QUEUE-1;
+  Request: 0..REQUESTS-1;
+  Beat: 0..POOL-1;
+  BeatCount: 0..POOL;
+  Rank: 0..CONTEXTS-1;
+  Burst: 0..2;
 
-  State: enum { Idle, WaitLookup, TagRead, Compare, Fill, Offsets, TakeReady, Drain, Moving,
-                VectorWrite, WaitB, ClearBusy, BusyWait };
+  -- span read of a move: no beats, one beat, two beats in one burst, two beats in two bursts (across H)
+  Shape: enum { Empty, One, TwoInOne, TwoInTwo };
+
+  -- R channel source at an edge: the fill IDs, then the move IDs, then none
+  Source: 0..LOOKUPS + CONTEXTS;
+
+  LookupState: enum { Vacant, WaitLookup, TagRead, Compare, Fill, Checks, Offsets, Ready, BusyWait, Reject };
+  MoveState: enum { Idle, Drain, Reading, WriteWait, Writing, VectorWrite, WaitB, ErrorWait, ClearBusy };
   Decision: enum { Hit, Miss, BothBusy };
 
-  ContextEntry: record
-    state: State;
+  LookupEntry: record
+    state: LookupState;
     page: Page;
+    request: Request;
     decision: Decision;
     way: Way;
-    window: boolean;
+    beats: Burst;
+    failed: boolean;
+    verdict: boolean;
+  end;
+
+  MoveEntry: record
+    state: MoveState;
+    page: Page;
+    request: Request;
+    way: Way;
+    entry: boolean;
     count: 0..HZ_DRAIN;
+    shape: Shape;
+    reserved: boolean;
+    base: Beat;
+    rank: Rank;
+    bursts: Burst;
+    lasts: Burst;
+    beats: Burst;
+    failed: boolean;
+    written: Burst;
   end;
 
   QueueEntry: record
     valid: boolean;
     page: Page;
+    request: Request;
   end;
 
   TagEntry: record
@@ -44,31 +89,113 @@ type
     busy: boolean;
   end;
 
+  -- beats and bursts that the memory still owes on one ID, and the request that issued them
+  Due: record
+    beats: Burst;
+    bursts: Burst;
+    owner: Request;
+  end;
+
 var
-  contexts: array [Context] of ContextEntry;
-  tags: array [Way] of TagEntry;
-  replace: Way;
-  lock: ContextOption;
+  lookups: array [Lookup] of LookupEntry;
+  moves: array [Context] of MoveEntry;
+  set_of: array [Page] of CacheSet;
+  tags: array [CacheSet] of array [Way] of TagEntry;
+  replace: array [CacheSet] of Way;
+  lock: array [CacheSet] of LookupOption;
   queue: array [Slot] of QueueEntry;
   sent: 0..REQUESTS;
   lookup_valid: boolean;
   lookup_page: Page;
   pass_age: array [Page] of 0..HZ_DRAIN + 1;
 
--- functions
+  head: Beat;
+  free: BeatCount;
+  owner: array [Beat] of ContextOption;
 
-function holds_way(s: State): boolean;
+  fill_due: array [Lookup] of Due;
+  move_due: array [Context] of Due;
+  errors_left: 0..READ_ERRORS;
+
+  page_of: array [Request] of Page;
+  done: array [Request] of boolean;
+
+-- shapes
+
+function span(s: Shape): Burst;
 begin
-  return s = Fill | s = Offsets | s = TakeReady | s = Drain | s = Moving
-       | s = VectorWrite | s = WaitB | s = ClearBusy;
+  switch s
+  case Empty: return 0;
+  case One: return 1;
+  else return 2;
+  endswitch;
 end;
 
-function page_in_flight(p: Page): boolean;
+function burst_count(s: Shape): Burst;
 begin
-  for c: Context do
-    if contexts[c].state != Idle & contexts[c].page = p then return true; endif;
+  switch s
+  case Empty: return 0;
+  case TwoInTwo: return 2;
+  else return 1;
+  endswitch;
+end;
+
+function burst_length(s: Shape): Burst;
+begin
+  if s = TwoInOne then return 2; endif;
+  return 1;
+end;
+
+-- pool
+
+function tail(): Beat;
+begin
+  return (head + free) % POOL;
+end;
+
+function live(m: MoveEntry; b: Beat): boolean;
+begin
+  if !m.reserved then return false; endif;
+  for i: Burst do
+    if i >= m.written & i < span(m.shape) & (m.base + i) % POOL = b then return true; endif;
   endfor;
   return false;
+end;
+
+function older_all_writing(c: Context): boolean;
+begin
+  for o: Context do
+    if o != c & moves[o].reserved & moves[o].rank < moves[c].rank & moves[o].state != Writing then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+procedure retire_extent(c: Context);
+begin
+  for o: Context do
+    if o != c & moves[o].reserved & moves[o].rank > moves[c].rank then
+      moves[o].rank := moves[o].rank - 1;
+    endif;
+  endfor;
+  moves[c].reserved := false;
+  undefine moves[c].base;
+  undefine moves[c].rank;
+  undefine moves[c].written;
+end;
+
+procedure free_beat(c: Context; b: Beat);
+begin
+  if owner[b] != c then error "a beat is freed twice or by a move that does not own it"; endif;
+  owner[b] := CONTEXTS;
+end;
+
+-- ownership
+
+function holds_way(s: LookupState): boolean;
+begin
+  return s = Fill | s = Checks | s = Offsets | s = Ready | s = Reject;
 end;
 
 function drained(): boolean;
@@ -77,80 +204,209 @@ begin
   for s: Slot do
     if queue[s].valid then return false; endif;
   endfor;
+  for l: Lookup do
+    if lookups[l].state != Vacant then return false; endif;
+  endfor;
   for c: Context do
-    if contexts[c].state != Idle then return false; endif;
+    if moves[c].state != Idle then return false; endif;
   endfor;
   return true;
 end;
 
-procedure go_idle(c: Context);
+-- arbitration, shared by the edge and its guard
+
+function taker(): LookupOption;
 begin
-  undefine contexts[c];
-  contexts[c].state := Idle;
-  contexts[c].window := false;
+  for l: Lookup do
+    if lookups[l].state = Ready then return l; endif;
+  endfor;
+  return LOOKUPS;
 end;
 
-startstate
+function idle_context(): ContextOption;
 begin
-  for c: Context do go_idle(c); endfor;
-  for w: Way do
-    tags[w].valid := false;
-    tags[w].busy := false;
-    undefine tags[w].tag;
+  for c: Context do
+    if moves[c].state = Idle then return c; endif;
   endfor;
-  replace := 0;
-  lock := CONTEXTS;
+  return CONTEXTS;
+end;
+
+-- every choice made between edges has been made
+function settled(): boolean;
+begin
+  for l: Lookup do
+    if lookups[l].state = Checks & isundefined(lookups[l].verdict) then return false; endif;
+  endfor;
+  for c: Context do
+    if moves[c].state = Drain & isundefined(moves[c].shape) then return false; endif;
+  endfor;
+  return true;
+end;
+
+-- a lookup can matter only shortly before a take and until the first span AR
+function watched(p: Page): boolean;
+begin
+  for l: Lookup do
+    if (lookups[l].state = Offsets | lookups[l].state = Ready) & lookups[l].page = p then return true; endif;
+  endfor;
+  for c: Context do
+    if moves[c].state = Drain & moves[c].page = p then return true; endif;
+  endfor;
+  return false;
+end;
+
+function source_due(s: Source): boolean;
+begin
+  if s < LOOKUPS then return fill_due[s].beats > 0; endif;
+  if s < LOOKUPS + CONTEXTS then return move_due[s - LOOKUPS].beats > 0; endif;
+  return true;
+end;
+
+procedure complete(r: Request; p: Page);
+begin
+  for o: Request do
+    if o < r & page_of[o] = p & !done[o] then
+      error "a request completes ahead of an older request of its page";
+    endif;
+  endfor;
+  done[r] := true;
+end;
+
+procedure vacate(l: Lookup);
+begin
+  undefine lookups[l];
+  lookups[l].state := Vacant;
+end;
+
+procedure go_idle(c: Context);
+begin
+  undefine moves[c];
+  moves[c].state := Idle;
+  moves[c].entry := false;
+  moves[c].reserved := false;
+end;
+
+ruleset first: Page; second: Page; third: Page; first_set: CacheSet; other_set: CacheSet do
+startstate
+var k: 0..PAGES;
+begin
+  page_of[0] := first;
+  page_of[1] := second;
+  page_of[2] := third;
+  k := 0;
+  for p: Page do
+    if k = 0 then set_of[p] := first_set; else set_of[p] := other_set; endif;
+    k := k + 1;
+  endfor;
+  for l: Lookup do
+    vacate(l);
+    fill_due[l].beats := 0;
+    fill_due[l].bursts := 0;
+    undefine fill_due[l].owner;
+  endfor;
+  for c: Context do
+    go_idle(c);
+    move_due[c].beats := 0;
+    move_due[c].bursts := 0;
+    undefine move_due[c].owner;
+  endfor;
+  for x: CacheSet do
+    for w: Way do
+      tags[x][w].valid := false;
+      tags[x][w].busy := false;
+      undefine tags[x][w].tag;
+    endfor;
+    replace[x] := 0;
+    lock[x] := LOOKUPS;
+  endfor;
   for s: Slot do
     queue[s].valid := false;
     undefine queue[s].page;
+    undefine queue[s].request;
   endfor;
   sent := 0;
   lookup_valid := false;
   undefine lookup_page;
   for p: Page do pass_age[p] := HZ_DRAIN + 1; endfor;
+  head := 0;
+  free := POOL;
+  for b: Beat do owner[b] := CONTEXTS; endfor;
+  errors_left := READ_ERRORS;
+  for r: Request do done[r] := false; endfor;
 end;
+endruleset;
+
+-- choices made between edges: a request's check and a move's span
+
+ruleset l: Lookup; pass: boolean do
+  rule "request checked"
+    lookups[l].state = Checks & isundefined(lookups[l].verdict)
+  ==>
+  begin
+    lookups[l].verdict := pass;
+  end;
+endruleset;
+
+ruleset c: Context; shape: Shape do
+  rule "span known"
+    moves[c].state = Drain & isundefined(moves[c].shape)
+  ==>
+  begin
+    moves[c].shape := shape;
+  end;
+endruleset;
 
 -- one rising edge; the parameters are the inputs and the memory's responses at this edge
 
-ruleset offered: boolean; request: Page; asked: boolean; lookup: Page;
-        fill: ContextOption; moved: ContextOption; response: ContextOption do
+ruleset offered: boolean; asked: boolean; lookup: Page;
+        beat: Source; bad: boolean; response: ContextOption do
   rule "edge"
-    (!offered | sent < REQUESTS)
-    & (offered | request = lookup) & (asked | lookup = request)
-    & (fill = CONTEXTS | contexts[fill].state = Fill)
-    & (moved = CONTEXTS | contexts[moved].state = Moving)
-    & (response = CONTEXTS | contexts[response].state = WaitB)
+    settled()
+    & (!offered | sent < REQUESTS)
+    & (asked | lookup = page_of[0]) & (!asked | watched(lookup))
+    & source_due(beat)
+    & (!bad | (beat != LOOKUPS + CONTEXTS & errors_left > 0))
+    & (response = CONTEXTS | moves[response].state = WaitB)
   ==>
-  var before: array [Context] of ContextEntry;
-  var tags_before: array [Way] of TagEntry;
-  var lock_before: ContextOption;
+  var lookups_before: array [Lookup] of LookupEntry;
+  var before: array [Context] of MoveEntry;
+  var tags_before: array [CacheSet] of array [Way] of TagEntry;
+  var lock_before: array [CacheSet] of LookupOption;
+  var woken: array [CacheSet] of boolean;
+  var x: CacheSet;
   var queue_before: array [Slot] of QueueEntry;
-  var take: ContextOption;
-  var drop: ContextOption;
-  var clearing: ContextOption;
-  var start: ContextOption;
+  var tail_before: Beat;
+  var take: LookupOption;
+  var bound: ContextOption;
+  var lookup_clear: LookupOption;
+  var move_clear: ContextOption;
+  var start: LookupOption;
+  var vector_writer: ContextOption;
+  var data_writer: ContextOption;
+  var reserver: ContextOption;
   var dispatch: 0..QUEUE;
-  var free: ContextOption;
+  var vacant: LookupOption;
+  var ar_busy: boolean;
   var blocked: boolean;
   var tag_write: boolean;
-  var woken: boolean;
   var hit: boolean;
+  var last: boolean;
   var w: Way;
+  var b: Beat;
   var n: 0..QUEUE;
   var appended: boolean;
   begin
-    before := contexts;
+    lookups_before := lookups;
+    before := moves;
     tags_before := tags;
     lock_before := lock;
     queue_before := queue;
+    tail_before := tail();
 
-    -- window take and drop, one each a cycle
-    take := CONTEXTS;
-    drop := CONTEXTS;
-    for c: Context do
-      if take = CONTEXTS & before[c].state = TakeReady then take := c; endif;
-      if drop = CONTEXTS & before[c].state = VectorWrite then drop := c; endif;
-    endfor;
+    -- entry take: the oldest ready lookup context binds the lowest idle move context
+    take := taker();
+    bound := idle_context();
+    if bound = CONTEXTS then take := LOOKUPS; endif;
 
     -- lookup answer for the lookup registered at the previous edge
     for p: Page do
@@ -159,15 +415,15 @@ ruleset offered: boolean; request: Page; asked: boolean; lookup: Page;
     if lookup_valid then
       blocked := false;
       for c: Context do
-        if before[c].window & before[c].page = lookup_page then blocked := true; endif;
+        if before[c].entry & before[c].page = lookup_page then blocked := true; endif;
       endfor;
-      if MERGE_TAKE & take != CONTEXTS then
-        if before[take].page = lookup_page then blocked := true; endif;
+      if MERGE_TAKE & take != LOOKUPS then
+        if lookups_before[take].page = lookup_page then blocked := true; endif;
       endif;
       if !blocked then
-        if take != CONTEXTS then
-          if before[take].page = lookup_page then
-            error "lookup passes in the cycle its window is taken";
+        if take != LOOKUPS then
+          if lookups_before[take].page = lookup_page then
+            error "a lookup passes in the cycle its page's entry is taken";
           endif;
         endif;
         pass_age[lookup_page] := 1;
@@ -181,157 +437,370 @@ ruleset offered: boolean; request: Page; asked: boolean; lookup: Page;
       undefine lookup_page;
     endif;
 
-    -- busy clear at completion
-    clearing := CONTEXTS;
-    for c: Context do
-      if clearing = CONTEXTS & before[c].state = ClearBusy
-         & (!CLEAR_TAKES_LOCK | lock_before = CONTEXTS) then
-        clearing := c;
+    -- busy clears: one a cycle, failed checks ahead of completions
+    lookup_clear := LOOKUPS;
+    move_clear := CONTEXTS;
+    for l: Lookup do
+      if lookup_clear = LOOKUPS & lookups_before[l].state = Reject
+         & (!CLEAR_TAKES_LOCK | lock_before[set_of[lookups_before[l].page]] = LOOKUPS) then
+        lookup_clear := l;
       endif;
     endfor;
-
-    tag_write := clearing != CONTEXTS;
-    for c: Context do
-      if before[c].state = Compare & before[c].decision != BothBusy then tag_write := true; endif;
-      if before[c].state = Fill & fill = c then tag_write := true; endif;
-    endfor;
-
-    -- lookup start: set free and the tag port not written this edge
-    start := CONTEXTS;
-    if lock_before = CONTEXTS & !tag_write then
+    if lookup_clear = LOOKUPS then
       for c: Context do
-        if start = CONTEXTS & before[c].state = WaitLookup then start := c; endif;
+        if move_clear = CONTEXTS & before[c].state = ClearBusy
+           & (!CLEAR_TAKES_LOCK | lock_before[set_of[before[c].page]] = LOOKUPS) then
+          move_clear := c;
+        endif;
       endfor;
     endif;
 
-    -- context sequencing
-    woken := clearing != CONTEXTS;
-    for c: Context do
-      switch before[c].state
+    -- a fill ends at its last beat, or at a failing beat without the RLAST wait
+    for y: CacheSet do woken[y] := false; endfor;
+    if lookup_clear != LOOKUPS then woken[set_of[lookups_before[lookup_clear].page]] := true; endif;
+    if move_clear != CONTEXTS then woken[set_of[before[move_clear].page]] := true; endif;
+    tag_write := lookup_clear != LOOKUPS | move_clear != CONTEXTS;
+    for l: Lookup do
+      if lookups_before[l].state = Compare & lookups_before[l].decision != BothBusy then tag_write := true; endif;
+      if lookups_before[l].state = Fill & beat = l then
+        if fill_due[l].beats <= fill_due[l].bursts | (!WAIT_RLAST & (bad | lookups_before[l].failed)) then
+          tag_write := true;
+          if bad | lookups_before[l].failed then woken[set_of[lookups_before[l].page]] := true; endif;
+        endif;
+      endif;
+    endfor;
+
+    -- lookup start: its set free and the tag port not written this edge
+    start := LOOKUPS;
+    if !tag_write then
+      for l: Lookup do
+        if start = LOOKUPS & lookups_before[l].state = WaitLookup
+           & lock_before[set_of[lookups_before[l].page]] = LOOKUPS then
+          start := l;
+        endif;
+      endfor;
+    endif;
+
+    -- AR channel: a fill AR goes ahead of span ARs
+    ar_busy := false;
+
+    -- lookup contexts
+    for l: Lookup do
+      switch lookups_before[l].state
       case WaitLookup:
-        if start = c then
+        if start = l then
+          x := set_of[lookups_before[l].page];
           hit := false;
           for v: Way do
-            if tags_before[v].valid & tags_before[v].tag = before[c].page then
+            if tags_before[x][v].valid & tags_before[x][v].tag = lookups_before[l].page then
               hit := true;
-              contexts[c].way := v;
+              lookups[l].way := v;
             endif;
           endfor;
           if hit then
-            contexts[c].decision := Hit;
-          elsif !tags_before[replace].busy then
-            contexts[c].decision := Miss;
-            contexts[c].way := replace;
-          elsif !tags_before[1 - replace].busy then
-            contexts[c].decision := Miss;
-            contexts[c].way := 1 - replace;
+            lookups[l].decision := Hit;
+          elsif !tags_before[x][replace[x]].busy then
+            lookups[l].decision := Miss;
+            lookups[l].way := replace[x];
+          elsif !tags_before[x][1 - replace[x]].busy then
+            lookups[l].decision := Miss;
+            lookups[l].way := 1 - replace[x];
           else
-            contexts[c].decision := BothBusy;
+            lookups[l].decision := BothBusy;
           endif;
-          contexts[c].state := TagRead;
-          lock := c;
+          lookups[l].state := TagRead;
+          lock[x] := l;
         endif;
 
       case TagRead:
-        contexts[c].state := Compare;
+        lookups[l].state := Compare;
 
       case Compare:
-        switch before[c].decision
+        x := set_of[lookups_before[l].page];
+        switch lookups_before[l].decision
         case Hit:
-          w := before[c].way;
-          if tags_before[w].busy then error "a hit takes a way that another move holds"; endif;
-          tags[w].busy := true;
-          replace := 1 - w;
-          lock := CONTEXTS;
-          contexts[c].state := Offsets;
+          w := lookups_before[l].way;
+          if tags_before[x][w].busy then error "a hit takes a way that another move holds"; endif;
+          tags[x][w].busy := true;
+          replace[x] := 1 - w;
+          lock[x] := LOOKUPS;
+          undefine lookups[l].decision;
+          lookups[l].state := Checks;
         case Miss:
-          w := before[c].way;
-          if tags_before[w].busy then error "a miss fills a way that another move holds"; endif;
-          tags[w].valid := false;
-          tags[w].tag := before[c].page;
-          tags[w].busy := true;
-          replace := 1 - w;
-          contexts[c].state := Fill;
+          w := lookups_before[l].way;
+          if tags_before[x][w].busy then error "a miss fills a way that another move holds"; endif;
+          tags[x][w].valid := false;
+          tags[x][w].tag := lookups_before[l].page;
+          tags[x][w].busy := true;
+          replace[x] := 1 - w;
+          if fill_due[l].beats != 0 then error "a fill AR on an ID with beats still due"; endif;
+          fill_due[l].beats := 2;
+          fill_due[l].bursts := 1;
+          fill_due[l].owner := lookups_before[l].request;
+          ar_busy := true;
+          undefine lookups[l].decision;
+          lookups[l].beats := 0;
+          lookups[l].failed := false;
+          lookups[l].state := Fill;
         case BothBusy:
-          lock := CONTEXTS;
-          undefine contexts[c].way;
-          undefine contexts[c].decision;
-          contexts[c].state := BusyWait;
+          lock[x] := LOOKUPS;
+          undefine lookups[l].way;
+          undefine lookups[l].decision;
+          lookups[l].state := BusyWait;
         endswitch;
 
       case Fill:
-        if fill = c then
-          tags[before[c].way].valid := true;
-          lock := CONTEXTS;
-          contexts[c].state := Offsets;
+        if beat = l then
+          if fill_due[l].owner != lookups_before[l].request then
+            error "an R beat is taken by a fill that did not issue it";
+          endif;
+          last := fill_due[l].beats <= fill_due[l].bursts;
+          fill_due[l].beats := fill_due[l].beats - 1;
+          if last then fill_due[l].bursts := fill_due[l].bursts - 1; endif;
+          if fill_due[l].beats = 0 then undefine fill_due[l].owner; endif;
+          if bad then errors_left := errors_left - 1; endif;
+          lookups[l].beats := lookups_before[l].beats + 1;
+          lookups[l].failed := lookups_before[l].failed | bad;
+          if last | (!WAIT_RLAST & lookups[l].failed) then
+            w := lookups_before[l].way;
+            x := set_of[lookups_before[l].page];
+            lock[x] := LOOKUPS;
+            if lookups[l].failed then
+              tags[x][w].busy := false;
+              complete(lookups_before[l].request, lookups_before[l].page);
+              vacate(l);
+            else
+              tags[x][w].valid := true;
+              undefine lookups[l].beats;
+              undefine lookups[l].failed;
+              lookups[l].state := Checks;
+            endif;
+          endif;
         endif;
+
+      case Checks:
+        if lookups_before[l].verdict then
+          lookups[l].state := Offsets;
+        else
+          lookups[l].state := Reject;
+        endif;
+        undefine lookups[l].verdict;
 
       case Offsets:
-        contexts[c].state := TakeReady;
+        lookups[l].state := Ready;
 
-      case TakeReady:
-        if take = c then
-          contexts[c].window := true;
-          contexts[c].count := 1;
-          contexts[c].state := Drain;
+      case Ready:
+        if take = l then
+          vacate(l);
         endif;
 
-      case Drain:
-        if before[c].count = HZ_DRAIN then
-          if pass_age[before[c].page] <= HZ_DRAIN then
-            error "first span AR within HZ_DRAIN of a lookup that passed";
-          endif;
-          undefine contexts[c].count;
-          contexts[c].state := Moving;
-        else
-          contexts[c].count := before[c].count + 1;
-        endif;
-
-      case Moving:
-        if moved = c then contexts[c].state := VectorWrite; endif;
-
-      case VectorWrite:
-        if drop = c then
-          contexts[c].window := false;
-          contexts[c].state := WaitB;
-        endif;
-
-      case WaitB:
-        if response = c then contexts[c].state := ClearBusy; endif;
-
-      case ClearBusy:
-        if clearing = c then
-          tags[before[c].way].busy := false;
-          go_idle(c);
+      case Reject:
+        if lookup_clear = l then
+          tags[set_of[lookups_before[l].page]][lookups_before[l].way].busy := false;
+          complete(lookups_before[l].request, lookups_before[l].page);
+          vacate(l);
         endif;
 
       case BusyWait:
-        if woken then
-          contexts[c].state := WaitLookup;
+        if woken[set_of[lookups_before[l].page]] then
+          lookups[l].state := WaitLookup;
         endif;
 
       else
       endswitch;
     endfor;
 
+    if beat < LOOKUPS then
+      if lookups_before[beat].state != Fill then error "an R beat arrives for no waiting fill"; endif;
+    elsif beat < LOOKUPS + CONTEXTS then
+      if before[beat - LOOKUPS].state != Reading then error "an R beat arrives for no reading move"; endif;
+    endif;
+
+    -- the W channel: a vector write ahead of span data, span data from the oldest extent
+    vector_writer := CONTEXTS;
+    data_writer := CONTEXTS;
+    for c: Context do
+      if vector_writer = CONTEXTS & before[c].state = VectorWrite then vector_writer := c; endif;
+    endfor;
+    if vector_writer = CONTEXTS then
+      for c: Context do
+        if before[c].state = Writing & before[c].rank = 0 then data_writer := c; endif;
+      endfor;
+    endif;
+
+    -- one reservation a cycle, in context order
+    reserver := CONTEXTS;
+    for c: Context do
+      if reserver = CONTEXTS & before[c].state = Drain & !before[c].reserved
+         & before[c].shape != Empty & span(before[c].shape) <= free then
+        reserver := c;
+      endif;
+    endfor;
+
+    -- move contexts
+    for c: Context do
+      switch before[c].state
+      case Drain:
+        if reserver = c then
+          for i: Burst do
+            if i < span(before[c].shape) then
+              b := (head + i) % POOL;
+              if owner[b] != CONTEXTS then error "a reservation overlaps beats not yet read out"; endif;
+              owner[b] := c;
+            endif;
+          endfor;
+          moves[c].base := head;
+          moves[c].rank := 0;
+          for o: Context do
+            if o != c & moves[o].reserved then moves[c].rank := moves[c].rank + 1; endif;
+          endfor;
+          moves[c].reserved := true;
+          moves[c].written := 0;
+          head := (head + span(before[c].shape)) % POOL;
+          free := free - span(before[c].shape);
+        endif;
+        if before[c].count < HZ_DRAIN then
+          moves[c].count := before[c].count + 1;
+        elsif before[c].shape = Empty then
+          undefine moves[c].count;
+          moves[c].state := VectorWrite;
+        elsif before[c].reserved & !ar_busy then
+          if pass_age[before[c].page] <= HZ_DRAIN then
+            error "first span AR within HZ_DRAIN of a lookup that passed";
+          endif;
+          if move_due[c].beats != 0 then error "a span AR on an ID with beats still due"; endif;
+          move_due[c].beats := burst_length(before[c].shape);
+          move_due[c].bursts := 1;
+          move_due[c].owner := before[c].request;
+          ar_busy := true;
+          undefine moves[c].count;
+          moves[c].bursts := 1;
+          moves[c].lasts := 0;
+          moves[c].beats := 0;
+          moves[c].failed := false;
+          moves[c].state := Reading;
+        endif;
+
+      case Reading:
+        if beat = LOOKUPS + c then
+          if move_due[c].owner != before[c].request then
+            error "an R beat is taken by a move that did not issue it";
+          endif;
+          last := move_due[c].beats <= move_due[c].bursts;
+          move_due[c].beats := move_due[c].beats - 1;
+          if last then move_due[c].bursts := move_due[c].bursts - 1; endif;
+          if move_due[c].beats = 0 then undefine move_due[c].owner; endif;
+          if owner[(before[c].base + before[c].beats) % POOL] != c then
+            error "an R beat is written outside its move's extent";
+          endif;
+          if bad then errors_left := errors_left - 1; endif;
+          moves[c].beats := before[c].beats + 1;
+          if last then moves[c].lasts := before[c].lasts + 1; endif;
+          moves[c].failed := before[c].failed | bad;
+        endif;
+        if before[c].bursts < burst_count(before[c].shape) & !ar_busy then
+          move_due[c].beats := move_due[c].beats + burst_length(before[c].shape);
+          move_due[c].bursts := move_due[c].bursts + 1;
+          move_due[c].owner := before[c].request;
+          ar_busy := true;
+          moves[c].bursts := before[c].bursts + 1;
+        endif;
+        if moves[c].failed then
+          if !WAIT_RLAST | moves[c].lasts = moves[c].bursts then
+            undefine moves[c].bursts;
+            undefine moves[c].lasts;
+            undefine moves[c].beats;
+            moves[c].state := ErrorWait;
+          endif;
+        elsif moves[c].beats = span(before[c].shape) then
+          undefine moves[c].bursts;
+          undefine moves[c].lasts;
+          undefine moves[c].beats;
+          moves[c].state := WriteWait;
+        endif;
+
+      case WriteWait:
+        if older_all_writing(c) then
+          moves[c].state := Writing;
+        endif;
+
+      case Writing:
+        if data_writer = c then
+          if before[c].rank != 0 then error "a staging read out of reservation order"; endif;
+          free_beat(c, (before[c].base + before[c].written) % POOL);
+          free := free + 1;
+          moves[c].written := before[c].written + 1;
+          if moves[c].written = span(before[c].shape) then
+            retire_extent(c);
+            moves[c].state := VectorWrite;
+          endif;
+        endif;
+
+      case VectorWrite:
+        if vector_writer = c then
+          if !RELEASE_AT_B then moves[c].entry := false; endif;
+          moves[c].state := WaitB;
+        endif;
+
+      case WaitB:
+        if response = c then
+          moves[c].entry := false;
+          moves[c].state := ClearBusy;
+        endif;
+
+      case ErrorWait:
+        if !FREE_AT_TAIL | before[c].base = tail_before then
+          for i: Burst do
+            if i < span(before[c].shape) then free_beat(c, (before[c].base + i) % POOL); endif;
+          endfor;
+          free := free + span(before[c].shape);
+          retire_extent(c);
+          moves[c].state := ClearBusy;
+        endif;
+
+      case ClearBusy:
+        if move_clear = c then
+          tags[set_of[before[c].page]][before[c].way].busy := false;
+          complete(before[c].request, before[c].page);
+          go_idle(c);
+        endif;
+
+      else
+      endswitch;
+    endfor;
+
+    -- bind the taking lookup context to its move context
+    if take != LOOKUPS then
+      moves[bound].state := Drain;
+      moves[bound].page := lookups_before[take].page;
+      moves[bound].request := lookups_before[take].request;
+      moves[bound].way := lookups_before[take].way;
+      moves[bound].entry := true;
+      moves[bound].count := 1;
+      undefine moves[bound].shape;
+      moves[bound].reserved := false;
+      moves[bound].failed := false;
+    endif;
+
     -- intake: the oldest request whose page is not in flight and has no older request
     dispatch := QUEUE;
     for s: Slot do
       if dispatch = QUEUE & queue_before[s].valid then
-        if !page_in_flight(queue_before[s].page)
+        if !(exists l: Lookup do lookups_before[l].state != Vacant & lookups_before[l].page = queue_before[s].page endexists)
+           & !(exists c: Context do before[c].state != Idle & before[c].page = queue_before[s].page endexists)
            & !(exists t: Slot do t < s & queue_before[t].valid & queue_before[t].page = queue_before[s].page endexists) then
           dispatch := s;
         endif;
       endif;
     endfor;
-    free := CONTEXTS;
-    for c: Context do
-      if free = CONTEXTS & before[c].state = Idle then free := c; endif;
+    vacant := LOOKUPS;
+    for l: Lookup do
+      if vacant = LOOKUPS & lookups_before[l].state = Vacant then vacant := l; endif;
     endfor;
-    if dispatch != QUEUE & free != CONTEXTS then
-      contexts[free].state := WaitLookup;
-      contexts[free].page := queue_before[dispatch].page;
-      contexts[free].window := false;
+    if dispatch != QUEUE & vacant != LOOKUPS then
+      lookups[vacant].state := WaitLookup;
+      lookups[vacant].page := queue_before[dispatch].page;
+      lookups[vacant].request := queue_before[dispatch].request;
       for s: Slot do
         if s >= dispatch then
           if s < QUEUE - 1 then
@@ -339,6 +808,7 @@ ruleset offered: boolean; request: Page; asked: boolean; lookup: Page;
           else
             queue[s].valid := false;
             undefine queue[s].page;
+            undefine queue[s].request;
           endif;
         endif;
       endfor;
@@ -349,12 +819,13 @@ ruleset offered: boolean; request: Page; asked: boolean; lookup: Page;
     for s: Slot do
       if queue_before[s].valid then n := n + 1; endif;
     endfor;
-    if offered & sent < REQUESTS & n < QUEUE then
+    if offered & n < QUEUE then
       appended := false;
       for s: Slot do
         if !appended & !queue[s].valid then
           queue[s].valid := true;
-          queue[s].page := request;
+          queue[s].page := page_of[sent];
+          queue[s].request := sent;
           appended := true;
         endif;
       endfor;
@@ -366,32 +837,68 @@ endruleset;
 -- ownership
 
 invariant "a page is never in two contexts"
-  forall c1: Context do forall c2: Context do
-    c1 = c2 | contexts[c1].state = Idle | contexts[c2].state = Idle | contexts[c1].page != contexts[c2].page
+  forall l1: Lookup do forall l2: Lookup do
+    l1 = l2 | lookups[l1].state = Vacant | lookups[l2].state = Vacant | lookups[l1].page != lookups[l2].page
+  endforall endforall
+  & forall c1: Context do forall c2: Context do
+    c1 = c2 | moves[c1].state = Idle | moves[c2].state = Idle | moves[c1].page != moves[c2].page
+  endforall endforall
+  & forall l: Lookup do forall c: Context do
+    lookups[l].state = Vacant | moves[c].state = Idle | lookups[l].page != moves[c].page
   endforall endforall;
 
 invariant "two moves never hold one way"
-  forall c1: Context do forall c2: Context do
-    c1 = c2 | !holds_way(contexts[c1].state) | !holds_way(contexts[c2].state)
-    | contexts[c1].way != contexts[c2].way
+  forall l1: Lookup do forall l2: Lookup do
+    l1 = l2 | !holds_way(lookups[l1].state) | !holds_way(lookups[l2].state)
+    | set_of[lookups[l1].page] != set_of[lookups[l2].page] | lookups[l1].way != lookups[l2].way
+  endforall endforall
+  & forall c1: Context do forall c2: Context do
+    c1 = c2 | moves[c1].state = Idle | moves[c2].state = Idle
+    | set_of[moves[c1].page] != set_of[moves[c2].page] | moves[c1].way != moves[c2].way
+  endforall endforall
+  & forall l: Lookup do forall c: Context do
+    !holds_way(lookups[l].state) | moves[c].state = Idle
+    | set_of[lookups[l].page] != set_of[moves[c].page] | lookups[l].way != moves[c].way
   endforall endforall;
 
 invariant "a held way is busy and tagged with its page"
-  forall c: Context do
-    holds_way(contexts[c].state) -> (tags[contexts[c].way].busy & tags[contexts[c].way].tag = contexts[c].page)
+  forall l: Lookup do
+    holds_way(lookups[l].state)
+    -> (tags[set_of[lookups[l].page]][lookups[l].way].busy & tags[set_of[lookups[l].page]][lookups[l].way].tag = lookups[l].page)
+  endforall
+  & forall c: Context do
+    moves[c].state != Idle
+    -> (tags[set_of[moves[c].page]][moves[c].way].busy & tags[set_of[moves[c].page]][moves[c].way].tag = moves[c].page)
   endforall;
 
-invariant "a waiting lookup holds no window"
+invariant "a move holds its entry from the take to its release"
   forall c: Context do
-    (contexts[c].state = WaitLookup | contexts[c].state = TagRead | contexts[c].state = Compare
-     | contexts[c].state = Fill | contexts[c].state = BusyWait | contexts[c].state = Offsets
-     | contexts[c].state = TakeReady) -> !contexts[c].window
+    (moves[c].state = Drain | moves[c].state = Reading | moves[c].state = WriteWait
+     | moves[c].state = Writing | moves[c].state = VectorWrite | moves[c].state = ErrorWait
+     | (moves[c].state = WaitB & RELEASE_AT_B))
+    -> moves[c].entry
   endforall;
 
-invariant "windows are held from take to the vector write"
+-- pool
+
+invariant "no two live extents overlap"
+  forall c1: Context do forall c2: Context do forall b: Beat do
+    c1 = c2 | !live(moves[c1], b) | !live(moves[c2], b)
+  endforall endforall endforall;
+
+invariant "every live beat belongs to its move"
+  forall c: Context do forall b: Beat do
+    live(moves[c], b) -> owner[b] = c
+  endforall endforall;
+
+-- ID
+
+invariant "no R beat is due on an ID without the move or fill that issued it"
   forall c: Context do
-    (contexts[c].state = Drain | contexts[c].state = Moving | contexts[c].state = VectorWrite)
-    -> contexts[c].window
+    move_due[c].beats > 0 -> (moves[c].state = Reading & moves[c].request = move_due[c].owner)
+  endforall
+  & forall l: Lookup do
+    fill_due[l].beats > 0 -> (lookups[l].state = Fill & lookups[l].request = fill_due[l].owner)
   endforall;
 
 -- deadlock

@@ -41,7 +41,8 @@ type
   -- span read of a move: no beats, one beat, two beats in one burst, two beats in two bursts (across H)
   Shape: enum { Empty, One, TwoInOne, TwoInTwo };
 
-  -- R channel source at an edge: the fill IDs, then the move IDs, then none
+  -- a context at an edge: the lookup contexts, then the move contexts, then none
+  -- (the R channel's source ID, or the context whose page a hazard lookup names)
   Source: 0..LOOKUPS + CONTEXTS;
 
   LookupState: enum { Vacant, WaitLookup, TagRead, Compare, Fill, Checks, Offsets, Ready, BusyWait, Reject };
@@ -244,15 +245,17 @@ begin
 end;
 
 -- a lookup can matter only shortly before a take and until the first span AR
-function watched(p: Page): boolean;
+function watched(s: Source): boolean;
 begin
-  for l: Lookup do
-    if (lookups[l].state = Offsets | lookups[l].state = Ready) & lookups[l].page = p then return true; endif;
-  endfor;
-  for c: Context do
-    if moves[c].state = Drain & moves[c].page = p then return true; endif;
-  endfor;
-  return false;
+  if s < LOOKUPS then return lookups[s].state = Offsets | lookups[s].state = Ready; endif;
+  if s < LOOKUPS + CONTEXTS then return moves[s - LOOKUPS].state = Drain; endif;
+  return true;
+end;
+
+function page_at(s: Source): Page;
+begin
+  if s < LOOKUPS then return lookups[s].page; endif;
+  return moves[s - LOOKUPS].page;
 end;
 
 function source_due(s: Source): boolean;
@@ -336,7 +339,24 @@ begin
 end;
 endruleset;
 
--- choices made between edges: a request's check and a move's span
+-- choices made between edges: a request's arrival, its check and its span
+
+rule "request taken"
+  sent < REQUESTS & !queue[QUEUE - 1].valid
+==>
+var appended: boolean;
+begin
+  appended := false;
+  for s: Slot do
+    if !appended & !queue[s].valid then
+      queue[s].valid := true;
+      queue[s].page := page_of[sent];
+      queue[s].request := sent;
+      appended := true;
+    endif;
+  endfor;
+  sent := sent + 1;
+end;
 
 ruleset l: Lookup; pass: boolean do
   rule "request checked"
@@ -358,12 +378,10 @@ endruleset;
 
 -- one rising edge; the parameters are the inputs and the memory's responses at this edge
 
-ruleset offered: boolean; asked: boolean; lookup: Page;
-        beat: Source; bad: boolean; response: ContextOption do
+ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
   rule "edge"
     settled()
-    & (!offered | sent < REQUESTS)
-    & (asked | lookup = page_of[0]) & (!asked | watched(lookup))
+    & watched(asked)
     & source_due(beat)
     & (!bad | (beat != LOOKUPS + CONTEXTS & errors_left > 0))
     & (response = CONTEXTS | moves[response].state = WaitB)
@@ -393,8 +411,6 @@ ruleset offered: boolean; asked: boolean; lookup: Page;
   var last: boolean;
   var w: Way;
   var b: Beat;
-  var n: 0..QUEUE;
-  var appended: boolean;
   begin
     lookups_before := lookups;
     before := moves;
@@ -429,9 +445,9 @@ ruleset offered: boolean; asked: boolean; lookup: Page;
         pass_age[lookup_page] := 1;
       endif;
     endif;
-    if asked then
+    if asked != LOOKUPS + CONTEXTS then
       lookup_valid := true;
-      lookup_page := lookup;
+      lookup_page := page_at(asked);
     else
       lookup_valid := false;
       undefine lookup_page;
@@ -812,24 +828,6 @@ ruleset offered: boolean; asked: boolean; lookup: Page;
           endif;
         endif;
       endfor;
-    endif;
-
-    -- a request offered and taken
-    n := 0;
-    for s: Slot do
-      if queue_before[s].valid then n := n + 1; endif;
-    endfor;
-    if offered & n < QUEUE then
-      appended := false;
-      for s: Slot do
-        if !appended & !queue[s].valid then
-          queue[s].valid := true;
-          queue[s].page := page_of[sent];
-          queue[s].request := sent;
-          appended := true;
-        endif;
-      endfor;
-      sent := sent + 1;
     endif;
   end;
 endruleset;

@@ -1,29 +1,41 @@
 #!/bin/bash
-# Builds and runs the protocol models. With no arguments it runs the default set below;
-# with arguments it runs each named model file as it stands.
+# Builds and runs the protocol models and compares each result with its expectation.
+# With no arguments it runs the set below. Each argument is FILE, pass:FILE or fail:FILE,
+# a model run as it stands and expected to pass (the default) or to give a counterexample.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
-out=${MODEL_BUILD:-$here/../build/model}
+root=$(dirname "$here")
+out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-4}
 
-# name, file, then constant overrides
+# name | file | constant overrides | expectation
+# A failing expectation may name the property or error message that the counterexample must hit.
 jobs=()
 if [ $# -eq 0 ]; then
-  jobs+=("protocol|$here/protocol.m|")
-  jobs+=("protocol_eco|$here/protocol.m|RELEASE_AT_B=true WINDOW_EXTEND=1")
-  jobs+=("pipeline|$here/pipeline.m|")
+  jobs+=("protocol|$here/protocol.m||fail:windows cover the span while data moves|processor read returned data other than the line's last write|final memory equals the sequential result")
+  jobs+=("protocol_eco|$here/protocol.m|RELEASE_AT_B=true WINDOW_EXTEND=1|pass")
+  jobs+=("pipeline|$here/pipeline.m||pass")
+  jobs+=("protocol_no_drain|$root/tests/cases/protocol_no_drain.m||fail:processor read returned data other than the line's last write")
+  jobs+=("pipeline_no_merge|$here/pipeline.m|MERGE_TAKE=false|fail:a lookup passes in the cycle its page's entry is taken")
+  jobs+=("pipeline_no_rlast_wait|$here/pipeline.m|WAIT_RLAST=false|fail:no R beat is due on an ID without the move or fill that issued it")
+  jobs+=("pipeline_early_free|$here/pipeline.m|FREE_AT_TAIL=false|fail:a reservation overlaps beats not yet read out")
 else
-  for file in "$@"; do
-    jobs+=("$(basename "$file" .m)|$(realpath -m "$file")|")
+  for argument in "$@"; do
+    case $argument in
+      pass:*) expect=pass; file=${argument#pass:} ;;
+      fail:*) expect=fail; file=${argument#fail:} ;;
+      *) expect=pass; file=$argument ;;
+    esac
+    jobs+=("$(basename "$file" .m)|$(realpath -m "$file")||$expect")
   done
 fi
 
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "model: $tool not found"
-    echo "0 passed, ${#jobs[@]} failed"
+    echo "model: 0 passed, ${#jobs[@]} failed"
     exit 1
   fi
 done
@@ -32,7 +44,14 @@ mkdir -p "$out" || exit 1
 passed=0
 failed=0
 for job in "${jobs[@]}"; do
-  IFS='|' read -r name file overrides <<< "$job"
+  IFS='|' read -r name file overrides expect <<< "$job"
+  # the expectation keeps any | inside its pattern
+  expect=${job#*|*|*|}
+  pattern=""
+  if [ "${expect#fail:}" != "$expect" ]; then
+    pattern=${expect#fail:}
+    expect=fail
+  fi
   source="$out/$name.m"
 
   # copy with overrides
@@ -74,16 +93,41 @@ for job in "${jobs[@]}"; do
   status=$?
   seconds=$(( $(date +%s) - start ))
   states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$out/$name.log" | tail -1)
+  states=${states:-no state count}
 
+  # a counterexample is a property that failed, with its name or message
+  reason=$(awk '/error trace for the error:/ { want = 1; next }
+                want && NF { sub(/^[[:space:]]+/, ""); print; exit }
+                /liveness property .* violated/ { sub(/^[[:space:]]+/, ""); print; exit }' "$out/$name.log")
   if [ $status -eq 124 ]; then
-    echo "FAIL $name: cut off after $limit s"
-    failed=$((failed + 1))
+    result="cut off after $limit s"
+    verdict=fail
   elif [ $status -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
-    echo "PASS $name: $states in $seconds s"
-    passed=$((passed + 1))
+    result="no error found, $states in $seconds s"
+    verdict=pass
+  elif [ $status -ne 0 ] && grep -q 'error(s) found' "$out/$name.log" && [ -n "$reason" ]; then
+    result="counterexample: $reason ($states in $seconds s, trace in $out/$name.log)"
+    verdict=counterexample
   else
-    reason=$(grep -A2 'error trace for the error' "$out/$name.log" | sed -n '3p' | sed 's/^[[:space:]]*//')
-    echo "FAIL $name: ${reason:-verifier exit $status} ($states, trace in $out/$name.log)"
+    result="verifier exit $status without a result ($out/$name.log)"
+    verdict=fail
+  fi
+
+  if [ "$expect" = pass ] && [ $verdict = pass ]; then
+    echo "PASS $name: $result"
+    passed=$((passed + 1))
+  elif [ "$expect" = fail ] && [ $verdict = counterexample ] \
+       && { [ -z "$pattern" ] || grep -qxF -- "$(echo "$reason" | sed 's/^invariant "\(.*\)" failed$/\1/')" <<< "$(tr '|' '\n' <<< "$pattern")"; }; then
+    echo "PASS $name (counterexample expected): $result"
+    passed=$((passed + 1))
+  elif [ "$expect" = fail ] && [ $verdict = counterexample ]; then
+    echo "FAIL $name: a counterexample other than the expected one: $result"
+    failed=$((failed + 1))
+  elif [ "$expect" = fail ] && [ $verdict = pass ]; then
+    echo "FAIL $name: the expected counterexample was not found: $result"
+    failed=$((failed + 1))
+  else
+    echo "FAIL $name: $result"
     failed=$((failed + 1))
   fi
 done

@@ -25,7 +25,10 @@ MAX_CODE = 8
 PAGE_BYTES = 4096
 SECTOR_BYTES = 8
 BEAT_SECTORS = 4
+BEAT_BYTES = 32
 BLOCK_BYTES = 64
+MAX_BURST = 16
+LOOKUP_CONTEXTS = 4
 
 MASK64 = (1 << 64) - 1
 
@@ -238,6 +241,43 @@ def plan_grow(config, page, ovf, codes, line, old, new, memory):
     return plan
 
 
+@dataclass
+class Burst:
+    address: int
+    beats: int
+
+
+def read_bursts(plan):
+    """The span read as bursts in stream order: at most 16 beats, none across 4 KB or between regions."""
+    bursts = []
+    for address in plan.read_beats:
+        if bursts:
+            last = bursts[-1]
+            follows = address == last.address + BEAT_BYTES * last.beats
+            if follows and last.beats < MAX_BURST and address % PAGE_BYTES != 0:
+                last.beats += 1
+                continue
+        bursts.append(Burst(address, 1))
+    return bursts
+
+
+def burst_of_beat(bursts, beat):
+    for index, burst in enumerate(bursts):
+        if beat < burst.beats:
+            return index
+        beat -= burst.beats
+    raise ValueError("beat beyond the span read")
+
+
+def id_count(moves):
+    """AXI IDs in use at most: one for each move context (four a slot) and one for each fill."""
+    return 4 * moves + LOOKUP_CONTEXTS
+
+
+def id_width(moves):
+    return (id_count(moves) - 1).bit_length()
+
+
 def shifted_image(memory, plan):
     result = memory.copy()
     for beat in plan.write_beats:
@@ -249,9 +289,10 @@ def shifted_image(memory, plan):
 
 @dataclass
 class Fault:
-    """A response other than OKAY on one part of a move."""
+    """A response other than OKAY on one part of a move; beat counts from 0 in the span read or the fill."""
     where: str
     resp: int = SLVERR
+    beat: int = 0
 
 
 @dataclass
@@ -264,6 +305,10 @@ class Outcome:
     release: str = None
     also: tuple = ()
     memory_known: bool = True
+    # a read error: the completion waits for the last beat of every burst the move issued,
+    # at least those up to the failing one
+    drain: bool = False
+    failing_burst: int = None
 
 
 class Engine:
@@ -330,7 +375,8 @@ class Engine:
         if fill != "forbidden":
             if fill_fails:
                 self.cache.pop(page, None)
-                return Outcome(request, RECORD, fill)
+                read_error = fault is not None and fault.where == "fill"
+                return Outcome(request, RECORD, fill, drain=read_error, failing_burst=0 if read_error else None)
             self._filled(page)
 
         codes, ovf = record_fields(sectors)
@@ -343,6 +389,8 @@ class Engine:
         if where == "read" and plan.read_beats:
             outcome.status = BUS
             outcome.release = "completion"
+            outcome.drain = True
+            outcome.failing_burst = burst_of_beat(read_bursts(plan), fault.beat)
             return outcome
         if where == "write" and plan.write_beats:
             outcome.status = BUS

@@ -104,6 +104,39 @@ def test_error_outcomes():
     assert bad.run(m.Request(0x1234, 3, 5, 4)).fill == "required"
 
 
+def test_span_read_bursts_split_at_home_and_sixteen_beats():
+    config = m.Config(meta_base=CONFIG.meta_base, ovf_base=CONFIG.ovf_base, home_sectors=128)
+    plan = m.plan_grow(config, 7, 3, [4] * 64, 10, 4, 6, m.Memory())
+    bursts = m.read_bursts(plan)
+    assert [burst.beats for burst in bursts] == [16, 5, 16, 16]
+    assert bursts[0].address == 7 * 4096 + 11 * 32
+    assert bursts[2].address == config.ovf_base + 3 * 4096
+    assert sum(burst.beats for burst in bursts) == len(plan.read_beats)
+    for burst in bursts:
+        assert burst.address // 4096 == (burst.address + 32 * burst.beats - 1) // 4096
+
+
+@pytest.mark.parametrize("beat, burst", [(0, 0), (20, 1), (21, 2), (52, 3)])
+def test_read_error_waits_for_every_issued_burst(beat, burst):
+    config = m.Config(meta_base=CONFIG.meta_base, ovf_base=CONFIG.ovf_base, home_sectors=128)
+    memory = m.Memory()
+    for i, sector in enumerate(m.record_sectors([4] * 64, 3)):
+        memory.write(m.record_address(config, 7) + 8 * i, sector)
+    engine = m.Engine(config, memory, {7: 3})
+    before = engine.memory.copy()
+    outcome = engine.run(m.Request(7, 10, 6, 4, 1), m.Fault("read", beat=beat))
+    assert outcome.status == m.BUS and outcome.release == "completion"
+    assert outcome.drain and outcome.failing_burst == burst
+    assert engine.memory.sectors == before.sectors
+    fill = m.Engine(config, before.copy(), {7: 3}).run(m.Request(7, 10, 6, 4, 1), m.Fault("fill", beat=1))
+    assert fill.status == m.RECORD and fill.drain and fill.failing_burst == 0
+
+
+def test_id_width_follows_the_contexts_and_fills():
+    assert [m.id_count(moves) for moves in range(2, 7)] == [12, 16, 20, 24, 28]
+    assert [m.id_width(moves) for moves in range(2, 7)] == [4, 4, 5, 5, 5]
+
+
 def test_third_page_of_a_set_may_evict():
     engine = new_engine([1] * 64, page=0x100)
     for page, ovf in ((0x200, 6), (0x300, 7)):

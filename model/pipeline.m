@@ -55,7 +55,6 @@ type
     request: Request;
     decision: Decision;
     way: Way;
-    beats: Burst;
     failed: boolean;
     verdict: boolean;
   end;
@@ -118,6 +117,7 @@ var
   move_due: array [Context] of Due;
   errors_left: 0..READ_ERRORS;
 
+  -- same-page order
   page_of: array [Request] of Page;
   done: array [Request] of boolean;
 
@@ -214,7 +214,7 @@ begin
   return true;
 end;
 
--- arbitration, shared by the edge and its guard
+-- arbitration
 
 function taker(): LookupOption;
 begin
@@ -244,7 +244,8 @@ begin
   return true;
 end;
 
--- a lookup can matter only shortly before a take and until the first span AR
+-- Lookups are offered only for pages from the cycle before a possible take to the first span AR.
+-- A lookup of any other page is blocked or passes with no effect on a check.
 function watched(s: Source): boolean;
 begin
   if s < LOOKUPS then return lookups[s].state = Offsets | lookups[s].state = Ready; endif;
@@ -296,6 +297,7 @@ begin
   page_of[0] := first;
   page_of[1] := second;
   page_of[2] := third;
+  -- the first page's set may differ from the other two
   k := 0;
   for p: Page do
     if k = 0 then set_of[p] := first_set; else set_of[p] := other_set; endif;
@@ -376,7 +378,7 @@ ruleset c: Context; shape: Shape do
   end;
 endruleset;
 
--- one rising edge; the parameters are the inputs and the memory's responses at this edge
+-- one rising edge; the parameters are the hazard lookup, the R beat and its response, and the last B at this edge
 
 ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
   rule "edge"
@@ -555,7 +557,6 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
           fill_due[l].owner := lookups_before[l].request;
           ar_busy := true;
           undefine lookups[l].decision;
-          lookups[l].beats := 0;
           lookups[l].failed := false;
           lookups[l].state := Fill;
         case BothBusy:
@@ -575,7 +576,6 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
           if last then fill_due[l].bursts := fill_due[l].bursts - 1; endif;
           if fill_due[l].beats = 0 then undefine fill_due[l].owner; endif;
           if bad then errors_left := errors_left - 1; endif;
-          lookups[l].beats := lookups_before[l].beats + 1;
           lookups[l].failed := lookups_before[l].failed | bad;
           if last | (!WAIT_RLAST & lookups[l].failed) then
             w := lookups_before[l].way;
@@ -587,7 +587,6 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
               vacate(l);
             else
               tags[x][w].valid := true;
-              undefine lookups[l].beats;
               undefine lookups[l].failed;
               lookups[l].state := Checks;
             endif;

@@ -45,8 +45,10 @@ signoff: gds
 	exit $$status
 
 # protocol models, outside CI
+MODEL_BUILD ?= build/model
+
 model:
-	MODEL_BUILD=build/model model/run_models.sh
+	MODEL_BUILD=$(MODEL_BUILD) model/run_models.sh
 
 clean:
 	rm -rf build/*

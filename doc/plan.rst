@@ -103,15 +103,15 @@ Port paths
    Every input is registered at the port and every output leaves a register, so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
 
 Throughput
-   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.7 beats and writes 33.3 beats and the vector on average. The W channel therefore carries 34.3 beats a move against 32.7 on R, and with W saturated the figure is (32.7 + 34.3) / (2 x 34.3) = 97.7%. W may be idle for only about one cycle a move.
+   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.4 span beats and writes 32.3 span beats on average. With the fills on R and the vector write on W, R carries 32.7 beats a move and W 33.3, so with W saturated the figure is (32.7 + 33.3) / (2 x 33.3) = 99.1%. W may be idle for only about 1.4 cycles a move.
 
-   A move context lives from the take to the completion: ``HZ_DRAIN`` (16 cycles), the read latency and the span read (97), a wait for the W channel (about 22), the writes (34), the B responses (about 20) and the handovers between steps (about 18), near 207 cycles. At 95%, W carries 0.972 beats a cycle, one move each 35.3 cycles, so 207 / 35.3 = 5.9 contexts are busy on average. MOVES = 2 gives 8 and MOVES = 4 gives 16. The lookup, the fill and the offsets run in the lookup contexts and add nothing to this life. These figures are estimates, and the phase probe (``make phases-moves2``) measures where the cycles go.
+   A move context lives from the take to the completion: ``HZ_DRAIN`` (16 cycles), the read latency and the span read (97), a wait for the W channel (about 22), the writes (34), the B responses (about 20) and the handovers between steps (about 18), near 207 cycles. At 95% the two channels carry 1.9 beats a cycle, one move each 66 / 1.9 = 34.7 cycles, so 207 / 34.7 = 6.0 contexts are busy on average. MOVES = 2 gives 8 and MOVES = 4 gives 16. The lookup, the fill and the offsets run in the lookup contexts and add nothing to this life. These figures are estimates, and the phase probe (``make phases-moves2``) measures where the cycles go.
 
 Staging pool
-   A move holds its reserved beats from the reservation, before its first AR, until the write phase reads them, on average the latency, the reads, the wait for W and half the writes, about 136 cycles for 32.7 beats. One move each 35.3 cycles gives 32.7 x 136 / 35.3 = 126 beats reserved on average, of 256 at MOVES = 2 and 512 at MOVES = 4. The longest span, 127 beats, fits one slot's 128.
+   A move holds its reserved beats from the reservation, before its first AR, until the write phase reads them, on average the latency, the reads, the wait for W and half the writes, about 136 cycles for 32.7 beats. One move each 34.7 cycles gives 32.4 x 136 / 34.7 = 127 beats reserved on average, of 256 at MOVES = 2 and 512 at MOVES = 4. The longest span, 127 beats, fits one slot's 128.
 
 Hazard entries
-   One entry a move context, 4 x MOVES entries. An entry is held from the take to the vector write's W handshake, about 169 cycles, so 4.8 entries are held on average under the frozen release rule and about 5.4 with the ECO's release at the B response, of 8 at MOVES = 2.
+   One entry a move context, 4 x MOVES entries. An entry is held from the take to the vector write's W handshake, about 169 cycles, so 4.9 entries are held on average under the frozen release rule and about 5.4 with the ECO's release after the B response, of 8 at MOVES = 2.
 
 AXI IDs
    Each move context has its own ID and each lookup context its own fill ID, so the ID width is the bits of 4 x MOVES + 4: 4 bits at MOVES = 2 and 3, 5 bits at MOVES = 4 to 6.
@@ -139,23 +139,26 @@ Macros are placed R0 or MY, since all their pins are on one edge in M4. Signals 
 Protocol models
 ---------------
 
-Two Murphi models check the engine's protocol. ``model/protocol.m`` holds the messages between the engine, the compressor, the processor's hazard lookups and an AXI memory. ``model/pipeline.m`` holds the intake, size-vector cache and hazard pipeline cycle by cycle. ``make model`` runs both through ``model/run_models.sh``, which builds each with rumur, compiles it with ``-O2 -mcx16``, runs it with 4 threads and a limit of 5 minutes, and fails on an error, a time-out or a model that cannot be built. A message that the receiving state does not expect is an error in both models. The runner prints a ``passed, failed`` line. It was seen to fail on ``tests/cases/protocol_no_drain.m``, a copy of the protocol model without the HZ_DRAIN wait.
+Two Murphi models check the engine's protocol. ``model/protocol.m`` holds the messages between the engine, the compressor, the processor's hazard lookups and an AXI memory. ``model/pipeline.m`` holds the intake, the lookup contexts, the size-vector cache, the move contexts of one slot with its staging pool, and the hazard table, cycle by cycle. ``make model`` runs them through ``model/run_models.sh``, which builds each with rumur, compiles it with ``-O2 -mcx16``, runs it with 4 threads and a limit of 5 minutes, and holds each run to its expected result: a pass, or a named counterexample. A model that cannot be built, a time-out, an unexpected error and an expected counterexample that does not appear all fail it. The runner prints a ``passed, failed`` line and was seen to fail on each of these (the frozen rule expected to pass, the ECO rule expected to fail, a missing model, a limit of 3 seconds).
 
 Results
 ~~~~~~~
 
-=====================  ==============================  ===========  ==========  ========
-run                    release rule                    states       rules       time
-=====================  ==============================  ===========  ==========  ========
-``protocol``           W handshake (frozen)            fails        fails       < 1 s
-``protocol_eco``       B response, window + 1 block    46,326       111,159     2 s
-(scratch)              B response, no extension        46,326       111,159     2 s
-(scratch)              W handshake, window + 1 block   fails        fails       < 1 s
-``pipeline``           W handshake                     51,486       566,238     32 s
-``protocol_no_drain``  B response, no HZ_DRAIN wait    fails        fails       < 1 s
-=====================  ==============================  ===========  ==========  ========
+``make model`` passes all seven runs (3 minutes):
 
-The frozen release rule fails the protocol model, so ``make model`` fails for the frozen design. This failure is the one that the ECO addresses and it stays in.
+=========================  ==============================  ===========  ==========  ========  ================================================
+run                        release rule                    states       rules       time      expected
+=========================  ==============================  ===========  ==========  ========  ================================================
+``protocol``               W handshake (frozen)            931          \-          < 1 s     counterexample: windows dropped while data moves
+``protocol_eco``           B response, window + 1 block    46,326       111,159     2 s       pass
+``pipeline``               W handshake                     877,654      2,557,922   140 s     pass
+``protocol_no_drain``      B response, no HZ_DRAIN wait    \-           \-          < 1 s     counterexample: a read returns moved data
+``pipeline_no_merge``      no merge of the take            \-           \-          < 1 s     counterexample: a lookup passes as its entry is taken
+``pipeline_no_rlast_wait`` no wait for the last beat       \-           \-          < 1 s     counterexample: a beat due on a reused ID
+``pipeline_early_free``    failed extent freed at once     \-           \-          < 1 s     counterexample: a reservation over unread beats
+=========================  ==============================  ===========  ==========  ========  ================================================
+
+The frozen release rule fails the protocol model, which is the failure that the ECO addresses. The pipeline model with the ECO's release also passes (877,654 states, 131 s, run by hand). The busy clear without the set lock still fails the pipeline model by liveness (884,729 states, 142 s, run by hand), and is left out of ``make model`` for its run time.
 
 The protocol model
 ~~~~~~~~~~~~~~~~~~
@@ -169,14 +172,25 @@ The checks are:
 * Order: completions come in arrival order.
 * Deadlock: no state without a successor before every request is acknowledged, and from every state the end can be reached.
 
-Left out: the overflow chunk (one region only), bursts and strobes (one sector a beat), every error status, invalidate requests, configuration changes and resets, a second page (pages share no memory, and their meeting in a cache set is in the pipeline model), the two moves of a slot and the staging macro alternation, R and B channels deeper than one, and a B response later than its landing (a later B only delays the engine). The read and write lookup ports are one port.
+Left out: the overflow chunk (one region only), bursts and strobes (one sector a beat), every error status, invalidate requests, configuration changes and resets, a second page (pages share no memory, and their meeting in a cache set is in the pipeline model), the slot's pool, R and B channels deeper than one, and a B response later than its landing (a later B only delays the engine). The read and write lookup ports are one port.
 
 The pipeline model
 ~~~~~~~~~~~~~~~~~~
 
-One rule is one rising edge of ``clk``. Its parameters are the inputs at that edge: a request offered, a lookup, and the memory's fill return, end of data and last B for any context. The model has 3 contexts, 3 pages that share one set of 2 ways, a queue of 2 and 3 requests in all, one lookup port, and HZ_DRAIN = 2. It holds the queue, every context's state, page and way, the tag state of both ways, a replacement bit, the set lock, the registered lookup and the windows. The set lock is taken when a lookup reads the tags and is freed by its tag-state write, or for a miss by the fill's tag-state write. The lookup compares the window taken in its own cycle (the merge). At most one window is taken and one dropped in a cycle. Arbitration among contexts is by lowest index. The checks are: a page is never in two contexts, two moves never hold one way, a held way is busy and tagged with its page, a waiting lookup holds no window, no lookup passes in the cycle its window is taken, no lookup into a window passes within HZ_DRAIN of the first span AR, and every request completes.
+One rule is one rising edge of ``clk``. The model has 2 lookup contexts, each with its own fill ID, one slot of 2 move contexts with a staging ring of 3 beats, 3 pages in 2 sets of 2 ways (all three in one set, or one alone), a queue of 2 and 3 requests in all, one lookup port, HZ_DRAIN = 2 and at most one read error a run. Spans are empty, 1 beat, 2 beats in one burst or 2 beats in two bursts. A second set is needed because with one set of 2 ways the ways run out before the move contexts, and a ready move never waits for a context. The model holds the queue, every context's state, page, way, extent and bursts due, the tag state of the ways, the replacement bits, the set locks, the ring, the registered lookup and the entries. It was checked once, with cover properties that were not kept, that it reaches both ways busy, a move waiting for the pool, a younger move waiting to write, a failed move's extent away from the ring's tail, a burst still due after an error, R beats of two IDs interleaved, the ring wrapping, and a lookup one cycle before the take.
 
-Left out: windows are whole pages (the block compare is in the protocol model), the offset generator takes 1 cycle instead of 3, the data phase is a single event, there is one set, fills never fail, and invalidate requests, the written acknowledge table and resets are not modelled.
+The checks are:
+
+* Ownership: a page is never in two contexts, two moves never hold one way, a held way is busy and tagged with its page, and a move holds its entry from the take to its release.
+* Pool: no two live extents overlap, no beat is freed twice, a reservation never overlaps beats not yet read out, and an R beat lands inside its own move's extent.
+* Order: completions of one page keep arrival order, and staging reads follow the order of the reservations.
+* Hazards: the lookup merges the entry taken in its cycle, and no lookup into an entry passes within HZ_DRAIN of the first span AR.
+* IDs: no R beat is due on an ID without the move or fill that issued it.
+* Deadlock: every request completes (a liveness property).
+
+The model rests on these choices, which the RTL follows or which the interface leaves free. A failed fill leaves its way invalid, clears busy at its last beat and wakes the waiting misses of its set. A failed request check clears busy through the set lock. A write phase starts once every older extent's move has started writing. The vector write goes out before the next move's data. One busy clear and one reservation are taken a cycle, and a fill AR goes ahead of span ARs. A move with an empty span reserves nothing. The model keeps issuing a failing move's ARs after the error, which the RTL does not, and the interface leaves free.
+
+Left out: windows are whole pages (each entry covers both frames, and the block compare is in the protocol model), the offset generator takes 1 cycle instead of 3, spans of more than 2 beats and the split at 16 beats, the R write queue and the macros' port conflicts (an R beat is written in the cycle it arrives), a second slot, backpressure on AR, AW and W, B errors (the B responses of a move are one event), records that fail their check (the same path as a fill error), invalidate requests, the written acknowledge table, configuration changes, resets, the second lookup port, and data, which the protocol model checks.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -192,6 +206,10 @@ No HZ_DRAIN wait (``protocol_no_drain``). Line 1 grows from 1 to 2 (S = 2, E = 4
 Busy clear during a lookup (``CLEAR_TAKES_LOCK`` false). Pages 1 and 2 miss and fill ways 0 and 1. Page 0 is dispatched and reads the tags at edge t, when both ways are busy. The move of page 1 clears its busy bit at edge t + 1 and the move of page 2 at edge t + 2. At edge t + 2 the lookup of page 0 decides from the tags it read that both ways are busy and waits for a completion in the set, but none is left, so the request never completes.
 
 No merge (``MERGE_TAKE`` false). A lookup of page 1 is sampled at edge a - 1 and page 1's window is taken at edge a. Compared only with the entries valid before edge a, the lookup is answered 0 in the cycle in which its window is taken.
+
+No wait for the last beat after a read error (``pipeline_no_rlast_wait``). A fill (``arlen`` 1) returns SLVERR on beat 0. If the completion and the fill's ID were freed then, the next miss that reuses the ID would take beat 1 as its record. The same holds for a span burst of two beats.
+
+Failed extent freed at once (``pipeline_early_free``). Older move A (1 beat) and younger move B (1 beat) share a slot, and A's R beat is held back. B's read returns SLVERR and B frees its extent. Move C then reserves over A's unread beat, and A writes C's data.
 
 Model error found on the way. A processor write of line 3 was in flight when the compressor sent a grow request for line 3. The compressor's grown line landed first and the processor write then overwrote part of it. This is a rule of the processor side, listed below, and the model now keeps it.
 
@@ -210,7 +228,7 @@ The models rest on these decisions, which the specification should state:
 * A miss holds its set's lock until its fill has written the tag state, so every other lookup in that set waits for the fill's read latency. The specification should state this stall, or free the lock at the miss's own tag write (tag and busy).
 * A busy clear at completion is a tag-state write and waits for the set lock like a lookup. Without this rule a waiting miss can lose its wake-up (the counterexample above). A waiting miss that retries on every completion in its set since its own tag read is an equal fix.
 * A lookup sampled one edge before the window take is answered 1, because of the merge. The interface states only the edges from the take on.
-* A move whose span is empty (S = E) still takes its windows over [S, S + d) and waits the drain. The models leave such moves out.
+* A move whose span is empty (S = E) still takes its windows over [S, S + d) and waits the drain. The pipeline model includes such moves, and the protocol model leaves them out.
 
 Verification
 ------------

@@ -10,6 +10,11 @@ module rce_tb;
   localparam int RING = 4096;
   localparam int NEVER = 32'h7FFF_FFFF;
 
+  // The ID nets are wider than any ID the engine can have, and each port connection takes the design's own width,
+  // so the bench builds unchanged at every MOVES. The width the engine must have follows from +moves.
+  localparam int ID_NET = 8;
+  localparam int MAX_IDS = 64;
+
   localparam int KIND_INVALIDATE = 0;
   localparam int KIND_STATIC = 1;
   localparam int KIND_GROW = 2;
@@ -40,6 +45,7 @@ module rce_tb;
 
   // run settings
   string test_name;
+  string r_order_name;
   int seed;
   real clk_period;
   real reg_period;
@@ -66,20 +72,20 @@ module rce_tb;
   logic hz_wr_valid;
   logic [39:0] hz_wr_addr;
   logic hz_wr_block;
-  logic [3:0] axi_arid;
+  logic [ID_NET - 1:0] axi_arid;
   logic [39:0] axi_araddr;
   logic [7:0] axi_arlen;
   logic [2:0] axi_arsize;
   logic [1:0] axi_arburst;
   logic axi_arvalid;
   logic axi_arready;
-  logic [3:0] axi_rid;
+  logic [ID_NET - 1:0] axi_rid;
   logic [255:0] axi_rdata;
   logic [1:0] axi_rresp;
   logic axi_rlast;
   logic axi_rvalid;
   logic axi_rready;
-  logic [3:0] axi_awid;
+  logic [ID_NET - 1:0] axi_awid;
   logic [39:0] axi_awaddr;
   logic [7:0] axi_awlen;
   logic [2:0] axi_awsize;
@@ -91,7 +97,7 @@ module rce_tb;
   logic axi_wlast;
   logic axi_wvalid;
   logic axi_wready;
-  logic [3:0] axi_bid;
+  logic [ID_NET - 1:0] axi_bid;
   logic [1:0] axi_bresp;
   logic axi_bvalid;
   logic axi_bready;
@@ -345,8 +351,8 @@ module rce_tb;
 
   // fixed queues: one a page, one a read ID, one a write ID
   localparam int FIFO_READ = MAX_PAGES;
-  localparam int FIFO_B = MAX_PAGES + 16;
-  localparam int FIFOS = MAX_PAGES + 32;
+  localparam int FIFO_B = MAX_PAGES + MAX_IDS;
+  localparam int FIFOS = MAX_PAGES + 2 * MAX_IDS;
   localparam int FIFO_DEPTH = 64;
   int fifo_data [FIFOS][FIFO_DEPTH];
   int fifo_head [FIFOS];
@@ -510,6 +516,11 @@ module rce_tb;
   logic [1:0] mv_fault_resp [MAX_PAGES];
   int mv_fault_beat [MAX_PAGES];
   int mv_id [MAX_PAGES];
+  int mv_fill_id [MAX_PAGES];
+  int mv_read_next [MAX_PAGES];
+  int moves_now = 0;
+  int moves_peak = 0;
+  int ids_peak = 0;
   bit mv_started [MAX_PAGES];
   bit [127:0] mv_read_asked [MAX_PAGES];
   int mv_read_returned [MAX_PAGES];
@@ -564,7 +575,19 @@ module rce_tb;
   int b_delay_low = 4;
   int b_delay_high = 4;
   int r_gap_percent = 0;
-  bit interleave = 0;
+  localparam int R_BURSTS = 0;
+  localparam int R_RANDOM = 1;
+  localparam int R_ALTERNATE = 2;
+  int r_order = R_BURSTS;
+  int r_order_forced = -1;
+  int r_last_id = -1;
+  bit r_last_open = 0;
+  int r_switches = 0;
+  int id_hold_until [MAX_IDS];
+  int r_hold_cycles = 0;
+  int hold_page = -1;
+  int hold_from = -1;
+  int hold_until = -1;
   bit reorder_b = 0;
   bit slave_started = 0;
 
@@ -603,8 +626,11 @@ module rce_tb;
   logic [55:0] aw_held;
   bit w_holding = 0;
   logic [288:0] w_held;
-  int id_busy [16];
-  int id_page [16];
+  int id_busy [MAX_IDS];
+  int id_holder [MAX_IDS];
+  bit id_held_by_move [MAX_IDS];
+  int id_width;
+  int id_count;
 
   int r_beats = 0;
   int w_beats = 0;
@@ -775,6 +801,8 @@ module rce_tb;
     mv_fault_resp[page] = RESP_OKAY;
     mv_fault_beat[page] = 0;
     mv_id[page] = -1;
+    mv_fill_id[page] = -1;
+    mv_read_next[page] = 0;
     mv_started[page] = 0;
     mv_read_asked[page] = '0;
     mv_read_returned[page] = 0;
@@ -871,10 +899,13 @@ module rce_tb;
   endfunction
 
   // every AXI transaction of a move
-  function automatic void note_axi(int page, int id, string what);
+  // A move's span read, span write and vector write share one ID, and a fill has an ID of its own, which may be
+  // any. An ID is held by a move from its first span transaction to its completion, and by a fill up to its last
+  // beat, and no other move or fill may take it meanwhile.
+  function automatic void note_axi(int page, int id, bit fill, string what);
     int busy_pages;
     int ids;
-    bit [15:0] seen;
+    int holding;
     if (!mv_started[page]) begin
       mv_started[page] = 1;
       rq_state[mv_request[page] % MAX_REQUESTS] = RQ_STARTED;
@@ -886,24 +917,46 @@ module rce_tb;
       if (busy_pages >= 2) fail($sformatf("third page of set %02h in flight (%s of page %07h)", set_of(page), what,
                                           page_number[page]));
     end
-    if (mv_id[page] < 0) begin
-      for (int other = 0; other < page_count; other++) begin
-        if (other != page && mv_active[other] && mv_started[other] && mv_id[other] == id)
-          fail($sformatf("ID %0d used by pages %07h and %07h at once", id, page_number[page], page_number[other]));
-      end
-      mv_id[page] = id;
-    end else if (mv_id[page] != id) begin
-      fail($sformatf("%s of page %07h uses ID %0d, the move uses %0d", what, page_number[page], id, mv_id[page]));
+    if (id >= id_count) begin
+      fail($sformatf("%s of page %07h uses ID %0d, wider than the %0d bits of 4 x MOVES + 4", what, page_number[page], id,
+                     id_width));
+      return;
     end
-    seen = '0;
+    if (id_holder[id] >= 0 && id_holder[id] != page)
+      fail($sformatf("ID %0d used by pages %07h and %07h at once", id, page_number[page], page_number[id_holder[id]]));
+    id_holder[id] = page;
+    if (fill) begin
+      mv_fill_id[page] = id;
+    end else begin
+      id_held_by_move[id] = 1;
+      if (mv_id[page] < 0) begin
+        mv_id[page] = id;
+        moves_now++;
+        if (moves_now > moves_peak) moves_peak = moves_now;
+        if (moves_now > 4 * moves) fail($sformatf("%0d moves in flight, more than 4 x MOVES", moves_now));
+      end else if (mv_id[page] != id) begin
+        fail($sformatf("%s of page %07h uses ID %0d, the move uses %0d", what, page_number[page], id, mv_id[page]));
+      end
+    end
     ids = 0;
-    for (int other = 0; other < page_count; other++) begin
-      if (mv_active[other] && mv_started[other] && mv_id[other] >= 0 && !seen[mv_id[other]]) begin
-        seen[mv_id[other]] = 1;
-        ids++;
+    for (int other = 0; other < id_count; other++) ids += int'(id_holder[other] >= 0);
+    if (ids > ids_peak) ids_peak = ids;
+    if (ids > 4 * moves + 4) fail($sformatf("%0d IDs in use, more than 4 x MOVES + 4", ids));
+  endfunction
+
+  // a fill's ID is free after its last beat, unless the move's span took it too
+  function automatic void fill_id_done(int page, int id);
+    if (id < id_count && id_holder[id] == page && !id_held_by_move[id]) id_holder[id] = -1;
+  endfunction
+
+  function automatic void move_ids_done(int page);
+    for (int id = 0; id < id_count; id++) begin
+      if (id_holder[id] == page) begin
+        id_holder[id] = -1;
+        id_held_by_move[id] = 0;
       end
     end
-    if (ids > 2 * moves) fail($sformatf("%0d IDs in use, more than 2 x MOVES", ids));
+    if (mv_id[page] >= 0) moves_now--;
   endfunction
 
   function automatic bit reads_complete(int page);
@@ -942,7 +995,7 @@ module rce_tb;
       fail($sformatf("AR at %010h for page %07h, which has no move that may run", address, page_number[page]));
       return;
     end
-    note_axi(page, id, "AR");
+    note_axi(page, id, region == REGION_RECORD, region == REGION_RECORD ? "fill AR" : "span AR");
     trace(page_number[page], $sformatf("AR %010h length %0d ID %0d presented %0d", address, length + 1, id, present));
     request = decode_request(rq_word[mv_request[page] % MAX_REQUESTS]);
     if (region == REGION_RECORD) begin
@@ -963,6 +1016,10 @@ module rce_tb;
       if ((mv_fill[page] == FILL_REQUIRED || mv_fill_seen[page]) && mv_fill_edge[page] < 0)
         fail($sformatf("span read of page %07h before its vector is known", page_number[page]));
       if (mv_write_asked[page] != 0 || mv_vector_aw[page]) fail("span read after the write phase began");
+      if (beat < mv_read_next[page])
+        fail($sformatf("span AR of page %07h at stream beat %0d, after one that reached beat %0d", page_number[page], beat,
+                       mv_read_next[page] - 1));
+      mv_read_next[page] = beat + length + 1;
       for (int i = 0; i <= length; i++) begin
         if (beat + i < mv_plan[page].read_first || beat + i > mv_plan[page].read_last)
           fail($sformatf("read of stream beat %0d of page %07h, outside the span (beats %0d to %0d)", beat + i, page_number[page],
@@ -1040,6 +1097,7 @@ module rce_tb;
     if (beat == rb_length[slot]) begin
       mv_outstanding[page]--;
       id_busy[rb_id[slot]]--;
+      if (rb_region[slot] == REGION_RECORD) fill_id_done(page, rb_id[slot]);
     end
   endfunction
 
@@ -1082,7 +1140,7 @@ module rce_tb;
       fail($sformatf("AW at %010h for page %07h, which has no move that may run", address, page_number[page]));
       wb_page[slot] = -1;
     end else begin
-      note_axi(page, id, "AW");
+      note_axi(page, id, 0, "AW");
       trace(page_number[page], $sformatf("AW %010h length %0d ID %0d", address, length + 1, id));
       mv_outstanding[page]++;
       if (mv_kind[page] != KIND_GROW || mv_window[page] < 0) fail($sformatf("write for a move of page %07h that writes nothing", page_number[page]));
@@ -1316,6 +1374,7 @@ module rce_tb;
 
     rq_status[index % MAX_REQUESTS] = status;
     rq_state[index % MAX_REQUESTS] = RQ_COMPLETED;
+    move_ids_done(page);
     fifo_pop(page);
     if (status == STATUS_OK) completed_ok++;
     else completed_failed++;
@@ -1395,6 +1454,11 @@ module rce_tb;
     ack_queue_id.delete();
     ack_queue_edge.delete();
     for (int k = 0; k < MAX_WINDOWS; k++) win_used[k] = 0;
+    for (int id = 0; id < MAX_IDS; id++) begin
+      id_holder[id] = -1;
+      id_held_by_move[id] = 0;
+    end
+    moves_now = 0;
     completed_ok = 0;
     completed_failed = 0;
     if (with_slave) slave_reset();
@@ -1406,10 +1470,12 @@ module rce_tb;
       rb_used[k] = 0;
       wb_used[k] = 0;
     end
-    for (int id = 0; id < 16; id++) begin
+    for (int id = 0; id < MAX_IDS; id++) begin
       fifo_clear(FIFO_READ + id);
       fifo_clear(FIFO_B + id);
       id_busy[id] = 0;
+      id_holder[id] = -1;
+      id_held_by_move[id] = 0;
     end
     w_order.delete();
     early_data.delete();
@@ -1417,6 +1483,8 @@ module rce_tb;
     early_last.delete();
     early_edge.delete();
     r_current = -1;
+    r_last_id = -1;
+    for (int id = 0; id < MAX_IDS; id++) id_hold_until[id] = 0;
     ar_holding = 0;
     aw_holding = 0;
     w_holding = 0;
@@ -1540,43 +1608,63 @@ module rce_tb;
     hz_wr_valid = lk_valid[1][(now + 1) % 16];
   endfunction
 
+  function automatic bit r_waiting(int id, int now);
+    return fifo_count[FIFO_READ + id] > 0 && rb_ready[fifo_front(FIFO_READ + id)] <= now + 1 && id_hold_until[id] <= now + 1;
+  endfunction
+
+  // R beats: whole bursts oldest first, a random interleave at any beat, or alternating IDs at every beat
   function automatic void r_channel(int now);
     int choice;
     int count;
     int slot;
     int beat;
+    bit other;
     logic [39:0] address;
     axi_rvalid = 0;
     if (r_gap_percent > 0 && chance(r_gap_percent)) return;
     choice = -1;
-    if (r_current >= 0 && rb_used[r_current] && fifo_count[FIFO_READ + rb_id[r_current]] > 0
-        && fifo_front(FIFO_READ + rb_id[r_current]) == r_current && (!interleave || chance(50)))
+    if (r_order != R_ALTERNATE && r_current >= 0 && rb_used[r_current] && fifo_front(FIFO_READ + rb_id[r_current]) == r_current
+        && r_waiting(rb_id[r_current], now) && (r_order == R_BURSTS || chance(50)))
       choice = r_current;
     if (choice < 0) begin
       count = 0;
-      for (int id = 0; id < 16; id++) begin
-        if (fifo_count[FIFO_READ + id] == 0 || rb_ready[fifo_front(FIFO_READ + id)] > now + 1) continue;
+      for (int id = 0; id < id_count; id++) begin
+        if (!r_waiting(id, now)) continue;
         slot = fifo_front(FIFO_READ + id);
-        if (interleave) begin
+        other = id != r_last_id;
+        if (r_order == R_RANDOM) begin
           count++;
           if (random_below(count) == 0) choice = slot;
-        end else if (choice < 0 || rb_ready[slot] < rb_ready[choice]) begin
+        end else if (choice < 0) begin
+          choice = slot;
+        end else if (r_order == R_ALTERNATE && other != (rb_id[choice] != r_last_id)) begin
+          if (other) choice = slot;
+        end else if (rb_ready[slot] < rb_ready[choice]) begin
           choice = slot;
         end
       end
     end
-    if (choice < 0 || rb_ready[choice] > now + 1) return;
+    if (choice < 0) return;
     slot = choice;
     r_current = slot;
     beat = rb_next[slot];
     address = rb_address[slot] + 40'(32 * beat);
+    if (rb_id[slot] != r_last_id && r_last_id >= 0 && r_last_open) r_switches++;
+    r_last_id = rb_id[slot];
+    r_last_open = beat != rb_length[slot];
     axi_rvalid = 1;
-    axi_rid = 4'(rb_id[slot]);
+    axi_rid = ID_NET'(rb_id[slot]);
     axi_rdata = memory_beat(address);
     axi_rresp = rb_resp[slot][beat];
     axi_rlast = beat == rb_length[slot];
     on_r_beat(slot, beat, rb_resp[slot][beat], now + 1);
     rb_next[slot]++;
+    if (rb_resp[slot][beat] != RESP_OKAY && r_hold_cycles > 0) begin
+      id_hold_until[rb_id[slot]] = now + 1 + r_hold_cycles;
+      hold_page = rb_page[slot];
+      hold_from = now + 1;
+      hold_until = now + 1 + r_hold_cycles;
+    end
     if (beat == rb_length[slot]) begin
       fifo_pop(FIFO_READ + rb_id[slot]);
       rb_used[slot] = 0;
@@ -1591,7 +1679,7 @@ module rce_tb;
     axi_bvalid = 0;
     choice = -1;
     count = 0;
-    for (int id = 0; id < 16; id++) begin
+    for (int id = 0; id < id_count; id++) begin
       if (fifo_count[FIFO_B + id] == 0) continue;
       slot = fifo_front(FIFO_B + id);
       if (wb_ready[slot] < 0 || wb_ready[slot] > now + 1) continue;
@@ -1604,7 +1692,7 @@ module rce_tb;
     end
     if (choice < 0) return;
     axi_bvalid = 1;
-    axi_bid = 4'(wb_id[choice]);
+    axi_bid = ID_NET'(wb_id[choice]);
     axi_bresp = wb_resp[choice];
     fifo_pop(FIFO_B + wb_id[choice]);
     on_b(choice, now + 1);
@@ -2046,7 +2134,7 @@ module rce_tb;
     b_delay_low = b_low;
     b_delay_high = b_high;
     r_gap_percent = gap;
-    interleave = interleaved;
+    r_order = r_order_forced >= 0 ? r_order_forced : interleaved ? R_RANDOM : R_BURSTS;
     reorder_b = reordered;
   endfunction
 
@@ -3172,7 +3260,12 @@ module rce_tb;
     test_mode = 0;
     scan_in = 0;
     for (int id = 0; id < 256; id++) id_request[id] = -1;
-    for (int id = 0; id < 16; id++) id_busy[id] = 0;
+    for (int id = 0; id < MAX_IDS; id++) begin
+      id_busy[id] = 0;
+      id_holder[id] = -1;
+      id_held_by_move[id] = 0;
+      id_hold_until[id] = 0;
+    end
     for (int k = 0; k < MAX_BURSTS; k++) begin
       rb_used[k] = 0;
       wb_used[k] = 0;
@@ -3192,6 +3285,18 @@ module rce_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
     if (!$value$plusargs("moves=%d", moves)) moves = 4;
+    id_width = $clog2(4 * moves + 4);
+    id_count = 1 << id_width;
+    if (id_count > MAX_IDS) fail("bench: more IDs than the bench keeps");
+    if ($value$plusargs("rorder=%s", r_order_name)) begin
+      case (r_order_name)
+        "bursts": r_order_forced = R_BURSTS;
+        "random": r_order_forced = R_RANDOM;
+        "alternate": r_order_forced = R_ALTERNATE;
+        default: fail($sformatf("unknown R order %s", r_order_name));
+      endcase
+      r_order = r_order_forced;
+    end
     if (!$value$plusargs("trace=%h", trace_page)) trace_page = '1;
     reg_period = 4.0 * clk_period;
     reg_phase = 1.1;
@@ -3240,6 +3345,8 @@ module rce_tb;
     check_memory();
     $display("%0d clk cycles, %0d completions (%0d OK, %0d failed since the last core reset), %0d R and %0d W beats, %0d of %0d lookups blocked",
              cyc, completions, completed_ok, completed_failed, r_beats, w_beats, lookups_blocked, lookups_total);
+    $display("at most %0d moves and %0d IDs in flight, %0d R beats that changed ID inside a burst", moves_peak, ids_peak,
+             r_switches);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

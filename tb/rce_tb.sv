@@ -480,6 +480,10 @@ module rce_tb;
   int rq_state [MAX_REQUESTS];
   int rq_status [MAX_REQUESTS];
   int rq_expected [MAX_REQUESTS];
+  int rq_span_id [MAX_REQUESTS];
+  int rq_fill_id [MAX_REQUESTS];
+  int rq_first_ar [MAX_REQUESTS];
+  int rq_done_edge [MAX_REQUESTS];
   int id_request [256];
   int send_queue [$];
   int offer = -1;
@@ -562,6 +566,8 @@ module rce_tb;
   bit lk_valid [2][16];
   logic [33:0] lk_block [2][16];
   logic [33:0] lookup_targets [$];
+  logic [33:0] home_targets [$];
+  logic [33:0] ovf_targets [$];
   int lookup_target_next [2];
   int lookups_blocked = 0;
   int lookups_total = 0;
@@ -586,6 +592,7 @@ module rce_tb;
   int id_hold_until [MAX_IDS];
   int r_hold_cycles = 0;
   int hold_page = -1;
+  bit hold_due = 0;
   int hold_from = -1;
   int hold_until = -1;
   bit reorder_b = 0;
@@ -609,6 +616,10 @@ module rce_tb;
   int wb_page [MAX_BURSTS];
   int wb_region [MAX_BURSTS];
   int wb_got [MAX_BURSTS];
+  int wb_sequence [MAX_BURSTS];
+  int aw_sequence = 0;
+  int b_sequence_seen = 0;
+  int b_overtaken = 0;
   int wb_ready [MAX_BURSTS];
   logic [1:0] wb_resp [MAX_BURSTS];
   logic [255:0] wb_data [MAX_BURSTS][16];
@@ -727,6 +738,19 @@ module rce_tb;
                      win_last_zero[k], when, page_number[win_page[k]]));
   endfunction
 
+  // answers seen inside a window, by region: 1 while it must be held, 0 once it is released
+  int held_ones [2];
+  int released_zeros [2];
+
+  function automatic void count_lookup(int k, int sample, logic [33:0] block, logic answer);
+    int region;
+    region = win_plan[k].home_valid && block >= win_plan[k].home_first && block <= win_plan[k].home_last ? 0 : 1;
+    if (answer && win_hold[k] && win_first_ar[k] >= 0 && sample >= win_first_ar[k] - win_drain[k]
+        && (win_drop[k] < 0 || sample <= win_drop[k]))
+      held_ones[region]++;
+    if (!answer && win_drop[k] >= 0 && sample > win_drop[k] + 2) released_zeros[region]++;
+  endfunction
+
   function automatic void judge_lookup(int port, int sample, logic [33:0] block, logic answer);
     bit must;
     int may;
@@ -736,6 +760,7 @@ module rce_tb;
     only = -1;
     for (int k = 0; k < MAX_WINDOWS; k++) begin
       if (!win_used[k] || !window_holds(win_plan[k], block)) continue;
+      count_lookup(k, sample, block, answer);
       if (win_hold[k] && answer == 1'b0) begin
         if (win_first_ar[k] < 0) begin
           if (sample > win_last_zero[k]) win_last_zero[k] = sample;
@@ -775,6 +800,7 @@ module rce_tb;
   function automatic int pick_beat(int first, int last, int position);
     if (position == 1) return first;
     if (position == 2) return last;
+    if (position == 3) return (first + last) / 2;
     return random_range(first, last);
   endfunction
 
@@ -856,7 +882,7 @@ module rce_tb;
     if (mv_kind[page] == KIND_GROW) begin
       if (want == FAULT_FILL && mv_fill[page] == FILL_REQUIRED) begin
         mv_fault[page] = FAULT_FILL;
-        mv_fault_beat[page] = position == 0 ? random_below(2) : position - 1;
+        mv_fault_beat[page] = position == 0 ? random_below(2) : position == 2 ? 1 : 0;
       end
       if (mv_fill[page] != FILL_FORBIDDEN && (!mv_record_legal[page] || mv_fault[page] == FAULT_FILL)) begin
         if (mv_fill[page] != FILL_REQUIRED) fail("bench: a record that fails on a page that may be cached");
@@ -1129,6 +1155,8 @@ module rce_tb;
     wb_page[slot] = page;
     wb_region[slot] = region;
     wb_got[slot] = 0;
+    aw_sequence++;
+    wb_sequence[slot] = aw_sequence;
     wb_ready[slot] = -1;
     wb_resp[slot] = RESP_OKAY;
     w_order.push_back(slot);
@@ -1373,6 +1401,10 @@ module rce_tb;
     if (mv_write_error[page] || mv_vector_error[page]) shadow_resync(page);
 
     rq_status[index % MAX_REQUESTS] = status;
+    rq_span_id[index % MAX_REQUESTS] = mv_id[page];
+    rq_fill_id[index % MAX_REQUESTS] = mv_fill_id[page];
+    rq_first_ar[index % MAX_REQUESTS] = mv_first_ar[page];
+    rq_done_edge[index % MAX_REQUESTS] = when;
     rq_state[index % MAX_REQUESTS] = RQ_COMPLETED;
     move_ids_done(page);
     fifo_pop(page);
@@ -1566,6 +1598,8 @@ module rce_tb;
     int page;
     plan_t plan;
     if (lookup_mode == 2 && lookup_targets.size() > 0) return lookup_targets[random_below(lookup_targets.size())];
+    if (lookup_mode == 3 && port == 0 && home_targets.size() > 0) return home_targets[random_below(home_targets.size())];
+    if (lookup_mode == 3 && port == 1 && ovf_targets.size() > 0) return ovf_targets[random_below(ovf_targets.size())];
     if (lookup_mode == 1 && lookup_targets.size() > 0) begin
       if (port == 1) return lookup_targets[0];
       lookup_target_next[port] = (lookup_target_next[port] + 1) % lookup_targets.size();
@@ -1661,6 +1695,7 @@ module rce_tb;
     rb_next[slot]++;
     if (rb_resp[slot][beat] != RESP_OKAY && r_hold_cycles > 0) begin
       id_hold_until[rb_id[slot]] = now + 1 + r_hold_cycles;
+      hold_due = beat != rb_length[slot] || fifo_count[FIFO_READ + rb_id[slot]] > 1;
       hold_page = rb_page[slot];
       hold_from = now + 1;
       hold_until = now + 1 + r_hold_cycles;
@@ -1695,6 +1730,8 @@ module rce_tb;
     axi_bid = ID_NET'(wb_id[choice]);
     axi_bresp = wb_resp[choice];
     fifo_pop(FIFO_B + wb_id[choice]);
+    if (wb_sequence[choice] < b_sequence_seen) b_overtaken++;
+    else b_sequence_seen = wb_sequence[choice];
     on_b(choice, now + 1);
   endfunction
 
@@ -2415,6 +2452,7 @@ module rce_tb;
     home = 4 * random_range(32, 128);
     if (seed % 2 == 1) slave_profile(75, 75, 75, 1, 90, 0, 60, 10, 1, 1);
     else slave_profile(40, 50, 45, 20, 120, 0, 150, 25, 1, 1);
+    if (r_order_forced < 0 && seed % 2 == 0) r_order = R_ALTERNATE;
     lookup_rate = 60;
     lookup_pair_percent = 25;
     ack_delay_low = 0;
@@ -3227,6 +3265,404 @@ module rce_tb;
     end
   endtask
 
+  // vectors with a span of a chosen size: prefix sectors before the line, the line's old code, then the span
+  function automatic logic [255:0] spread(logic [255:0] vector, int first, int last, int total);
+    int count;
+    int a;
+    int b;
+    count = last - first + 1;
+    if (count <= 0) return vector;
+    if (total > 8 * count) fail("bench: a span too long for its lines");
+    for (int i = first; i <= last; i++) vector[4 * i +: 4] = 4'(total / count);
+    for (int i = 0; i < total % count; i++) vector[4 * (first + i) +: 4] = vector[4 * (first + i) +: 4] + 4'd1;
+    for (int i = 0; i < 2 * count; i++) begin
+      a = random_range(first, last);
+      b = random_range(first, last);
+      if (a != b && code_of(vector, a) > 0 && code_of(vector, b) < 8) begin
+        vector[4 * a +: 4] = vector[4 * a +: 4] - 4'd1;
+        vector[4 * b +: 4] = vector[4 * b +: 4] + 4'd1;
+      end
+    end
+    return vector;
+  endfunction
+
+  function automatic logic [255:0] span_vector(int line, int prefix, int old_code, int sectors);
+    logic [255:0] vector;
+    vector = '0;
+    vector = spread(vector, 0, line - 1, prefix);
+    vector[4 * line +: 4] = 4'(old_code);
+    vector = spread(vector, line + 1, line_count - 1, sectors);
+    return vector;
+  endfunction
+
+  function automatic int span_beats(logic [255:0] vector, int line);
+    int start;
+    int finish;
+    start = offset_of(vector, line + 1);
+    finish = offset_of(vector, line_count);
+    return start < finish ? (finish - 1) / 4 - start / 4 + 1 : 0;
+  endfunction
+
+  // a test that did not reach the state it is written for proves nothing
+  function automatic void require(bit reached, string what);
+    if (!reached) fail($sformatf("bench: the test did not reach its condition: %s", what));
+  endfunction
+
+  task automatic send_grow(int page, int line, int growth, int fault, int resp, int expected, output int index);
+    logic [255:0] vector;
+    int old_code;
+    fetch_vector(page, vector);
+    for (int i = 0; i < line_count && code_of(vector, line) + growth > 8; i++) line = (line + 1) % line_count;
+    old_code = code_of(vector, line);
+    post(page, line, old_code + growth, old_code, OP_GROW, 0, fault, resp, index);
+    rq_expected[index % MAX_REQUESTS] = expected;
+    page_synced[page] = 0;
+  endtask
+
+  task automatic wait_all(int first, int last);
+    for (int index = first; index <= last; index++) wait_request(index);
+  endtask
+
+  // short spans, so that four moves share one slot's 128 staging beats
+  task automatic short_pages(int count, int set_avoid, ref int pages [$]);
+    int page;
+    int set;
+    int base;
+    base = random_below(256);
+    for (int i = 0; i < count; i++) begin
+      set = (base + 7 * i) % 256;
+      if (set == set_avoid) set = (set + 3) % 256;
+      new_page(set, span_vector(48, random_range(120, 300), random_range(0, 6), random_range(20, 100)), page);
+      pages.push_back(page);
+    end
+  endtask
+
+  // a read error on one beat of a span or a fill; the slave holds back the beats after it
+  task automatic read_error_case(bit fill, int resp, int position, ref int followers [$], inout int reused);
+    int page;
+    int line;
+    int index;
+    int first;
+    int failed_id;
+    int limit;
+    logic [31:0] status;
+    logic [255:0] vector;
+    plan_t plan;
+    line = random_range(8, 14);
+    vector = span_vector(line, random_range(5 * line, 7 * line), random_range(0, 5), random_range(200, 300));
+    new_page(random_below(256), vector, page);
+    plan = make_plan(cfg_core, page_number[page], page_ovf[page], vector, line, code_of(vector, line),
+                     code_of(vector, line) + 2);
+    target_move(page, line, 2);
+    hold_page = -1;
+    r_hold_cycles = fill ? (position == 1 ? 400 : 0) : (position == 2 ? 0 : 400);
+    send_grow(page, line, 2, fill ? FAULT_FILL : FAULT_READ, resp | position << 2, fill ? STATUS_RECORD : STATUS_BUS, index);
+
+    // STATUS while the rest of the failed move's beats are held back
+    if (r_hold_cycles > 0) begin
+      limit = cyc + 4000;
+      while (hold_page != page && rq_state[index % MAX_REQUESTS] < RQ_COMPLETED && cyc < limit) @(negedge clk);
+      require(hold_page == page, "a beat held back after the read error");
+      if (position == 1) require(hold_due, "a beat of the failed move due after the error");
+      if (hold_page == page && hold_due) begin
+        while (cyc < hold_from + 160) @(negedge clk);
+        reg_read(16'h04, status);
+        require(cyc < hold_until, "STATUS read while the beats are held");
+        if (status[0]) fail($sformatf("STATUS.IDLE read 1 while beats of the failed move of page %07h were still due",
+                                      page_number[page]));
+        if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED)
+          fail($sformatf("page %07h completed while beats of its failed read were still due", page_number[page]));
+      end
+    end
+    wait_request(index);
+    r_hold_cycles = 0;
+    failed_id = fill ? rq_fill_id[index % MAX_REQUESTS] : rq_span_id[index % MAX_REQUESTS];
+    $display("%s error %0d at position %0d of page %07h (%0d beats) on ID %0d: completion at %0d, held from %0d to %0d",
+             fill ? "fill" : "span", resp, position, page_number[page], plan.read_last - plan.read_first + 1, failed_id,
+             rq_done_edge[index % MAX_REQUESTS], hold_from, hold_until);
+
+    // every context in use after it, the same page among them
+    first = request_count;
+    send_grow(page, random_range(40, 60), 1, FAULT_NONE, 0, STATUS_OK, index);
+    foreach (followers[i]) begin
+      wait_outstanding_below(4 * moves + 2);
+      grow(followers[i], random_range(49, 63), 1, index);
+      rq_expected[index % MAX_REQUESTS] = STATUS_OK;
+    end
+    wait_all(first, request_count - 1);
+    for (int k = first; k < request_count; k++) begin
+      if (failed_id >= 0 && (rq_span_id[k % MAX_REQUESTS] == failed_id || rq_fill_id[k % MAX_REQUESTS] == failed_id)) begin
+        reused++;
+        break;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic test_read_error();
+    int followers [$];
+    int reused;
+    slave_profile(100, 100, 100, 30, 60, 2, 20, 0, 1, 1);
+    lookup_mode = 1;
+    lookup_rate = 100;
+    ack_delay_low = 1;
+    ack_delay_high = 6;
+    standard_config(256, 8);
+    short_pages(4 * moves, -1, followers);
+    reused = 0;
+    for (int resp = 2; resp <= 3; resp++) begin
+      for (int i = 0; i < 3; i++) read_error_case(0, resp, i == 0 ? 1 : i == 1 ? 3 : 2, followers, reused);
+      read_error_case(1, resp, 1, followers, reused);
+      read_error_case(1, resp, 2, followers, reused);
+    end
+    $display("%0d of 10 failed moves had their ID taken by a later move", reused);
+    require(reused > 0, "a later move on the ID of a failed one");
+    drain();
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // every context holds a move that fails on a different beat, then spans that need a whole slot's staging
+  task automatic test_pool();
+    int pages [$];
+    int long_pages [$];
+    int long_lines [$];
+    int first;
+    int index;
+    int page;
+    int line;
+    int old_code;
+    int position [4] = '{1, 3, 2, 0};
+    logic [255:0] vector;
+    slave_profile(100, 100, 100, 200, 300, 2, 20, 0, 1, 1);
+    lookup_rate = 30;
+    ack_delay_low = 1;
+    ack_delay_high = 6;
+    standard_config(256, 8);
+    short_pages(4 * moves, -1, pages);
+
+    // vectors cached first, so that the failing moves dispatch without fills
+    slave_profile(100, 100, 100, 20, 40, 2, 10, 0, 1, 1);
+    first = request_count;
+    foreach (pages[i]) send_grow(pages[i], 47, 1, FAULT_NONE, 0, STATUS_OK, index);
+    wait_all(first, request_count - 1);
+    slave_profile(100, 100, 100, 200, 300, 2, 20, 0, 1, 1);
+    moves_peak = moves_now;
+    first = request_count;
+    foreach (pages[i]) begin
+      send_grow(pages[i], 48, 1, FAULT_READ, (2 + i % 2) | position[(i / 2) % 4] << 2, STATUS_BUS, index);
+    end
+    wait_all(first, request_count - 1);
+    $display("%0d failing moves, at most %0d in flight at once", pages.size(), moves_peak);
+    require(moves_peak == 4 * moves, "4 x MOVES failing moves in flight at once");
+
+    // spans of 100 to 127 beats: each needs nearly every beat of one slot
+    slave_profile(100, 100, 100, 64, 64, 2, 10, 0, 1, 1);
+    for (int i = 0; i < 3 * moves; i++) begin
+      if (i % 3 == 0) begin
+        line = 0;
+        old_code = i % 2 == 0 ? 7 : 3;
+        vector = span_vector(0, 0, old_code, 504);
+      end else begin
+        line = random_range(0, 2);
+        old_code = random_range(0, 7);
+        vector = span_vector(line, random_range(0, 4 * line), old_code, random_range(400, 504 - 8 * line));
+      end
+      new_page(random_below(256), vector, page);
+      if (span_beats(vector, line) < 100) fail("bench: long span shaped too short");
+      long_pages.push_back(page);
+      long_lines.push_back(line);
+    end
+    moves_peak = moves_now;
+    first = request_count;
+    foreach (long_pages[i]) send_grow(long_pages[i], long_lines[i], 1, FAULT_NONE, 0, STATUS_OK, index);
+    wait_all(first, request_count - 1);
+    $display("%0d moves of 100 to 127 beats, at most %0d in flight at once", long_pages.size(), moves_peak);
+
+    // and the short moves again, every context at once
+    moves_peak = moves_now;
+    first = request_count;
+    foreach (pages[i]) send_grow(pages[i], random_range(49, 63), 1, FAULT_NONE, 0, STATUS_OK, index);
+    wait_all(first, request_count - 1);
+    drain();
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // a span of 127 beats among short moves
+  task automatic test_long_span();
+    int pages [$];
+    int first;
+    int index;
+    int longs [2];
+    int overlap;
+    slave_profile(90, 90, 90, 20, 80, 0, 30, 5, 1, 1);
+    lookup_rate = 50;
+    standard_config(256, 8);
+    short_pages(12, -1, pages);
+    new_page(random_below(256), span_vector(0, 0, 7, 504), longs[0]);
+    new_page(random_below(256), span_vector(0, 0, 3, 504), longs[1]);
+    if (span_beats(span_vector(0, 0, 7, 504), 0) != 127) fail("bench: longest span is not 127 beats");
+    overlap = 0;
+    for (int round = 0; round < 2; round++) begin
+      first = request_count;
+      for (int i = 0; i < 6; i++) send_grow(pages[i], random_range(49, 63), 1, FAULT_NONE, 0, STATUS_OK, index);
+      send_grow(longs[round], 0, 1, FAULT_NONE, 0, STATUS_OK, index);
+      for (int i = 6; i < 12; i++) send_grow(pages[i], random_range(49, 63), 1, FAULT_NONE, 0, STATUS_OK, index);
+      wait_all(first, request_count - 1);
+      for (int k = first; k < request_count; k++) begin
+        if (rq_page[k % MAX_REQUESTS] == longs[round]) continue;
+        if (rq_done_edge[k % MAX_REQUESTS] > rq_first_ar[(first + 6) % MAX_REQUESTS]
+            && rq_first_ar[k % MAX_REQUESTS] < rq_done_edge[(first + 6) % MAX_REQUESTS])
+          overlap++;
+      end
+    end
+    $display("%0d short moves overlapped a 127-beat move", overlap);
+    require(overlap > 0, "short moves in flight beside a 127-beat move");
+    drain();
+    check_counters();
+  endtask
+
+  // lookups on the home window by one port and the overflow window by the other, every cycle
+  task automatic both_windows(int page, int line, int growth, int fault, int resp);
+    logic [255:0] vector;
+    plan_t plan;
+    int index;
+    fetch_vector(page, vector);
+    plan = make_plan(cfg_core, page_number[page], page_ovf[page], vector, line, code_of(vector, line),
+                     code_of(vector, line) + growth);
+    if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
+    home_targets.delete();
+    ovf_targets.delete();
+    home_targets.push_back(plan.home_first - 1);
+    home_targets.push_back(plan.home_first);
+    home_targets.push_back(plan.home_first + (plan.home_last - plan.home_first) / 2);
+    home_targets.push_back(plan.home_last);
+    home_targets.push_back(plan.home_last + 1);
+    ovf_targets.push_back(plan.ovf_first - 1);
+    ovf_targets.push_back(plan.ovf_first);
+    ovf_targets.push_back(plan.ovf_first + (plan.ovf_last - plan.ovf_first) / 2);
+    ovf_targets.push_back(plan.ovf_last);
+    ovf_targets.push_back(plan.ovf_last + 1);
+    send_grow(page, line, growth, fault, resp, -1, index);
+    wait_request(index);
+    wait_cycles(30);
+  endtask
+
+  task automatic test_both_windows();
+    int pages [6];
+    int line;
+    slave_profile(100, 100, 100, 20, 50, 2, 10, 0, 1, 0);
+    lookup_mode = 3;
+    lookup_rate = 100;
+    ack_delay_low = 1;
+    ack_delay_high = 3;
+    standard_config(256, 16);
+    line = 20;
+    for (int i = 0; i < 6; i++) new_page(random_below(256), span_vector(line, random_range(120, 150), 3, random_range(150, 250)), pages[i]);
+    for (int i = 0; i < 2; i++) held_ones[i] = 0;
+    for (int i = 0; i < 2; i++) released_zeros[i] = 0;
+    both_windows(pages[0], line, 1, FAULT_NONE, 0);
+    both_windows(pages[1], line, 3, FAULT_NONE, 0);
+    both_windows(pages[0], line, 2, FAULT_NONE, 0);
+    both_windows(pages[2], line, 2, FAULT_READ, 2 | 3 << 2);
+    both_windows(pages[3], line, 1, FAULT_WRITE, 3 | 2 << 2);
+    both_windows(pages[4], line, 2, FAULT_VECTOR, 2);
+    standard_config(256, 0);
+    both_windows(pages[5], line, 1, FAULT_NONE, 0);
+    standard_config(256, 40);
+    both_windows(pages[5], line, 4, FAULT_NONE, 0);
+    $display("home window: %0d answers 1 while held, %0d answers 0 after release; overflow window: %0d and %0d",
+             held_ones[0], released_zeros[0], held_ones[1], released_zeros[1]);
+    require(held_ones[0] > 0 && held_ones[1] > 0 && released_zeros[0] > 0 && released_zeros[1] > 0,
+            "lookups into both windows while held and after release");
+    drain();
+    check_counters();
+  endtask
+
+  // every context busy, both ways of one set in flight and a third page of that set queued behind them
+  task automatic test_set_busy();
+    int pages [$];
+    int set;
+    int a;
+    int b;
+    int c;
+    int first;
+    int index;
+    int third [2];
+    slave_profile(100, 100, 100, 300, 400, 2, 10, 0, 1, 1);
+    lookup_rate = 30;
+    ack_delay_low = 1;
+    ack_delay_high = 6;
+    standard_config(256, 8);
+    set = random_below(256);
+    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), a);
+    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), b);
+    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), c);
+    short_pages(4 * moves - 2, set, pages);
+    slave_profile(100, 100, 100, 20, 40, 2, 10, 0, 1, 1);
+    first = request_count;
+    foreach (pages[i]) send_grow(pages[i], 47, 1, FAULT_NONE, 0, STATUS_OK, index);
+    wait_all(first, request_count - 1);
+    for (int round = 0; round < 2; round++) begin
+      // both ways of the set hold a and b, so that they hit and the third page misses
+      slave_profile(100, 100, 100, 20, 40, 2, 10, 0, 1, 1);
+      first = request_count;
+      send_grow(a, 40 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
+      send_grow(b, 40 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
+      wait_all(first, request_count - 1);
+      slave_profile(100, 100, 100, 300, 400, 2, 10, 0, 1, 1);
+      moves_peak = moves_now;
+      first = request_count;
+      send_grow(a, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
+      send_grow(b, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
+      while (!(mv_started[a] && mv_started[b]) && cyc < first + 20000) @(negedge clk);
+      foreach (pages[i]) send_grow(pages[i], random_range(49, 63), 1, FAULT_NONE, 0, STATUS_OK, index);
+      send_grow(c, 52, 1, FAULT_NONE, 0, STATUS_OK, third[0]);
+      send_grow(c, 53, 1, FAULT_NONE, 0, STATUS_OK, third[1]);
+      while (rq_state[third[0] % MAX_REQUESTS] < RQ_ACCEPTED && cyc < first + 20000) @(negedge clk);
+      require(rq_state[(first) % MAX_REQUESTS] < RQ_COMPLETED && rq_state[(first + 1) % MAX_REQUESTS] < RQ_COMPLETED,
+              "both ways of the set in flight when the third page is queued");
+      wait_all(first, request_count - 1);
+      if (rq_first_ar[third[0] % MAX_REQUESTS] < rq_done_edge[first % MAX_REQUESTS]
+          && rq_first_ar[third[0] % MAX_REQUESTS] < rq_done_edge[(first + 1) % MAX_REQUESTS])
+        fail("the third page of a set started before either way was free");
+      if (rq_done_edge[third[1] % MAX_REQUESTS] <= rq_done_edge[third[0] % MAX_REQUESTS])
+        fail("the third page's requests completed out of order");
+      $display("round %0d: at most %0d moves in flight; the set's pages completed at %0d and %0d, the third at %0d and %0d",
+               round, moves_peak, rq_done_edge[first % MAX_REQUESTS], rq_done_edge[(first + 1) % MAX_REQUESTS],
+               rq_done_edge[third[0] % MAX_REQUESTS], rq_done_edge[third[1] % MAX_REQUESTS]);
+      require(moves_peak == 4 * moves, "4 x MOVES moves in flight at once");
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // B responses reordered across IDs and held long after the W beats
+  task automatic test_b_order();
+    int pages [12];
+    int index;
+    slave_profile(100, 90, 70, 10, 40, 0, 300, 0, 1, 1);
+    lookup_rate = 40;
+    ack_delay_low = 0;
+    ack_delay_high = 10;
+    standard_config(256, 8);
+    for (int i = 0; i < 12; i++) new_page(random_below(256), span_vector(10, 60, random_range(0, 5), random_range(150, 300)), pages[i]);
+    b_overtaken = 0;
+    for (int i = 0; i < 60; i++) begin
+      wait_outstanding_below(14);
+      grow(pages[random_below(12)], random_range(0, 30), random_range(1, 2), index);
+      if (i % 10 == 9) rq_fault[index % MAX_REQUESTS] = FAULT_VECTOR;
+      rq_fault_resp[index % MAX_REQUESTS] = 2;
+      if (i % 10 == 9) page_synced[rq_page[index % MAX_REQUESTS]] = 0;
+    end
+    drain();
+    $display("%0d B responses overtook an older write's", b_overtaken);
+    require(b_overtaken > 0, "B responses out of AW order");
+    check_counters();
+    check_status_idle();
+  endtask
+
   // run selection, clocks and watchdog
   initial begin
     clk = 0;
@@ -3335,6 +3771,12 @@ module rce_tb;
       "registers": test_registers();
       "reset": test_reset();
       "resetsweep": test_reset_sweep();
+      "readerror": test_read_error();
+      "pool": test_pool();
+      "longspan": test_long_span();
+      "bothwindows": test_both_windows();
+      "setbusy": test_set_busy();
+      "border": test_b_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=registers",
       "+test=reset",
-      "+test=resetsweep"
+      "+test=resetsweep",
+      "+test=contexts"
     ]
   },
   "spec": "doc/interface.rst",

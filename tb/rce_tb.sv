@@ -3663,6 +3663,29 @@ module rce_tb;
     check_status_idle();
   endtask
 
+  // the directed runs of the move contexts and the staging pool, one after another
+  task automatic test_contexts();
+    test_read_error();
+    fresh_settings();
+    test_pool();
+    fresh_settings();
+    test_long_span();
+    fresh_settings();
+    test_both_windows();
+    fresh_settings();
+    test_set_busy();
+    fresh_settings();
+    test_b_order();
+  endtask
+
+  task automatic fresh_settings();
+    lookup_mode = 0;
+    lookup_pair_percent = 0;
+    lookup_targets.delete();
+    ack_auto = 1;
+    r_hold_cycles = 0;
+  endtask
+
   // run selection, clocks and watchdog
   initial begin
     clk = 0;
@@ -3771,6 +3794,7 @@ module rce_tb;
       "registers": test_registers();
       "reset": test_reset();
       "resetsweep": test_reset_sweep();
+      "contexts": test_contexts();
       "readerror": test_read_error();
       "pool": test_pool();
       "longspan": test_long_span();

@@ -20,4 +20,5 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 10    2ea52d8  whole sign-off: PASS             +156.7       0         +9.8 (FF)  0         0     47,880  55,652      :doc:`final_signoff`
 11    feeee8c  fill, sign-off timing            +165.3       0         +5.6 (FF)  0         \-    46,126  55,652      :doc:`scan_by_leaf`
 12    8d80ef4  synthesis, MOVES 2-6, rebuilt    \-           \-        \-         \-        \-    60,574  8,788       :doc:`synthesis_rebuilt`
+13    f35f151  workload, rebuilt slot           \-           \-        \-         \-        \-    \-      \-          :doc:`moves2_rebuilt`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

@@ -6,11 +6,15 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 The picture, drawn by `scripts/layout_picture.py`, is the placed design of run 7: staging macros in two rows of four in the south band, vector and tag macros in the west arm, and the compressor's notch at the north-east. [doc/routed.png](doc/routed.png) shows its routing on M2 to M7, drawn from the GDS by `scripts/gds_picture.py`.
 
-The design is **signed off**: run 7 gave `SIGNOFF PASS` for the whole `signoff run signoff/rce.toml`, and the project's own checks passed beside it (`make signoff`, commit a668eca, recorded in [runs/whole_signoff.rst](runs/whole_signoff.rst) and `runs/signoff.csv`). Run 10 repeated it on the same layout at commit 2ea52d8 with the planted faults and the record check, and passed 30 checks ([runs/final_signoff.rst](runs/final_signoff.rst)). One requirement stays open: the throughput at MOVES = 2.
+The design was signed off at the first RTL freeze (run 7, `SIGNOFF PASS`), but that design reached only 34.08 GB/s at MOVES = 2, where the requirements ask for the same throughput as at MOVES = 4. The slot was rebuilt for it and the RTL frozen again. The rebuilt design is being taken through closure in the same outline, and the figures below are still those of the first freeze until its own sign-off is recorded.
 
 ## RTL freeze
 
-The RTL is frozen at commit a668eca. Its files have not changed since commit 583e283, and the signed-off layout of run 7 was built from them. Any later RTL change needs a reason from a report, a review finding or a failing test. The outline was fixed from the synthesized cell area (5,744 um2) and the macros (18,817 um2) at 46% starting utilization of the L's core: a bounding box of 260.442 x 260.550 um (67,858 um2, the sign-off figure `die_area_um2`) less a notch of 104.166 x 117.180 um, an L of 55,652 um2.
+The RTL was first frozen at commit a668eca, and its layout of run 7 was signed off.
+
+The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/.
+
+The outline stays as fixed at the first freeze from the synthesized cell area (5,744 um2) and the macros (18,817 um2) at 46% starting utilization of the L's core: a bounding box of 260.442 x 260.550 um (67,858 um2, the locked goal `die_area_um2` at most 67,860) less a notch of 104.166 x 117.180 um, an L of 55,652 um2. The rebuilt netlist (8,788 um2 of cells) starts at 51.67% of it, which stands open in `signoff/pending`.
 
 ## Targets and results
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 import tempfile
 
@@ -8,80 +9,133 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_settings  # noqa: E402
+from check_floorplan import CheckError, read_settings  # noqa: E402
+from layout_units import OTHER, UNITS, UnitError, label_cells, read_def  # noqa: E402
 
-# layer, frame and fill colours, in drawing order
-DIE, CELLS, MACROS, PINS = 100, 101, 102, 103
-STYLE = [(DIE, 0x000000, 0xffffff), (CELLS, 0x7a8fb8, 0x7a8fb8), (MACROS, 0x2e7d32, 0xa5d6a7), (PINS, 0xc62828, 0xc62828)]
+# layers: outline, pins and legend text, then one a unit
+DIE, PINS, TEXT, FIRST_UNIT = 100, 101, 102, 110
+LEGEND_ROW = 9.0
+LEGEND_BOX = 6.0
+LEGEND_WIDTH = 95.0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draws a placed DEF: outline, macros, cells and pin groups.")
+    parser = argparse.ArgumentParser(description="Draws a placed DEF with its units in colours of their own.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("-o", "--output", required=True, help="PNG file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--size", type=int, default=800, help="width and height in pixels")
+    parser.add_argument("--size", type=int, default=800, help="height in pixels")
+    parser.add_argument("--no-legend", action="store_true")
     args = parser.parse_args()
 
-    value, split = read_settings(args.settings)
-    lef_dir = os.path.join(value("platform_dir"), "lef")
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + \
-        [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in split(value("vt_flavours"))] + \
-        [os.path.join(lef_dir, "%s.lef" % master) for master in split(value("macro_masters"))]
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "OUTLINE"
-    config.produce_routing = False
-    config.produce_special_routing = False
-    config.produce_via_geometry = False
-    config.produce_obstructions = False
-    config.produce_blockages = False
-    config.macro_resolution_mode = 1
-    layout = db.Layout()
-    layout.read(args.def_file, options)
+    try:
+        cells, nets, outline = read_def(args.def_file, with_nets=True)
+        sizes = cell_sizes(args.settings)
+    except (UnitError, CheckError, OSError) as error:
+        print("layout picture: %s" % error, file=sys.stderr)
+        return 1
+    labels = label_cells(cells, nets)
 
-    # flat boxes on layers of their own, with the pins widened to show the groups along the edges
-    top = layout.top_cell()
-    layers = {number: layout.layer(number, 0) for number in (DIE, CELLS, MACROS, PINS)}
-    for index in layout.layer_indexes():
-        if layout.get_info(index).name == "OUTLINE":
-            for shape in top.shapes(index).each():
-                top.shapes(layers[DIE]).insert(shape)
-    for inst in top.each_inst():
-        name = inst.cell.name
-        if name.startswith("TAPCELL"):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("rce")
+    style = [(DIE, 0x000000, 0xffffff, "outline"), (PINS, 0xb71c1c, 0xb71c1c, "pins")]
+    unit_layers = {}
+    for index, (unit, _, colour) in enumerate(UNITS + [(OTHER[0], None, OTHER[1])]):
+        unit_layers[unit] = layout.layer(FIRST_UNIT + index, 0)
+        style.append((FIRST_UNIT + index, colour, colour, unit))
+    die_layer = layout.layer(DIE, 0)
+    pin_layer = layout.layer(PINS, 0)
+    text_layer = layout.layer(TEXT, 0)
+
+    top.shapes(die_layer).insert(db.DPolygon([db.DPoint(x, y) for x, y in outline]))
+    for name, cell in cells.items():
+        if cell["master"] not in sizes:
             continue
-        top.shapes(layers[MACROS if name.startswith("fakeram") else CELLS]).insert(inst.bbox())
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.name.endswith(".PIN") and info.name[:-4] in ("M4", "M5"):
-            for shape in top.shapes(index).each():
-                top.shapes(layers[PINS]).insert(shape.bbox().enlarged(400, 400))
-    for index in list(layout.layer_indexes()):
-        if index not in layers.values():
-            layout.clear_layer(index)
+        width, height = sizes[cell["master"]]
+        if cell["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        unit = labels.get(name, OTHER[0])
+        box = db.DBox(cell["x"], cell["y"], cell["x"] + width, cell["y"] + height)
+        top.shapes(unit_layers[unit]).insert(box)
+    for x, y in pin_points(args.def_file):
+        top.shapes(pin_layer).insert(db.DBox(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
+
+    # legend to the right of the die, one row a unit in drawing order
+    right = max(x for x, _ in outline) + 12.0
+    row_top = max(y for _, y in outline) - LEGEND_BOX
+    if not args.no_legend:
+        for index, (unit, _, _) in enumerate(UNITS + [(OTHER[0], None, OTHER[1])]):
+            y = row_top - index * LEGEND_ROW
+            top.shapes(unit_layers[unit]).insert(db.DBox(right, y, right + LEGEND_BOX, y + LEGEND_BOX))
+            top.shapes(text_layer).insert(db.DText(unit, db.DTrans(db.DVector(right + LEGEND_BOX + 3.0, y))))
 
     with tempfile.TemporaryDirectory() as folder:
-        flat = os.path.join(folder, "layout.oas")
+        flat = os.path.join(folder, "units.oas")
         layout.write(flat)
         view = lay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
-        view.set_config("text-visible", "false")
+        view.set_config("text-visible", "true")
+        view.set_config("text-color", "#000000")
+        view.set_config("default-text-size", "6")
+        view.set_config("text-font", "0")
         view.load_layout(flat, False)
         view.clear_layers()
-        for number, frame, fill in STYLE:
+        for number, frame, fill, _ in style:
             node = lay.LayerPropertiesNode()
             node.source = "%d/0" % number
             node.frame_color = frame
             node.fill_color = fill
             node.dither_pattern = 1 if number == DIE else 0
             view.insert_layer(view.end_layers(), node)
+        node = lay.LayerPropertiesNode()
+        node.source = "%d/0" % TEXT
+        node.frame_color = 0x000000
+        view.insert_layer(view.end_layers(), node)
         view.max_hier()
-        view.zoom_fit()
-        view.save_image(args.output, args.size, args.size)
+        # the legend's texts count in no bounding box, so the view is framed by hand
+        low_x = min(x for x, _ in outline)
+        low_y = min(y for _, y in outline)
+        high_y = max(y for _, y in outline)
+        high_x = right - 12.0 if args.no_legend else right + LEGEND_WIDTH
+        box = db.DBox(low_x - 4.0, low_y - 4.0, high_x + 4.0, high_y + 4.0)
+        view.zoom_box(box)
+        width = int(args.size * box.width() / box.height())
+        view.save_image(args.output, width, args.size)
     return 0
+
+
+def cell_sizes(settings):
+    value, split = read_settings(settings)
+    lef_dir = os.path.join(value("platform_dir"), "lef")
+    paths = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in split(value("vt_flavours"))] + \
+        [os.path.join(lef_dir, "%s.lef" % master) for master in split(value("macro_masters"))]
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise UnitError("no cell sizes in the kit's LEF views")
+    return sizes
+
+
+def pin_points(def_file):
+    with open(def_file) as handle:
+        text = handle.read()
+    dbu = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start = re.search(r"^PINS\s+\d+\s*;", text, re.M)
+    if start is None:
+        return []
+    body = text[start.end():text.index("END PINS", start.end())]
+    return [(int(x) / dbu, int(y) / dbu)
+            for x, y in re.findall(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)]
 
 
 if __name__ == "__main__":

@@ -117,6 +117,18 @@ set route_clock_layers M4-M7
 set place_density 0.60
 set random_seed 1
 
+# placement regions
+# The hazard table is held against the west edge in front of its lookup pins, and the lookup
+# contexts under the lower row of vector macros beside the cache's lookup pipeline. Regions that
+# hold each slot's move contexts, pool and R write queue beside its staging macros cost 26% more
+# wire and four times the crowded routing edges with no gain in slack, so they are left out.
+# A soft hold places once inside the regions and then goes on without them.
+set place_regions [setting_from_env PLACE_REGIONS {hazard lookup}]
+set region_hold [setting_from_env REGION_HOLD soft]
+set region_fill 0.5
+set slot_region_reach 10.8
+set hazard_region_reach 10.8
+
 # spare cells
 # Clusters go where the ECO is expected: the hazard table first, then each slot's sequencer.
 # Each entry names the registers whose spread the clusters follow, and how many clusters.

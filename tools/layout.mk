@@ -9,7 +9,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/rce_placed.v
 .PHONY: place
 place: $(PLACED_NETLIST)
 
-$(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) common settings check_placed)) \
+$(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) common settings check_placed regions)) \
 		constraints/rce_func.sdc tools/placed_checks.tcl
 	mkdir -p $(LAYOUT_DIR)
 	for stage in $(LAYOUT_STAGES); do \

@@ -19,4 +19,5 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 9     2ea52d8  DRC, three more draws            \-           \-        \-         \-        0     47,880  55,652      :doc:`final_signoff`
 10    2ea52d8  whole sign-off: PASS             +156.7       0         +9.8 (FF)  0         0     47,880  55,652      :doc:`final_signoff`
 11    feeee8c  fill, sign-off timing            +165.3       0         +5.6 (FF)  0         \-    46,126  55,652      :doc:`scan_by_leaf`
+12    40b1cda  fill, flow timing                +27.4        0         +8.3 (FF)  0         236   70,091  55,652      :doc:`placement_by_slot`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

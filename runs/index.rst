@@ -21,4 +21,5 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 11    feeee8c  fill, sign-off timing            +165.3       0         +5.6 (FF)  0         \-    46,126  55,652      :doc:`scan_by_leaf`
 12    8d80ef4  synthesis, MOVES 2-6, rebuilt    \-           \-        \-         \-        \-    60,574  8,788       :doc:`synthesis_rebuilt`
 13    f35f151  workload, rebuilt slot           \-           \-        \-         \-        \-    \-      \-          :doc:`moves2_rebuilt`
+14    40b1cda  fill, flow timing                +27.4        0         +8.3 (FF)  0         236   70,091  55,652      :doc:`placement_by_slot`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

@@ -132,7 +132,7 @@ Floorplan
 
 The data flow sets the floorplan. The 256-bit paths run between the AXI data pins on the south edge, the R capture and W registers, the shifter and the staging macros, so the staging macros sit in the south band in two rows of four, the two macros of each slot mirrored so that their pin edges face a common channel, with the shifter and the data registers between them and the south edge. These paths never turn the L's inner corner.
 
-The vector and tag macros stand in the west arm against the notch's west edge, next to the request pins on the notch's inner edges. The lookup pipeline and the offset generator lie between them and the inner corner, where intake also sits. The hazard table lies against the west edge in front of its lookup pins, and the register file and its crossing at the north end of the west edge. Each slot's move contexts and its R write queue sit beside the slot's staging macros, and the AXI arbiters between the slots and the inner corner. The lookup contexts lie with the lookup pipeline.
+The vector and tag macros stand in the west arm against the notch's west edge, next to the request pins on the notch's inner edges. The lookup pipeline and the offset generator lie between them and the inner corner, where intake also sits. The hazard table lies against the west edge in front of its lookup pins, and the register file and its crossing at the north end of the west edge. Each slot's pool logic and R write queue sit in the slot's channel beside its staging macros. The move contexts of all slots lie together in the west arm, between the lookup contexts and the AXI control pins at the south-west, because their widest connections are the bind bus from the lookup contexts, the AR and AW arbitration and the cache's tag write, not the staging macros. Placing each slot's contexts beside its macros lengthened the wire by a quarter and crowded the 256-bit band without gaining timing (run 14). The lookup contexts lie under the vector macros, and the hazard table against the west edge in front of its lookup pins, each started there by a placement region that is lifted before timing-driven placement.
 
 Macros are placed R0 or MY, since all their pins are on one edge in M4. Signals route on M1 to M7, and M8 and M9 carry only power.
 

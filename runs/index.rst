@@ -22,4 +22,6 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 12    8d80ef4  synthesis, MOVES 2-6, rebuilt    \-           \-        \-         \-        \-    60,574  8,788       :doc:`synthesis_rebuilt`
 13    f35f151  workload, rebuilt slot           \-           \-        \-         \-        \-    \-      \-          :doc:`moves2_rebuilt`
 14    40b1cda  fill, flow timing                +27.4        0         +8.3 (FF)  0         236   70,091  55,652      :doc:`placement_by_slot`
+15    e2a0766  whole sign-off: FAIL             +64.7        0         +7.5 (FF)  0         0     \-      55,652      :doc:`rebuilt_signoff`
+16    a64923d  whole sign-off: PASS             +42.2        0         +7.5 (FF)  0         0     70,091  55,652      :doc:`rebuilt_signoff`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

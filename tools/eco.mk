@@ -1,0 +1,75 @@
+# functional ECO on the signed-off layout: the patched RTL, its synthesis, the ECO stage and its checks
+ECO_DIR ?= build/eco
+ECO_PATCH ?= eco/rtl.patch
+ECO_FROZEN_LAYOUT ?= $(LAYOUT_DIR)
+ECO_FROZEN_SYNTH ?= $(SYNTH_DIR)
+ECO_RTL_DIR := $(ECO_DIR)/source
+ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rce.v
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_THREADS ?= 4
+
+# patched copy of the RTL
+.PHONY: eco-rtl eco-synth
+eco-rtl: $(ECO_DIR)/source.done
+
+$(ECO_DIR)/source.done: $(ECO_PATCH) $(RTL_FILES) $(MACRO_MODELS)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/rtl
+	patch -p1 --batch --forward -d $(ECO_RTL_DIR) < $(ECO_PATCH)
+	! find $(ECO_RTL_DIR) -name '*.rej' | grep .
+	touch $@
+
+# Synthesis of the copy with the frozen design's script and settings, guided to build each
+# operator as the frozen synthesis did (synthesize -like), so that the netlist differs from the
+# frozen one only where the RTL does. The choices come from a second run of the frozen synthesis,
+# which must give the frozen netlist byte for byte.
+ECO_CHOICES := $(ECO_DIR)/frozen_synth/choices.txt
+eco_synth_run = $(GATESYN) --run-record $(1)/run.json -e "set argv [list $(1) $(SYNTH_THREADS) $(SYNTH_SDC) $(2)]; \
+	set argc [llength \$$argv]; rename synthesize frozen_synthesize; proc synthesize {args} { $(3) }; source tools/synth.tcl" \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log >&2; exit 1; }
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_CHOICES): $(ECO_FROZEN_SYNTH)/rce.v tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	mkdir -p $(ECO_DIR)/frozen_synth
+	$(call eco_synth_run,$(ECO_DIR)/frozen_synth,$(RTL_FILES),frozen_synthesize {*}\$$args; report_choices > $@)
+	cmp $(ECO_DIR)/frozen_synth/rce.v $(ECO_FROZEN_SYNTH)/rce.v || \
+		{ echo "eco-synth: the frozen synthesis run again differs from $(ECO_FROZEN_SYNTH)/rce.v"; exit 1; }
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/source.done $(ECO_CHOICES)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call eco_synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),frozen_synthesize {*}\$$args -like $(ECO_CHOICES))
+	grep -E '^(Warning|ERROR|Note: \[FLOW-0(4|63))' $(ECO_SYNTH_DIR)/synth.log || true
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+# the ECO stage: the edit plan from the frozen layout and the new netlist, then the router's session
+ECO_MACROS := $(call design_key,["macros"])
+ECO_PLAN := $(ECO_LAYOUT_DIR)/plan.txt
+ECO_ROUTED_DEF := $(ECO_LAYOUT_DIR)/rce.def
+
+.PHONY: eco-plan eco-layout eco-gds
+eco-plan: $(ECO_PLAN)
+
+$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_LAYOUT)/rce.def scripts/eco_patch.py scripts/eco_design.py
+	mkdir -p $(ECO_LAYOUT_DIR)
+	$(PYTHON) scripts/eco_patch.py --frozen-def $(ECO_FROZEN_LAYOUT)/rce.def --netlist $(ECO_SYNTH_NETLIST) \
+		--libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) --inserted-port 'scan_out\[\d+\]' \
+		--plan $@ --report $(ECO_LAYOUT_DIR)/plan_report.txt
+
+eco-layout: $(ECO_ROUTED_DEF)
+
+$(ECO_ROUTED_DEF): $(ECO_PLAN) flow/eco.tcl $(STAGE_INPUTS)
+	ECO_FROZEN_ODB=$(ECO_FROZEN_LAYOUT)/15_finish.odb ECO_PLAN=$(ECO_PLAN) NETLIST=$(ECO_SYNTH_NETLIST) \
+		FUNC_SDC=constraints/rce_func.sdc RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/eco.log >&2; exit 1; }
+	grep -E '^(eco:|timing )' $(ECO_LAYOUT_DIR)/eco.log
+
+eco-gds: $(ECO_LAYOUT_DIR)/rce.gds
+
+$(ECO_LAYOUT_DIR)/rce.gds: $(ECO_ROUTED_DEF) scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(ECO_ROUTED_DEF) --top rce --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' -o $@ \
+		> $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/gds.log >&2; exit 1; }

@@ -2,6 +2,7 @@
 include tools/tools.mk
 include tools/layout.mk
 include tools/gate.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/rce.toml

@@ -1,5 +1,6 @@
 # functional ECO on the signed-off layout: the patched RTL, its synthesis, the ECO stage and its checks
 ECO_DIR ?= build/eco
+comma := ,
 ECO_PATCH ?= eco/rtl.patch
 ECO_FROZEN_LAYOUT ?= $(LAYOUT_DIR)
 ECO_FROZEN_SYNTH ?= $(SYNTH_DIR)
@@ -73,3 +74,60 @@ $(ECO_LAYOUT_DIR)/rce.gds: $(ECO_ROUTED_DEF) scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(ECO_ROUTED_DEF) --top rce --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' -o $@ \
 		> $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/gds.log >&2; exit 1; }
+
+# instance table of the ECO record and its count against the specification's 3%
+ECO_RECORD_DIR := $(ECO_DIR)/record
+ECO_CASES := tests/cases/eco_instances
+
+.PHONY: eco-instances eco-instances-broken eco-eqcheck
+eco-instances: $(ECO_ROUTED_DEF)
+	$(PYTHON) scripts/eco_instances.py --frozen $(ECO_FROZEN_LAYOUT)/rce.def --eco $(ECO_ROUTED_DEF) \
+		--out $(ECO_RECORD_DIR)/instances.tsv
+
+# the count must fail on a layout over the limit, a cut-off file and a missing one
+eco-instances-broken:
+	mkdir -p $(ECO_RECORD_DIR)
+	@for eco in $(ECO_CASES)/moved.def $(ECO_CASES)/truncated.def $(ECO_CASES)/missing.def; do \
+		if $(PYTHON) scripts/eco_instances.py --frozen $(ECO_CASES)/frozen.def --eco $$eco --out $(ECO_RECORD_DIR)/broken.tsv \
+			> $(ECO_RECORD_DIR)/broken.out 2>&1; then \
+			cat $(ECO_RECORD_DIR)/broken.out; echo "eco-instances-broken: FAIL the count passed $$eco"; exit 1; fi; \
+		grep '^eco-instances: FAIL' $(ECO_RECORD_DIR)/broken.out || { cat $(ECO_RECORD_DIR)/broken.out; exit 1; }; \
+	done
+	@echo "eco-instances-broken: PASS the count failed on each bad input"
+
+# the routed ECO netlist against the patched RTL, by the frozen design's equivalence target
+eco-eqcheck: $(ECO_ROUTED_DEF)
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(ECO_LAYOUT_DIR)/rce_routed.v EQCHECK_DIR=$(ECO_DIR)/eqcheck EQCHECK_REMOVE=scan_out \
+		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# the design description of the ECO: the same, with the patched RTL copy
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+.PHONY: eco-design eco-signoff
+eco-design: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_DIR)/source.done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_RTL_DIR)/" + f for f in d["files"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+# sign-off of the ECO, a group at a time while working: make eco-signoff ECO_ONLY=timing
+ECO_CONFIG := signoff/rce_eco.toml
+ECO_ONLY ?= frozen
+eco-signoff: $(ECO_DESIGN) $(ECO_LAYOUT_DIR)/rce.gds
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_ONLY) --out $(ECO_DIR)/signoff/$(subst $(comma),_,$(ECO_ONLY))
+
+# timing before and after, one corner a session, through each instance of the record
+ECO_TIMING_CORNERS ?= SS FF
+.PHONY: eco-timing
+eco-timing: eco-instances
+	for corner in $(ECO_TIMING_CORNERS); do \
+		for side in frozen eco; do \
+			odb=$$( [ $$side = frozen ] && echo $(ECO_FROZEN_LAYOUT)/15_finish.odb || echo $(ECO_LAYOUT_DIR)/rce.odb ); \
+			ECO_TIMING_ODB=$$odb ECO_TIMING_CORNER=$$corner ECO_TIMING_INSTANCES=$(ECO_RECORD_DIR)/instances.tsv \
+				ECO_TIMING_OUT=$(ECO_RECORD_DIR)/timing_$${side}_$$corner.tsv RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+				$(LAYPNR) -exit flow/eco_timing.tcl > $(ECO_RECORD_DIR)/timing_$${side}_$$corner.log 2>&1 \
+				|| { tail -20 $(ECO_RECORD_DIR)/timing_$${side}_$$corner.log >&2; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) scripts/eco_timing.py $(foreach corner,$(ECO_TIMING_CORNERS),--before $(corner)=$(ECO_RECORD_DIR)/timing_frozen_$(corner).tsv \
+		--after $(corner)=$(ECO_RECORD_DIR)/timing_eco_$(corner).tsv) --instances $(ECO_RECORD_DIR)/instances.tsv \
+		--out $(ECO_RECORD_DIR)/timing.tsv

@@ -368,6 +368,8 @@ def read_def(path, placement_only=False):
     place = re.compile(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?")
     net_name = None
     open_list = False
+    declared = {}
+    ended = False
     with open_text(path) as handle:
         for line in handle:
             if section is None:
@@ -377,10 +379,15 @@ def read_def(path, placement_only=False):
                     design.dbu = int(line.split()[3])
                 elif line.startswith("COMPONENTS"):
                     section = "components"
+                    declared["components"] = int(line.split()[1])
                 elif line.startswith("PINS"):
                     section = "pins"
-                elif line.startswith("NETS") and not placement_only:
-                    section = "nets"
+                elif line.startswith("NETS"):
+                    declared["nets"] = int(line.split()[1])
+                    if not placement_only:
+                        section = "nets"
+                elif line.startswith("END DESIGN"):
+                    ended = True
                 continue
             if line.startswith("END "):
                 section = None
@@ -453,6 +460,12 @@ def read_def(path, placement_only=False):
                     net_name = None
     if design.die is None or not design.instances:
         raise InputError(f"{path}: no die area or no components")
+    if not ended or "nets" not in declared:
+        raise InputError(f"{path}: the file ends before its nets and END DESIGN")
+    if declared.get("components") != len(design.instances):
+        raise InputError(f"{path}: {len(design.instances)} components read of {declared.get('components')} declared")
+    if not placement_only and declared["nets"] != len(design.nets):
+        raise InputError(f"{path}: {len(design.nets)} nets read of {declared['nets']} declared")
     return design
 
 

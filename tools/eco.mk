@@ -54,9 +54,13 @@ ECO_ROUTED_DEF := $(ECO_LAYOUT_DIR)/rce.def
 .PHONY: eco-plan eco-layout eco-gds
 eco-plan: $(ECO_PLAN)
 
-$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_LAYOUT)/rce.def scripts/eco_patch.py scripts/eco_design.py
+# ECO_SUSPECT names registers that an equivalence check found changed, whose fan-in is then paired
+# by structure alone
+ECO_SUSPECT ?=
+$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_LAYOUT)/rce.def scripts/eco_patch.py scripts/eco_design.py $(ECO_SUSPECT)
 	mkdir -p $(ECO_LAYOUT_DIR)
-	$(PYTHON) scripts/eco_patch.py --frozen-def $(ECO_FROZEN_LAYOUT)/rce.def --netlist $(ECO_SYNTH_NETLIST) \
+	$(PYTHON) scripts/eco_patch.py --frozen-def $(ECO_FROZEN_LAYOUT)/rce.def --frozen-netlist $(ECO_FROZEN_SYNTH)/rce.v \
+		--netlist $(ECO_SYNTH_NETLIST) $(if $(ECO_SUSPECT),--suspect $(ECO_SUSPECT)) \
 		--libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) --inserted-port 'scan_out\[\d+\]' \
 		--plan $@ --report $(ECO_LAYOUT_DIR)/plan_report.txt
 

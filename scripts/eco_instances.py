@@ -21,6 +21,34 @@ def placed(design):
             if not FILL.match(instance.master) and instance.status in ("PLACED", "FIXED", "LOCKED")}
 
 
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+BUFFER = re.compile(r"^(BUF|HB)")
+
+
+def scan_sources(design):
+    """For each scan input and enable pin, the cell and pin that drive it from behind any buffers."""
+    drivers = {}
+    for net, loads in design.nets.items():
+        for inst, pin in loads:
+            if inst != "PIN" and pin in OUTPUTS:
+                drivers[net] = (inst, pin)
+            elif inst == "PIN" and pin in design.inputs:
+                drivers[net] = ("PIN", pin)
+    sources = {}
+    for name, instance in design.instances.items():
+        for pin in ("SI", "SE"):
+            net = instance.pins.get(pin)
+            if net is None:
+                continue
+            for _ in range(1000):
+                driver = drivers.get(net)
+                if driver is None or driver[0] == "PIN" or not BUFFER.match(design.instances[driver[0]].master):
+                    break
+                net = design.instances[driver[0]].pins.get("A")
+            sources[(name, pin)] = driver
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frozen", required=True, type=Path, help="DEF of the frozen layout")
@@ -92,7 +120,16 @@ def main():
     print(f"moved: {count(lambda row: has(row, 'moved'))}")
     print(f"resized: {count(lambda row: has(row, 'resized'))}")
     print(f"rewired in place: {count(lambda row: row[5] == 'changed')}")
-    verdict = "PASS" if moved_or_resized <= limit else "FAIL"
+    frozen_scan = scan_sources(frozen)
+    eco_scan = scan_sources(eco)
+    broken = sorted(f"{name}/{pin}" for (name, pin), source in frozen_scan.items() if eco_scan.get((name, pin)) != source)
+    print(f"scan inputs and enables with another source: {len(broken)} of {len(frozen_scan)}")
+    for link in broken[:10]:
+        print(f"scan link changed: {link}")
+    fixed = [row[0] for row in rows if row[2] != "new" and before.get(row[0]) is not None and before[row[0]].status == "FIXED"
+             and row[5] != "changed"]
+    print(f"fixed instances (macros) moved, resized or removed: {len(fixed)}")
+    verdict = "PASS" if moved_or_resized <= limit and not fixed and not broken else "FAIL"
     print(f"eco-instances: {verdict} {moved_or_resized} moved or resized, {share:.2f}% of {len(before)} "
           f"against {args.limit_percent:g}% ({int(limit)})")
     return 0 if verdict == "PASS" else 1

@@ -293,11 +293,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frozen-def", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--frozen-netlist", required=True, type=Path, help="synthesized netlist of the frozen layout")
     parser.add_argument("--libraries", required=True, type=Path, help="file of Liberty paths, one a line")
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--spares", default=r"spare_.*", help="pattern of spare cell names")
     parser.add_argument("--spare-radius", type=float, default=30.0, help="um from a new gate's place to a spare that may serve it")
     parser.add_argument("--allow-new-registers", action="store_true")
+    parser.add_argument("--rewire", action="store_true",
+                        help="keep and rewire layout gates of the same function; unsafe where another reader needs their old value")
+    parser.add_argument("--patterns", type=int, default=8192, help="simulated patterns, a multiple of 4")
+    parser.add_argument("--suspect", type=Path, help="registers that an equivalence check found changed, one a line")
     parser.add_argument("--inserted-port", action="append", default=[], help="pattern of outputs that the layout rewired (scan)")
     parser.add_argument("--plan", required=True, type=Path, help="edit list for the layout")
     parser.add_argument("--report", required=True, type=Path)
@@ -311,25 +316,31 @@ def main():
         for name, instance in new_design.instances.items():
             if instance.master not in cells:
                 raise InputError(f"the netlist's {name} is a {instance.master}, which no library holds")
-        plan(args, cells, frozen_design, new_design)
+        reference_design = read_verilog(args.frozen_netlist)
+        plan(args, cells, frozen_design, new_design, reference_design)
     except InputError as error:
         print(f"eco-patch: FAIL {error}", file=sys.stderr)
         return 1
     return 0
 
 
-def plan(args, cells, frozen_design, new_design):
+def plan(args, cells, frozen_design, new_design, reference_design):
     frozen = View(frozen_design, cells, args.spares)
     new = View(new_design, cells)
     frozen.table = new.table = Interner()
     dbu = frozen_design.dbu
 
-    # Signatures of the layout, then of the netlist, where a net whose structure the layout lacks
-    # takes the signature of a layout net with the same simulated values. Values that never change
-    # under the patterns say too little to pair nets by.
-    patterns = Patterns()
+    # Signatures of the layout, then of the frozen netlist, where a net whose structure the layout
+    # lacks takes the signature of a layout net with the same simulated values. The layout is proved
+    # equal to the frozen netlist, so values pair their nets; values that never change under the
+    # patterns say too little and pair nothing. The new netlist is then compared by structure alone,
+    # with the frozen netlist's pairs, because a changed function can give the same values as the
+    # old one where its difference is rare.
+    reference = View(reference_design, cells)
+    reference.table = frozen.table
+    patterns = Patterns(args.patterns)
     frozen.simulate(patterns)
-    new.simulate(patterns)
+    reference.simulate(patterns)
     for net in frozen.driver:
         frozen.sig(net)
     known = set(frozen.signature.values())
@@ -340,17 +351,44 @@ def plan(args, cells, frozen_design, new_design):
             if patterns.informative(value):
                 by_vector.setdefault(value, net)
     matched_by_value = Counter()
+    paired = {}
 
-    def substitute(net, value):
+    def substitute_reference(net, value):
         if value in known:
             return value
-        vector = new.vector.get(net)
+        vector = reference.vector.get(net)
         if vector is not None and patterns.informative(vector) and vector in by_vector:
             matched_by_value["nets"] += 1
+            paired[value] = frozen.signature[by_vector[vector]]
+            return paired[value]
+        return value
+
+    reference.substitute = substitute_reference
+    for net in reference.driver:
+        reference.sig(net)
+
+    # The new netlist is paired by structure first, and by values only outside the fan-in of
+    # registers that an equivalence check found changed by such a pairing (--suspect).
+    new.simulate(patterns)
+    suspects = set()
+    for line in (args.suspect.read_text().splitlines() if args.suspect else []):
+        words = line.split()
+        if words:
+            suspects.add(register_key(words[-1].split("/")[0]))
+    strict = new_fanin(new, [name for key, name in new.keys.items() if key in suspects])
+
+    def substitute_new(net, value):
+        if value in known:
+            return value
+        if value in paired:
+            return paired[value]
+        vector = new.vector.get(net)
+        if net not in strict and vector is not None and patterns.informative(vector) and vector in by_vector:
+            matched_by_value["new nets"] += 1
             return frozen.signature[by_vector[vector]]
         return value
 
-    new.substitute = substitute
+    new.substitute = substitute_new
     for net in new.driver:
         new.sig(net)
 
@@ -362,6 +400,12 @@ def plan(args, cells, frozen_design, new_design):
         if port in frozen_design.inputs:
             by_signature[frozen.sig(net)].append(net)
     new_signatures = set(new.signature.values())
+
+    def unchanged(reference_net, net):
+        """An endpoint whose function is the frozen netlist's, which the layout already has."""
+        if reference_net is None or net is None:
+            return False
+        return reference.sig(reference_net) == new.sig(net)
 
     # endpoints: register, clock gate and macro inputs, and output ports
     endpoints = []
@@ -378,7 +422,9 @@ def plan(args, cells, frozen_design, new_design):
                 continue
             if pin not in frozen.cell(old_name).directions and pin.split("[")[0] not in frozen.cell(old_name).directions:
                 raise InputError(f"{old_name} has no pin {pin}")
-            endpoints.append(((old_name, pin), net, old_instance.pins.get(pin)))
+            reference_name = reference.keys.get(key)
+            reference_net = reference.design.instances[reference_name].pins.get(pin) if reference_name else None
+            endpoints.append(((old_name, pin), net, old_instance.pins.get(pin), unchanged(reference_net, net)))
     removed_registers = sorted(name for key, name in frozen.keys.items() if key not in new.keys)
     inserted = [re.compile(pattern) for pattern in args.inserted_port]
     for port in sorted(new_design.outputs):
@@ -387,7 +433,7 @@ def plan(args, cells, frozen_design, new_design):
         old_net = next((net for net, loads in frozen_design.nets.items() if ("PIN", port) in loads), None)
         if old_net is None:
             raise InputError(f"the layout has no net on output {port}")
-        endpoints.append((("PIN", port), port, old_net))
+        endpoints.append((("PIN", port), port, old_net, unchanged(port if port in reference_design.outputs else None, port)))
     if new_registers and not args.allow_new_registers:
         raise InputError(f"the change adds {len(new_registers)} registers ({', '.join(sorted(new_registers)[:5])}), "
                          "which would need spare flops and a place in a scan chain")
@@ -398,18 +444,12 @@ def plan(args, cells, frozen_design, new_design):
             net = new_design.instances[name].pins[new.cell(name).inputs[0]]
         return net
 
-    def same_values(old_net, net):
-        """A layout net and a netlist net that the patterns can't tell apart, cloned gates among them."""
-        if old_net is None or old_net not in frozen.vector or net not in new.vector:
-            return False
-        return patterns.informative(new.vector[net]) and frozen.vector[old_net] == new.vector[net]
-
     # tracing from the endpoints
     realized = {}
     owner = {}
     claimed = {}
     built = {}
-    queue = [(canonical(net), frozen.root(old) if old else None) for _, net, old in endpoints]
+    queue = [(canonical(net), frozen.root(old) if old else None) for _, net, old, same in endpoints if not same]
     while queue:
         net, hint = queue.pop()
         if net in realized or net in built:
@@ -417,7 +457,7 @@ def plan(args, cells, frozen_design, new_design):
         signature = new.signature.get(net) if net in new.driver else new.sig(net)
         if signature in by_signature:
             candidates = by_signature[signature]
-            realized[net] = hint if hint in candidates or same_values(hint, net) else candidates[0]
+            realized[net] = hint if hint in candidates else candidates[0]
             continue
         if net not in new.driver:
             raise InputError(f"new net {net} has no driver and no match")
@@ -426,7 +466,7 @@ def plan(args, cells, frozen_design, new_design):
             raise InputError(f"register {name} of the netlist has no match in the layout")
         cell = new.cell(name)
         old_gate = None
-        if hint is not None and hint in frozen.driver and hint not in owner:
+        if args.rewire and hint is not None and hint in frozen.driver and hint not in owner:
             candidate, old_pin = frozen.driver[hint]
             if (frozen.kind[candidate] == "gate" and candidate not in claimed and old_pin == pin
                     and gate_key(frozen.cell(candidate)) == gate_key(cell)
@@ -478,7 +518,7 @@ def plan(args, cells, frozen_design, new_design):
         if old_net is None:
             return False
         root = frozen.root(old_net)
-        if net in realized and (root == realized[net] or same_values(root, net)):
+        if net in realized and root == realized[net]:
             return True
         if net in realized and net in new.signature and frozen.signature.get(root, frozen.sig(root)) == new.signature[net] \
                 and new.signature[net] in by_signature:
@@ -493,8 +533,8 @@ def plan(args, cells, frozen_design, new_design):
         for new_net, old_pin, old_net in pairs:
             if not settled(old_net, new_net):
                 connections.append((old_gate, old_pin, target(new_net)))
-    for (inst, pin), net, old_net in endpoints:
-        if settled(old_net, net):
+    for (inst, pin), net, old_net, same in endpoints:
+        if same or settled(old_net, net):
             continue
         if inst == "PIN":
             buffer_pin = last_buffer_input(frozen, old_net)
@@ -622,7 +662,7 @@ def plan(args, cells, frozen_design, new_design):
     report = [
         f"frozen layout: {len(frozen_design.instances)} components, {sum(1 for kind in frozen.kind.values() if kind != 'physical')} logic instances",
         f"new netlist: {len(new_design.instances)} instances",
-        f"endpoints compared: {len(endpoints)}",
+        f"endpoints compared: {len(endpoints)}, {sum(1 for endpoint in endpoints if not endpoint[3])} changed",
         f"registers added: {len(new_registers)}",
         f"registers without a counterpart, kept in their chains: {len(removed_registers)}",
         f"gates kept and rewired: {sum(1 for inst in rewired if frozen.kind.get(inst) in ('gate', 'buffer'))}",
@@ -631,7 +671,7 @@ def plan(args, cells, frozen_design, new_design):
         f"gates placed new: {len(creations)}",
         f"gates removed as dead: {len(removals)}",
         f"pins reconnected: {len(connections)}",
-        f"nets paired by simulated values: {matched_by_value['nets']}",
+        f"nets paired by simulated values: {matched_by_value['nets']} frozen, {matched_by_value['new nets']} new",
     ]
     for name in removed_registers:
         report.append(f"kept register {name}")
@@ -645,6 +685,26 @@ def plan(args, cells, frozen_design, new_design):
         report.append(f"removed {name} {frozen_design.instances[name].master}")
     args.report.write_text("\n".join(report) + "\n")
     print("\n".join(report[:12]))
+
+
+def new_fanin(view, registers):
+    """Nets in the combinational fan-in of the data pins of these registers."""
+    stack = []
+    for name in registers:
+        cell = view.cell(name)
+        stack.extend(net for pin, net in view.design.instances[name].pins.items() if cell.direction(pin) == "input")
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in view.driver:
+            name, _ = view.driver[net]
+            if view.kind[name] in ("gate", "buffer"):
+                stack.extend(view.design.instances[name].pins.get(pin) for pin in view.cell(name).inputs
+                             if view.design.instances[name].pins.get(pin) is not None)
+    return seen
 
 
 def distance(point, centre):

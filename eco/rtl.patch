@@ -1,93 +1,60 @@
-diff -ru a/rtl/rce.sv b/rtl/rce.sv
---- a/rtl/rce.sv	2026-12-24 07:13:20.011510813 +0000
-+++ b/rtl/rce.sv	2026-12-24 07:13:28.026651504 +0000
-@@ -409,6 +409,8 @@
-   logic [27:0] take_ovf_frame_q;
-   logic [6:0] take_ovf_lo_q;
-   logic [6:0] take_ovf_hi_q;
-+  logic tail_drop;
-+  logic [CTX_W-1:0] tail_drop_ctx;
-   logic drop_any;
-   logic [CTX_W-1:0] drop_index;
-   logic win_drop;
-@@ -436,9 +438,17 @@
-     end
-   end
+diff -ru a/rtl/rce_hazard.sv b/rtl/rce_hazard.sv
+--- a/rtl/rce_hazard.sv	2026-12-24 08:32:43.929417761 +0000
++++ b/rtl/rce_hazard.sv	2026-12-24 08:32:44.030244088 +0000
+@@ -24,7 +24,8 @@
+   input  logic [6:0]         win_ovf_lo,
+   input  logic [6:0]         win_ovf_hi,
  
--  // the vector write's handshake drops its windows at once, and a move that ended without one
--  // waits a cycle at most
-+  // a written move's windows are dropped when its tail completes, after the vector write's
-+  // B response, and a move that ended without one waits a cycle at most
-   always_comb begin
-+    tail_drop = 1'b0;
-+    tail_drop_ctx = '0;
-+    for (int n = CTX - 1; n >= 0; n--) begin
-+      if (cpl_grant[n] & cpl_req_tail[n]) begin
-+        tail_drop = 1'b1;
-+        tail_drop_ctx = CTX_W'(n);
-+      end
-+    end
-     drop_any = 1'b0;
-     drop_index = '0;
-     for (int n = CTX - 1; n >= 0; n--) begin
-@@ -448,13 +458,13 @@
-       end
-     end
-     drop_grant = '0;
--    if (drop_any & ~wv_valid) begin
-+    if (drop_any & ~tail_drop) begin
-       drop_grant[drop_index] = 1'b1;
-     end
-   end
+-  // vector write's W handshake, and the end of every move
++  // vector write's W handshake, unread since the release waits for the move's completion, and
++  // the end of every move
+   input  logic [ENTRIES-1:0] vector_written,
+   input  logic [ENTRIES-1:0] ended
+ );
+@@ -40,8 +41,8 @@
+   logic [6:0]         ovf_hi [ENTRIES];
+   logic [ENTRIES-1:0] release_entry;
  
--  assign win_drop = wv_valid | drop_any;
--  assign win_drop_ctx = wv_valid ? wv_ctx : drop_index;
-+  assign win_drop = tail_drop | drop_any;
-+  assign win_drop_ctx = tail_drop ? tail_drop_ctx : drop_index;
+-  // release rule
+-  assign release_entry = vector_written | ended;
++  // release rule: the completion follows the vector write's B response
++  assign release_entry = ended;
  
-   rce_hazard #(
-     .MOVES(MOVES)
-diff -ru a/rtl/rce_intake.sv b/rtl/rce_intake.sv
---- a/rtl/rce_intake.sv	2026-12-24 07:13:20.011604098 +0000
-+++ b/rtl/rce_intake.sv	2026-12-24 07:13:28.026875654 +0000
-@@ -188,11 +188,13 @@
-       end
-     end
-     pick_found = |oldest;
--    free_found = ~&(active_q & ~handover);
-+    // a context whose tail still holds its windows takes no move, since the move's windows would
-+    // replace them in the hazard table
-+    free_found = ~&(active_q | tail_active_q);
-     for (int c = 0; c < CTX; c++) begin
--      free_onehot[c] = ~active_q[c] | handover[c];
-+      free_onehot[c] = ~active_q[c] & ~tail_active_q[c];
-       for (int b = 0; b < c; b++) begin
--        if (~active_q[b] | handover[b]) begin
-+        if (~active_q[b] & ~tail_active_q[b]) begin
-           free_onehot[c] = 1'b0;
-         end
-       end
+   always_ff @(posedge clk) begin
+     if (rst) begin
 diff -ru a/rtl/rce_offsets.sv b/rtl/rce_offsets.sv
---- a/rtl/rce_offsets.sv	2026-12-24 07:13:20.011567369 +0000
-+++ b/rtl/rce_offsets.sv	2026-12-24 07:13:28.026337715 +0000
-@@ -154,7 +154,7 @@
+--- a/rtl/rce_offsets.sv	2026-12-24 08:32:43.929381784 +0000
++++ b/rtl/rce_offsets.sv	2026-12-24 08:32:44.030089228 +0000
+@@ -154,16 +154,20 @@
      end
    end
  
 -  // windows in 64-byte blocks, home part [S, min(E+d, H)) and overflow part [max(S, H) - H, E+d - H)
-+  // windows in 64-byte blocks, home part [S, min(E+d, H) + 8) and overflow part [max(S, H) - H, E+d - H + 8)
++  // Windows in 64-byte blocks, home part [S, min(W, H)) and overflow part [max(S, H) - H, W - H),
++  // where W = min(E+d+8, 512) ends one line past the span, so that a write to the line after the
++  // tail is held too. That line can lie in the overflow chunk where the span does not.
++  logic [9:0] win_end;
    logic [9:0] home_end;
    logic [9:0] ovf_end;
    logic [6:0] home_hi;
-@@ -164,8 +164,9 @@
-   assign home_end = (c_new_end < c_home) ? c_new_end : c_home;
-   assign ovf_lo = (c_start > c_home) ? 7'((c_start - c_home) >> 3) : '0;
-   assign ovf_end = c_new_end - c_home;
--  assign home_hi = home_end[9:3] + 7'(|home_end[2:0]);
--  assign ovf_hi = ovf_end[9:3] + 7'(|ovf_end[2:0]);
-+  // each window ends one block past the span, so a write to the line after it is held too
-+  assign home_hi = home_end[9:3] + 7'(|home_end[2:0]) + 7'd1;
-+  assign ovf_hi = ovf_end[9:3] + 7'(|ovf_end[2:0]) + 7'd1;
+   logic [6:0] ovf_lo;
+   logic [6:0] ovf_hi;
  
-   always_ff @(posedge clk) begin
-     if (rst) begin
+-  assign home_end = (c_new_end < c_home) ? c_new_end : c_home;
++  assign win_end = (c_new_end > 10'd504) ? 10'd512 : c_new_end + 10'd8;
++  assign home_end = (win_end < c_home) ? win_end : c_home;
+   assign ovf_lo = (c_start > c_home) ? 7'((c_start - c_home) >> 3) : '0;
+-  assign ovf_end = c_new_end - c_home;
++  assign ovf_end = win_end - c_home;
+   assign home_hi = home_end[9:3] + 7'(|home_end[2:0]);
+   assign ovf_hi = ovf_end[9:3] + 7'(|ovf_end[2:0]);
+ 
+@@ -193,7 +197,7 @@
+       out_home_en <= c_start < c_home;
+       out_home_lo <= c_start[9:3];
+       out_home_hi <= home_hi;
+-      out_ovf_en <= c_new_end > c_home;
++      out_ovf_en <= win_end > c_home;
+       out_ovf_lo <= ovf_lo;
+       out_ovf_hi <= ovf_hi;
+     end

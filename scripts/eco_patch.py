@@ -3,11 +3,13 @@
 
 Registers, macros, clock gates and ports keep their names in both designs, while gates and nets
 don't. Every net gets a structural signature from these named sources, through buffers and
-inverter pairs, with the inputs of symmetric pins sorted. A net of the new netlist whose
-signature the layout also has is already built. The rest are traced back from the named
-endpoints: a gate of the same function that drives the same endpoint in the layout is kept and
-rewired, and a gate with no such partner is built from a spare cell of its function or placed
-anew. Layout gates that nothing live reads any more are removed.
+inverter pairs, with the inputs of symmetric pins sorted, so that nets of equal signature compute
+the same function. An endpoint (register, clock gate or macro pin, output) whose new cone has the
+layout's signature is unchanged. Any other is unchanged only where a SAT proof shows the two cones
+equal. The changed cones are traced back from their endpoints until each net is found in the
+layout, by equal signature or by a proof against a layout net that simulation proposes, and the
+gates that are not found are built from a spare cell of their function or placed anew. Layout
+gates that nothing live reads any more are removed.
 """
 
 import argparse
@@ -21,6 +23,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_design import InputError, read_def, read_liberty, read_verilog, symmetry_groups, word_function  # noqa: E402
+from eco_prove import ConeProver  # noqa: E402
 
 
 def register_key(name):
@@ -67,7 +70,7 @@ class View:
                     self.driver[net] = (name, pin)
         self.signature = {}
         self.table = None
-        self.substitute = None
+        self.vector = {}
         self.port_of_net = {}
         for port, record in getattr(design, "pins", {}).items():
             self.port_of_net[record["net"]] = port
@@ -158,8 +161,6 @@ class View:
                 if len(stack) > 2_000_000:
                     raise InputError("combinational loop in signatures")
                 continue
-            if self.substitute is not None:
-                value = self.substitute(current, value)
             self.signature[current] = value
             stack.pop()
         return self.signature[net]
@@ -293,150 +294,64 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frozen-def", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path, help="synthesized netlist of the changed RTL")
-    parser.add_argument("--frozen-netlist", required=True, type=Path, help="synthesized netlist of the frozen layout")
     parser.add_argument("--libraries", required=True, type=Path, help="file of Liberty paths, one a line")
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--spares", default=r"spare_.*", help="pattern of spare cell names")
     parser.add_argument("--spare-radius", type=float, default=30.0, help="um from a new gate's place to a spare that may serve it")
     parser.add_argument("--allow-new-registers", action="store_true")
-    parser.add_argument("--rewire", action="store_true",
-                        help="keep and rewire layout gates of the same function; unsafe where another reader needs their old value")
-    parser.add_argument("--patterns", type=int, default=8192, help="simulated patterns, a multiple of 4")
-    parser.add_argument("--suspect", type=Path, help="registers that an equivalence check found changed, one a line")
+    parser.add_argument("--patterns", type=int, default=4096, help="simulated patterns, a multiple of 4")
+    parser.add_argument("--candidates", type=int, default=4, help="layout nets of equal simulated values tried for a net")
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--proof-timeout", type=int, default=20, help="seconds for one proof")
     parser.add_argument("--inserted-port", action="append", default=[], help="pattern of outputs that the layout rewired (scan)")
     parser.add_argument("--plan", required=True, type=Path, help="edit list for the layout")
     parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--proofs", type=Path, help="each compared endpoint and paired net with how it was decided")
     args = parser.parse_args()
 
     try:
         libraries = [line.strip() for line in args.libraries.read_text().splitlines() if line.strip()]
         cells = read_liberty(libraries, macros=set(args.macro))
-        frozen_design = read_def(args.frozen_def)
+        layout_design = read_def(args.frozen_def)
         new_design = read_verilog(args.netlist)
         for name, instance in new_design.instances.items():
             if instance.master not in cells:
                 raise InputError(f"the netlist's {name} is a {instance.master}, which no library holds")
-        reference_design = read_verilog(args.frozen_netlist)
-        plan(args, cells, frozen_design, new_design, reference_design)
+        plan(args, cells, layout_design, new_design)
     except InputError as error:
         print(f"eco-patch: FAIL {error}", file=sys.stderr)
         return 1
     return 0
 
 
-def plan(args, cells, frozen_design, new_design, reference_design):
-    frozen = View(frozen_design, cells, args.spares)
+def plan(args, cells, layout_design, new_design):
+    layout = View(layout_design, cells, args.spares)
     new = View(new_design, cells)
-    frozen.table = new.table = Interner()
-    dbu = frozen_design.dbu
+    layout.table = new.table = Interner()
+    dbu = layout_design.dbu
+    for view in (layout, new):
+        for net in list(view.driver) + list(view.port_of_net):
+            view.sig(net)
 
-    # Signatures of the layout, then of the frozen netlist, where a net whose structure the layout
-    # lacks takes the signature of a layout net with the same simulated values. The layout is proved
-    # equal to the frozen netlist, so values pair their nets; values that never change under the
-    # patterns say too little and pair nothing. The new netlist is then compared by structure alone,
-    # with the frozen netlist's pairs, because a changed function can give the same values as the
-    # old one where its difference is rare.
-    reference = View(reference_design, cells)
-    reference.table = frozen.table
-    patterns = Patterns(args.patterns)
-    frozen.simulate(patterns)
-    reference.simulate(patterns)
-    for net in frozen.driver:
-        frozen.sig(net)
-    known = set(frozen.signature.values())
-    by_vector = {}
-    for net in frozen.driver:
-        if frozen.root(net) == net and frozen.kind[frozen.driver[net][0]] not in ("spare",):
-            value = frozen.vector[net]
-            if patterns.informative(value):
-                by_vector.setdefault(value, net)
-    matched_by_value = Counter()
-    paired = {}
-
-    def substitute_reference(net, value):
-        if value in known:
-            return value
-        vector = reference.vector.get(net)
-        if vector is not None and patterns.informative(vector) and vector in by_vector:
-            matched_by_value["nets"] += 1
-            paired[value] = frozen.signature[by_vector[vector]]
-            return paired[value]
-        return value
-
-    reference.substitute = substitute_reference
-    for net in reference.driver:
-        reference.sig(net)
-
-    # The new netlist is paired by structure first, and by values only outside the fan-in of
-    # registers that an equivalence check found changed by such a pairing (--suspect).
-    new.simulate(patterns)
-    suspects = set()
-    for line in (args.suspect.read_text().splitlines() if args.suspect else []):
-        words = line.split()
-        if words:
-            suspects.add(register_key(words[-1].split("/")[0]))
-    strict = new_fanin(new, [name for key, name in new.keys.items() if key in suspects])
-
-    def substitute_new(net, value):
-        if value in known:
-            return value
-        if value in paired:
-            return paired[value]
-        vector = new.vector.get(net)
-        if net not in strict and vector is not None and patterns.informative(vector) and vector in by_vector:
-            matched_by_value["new nets"] += 1
-            return frozen.signature[by_vector[vector]]
-        return value
-
-    new.substitute = substitute_new
-    for net in new.driver:
-        new.sig(net)
-
+    # layout nets by signature and by simulated values, roots only (no buffer in front)
     by_signature = defaultdict(list)
-    for net in frozen.driver:
-        if frozen.root(net) == net and frozen.kind[frozen.driver[net][0]] != "spare":
-            by_signature[frozen.signature[net]].append(net)
-    for net, port in frozen.port_of_net.items():
-        if port in frozen_design.inputs:
-            by_signature[frozen.sig(net)].append(net)
-    new_signatures = set(new.signature.values())
-
-    def unchanged(reference_net, net):
-        """An endpoint whose function is the frozen netlist's, which the layout already has."""
-        if reference_net is None or net is None:
-            return False
-        return reference.sig(reference_net) == new.sig(net)
-
-    # endpoints: register, clock gate and macro inputs, and output ports
-    endpoints = []
-    new_registers = []
-    for key, name in new.keys.items():
-        old_name = frozen.keys.get(key)
-        if old_name is None:
-            new_registers.append(name)
-            continue
-        instance = new_design.instances[name]
-        old_instance = frozen_design.instances[old_name]
-        for pin, net in instance.pins.items():
-            if new.cell(name).direction(pin) != "input":
-                continue
-            if pin not in frozen.cell(old_name).directions and pin.split("[")[0] not in frozen.cell(old_name).directions:
-                raise InputError(f"{old_name} has no pin {pin}")
-            reference_name = reference.keys.get(key)
-            reference_net = reference.design.instances[reference_name].pins.get(pin) if reference_name else None
-            endpoints.append(((old_name, pin), net, old_instance.pins.get(pin), unchanged(reference_net, net)))
-    removed_registers = sorted(name for key, name in frozen.keys.items() if key not in new.keys)
-    inserted = [re.compile(pattern) for pattern in args.inserted_port]
-    for port in sorted(new_design.outputs):
-        if any(pattern.fullmatch(port) for pattern in inserted):
-            continue
-        old_net = next((net for net, loads in frozen_design.nets.items() if ("PIN", port) in loads), None)
-        if old_net is None:
-            raise InputError(f"the layout has no net on output {port}")
-        endpoints.append((("PIN", port), port, old_net, unchanged(port if port in reference_design.outputs else None, port)))
-    if new_registers and not args.allow_new_registers:
-        raise InputError(f"the change adds {len(new_registers)} registers ({', '.join(sorted(new_registers)[:5])}), "
-                         "which would need spare flops and a place in a scan chain")
+    for net in layout.driver:
+        if layout.root(net) == net and layout.kind[layout.driver[net][0]] != "spare":
+            by_signature[layout.signature[net]].append(net)
+    for net, port in layout.port_of_net.items():
+        if port in layout_design.inputs:
+            by_signature[layout.sig(net)].append(net)
+    patterns = Patterns(args.patterns)
+    layout.simulate(patterns)
+    new.simulate(patterns)
+    by_vector = defaultdict(list)
+    for net in layout.driver:
+        if layout.root(net) == net and layout.kind[layout.driver[net][0]] != "spare":
+            value = layout.vector[net]
+            if patterns.informative(value):
+                by_vector[value].append(net)
+    prover = ConeProver(new, layout, solver=args.solver, timeout_s=args.proof_timeout)
+    record = []
 
     def canonical(net):
         while net in new.driver and new.kind[new.driver[net][0]] == "buffer":
@@ -444,57 +359,98 @@ def plan(args, cells, frozen_design, new_design, reference_design):
             net = new_design.instances[name].pins[new.cell(name).inputs[0]]
         return net
 
-    # tracing from the endpoints
-    realized = {}
-    owner = {}
-    claimed = {}
-    built = {}
-    queue = [(canonical(net), frozen.root(old) if old else None) for _, net, old, same in endpoints if not same]
-    while queue:
-        net, hint = queue.pop()
-        if net in realized or net in built:
+    # endpoints: register, clock gate and macro inputs, and output ports
+    endpoints = []
+    new_registers = []
+    for key, name in new.keys.items():
+        layout_name = layout.keys.get(key)
+        if layout_name is None:
+            new_registers.append(name)
             continue
-        signature = new.signature.get(net) if net in new.driver else new.sig(net)
-        if signature in by_signature:
-            candidates = by_signature[signature]
-            realized[net] = hint if hint in candidates else candidates[0]
+        layout_instance = layout_design.instances[layout_name]
+        for pin, net in new_design.instances[name].pins.items():
+            if new.cell(name).direction(pin) != "input":
+                continue
+            if layout.cell(layout_name).direction(pin) is None:
+                raise InputError(f"{layout_name} has no pin {pin}")
+            endpoints.append([(layout_name, pin), net, layout_instance.pins.get(pin), None])
+    removed_registers = sorted(name for key, name in layout.keys.items() if key not in new.keys)
+    inserted = [re.compile(pattern) for pattern in args.inserted_port]
+    for port in sorted(new_design.outputs):
+        if any(pattern.fullmatch(port) for pattern in inserted):
             continue
-        if net not in new.driver:
-            raise InputError(f"new net {net} has no driver and no match")
-        name, pin = new.driver[net]
-        if new.kind[name] in ("register", "macro"):
-            raise InputError(f"register {name} of the netlist has no match in the layout")
-        cell = new.cell(name)
-        old_gate = None
-        if args.rewire and hint is not None and hint in frozen.driver and hint not in owner:
-            candidate, old_pin = frozen.driver[hint]
-            if (frozen.kind[candidate] == "gate" and candidate not in claimed and old_pin == pin
-                    and gate_key(frozen.cell(candidate)) == gate_key(cell)
-                    and frozen.signature[hint] not in new_signatures):
-                old_gate = candidate
-        instance = new_design.instances[name]
-        if old_gate is not None:
-            claimed[old_gate] = name
-            for output in cell.outputs:
-                output_net = instance.pins.get(output)
-                old_output = frozen_design.instances[old_gate].pins.get(output)
-                if output_net is not None:
-                    realized[canonical(output_net)] = old_output
-                    if old_output is not None:
-                        owner[old_output] = output_net
-            pairs = pair_inputs(cell, instance, frozen.cell(old_gate), frozen_design.instances[old_gate], new, frozen)
-            for new_input, old_input in pairs:
-                queue.append((canonical(new_input), frozen.root(old_input) if old_input else None))
+        old_net = next((net for net, loads in layout_design.nets.items() if ("PIN", port) in loads), None)
+        if old_net is None:
+            raise InputError(f"the layout has no net on output {port}")
+        endpoints.append([("PIN", port), port, old_net, None])
+    if new_registers and not args.allow_new_registers:
+        raise InputError(f"the change adds {len(new_registers)} registers ({', '.join(sorted(new_registers)[:5])}), "
+                         "which would need spare flops and a place in a scan chain")
+
+    # An endpoint is unchanged where its new cone has the layout's structure, or where a proof
+    # shows the two cones equal. Different simulated values are a counterexample.
+    queries = []
+    for endpoint in endpoints:
+        _, net, old_net, _ = endpoint
+        if net is None or old_net is None:
+            endpoint[3] = "unchanged" if net is None and old_net is None else "changed, one side open"
+        elif new.sig(net) == layout.sig(old_net):
+            endpoint[3] = "unchanged, same structure"
+        elif new.vector[net] != layout.vector[old_net]:
+            endpoint[3] = "changed, simulation differs"
         else:
-            built[net] = name
+            queries.append(endpoint)
+    verdicts = prover.prove([(endpoint[1], endpoint[2], False) for endpoint in queries])
+    for endpoint, proved in zip(queries, verdicts):
+        endpoint[3] = "unchanged, proved" if proved else "changed, not proved equal"
+    for (inst, pin), _, _, verdict in endpoints:
+        if verdict != "unchanged, same structure":
+            record.append(f"endpoint\t{inst}/{pin}\t{verdict}")
+    changed = [endpoint for endpoint in endpoints if endpoint[3].startswith("changed")]
+
+    # The changed cones are traced back until each net is found in the layout: by equal signature,
+    # or by a proof against a layout net with the same simulated values. Nets not found are built.
+    realized = {}
+    how = Counter()
+    built = {}
+    frontier = [canonical(endpoint[1]) for endpoint in changed]
+    while frontier:
+        pending = []
+        for net in dict.fromkeys(frontier):
+            if net in realized or net in built:
+                continue
+            signature = new.sig(net)
+            if signature in by_signature:
+                realized[net] = by_signature[signature][0]
+                how["structure"] += 1
+                continue
+            if net not in new.driver:
+                raise InputError(f"new net {net} has no driver and no match in the layout")
+            if new.kind[new.driver[net][0]] not in ("gate", "tie"):
+                raise InputError(f"{new.driver[net][0]} of the netlist has no match in the layout")
+            pending.append(net)
+        queries = []
+        for net in pending:
+            value = new.vector.get(net)
+            if value is not None and patterns.informative(value):
+                queries.extend((net, candidate, False) for candidate in by_vector.get(value, [])[:args.candidates])
+        for (net, candidate, _), proved in zip(queries, prover.prove(queries)):
+            record.append(f"net\t{net}\t{candidate}\t{'proved' if proved else 'not proved'}")
+            if proved and net not in realized:
+                realized[net] = candidate
+                how["proof"] += 1
+        frontier = []
+        for net in pending:
+            if net in realized:
+                continue
+            name, _ = new.driver[net]
+            instance = new_design.instances[name]
+            cell = new.cell(name)
             for output in cell.outputs:
                 output_net = instance.pins.get(output)
                 if output_net is not None:
                     built[canonical(output_net)] = name
-            for source in cell.inputs:
-                source_net = instance.pins.get(source)
-                if source_net is not None:
-                    queue.append((canonical(source_net), None))
+            frontier.extend(canonical(instance.pins[source]) for source in cell.inputs if instance.pins.get(source) is not None)
 
     # names for the new gates and their nets
     new_gates = sorted(set(built.values()), key=lambda name: (len(name), name))
@@ -512,32 +468,14 @@ def plan(args, cells, frozen_design, new_design, reference_design):
             return realized[net]
         return net_names[net]
 
-    def settled(old_net, net):
-        """True where an old pin on old_net already carries the new net's value."""
-        net = canonical(net)
-        if old_net is None:
-            return False
-        root = frozen.root(old_net)
-        if net in realized and root == realized[net]:
-            return True
-        if net in realized and net in new.signature and frozen.signature.get(root, frozen.sig(root)) == new.signature[net] \
-                and new.signature[net] in by_signature:
-            return True
-        return False
-
     connections = []
-    for old_gate, name in claimed.items():
-        instance = new_design.instances[name]
-        pairs = pair_inputs(new.cell(name), instance, frozen.cell(old_gate), frozen_design.instances[old_gate], new, frozen,
-                            with_pins=True)
-        for new_net, old_pin, old_net in pairs:
-            if not settled(old_net, new_net):
-                connections.append((old_gate, old_pin, target(new_net)))
-    for (inst, pin), net, old_net, same in endpoints:
-        if same or settled(old_net, net):
+    for (inst, pin), net, old_net, _ in changed:
+        if net is None:
+            raise InputError(f"{inst}/{pin} is open in the new netlist but not in the layout")
+        if old_net is not None and layout.root(old_net) == target(net):
             continue
         if inst == "PIN":
-            buffer_pin = last_buffer_input(frozen, old_net)
+            buffer_pin = last_buffer_input(layout, old_net)
             if buffer_pin is None:
                 raise InputError(f"output {pin} changes but has no buffer whose input can be moved")
             connections.append((*buffer_pin, target(net)))
@@ -561,11 +499,11 @@ def plan(args, cells, frozen_design, new_design, reference_design):
             if net in gate_of_net:
                 neighbours[name].add(gate_of_net[net])
                 neighbours[gate_of_net[net]].add(name)
-            elif net in frozen.driver:
-                places[name].append(frozen_design.instances[frozen.driver[net][0]].location)
+            elif net in layout.driver:
+                places[name].append(layout_design.instances[layout.driver[net][0]].location)
     for inst, pin, net in connections:
         if net in gate_of_net:
-            places[gate_of_net[net]].append(frozen_design.instances[inst].location)
+            places[gate_of_net[net]].append(layout_design.instances[inst].location)
 
     centres = {}
     for _ in range(len(new_gates) + 1):
@@ -585,31 +523,31 @@ def plan(args, cells, frozen_design, new_design, reference_design):
         raise InputError(f"{len(unplaced)} new gates connect to no placed cell, such as {unplaced[0]}")
 
     spares = defaultdict(list)
-    for name, kind in frozen.kind.items():
-        if kind == "spare" and frozen.cell(name).inputs and frozen.cell(name).outputs and not frozen.cell(name).sequential:
-            spares[gate_key(frozen.cell(name))].append(name)
+    for name, kind in layout.kind.items():
+        if kind == "spare" and layout.cell(name).inputs and layout.cell(name).outputs and not layout.cell(name).sequential:
+            spares[gate_key(layout.cell(name))].append(name)
     used_spares = {}
     creations = []
     radius = args.spare_radius * dbu
     for name in new_gates:
         centre = centres[name]
         ranked = sorted((spare for spare in spares[gate_key(new.cell(name))] if spare not in used_spares.values()),
-                        key=lambda spare: distance(frozen_design.instances[spare].location, centre))
-        if ranked and distance(frozen_design.instances[ranked[0]].location, centre) <= radius:
+                        key=lambda spare: distance(layout_design.instances[spare].location, centre))
+        if ranked and distance(layout_design.instances[ranked[0]].location, centre) <= radius:
             used_spares[name] = ranked[0]
         else:
             creations.append((name, centre))
 
     # dead gates: what no live pin reaches once the edits are made
-    final_pins = {name: dict(instance.pins) for name, instance in frozen_design.instances.items()}
+    final_pins = {name: dict(instance.pins) for name, instance in layout_design.instances.items()}
     for inst, pin, net in connections:
         final_pins[inst][pin] = net
     live = set()
     stack = []
-    for name, kind in frozen.kind.items():
+    for name, kind in layout.kind.items():
         if kind in ("register", "macro", "spare"):
-            stack.extend(net for pin, net in final_pins[name].items() if frozen.cell(name).direction(pin) == "input")
-    output_nets = [net for net, loads in frozen_design.nets.items() if any(load[0] == "PIN" and load[1] in frozen_design.outputs for load in loads)]
+            stack.extend(net for pin, net in final_pins[name].items() if layout.cell(name).direction(pin) == "input")
+    output_nets = [net for net, loads in layout_design.nets.items() if any(load[0] == "PIN" and load[1] in layout_design.outputs for load in loads)]
     stack.extend(output_nets)
     new_inputs = []
     for name in new_gates:
@@ -621,16 +559,16 @@ def plan(args, cells, frozen_design, new_design, reference_design):
     seen_nets = set()
     while stack:
         net = stack.pop()
-        if net in seen_nets or net not in frozen.driver:
+        if net in seen_nets or net not in layout.driver:
             continue
         seen_nets.add(net)
-        name, _ = frozen.driver[net]
+        name, _ = layout.driver[net]
         if name in live:
             continue
         live.add(name)
-        if frozen.kind[name] in ("gate", "buffer", "tie"):
-            stack.extend(net for pin, net in final_pins[name].items() if frozen.cell(name).direction(pin) == "input")
-    removals = sorted(name for name, kind in frozen.kind.items() if kind in ("gate", "buffer", "tie") and name not in live)
+        if layout.kind[name] in ("gate", "buffer", "tie"):
+            stack.extend(net for pin, net in final_pins[name].items() if layout.cell(name).direction(pin) == "input")
+    removals = sorted(name for name, kind in layout.kind.items() if kind in ("gate", "buffer", "tie") and name not in live)
 
     # edit list
     lines = []
@@ -644,7 +582,7 @@ def plan(args, cells, frozen_design, new_design, reference_design):
         instance = new_design.instances[name]
         cell = new.cell(name)
         placed = used_spares.get(name, gate_names[name])
-        placed_cell = frozen.cell(placed) if placed in used_spares.values() else cell
+        placed_cell = layout.cell(placed) if placed in used_spares.values() else cell
         pin_map = dict(zip(cell.inputs, placed_cell.inputs))
         pin_map.update(dict(zip(cell.outputs, placed_cell.outputs)))
         for pin in cell.inputs + cell.outputs:
@@ -659,20 +597,26 @@ def plan(args, cells, frozen_design, new_design, reference_design):
 
     # report
     rewired = Counter(inst for inst, _, _ in connections)
+    verdicts = Counter(endpoint[3] for endpoint in endpoints)
     report = [
-        f"frozen layout: {len(frozen_design.instances)} components, {sum(1 for kind in frozen.kind.values() if kind != 'physical')} logic instances",
+        f"frozen layout: {len(layout_design.instances)} components, {sum(1 for kind in layout.kind.values() if kind != 'physical')} logic instances",
         f"new netlist: {len(new_design.instances)} instances",
-        f"endpoints compared: {len(endpoints)}, {sum(1 for endpoint in endpoints if not endpoint[3])} changed",
+        f"endpoints compared: {len(endpoints)}, {len(changed)} changed",
+    ]
+    report += [f"endpoints {verdict}: {count}" for verdict, count in sorted(verdicts.items())]
+    report += [
         f"registers added: {len(new_registers)}",
         f"registers without a counterpart, kept in their chains: {len(removed_registers)}",
-        f"gates kept and rewired: {sum(1 for inst in rewired if frozen.kind.get(inst) in ('gate', 'buffer'))}",
-        f"endpoint pins rewired: {sum(1 for inst in rewired if frozen.kind.get(inst) in ('register', 'macro'))}",
+        f"nets of the changed cones found in the layout: {how['structure']} by structure, {how['proof']} by proof",
+        f"proofs: {prover.queries} asked, {prover.proved} equal",
+        f"endpoint pins rewired: {sum(1 for inst in rewired if layout.kind.get(inst) in ('register', 'macro'))}",
+        f"buffers rewired in front of outputs: {sum(1 for inst in rewired if layout.kind.get(inst) == 'buffer')}",
         f"gates built from spares: {len(used_spares)}",
         f"gates placed new: {len(creations)}",
         f"gates removed as dead: {len(removals)}",
         f"pins reconnected: {len(connections)}",
-        f"nets paired by simulated values: {matched_by_value['nets']} frozen, {matched_by_value['new nets']} new",
     ]
+    summary = len(report)
     for name in removed_registers:
         report.append(f"kept register {name}")
     for name in sorted(used_spares):
@@ -680,31 +624,13 @@ def plan(args, cells, frozen_design, new_design, reference_design):
     for name, centre in creations:
         report.append(f"new {gate_names[name]} {new_design.instances[name].master} at {centre[0] / dbu:.3f} {centre[1] / dbu:.3f}")
     for inst in sorted(rewired):
-        report.append(f"rewired {inst} {frozen_design.instances[inst].master} {rewired[inst]} pins")
+        report.append(f"rewired {inst} {layout_design.instances[inst].master} {rewired[inst]} pins")
     for name in removals:
-        report.append(f"removed {name} {frozen_design.instances[name].master}")
+        report.append(f"removed {name} {layout_design.instances[name].master}")
     args.report.write_text("\n".join(report) + "\n")
-    print("\n".join(report[:12]))
-
-
-def new_fanin(view, registers):
-    """Nets in the combinational fan-in of the data pins of these registers."""
-    stack = []
-    for name in registers:
-        cell = view.cell(name)
-        stack.extend(net for pin, net in view.design.instances[name].pins.items() if cell.direction(pin) == "input")
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net in view.driver:
-            name, _ = view.driver[net]
-            if view.kind[name] in ("gate", "buffer"):
-                stack.extend(view.design.instances[name].pins.get(pin) for pin in view.cell(name).inputs
-                             if view.design.instances[name].pins.get(pin) is not None)
-    return seen
+    if args.proofs:
+        args.proofs.write_text("\n".join(record) + "\n")
+    print("\n".join(report[:summary]))
 
 
 def distance(point, centre):
@@ -720,37 +646,6 @@ def last_buffer_input(frozen, net):
         found = (name, pin)
         net = frozen.design.instances[name].pins.get(pin)
     return found
-
-
-def pair_inputs(cell, instance, old_cell, old_instance, new, frozen, with_pins=False):
-    """Input nets of a new gate beside the pins of its layout partner, symmetric pins matched by value."""
-    pairs = []
-    for group in symmetry_cached(cell):
-        old_group = [old_cell.inputs[cell.inputs.index(pin)] for pin in group]
-        remaining = list(old_group)
-        ordered = []
-        for pin in group:
-            net = instance.pins.get(pin)
-            choice = None
-            if net is not None and net in new.signature:
-                for old_pin in remaining:
-                    old_net = old_instance.pins.get(old_pin)
-                    if old_net is not None and frozen.sig(frozen.root(old_net)) == new.signature[net]:
-                        choice = old_pin
-                        break
-            ordered.append((pin, choice))
-            if choice is not None:
-                remaining.remove(choice)
-        for pin, choice in ordered:
-            if choice is None:
-                choice = remaining.pop(0)
-            net = instance.pins.get(pin)
-            old_net = old_instance.pins.get(choice)
-            if with_pins:
-                pairs.append((net, choice, old_net))
-            else:
-                pairs.append((net, old_net))
-    return pairs
 
 
 if __name__ == "__main__":

@@ -173,6 +173,26 @@ proc cell_locations {} {
   return $locations
 }
 
+# Timing of the change on placement estimates. Every unchanged cell is held dont_touch meanwhile,
+# so that only the new cells and the spares in use are sized and only their nets are buffered.
+set held 0
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $status_before [$inst getName]] && [lsearch -exact $spares_used $inst] < 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+    incr held
+  }
+}
+puts "eco: $held unchanged cells held for the repair of the change"
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin -copy_registers off
+report_corner_timing eco_placed
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+
 set locations [cell_locations]
 puts "eco: [lock_old_cells] cells locked"
 detailed_placement
@@ -199,9 +219,23 @@ proc destroy_wires {names} {
 puts "eco: wires of [destroy_wires [dict keys $touched_nets]] nets destroyed"
 global_route -end_incremental -congestion_report_file [file join $results_dir eco_congestion.rpt]
 
+# markers are counted from the router's report, since the check returns no count
+proc drc_markers {report} {
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
 set_thread_count $route_threads
 set drc_report [file join $results_dir eco_route_drc.rpt]
 detailed_route -output_drc $drc_report
+puts "eco: router markers after the incremental route: [drc_markers $drc_report]"
 
 # timing repair on extracted wires, with the flow's margins
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
@@ -218,8 +252,9 @@ foreach flavour $vt_flavours {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-set markers [detailed_route -check_only -output_drc [file join $results_dir eco_finish_drc.rpt]]
-puts "eco: router markers after fill: $markers"
+set finish_drc [file join $results_dir eco_finish_drc.rpt]
+detailed_route -check_only -output_drc $finish_drc
+puts "eco: router markers after fill: [drc_markers $finish_drc]"
 
 set die_after [[$block getDieArea] ll]
 lappend die_after {*}[[$block getDieArea] ur]

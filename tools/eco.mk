@@ -9,7 +9,11 @@ ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rce.v
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_THREADS ?= 4
+SMT_SOLVER ?= z3
+
+# the whole ECO from the frozen layout and synthesis: GDS, record, timing and equivalence
+.PHONY: eco
+eco: eco-gds eco-instances eco-instances-broken eco-timing eco-eqcheck eco-design
 
 # patched copy of the RTL
 .PHONY: eco-rtl eco-synth
@@ -54,15 +58,11 @@ ECO_ROUTED_DEF := $(ECO_LAYOUT_DIR)/rce.def
 .PHONY: eco-plan eco-layout eco-gds
 eco-plan: $(ECO_PLAN)
 
-# ECO_SUSPECT names registers that an equivalence check found changed, whose fan-in is then paired
-# by structure alone
-ECO_SUSPECT ?=
-$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_LAYOUT)/rce.def scripts/eco_patch.py scripts/eco_design.py $(ECO_SUSPECT)
+$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_LAYOUT)/rce.def scripts/eco_patch.py scripts/eco_prove.py scripts/eco_design.py
 	mkdir -p $(ECO_LAYOUT_DIR)
-	$(PYTHON) scripts/eco_patch.py --frozen-def $(ECO_FROZEN_LAYOUT)/rce.def --frozen-netlist $(ECO_FROZEN_SYNTH)/rce.v \
-		--netlist $(ECO_SYNTH_NETLIST) $(if $(ECO_SUSPECT),--suspect $(ECO_SUSPECT)) \
+	$(PYTHON) scripts/eco_patch.py --frozen-def $(ECO_FROZEN_LAYOUT)/rce.def --netlist $(ECO_SYNTH_NETLIST) \
 		--libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) --inserted-port 'scan_out\[\d+\]' \
-		--plan $@ --report $(ECO_LAYOUT_DIR)/plan_report.txt
+		--solver $(SMT_SOLVER) --plan $@ --report $(ECO_LAYOUT_DIR)/plan_report.txt --proofs $(ECO_LAYOUT_DIR)/proofs.tsv
 
 eco-layout: $(ECO_ROUTED_DEF)
 
@@ -117,7 +117,8 @@ $(ECO_DESIGN): design.json $(ECO_DIR)/source.done
 ECO_CONFIG := signoff/rce_eco.toml
 ECO_ONLY ?= frozen
 eco-signoff: $(ECO_DESIGN) $(ECO_LAYOUT_DIR)/rce.gds
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_ONLY) --out $(ECO_DIR)/signoff/$(subst $(comma),_,$(ECO_ONLY))
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_LAYOUT) --only $(ECO_ONLY) \
+		--out $(ECO_DIR)/signoff/$(subst $(comma),_,$(ECO_ONLY))
 
 # timing before and after, one corner a session, through each instance of the record
 ECO_TIMING_CORNERS ?= SS FF

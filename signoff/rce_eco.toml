@@ -1,26 +1,28 @@
 include = "signoff/rce.limits.toml"
 name = "rce_eco"
 # the design description with the patched RTL copy, written by make eco-design
-design = "build/eco/design.json"
+design = "$eco/design.json"
 
+# eco: the ECO's build folder; frozen: the signed-off layout that the ECO starts from
 [vars]
-layout = "build/eco/layout"
+eco = "build/eco"
+frozen = "build/layout"
 
 [files]
-synth = "build/eco/synth/rce.v"
-def = "$layout/rce.def"
-gds = "$layout/rce.gds"
+synth = "$eco/synth/rce.v"
+def = "$eco/layout/rce.def"
+gds = "$eco/layout/rce.gds"
 
 [frozen]
-start = "build/layout/rce.def"
+start = "$frozen/rce.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 reason = "the ECO is made on the signed-off layout, whose outline, pins and their order must stay; macro placement and the share of cells moved or resized are counted by scripts/eco_instances.py, since a removed dead gate would fail the placement kind"
 
-# the specification's limit of 3% of the frozen layout's 54,565 placed instances without fill
+# the specification's limit on cells moved or resized, as a share of the placed cells
 [[goal]]
-figure = "eco_moved_or_resized"
-value = "cells_moved + cells_resized"
-max = 1636
+figure = "eco_moved_or_resized_pct"
+value = "100 * (cells_moved + cells_resized) / placed_cells"
+max = 3
 
 # modes
 [[mode]]
@@ -58,11 +60,6 @@ names = ["axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst",
          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
          "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
 reason = "every burst is INCR of at most 16 beats of 32 bytes, so size, burst type and the high length bits are fixed"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_rlast"]
-reason = "each context counts the beats of its own bursts, so the last-beat flag adds nothing"
 
 # scan
 [[inserted]]

@@ -1,0 +1,138 @@
+# functional ECO on the signed-off layout: the patched RTL, its synthesis, the ECO stage and its checks
+ECO_DIR ?= build/eco
+comma := ,
+ECO_PATCH ?= eco/rtl.patch
+ECO_FROZEN_LAYOUT ?= $(LAYOUT_DIR)
+ECO_FROZEN_SYNTH ?= $(SYNTH_DIR)
+ECO_RTL_DIR := $(ECO_DIR)/source
+ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rce.v
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+SMT_SOLVER ?= z3
+
+# the whole ECO from the frozen layout and synthesis: GDS, record, timing and equivalence
+.PHONY: eco
+eco: eco-gds eco-instances eco-instances-broken eco-timing eco-eqcheck eco-design
+
+# patched copy of the RTL
+.PHONY: eco-rtl eco-synth
+eco-rtl: $(ECO_DIR)/source.done
+
+$(ECO_DIR)/source.done: $(ECO_PATCH) $(RTL_FILES) $(MACRO_MODELS)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/rtl
+	patch -p1 --batch --forward -d $(ECO_RTL_DIR) < $(ECO_PATCH)
+	! find $(ECO_RTL_DIR) -name '*.rej' | grep .
+	touch $@
+
+# Synthesis of the copy with the frozen design's script and settings, guided to build each
+# operator as the frozen synthesis did (synthesize -like), so that the netlist differs from the
+# frozen one only where the RTL does. The choices come from a second run of the frozen synthesis,
+# which must give the frozen netlist byte for byte.
+ECO_CHOICES := $(ECO_DIR)/frozen_synth/choices.txt
+eco_synth_run = $(GATESYN) --run-record $(1)/run.json -e "set argv [list $(1) $(SYNTH_THREADS) $(SYNTH_SDC) $(2)]; \
+	set argc [llength \$$argv]; rename synthesize frozen_synthesize; proc synthesize {args} { $(3) }; source tools/synth.tcl" \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log >&2; exit 1; }
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_CHOICES): $(ECO_FROZEN_SYNTH)/rce.v tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	mkdir -p $(ECO_DIR)/frozen_synth
+	$(call eco_synth_run,$(ECO_DIR)/frozen_synth,$(RTL_FILES),frozen_synthesize {*}\$$args; report_choices > $@)
+	cmp $(ECO_DIR)/frozen_synth/rce.v $(ECO_FROZEN_SYNTH)/rce.v || \
+		{ echo "eco-synth: the frozen synthesis run again differs from $(ECO_FROZEN_SYNTH)/rce.v"; exit 1; }
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/source.done $(ECO_CHOICES)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call eco_synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),frozen_synthesize {*}\$$args -like $(ECO_CHOICES))
+	grep -E '^(Warning|ERROR|Note: \[FLOW-0(4|63))' $(ECO_SYNTH_DIR)/synth.log || true
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+# the ECO stage: the edit plan from the frozen layout and the new netlist, then the router's session
+ECO_MACROS := $(call design_key,["macros"])
+ECO_PLAN := $(ECO_LAYOUT_DIR)/plan.txt
+ECO_ROUTED_DEF := $(ECO_LAYOUT_DIR)/rce.def
+
+.PHONY: eco-plan eco-layout eco-gds
+eco-plan: $(ECO_PLAN)
+
+$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_LAYOUT)/rce.def scripts/eco_patch.py scripts/eco_prove.py scripts/eco_design.py
+	mkdir -p $(ECO_LAYOUT_DIR)
+	$(PYTHON) scripts/eco_patch.py --frozen-def $(ECO_FROZEN_LAYOUT)/rce.def --netlist $(ECO_SYNTH_NETLIST) \
+		--libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) --inserted-port 'scan_out\[\d+\]' \
+		--solver $(SMT_SOLVER) --plan $@ --report $(ECO_LAYOUT_DIR)/plan_report.txt --proofs $(ECO_LAYOUT_DIR)/proofs.tsv
+
+eco-layout: $(ECO_ROUTED_DEF)
+
+$(ECO_ROUTED_DEF): $(ECO_PLAN) flow/eco.tcl $(STAGE_INPUTS)
+	ECO_FROZEN_ODB=$(ECO_FROZEN_LAYOUT)/15_finish.odb ECO_PLAN=$(ECO_PLAN) NETLIST=$(ECO_SYNTH_NETLIST) \
+		FUNC_SDC=constraints/rce_func.sdc RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/eco.log >&2; exit 1; }
+	grep -E '^(eco:|timing )' $(ECO_LAYOUT_DIR)/eco.log
+
+eco-gds: $(ECO_LAYOUT_DIR)/rce.gds
+
+$(ECO_LAYOUT_DIR)/rce.gds: $(ECO_ROUTED_DEF) scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(ECO_ROUTED_DEF) --top rce --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' -o $@ \
+		> $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/gds.log >&2; exit 1; }
+
+# instance table of the ECO record and its count against the specification's 3%
+ECO_RECORD_DIR := $(ECO_DIR)/record
+ECO_CASES := tests/cases/eco_instances
+
+.PHONY: eco-instances eco-instances-broken eco-eqcheck
+eco-instances: $(ECO_ROUTED_DEF)
+	$(PYTHON) scripts/eco_instances.py --frozen $(ECO_FROZEN_LAYOUT)/rce.def --eco $(ECO_ROUTED_DEF) \
+		--out $(ECO_RECORD_DIR)/instances.tsv
+
+# the count must fail on a layout over the limit, a cut-off file and a missing one
+eco-instances-broken:
+	mkdir -p $(ECO_RECORD_DIR)
+	@for eco in $(ECO_CASES)/moved.def $(ECO_CASES)/truncated.def $(ECO_CASES)/missing.def; do \
+		if $(PYTHON) scripts/eco_instances.py --frozen $(ECO_CASES)/frozen.def --eco $$eco --out $(ECO_RECORD_DIR)/broken.tsv \
+			> $(ECO_RECORD_DIR)/broken.out 2>&1; then \
+			cat $(ECO_RECORD_DIR)/broken.out; echo "eco-instances-broken: FAIL the count passed $$eco"; exit 1; fi; \
+		grep '^eco-instances: FAIL' $(ECO_RECORD_DIR)/broken.out || { cat $(ECO_RECORD_DIR)/broken.out; exit 1; }; \
+	done
+	@echo "eco-instances-broken: PASS the count failed on each bad input"
+
+# the routed ECO netlist against the patched RTL, by the frozen design's equivalence target
+eco-eqcheck: $(ECO_ROUTED_DEF)
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(ECO_LAYOUT_DIR)/rce_routed.v EQCHECK_DIR=$(ECO_DIR)/eqcheck EQCHECK_REMOVE=scan_out \
+		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# the design description of the ECO: the same, with the patched RTL copy
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+.PHONY: eco-design eco-signoff
+eco-design: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_DIR)/source.done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_RTL_DIR)/" + f for f in d["files"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+# sign-off of the ECO, a group at a time while working: make eco-signoff ECO_ONLY=timing
+ECO_CONFIG := signoff/rce_eco.toml
+ECO_ONLY ?= frozen
+eco-signoff: $(ECO_DESIGN) $(ECO_LAYOUT_DIR)/rce.gds
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_LAYOUT) --only $(ECO_ONLY) \
+		--out $(ECO_DIR)/signoff/$(subst $(comma),_,$(ECO_ONLY))
+
+# timing before and after, one corner a session, through each instance of the record
+ECO_TIMING_CORNERS ?= SS FF
+.PHONY: eco-timing
+eco-timing: eco-instances
+	for corner in $(ECO_TIMING_CORNERS); do \
+		for side in frozen eco; do \
+			odb=$$( [ $$side = frozen ] && echo $(ECO_FROZEN_LAYOUT)/15_finish.odb || echo $(ECO_LAYOUT_DIR)/rce.odb ); \
+			ECO_TIMING_ODB=$$odb ECO_TIMING_CORNER=$$corner ECO_TIMING_INSTANCES=$(ECO_RECORD_DIR)/instances.tsv \
+				ECO_TIMING_OUT=$(ECO_RECORD_DIR)/timing_$${side}_$$corner.tsv RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+				$(LAYPNR) -exit flow/eco_timing.tcl > $(ECO_RECORD_DIR)/timing_$${side}_$$corner.log 2>&1 \
+				|| { tail -20 $(ECO_RECORD_DIR)/timing_$${side}_$$corner.log >&2; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) scripts/eco_timing.py $(foreach corner,$(ECO_TIMING_CORNERS),--before $(corner)=$(ECO_RECORD_DIR)/timing_frozen_$(corner).tsv \
+		--after $(corner)=$(ECO_RECORD_DIR)/timing_eco_$(corner).tsv) --instances $(ECO_RECORD_DIR)/instances.tsv \
+		--out $(ECO_RECORD_DIR)/timing.tsv

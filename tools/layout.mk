@@ -29,7 +29,7 @@ $(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT
 ROUTE_STAGES := spares cts global_route detail_route finish
 ROUTED_DEF := $(LAYOUT_DIR)/rce.def
 LAYOUT_GDS := $(LAYOUT_DIR)/rce.gds
-STAGE_INPUTS := flow/common.tcl flow/settings.tcl constraints/rce_func.sdc constraints/rce_shift.sdc
+STAGE_INPUTS := flow/common.tcl flow/settings.tcl tools/routed_repair.tcl constraints/rce_func.sdc constraints/rce_shift.sdc
 
 define route_stage
 $(LAYOUT_DIR)/$(3)_$(2).odb: $(1) flow/$(2).tcl $(STAGE_INPUTS)

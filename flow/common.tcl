@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. tools routed_repair.tcl]
 
 set_thread_count $threads
 file mkdir $results_dir

@@ -238,8 +238,7 @@ detailed_route -output_drc $drc_report
 puts "eco: router markers after the incremental route: [drc_markers $drc_report]"
 
 # timing repair on extracted wires, with the flow's margins
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
-  -hold_args {-hold_missed_only} -design_args {-case_ports} -route_args [list -output_drc $drc_report]
+repair_extracted $setup_margin $routed_hold_margin $drc_report
 report_corner_timing eco_routed
 
 # fill and the views

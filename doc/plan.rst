@@ -23,11 +23,11 @@ A grow request for line L of page p from size ``old`` to ``new`` is carried out 
 2. The size-vector cache looks up p. A hit marks the way busy. A miss fills the least recently used way of the set that is not busy, with a 2-beat read of the record under the lookup context's own AXI ID. A fill is written only if every code is at most 8, the reserved bits are 0 and both beats return OKAY. A miss whose set has both ways busy waits. A lookup waits while an earlier lookup or fill to its set has not written its tag state, so two moves never take one way.
 3. The request is checked against the vector: ``old`` must equal c(L), ``new`` must be above ``old`` and at most 8. Reserved bits and the opcode are checked at intake. A failed check completes the request from the lookup context with an error status, and so does an invalidate request.
 4. The offset generator forms S = O(L + 1), E = O(64) and d = new - old. The span [S, E) moves to [S + d, E + d). The lookup context then holds the move, with its way busy, until a move context is free.
-5. The move is bound to a free move context. In the same cycle its hazard entry is taken, with a home window and an overflow window that cover stream sectors [S, E + d) in the home frame and in the overflow chunk, each only where that range has sectors.
+5. The move is bound to a free move context. In the same cycle its hazard entry is taken, with a home window and an overflow window that cover stream sectors [S, min(E + d + 8, 512)) in the home frame and in the overflow chunk, each only where that range has sectors. The window ends one line past the shifted span, so that a write to the line after the span is held too.
 6. The move reserves the beats of its span in its slot's staging pool. From ``HZ_DRAIN`` cycles after the take, the span read fetches every beat that holds a sector of [S, E) into the reserved beats, in bursts of up to 16 beats under the context's AXI ID.
 7. Once every read beat has returned OKAY and has been written into the pool, and the slot's older moves have started their writes, the write phase reads the beats in order through the funnel shifter and writes every beat that holds a sector of [S + d, E + d), with strobes on exactly the new span's sectors. Each beat is freed as it is read. A read error ends the move with no write, once the last beat of every burst that the move issued has arrived.
 8. The new vector is written into the busy way and to the record, with the context's AXI ID, after the span's last AW.
-9. The hazard entry is released at the vector write's W handshake, or at the completion for a move that ends without a vector write.
+9. The hazard entry is released at the move's completion, which follows the vector write's B response. In the frozen design, before the ECO, it was released at the vector write's W handshake, and its windows ended at E + d.
 10. Once every B response of the move has arrived the way's busy bit is cleared, the completion is sent and the move context is free. After an OK completion the page waits for the compressor's written acknowledge before its next request is dispatched.
 
 The written acknowledge exists because the request carries no line data. The compressor writes the grown line at its new offset after the completion, and a second move of the same page dispatched before that write would shift the line's old contents over it. The acknowledge table holds 8 pages. An entry is taken at the OK completion, not at dispatch, so that all 4 x MOVES move contexts can hold grows at once, and an OK completion waits while the table is full. An invalidate request follows the same order and clears the page's cached way, so that another agent can rewrite a record and have the next move read it again.
@@ -229,6 +229,13 @@ The models rest on these decisions, which the specification should state:
 * A busy clear at completion is a tag-state write and waits for the set lock like a lookup. Without this rule a waiting miss can lose its wake-up (the counterexample above). A waiting miss that retries on every completion in its set since its own tag read is an equal fix.
 * A lookup sampled one edge before the window take is answered 1, because of the merge. The interface states only the edges from the take on.
 * A move whose span is empty (S = E) still takes its windows over [S, S + d) and waits the drain. The pipeline model includes such moves, and the protocol model leaves them out.
+
+ECO
+---
+
+After the frozen design was signed off, a stress test of processor writes to the tail line of a move found that such a write can be lost, as the protocol model's counterexample "Frozen release, processor write to the tail line" shows. The ECO extends every window to end one line (8 sectors) past the shifted span, at min(E + d + 8, 512), and holds the hazard entry until the move's completion, which follows the vector write's B response. The extra line can lie in the overflow chunk where the span does not, and then opens an overflow window.
+
+The change is two lines of RTL: the window end in ``rce_offsets`` and the release in ``rce_hazard``, which already receives the end of every move. It is kept as ``eco/rtl.patch`` and applied by make to a copy of the frozen RTL, and the bench's rule and the stress test are kept as a patch of the bench in the same way. ``make eco`` takes the frozen design's routed database, synthesizes the patched copy with the frozen synthesis' choices, finds the changed logic by comparing the two netlists cone by cone (each pairing of a layout net with a new net proved by an SMT solver, or matched by structure), rebuilds it from spare cells first and new cells placed by their loads, holds every unchanged cell in place, routes incrementally, repairs the change's own timing and writes the GDS. The outline, pins and macros do not move. ``scripts/eco_instances.py`` lists every changed, added and removed instance and counts those moved or resized against 3% of the placed instances. The ECO's sign-off configuration ``signoff/rce_eco.toml`` includes the same limits and freezes the outline, pins and ports on the signed-off database.
 
 Verification
 ------------

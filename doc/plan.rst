@@ -257,6 +257,6 @@ run                 content
 ``resetsweep``      resets at their minimum length in each cycle of a configuration transfer between the clocks
 ==================  ==========================================================================================
 
-The sign-off command adds coverage (100% of the RTL's lines and branches), 50 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Two mutants survive, and both change only what the interface leaves free. One changes the round-robin order in which contexts win the vector lookup, which the interface does not fix (the workload figure falls from 49.74 to 49.64 GB/s). The other reloads the status word in the register handshake until the request falls instead of holding it, so a status read returns a value a few ``reg_clk`` cycles newer, within the staleness that the interface allows. The crossing's held-data rule is stated in the sign-off configuration, but no simulation without timing can see it broken.
+The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, and the vector write's order and B responses reordered across IDs) and the workload with R beats alternating between IDs at every beat. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 16), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 28 are caught. The survivors are a stuck compare of a move context's last read burst (``rce_slot.sv``), a write flag's reset value, and the register handshake's status reload, which changes only the staleness that the interface allows. The first two have no sharper test yet.
 
 Two checks of the routed netlist stand beside these. The scan check shifts a pseudo-random stream through all eight chains in ``shift`` mode and requires each chain's length and parity. The reset check starts every flop and memory word at X, applies both resets for their minimum length, and requires every control output to be known from the first edge after release. Neither check is timed.

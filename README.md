@@ -4,9 +4,9 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 ![placed layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py`, is the placed design of run 7: staging macros in two rows of four in the south band, vector and tag macros in the west arm, and the compressor's notch at the north-east. [doc/routed.png](doc/routed.png) shows its routing on M2 to M7, drawn from the GDS by `scripts/gds_picture.py`.
+The picture, drawn by `scripts/layout_picture.py`, is the placed design of run 16 with its units in colours: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge, the move contexts of all slots in the west arm, and the compressor's notch at the north-east.
 
-The design was signed off at the first RTL freeze (run 7, `SIGNOFF PASS`), but that design reached only 34.08 GB/s at MOVES = 2, where the requirements ask for the same throughput as at MOVES = 4. The slot was rebuilt for it and the RTL frozen again. The rebuilt design is being taken through closure in the same outline, and the figures below are still those of the first freeze until its own sign-off is recorded.
+The rebuilt design is **signed off**: run 16 gave `SIGNOFF PASS` (29 checks) for the whole `signoff run signoff/rce.toml`, and the project's checks passed beside it (`make signoff SIGNOFF_ARGS=--record` at commit a64923d, [runs/rebuilt_signoff.rst](runs/rebuilt_signoff.rst), `runs/signoff.csv`). The starting utilization stays open (below). The ECO is not signed off, so release 1.0 is not signed off.
 
 ## RTL freeze
 
@@ -18,31 +18,33 @@ The outline stays as fixed at the first freeze from the synthesized cell area (5
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 7 unless another run is named.
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 16 unless another run is named. The ECO's column is empty because its sign-off has not run on the signed-off database.
 
-| target | required | measured | source |
+| target | required | rebuilt design, run 16 | after the ECO |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 10, `make signoff` (run 7: 28, before faults and record) |
-| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +156.7 ps (TT +311.9, FF +369.4) | sign-off slack check |
-| hold | SS and FF, 10 ps uncertainty | SS +30.7 ps, FF +9.8 ps | sign-off slack check |
-| `shift` mode, 100 MHz | met | setup +949.4 ps, hold +9.8 ps | sign-off slack check |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met within the setup and hold figures; port skew 14.2 ps | sign-off slack and clocks checks |
-| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | latency 253 ps, skew 30.5 ps, register clock-pin slew 40.3 ps at TT | sign-off clocks check, `make clock-report` |
-| cells | about 50,000 | 38,664 after synthesis, 47,880 placed (MOVES = 4) | runs 2 and 7 |
-| SRAM macros | 18 | 18 | run 2 |
-| starting utilization of the L | 46% | 45.98% | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 2.1% after synthesis, 3.0% routed | run 2, `make slvt-share` |
-| routing and DRC | no marker, M1 to M7 for signals | 0 router markers, 0 DRC violations in four draws of 146 windows each | sign-off routing and drc checks, runs 7 and 9 |
-| LVS | every pin on its net | passed (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off lvs check |
-| static IR drop | within 3% on VDD and VSS at the workload's power | VDD 1.28%, VSS 2.03% at 105.5 mW | sign-off ir and power checks |
-| scan | every chain shifts | 8 chains, 9,488 flops, all lengths and parities right | `make scan-shift` |
-| reset | no control output unknown after reset | 10 control outputs known from release on | `make reset-xcheck` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
-| mutants | 85% of all, 70% of control | 96.7% and 95% (2 survivors, see below) | sign-off mutants check |
-| planted faults | each caught | 3 of 3: no HZ_DRAIN wait (bench), a broken scan link (`make scan-shift`), an output without reset (`make reset-xcheck`) | sign-off faults check, run 10 |
-| throughput `bench_axi_gbps` | at least 48.6 GB/s | 49.73 GB/s | sign-off bench check, `test=workload` |
-| throughput at MOVES = 2 | holds | 34.08 GB/s | `make throughput-moves2` |
-| ECO | at most 3% of instances | not started | |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | not run |
+| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +42.2 ps (TT +260.7, FF +336.0) | not run |
+| hold | SS and FF, 10 ps uncertainty | SS +28.5 ps, FF +7.5 ps | not run |
+| `shift` mode, 100 MHz | met | setup +960.5 ps, hold +7.5 ps | not run |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 15.8 ps at SS | not run |
+| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 212 to 290 ps and skew 36.8 ps at SS, slew 45.8 ps at TT | not run |
+| cells | about 50,000 | 60,574 after synthesis, 70,091 placed (MOVES = 4) | |
+| SRAM macros | 18 | 18 | |
+| starting utilization of the L | 46% | 51.67% in the outline fixed at the first freeze (open) | |
+| outline | fixed at the first freeze, `die_area_um2` at most 67,860 | 67,858 | |
+| SLVT share | at most 25% of cells | 4.0% routed | |
+| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | not run |
+| LVS | every pin on its net | passed (the kit has no device-level deck) | not run |
+| static IR drop | within 3% on VDD and VSS | VDD 1.29%, VSS 2.03% at 110.8 mW | not run |
+| scan | every chain shifts | 8 chains, 13,569 flops | not run |
+| reset | no control output unknown after reset | 10 control outputs known | not run |
+| coverage | 90% of lines and branches | 99.7% and 99.6% | |
+| mutants | 85% of all, 70% of control | 93.3% and 95% | |
+| planted faults | each caught | 3 of 3 | |
+| hold buffers | | 866 (267 on scan inputs), against 2,453 in run 7 | |
+| throughput `bench_axi_gbps` | at least 48.6 GB/s | 51.05 GB/s | not run |
+| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | not run |
+| ECO | at most 3% of instances moved or resized | | 0.06% on a trial database, not the signed-off one |
 
 ## Using it
 
@@ -56,7 +58,7 @@ The whole sign-off, from a clean checkout or after `make clean`:
 
     make signoff
 
-It builds the layout to GDS, runs `signoff run signoff/rce.toml` whole (about 22 minutes on 8 cores and 10 GB), and then the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+It builds the layout to GDS, runs `signoff run signoff/rce.toml` whole (35 minutes on 8 cores in run 16), and then the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/`), `make slvt-share`, `make throughput-moves2`, `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
 
@@ -71,10 +73,11 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 ## Open
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss of a target stands in `signoff/pending` with its figure.
 
-- MOVES = 2 does not reach the required throughput (34.08 GB/s against 48.6, review case C4). A move holds its context for at least 146 cycles, and 95% of the read channel with four moves in flight needs 137 or fewer, so the plan's two moves a slot and 4 x MOVES hazard entries cannot meet it ([runs/moves2_limit.rst](runs/moves2_limit.rst), `make phases-moves2`).
-- Two mutants survive. One changes the round-robin order of the vector lookup, the other reloads the status word of the register handshake until the request falls. Both change only what the interface leaves free (see the verification section of the specification).
-- Hold at FF has 9.8 ps of margin, bought with 2,453 hold buffers, most of them on scan links.
-- DRC was judged on four draws of 146 windows that the sign-off command made (seeds 1 to 4), not on the whole die, and the kit has no antenna rules or device-level LVS deck.
-- The protocol model shows that the frozen release rule loses a processor write to the tail line of a move. This is the defect that the planned ECO removes, so `make model` fails for the frozen design. The ECO is not started.
+- Starting utilization: 51.67% of the L against 46%. The outline is locked from the first freeze, and the slot rebuilt for the throughput at MOVES = 2 added about 53% cell area.
+- The ECO (`make eco`, `signoff/rce_eco.toml`, `eco/rtl.patch`) ran end to end on a trial layout of the same RTL, with every cone pairing proved, equivalence and timing passing and 0.06% of cells moved or resized. It has not run on run 16's database, its bench patch and stress test are not in, and its sign-off has not run. Release 1.0 is therefore not signed off, and `make eco-views` is not written yet.
+- With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)).
+- Mutant survivors: a read-burst end compare in the slot, a reset value of a write flag, and the register handshake's status reload (the last changes only what the interface leaves free).
+- DRC is judged on the windows that the sign-off command draws, and the kit has no antenna rules or device-level LVS deck.
+- Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.

@@ -567,6 +567,7 @@ module rce_tb;
   logic [33:0] lk_block [2][16];
   logic [33:0] lookup_targets [$];
   logic [33:0] home_targets [$];
+  logic [33:0] released_blocks [$];
   logic [33:0] ovf_targets [$];
   int lookup_target_next [2];
   int lookups_blocked = 0;
@@ -793,7 +794,11 @@ module rce_tb;
 
   function automatic void retire_windows(int now);
     for (int k = 0; k < MAX_WINDOWS; k++) begin
-      if (win_used[k] && win_drop[k] >= 0 && now > win_drop[k] + 8) win_used[k] = 0;
+      if (win_used[k] && win_drop[k] >= 0 && now > win_drop[k] + 8) begin
+        win_used[k] = 0;
+        if (released_blocks.size() >= 32) void'(released_blocks.pop_front());
+        released_blocks.push_back(win_plan[k].home_valid ? win_plan[k].home_last : win_plan[k].ovf_first);
+      end
     end
   endfunction
 
@@ -1605,6 +1610,8 @@ module rce_tb;
       lookup_target_next[port] = (lookup_target_next[port] + 1) % lookup_targets.size();
       return lookup_targets[lookup_target_next[port]];
     end
+    // windows released a few cycles ago must answer 0 unless a later move took them again
+    if (released_blocks.size() > 0 && chance(15)) return released_blocks[random_below(released_blocks.size())];
     if (chance(75)) begin
       for (tries = 0; tries < 4; tries++) begin
         k = random_below(MAX_WINDOWS);
@@ -3323,7 +3330,11 @@ module rce_tb;
     for (int index = first; index <= last; index++) wait_request(index);
   endtask
 
-  // short spans, so that four moves share one slot's 128 staging beats
+  // short spans, so that four moves share one slot's 128 staging beats, that start at most 7 beats below H = 256
+  function automatic logic [255:0] crossing_vector();
+    return span_vector(48, random_range(230, 246), random_range(0, 6), random_range(30, 100));
+  endfunction
+
   task automatic short_pages(int count, int set_avoid, ref int pages [$]);
     int page;
     int set;
@@ -3332,7 +3343,7 @@ module rce_tb;
     for (int i = 0; i < count; i++) begin
       set = (base + 7 * i) % 256;
       if (set == set_avoid) set = (set + 3) % 256;
-      new_page(set, span_vector(48, random_range(120, 300), random_range(0, 6), random_range(20, 100)), page);
+      new_page(set, crossing_vector(), page);
       pages.push_back(page);
     end
   endtask
@@ -3480,10 +3491,12 @@ module rce_tb;
     $display("%0d moves of 100 to 127 beats, at most %0d in flight at once", long_pages.size(), moves_peak);
 
     // and the short moves again, every context at once
+    slave_profile(100, 100, 100, 500, 600, 2, 20, 0, 1, 1);
     moves_peak = moves_now;
     first = request_count;
     foreach (pages[i]) send_grow(pages[i], 48, 1, FAULT_NONE, 0, STATUS_OK, index);
     wait_all(first, request_count - 1);
+    require(moves_peak == 4 * moves, "4 x MOVES moves in flight at once after the failures");
     drain();
     check_counters();
     check_status_idle();
@@ -3596,9 +3609,9 @@ module rce_tb;
     ack_delay_high = 6;
     standard_config(256, 8);
     set = random_below(256);
-    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), a);
-    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), b);
-    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), c);
+    new_page(set, crossing_vector(), a);
+    new_page(set, crossing_vector(), b);
+    new_page(set, crossing_vector(), c);
     short_pages(4 * moves - 2, set, pages);
     slave_profile(100, 100, 100, 20, 40, 2, 10, 0, 1, 1);
     first = request_count;
@@ -3618,8 +3631,10 @@ module rce_tb;
       send_grow(b, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
       while (!(mv_started[a] && mv_started[b]) && cyc < first + 20000) @(negedge clk);
       foreach (pages[i]) send_grow(pages[i], 48 - round, 1, FAULT_NONE, 0, STATUS_OK, index);
-      send_grow(c, 52, 1, FAULT_NONE, 0, STATUS_OK, third[0]);
-      send_grow(c, 53, 1, FAULT_NONE, 0, STATUS_OK, third[1]);
+      grow(c, 52, 1, third[0]);
+      grow(c, 56, 1, third[1]);
+      rq_expected[third[0] % MAX_REQUESTS] = STATUS_OK;
+      rq_expected[third[1] % MAX_REQUESTS] = STATUS_OK;
       while (rq_state[third[0] % MAX_REQUESTS] < RQ_ACCEPTED && cyc < first + 20000) @(negedge clk);
       require(rq_state[(first) % MAX_REQUESTS] < RQ_COMPLETED && rq_state[(first + 1) % MAX_REQUESTS] < RQ_COMPLETED,
               "both ways of the set in flight when the third page is queued");

@@ -73,6 +73,8 @@ foreach clock [all_clocks] {
   }
 }
 
+source [file join [file dirname [info script]] scan_leaves.tcl]
+
 # timing repair against the tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again now,
 # with the shift mode beside the functional one.
@@ -114,5 +116,6 @@ foreach corner $timing_corners {
   report_clock_latency -scenes $corner -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout >> $report
+report_hold_endpoints cts
 
 save_stage cts

@@ -27,12 +27,18 @@ set macro_masters {fakeram_256x64 fakeram7_256x34 fakeram7_64x256}
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set utilization 46.0
-set utilization_tolerance 0.5
-set aspect_ratio 1.0
+set core_margin 2.16
+
+# The outline was fixed at the first RTL freeze, when 46% starting utilization gave this L. The
+# rebuilt slot is placed in the same outline, so utilization is now measured, not set.
+set die_width 260.442
+set die_height 260.550
+set notch_width 104.166
+set notch_height 117.180
 set notch_width_share 0.40
 set notch_height_share 0.45
-set core_margin 2.16
+set utilization 46.0
+set utilization_tolerance 0.5
 
 # macros
 set macro_counts {fakeram_256x64 8 fakeram7_256x34 2 fakeram7_64x256 8}
@@ -111,6 +117,18 @@ set route_clock_layers M4-M7
 set place_density 0.60
 set random_seed 1
 
+# placement regions
+# The hazard table is held against the west edge in front of its lookup pins, and the lookup
+# contexts under the lower row of vector macros beside the cache's lookup pipeline. Regions that
+# hold each slot's move contexts, pool and R write queue beside its staging macros cost 26% more
+# wire and four times the crowded routing edges with no gain in slack, so they are left out.
+# A soft hold places once inside the regions and then goes on without them.
+set place_regions [setting_from_env PLACE_REGIONS {hazard lookup}]
+set region_hold [setting_from_env REGION_HOLD soft]
+set region_fill 0.5
+set slot_region_reach 10.8
+set hazard_region_reach 10.8
+
 # spare cells
 # Clusters go where the ECO is expected: the hazard table first, then each slot's sequencer.
 # Each entry names the registers whose spread the clusters follow, and how many clusters.
@@ -133,18 +151,20 @@ set cts_max_slew 70
 set cts_sink_cluster_size 24
 set cts_sink_cluster_diameter 30
 set setup_margin 10
-# Hold is repaired to 12 ps and more, so that about 10 ps stand at sign-off for the top's flat
-# timing, which reads hold inside a block a few ps worse than the block's own.
-set hold_margin 12
+# Hold margins from scripts/hold_margin.py on run 7, whose stages' hold slack at SS and FF was
+# compared with sign-off's endpoint by endpoint. The tree and global route cover 99% of their
+# differences among ends within 50 ps of slack (11.7 and 6.7 ps), the routed stage the worst
+# difference (6.9 ps), each with 1 ps more, rounded up.
+set hold_margin 13
 set hold_buffer_percent 10
 
 # global route
-set route_hold_margin 12
+set route_hold_margin 8
 set route_adjustments {M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 
 # detailed route
 set route_threads 4
-set routed_hold_margin 14
+set routed_hold_margin 8
 
 # finish
 # each threshold flavour has its own implant, so its rows need fillers of the same flavour

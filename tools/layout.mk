@@ -9,7 +9,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/rce_placed.v
 .PHONY: place
 place: $(PLACED_NETLIST)
 
-$(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) common settings check_placed)) \
+$(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) common settings check_placed regions)) \
 		constraints/rce_func.sdc tools/placed_checks.tcl
 	mkdir -p $(LAYOUT_DIR)
 	for stage in $(LAYOUT_STAGES); do \
@@ -44,6 +44,7 @@ $(eval $(call route_stage,$(LAYOUT_DIR)/11_spares.odb,cts,12))
 $(eval $(call route_stage,$(LAYOUT_DIR)/12_cts.odb,global_route,13))
 $(eval $(call route_stage,$(LAYOUT_DIR)/13_global_route.odb,detail_route,14))
 $(eval $(call route_stage,$(LAYOUT_DIR)/14_detail_route.odb,finish,15))
+$(LAYOUT_DIR)/12_cts.odb: flow/scan_leaves.tcl
 
 $(ROUTED_DEF): $(LAYOUT_DIR)/15_finish.odb
 

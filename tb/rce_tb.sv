@@ -3490,7 +3490,8 @@ module rce_tb;
     wait_all(first, request_count - 1);
     $display("%0d moves of 100 to 127 beats, at most %0d in flight at once", long_pages.size(), moves_peak);
 
-    // and the short moves again, every context at once
+    // and the short moves again, every context at once, each on another page than before
+    pages.shuffle();
     slave_profile(100, 100, 100, 500, 600, 2, 20, 0, 1, 1);
     moves_peak = moves_now;
     first = request_count;
@@ -3547,23 +3548,22 @@ module rce_tb;
     if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
     home_targets.delete();
     ovf_targets.delete();
-    home_targets.push_back(plan.home_first - 1);
-    home_targets.push_back(plan.home_first);
+    // the ends of each window, and up to four blocks beyond them
+    for (int i = -4; i <= 4; i++) begin
+      home_targets.push_back(plan.home_first + 34'(i));
+      home_targets.push_back(plan.home_last + 34'(i));
+      ovf_targets.push_back(plan.ovf_first + 34'(i));
+      ovf_targets.push_back(plan.ovf_last + 34'(i));
+    end
     home_targets.push_back(plan.home_first + (plan.home_last - plan.home_first) / 2);
-    home_targets.push_back(plan.home_last);
-    home_targets.push_back(plan.home_last + 1);
-    ovf_targets.push_back(plan.ovf_first - 1);
-    ovf_targets.push_back(plan.ovf_first);
     ovf_targets.push_back(plan.ovf_first + (plan.ovf_last - plan.ovf_first) / 2);
-    ovf_targets.push_back(plan.ovf_last);
-    ovf_targets.push_back(plan.ovf_last + 1);
     send_grow(page, line, growth, fault, resp, -1, index);
     wait_request(index);
     wait_cycles(30);
   endtask
 
   task automatic test_both_windows();
-    int pages [6];
+    int pages [14];
     int line;
     slave_profile(100, 100, 100, 20, 50, 2, 10, 0, 1, 0);
     lookup_mode = 3;
@@ -3572,7 +3572,7 @@ module rce_tb;
     ack_delay_high = 3;
     standard_config(256, 16);
     line = 20;
-    for (int i = 0; i < 6; i++) new_page(random_below(256), span_vector(line, random_range(120, 150), 3, random_range(150, 250)), pages[i]);
+    for (int i = 0; i < 14; i++) new_page(random_below(256), span_vector(line, random_range(120, 150), 3, random_range(150, 250)), pages[i]);
     for (int i = 0; i < 2; i++) held_ones[i] = 0;
     for (int i = 0; i < 2; i++) released_zeros[i] = 0;
     both_windows(pages[0], line, 1, FAULT_NONE, 0);
@@ -3585,6 +3585,8 @@ module rce_tb;
     both_windows(pages[5], line, 1, FAULT_NONE, 0);
     standard_config(256, 40);
     both_windows(pages[5], line, 4, FAULT_NONE, 0);
+    standard_config(256, 8);
+    for (int i = 6; i < 14; i++) both_windows(pages[i], line, 1 + i % 4, FAULT_NONE, 0);
     $display("home window: %0d answers 1 while held, %0d answers 0 after release; overflow window: %0d and %0d",
              held_ones[0], released_zeros[0], held_ones[1], released_zeros[1]);
     require(held_ones[0] > 0 && held_ones[1] > 0 && released_zeros[0] > 0 && released_zeros[1] > 0,
@@ -3630,6 +3632,7 @@ module rce_tb;
       send_grow(a, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
       send_grow(b, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
       while (!(mv_started[a] && mv_started[b]) && cyc < first + 20000) @(negedge clk);
+      pages.shuffle();
       foreach (pages[i]) send_grow(pages[i], 48 - round, 1, FAULT_NONE, 0, STATUS_OK, index);
       grow(c, 52, 1, third[0]);
       grow(c, 56, 1, third[1]);
@@ -3678,6 +3681,51 @@ module rce_tb;
     check_status_idle();
   endtask
 
+  // eight moves await the acknowledge while four more are in flight: their OK completions wait for an entry
+  task automatic test_ack_full();
+    int pages [$];
+    int first;
+    int index;
+    int held;
+    int started;
+    int limit;
+    int earlier;
+    slave_profile(100, 100, 100, 100, 200, 2, 10, 0, 1, 1);
+    lookup_rate = 30;
+    standard_config(256, 8);
+    short_pages(12, -1, pages);
+    ack_auto = 0;
+    first = request_count;
+    foreach (pages[i]) send_grow(pages[i], 48, 1, FAULT_NONE, 0, STATUS_OK, index);
+    limit = cyc + 20000;
+    while (awaiting < 8 && cyc < limit) @(negedge clk);
+    wait_cycles(800);
+    held = 0;
+    started = 0;
+    for (int k = first; k < request_count; k++) begin
+      if (rq_state[k % MAX_REQUESTS] < RQ_COMPLETED) held++;
+      if (rq_state[k % MAX_REQUESTS] == RQ_STARTED) started++;
+    end
+    $display("8 moves await the acknowledge, %0d more held back, %0d of them with AXI traffic", held, started);
+    if (held != 4) fail($sformatf("%0d of 12 grows completed while 8 await the acknowledge", 12 - held));
+    require(started > 0, "a move in flight when the acknowledge table filled");
+    for (int round = 0; round < 12; round++) begin
+      earlier = completions;
+      foreach (pages[i]) begin
+        if (page_await[pages[i]] >= 0) begin
+          release_ack(page_await[pages[i]]);
+          break;
+        end
+      end
+      wait_cycles(400);
+      if (round < 4 && completions != earlier + 1)
+        fail($sformatf("%0d completions after one acknowledge freed one entry", completions - earlier));
+    end
+    ack_auto = 1;
+    drain();
+    check_counters();
+  endtask
+
   // the directed runs of the move contexts and the staging pool, one after another
   task automatic test_contexts();
     test_read_error();
@@ -3691,6 +3739,8 @@ module rce_tb;
     test_set_busy();
     fresh_settings();
     test_b_order();
+    fresh_settings();
+    test_ack_full();
   endtask
 
   task automatic fresh_settings();
@@ -3811,6 +3861,7 @@ module rce_tb;
       "resetsweep": test_reset_sweep();
       "contexts": test_contexts();
       "readerror": test_read_error();
+      "ackfull": test_ack_full();
       "pool": test_pool();
       "longspan": test_long_span();
       "bothwindows": test_both_windows();

@@ -3686,6 +3686,7 @@ module rce_tb;
     int pages [$];
     int first;
     int index;
+    int pairs [$];
     int held;
     int started;
     int limit;
@@ -3722,6 +3723,22 @@ module rce_tb;
         fail($sformatf("%0d completions after one acknowledge freed one entry", completions - earlier));
     end
     ack_auto = 1;
+    drain();
+
+    // the next grow of each page waits in the queue for the acknowledge of the one before, on every context
+    short_pages(4 * moves, -1, pairs);
+    ack_delay_low = 150;
+    ack_delay_high = 250;
+    slave_profile(100, 100, 100, 40, 80, 2, 10, 0, 1, 1);
+    for (int round = 0; round < 3; round++) begin
+      pairs.shuffle();
+      first = request_count;
+      foreach (pairs[i]) begin
+        grow(pairs[i], 48, 1, index);
+        grow(pairs[i], 47, 1, index);
+      end
+      wait_all(first, request_count - 1);
+    end
     drain();
     check_counters();
   endtask

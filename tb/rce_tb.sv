@@ -642,6 +642,7 @@ module rce_tb;
   int id_holder [MAX_IDS];
   bit id_held_by_move [MAX_IDS];
   int id_width;
+  int id_moves [MAX_IDS];
   int id_count;
 
   int r_beats = 0;
@@ -962,6 +963,7 @@ module rce_tb;
       id_held_by_move[id] = 1;
       if (mv_id[page] < 0) begin
         mv_id[page] = id;
+        id_moves[id]++;
         moves_now++;
         if (moves_now > moves_peak) moves_peak = moves_now;
         if (moves_now > 4 * moves) fail($sformatf("%0d moves in flight, more than 4 x MOVES", moves_now));
@@ -3687,6 +3689,8 @@ module rce_tb;
     int first;
     int index;
     int pairs [$];
+    bit [63:0] followed;
+    int early_followers;
     int held;
     int started;
     int limit;
@@ -3725,20 +3729,33 @@ module rce_tb;
     ack_auto = 1;
     drain();
 
-    // the next grow of each page waits in the queue for the acknowledge of the one before, on every context
+    // A page's next grow, sent between the completion and the acknowledge of the one before, finds only the
+    // acknowledge table to hold it, on every context in turn.
     short_pages(4 * moves, -1, pairs);
+    early_followers = 0;
     ack_delay_low = 150;
     ack_delay_high = 250;
     slave_profile(100, 100, 100, 40, 80, 2, 10, 0, 1, 1);
     for (int round = 0; round < 3; round++) begin
       pairs.shuffle();
       first = request_count;
-      foreach (pairs[i]) begin
-        grow(pairs[i], 48, 1, index);
-        grow(pairs[i], 47, 1, index);
+      foreach (pairs[i]) grow(pairs[i], 48 - round, 1, index);
+      followed = '0;
+      limit = cyc + 20000;
+      while (followed != (64'd1 << pairs.size()) - 64'd1 && cyc < limit) begin
+        @(negedge clk);
+        foreach (pairs[i]) begin
+          if (!followed[i] && rq_state[(first + i) % MAX_REQUESTS] >= RQ_COMPLETED) begin
+            if (page_await[pairs[i]] >= 0) early_followers++;
+            grow(pairs[i], 44 - round, 1, index);
+            followed[i] = 1'b1;
+          end
+        end
       end
       wait_all(first, request_count - 1);
     end
+    $display("%0d grows sent while the acknowledge of their page's previous move was awaited", early_followers);
+    require(early_followers > 2 * moves, "grows sent between a completion and its acknowledge");
     drain();
     check_counters();
   endtask
@@ -3803,6 +3820,7 @@ module rce_tb;
     for (int id = 0; id < 256; id++) id_request[id] = -1;
     for (int id = 0; id < MAX_IDS; id++) begin
       id_busy[id] = 0;
+      id_moves[id] = 0;
       id_holder[id] = -1;
       id_held_by_move[id] = 0;
       id_hold_until[id] = 0;
@@ -3889,6 +3907,8 @@ module rce_tb;
     finish_run();
   end
 
+  string moves_by_id;
+
   task automatic finish_run();
     drain();
     check_memory();
@@ -3896,6 +3916,9 @@ module rce_tb;
              cyc, completions, completed_ok, completed_failed, r_beats, w_beats, lookups_blocked, lookups_total);
     $display("at most %0d moves and %0d IDs in flight, %0d R beats that changed ID inside a burst", moves_peak, ids_peak,
              r_switches);
+    moves_by_id = "";
+    for (int id = 0; id < id_count; id++) moves_by_id = {moves_by_id, $sformatf(" %0d", id_moves[id])};
+    $display("moves by ID:%s", moves_by_id);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

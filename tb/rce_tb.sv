@@ -567,6 +567,7 @@ module rce_tb;
   logic [33:0] lk_block [2][16];
   logic [33:0] lookup_targets [$];
   logic [33:0] home_targets [$];
+  logic [33:0] released_blocks [$];
   logic [33:0] ovf_targets [$];
   int lookup_target_next [2];
   int lookups_blocked = 0;
@@ -641,6 +642,7 @@ module rce_tb;
   int id_holder [MAX_IDS];
   bit id_held_by_move [MAX_IDS];
   int id_width;
+  int id_moves [MAX_IDS];
   int id_count;
 
   int r_beats = 0;
@@ -793,7 +795,11 @@ module rce_tb;
 
   function automatic void retire_windows(int now);
     for (int k = 0; k < MAX_WINDOWS; k++) begin
-      if (win_used[k] && win_drop[k] >= 0 && now > win_drop[k] + 8) win_used[k] = 0;
+      if (win_used[k] && win_drop[k] >= 0 && now > win_drop[k] + 8) begin
+        win_used[k] = 0;
+        if (released_blocks.size() >= 32) void'(released_blocks.pop_front());
+        released_blocks.push_back(win_plan[k].home_valid ? win_plan[k].home_last : win_plan[k].ovf_first);
+      end
     end
   endfunction
 
@@ -957,6 +963,7 @@ module rce_tb;
       id_held_by_move[id] = 1;
       if (mv_id[page] < 0) begin
         mv_id[page] = id;
+        id_moves[id]++;
         moves_now++;
         if (moves_now > moves_peak) moves_peak = moves_now;
         if (moves_now > 4 * moves) fail($sformatf("%0d moves in flight, more than 4 x MOVES", moves_now));
@@ -1605,6 +1612,8 @@ module rce_tb;
       lookup_target_next[port] = (lookup_target_next[port] + 1) % lookup_targets.size();
       return lookup_targets[lookup_target_next[port]];
     end
+    // windows released a few cycles ago must answer 0 unless a later move took them again
+    if (released_blocks.size() > 0 && chance(15)) return released_blocks[random_below(released_blocks.size())];
     if (chance(75)) begin
       for (tries = 0; tries < 4; tries++) begin
         k = random_below(MAX_WINDOWS);
@@ -3323,7 +3332,11 @@ module rce_tb;
     for (int index = first; index <= last; index++) wait_request(index);
   endtask
 
-  // short spans, so that four moves share one slot's 128 staging beats
+  // short spans, so that four moves share one slot's 128 staging beats, that start at most 7 beats below H = 256
+  function automatic logic [255:0] crossing_vector();
+    return span_vector(48, random_range(230, 246), random_range(0, 6), random_range(30, 100));
+  endfunction
+
   task automatic short_pages(int count, int set_avoid, ref int pages [$]);
     int page;
     int set;
@@ -3332,7 +3345,7 @@ module rce_tb;
     for (int i = 0; i < count; i++) begin
       set = (base + 7 * i) % 256;
       if (set == set_avoid) set = (set + 3) % 256;
-      new_page(set, span_vector(48, random_range(120, 300), random_range(0, 6), random_range(20, 100)), page);
+      new_page(set, crossing_vector(), page);
       pages.push_back(page);
     end
   endtask
@@ -3479,11 +3492,14 @@ module rce_tb;
     wait_all(first, request_count - 1);
     $display("%0d moves of 100 to 127 beats, at most %0d in flight at once", long_pages.size(), moves_peak);
 
-    // and the short moves again, every context at once
+    // and the short moves again, every context at once, each on another page than before
+    pages.shuffle();
+    slave_profile(100, 100, 100, 500, 600, 2, 20, 0, 1, 1);
     moves_peak = moves_now;
     first = request_count;
     foreach (pages[i]) send_grow(pages[i], 48, 1, FAULT_NONE, 0, STATUS_OK, index);
     wait_all(first, request_count - 1);
+    require(moves_peak == 4 * moves, "4 x MOVES moves in flight at once after the failures");
     drain();
     check_counters();
     check_status_idle();
@@ -3534,23 +3550,22 @@ module rce_tb;
     if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
     home_targets.delete();
     ovf_targets.delete();
-    home_targets.push_back(plan.home_first - 1);
-    home_targets.push_back(plan.home_first);
+    // the ends of each window, and up to four blocks beyond them
+    for (int i = -4; i <= 4; i++) begin
+      home_targets.push_back(plan.home_first + 34'(i));
+      home_targets.push_back(plan.home_last + 34'(i));
+      ovf_targets.push_back(plan.ovf_first + 34'(i));
+      ovf_targets.push_back(plan.ovf_last + 34'(i));
+    end
     home_targets.push_back(plan.home_first + (plan.home_last - plan.home_first) / 2);
-    home_targets.push_back(plan.home_last);
-    home_targets.push_back(plan.home_last + 1);
-    ovf_targets.push_back(plan.ovf_first - 1);
-    ovf_targets.push_back(plan.ovf_first);
     ovf_targets.push_back(plan.ovf_first + (plan.ovf_last - plan.ovf_first) / 2);
-    ovf_targets.push_back(plan.ovf_last);
-    ovf_targets.push_back(plan.ovf_last + 1);
     send_grow(page, line, growth, fault, resp, -1, index);
     wait_request(index);
     wait_cycles(30);
   endtask
 
   task automatic test_both_windows();
-    int pages [6];
+    int pages [14];
     int line;
     slave_profile(100, 100, 100, 20, 50, 2, 10, 0, 1, 0);
     lookup_mode = 3;
@@ -3559,7 +3574,7 @@ module rce_tb;
     ack_delay_high = 3;
     standard_config(256, 16);
     line = 20;
-    for (int i = 0; i < 6; i++) new_page(random_below(256), span_vector(line, random_range(120, 150), 3, random_range(150, 250)), pages[i]);
+    for (int i = 0; i < 14; i++) new_page(random_below(256), span_vector(line, random_range(120, 150), 3, random_range(150, 250)), pages[i]);
     for (int i = 0; i < 2; i++) held_ones[i] = 0;
     for (int i = 0; i < 2; i++) released_zeros[i] = 0;
     both_windows(pages[0], line, 1, FAULT_NONE, 0);
@@ -3572,6 +3587,8 @@ module rce_tb;
     both_windows(pages[5], line, 1, FAULT_NONE, 0);
     standard_config(256, 40);
     both_windows(pages[5], line, 4, FAULT_NONE, 0);
+    standard_config(256, 8);
+    for (int i = 6; i < 14; i++) both_windows(pages[i], line, 1 + i % 4, FAULT_NONE, 0);
     $display("home window: %0d answers 1 while held, %0d answers 0 after release; overflow window: %0d and %0d",
              held_ones[0], released_zeros[0], held_ones[1], released_zeros[1]);
     require(held_ones[0] > 0 && held_ones[1] > 0 && released_zeros[0] > 0 && released_zeros[1] > 0,
@@ -3596,9 +3613,9 @@ module rce_tb;
     ack_delay_high = 6;
     standard_config(256, 8);
     set = random_below(256);
-    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), a);
-    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), b);
-    new_page(set, span_vector(48, 200, 2, random_range(20, 60)), c);
+    new_page(set, crossing_vector(), a);
+    new_page(set, crossing_vector(), b);
+    new_page(set, crossing_vector(), c);
     short_pages(4 * moves - 2, set, pages);
     slave_profile(100, 100, 100, 20, 40, 2, 10, 0, 1, 1);
     first = request_count;
@@ -3617,9 +3634,12 @@ module rce_tb;
       send_grow(a, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
       send_grow(b, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
       while (!(mv_started[a] && mv_started[b]) && cyc < first + 20000) @(negedge clk);
+      pages.shuffle();
       foreach (pages[i]) send_grow(pages[i], 48 - round, 1, FAULT_NONE, 0, STATUS_OK, index);
-      send_grow(c, 52, 1, FAULT_NONE, 0, STATUS_OK, third[0]);
-      send_grow(c, 53, 1, FAULT_NONE, 0, STATUS_OK, third[1]);
+      grow(c, 52, 1, third[0]);
+      grow(c, 56, 1, third[1]);
+      rq_expected[third[0] % MAX_REQUESTS] = STATUS_OK;
+      rq_expected[third[1] % MAX_REQUESTS] = STATUS_OK;
       while (rq_state[third[0] % MAX_REQUESTS] < RQ_ACCEPTED && cyc < first + 20000) @(negedge clk);
       require(rq_state[(first) % MAX_REQUESTS] < RQ_COMPLETED && rq_state[(first + 1) % MAX_REQUESTS] < RQ_COMPLETED,
               "both ways of the set in flight when the third page is queued");
@@ -3663,6 +3683,83 @@ module rce_tb;
     check_status_idle();
   endtask
 
+  // eight moves await the acknowledge while four more are in flight: their OK completions wait for an entry
+  task automatic test_ack_full();
+    int pages [$];
+    int first;
+    int index;
+    int pairs [$];
+    bit [63:0] followed;
+    int early_followers;
+    int held;
+    int started;
+    int limit;
+    int earlier;
+    slave_profile(100, 100, 100, 100, 200, 2, 10, 0, 1, 1);
+    lookup_rate = 30;
+    standard_config(256, 8);
+    short_pages(12, -1, pages);
+    ack_auto = 0;
+    first = request_count;
+    foreach (pages[i]) send_grow(pages[i], 48, 1, FAULT_NONE, 0, STATUS_OK, index);
+    limit = cyc + 20000;
+    while (awaiting < 8 && cyc < limit) @(negedge clk);
+    wait_cycles(800);
+    held = 0;
+    started = 0;
+    for (int k = first; k < request_count; k++) begin
+      if (rq_state[k % MAX_REQUESTS] < RQ_COMPLETED) held++;
+      if (rq_state[k % MAX_REQUESTS] == RQ_STARTED) started++;
+    end
+    $display("8 moves await the acknowledge, %0d more held back, %0d of them with AXI traffic", held, started);
+    if (held != 4) fail($sformatf("%0d of 12 grows completed while 8 await the acknowledge", 12 - held));
+    require(started > 0, "a move in flight when the acknowledge table filled");
+    for (int round = 0; round < 12; round++) begin
+      earlier = completions;
+      foreach (pages[i]) begin
+        if (page_await[pages[i]] >= 0) begin
+          release_ack(page_await[pages[i]]);
+          break;
+        end
+      end
+      wait_cycles(400);
+      if (round < 4 && completions != earlier + 1)
+        fail($sformatf("%0d completions after one acknowledge freed one entry", completions - earlier));
+    end
+    ack_auto = 1;
+    drain();
+
+    // A page's next grow, sent between the completion and the acknowledge of the one before, finds only the
+    // acknowledge table to hold it, on every context in turn.
+    short_pages(4 * moves, -1, pairs);
+    early_followers = 0;
+    ack_delay_low = 150;
+    ack_delay_high = 250;
+    slave_profile(100, 100, 100, 40, 80, 2, 10, 0, 1, 1);
+    for (int round = 0; round < 3; round++) begin
+      pairs.shuffle();
+      first = request_count;
+      foreach (pairs[i]) grow(pairs[i], 48 - round, 1, index);
+      followed = '0;
+      limit = cyc + 20000;
+      while (followed != (64'd1 << pairs.size()) - 64'd1 && cyc < limit) begin
+        @(negedge clk);
+        foreach (pairs[i]) begin
+          if (!followed[i] && rq_state[(first + i) % MAX_REQUESTS] >= RQ_COMPLETED) begin
+            if (page_await[pairs[i]] >= 0) early_followers++;
+            grow(pairs[i], 44 - round, 1, index);
+            followed[i] = 1'b1;
+          end
+        end
+      end
+      wait_all(first, request_count - 1);
+    end
+    $display("%0d grows sent while the acknowledge of their page's previous move was awaited", early_followers);
+    require(early_followers > 2 * moves, "grows sent between a completion and its acknowledge");
+    drain();
+    check_counters();
+  endtask
+
   // the directed runs of the move contexts and the staging pool, one after another
   task automatic test_contexts();
     test_read_error();
@@ -3676,6 +3773,8 @@ module rce_tb;
     test_set_busy();
     fresh_settings();
     test_b_order();
+    fresh_settings();
+    test_ack_full();
   endtask
 
   task automatic fresh_settings();
@@ -3721,6 +3820,7 @@ module rce_tb;
     for (int id = 0; id < 256; id++) id_request[id] = -1;
     for (int id = 0; id < MAX_IDS; id++) begin
       id_busy[id] = 0;
+      id_moves[id] = 0;
       id_holder[id] = -1;
       id_held_by_move[id] = 0;
       id_hold_until[id] = 0;
@@ -3796,6 +3896,7 @@ module rce_tb;
       "resetsweep": test_reset_sweep();
       "contexts": test_contexts();
       "readerror": test_read_error();
+      "ackfull": test_ack_full();
       "pool": test_pool();
       "longspan": test_long_span();
       "bothwindows": test_both_windows();
@@ -3806,6 +3907,8 @@ module rce_tb;
     finish_run();
   end
 
+  string moves_by_id;
+
   task automatic finish_run();
     drain();
     check_memory();
@@ -3813,6 +3916,9 @@ module rce_tb;
              cyc, completions, completed_ok, completed_failed, r_beats, w_beats, lookups_blocked, lookups_total);
     $display("at most %0d moves and %0d IDs in flight, %0d R beats that changed ID inside a burst", moves_peak, ids_peak,
              r_switches);
+    moves_by_id = "";
+    for (int id = 0; id < id_count; id++) moves_by_id = {moves_by_id, $sformatf(" %0d", id_moves[id])};
+    $display("moves by ID:%s", moves_by_id);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -105,6 +105,20 @@ scheme = "qualified"
 from = ["u_regs.xfer_config", "u_regs.xfer_status"]
 reason = "the configuration set and the status word are held from before their request or acknowledge rises until the other side has answered"
 
+# the workload with R beats of two IDs alternating at every beat, on the patched bench as in the frozen design's
+[[extra_bench]]
+top = "rce_tb"
+files = ["$eco/bench/tb/rce_ref_pkg.sv", "$eco/bench/tb/rce_ref_check.sv", "$eco/bench/tb/rce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +rorder=alternate"]
+
+# The patched copy with the RTL change taken out again: the hazard run, which ends with the processor's write and
+# read of a tail line around the release, must fail on it.
+[[fault]]
+name = "eco_frozen_hazard"
+patch = "tests/faults/eco_frozen_hazard.patch"
+fails = "bench:run/test=hazard"
+
 [power]
 workload = "test=workload"
 # Each rail is fed at the bumps above it, 43.2 um apart both ways on the M9 straps of the rail,

@@ -2,10 +2,13 @@
 ECO_DIR ?= build/eco
 comma := ,
 ECO_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
 ECO_FROZEN_LAYOUT ?= $(LAYOUT_DIR)
 ECO_FROZEN_SYNTH ?= $(SYNTH_DIR)
 ECO_RTL_DIR := $(ECO_DIR)/source
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_FILES))
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_BENCH_FILES = $(addprefix $(ECO_BENCH_DIR)/,$(BENCH_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rce.v
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
@@ -25,6 +28,18 @@ $(ECO_DIR)/source.done: $(ECO_PATCH) $(RTL_FILES) $(MACRO_MODELS)
 	cp -r rtl $(ECO_RTL_DIR)/rtl
 	patch -p1 --batch --forward -d $(ECO_RTL_DIR) < $(ECO_PATCH)
 	! find $(ECO_RTL_DIR) -name '*.rej' | grep .
+	touch $@
+
+# patched copy of the bench, beside the RTL's, so that a bench change never reruns synthesis
+.PHONY: eco-bench
+eco-bench: $(ECO_DIR)/bench.done
+
+$(ECO_DIR)/bench.done: $(ECO_TB_PATCH) $(BENCH_FILES)
+	rm -rf $(ECO_BENCH_DIR)
+	mkdir -p $(ECO_BENCH_DIR)
+	cp -r tb $(ECO_BENCH_DIR)/tb
+	patch -p1 --batch --forward -d $(ECO_BENCH_DIR) < $(ECO_TB_PATCH)
+	! find $(ECO_BENCH_DIR) -name '*.rej' | grep .
 	touch $@
 
 # Synthesis of the copy with the frozen design's script and settings, guided to build each
@@ -104,14 +119,17 @@ eco-eqcheck: $(ECO_ROUTED_DEF)
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(ECO_LAYOUT_DIR)/rce_routed.v EQCHECK_DIR=$(ECO_DIR)/eqcheck EQCHECK_REMOVE=scan_out \
 		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-# the design description of the ECO: the same, with the patched RTL copy
+# the design description of the ECO: the same, with the patched RTL and bench copies
 ECO_DESIGN := $(ECO_DIR)/design.json
 
 .PHONY: eco-design eco-signoff
 eco-design: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json $(ECO_DIR)/source.done
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_RTL_DIR)/" + f for f in d["files"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+$(ECO_DESIGN): design.json $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = ["$(ECO_RTL_DIR)/" + f for f in d["files"]]; \
+		d["bench"]["files"] = ["$(ECO_BENCH_DIR)/" + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
 
 # sign-off of the ECO, a group at a time while working: make eco-signoff ECO_ONLY=timing
 ECO_CONFIG := signoff/rce_eco.toml
@@ -119,6 +137,12 @@ ECO_ONLY ?= frozen
 eco-signoff: $(ECO_DESIGN) $(ECO_LAYOUT_DIR)/rce.gds
 	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_LAYOUT) --only $(ECO_ONLY) \
 		--out $(ECO_DIR)/signoff/$(subst $(comma),_,$(ECO_ONLY))
+
+# what CI runs on the ECO: the design description and the patched bench on the patched RTL, no layout
+.PHONY: eco-function
+eco-function: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_LAYOUT) -j $(SIGNOFF_CORES) --only lock,design,bench \
+		--out $(ECO_DIR)/signoff/function
 
 # timing before and after, one corner a session, through each instance of the record
 ECO_TIMING_CORNERS ?= SS FF
@@ -136,3 +160,19 @@ eco-timing: eco-instances
 	$(PYTHON) scripts/eco_timing.py $(foreach corner,$(ECO_TIMING_CORNERS),--before $(corner)=$(ECO_RECORD_DIR)/timing_frozen_$(corner).tsv \
 		--after $(corner)=$(ECO_RECORD_DIR)/timing_eco_$(corner).tsv) --instances $(ECO_RECORD_DIR)/instances.tsv \
 		--out $(ECO_RECORD_DIR)/timing.tsv
+
+# the workload at MOVES = 2 on the patched copies, as throughput-moves2 does for the frozen design
+ECO_MOVES2_DIR := $(ECO_DIR)/moves2
+
+.PHONY: eco-throughput-moves2
+eco-throughput-moves2: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
+	mkdir -p $(ECO_MOVES2_DIR)
+	sed 's/parameter int MOVES = 4/parameter int MOVES = 2/' $(ECO_RTL_DIR)/rtl/rce.sv > $(ECO_MOVES2_DIR)/rce.sv
+	grep -q 'parameter int MOVES = 2' $(ECO_MOVES2_DIR)/rce.sv
+	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
+		$(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES)) $(ECO_MOVES2_DIR)/rce.sv $(MACRO_MODELS) $(ECO_BENCH_FILES) \
+		+test=workload +moves=2 +period_ns=1.25 > $(ECO_MOVES2_DIR)/workload.log 2>&1 || true
+	tail -3 $(ECO_MOVES2_DIR)/workload.log
+	grep -E '^FIGURE axi_gbps' $(ECO_MOVES2_DIR)/workload.log > $(ECO_MOVES2_DIR)/figure.txt
+	cat $(ECO_MOVES2_DIR)/figure.txt
+	awk '{ if ($$3 < 48.6) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.6"; exit 1 } }' $(ECO_MOVES2_DIR)/figure.txt

@@ -176,3 +176,78 @@ eco-throughput-moves2: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	grep -E '^FIGURE axi_gbps' $(ECO_MOVES2_DIR)/workload.log > $(ECO_MOVES2_DIR)/figure.txt
 	cat $(ECO_MOVES2_DIR)/figure.txt
 	awk '{ if ($$3 < 48.6) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.6"; exit 1 } }' $(ECO_MOVES2_DIR)/figure.txt
+
+# The ECO's whole sign-off and the project's checks on the ECO layout, as make signoff runs them
+# for the frozen design. Each check runs even after another has failed.
+ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff/whole
+ECO_GATE_DIR := $(ECO_DIR)/gate
+ECO_PROJECT_CHECKS := eco-instances eco-instances-broken eco-check-floorplan eco-slvt-share eco-clock-report \
+	eco-scan-shift eco-reset-xcheck
+
+.PHONY: eco-signoff-whole eco-project-checks eco-check-floorplan eco-slvt-share eco-clock-report eco-scan-shift eco-reset-xcheck
+eco-signoff-whole: eco
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_LAYOUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+		--out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	exit $$status
+
+eco-project-checks:
+	@status=0; \
+	for check in $(ECO_PROJECT_CHECKS); do \
+		echo "signoff (ECO): $$check"; \
+		$(MAKE) --no-print-directory $$check || { echo "signoff (ECO): $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# the outline, pins and chains of the ECO layout against the settings; utilization from the frozen netlist, which set it
+eco-check-floorplan: $(ECO_ROUTED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(ECO_ROUTED_DEF) --netlist $(LAYOUT_NETLIST)
+
+eco-slvt-share: $(ECO_ROUTED_DEF)
+	$(PYTHON) scripts/slvt_share.py $(ECO_LAYOUT_DIR)/rce_routed.v
+
+eco-clock-report: $(ECO_ROUTED_DEF)
+	$(MAKE) --no-print-directory clock-report ROUTED_DEF=$(ECO_ROUTED_DEF) CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR)/clock_report \
+		CLOCK_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics
+
+# the ECO keeps every flop and the chains of the frozen layout
+eco-scan-shift: $(ECO_ROUTED_DEF)
+	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(ECO_LAYOUT_DIR)/rce_routed.v \
+		SCAN_CHAINS=$(ECO_FROZEN_LAYOUT)/scan_chains.txt BUILD_GATE=$(ECO_GATE_DIR)
+
+eco-reset-xcheck: $(ECO_ROUTED_DEF)
+	$(MAKE) --no-print-directory reset-xcheck GATE_NETLIST=$(ECO_LAYOUT_DIR)/rce_routed.v BUILD_GATE=$(ECO_GATE_DIR)
+
+# hand-off views of the delivered (ECO) design, each Liberty corner in a session of its own, from constraints without driving cells
+VIEWS_DIR ?= build/views
+VIEW_SDC := $(VIEWS_DIR)/rce_views.sdc
+
+.PHONY: views
+views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
+	$(VIEWS_DIR)/rce.spef $(VIEWS_DIR)/rce_func.sdc $(VIEWS_DIR)/rce_shift.sdc
+
+$(VIEW_SDC): constraints/rce_func.sdc
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/rce.gds: $(ECO_LAYOUT_DIR)/rce.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/rce.v: $(ECO_ROUTED_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(ECO_LAYOUT_DIR)/rce_routed.v $@
+
+$(VIEWS_DIR)/rce_%.sdc: constraints/rce_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce.spef &: $(ECO_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log >&2; exit 1; }
+
+$(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib: $(VIEWS_DIR)/rce_%.lib: $(ECO_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
+	VIEW=liberty VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/liberty_$*.log >&2; exit 1; }
+

@@ -65,38 +65,6 @@ $(LAYOUT_GDS): $(LAYOUT_DIR)/15_finish.odb scripts/merge_gds.py
 		$(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' -o $@ \
 		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(LAYOUT_DIR)/gds.log >&2; exit 1; }
 
-# hand-off views, each Liberty corner in a session of its own, from constraints without driving cells
-VIEWS_DIR ?= build/views
-VIEW_SDC := $(VIEWS_DIR)/rce_views.sdc
-
-.PHONY: views
-views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
-	$(VIEWS_DIR)/rce.spef $(VIEWS_DIR)/rce_func.sdc $(VIEWS_DIR)/rce_shift.sdc
-
-$(VIEW_SDC): constraints/rce_func.sdc
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/rce.gds: $(LAYOUT_GDS)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/rce.v: $(LAYOUT_DIR)/15_finish.odb
-	mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/rce_routed.v $@
-
-$(VIEWS_DIR)/rce_%.sdc: constraints/rce_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce.spef &: $(LAYOUT_DIR)/15_finish.odb flow/views.tcl $(VIEW_SDC)
-	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(LAYOUT_DIR) \
-		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log >&2; exit 1; }
-
-$(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib: $(VIEWS_DIR)/rce_%.lib: $(LAYOUT_DIR)/15_finish.odb flow/views.tcl $(VIEW_SDC)
-	VIEW=liberty VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(LAYOUT_DIR) \
-		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/liberty_$*.log >&2; exit 1; }
-
 # project checks on the final layout: clocks on the parasitics that sign-off extracted
 CLOCK_REPORT_DIR ?= $(LAYOUT_DIR)/clock_report
 CLOCK_TIMER ?= $(LAYPNR) -exit

@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci function early check-floorplan pytest signoff model clean
 
 # everything CI runs, in the order that fails soonest
-ci: function place equiv-placed early check-floorplan pytest
+ci: function eco-function place equiv-placed early check-floorplan pytest
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
@@ -31,9 +31,10 @@ check-floorplan: $(PLACED_NETLIST)
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-# The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks of what
-# it does not measure. Each check runs even after another has failed. From a clean checkout, or after
-# make clean, everything is rebuilt.
+# The whole sign-off of both configurations: the frozen design to GDS, the sign-off command and the
+# project's own checks of what it does not measure; then the ECO on that layout to GDS, its sign-off
+# and the same checks on it. Each check runs even after another has failed, and the target fails
+# if either configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
 PROJECT_CHECKS := check-floorplan slvt-share clock-report scan-shift reset-xcheck
 
 signoff: gds
@@ -43,6 +44,8 @@ signoff: gds
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: the ECO"; \
+	$(MAKE) --no-print-directory eco-signoff-whole || { echo "signoff: the ECO failed"; status=1; }; \
 	exit $$status
 
 # protocol models, outside CI

@@ -10,7 +10,7 @@ SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci function early check-floorplan pytest signoff model clean
+.PHONY: ci function early check-floorplan pytest signoff model clean eco-record
 
 # everything CI runs, in the order that fails soonest
 ci: function eco-function place equiv-placed early check-floorplan pytest
@@ -56,3 +56,9 @@ model:
 
 clean:
 	rm -rf build/*
+
+# the ECO record's instance table, committed under runs/ with the run's name: make eco-record ECO_RUN="run 17"
+ECO_RUN ?= the latest run
+eco-record: eco-timing
+	$(PYTHON) scripts/eco_record.py --instances $(ECO_DIR)/record/instances.tsv --timing $(ECO_DIR)/record/timing.tsv \
+		--run "$(ECO_RUN)" --out runs/eco_instances.rst

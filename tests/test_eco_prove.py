@@ -12,7 +12,11 @@ from eco_design import Cell, read_verilog, truth_tables  # noqa: E402
 from eco_patch import Interner, View  # noqa: E402
 from eco_prove import ConeProver  # noqa: E402
 
-pytestmark = pytest.mark.skipif(shutil.which("z3") is None, reason="the SMT solver z3 is not installed")
+
+
+def test_solver_is_installed():
+    # the proofs below need the SMT solver; a missing solver fails, it never skips
+    assert shutil.which("z3") is not None, "the SMT solver z3 is not installed"
 
 
 def library():

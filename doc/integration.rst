@@ -6,7 +6,7 @@ The engine is one hard block, ``rce``, placed against the compressor, which take
 Views
 -----
 
-``make views`` builds the frozen design's views in ``build/views/``, and ``make eco-views`` the delivered design's, after the ECO, in ``build/eco/views/``, under the same names.
+``make views`` builds the delivered design's views, those of the layout after the ECO, in ``build/views/``. It runs the ECO first if its layout is not built.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ Views
    * - ``rce.lef``
      - abstract: the L outline, the pins with their layers, and obstructions over the block
    * - ``rce_ss.lib``
-     - timing model at SS (0.63 V, 100 C), written in a session with that corner alone
+     - timing model at SS (0.63 V, 100 C), written in a session with that corner alone, from the functional constraints without their driving cell, so that no arc counts the clock port's driver
    * - ``rce_ff.lib``
      - timing model at FF, written in a session of its own
    * - ``rce.v``

@@ -207,6 +207,7 @@ The master follows AXI4 with these limits:
 * Bursts are INCR of 32-byte beats, at most 16 beats, and never cross a 4 KB boundary. A burst lies wholly in the home frame, the overflow chunk or the record.
 * Valid outputs stay high with their payload unchanged until their handshake.
 * W beats follow the order of their AWs. A W beat may come before its AW.
+* When each AR, AW and W is presented is free, apart from the bound of the first span AR after its windows are taken (Hazard lookups). In particular, the cycle between one read burst's AR and the next burst's AR of the same move may vary, and no slave may depend on it.
 * The engine uses one ID for each move it holds in flight and one for each fill, at most 4 x MOVES + 4 IDs at once (20 at the planned size). A move's span read, span write and vector write all carry one ID. Which ID a move or fill takes is free.
 * The slave may interleave R beats of different IDs at any beat, and may return B responses of different IDs in any order. Beats and responses of one ID must come in the order of their requests.
 * ``axi_rready`` and ``axi_bready`` stay high outside reset, because every AR is issued with staging space reserved. The slave may hold ``axi_arready``, ``axi_awready`` and ``axi_wready`` low for any time.

@@ -224,7 +224,7 @@ VIEWS_DIR ?= build/views
 VIEW_SDC := $(VIEWS_DIR)/rce_views.sdc
 
 .PHONY: views
-views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
+views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.def $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
 	$(VIEWS_DIR)/rce.spef $(VIEWS_DIR)/rce_func.sdc $(VIEWS_DIR)/rce_shift.sdc
 
 $(VIEW_SDC): constraints/rce_func.sdc
@@ -232,6 +232,11 @@ $(VIEW_SDC): constraints/rce_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/rce.gds: $(ECO_LAYOUT_DIR)/rce.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the routed DEF, whose die area is the L as a polygon, which the abstract's SIZE cannot give
+$(VIEWS_DIR)/rce.def: $(ECO_ROUTED_DEF)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

@@ -17,7 +17,9 @@ Views
    * - ``rce.gds``
      - layout, with the kit's cell layouts merged in (the SRAM macros are empty cells, as the kit ships them)
    * - ``rce.lef``
-     - abstract: the L outline, the pins with their layers, and obstructions over the block
+     - abstract: SIZE is the bounding box (260.442 x 260.550 um); the pins with their layers; obstructions over the block's own shapes on every layer, and over the whole notch on every layer, so that the L is what the obstructions leave out of the notch
+   * - ``rce.def``
+     - routed design, whose DIEAREA is the L as a polygon of six corners
    * - ``rce_ss.lib``
      - timing model at SS (0.63 V, 100 C), written in a session with that corner alone, from the functional constraints without their driving cell, so that no arc counts the clock port's driver
    * - ``rce_ff.lib``
@@ -30,6 +32,8 @@ Views
      - constraints of the functional mode
    * - ``rce_shift.sdc``
      - constraints of the scan shift mode
+
+The kit's technology LEF has its OVERLAP layer commented out, so the abstract cannot mark the notch as free for another block to overlap: a top that places the compressor in the notch takes the L from ``rce.def`` or the GDS, or allows that overlap itself.
 
 The SRAM macros' Liberty views are typical-only and take a 10% derate, so every figure that passes through a macro is an estimate.
 

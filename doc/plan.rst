@@ -259,4 +259,6 @@ run                 content
 
 The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, and the vector write's order and B responses reordered across IDs) and the workload with R beats alternating between IDs at every beat. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 16), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 28 are caught. The survivors are a stuck compare of a move context's last read burst (``rce_slot.sv``), a write flag's reset value, and the register handshake's status reload, which changes only the staleness that the interface allows. The first two have no sharper test yet.
 
+The ECO's bench, ``eco/tb.patch``, which make applies to a copy of the bench beside the patched RTL, holds the reference model to the ECO's rule: windows to min(E + d + 8, 512), dropped at the completion. It adds ``tailwrite``, also run at the end of ``hazard``: for a move whose span ends in the home frame, in the overflow chunk, and exactly at H, a processor write and read of the tail line are first presented at one edge a move, swept from before the move's last data W beat to past its completion, with the vector write's B held back so that memory keeps the old record for a while after its W. Each access is translated with the record as it is in memory and asks for its block until it is answered 0, and the tail line and the whole memory image are checked after each move. It passes on the patched RTL and fails on the frozen RTL with a lost write, in both simulators; the ECO configuration plants the frozen rule back in the patched copy as a fault (``eco_frozen_hazard``), which the hazard run must catch.
+
 Two checks of the routed netlist stand beside these. The scan check shifts a pseudo-random stream through all eight chains in ``shift`` mode and requires each chain's length and parity. The reset check starts every flop and memory word at X, applies both resets for their minimum length, and requires every control output to be known from the first edge after release. Neither check is timed.

@@ -10,7 +10,7 @@ SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci function early check-floorplan pytest signoff model clean eco-record
+.PHONY: ci function early check-floorplan pytest signoff model clean eco-record layout-picture
 
 # everything CI runs, in the order that fails soonest
 ci: function eco-function place equiv-placed early check-floorplan pytest
@@ -62,3 +62,8 @@ ECO_RUN ?= the latest run
 eco-record: eco-timing
 	$(PYTHON) scripts/eco_record.py --instances $(ECO_DIR)/record/instances.tsv --timing $(ECO_DIR)/record/timing.tsv \
 		--run "$(ECO_RUN)" --out runs/eco_instances.rst
+
+# the README's picture of the delivered design: units in colours, the ECO's cells in black
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+layout-picture: $(ECO_ROUTED_DEF)
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(ECO_ROUTED_DEF) --mark $(ECO_DIR)/record/instances.tsv -o doc/layout.png

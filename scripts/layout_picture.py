@@ -13,7 +13,9 @@ from check_floorplan import CheckError, read_settings  # noqa: E402
 from layout_units import OTHER, UNITS, UnitError, label_cells, read_def  # noqa: E402
 
 # layers: outline, pins and legend text, then one a unit
-DIE, PINS, TEXT, FIRST_UNIT = 100, 101, 102, 110
+DIE, PINS, TEXT, MARK, FIRST_UNIT = 100, 101, 102, 103, 110
+MARK_HALF = 1.2
+FILL = re.compile(r"^(FILLER|DECAP)")
 LEGEND_ROW = 9.0
 LEGEND_BOX = 6.0
 LEGEND_WIDTH = 95.0
@@ -26,11 +28,13 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--size", type=int, default=800, help="height in pixels")
     parser.add_argument("--no-legend", action="store_true")
+    parser.add_argument("--mark", help="ECO instance table: its added and changed instances are marked in black")
     args = parser.parse_args()
 
     try:
         cells, nets, outline = read_def(args.def_file, with_nets=True)
         sizes = cell_sizes(args.settings)
+        marked = marked_instances(args.mark, cells) if args.mark else []
     except (UnitError, CheckError, OSError) as error:
         print("layout picture: %s" % error, file=sys.stderr)
         return 1
@@ -50,7 +54,8 @@ def main():
 
     top.shapes(die_layer).insert(db.DPolygon([db.DPoint(x, y) for x, y in outline]))
     for name, cell in cells.items():
-        if cell["master"] not in sizes:
+        # fill and decap cells of a routed DEF are left out, so that a routed picture reads like a placed one
+        if cell["master"] not in sizes or FILL.match(cell["master"]):
             continue
         width, height = sizes[cell["master"]]
         if cell["orient"] in ("W", "E", "FW", "FE"):
@@ -60,14 +65,22 @@ def main():
         top.shapes(unit_layers[unit]).insert(box)
     for x, y in pin_points(args.def_file):
         top.shapes(pin_layer).insert(db.DBox(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
+    if args.mark:
+        style.append((MARK, 0x000000, 0x000000, "ECO"))
+        mark_layer = layout.layer(MARK, 0)
+        for x, y in marked:
+            top.shapes(mark_layer).insert(db.DBox(x - MARK_HALF, y - MARK_HALF, x + MARK_HALF, y + MARK_HALF))
 
     # legend to the right of the die, one row a unit in drawing order
     right = max(x for x, _ in outline) + 12.0
     row_top = max(y for _, y in outline) - LEGEND_BOX
     if not args.no_legend:
-        for index, (unit, _, _) in enumerate(UNITS + [(OTHER[0], None, OTHER[1])]):
+        rows = [(unit, unit_layers[unit]) for unit, _, _ in UNITS + [(OTHER[0], None, OTHER[1])]]
+        if args.mark:
+            rows.append(("ECO cells (%d)" % len(marked), mark_layer))
+        for index, (unit, layer) in enumerate(rows):
             y = row_top - index * LEGEND_ROW
-            top.shapes(unit_layers[unit]).insert(db.DBox(right, y, right + LEGEND_BOX, y + LEGEND_BOX))
+            top.shapes(layer).insert(db.DBox(right, y, right + LEGEND_BOX, y + LEGEND_BOX))
             top.shapes(text_layer).insert(db.DText(unit, db.DTrans(db.DVector(right + LEGEND_BOX + 3.0, y))))
 
     with tempfile.TemporaryDirectory() as folder:
@@ -124,6 +137,25 @@ def cell_sizes(settings):
     if not sizes:
         raise UnitError("no cell sizes in the kit's LEF views")
     return sizes
+
+
+def marked_instances(table, cells):
+    """Centres of the table's added and changed instances, each of which must be in the DEF."""
+    points = []
+    with open(table) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("instance\tcell\torigin"):
+        raise UnitError("%s has no ECO instance table header" % table)
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise UnitError("%s: unread line %r" % (table, line))
+        if "removed" in fields[5]:
+            continue
+        if fields[0] not in cells:
+            raise UnitError("%s: instance %s is not in the DEF" % (table, fields[0]))
+        points.append((cells[fields[0]]["x"], cells[fields[0]]["y"]))
+    return points
 
 
 def pin_points(def_file):

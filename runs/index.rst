@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at the SS corner in ``func`` with 5% OCV and 40 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is only indicative.
 
-The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. A dash marks a figure that the run did not give.
+The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14 and 17 give the router's own timing and its marker count; the others give the sign-off command's. A dash marks a figure that the run did not give.
 
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================
 run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)  overflow  DRC   cells   area (um2)  record
@@ -24,4 +24,7 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 14    40b1cda  fill, flow timing                +27.4        0         +8.3 (FF)  0         236   70,091  55,652      :doc:`placement_by_slot`
 15    e2a0766  whole sign-off: FAIL             +64.7        0         +7.5 (FF)  0         0     \-      55,652      :doc:`rebuilt_signoff`
 16    a64923d  whole sign-off: PASS             +42.2        0         +7.5 (FF)  0         0     70,091  55,652      :doc:`rebuilt_signoff`
+17    4396341  ECO on run 16, GDS               +27.4        0         +8.3 (FF)  \-        236   70,070  55,652      :doc:`eco_signoff`
+18    cb783dc  whole sign-off: PASS, frozen     +42.2        0         +7.5 (FF)  0         0     70,073  55,652      :doc:`eco_signoff`
+18    cb783dc  whole sign-off: PASS, ECO        +42.2        0         +6.8 (FF)  0         0     70,070  55,652      :doc:`eco_signoff`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

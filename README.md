@@ -2,49 +2,57 @@
 
 Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4).
 
-![placed layout](doc/layout.png)
+![delivered layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py`, is the placed design of run 16 with its units in colours: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge, the move contexts of all slots in the west arm, and the compressor's notch at the north-east.
+The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 18, the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east.
 
-The rebuilt design is **signed off**: run 16 gave `SIGNOFF PASS` (29 checks) for the whole `signoff run signoff/rce.toml`, and the project's checks passed beside it (`make signoff SIGNOFF_ARGS=--record` at commit a64923d, [runs/rebuilt_signoff.rst](runs/rebuilt_signoff.rst), `runs/signoff.csv`). The starting utilization stays open (below). The ECO is not signed off, so release 1.0 is not signed off.
+## Release 1.0
+
+Release 1.0 is the design after the ECO, built from commit cb783dc. One `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder (run 18, 99 minutes on 8 cores, [runs/eco_signoff.rst](runs/eco_signoff.rst)) gave:
+
+- the frozen design: `SIGNOFF PASS rce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record), and the project's checks passed;
+- the ECO: `SIGNOFF PASS rce_eco: 30 passed` (not applicable: antenna, rebuilt, levels, record), and the project's checks passed on its layout, the instance count among them.
+
+**Release 1.0 is not signed off**, because one item stays open: the starting utilization of the L, 51.67% against the specified 46% (below, and `signoff/pending`). The commits after cb783dc change only documents, records, and targets and scripts that `make signoff` does not run (the views' file list, the record's table, the picture).
 
 ## RTL freeze
 
 The RTL was first frozen at commit a668eca, and its layout of run 7 was signed off.
 
-The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/.
+The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/. The only one since is the ECO, which a stress test of processor writes to a move's tail line called for: it stays a patch (`eco/rtl.patch`, with the bench's in `eco/tb.patch`) that make applies to a copy, so that the frozen RTL and its database are rebuilt unchanged.
 
 The outline stays as fixed at the first freeze from the synthesized cell area (5,744 um2) and the macros (18,817 um2) at 46% starting utilization of the L's core: a bounding box of 260.442 x 260.550 um (67,858 um2, the locked goal `die_area_um2` at most 67,860) less a notch of 104.166 x 117.180 um, an L of 55,652 um2. The rebuilt netlist (8,788 um2 of cells) starts at 51.67% of it, which stands open in `signoff/pending`.
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 16 unless another run is named. The ECO's column is empty because its sign-off has not run on the signed-off database.
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 18 (commit cb783dc) unless another run is named: the frozen design's, and beside them the ECO's on the same layout.
 
-| target | required | rebuilt design, run 16 | after the ECO |
+| target | required | frozen design, run 18 | after the ECO, run 18 |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | not run |
-| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +42.2 ps (TT +260.7, FF +336.0) | not run |
-| hold | SS and FF, 10 ps uncertainty | SS +28.5 ps, FF +7.5 ps | not run |
-| `shift` mode, 100 MHz | met | setup +960.5 ps, hold +7.5 ps | not run |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 15.8 ps at SS | not run |
-| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 212 to 290 ps and skew 36.8 ps at SS, slew 45.8 ps at TT | not run |
-| cells | about 50,000 | 60,574 after synthesis, 70,091 placed (MOVES = 4) | |
-| SRAM macros | 18 | 18 | |
-| starting utilization of the L | 46% | 51.67% in the outline fixed at the first freeze (open) | |
-| outline | fixed at the first freeze, `die_area_um2` at most 67,860 | 67,858 | |
-| SLVT share | at most 25% of cells | 4.0% routed | |
-| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | not run |
-| LVS | every pin on its net | passed (the kit has no device-level deck) | not run |
-| static IR drop | within 3% on VDD and VSS | VDD 1.29%, VSS 2.03% at 110.8 mW | not run |
-| scan | every chain shifts | 8 chains, 13,569 flops | not run |
-| reset | no control output unknown after reset | 10 control outputs known | not run |
-| coverage | 90% of lines and branches | 99.7% and 99.6% | |
-| mutants | 85% of all, 70% of control | 93.3% and 95% | |
-| planted faults | each caught | 3 of 3 | |
-| hold buffers | | 866 (267 on scan inputs), against 2,453 in run 7 | |
-| throughput `bench_axi_gbps` | at least 48.6 GB/s | 51.05 GB/s | not run |
-| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | not run |
-| ECO | at most 3% of instances moved or resized | | 0.06% on a trial database, not the signed-off one |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
+| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +42.2 ps (TT +260.7, FF +336.0) | +42.2 ps (TT +261.3, FF +335.3) |
+| hold | SS and FF, 10 ps uncertainty | SS +28.5 ps, FF +7.5 ps | SS +26.5 ps, FF +6.8 ps |
+| `shift` mode, 100 MHz | met | setup +960.5 ps, hold +7.5 ps | setup +960.5 ps, hold +6.8 ps |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.8 ps at SS |
+| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 212 to 290 ps and skew 36.8 ps at SS, slew 45.8 ps at TT | the same (212.5 to 290.1 ps, 36.8 ps, 45.8 ps) |
+| cells | about 50,000 | 60,574 after synthesis, 70,073 placed (MOVES = 4) | 60,560 after synthesis, 70,070 placed |
+| SRAM macros | 18 | 18 | 18, not moved |
+| starting utilization of the L | 46% | 51.67% in the outline fixed at the first freeze (open) | the same outline |
+| outline | fixed at the first freeze, `die_area_um2` at most 67,860 | 67,858 | 67,858; outline, pins, pin order and ports unchanged (`frozen` check) |
+| SLVT share | at most 25% of cells | 4.01% routed | 4.03% |
+| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same |
+| LVS | every pin on its net | passed (the kit has no device-level deck) | passed |
+| static IR drop | within 3% on VDD and VSS | VDD 1.29%, VSS 2.03% at 110.8 mW | VDD 1.29%, VSS 2.03% at 110.8 mW |
+| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops |
+| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known |
+| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) |
+| mutants | 85% of all, 70% of control | 93.3% and 95% | 93.3% and 95% |
+| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) |
+| hold buffers | | 866 (267 on scan inputs), against 2,453 in run 7 (counted in run 16, same layout) | |
+| throughput `bench_axi_gbps` | at least 48.6 GB/s | 51.05 GB/s | 51.05 GB/s |
+| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) |
+| ECO | at most 3% of instances moved or resized | | 17 of 76,758 (0.02%): 0 moved, 17 spares resized; 31 spares used, 159 new, 162 removed |
+| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL |
 
 ## Using it
 
@@ -52,17 +60,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
+It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), then on the ECO configuration's lock, design description and bench, on the patched RTL and bench copies (`make eco-function`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
 
-The whole sign-off, from a clean checkout or after `make clean`:
+The whole sign-off of both configurations, from a clean checkout or after `make clean`:
 
     make signoff
 
-It builds the layout to GDS, runs `signoff run signoff/rce.toml` whole (35 minutes on 8 cores in run 16), and then the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Each check runs even after another has failed, and the target fails if either configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both. Run 18 took 99 minutes on 8 cores.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/`), `make slvt-share`, `make throughput-moves2`, `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
+The hand-off views of the delivered design, the layout after the ECO:
 
-Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the pictures, Python 3 with pytest, Tcl, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
+    make views
+
+It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func.sdc` and `rce_shift.sdc` (the constraints of each mode). The views are built, not committed; doc/integration.rst says how to use them. `make views` ran in 38 s on run 17's ECO layout.
+
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, `eco-eqcheck`), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the GDS merge and the pictures, Python 3 with pytest, Tcl, the z3 SMT solver for the ECO's cone proofs, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
@@ -75,9 +89,10 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 Every miss of a target stands in `signoff/pending` with its figure.
 
-- Starting utilization: 51.67% of the L against 46%. The outline is locked from the first freeze, and the slot rebuilt for the throughput at MOVES = 2 added about 53% cell area.
-- The ECO (`make eco`, `signoff/rce_eco.toml`, `eco/rtl.patch`) ran end to end on a trial layout of the same RTL, with every cone pairing proved, equivalence and timing passing and 0.06% of cells moved or resized. It has not run on run 16's database, its bench patch and stress test are not in, and its sign-off has not run. Release 1.0 is therefore not signed off, and `make eco-views` is not written yet.
-- With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)).
-- Mutant survivors: a read-burst end compare in the slot, a reset value of a write flag, and the register handshake's status reload (the last changes only what the interface leaves free).
-- DRC is judged on the windows that the sign-off command draws, and the kit has no antenna rules or device-level LVS deck.
+- Starting utilization: 51.67% of the L against 46%. The outline is locked from the first freeze, and the slot rebuilt for the throughput at MOVES = 2 added about 53% cell area. This is the item that keeps release 1.0 from being signed off.
+- With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
+- Mutant survivors, the same three in both configurations in run 18: `rce_slot.sv:234` (a move context's last read burst compare stuck at 1, which changes only when an AR is presented, a timing that the interface leaves free), `rce_slot.sv:243` (a write-done flag set at bind, which the slot's other state makes redundant) and `rce_regs.sv:269` (the register handshake's status reload, which changes only the staleness that the interface allows). None has a sharper test yet.
+- The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
+- DRC is judged on the windows that the sign-off command draws (146 of 729, seed 1, for each layout), and the kit has no antenna rules or device-level LVS deck.
 - Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.
+- The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections). At MOVES = 6 the contexts run's pool and setbusy parts stop in Verilator with "Active region did not converge" (they pass in the team's simulator); not a sign-off build, cause not found.

@@ -101,7 +101,7 @@ Clocks, resets and port budgets
      - the register port and register file
      - asynchronous to ``clk``
 
-Port budgets count from the mean clock arrival at the block's registers, with a BUFx4 driver and a 10 fF load at every port. Every budget is met at SS and FF in both modes.
+Port budgets count from the mean clock arrival at the block's registers, with a BUFx4 driver and a 10 fF load at every port. Every budget is met at SS and FF in both modes, in the frozen design and after the ECO (run 18).
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,9 @@ Release 1.0 is the design after the ECO, built from commit cb783dc. One `make si
 - the frozen design: `SIGNOFF PASS rce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record), and the project's checks passed;
 - the ECO: `SIGNOFF PASS rce_eco: 30 passed` (not applicable: antenna, rebuilt, levels, record), and the project's checks passed on its layout, the instance count among them.
 
-**Release 1.0 is not signed off**, because one item stays open: the starting utilization of the L, 51.67% against the specified 46% (below, and `signoff/pending`). The commits after cb783dc change only documents, records, and targets and scripts that `make signoff` does not run (the views' file list, the record's table, the picture).
+On run 18's build, `signoff run signoff/rce.toml --release` gave `SIGNOFF PASS rce: 30 passed` (record compared with `runs/signoff.csv`, 41 minutes) and `signoff run signoff/rce_eco.toml --release` gave `SIGNOFF PASS rce_eco: 31 passed` (33 minutes); the sign-off command's release bars are met for both configurations.
+
+**Release 1.0 is not signed off**, because one item of the project's own stays open, which the sign-off command does not judge: the starting utilization of the L, 51.67% against the specified 46% (below, and `signoff/pending`). The commits after cb783dc change only documents, records, and targets and scripts that `make signoff` does not run (the views' file list, the record's table, the picture).
 
 ## RTL freeze
 

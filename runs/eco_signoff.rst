@@ -21,7 +21,7 @@ Run 18, commit cb783dc: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone,
 
 Record was not applicable in both because the run wrote the figures to ``runs/signoff.csv`` (the frozen design's rows changed only in power, 110.765 to 110.767 mW; the ECO's rows are new).
 
-Release runs on run 18's build, at commit cb783dc with the ``runs/signoff.csv`` that run 18 wrote: ``signoff run signoff/rce.toml --release -j 8`` gave ``SIGNOFF PASS rce: 30 passed`` (not applicable: frozen, antenna, rebuilt, levels; record passed, 17 figures within 2%) in 41 minutes, and ``signoff run signoff/rce_eco.toml --release -j 8`` gave ``SIGNOFF PASS rce_eco: 31 passed`` (not applicable: antenna, rebuilt, levels; record passed, 18 figures) in 33 minutes. Both reports mark the run as a release. The project's own open item, the starting utilization of the L, is not judged by the command and keeps release 1.0 from being signed off.
+Run 19, the release runs on run 18's build, at commit cb783dc with the ``runs/signoff.csv`` that run 18 wrote: ``signoff run signoff/rce.toml --release -j 8`` gave ``SIGNOFF PASS rce: 30 passed`` (not applicable: frozen, antenna, rebuilt, levels; record passed, 17 figures within 2%) in 41 minutes, and ``signoff run signoff/rce_eco.toml --release -j 8`` gave ``SIGNOFF PASS rce_eco: 31 passed`` (not applicable: antenna, rebuilt, levels; record passed, 18 figures) in 33 minutes. Both reports mark the run as a release. The project's own open item, the starting utilization of the L, is not judged by the command and keeps release 1.0 from being signed off.
 
 What the ECO changed
 --------------------

@@ -27,4 +27,6 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 17    4396341  ECO on run 16, GDS               +27.4        0         +8.3 (FF)  \-        236   70,070  55,652      :doc:`eco_signoff`
 18    cb783dc  whole sign-off: PASS, frozen     +42.2        0         +7.5 (FF)  0         0     70,073  55,652      :doc:`eco_signoff`
 18    cb783dc  whole sign-off: PASS, ECO        +42.2        0         +6.8 (FF)  0         0     70,070  55,652      :doc:`eco_signoff`
+19    cb783dc  release sign-off: PASS, frozen   +42.2        0         +7.5 (FF)  0         0     70,073  55,652      :doc:`eco_signoff`
+19    cb783dc  release sign-off: PASS, ECO      +42.2        0         +6.8 (FF)  0         0     70,070  55,652      :doc:`eco_signoff`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

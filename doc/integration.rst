@@ -28,14 +28,128 @@ Views
      - routed netlist with the scan chains stitched
    * - ``rce.spef``
      - parasitics of the routed design
-   * - ``rce_func.sdc``
-     - constraints of the functional mode
-   * - ``rce_shift.sdc``
-     - constraints of the scan shift mode
+   * - ``rce_func_ss.sdc``, ``rce_func_ff.sdc``
+     - constraints of the functional mode at SS and at FF
+   * - ``rce_shift_ss.sdc``, ``rce_shift_ff.sdc``
+     - constraints of the scan shift mode at SS and at FF
 
 The kit's technology LEF has its OVERLAP layer commented out, so the abstract cannot mark the notch as free for another block to overlap: a top that places the compressor in the notch takes the L from ``rce.def`` or the GDS, or allows that overlap itself.
 
 The SRAM macros' Liberty views are typical-only and take a 10% derate, so every figure that passes through a macro is an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is plain SDC in ps and fF. It sources nothing and holds every setting of its mode resolved to ports, pins, clocks and library cells, as the routed design was timed at sign-off. Every case setting, derate and exception carries the reason of the project's own constraints as a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - functional mode
+     - scan shift mode
+   * - clocks
+     - ``clk`` 1250 ps, ``reg_clk`` 5000 ps, both propagated
+     - both 10,000 ps, propagated
+   * - uncertainty
+     - 40 ps setup and 10 ps hold on both clocks
+     - the same
+   * - derates
+     - 0.95 early and 1.05 late on every cell and net; 0.90 and 1.10 on the cell delay of the three SRAM macros, whose views are typical-only
+     - the same
+   * - case settings
+     - ``scan_en`` and ``test_mode`` at 0
+     - ``scan_en`` and ``test_mode`` at 1
+   * - exceptions
+     - 1250 ps from ``rst_n`` and ``reg_rst_n`` to their synchronizers and between ``clk`` and ``reg_clk``, without clock latency, and no hold check on either
+     - 1250 ps between ``clk`` and ``reg_clk``, without clock latency, and no hold check
+   * - environment
+     - a BUFx4 driving every input and 10 fF on every output
+     - the same
+
+Every port delay is a maximum as below and a minimum of 0, at inputs and outputs alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - ports
+     - clock (func)
+     - func
+     - clock (shift)
+     - shift
+   * - ``req_*``, ``cpl_*``
+     - ``clk``
+     - 440 ps
+     - ``clk``
+     - 3000 ps
+   * - ``hz_*``
+     - ``clk``
+     - 560 ps
+     - ``clk``
+     - 3000 ps
+   * - ``axi_*``
+     - ``clk``
+     - 625 ps
+     - ``clk``
+     - 3000 ps
+   * - ``reg_*`` other than ``reg_clk`` and ``reg_rst_n``
+     - ``reg_clk``
+     - 2500 ps
+     - ``reg_clk``
+     - 3000 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 375 ps
+     - ``clk``
+     - 3000 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 1500 ps
+     - ``reg_clk``
+     - 3000 ps
+   * - ``rst_n``
+     - none, bounded as an exception
+     -
+     - ``clk``
+     - 3000 ps
+   * - ``reg_rst_n``
+     - none, bounded as an exception
+     -
+     - ``reg_clk``
+     - 3000 ps
+
+A port delay counts from the clock pin of one register (``-reference_pin``), the register whose clock arrival at that corner is nearest the mean of its clock's registers, because the port budgets count from the mean arrival. No register lies nearest the mean at both corners: read at FF, the SS file's budgets start 3.4 ps early, which showed as 3.4 ps less hold slack at an AXI input. Each corner therefore has a file of its own, which differs from the other only in the two reference pins. A top that drives the ports with its own cells can drop ``set_driving_cell``, which the Liberty views leave out.
+
+``make views`` writes each file from the routed design after reading the project's constraints at its corner, and reads it back at the same corner on ``rce.v`` and ``rce.spef`` alone. The read-back must give the worst setup and hold slack of the routed design timed with the project's constraints, leave no endpoint unconstrained, and leave the same inputs without input delay (``rst_n`` and ``reg_rst_n`` in the functional mode). The 14 address inputs that the block ignores (``hz_rd_addr[5:0]``, ``hz_wr_addr[5:0]``, ``reg_addr[1:0]``) drive nothing and are listed apart. The step fails otherwise, and it is also run on the functional file at SS with the delays of one output (``cpl_valid``) and of one input (``req_valid``) taken out, where it must fail. On the release 1.0 layout it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - worst setup slack, routed and read back
+     - worst hold slack, routed and read back
+   * - func
+     - SS
+     - 27.40 ps
+     - 27.39 ps
+   * - func
+     - FF
+     - 333.31 ps
+     - 8.33 ps
+   * - shift
+     - SS
+     - 949.10 ps
+     - 27.39 ps
+   * - shift
+     - FF
+     - 1111.53 ps
+     - 8.33 ps
+
+These figures rest on ``rce.spef``, extracted with the layout flow's rules. Sign-off extracts its own parasitics and reads 42.2 ps of setup slack at SS for the same layout and constraints, so timing at the top on ``rce.spef`` is the more pessimistic.
 
 Outline and pins
 ----------------

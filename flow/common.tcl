@@ -170,3 +170,32 @@ proc repair_test_controls {} {
   repair_design
   set_case_analysis 0 $ports
 }
+
+# Worst slacks in ps and the open ends of the timing, for holding one constraint set against another.
+# An input port that drives nothing is listed apart, since check_setup counts it as an endpoint.
+proc write_timing_figures {path} {
+  set handle [open $path w]
+  puts $handle [format "setup %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts $handle [format "hold %.2f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_input_delay}
+  set kind ""
+  foreach line [split $report "\n"] {
+    if {[string match "Warning: There are * unconstrained endpoints." $line]} {
+      set kind unconstrained
+    } elseif {[string match "Warning: There are * input ports missing set_input_delay." $line]} {
+      set kind no_input_delay
+    } elseif {[string match "Warning:*" $line]} {
+      error "write_timing_figures: unexpected report line: $line"
+    } elseif {$kind ne "" && [string trim $line] ne ""} {
+      set name [string trim $line]
+      set port [get_ports -quiet $name]
+      if {$kind eq "unconstrained" && [llength $port] == 1 && [get_property $port direction] eq "input"
+          && [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} {
+        puts $handle "unread_input $name"
+      } else {
+        puts $handle "$kind $name"
+      }
+    }
+  }
+  close $handle
+}

@@ -225,7 +225,7 @@ VIEW_SDC := $(VIEWS_DIR)/rce_views.sdc
 
 .PHONY: views
 views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.def $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
-	$(VIEWS_DIR)/rce.spef $(VIEWS_DIR)/rce_func.sdc $(VIEWS_DIR)/rce_shift.sdc
+	$(VIEWS_DIR)/rce.spef $(VIEW_SDC_FILES) views-sdc-check views-sdc-broken
 
 $(VIEW_SDC): constraints/rce_func.sdc
 	mkdir -p $(VIEWS_DIR)
@@ -244,9 +244,62 @@ $(VIEWS_DIR)/rce.v: $(ECO_ROUTED_DEF)
 	mkdir -p $(VIEWS_DIR)
 	cp $(ECO_LAYOUT_DIR)/rce_routed.v $@
 
-$(VIEWS_DIR)/rce_%.sdc: constraints/rce_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# The constraints of each mode and corner as the timer resolves them on the routed design, with the
+# reasons of the project's SDC as comments. There is one file a corner, because each port budget
+# counts from a register whose clock arrival is nearest the mean at that corner, as sign-off
+# times it, and no register is nearest at both.
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rce_$(mode)_$(corner).sdc))
+VIEW_CHECK_DIR := $(VIEWS_DIR)/sdc_check
+view_session = VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(ECO_LAYOUT_DIR) $(2) $(LAYPNR) -exit $(1) > $(3) 2>&1
+
+# the routed session also records its timing with the project's SDC, which the read-back must equal
+$(VIEW_SDC_FILES): $(VIEWS_DIR)/rce_%.sdc: $(addprefix constraints/rce_,$(addsuffix .sdc,$(VIEW_MODES))) $(ECO_ROUTED_DEF) \
+		$(VIEWS_DIR)/rce.spef flow/views.tcl flow/common.tcl scripts/view_sdc.py
+	mkdir -p $(VIEW_CHECK_DIR)
+	rm -f $(VIEW_CHECK_DIR)/$*_routed.txt
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
+	$(call view_session,flow/views.tcl,VIEW=sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+		VIEW_FIGURES=$(VIEW_CHECK_DIR)/$*_routed.txt VIEW_WRITTEN_SDC=$(VIEW_CHECK_DIR)/$*_written.sdc,$(VIEW_CHECK_DIR)/$*_routed.log) \
+		|| { tail -30 $(VIEW_CHECK_DIR)/$*_routed.log >&2; exit 1; }; \
+	$(PYTHON) scripts/view_sdc.py write --source constraints/rce_$$mode.sdc --written $(VIEW_CHECK_DIR)/$*_written.sdc -o $@
+
+# Each SDC read back at its corner on the views' netlist and parasitics alone: the worst setup and
+# hold slack must equal the routed session's, no endpoint may be unconstrained, and the same inputs
+# must be unread or without input delay.
+.PHONY: views-sdc-check views-sdc-broken
+views-sdc-check: $(VIEW_SDC_FILES) $(VIEWS_DIR)/rce.v $(VIEWS_DIR)/rce.spef flow/views_check.tcl
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			name=$${mode}_$$corner; read=$(VIEW_CHECK_DIR)/$${name}_read; \
+			rm -f $$read.txt; \
+			$(call view_session,flow/views_check.tcl,VIEW_SDC=$(VIEWS_DIR)/rce_$$name.sdc \
+				VIEW_CORNER=$$(echo $$corner | tr a-z A-Z) VIEW_FIGURES=$$read.txt,$$read.log) || { tail -20 $$read.log >&2; status=1; }; \
+			$(PYTHON) scripts/view_sdc.py compare --label "$$mode $$corner" --routed $(VIEW_CHECK_DIR)/$${name}_routed.txt \
+				--read $$read.txt || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# the check must fail on the functional SDC with one output's delays or one input's delays taken out
+VIEW_BROKEN_CASES := set_output_delay:cpl_valid set_input_delay:req_valid
+views-sdc-broken: views-sdc-check
+	@for case in $(VIEW_BROKEN_CASES); do \
+		command=$${case%%:*}; port=$${case#*:}; broken=$(VIEW_CHECK_DIR)/broken_$$port; \
+		grep -v "^$$command .*\[get_ports {$$port}\]" $(VIEWS_DIR)/rce_func_ss.sdc > $$broken.sdc; \
+		test $$(( $$(wc -l < $(VIEWS_DIR)/rce_func_ss.sdc) - $$(wc -l < $$broken.sdc) )) -eq 2 || \
+			{ echo "views-sdc-broken: FAIL $$port has not exactly two $$command lines"; exit 1; }; \
+		rm -f $$broken.txt; \
+		$(call view_session,flow/views_check.tcl,VIEW_SDC=$$broken.sdc VIEW_CORNER=SS VIEW_FIGURES=$$broken.txt,$$broken.log) \
+			|| { tail -20 $$broken.log >&2; exit 1; }; \
+		if $(PYTHON) scripts/view_sdc.py compare --label "func ss without the $$command of $$port" \
+			--routed $(VIEW_CHECK_DIR)/func_ss_routed.txt --read $$broken.txt > $$broken.out; then \
+			cat $$broken.out; echo "views-sdc-broken: FAIL the check passed without the $$command of $$port"; exit 1; fi; \
+		cat $$broken.out; \
+	done
+	@echo "views-sdc-broken: PASS the check failed on each SDC with a port delay taken out"
 
 $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce.spef &: $(ECO_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
 	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(ECO_LAYOUT_DIR) \

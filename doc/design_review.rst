@@ -136,8 +136,8 @@ The rebuilt slot was reviewed the same way, after the first sign-off had measure
    * - A3
      - The outline was to be fixed after the rebuilt design's sign-off, so sign-off would run on one outline and the freeze fix another.
      - serious
-     - The outline of the first freeze stays and is locked (``die_area_um2`` at most 67,860). RTL freeze is declared again once the rebuilt RTL passes the bench and its first synthesis, before closure.
-     - ``make check-floorplan`` (fixed outline) and the locked goal in every sign-off run
+     - Revisited on release 1.0. Keeping the first freeze's outline broke the rule that the outline is fixed at RTL freeze from the starting utilization: the second freeze has 53% more cell area, and release 1.0 starts at 51.67% of the L against 46% (``make check-floorplan`` on its layout). The outline is derived again from the second freeze's synthesized cell area at 46% (275.832 x 275.940 um, locked ``die_area_um2`` at most 76,200), and the design is closed, taken through the ECO and released again in it. RTL freeze is declared once the rebuilt RTL passes the bench and its first synthesis, before closure.
+     - ``make check-floorplan`` (outline and starting utilization, no pending row) and the locked goal in every sign-off run of the new outline
    * - A4
      - Interleaved R bursts of two IDs collide with the write phase's staging reads. Two moves of a slot whose extents start at even beats, with R beats alternating, write macros 0, 0, 1, 1, and the write phase runs at half rate.
      - minor

@@ -120,7 +120,22 @@ Cell count and MOVES
    MOVES is chosen after the first synthesis to come nearest 50,000 cells and 18 macros, and stays at 4. The design must build and meet the throughput at MOVES = 2 as well. The synthesized cells and macros at MOVES = 2 to 6 are recorded in the runs.
 
 Outline
-   The outline is an L: the bounding box W x H less a notch of 0.4 W x 0.45 H at the north-east corner, where the compressor sits. Its area is 0.82 W H. At 46% starting utilization over macros and cells, with 18,817 um2 of macros, the core is (18,817 + cell area) / 0.46. The outline is fixed at RTL freeze from the measured cell area.
+   The outline is an L: the bounding box W x H less a notch of 0.4 W x 0.45 H at the north-east corner, where the compressor sits. The core is the L inset by a 2.16 um margin on every side, so for a square box of side s its area is (s - 4.32)^2 - 0.18 s^2. The outline is fixed at RTL freeze from the starting utilization of 46% over the macros and the synthesized cells.
+
+   The second freeze synthesizes to 8,787.5 um2 of standard cells, and the 18 macros take 18,816.8 um2, so the core must be 27,604.3 / 0.46 = 60,009 um2 and s = 275.80 um. W is taken up to the next site (0.054 um) and H to the next row (0.27 um), and the notch's sides are rounded to the nearest site and row:
+
+   ====================  ====================  ===========================
+   size                  second freeze         first freeze (release 1.0)
+   ====================  ====================  ===========================
+   W x H                 275.832 x 275.940 um  260.442 x 260.550 um
+   notch                 110.322 x 124.200 um  104.166 x 117.180 um
+   bounding box          76,113 um2            67,858 um2
+   L                     62,411 um2            55,652 um2
+   core L                60,046 um2            53,420 um2
+   starting utilization  45.97%                51.67% at the second freeze
+   ====================  ====================  ===========================
+
+   The first freeze's outline came from 5,744 um2 of cells and stays only in release 1.0. The floorplan stage prints the outline and the starting utilization, and ``make check-floorplan`` holds both to these figures.
 
 Power
    For the IR analysis each active 64x256 or 256x64 macro takes 3 mW and each 256x34 macro 1 mW, 50 mW at MOVES = 4, plus the logic at the workload's activity. The static drop must stay within 3% of the supply on VDD and on VSS, with the feed points where the die's bumps would be.

@@ -29,12 +29,13 @@ set site_width 0.054
 set row_height 0.27
 set core_margin 2.16
 
-# The outline was fixed at the first RTL freeze, when 46% starting utilization gave this L. The
-# rebuilt slot is placed in the same outline, so utilization is now measured, not set.
-set die_width 260.442
-set die_height 260.550
-set notch_width 104.166
-set notch_height 117.180
+# The outline is fixed at the second RTL freeze: 46% starting utilization of the L's core over the
+# synthesized cells and the macros gives a square box of 275.80 um, taken up to the site and row
+# grid, with the notch at its shares rounded to the grid (doc/plan.rst, sizes and margins).
+set die_width 275.832
+set die_height 275.940
+set notch_width 110.322
+set notch_height 124.200
 set notch_width_share 0.40
 set notch_height_share 0.45
 set utilization 46.0

@@ -73,7 +73,9 @@ load_ff = 10.0
 figure = "bench_axi_gbps"
 min = 48.6
 
-# outline fixed at RTL freeze: 260.442 x 260.550 um bounding box of the L
+# outline fixed at the second RTL freeze: 46% starting utilization of the L's core over
+# 18,816.8 um2 of macros and 8,787.5 um2 of synthesized cells gives a bounding box of about
+# 275.8 x 275.8 um (76,113 um2 on the site and row grid)
 [[goal]]
 figure = "die_area_um2"
-max = 67860
+max = 76200

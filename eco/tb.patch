@@ -336,7 +336,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    function automatic bit r_waiting(int id, int now);
      return fifo_count[FIFO_READ + id] > 0 && rb_ready[fifo_front(FIFO_READ + id)] <= now + 1 && id_hold_until[id] <= now + 1;
    endfunction
-@@ -2571,8 +2672,8 @@
+@@ -2582,8 +2683,8 @@
      sync_prediction(page);
      vector = page_predicted[page];
      old_code = code_of(vector, line);
@@ -347,7 +347,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      lookup_targets.delete();
      if (plan.home_valid) begin
        lookup_targets.push_back(plan.home_first - 1);
-@@ -2687,6 +2788,10 @@
+@@ -2698,6 +2799,10 @@
      lookup_rate = 90;
      ack_delay_high = 10;
      random_traffic(40, 10, 5, 5, 25);
@@ -358,7 +358,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endtask
  
    task automatic test_cache();
-@@ -3545,8 +3650,8 @@
+@@ -3556,8 +3661,8 @@
      plan_t plan;
      int index;
      fetch_vector(page, vector);
@@ -369,7 +369,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
      home_targets.delete();
      ovf_targets.delete();
-@@ -3760,6 +3865,151 @@
+@@ -3771,6 +3876,151 @@
      check_counters();
    endtask
  
@@ -521,7 +521,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // the directed runs of the move contexts and the staging pool, one after another
    task automatic test_contexts();
      test_read_error();
-@@ -3902,6 +4152,7 @@
+@@ -3913,6 +4163,7 @@
        "bothwindows": test_both_windows();
        "setbusy": test_set_busy();
        "border": test_b_order();

@@ -2236,7 +2236,18 @@ module rce_tb;
     service_completed = service_requested;
   end
 
+  // A run in Verilator stops when one time step takes more than 100 active iterations, and each call here takes two,
+  // so a long run of calls in one time step goes on from the inactive region after every 16.
+  realtime service_time = -1.0;
+  int service_calls = 0;
+
   task automatic service(int op);
+    if ($realtime != service_time) begin
+      service_time = $realtime;
+      service_calls = 0;
+    end
+    service_calls++;
+    if (service_calls % 16 == 0) #0;
     service_op = op;
     service_requested++;
     wait (service_completed == service_requested);

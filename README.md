@@ -97,4 +97,4 @@ Every miss of a target stands in `signoff/pending` with its figure.
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
 - DRC is judged on the windows that the sign-off command draws (146 of 729, seed 1, for each layout), and the kit has no antenna rules or device-level LVS deck.
 - Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.
-- The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections). At MOVES = 6 the contexts run's pool and setbusy parts stop in Verilator with "Active region did not converge" (they pass in the team's simulator); not a sign-off build, cause not found.
+- The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections).

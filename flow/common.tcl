@@ -152,6 +152,47 @@ proc report_hold_endpoints {stage} {
   }
 }
 
+# Router markers from the router's report, since its check returns no count. The router blocks
+# the notch as lying outside the die, so a pin that ends on the notch's edge meets that blockage,
+# which is in neither the database nor the GDS. Such markers are counted apart, and every other
+# marker stops the stage.
+proc drc_markers {report} {
+  lassign [notch_corner] corner_x corner_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  set at_notch 0
+  set others {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr total
+      set type [string trim [lindex [split $line :] 1]]
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set sources [string trim $sources]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      set on_west [expr {$x0 <= $corner_x + 1 && $x1 >= $corner_x - 1 && $y0 >= $corner_y}]
+      set on_south [expr {$y0 <= $corner_y + 1 && $y1 >= $corner_y - 1 && $x0 >= $corner_x}]
+      if {[regexp {^net:\S+ obstruction:$} $sources] && ($on_west || $on_south)} {
+        incr at_notch
+      } else {
+        lappend others "$type: $sources at $line"
+      }
+    }
+  }
+  close $file
+  if {$at_notch + [llength $others] != $total} {
+    error "[expr {$total - $at_notch - [llength $others]}] router markers without a box in $report"
+  }
+  foreach other [lrange $others 0 9] {
+    puts "router marker: $other"
+  }
+  if {[llength $others]} {
+    error "[llength $others] router markers other than the notch's blockage in $report"
+  }
+  return "$total, $at_notch of them between a pin on the notch's edge and the router's blockage of the notch"
+}
+
 # the scan enable must reach its flops through a buffer tree, not straight from the port
 proc check_scan_enable {} {
   set net [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]

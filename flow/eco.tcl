@@ -219,19 +219,6 @@ proc destroy_wires {names} {
 puts "eco: wires of [destroy_wires [dict keys $touched_nets]] nets destroyed"
 global_route -end_incremental -congestion_report_file [file join $results_dir eco_congestion.rpt]
 
-# markers are counted from the router's report, since the check returns no count
-proc drc_markers {report} {
-  set count 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-
 set_thread_count $route_threads
 set drc_report [file join $results_dir eco_route_drc.rpt]
 detailed_route -output_drc $drc_report

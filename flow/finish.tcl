@@ -14,8 +14,8 @@ global_connect
 check_placement -verbose
 
 # fillers may not touch the routes
-set markers [detailed_route -check_only -output_drc [file join $results_dir finish_drc.rpt]]
-puts "router markers after fill: $markers"
+detailed_route -check_only -output_drc [file join $results_dir finish_drc.rpt]
+puts "router markers after fill: [drc_markers [file join $results_dir finish_drc.rpt]]"
 
 # the database and the views are written before extraction, which drops the router's patches
 save_stage finish

@@ -152,20 +152,22 @@ set cts_max_slew 70
 set cts_sink_cluster_size 24
 set cts_sink_cluster_diameter 30
 set setup_margin 10
-# Hold margins from scripts/hold_margin.py on run 7, whose stages' hold slack at SS and FF was
-# compared with sign-off's endpoint by endpoint. The tree and global route cover 99% of their
-# differences among ends within 50 ps of slack (11.7 and 6.7 ps), the routed stage the worst
-# difference (6.9 ps), each with 1 ps more, rounded up.
+# Hold margins from scripts/hold_margin.py, which compares each stage's hold slack at SS and FF
+# with sign-off's endpoint by endpoint. Run 7 set the tree's margin (its differences cover 99% of
+# the ends within 50 ps of slack at 11.7 ps). In the second outline (run 20) the R capture
+# registers at the south edge read up to 10.6 ps better in the routed stage and 12.0 ps in the
+# global routes than in sign-off, so those margins take the new differences, each with 1 ps more,
+# rounded up.
 set hold_margin 13
 set hold_buffer_percent 10
 
 # global route
-set route_hold_margin 8
+set route_hold_margin 14
 set route_adjustments {M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 
 # detailed route
 set route_threads 4
-set routed_hold_margin 8
+set routed_hold_margin 12
 
 # finish
 # each threshold flavour has its own implant, so its rows need fillers of the same flavour

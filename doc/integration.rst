@@ -154,46 +154,53 @@ These figures rest on ``rce.spef``, extracted with the layout flow's rules. Sign
 Outline and pins
 ----------------
 
-The outline is the bounding box of 260.442 x 260.550 um less the north-east notch of 104.166 x 117.180 um, an L of 55,652 um2. The pins stand on these edges, at shares of the edge's length from its south or west end.
+The outline is the bounding box of 275.832 x 275.940 um less the north-east notch of 110.322 x 124.200 um, an L of 62,411 um2 with its inner corner at (165.510, 151.740). Release 1.0 used the first freeze's box of 260.442 x 260.550 um. The pins stand on these edges, at shares of the edge's length from its south or west end, and the last column gives the pin centres in um as the routed DEF places them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 16 20
 
    * - interface
-     - edge
+     - edge, layer
      - span
+     - pin centres
    * - AXI address, control and responses (``axi_ar*``, ``axi_aw*``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``, ``axi_b*``)
-     - south
+     - south, M5
      - 0.02 to 0.22
-   * - AXI data, low half (``axi_rdata``, ``axi_wdata``, ``axi_wstrb``), interleaved
-     - south
-     - 0.24 to 0.49
+     - x 5.676 to 60.492
+   * - AXI data, low half (``axi_rdata``, ``axi_wdata``, ``axi_wstrb``), interleaved, then the high half with ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
+     - south, M5
+     - 0.24 to 0.49, 0.51 to 0.98
+     - x 66.300 to 270.108
    * - ``clk``, ``rst_n``
-     - south
+     - south, M5
      - 0.495 to 0.505
-   * - AXI data, high half, with ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
-     - south
-     - 0.51 to 0.98
+     - x 137.100 to 138.732
    * - hazard lookups (``hz_*``)
-     - west
+     - west, M4
      - 0.30 to 0.55
+     - y 83.196 to 151.356
    * - register port (``reg_*``) and test ports (``scan_*``, ``test_mode``)
-     - west
+     - west, M4
      - 0.78 to 0.98
+     - y 215.484 to 270.156
    * - requests (``req_valid``, ``req_ready``, ``req_data``)
-     - the notch's west side
+     - the notch's west side (x = 165.510), M4
      - 0.02 to 0.13
+     - y 154.284 to 167.820
    * - ``req_written_*`` and completions (``cpl_*``)
-     - the notch's south side
+     - the notch's south side (y = 151.740), M5
      - 0.02 to 0.20
+     - x 168.156 to 187.116
+
+Each pin is 0.084 um deep and ends on the edge. The router blocks the notch as lying outside the die, and marks each of the 118 pins on the notch's sides once for end-of-line spacing and once for a 1 nm overlap with that blockage. Neither the GDS nor the kit's DRC deck holds such a shape, so the marks do not reach the layout (see the runs' record of the second outline). The compressor's metal on M4 and M5 that is not a pin's own net must keep 0.04 um from the pin's end (the layers' end-to-end spacing) and 0.024 um beside it.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only power.
 
 Power
 -----
 
-M8 and M9 carry the power mesh: VDD and VSS straps 1.8 um wide, a pair each 10.8 um, on both layers. The block is meant to be fed by micro-bumps on M9, each rail on a square lattice of 43.2 um (four strap pitches), the VSS lattice offset from the VDD lattice by half a pitch both ways, with 16 um pads: 32 VDD and 27 VSS bumps on the L. The static drop was judged with feed points at those bumps and the workload's power, so the chip must feed the block at least that densely. The block's drop is given in the README with the run that measured it, and the chip's grid adds its own.
+M8 and M9 carry the power mesh: VDD and VSS straps 1.8 um wide, a pair each 10.8 um, on both layers. The block is meant to be fed by micro-bumps on M9, each rail on a square lattice of 43.2 um (four strap pitches), the VSS lattice offset from the VDD lattice by half a pitch both ways, with 16 um pads: 40 VDD and 30 VSS bumps on the L, counting those whose pads overhang the north edge. The static drop was judged with feed points at those bumps and the workload's power, so the chip must feed the block at least that densely. The block's drop is given in the README with the run that measured it, and the chip's grid adds its own.
 
 Clocks, resets and port budgets
 -------------------------------

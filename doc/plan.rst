@@ -140,7 +140,7 @@ Outline
 Power
    For the IR analysis each active 64x256 or 256x64 macro takes 3 mW and each 256x34 macro 1 mW, 50 mW at MOVES = 4, plus the logic at the workload's activity. The static drop must stay within 3% of the supply on VDD and on VSS, with the feed points where the die's bumps would be.
 
-   The block is fed from a micro-bump array over it. Each rail's bumps form a square lattice of 43.2 um, four pitches of the M9 straps, so that every bump stands on a strap of its own rail, and the VSS lattice is offset from the VDD lattice by half a pitch in both directions. Neighbouring bumps are then 30.5 um apart, and a 16 um pad leaves 14 um between pads. The L holds 32 VDD and 27 VSS bumps, since the notch removes part of the lattice. At the workload's power of about 105 mW, 150 mA flows in each rail, under 6 mA a bump. The grid spreads the current from the bumps on M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, down through M7 to M5 straps and the M1 and M2 rails.
+   The block is fed from a micro-bump array over it. Each rail's bumps form a square lattice of 43.2 um, four pitches of the M9 straps, so that every bump stands on a strap of its own rail, and the VSS lattice is offset from the VDD lattice by half a pitch in both directions. Neighbouring bumps are then 30.5 um apart, and a 16 um pad leaves 14 um between pads. The L holds 40 VDD and 30 VSS bumps, since the notch removes part of the lattice. The pads of the west column and of the north row of VDD bumps overhang the edge by about 2 um, so the four bumps of that row feed the block at two points each instead of three. At the workload's power of about 105 mW, 150 mA flows in each rail, under 6 mA a bump. The grid spreads the current from the bumps on M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, down through M7 to M5 straps and the M1 and M2 rails.
 
 Floorplan
 ---------

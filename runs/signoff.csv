@@ -1,32 +1,32 @@
 name,figure,value
 rce,bench_axi_gbps,51.05
 rce,bench_cycles,10102
-rce,cell_area_um2,10467.1
-rce,core_area_um2,65626.1
-rce,die_area_um2,67858.2
+rce,cell_area_um2,10520.7
+rce,core_area_um2,73748.1
+rce,die_area_um2,76113.1
 rce,excepted_endpoints,608
 rce,exceptions,14
-rce,hold_slack_ns,0.00745
+rce,hold_slack_ns,0.006686
 rce,max_delays_ns,1.25
 rce,period_ns,1.25
-rce,power_mw,110.767
-rce,setup_slack_ns,0.042205
+rce,power_mw,110.676
+rce,setup_slack_ns,0.083548
 rce,synth_cells,60574
 rce,timed_endpoints,60878
-rce,wire_length_um,867622
+rce,wire_length_um,882900
 rce_eco,bench_axi_gbps,51.05
 rce_eco,bench_cycles,10102
-rce_eco,cell_area_um2,10467.6
-rce_eco,core_area_um2,65626.1
-rce_eco,die_area_um2,67858.2
-rce_eco,eco_moved_or_resized_pct,0.0242615
+rce_eco,cell_area_um2,10521.7
+rce_eco,core_area_um2,73748.1
+rce_eco,die_area_um2,76113.1
+rce_eco,eco_moved_or_resized_pct,0.0283318
 rce_eco,excepted_endpoints,608
 rce_eco,exceptions,14
-rce_eco,hold_slack_ns,0.006763
+rce_eco,hold_slack_ns,0.005531
 rce_eco,max_delays_ns,1.25
 rce_eco,period_ns,1.25
-rce_eco,power_mw,110.769
-rce_eco,setup_slack_ns,0.042182
+rce_eco,power_mw,110.68
+rce_eco,setup_slack_ns,0.083591
 rce_eco,synth_cells,60560
 rce_eco,timed_endpoints,60878
-rce_eco,wire_length_um,872750
+rce_eco,wire_length_um,888573

@@ -120,9 +120,9 @@ Every port delay is a maximum as below and a minimum of 0, at inputs and outputs
      - ``reg_clk``
      - 3000 ps
 
-A port delay counts from the clock pin of one register (``-reference_pin``), the register whose clock arrival at that corner is nearest the mean of its clock's registers, because the port budgets count from the mean arrival. No register lies nearest the mean at both corners: read at FF, the SS file's budgets start 3.4 ps early, which showed as 3.4 ps less hold slack at an AXI input. Each corner therefore has a file of its own, which differs from the other only in the two reference pins. A top that drives the ports with its own cells can drop ``set_driving_cell``, which the Liberty views leave out.
+A port delay counts from the clock pin of one register (``-reference_pin``), the register whose clock arrival at that corner is nearest the mean of its clock's registers, because the port budgets count from the mean arrival. No register lies nearest the mean at both corners: read at FF, the SS file's budgets start 3.4 ps early, which showed as 3.4 ps less hold slack at an AXI input on the release 1.0 layout. Each corner therefore has a file of its own, which differs from the other only in the two reference pins. A top that drives the ports with its own cells can drop ``set_driving_cell``, which the Liberty views leave out.
 
-``make views`` writes each file from the routed design after reading the project's constraints at its corner, and reads it back at the same corner on ``rce.v`` and ``rce.spef`` alone. The read-back must give the worst setup and hold slack of the routed design timed with the project's constraints, leave no endpoint unconstrained, and leave the same inputs without input delay (``rst_n`` and ``reg_rst_n`` in the functional mode). The 14 address inputs that the block ignores (``hz_rd_addr[5:0]``, ``hz_wr_addr[5:0]``, ``reg_addr[1:0]``) drive nothing and are listed apart. The step fails otherwise, and it is also run on the functional file at SS with the delays of one output (``cpl_valid``) and of one input (``req_valid``) taken out, where it must fail. On the release 1.0 layout it gave:
+``make views`` writes each file from the routed design after reading the project's constraints at its corner, and reads it back at the same corner on ``rce.v`` and ``rce.spef`` alone. The read-back must give the worst setup and hold slack of the routed design timed with the project's constraints, leave no endpoint unconstrained, and leave the same inputs without input delay (``rst_n`` and ``reg_rst_n`` in the functional mode). The 14 address inputs that the block ignores (``hz_rd_addr[5:0]``, ``hz_wr_addr[5:0]``, ``reg_addr[1:0]``) drive nothing and are listed apart. The step fails otherwise, and it is also run on the functional file at SS with the delays of one output (``cpl_valid``) and of one input (``req_valid``) taken out, where it must fail. On the layout of run 23 after the ECO it gave:
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +134,22 @@ A port delay counts from the clock pin of one register (``-reference_pin``), the
      - worst hold slack, routed and read back
    * - func
      - SS
-     - 27.40 ps
-     - 27.39 ps
+     - 69.34 ps
+     - 29.83 ps
    * - func
      - FF
-     - 333.31 ps
-     - 8.33 ps
+     - 337.05 ps
+     - 8.37 ps
    * - shift
      - SS
-     - 949.10 ps
-     - 27.39 ps
+     - 947.36 ps
+     - 29.83 ps
    * - shift
      - FF
-     - 1111.53 ps
-     - 8.33 ps
+     - 1111.00 ps
+     - 8.37 ps
 
-These figures rest on ``rce.spef``, extracted with the layout flow's rules. Sign-off extracts its own parasitics and reads 42.2 ps of setup slack at SS for the same layout and constraints, so timing at the top on ``rce.spef`` is the more pessimistic.
+These figures rest on ``rce.spef``, extracted with the layout flow's rules. Sign-off extracts its own parasitics and reads 83.6 ps of setup slack at SS for the same layout and constraints, so timing at the top on ``rce.spef`` is the more pessimistic.
 
 Outline and pins
 ----------------
@@ -222,7 +222,7 @@ Clocks, resets and port budgets
      - the register port and register file
      - asynchronous to ``clk``
 
-Port budgets count from the mean clock arrival at the block's registers, with a BUFx4 driver and a 10 fF load at every port. Every budget is met at SS and FF in both modes, in the frozen design and after the ECO (run 18).
+Port budgets count from the mean clock arrival at the block's registers, with a BUFx4 driver and a 10 fF load at every port. Every budget is met at SS and FF in both modes, in the frozen design and after the ECO (run 23).
 
 .. list-table::
    :header-rows: 1

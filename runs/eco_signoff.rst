@@ -40,7 +40,7 @@ frozen cells removed (dead logic)                      162
 frozen cells moved                                     0
 =====================================================  =====
 
-The 27 repair buffers (17 ``rebuffer``, 10 ``load_slew``) come from the repair of the change's own nets, with every unchanged cell held. The 17 resized cells are all spares, whose master changed when the plan gave them the gate it needed (an INVx2 spare became an INVxp67, INVx1, INVxp33 or an INVx2 of the LVT flavour, a NAND2x2 a NAND2xp5). The count of moved or resized instances is 17 of 76,758 placed (0.02%) against the specification's 3% (2,302); the sign-off command's own figure is 0.024%. 529 nets were touched, the wires of 168 of them destroyed and routed again incrementally. The router's DRC count was 236 markers before and after the ECO, the same notch-edge port markers as the frozen layout, which the sign-off command's DRC does not count; its DRC and routing checks passed with 0 violations. The picture in ``doc/layout.png`` marks the added and changed cells: most lie in the hazard table against the west edge, the rest among the offsets north of the staging macros. Every instance, with its cell, origin, location and slack before and after, is listed in the generated table ``runs/eco_instances.rst``.
+The 27 repair buffers (17 ``rebuffer``, 10 ``load_slew``) come from the repair of the change's own nets, with every unchanged cell held. The 17 resized cells are all spares, whose master changed when the plan gave them the gate it needed (an INVx2 spare became an INVxp67, INVx1, INVxp33 or an INVx2 of the LVT flavour, a NAND2x2 a NAND2xp5). The count of moved or resized instances is 17 of 76,758 placed (0.02%) against the specification's 3% (2,302); the sign-off command's own figure is 0.024%. 529 nets were touched, the wires of 168 of them destroyed and routed again incrementally. The router's DRC count was 236 markers before and after the ECO, the same notch-edge port markers as the frozen layout, which the sign-off command's DRC does not count; its DRC and routing checks passed with 0 violations. The picture of release 1.0 marked the added and changed cells: most lie in the hazard table against the west edge, the rest among the offsets north of the staging macros. Every instance, with its cell, origin, location and slack before and after, was listed in the generated table ``runs/eco_instances.rst`` at commit cb783dc. That table now holds the ECO of the second outline (the record of the second outline).
 
 Timing before and after
 -----------------------

@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at the SS corner in ``func`` with 5% OCV and 40 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is only indicative.
 
-The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14 and 17 give the router's own timing and its marker count; the others give the sign-off command's. A dash marks a figure that the run did not give.
+The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14, 17 and 21 give the router's own timing and its marker count; the others give the sign-off command's. A dash marks a figure that the run did not give.
 
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================
 run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)  overflow  DRC   cells   area (um2)  record
@@ -29,4 +29,9 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 18    cb783dc  whole sign-off: PASS, ECO        +42.2        0         +6.8 (FF)  0         0     70,070  55,652      :doc:`eco_signoff`
 19    cb783dc  release sign-off: PASS, frozen   +42.2        0         +7.5 (FF)  0         0     70,073  55,652      :doc:`eco_signoff`
 19    cb783dc  release sign-off: PASS, ECO      +42.2        0         +6.8 (FF)  0         0     70,070  55,652      :doc:`eco_signoff`
+20    f382588  whole sign-off: FAIL (record)    +81.1        0         +2.2 (FF)  0         0     70,536  62,411      :doc:`second_outline`
+21    f382588  ECO on run 20, GDS               +68.1        0         +9.0 (FF)  \-        236   \-      62,411      :doc:`second_outline`
+22    023249d  slack, clocks, electrical        +83.5        0         +6.7 (FF)  0         \-    \-      62,411      :doc:`second_outline`
+23    023249d  whole sign-off: PASS, frozen     +83.5        0         +6.7 (FF)  0         0     70,602  62,411      :doc:`second_outline`
+23    023249d  whole sign-off: PASS, ECO        +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`second_outline`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

@@ -111,3 +111,27 @@ phases-moves2:
 		$(MACRO_MODELS) $(BENCH_FILES) +test=workload +moves=2 +period_ns=1.25 $(PHASE_PLUSARGS) > $(MOVES2_DIR)/phases/workload.log 2>&1
 	grep -E '^FIGURE axi_gbps' $(MOVES2_DIR)/phases/workload.log
 	$(PYTHON) scripts/phase_probe.py summarize --pkg rtl/rce_pkg.sv $(MOVES2_DIR)/phases/workload.log
+
+# the contexts run at MOVES = 6 in Verilator, from a copy of the top with that default
+# Verilator itself builds this run: poppy verilate does not count the active region's iterations, so it runs the bench
+# to BENCH PASS where Verilator stops it with DIDNOTCONVERGE
+# the C++ is built without optimization, because the build takes longer than the run
+VERILATOR ?= verilator
+MOVES6_DIR ?= build/moves6
+MOVES6_LOG := $(MOVES6_DIR)/contexts.log
+
+.PHONY: contexts-moves6
+contexts-moves6:
+	rm -rf $(MOVES6_DIR)
+	mkdir -p $(MOVES6_DIR)
+	sed 's/parameter int MOVES = 4/parameter int MOVES = 6/' rtl/rce.sv > $(MOVES6_DIR)/rce.sv
+	grep -q 'parameter int MOVES = 6' $(MOVES6_DIR)/rce.sv
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_THREADS) --Mdir $(MOVES6_DIR)/obj --top-module $(BENCH_TOP) -o bench \
+		-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+		$(addprefix -v ,$(KIT_MODELS)) $(filter-out rtl/rce.sv,$(RTL_FILES)) $(MOVES6_DIR)/rce.sv $(MACRO_MODELS) $(BENCH_FILES) \
+		> $(MOVES6_DIR)/build.log 2>&1 || { grep -E '%Error|error:' $(MOVES6_DIR)/build.log | head -10 >&2; exit 1; }
+	timeout 300 $(MOVES6_DIR)/obj/bench +test=contexts +moves=6 +period_ns=1.25 > $(MOVES6_LOG) 2>&1; \
+	status=$$?; tail -6 $(MOVES6_LOG); \
+	if test $$status -ne 0; then echo "the contexts run at MOVES = 6 ended with status $$status"; exit 1; fi; \
+	if grep -E '^%Error|DIDNOTCONVERGE|BENCH FAIL' $(MOVES6_LOG); then exit 1; fi; \
+	grep -v '^- ' $(MOVES6_LOG) | tail -1 | grep -qx 'BENCH PASS' || { echo "no BENCH PASS at the end of $(MOVES6_LOG)"; exit 1; }

@@ -76,7 +76,7 @@ The hand-off views of the delivered design, the layout after the ECO:
 
 It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the GDS merge and the pictures, Python 3 with pytest, Tcl, the z3 SMT solver for the ECO's cone proofs, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
 

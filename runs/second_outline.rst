@@ -6,7 +6,7 @@ Release 1.0 started at 51.67% of the L, because the outline was kept from the fi
 MOVES = 6 in Verilator
 ----------------------
 
-At MOVES = 6 the bench's ``contexts`` run stopped in its pool and setbusy parts with Verilator's ``Active region did not converge``, while the simulator of the flow ran it through. A build with Verilator's debug output named the trigger that was still active:
+At MOVES = 6 the bench's ``contexts`` run stopped in its pool and setbusy parts with Verilator's ``Active region did not converge``, while the four-state simulator ran it through. A build with Verilator's debug output named the trigger that was still active:
 
 ::
 
@@ -15,7 +15,7 @@ At MOVES = 6 the bench's ``contexts`` run stopped in its pool and setbusy parts 
 
 The cause lies in the bench. Its tasks hand each request, fetch and post to one service process and wait for its answer, all in zero time, and every such call takes two active iterations. ``test_pool`` and ``test_set_busy`` set up 4 x MOVES pages and their grows in one time step, which at MOVES = 6 passes the 50th call, while MOVES = 4 stays below it. Verilator's ``--report-unoptflat`` found no combinational loop in the design at MOVES = 6. The service task now yields to the inactive region after every 16 calls in one time step (commit 79969db), which leaves simulated time unchanged.
 
-At MOVES = 6, on a copy of the tree with the top's default and ``+moves=6``, the sign-off command's bench check failed with the old bench (15 of 16 runs, ``contexts``) and passed with the new one (16 of 16, 51.11 GB/s on the workload). At MOVES = 4 every one of the 12 runs ended with the same cycle, completion and beat counts as before, and the flow's simulator ran the contexts run identically before and after at MOVES = 4 and 6. No RTL changed, so the MOVES = 4 netlist and its 8,787.5 um2 of cells stand, and the outline below uses them.
+At MOVES = 6, on a copy of the tree with the top's default and ``+moves=6``, the sign-off command's bench check failed with the old bench (15 of 16 runs, ``contexts``) and passed with the new one (16 of 16, 51.11 GB/s on the workload). At MOVES = 4 every one of the 12 runs ended with the same cycle, completion and beat counts as before, and the four-state simulator ran the contexts run identically before and after at MOVES = 4 and 6. ``make contexts-moves6`` now builds that run in Verilator from a copy of the top at MOVES = 6, outside CI: on a copy of the tree with the old bench it stopped with ``%Error-DIDNOTCONVERGE`` at the start of the pool part, and on the current bench it ends with ``BENCH PASS`` after 49,892 cycles (20 s). No RTL changed, so the MOVES = 4 netlist and its 8,787.5 um2 of cells stand, and the outline below uses them.
 
 Outline
 -------

@@ -141,3 +141,17 @@ IR drop VDD / VSS               1.29% / 2.03%            1.29% / 2.03%          
 ==============================  =======================  =======================  =======================  =======================
 
 The larger outline bought setup at SS (+41 ps) with 1.8% more wire, and the static drop on VSS fell from 2.03% to 1.34%: the notch's west edge moved east past the VSS bump column at x = 160.16 um, which now runs the whole height of the west arm beside the tag macros, where release 1.0's worst VSS drop lay (14.2 mV at ``u_svc.g_tag[1]``). Hold at FF stays at the R capture registers' input paths, and after the ECO it is 1.2 ps lower on the same path: the ECO's flops join the clock tree and move the mean arrival from which the input budgets count, so the same paths read a little worse, as in release 1.0 (+7.5 to +6.8 ps).
+
+DRC on more windows
+-------------------
+
+The sign-off command's DRC runs the kit's deck on 157 of the die's 784 windows. On the delivered layout, run 23's ECO build, the DRC check ran alone three more times, with ``--seed 2``, ``3`` and ``4`` (about 54 minutes each, side by side with 2 cores each), as run 9 did for release 1.0's first layout:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3242 s     (seed 2)
+    PASS  drc          3 of 3 items passed, 3242 s     (seed 3)
+    PASS  drc          3 of 3 items passed, 3178 s     (seed 4)
+            note: the deck ran on 157 of the die's 784 windows; --seed draws others
+
+The window that each draw cut was read from its GDS (the bounding box of the V1 to V3 shapes, since a window keeps whole every wire that crosses it). No window of the four draws, seed 1 of the whole run included, lies over the 118 pins on the notch's edges. The nearest stand west of the inner corner, at x 147 to 158 um and y 137 to 168 um, and one on the notch's south edge at x 196 to 207 um, east of the completion pins. The pins' own shapes are therefore judged by the routing check's rules and not by the deck.

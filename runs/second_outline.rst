@@ -117,6 +117,20 @@ The project's checks passed on both layouts: floorplan (utilization with no pend
 
 The ECO's plan compared 30,586 endpoints, of which 47 changed, the cones of the patch, and all 13,255 proofs held. It used 38 spares (41 gates built from spares, of which 3 spares were removed again as dead), added 156 instances (122 gates placed by their loads, 1 kept from the remap, and 33 buffers from the repair of the change's own nets with every unchanged cell held), removed 166 and rewired 79 frozen cells in place. Of the 19 instances moved or resized, all are spares: 18 were given another cell and 2 moved when they were legalized, one of them also resized. The router's count was 236 markers before and after the ECO, all of them the notch markers. The generated table ``runs/eco_instances.rst`` lists every instance with its slack before and after. Through the ECO's instances the router's timer gives +83.3 ps of setup at SS and +54.4 ps of hold at FF after the ECO, and for the whole design +69.3 ps of setup at SS before and after and +9.0 ps of hold at FF before and after.
 
+Run 24: release sign-off
+------------------------
+
+Run 24, the release runs on run 23's build, from a checkout at commit 57d4d70 (run 23's ``runs/signoff.csv`` committed) that can see the locked limits: ``signoff run signoff/rce.toml --release -j 8`` and then ``signoff run signoff/rce_eco.toml --release -j 8``. Both reports mark the run as a release.
+
+::
+
+    SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels         (38 minutes)
+    SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels             (37 minutes)
+    PASS  lock         2 of 2 items passed        (rce)
+    PASS  record       17 of 17 items passed      (rce, figures within 2% of run 23's)
+
+The frozen configuration's lock, which run 23 could not compare, passed here. With the project's checks of run 23 on both layouts and no pending row, release 1.1 is signed off.
+
 Before and after
 ----------------
 

@@ -161,17 +161,17 @@ Results
 
 ``make model`` passes all seven runs (3 minutes):
 
-=========================  ==============================  ===========  ==========  ========  ================================================
-run                        release rule                    states       rules       time      expected
-=========================  ==============================  ===========  ==========  ========  ================================================
-``protocol``               W handshake (frozen)            931          \-          < 1 s     counterexample: windows dropped while data moves
-``protocol_eco``           B response, window + 1 block    46,326       111,159     2 s       pass
-``pipeline``               W handshake                     877,654      2,557,922   140 s     pass
-``protocol_no_drain``      B response, no HZ_DRAIN wait    \-           \-          < 1 s     counterexample: a read returns moved data
-``pipeline_no_merge``      no merge of the take            \-           \-          < 1 s     counterexample: a lookup passes as its entry is taken
-``pipeline_no_rlast_wait`` no wait for the last beat       \-           \-          < 1 s     counterexample: a beat due on a reused ID
-``pipeline_early_free``    failed extent freed at once     \-           \-          < 1 s     counterexample: a reservation over unread beats
-=========================  ==============================  ===========  ==========  ========  ================================================
+===========================  ==============================  ===========  ==========  ========  ================================================
+run                          release rule                    states       rules       time      expected
+===========================  ==============================  ===========  ==========  ========  ================================================
+``protocol``                 W handshake (frozen)            931          \-          < 1 s     counterexample: windows dropped while data moves
+``protocol_eco``             B response, window + 1 block    46,326       111,159     2 s       pass
+``pipeline``                 W handshake                     877,654      2,557,922   140 s     pass
+``protocol_no_drain``        B response, no HZ_DRAIN wait    \-           \-          < 1 s     counterexample: a read returns moved data
+``pipeline_no_merge``        no merge of the take            \-           \-          < 1 s     counterexample: a lookup passes as its entry is taken
+``pipeline_no_rlast_wait``   no wait for the last beat       \-           \-          < 1 s     counterexample: a beat due on a reused ID
+``pipeline_early_free``      failed extent freed at once     \-           \-          < 1 s     counterexample: a reservation over unread beats
+===========================  ==============================  ===========  ==========  ========  ================================================
 
 The frozen release rule fails the protocol model, which is the failure that the ECO addresses. The pipeline model with the ECO's release also passes (877,654 states, 131 s, run by hand). The busy clear without the set lock still fails the pipeline model by liveness (884,729 states, 142 s, run by hand), and is left out of ``make model`` for its run time.
 

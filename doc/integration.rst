@@ -17,7 +17,7 @@ Views
    * - ``rce.gds``
      - layout, with the kit's cell layouts merged in (the SRAM macros are empty cells, as the kit ships them)
    * - ``rce.lef``
-     - abstract: SIZE is the bounding box (260.442 x 260.550 um); the pins with their layers; obstructions over the block's own shapes on every layer, and over the whole notch on every layer, so that the L is what the obstructions leave out of the notch
+     - abstract: SIZE is the bounding box (275.832 x 275.940 um); the pins with their layers; obstructions over the block's own shapes on every layer, and over the whole notch on every layer, so that the L is what the obstructions leave out of the notch
    * - ``rce.def``
      - routed design, whose DIEAREA is the L as a polygon of six corners
    * - ``rce_ss.lib``

@@ -272,6 +272,8 @@ run                 content
 ``resetsweep``      resets at their minimum length in each cycle of a configuration transfer between the clocks
 ==================  ==========================================================================================
 
+Each run takes the core clock's period from ``+period_ns`` (1.25 ns by default) and the register clock's from ``+reg_period_ns`` (5.0 ns by default), so the register port stays at 200 MHz whatever the core clock. Every reset that a test applies at its minimum length lasts 16 ``clk`` cycles or 4 ``reg_clk`` cycles at the nominal periods, whichever is longer (20 ns for every core period from 1.0 to 1.25 ns). The runs pass at any core period in that range. In ``resetsweep`` the register clock runs 36 ps slow, so that its edges walk across the core clock's, and its 20 ns resets are 3.97 of its own cycles.
+
 The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, and the vector write's order and B responses reordered across IDs) and the workload with R beats alternating between IDs at every beat. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 16), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 28 are caught. The survivors are a stuck compare of a move context's last read burst (``rce_slot.sv``), a write flag's reset value, and the register handshake's status reload, which changes only the staleness that the interface allows. The first two have no sharper test yet.
 
 The ECO's bench, ``eco/tb.patch``, which make applies to a copy of the bench beside the patched RTL, holds the reference model to the ECO's rule: windows to min(E + d + 8, 512), dropped at the completion. It adds ``tailwrite``, also run at the end of ``hazard``: for a move whose span ends in the home frame, in the overflow chunk, and exactly at H, a processor write and read of the tail line are first presented at one edge a move, swept from before the move's last data W beat to past its completion, with the vector write's B held back so that memory keeps the old record for a while after its W. Each access is translated with the record as it is in memory and asks for its block until it is answered 0, and the tail line and the whole memory image are checked after each move. It passes on the patched RTL and fails on the frozen RTL with a lost write, in both simulators; the ECO configuration plants the frozen rule back in the patched copy as a fault (``eco_frozen_hazard``), which the hazard run must catch.

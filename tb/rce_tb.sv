@@ -49,6 +49,7 @@ module rce_tb;
   int seed;
   real clk_period;
   real reg_period;
+  real reset_ns;
   real reg_phase;
   int moves;
   int watchdog_us;
@@ -2190,7 +2191,7 @@ module rce_tb;
     reg_rst_n = 0;
     rf_reset();
     cfg_core = rf_config();
-    #(40.0);
+    #(2.0 * reset_ns);
     reg_rst_n = 1;
     #(clk_period * 0.37);
     rst_n = 1;
@@ -3134,7 +3135,7 @@ module rce_tb;
     drain();
     check_status_idle();
     lookup_rate = 100;
-    core_reset(20.0, 0);
+    core_reset(reset_ns, 0);
     grow(3, 10, 1, index);
     low_cycles = 0;
     while (req_ready !== 1'b1 && low_cycles < 4000) begin
@@ -3155,7 +3156,7 @@ module rce_tb;
       ack_auto = round != 1;
       reset_traffic(round == 1 ? 8 : 14);
       wait_cycles(random_range(50, 400));
-      core_reset(round == 2 ? 60.0 : 20.0, 1);
+      core_reset(round == 2 ? 3.0 * reset_ns : reset_ns, 1);
       ack_auto = 1;
       wait_ready();
       reset_traffic(10);
@@ -3166,7 +3167,7 @@ module rce_tb;
     // register reset alone while moves run: they finish, then the core takes the reset values
     for (int i = 0; i < 8; i++) grow(i, random_below(64), 1, index);
     wait_dispatched();
-    reg_reset_then_read(20.0, 16'h18);
+    reg_reset_then_read(reset_ns, 16'h18);
     if (reg_cmd_result != 512) fail($sformatf("HOME_SECTORS read %0d in the first transfer after register reset", reg_cmd_result));
     drain();
     for (int address = 0; address <= 16'h1C; address += 4) if (address != 4) reg_expect(16'(address));
@@ -3179,23 +3180,23 @@ module rce_tb;
     // both resets together in mid-traffic, then at idle apart and in either order
     reset_traffic(14);
     wait_cycles(150);
-    both_reset(20.0, 0.0);
+    both_reset(reset_ns, 0.0);
     wait_ready();
     after_register_reset(META_BASE);
     reset_traffic(10);
     drain();
     standard_config(256, 20);
     drain();
-    both_reset(20.0, 3.3);
+    both_reset(reset_ns, 3.3);
     wait_ready();
     after_register_reset(META_BASE);
     standard_config(256, 20);
     reset_traffic(8);
     drain();
     check_status_idle();
-    reg_reset(20.0);
+    reg_reset(reset_ns);
     wait_cycles(3);
-    core_reset(20.0, 0);
+    core_reset(reset_ns, 0);
     wait_ready();
     after_register_reset(META_BASE);
     reset_traffic(8);
@@ -3257,19 +3258,19 @@ module rce_tb;
           if (!slave_idle()) fail("bench: sweep not idle");
           rst_n = 0;
           scoreboard_reset(1);
-          #(20.0);
+          #(reset_ns);
           rst_n = 1;
         end else if (kind == 1) begin
           reg_rst_n = 0;
           rf_reset();
-          #(20.0);
+          #(reset_ns);
           reg_rst_n = 1;
         end else begin
           rst_n = 0;
           scoreboard_reset(1);
           reg_rst_n = 0;
           rf_reset();
-          #(20.0);
+          #(reset_ns);
           rst_n = 1;
           reg_rst_n = 1;
         end
@@ -3868,19 +3869,38 @@ module rce_tb;
       r_order = r_order_forced;
     end
     if (!$value$plusargs("trace=%h", trace_page)) trace_page = '1;
-    reg_period = 4.0 * clk_period;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 5.0;
     reg_phase = 1.1;
-    if (test_name == "resetsweep") reg_period = 4.0 * clk_period * 1.0071;
+
+    // minimum reset length: 16 clk cycles and 4 reg_clk cycles, at the nominal periods
+    reset_ns = 16.0 * clk_period > 4.0 * reg_period ? 16.0 * clk_period : 4.0 * reg_period;
+
+    // the sweep's register clock runs 36 ps slow, so that its edges walk across the core clock's
+    if (test_name == "resetsweep") reg_period = reg_period + 0.036;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) random_state = mix64(random_state ^ 64'(test_name[i]));
     void'($urandom(random_state[31:0]));
     watchdog_us = 200;
 
+    // Each edge is placed at its exact time and rounded once, so that a period that is not a whole number of
+    // picoseconds twice over (1.111 ns) keeps its mean instead of a rounded half period.
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
       begin
+        realtime edge_at;
+        edge_at = 0.0;
+        forever begin
+          edge_at += clk_period / 2.0;
+          #(edge_at - $realtime) clk = ~clk;
+        end
+      end
+      begin
+        realtime edge_at;
+        edge_at = reg_phase;
         #(reg_phase);
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+        forever begin
+          edge_at += reg_period / 2.0;
+          #(edge_at - $realtime) reg_clk = ~reg_clk;
+        end
       end
       begin
         #(watchdog_us * 1000.0);

@@ -55,9 +55,10 @@ module rce_tb;
   int watchdog_us;
 
   // design ports
-  logic clk;
+  // Both clocks start at 0 in their declarations, so that no simulator sees a falling edge at time 0.
+  logic clk = 1'b0;
   logic rst_n;
-  logic reg_clk;
+  logic reg_clk = 1'b0;
   logic reg_rst_n;
   logic req_valid;
   logic req_ready;
@@ -205,20 +206,37 @@ module rce_tb;
     end
   endfunction
 
+  // One generator of the bench's own serves every process. $urandom keeps a stream a process in one simulator and
+  // one for all in another, so the same seed would give each simulator other numbers.
   function automatic int unsigned random_word();
-    return $urandom;
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  // a queue's own shuffle() draws from the simulator's generator, so queues are shuffled with the bench's
+  function automatic void shuffle_queue(ref int items [$]);
+    int other;
+    int held;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = random_below(i + 1);
+      held = items[i];
+      items[i] = items[other];
+      items[other] = held;
+    end
   endfunction
 
   function automatic int random_below(int limit);
-    return limit <= 1 ? 0 : int'($urandom % limit);
+    return limit <= 1 ? 0 : int'(random_word() % limit);
   endfunction
 
   function automatic int random_range(int low, int high);
-    return high <= low ? low : low + int'($urandom % (high - low + 1));
+    return high <= low ? low : low + int'(random_word() % (high - low + 1));
   endfunction
 
   function automatic bit chance(int percent);
-    return int'($urandom % 100) < percent;
+    return int'(random_word() % 100) < percent;
   endfunction
 
   always @(posedge clk) begin
@@ -451,7 +469,9 @@ module rce_tb;
   function automatic logic [27:0] fresh_frame(int set);
     logic [27:0] number;
     do begin
-      number = {8'(random_range(16, 127)), 12'(random_word()), 8'(set)};
+      number[27:20] = 8'(random_range(16, 127));
+      number[19:8] = 12'(random_word());
+      number[7:0] = 8'(set);
     end while (page_of_frame.exists(number));
     return number;
   endfunction
@@ -463,7 +483,9 @@ module rce_tb;
   endfunction
 
   function automatic int new_page_now(int set, logic [255:0] vector);
-    return add_page(fresh_frame(set), fresh_ovf(), vector);
+    logic [27:0] frame;
+    frame = fresh_frame(set);
+    return add_page(frame, fresh_ovf(), vector);
   endfunction
 
   // requests
@@ -1836,6 +1858,11 @@ module rce_tb;
 
   bit core_started = 0;
 
+  // The test thread waits for these events instead of the clock edges, so that it always runs after the driver of
+  // its clock in a time step and never reads or writes the driver's state in the other order.
+  event core_edge_done;
+  event reg_edge_done;
+
   always @(negedge clk) begin
     int now;
     now = cyc;
@@ -1866,10 +1893,12 @@ module rce_tb;
         last_progress = now;
       end
     end
+    -> core_edge_done;
   end
 
   // register port: one transfer at a time, posted by the test
   bit reg_cmd_valid = 0;
+  realtime reg_cmd_time;
   bit reg_cmd_write;
   logic [15:0] reg_cmd_address;
   logic [31:0] reg_cmd_data;
@@ -1890,6 +1919,20 @@ module rce_tb;
     reg_cmd_valid = 0;
   endfunction
 
+  // a transfer posted in the time step of a register clock edge starts at the next edge
+  function automatic bit reg_cmd_posted();
+    return reg_cmd_valid && reg_cmd_time < $realtime;
+  endfunction
+
+  // post a transfer to the register driver
+  function automatic void reg_post(bit write, logic [15:0] address, logic [31:0] data);
+    reg_cmd_write = write;
+    reg_cmd_address = address;
+    reg_cmd_data = data;
+    reg_cmd_time = $realtime;
+    reg_cmd_valid = 1;
+  endfunction
+
   function automatic void reg_abort();
     if (reg_busy) begin
       reg_busy = 0;
@@ -1906,7 +1949,7 @@ module rce_tb;
       reg_started = 1;
       if (reg_ack !== 1'b0) fail("reg_ack not 0 in register reset");
       reg_abort();
-      if (reg_release == 2 && reg_rst_n && reg_cmd_valid) reg_start(now);
+      if (reg_release == 2 && reg_rst_n && reg_cmd_posted()) reg_start(now);
     end else if (!reg_rst_n || !reg_started) begin
       reg_abort();
     end else if (reg_busy) begin
@@ -1926,21 +1969,20 @@ module rce_tb;
       end
     end else begin
       if (reg_ack !== 1'b0) fail("reg_ack without a transfer, or longer than one cycle");
-      if (reg_cmd_valid) reg_start(now);
+      if (reg_cmd_posted()) reg_start(now);
     end
+    -> reg_edge_done;
   end
 
   task automatic reg_transfer(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] result,
                               output bit aborted);
     int target;
     target = reg_cmd_done + 1;
-    reg_cmd_write = write;
-    reg_cmd_address = address;
-    reg_cmd_data = data;
-    reg_cmd_valid = 1;
+    reg_post(write, address, data);
     wait (reg_cmd_done >= target);
     result = reg_cmd_result;
     aborted = reg_cmd_aborted;
+    @(core_edge_done);
   endtask
 
   task automatic reg_write(logic [15:0] address, logic [31:0] data);
@@ -1973,11 +2015,27 @@ module rce_tb;
 
   // test steps
   task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk);
+    repeat (count) @(core_edge_done);
   endtask
 
   task automatic wait_reg_cycles(int count);
-    repeat (count) @(negedge reg_clk);
+    repeat (count) @(reg_edge_done);
+    @(core_edge_done);
+  endtask
+
+  // An asynchronous reset pin never changes at an edge of either clock, where the order of the flops and the
+  // drivers that read it would decide the outcome. A change that would land on one is moved 2 ps later.
+  function automatic bit on_edge(real period, real phase);
+    real half;
+    real offset;
+    half = period / 2.0;
+    offset = $realtime - phase;
+    offset = offset - half * $floor(offset / half + 0.5);
+    return offset < 0.0015 && offset > -0.0015;
+  endfunction
+
+  task automatic off_edges();
+    while (on_edge(clk_period, 0.0) || on_edge(reg_period, reg_phase)) #(0.002);
   endtask
 
   function automatic bit all_done();
@@ -1987,7 +2045,7 @@ module rce_tb;
   task automatic drain();
     int limit;
     limit = cyc + 60000;
-    while (!all_done() && cyc < limit) @(negedge clk);
+    while (!all_done() && cyc < limit) @(core_edge_done);
     if (!all_done()) fail($sformatf("traffic did not drain (%0d requests outstanding)", outstanding_requests));
     wait_cycles(8);
   endtask
@@ -1997,7 +2055,7 @@ module rce_tb;
     bit pending;
     limit = cyc + 20000;
     do begin
-      @(negedge clk);
+      @(core_edge_done);
       pending = send_queue.size() > 0 || offer >= 0;
       for (int page = 0; page < page_count; page++) begin
         if (fifo_count[page] > 0 && !(mv_active[page] && mv_started[page] && fifo_count[page] == 1)) pending = 1;
@@ -2072,7 +2130,7 @@ module rce_tb;
   task automatic wait_request(int index);
     int limit;
     limit = cyc + 30000;
-    while (rq_state[index % MAX_REQUESTS] < RQ_COMPLETED && cyc < limit) @(negedge clk);
+    while (rq_state[index % MAX_REQUESTS] < RQ_COMPLETED && cyc < limit) @(core_edge_done);
     if (rq_state[index % MAX_REQUESTS] < RQ_COMPLETED) fail("request did not complete");
   endtask
 
@@ -2085,7 +2143,7 @@ module rce_tb;
   task automatic wait_ready();
     int limit;
     limit = cyc + 4000;
-    while (req_ready !== 1'b1 && cyc < limit) @(negedge clk);
+    while (req_ready !== 1'b1 && cyc < limit) @(core_edge_done);
     if (req_ready !== 1'b1) fail("req_ready did not rise after reset");
   endtask
 
@@ -2127,35 +2185,43 @@ module rce_tb;
   endfunction
 
   task automatic core_reset(real length, bit with_slave);
-    @(negedge clk);
+    @(core_edge_done);
     #(clk_period * (0.05 + 0.4 * random_below(100) / 100.0));
     if (!with_slave && !slave_idle()) fail("bench: core reset alone during AXI traffic");
+    off_edges();
     rst_n = 0;
     scoreboard_reset(with_slave);
     #(length);
+    off_edges();
     rst_n = 1;
     cfg_core = rf_config();
   endtask
 
   task automatic reg_reset(real length);
     #(reg_period * (0.05 + 0.9 * random_below(100) / 100.0));
+    off_edges();
     reg_rst_n = 0;
     rf_reset();
     #(length);
+    off_edges();
     reg_rst_n = 1;
   endtask
 
   task automatic both_reset(real length, real skew);
-    @(negedge clk);
+    @(core_edge_done);
     #(clk_period * 0.3);
+    off_edges();
     rst_n = 0;
     scoreboard_reset(1);
     #(skew);
+    off_edges();
     reg_rst_n = 0;
     rf_reset();
     #(length);
+    off_edges();
     rst_n = 1;
     #(skew);
+    off_edges();
     reg_rst_n = 1;
     cfg_core = rf_config();
   endtask
@@ -2192,8 +2258,10 @@ module rce_tb;
     rf_reset();
     cfg_core = rf_config();
     #(2.0 * reset_ns);
+    off_edges();
     reg_rst_n = 1;
     #(clk_period * 0.37);
+    off_edges();
     rst_n = 1;
     wait_ready();
   endtask
@@ -2289,6 +2357,31 @@ module rce_tb;
     page = service_result;
   endtask
 
+  // Arguments are drawn one statement at a time below, because simulators evaluate a call's arguments in
+  // different orders, and two draws in one call would give each simulator other values.
+  task automatic new_random_page(int low, int high, output int page);
+    int set;
+    set = random_below(256);
+    new_page(set, random_vector(low, high), page);
+  endtask
+
+  task automatic new_span_page(int line, int prefix_low, int prefix_high, int old_low, int old_high, int sectors_low,
+                               int sectors_high, output int page);
+    int set;
+    int prefix;
+    int old_code;
+    set = random_below(256);
+    prefix = random_range(prefix_low, prefix_high);
+    old_code = random_range(old_low, old_high);
+    new_page(set, span_vector(line, prefix, old_code, random_range(sectors_low, sectors_high)), page);
+  endtask
+
+  task automatic grow_random(int page, int growth_low, int growth_high, output int index);
+    int line;
+    line = random_below(64);
+    grow(page, line, random_range(growth_low, growth_high), index);
+  endtask
+
   task automatic random_request(int page, int error_percent, int fault_percent, output int index);
     service_args[0] = page;
     service_args[1] = error_percent;
@@ -2329,7 +2422,7 @@ module rce_tb;
   endtask
 
   task automatic wait_outstanding_below(int limit);
-    while (outstanding_requests >= limit) @(negedge clk);
+    while (outstanding_requests >= limit) @(core_edge_done);
   endtask
 
   function automatic int random_legal_line(int page);
@@ -2424,7 +2517,7 @@ module rce_tb;
     start = cyc;
     for (int r = 0; r < requests; r++) begin
       word = words[1 + 3 * pages + r][95:0];
-      while (id_request[word[49:42]] >= 0 || send_queue.size() >= 4) @(negedge clk);
+      while (id_request[word[49:42]] >= 0 || send_queue.size() >= 4) @(core_edge_done);
       index = request_count;
       request_count++;
       rq_word[index % MAX_REQUESTS] = word;
@@ -2564,12 +2657,15 @@ module rce_tb;
     // H at its limits
     standard_config(128, 16);
     for (int i = 0; i < 20; i++) begin
-      new_page(random_below(256), random_vector(1, 8), page);
-      grow(page, random_below(64), random_range(1, 8), index);
+      new_random_page(1, 8, page);
+      grow_random(page, 1, 8, index);
     end
     drain();
     standard_config(512, 16);
-    for (int i = 0; i < 20; i++) grow(random_below(page_count), random_below(64), random_range(1, 4), index);
+    for (int i = 0; i < 20; i++) begin
+      page = random_below(page_count);
+      grow_random(page, 1, 4, index);
+    end
     drain();
     check_counters();
   endtask
@@ -2629,7 +2725,7 @@ module rce_tb;
     lookup_rate = 100;
     ack_delay_low = 1;
     ack_delay_high = 3;
-    for (int i = 0; i < 8; i++) new_page(random_below(256), random_vector(2, 6), pages[i]);
+    for (int i = 0; i < 8; i++) new_random_page(2, 6, pages[i]);
 
     // a miss, then hits, at every phase of the move
     hazard_move(pages[0], 30, 1, FAULT_NONE, 0);
@@ -2814,7 +2910,7 @@ module rce_tb;
     grow(p, 9, 1, index);
     drain();
     for (int round = 0; round < 6; round++) begin
-      grow(p, random_below(64), random_range(1, 2), index);
+      grow_random(p, 1, 2, index);
       grow(q, random_below(64), 1, index);
       grow(p, random_below(64), 1, index);
     end
@@ -2839,9 +2935,9 @@ module rce_tb;
     release_ack(index);
 
     // eight moves await the acknowledge, so a ninth grow waits
-    for (int i = 0; i < 9; i++) new_page(random_below(256), random_vector(1, 6), table_pages[i]);
+    for (int i = 0; i < 9; i++) new_random_page(1, 6, table_pages[i]);
     for (int i = 0; i < 8; i++) grow(table_pages[i], random_below(64), 1, index);
-    while (awaiting < 8) @(negedge clk);
+    while (awaiting < 8) @(core_edge_done);
     grow(table_pages[8], random_below(64), 1, index);
     wait_cycles(400);
     if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("a grow request ran while 8 moves await the acknowledge");
@@ -2862,7 +2958,7 @@ module rce_tb;
   task automatic fault_case(int fault, int resp, int position, int expected, bit cached_after);
     int page;
     int index;
-    new_page(random_below(256), random_vector(2, 6), page);
+    new_random_page(2, 6, page);
     grow(page, random_range(5, 25), 2, index);
     rq_fault[index % MAX_REQUESTS] = fault;
     rq_fault_resp[index % MAX_REQUESTS] = resp | position << 2;
@@ -2932,7 +3028,7 @@ module rce_tb;
     drain();
 
     // illegal requests on a cached page and on pages that are not cached
-    new_page(random_below(256), random_vector(1, 5), page);
+    new_random_page(1, 5, page);
     grow(page, 3, 1, index);
     wait_request(index);
     wait_cycles(10);
@@ -2946,7 +3042,7 @@ module rce_tb;
       illegal(page, 5, -1, -1, 3, 0);
       illegal(page, 5, -1, -1, OP_INVALIDATE, 44'd1 << random_below(44));
       drain();
-      new_page(random_below(256), random_vector(1, 5), page);
+      new_random_page(1, 5, page);
     end
 
     // failures among many moves in flight, so that their completions and tag writes meet
@@ -3128,7 +3224,7 @@ module rce_tb;
     slave_profile(85, 85, 85, 10, 60, 0, 40, 5, 1, 1);
     lookup_rate = 60;
     standard_config(256, 20);
-    for (int i = 0; i < 16; i++) new_page(random_below(256), random_vector(1, 7), page);
+    for (int i = 0; i < 16; i++) new_random_page(1, 7, page);
 
     // core reset alone at idle: the configuration is copied again, the first request waits for req_ready
     reset_traffic(20);
@@ -3139,7 +3235,7 @@ module rce_tb;
     grow(3, 10, 1, index);
     low_cycles = 0;
     while (req_ready !== 1'b1 && low_cycles < 4000) begin
-      @(negedge clk);
+      @(core_edge_done);
       low_cycles++;
     end
     if (low_cycles < 256) fail($sformatf("req_ready rose %0d cycles after reset, before the tag clear", low_cycles));
@@ -3221,15 +3317,16 @@ module rce_tb;
 
   task automatic reg_reset_then_read(real length, logic [15:0] address);
     #(reg_period * (0.05 + 0.9 * random_below(100) / 100.0));
+    off_edges();
     reg_rst_n = 0;
     rf_reset();
-    reg_cmd_write = 0;
-    reg_cmd_address = address;
-    reg_cmd_valid = 1;
+    reg_post(0, address, 0);
     #(length);
+    off_edges();
     reg_rst_n = 1;
     wait (reg_cmd_valid == 0);
     wait (reg_busy == 0);
+    @(core_edge_done);
   endtask
 
   // a reset of each kind in each cycle of a configuration transfer
@@ -3246,24 +3343,24 @@ module rce_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < 14; offset++) begin
         drain();
-        reg_cmd_write = 1;
-        reg_cmd_address = 16'h18;
-        reg_cmd_data = cfg_core.home == 256 ? 260 : 256;
-        reg_cmd_valid = 1;
+        reg_post(1, 16'h18, cfg_core.home == 256 ? 260 : 256);
         wait (reg_busy == 1);
         start = reg_cyc;
-        while (reg_cyc < start + offset) @(negedge reg_clk);
+        while (reg_cyc < start + offset) @(reg_edge_done);
         #(reg_period * random_below(100) / 100.0);
+        off_edges();
         if (kind == 0) begin
           if (!slave_idle()) fail("bench: sweep not idle");
           rst_n = 0;
           scoreboard_reset(1);
           #(reset_ns);
+          off_edges();
           rst_n = 1;
         end else if (kind == 1) begin
           reg_rst_n = 0;
           rf_reset();
           #(reset_ns);
+          off_edges();
           reg_rst_n = 1;
         end else begin
           rst_n = 0;
@@ -3271,10 +3368,12 @@ module rce_tb;
           reg_rst_n = 0;
           rf_reset();
           #(reset_ns);
+          off_edges();
           rst_n = 1;
           reg_rst_n = 1;
         end
         wait (reg_busy == 0);
+        @(core_edge_done);
         wait_ready();
         if (kind != 0) after_register_reset(META_BASE);
         else reset_config_back();
@@ -3346,7 +3445,11 @@ module rce_tb;
 
   // short spans, so that four moves share one slot's 128 staging beats, that start at most 7 beats below H = 256
   function automatic logic [255:0] crossing_vector();
-    return span_vector(48, random_range(230, 246), random_range(0, 6), random_range(30, 100));
+    int prefix;
+    int old_code;
+    prefix = random_range(230, 246);
+    old_code = random_range(0, 6);
+    return span_vector(48, prefix, old_code, random_range(30, 100));
   endfunction
 
   task automatic short_pages(int count, int set_avoid, ref int pages [$]);
@@ -3370,11 +3473,15 @@ module rce_tb;
     int first;
     int failed_id;
     int limit;
+    int prefix;
+    int old_code;
     logic [31:0] status;
     logic [255:0] vector;
     plan_t plan;
     line = random_range(8, 14);
-    vector = span_vector(line, random_range(5 * line, 7 * line), random_range(0, 5), random_range(200, 300));
+    prefix = random_range(5 * line, 7 * line);
+    old_code = random_range(0, 5);
+    vector = span_vector(line, prefix, old_code, random_range(200, 300));
     new_page(random_below(256), vector, page);
     plan = make_plan(cfg_core, page_number[page], page_ovf[page], vector, line, code_of(vector, line),
                      code_of(vector, line) + 2);
@@ -3386,11 +3493,11 @@ module rce_tb;
     // STATUS while the rest of the failed move's beats are held back
     if (r_hold_cycles > 0) begin
       limit = cyc + 4000;
-      while (hold_page != page && rq_state[index % MAX_REQUESTS] < RQ_COMPLETED && cyc < limit) @(negedge clk);
+      while (hold_page != page && rq_state[index % MAX_REQUESTS] < RQ_COMPLETED && cyc < limit) @(core_edge_done);
       require(hold_page == page, "a beat held back after the read error");
       if (position == 1) require(hold_due, "a beat of the failed move due after the error");
       if (hold_page == page && hold_due) begin
-        while (cyc < hold_from + 160) @(negedge clk);
+        while (cyc < hold_from + 160) @(core_edge_done);
         reg_read(16'h04, status);
         require(cyc < hold_until, "STATUS read while the beats are held");
         if (status[0]) fail($sformatf("STATUS.IDLE read 1 while beats of the failed move of page %07h were still due",
@@ -3457,6 +3564,7 @@ module rce_tb;
     int page;
     int line;
     int old_code;
+    int prefix;
     int position [4] = '{1, 3, 2, 0};
     logic [255:0] vector;
     slave_profile(100, 100, 100, 200, 300, 2, 20, 0, 1, 1);
@@ -3491,7 +3599,8 @@ module rce_tb;
       end else begin
         line = random_range(0, 2);
         old_code = random_range(0, 7);
-        vector = span_vector(line, random_range(0, 4 * line), old_code, random_range(400, 504 - 8 * line));
+        prefix = random_range(0, 4 * line);
+        vector = span_vector(line, prefix, old_code, random_range(400, 504 - 8 * line));
       end
       new_page(random_below(256), vector, page);
       if (span_beats(vector, line) < 100) fail("bench: long span shaped too short");
@@ -3505,7 +3614,7 @@ module rce_tb;
     $display("%0d moves of 100 to 127 beats, at most %0d in flight at once", long_pages.size(), moves_peak);
 
     // and the short moves again, every context at once, each on another page than before
-    pages.shuffle();
+    shuffle_queue(pages);
     slave_profile(100, 100, 100, 500, 600, 2, 20, 0, 1, 1);
     moves_peak = moves_now;
     first = request_count;
@@ -3528,8 +3637,8 @@ module rce_tb;
     lookup_rate = 50;
     standard_config(256, 8);
     short_pages(12, -1, pages);
-    new_page(random_below(256), span_vector(0, 0, 7, 504), longs[0]);
-    new_page(random_below(256), span_vector(0, 0, 3, 504), longs[1]);
+    new_span_page(0, 0, 0, 7, 7, 504, 504, longs[0]);
+    new_span_page(0, 0, 0, 3, 3, 504, 504, longs[1]);
     if (span_beats(span_vector(0, 0, 7, 504), 0) != 127) fail("bench: longest span is not 127 beats");
     overlap = 0;
     for (int round = 0; round < 2; round++) begin
@@ -3586,7 +3695,7 @@ module rce_tb;
     ack_delay_high = 3;
     standard_config(256, 16);
     line = 20;
-    for (int i = 0; i < 14; i++) new_page(random_below(256), span_vector(line, random_range(120, 150), 3, random_range(150, 250)), pages[i]);
+    for (int i = 0; i < 14; i++) new_span_page(line, 120, 150, 3, 3, 150, 250, pages[i]);
     for (int i = 0; i < 2; i++) held_ones[i] = 0;
     for (int i = 0; i < 2; i++) released_zeros[i] = 0;
     both_windows(pages[0], line, 1, FAULT_NONE, 0);
@@ -3645,14 +3754,14 @@ module rce_tb;
       first = request_count;
       send_grow(a, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
       send_grow(b, 50 + round, 1, FAULT_NONE, 0, STATUS_OK, index);
-      while (!(mv_started[a] && mv_started[b]) && cyc < first + 20000) @(negedge clk);
-      pages.shuffle();
+      while (!(mv_started[a] && mv_started[b]) && cyc < first + 20000) @(core_edge_done);
+      shuffle_queue(pages);
       foreach (pages[i]) send_grow(pages[i], 48 - round, 1, FAULT_NONE, 0, STATUS_OK, index);
       grow(c, 52, 1, third[0]);
       grow(c, 56, 1, third[1]);
       rq_expected[third[0] % MAX_REQUESTS] = STATUS_OK;
       rq_expected[third[1] % MAX_REQUESTS] = STATUS_OK;
-      while (rq_state[third[0] % MAX_REQUESTS] < RQ_ACCEPTED && cyc < first + 20000) @(negedge clk);
+      while (rq_state[third[0] % MAX_REQUESTS] < RQ_ACCEPTED && cyc < first + 20000) @(core_edge_done);
       require(rq_state[(first) % MAX_REQUESTS] < RQ_COMPLETED && rq_state[(first + 1) % MAX_REQUESTS] < RQ_COMPLETED,
               "both ways of the set in flight when the third page is queued");
       wait_all(first, request_count - 1);
@@ -3674,16 +3783,20 @@ module rce_tb;
   task automatic test_b_order();
     int pages [12];
     int index;
+    int page;
+    int line;
     slave_profile(100, 90, 70, 10, 40, 0, 300, 0, 1, 1);
     lookup_rate = 40;
     ack_delay_low = 0;
     ack_delay_high = 10;
     standard_config(256, 8);
-    for (int i = 0; i < 12; i++) new_page(random_below(256), span_vector(10, 60, random_range(0, 5), random_range(150, 300)), pages[i]);
+    for (int i = 0; i < 12; i++) new_span_page(10, 60, 60, 0, 5, 150, 300, pages[i]);
     b_overtaken = 0;
     for (int i = 0; i < 60; i++) begin
       wait_outstanding_below(14);
-      grow(pages[random_below(12)], random_range(0, 30), random_range(1, 2), index);
+      page = pages[random_below(12)];
+      line = random_range(0, 30);
+      grow(page, line, random_range(1, 2), index);
       if (i % 10 == 9) rq_fault[index % MAX_REQUESTS] = FAULT_VECTOR;
       rq_fault_resp[index % MAX_REQUESTS] = 2;
       if (i % 10 == 9) page_synced[rq_page[index % MAX_REQUESTS]] = 0;
@@ -3715,7 +3828,7 @@ module rce_tb;
     first = request_count;
     foreach (pages[i]) send_grow(pages[i], 48, 1, FAULT_NONE, 0, STATUS_OK, index);
     limit = cyc + 20000;
-    while (awaiting < 8 && cyc < limit) @(negedge clk);
+    while (awaiting < 8 && cyc < limit) @(core_edge_done);
     wait_cycles(800);
     held = 0;
     started = 0;
@@ -3749,13 +3862,13 @@ module rce_tb;
     ack_delay_high = 250;
     slave_profile(100, 100, 100, 40, 80, 2, 10, 0, 1, 1);
     for (int round = 0; round < 3; round++) begin
-      pairs.shuffle();
+      shuffle_queue(pairs);
       first = request_count;
       foreach (pairs[i]) grow(pairs[i], 48 - round, 1, index);
       followed = '0;
       limit = cyc + 20000;
       while (followed != (64'd1 << pairs.size()) - 64'd1 && cyc < limit) begin
-        @(negedge clk);
+        @(core_edge_done);
         foreach (pairs[i]) begin
           if (!followed[i] && rq_state[(first + i) % MAX_REQUESTS] >= RQ_COMPLETED) begin
             if (page_await[pairs[i]] >= 0) early_followers++;
@@ -3799,8 +3912,6 @@ module rce_tb;
 
   // run selection, clocks and watchdog
   initial begin
-    clk = 0;
-    reg_clk = 0;
     rst_n = 1;
     reg_rst_n = 1;
     req_valid = 0;
@@ -3879,7 +3990,7 @@ module rce_tb;
     if (test_name == "resetsweep") reg_period = reg_period + 0.036;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) random_state = mix64(random_state ^ 64'(test_name[i]));
-    void'($urandom(random_state[31:0]));
+    if (random_state == 0) random_state = 64'h2545F4914F6CDD1D;
     watchdog_us = 200;
 
     // Each edge is placed at its exact time and rounded once, so that a period that is not a whole number of

@@ -124,7 +124,7 @@ The engine's AXI traffic for one move, in order:
 
 A span with S = E (the last line grows, or every later line is empty) has no span read or write.
 
-Up to 4 x MOVES moves of different pages are in flight at once. Their span reads, span writes and vector writes may come in any order relative to one another, but the W beats of one move's bursts are never interleaved with another move's, since W follows the AW order. The ARs of a move's span read are issued in stream order.
+Up to 4 x MOVES moves of different pages are in flight at once. Their span reads, span writes and vector writes may come in any order relative to one another, but the W beats of one move's bursts are never interleaved with another move's, since W follows the AW order. The ARs of a move's span read are issued in stream order. They are also issued without a break: from the first span AR of a move to its last, every AR presented is of that move or a fill. A memory that serves reads in order therefore returns one span at a time.
 
 A response other than OKAY on any beat of a span read ends the move with BUS, and on either beat of a fill with RECORD. The engine may still issue ARs of that move after the failing beat. It sends the completion only after the last beat (``axi_rlast``) of every burst that it issued for the move has arrived, and it makes no write for the move. The move's windows are then released like those of any move that ends without a vector write.
 
@@ -207,7 +207,7 @@ The master follows AXI4 with these limits:
 * Bursts are INCR of 32-byte beats, at most 16 beats, and never cross a 4 KB boundary. A burst lies wholly in the home frame, the overflow chunk or the record.
 * Valid outputs stay high with their payload unchanged until their handshake.
 * W beats follow the order of their AWs. A W beat may come before its AW.
-* When each AR, AW and W is presented is free, apart from the bound of the first span AR after its windows are taken (Hazard lookups). In particular, the cycle between one read burst's AR and the next burst's AR of the same move may vary, and no slave may depend on it.
+* When each AR, AW and W is presented is free, apart from the bound of the first span AR after its windows are taken (Hazard lookups) and the unbroken span read of a move (A grow move). In particular, the cycle between one read burst's AR and the next burst's AR of the same move may vary, and no slave may depend on it.
 * The engine uses one ID for each move it holds in flight and one for each fill, at most 4 x MOVES + 4 IDs at once (20 at the planned size). A move's span read, span write and vector write all carry one ID. Which ID a move or fill takes is free.
 * The slave may interleave R beats of different IDs at any beat, and may return B responses of different IDs in any order. Beats and responses of one ID must come in the order of their requests.
 * ``axi_rready`` and ``axi_bready`` stay high outside reset, because every AR is issued with staging space reserved. The slave may hold ``axi_arready``, ``axi_awready`` and ``axi_wready`` low for any time.

@@ -3771,6 +3771,96 @@ module rce_tb;
     check_counters();
   endtask
 
+  // span read order: once a move's first span AR is taken, every AR up to its last one is its own or a fill
+  int span_run_page = -1;
+  int span_run_request = -1;
+  bit span_run_home = 0;
+  bit span_run_ovf = 0;
+  bit span_last_crossing = 0;
+  int span_last_edge = 0;
+  int span_runs = 0;
+  int span_runs_crossing = 0;
+  int span_runs_crossing_followed = 0;
+
+  function automatic bit span_asked(int page);
+    return mv_read_asked[page] == beat_range(mv_plan[page].read_first, mv_plan[page].read_last);
+  endfunction
+
+  function automatic void span_order(logic [39:0] address, int id);
+    int page;
+    int region;
+    int beat;
+    classify(address, page, region, beat);
+    if (page < 0 || region == REGION_RECORD || region == REGION_NONE || !mv_active[page]) return;
+    if (span_run_page >= 0 && (span_run_page != page || span_run_request != mv_request[page])) begin
+      if (mv_active[span_run_page] && mv_request[span_run_page] == span_run_request && !mv_read_error[span_run_page])
+        fail($sformatf("span AR of page %07h (ID %0d) between the span ARs of page %07h", page_number[page], id,
+                       page_number[span_run_page]));
+      span_run_page = -1;
+    end
+    if (span_run_page < 0) begin
+      if (span_last_crossing && cyc - span_last_edge <= 2) span_runs_crossing_followed++;
+      span_runs++;
+      span_run_home = 0;
+      span_run_ovf = 0;
+      span_last_crossing = 0;
+    end
+    span_run_page = page;
+    span_run_request = mv_request[page];
+    if (region == REGION_HOME) span_run_home = 1;
+    if (region == REGION_OVF) begin
+      if (!span_run_ovf && span_run_home) span_runs_crossing++;
+      span_run_ovf = 1;
+    end
+    if (span_asked(page)) begin
+      span_last_crossing = span_run_home && span_run_ovf;
+      span_last_edge = cyc;
+      span_run_page = -1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || core_in_reset(cyc)) begin
+      span_run_page = -1;
+      span_last_crossing = 0;
+    end else if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+      span_order(axi_araddr, int'(axi_arid));
+    end
+  end
+
+  // every context reads a span across H at once, with ARREADY always high, so that span reads wait behind each other
+  task automatic test_span_order();
+    int pages [$];
+    int first;
+    int index;
+    int crossing;
+    int followed;
+    slave_profile(100, 100, 100, 40, 80, 2, 10, 0, 1, 1);
+    lookup_rate = 30;
+    ack_delay_low = 1;
+    ack_delay_high = 6;
+    standard_config(256, 8);
+    short_pages(4 * moves, -1, pages);
+    first = request_count;
+    foreach (pages[i]) send_grow(pages[i], 47, 1, FAULT_NONE, 0, STATUS_OK, index);
+    wait_all(first, request_count - 1);
+    crossing = span_runs_crossing;
+    followed = span_runs_crossing_followed;
+    for (int round = 0; round < 3; round++) begin
+      pages.shuffle();
+      moves_peak = moves_now;
+      first = request_count;
+      foreach (pages[i]) send_grow(pages[i], 48 - round, 1, FAULT_NONE, 0, STATUS_OK, index);
+      wait_all(first, request_count - 1);
+      require(moves_peak == 4 * moves, "4 x MOVES moves in flight at once");
+    end
+    $display("%0d span reads across H, %0d of them followed by another move's span AR within 2 cycles",
+             span_runs_crossing - crossing, span_runs_crossing_followed - followed);
+    require(span_runs_crossing_followed > followed, "a span read across H followed closely by another move's");
+    drain();
+    check_counters();
+  endtask
+
   // the directed runs of the move contexts and the staging pool, one after another
   task automatic test_contexts();
     test_read_error();
@@ -3786,6 +3876,8 @@ module rce_tb;
     test_b_order();
     fresh_settings();
     test_ack_full();
+    fresh_settings();
+    test_span_order();
   endtask
 
   task automatic fresh_settings();

@@ -249,7 +249,7 @@ Other addresses read 0 and ignore writes.
 
 * A write to a LO register is held until the matching HI register is written, and the 40-bit base then changes at once. A read of a LO register returns the value last written to it.
 * A write to ``HOME_SECTORS`` of a value that is not a multiple of 4 from 128 to 512 is ignored.
-* STATUS and the counters are sampled in the core and sent back over the crossing, so a read returns values up to about 20 ``reg_clk`` cycles old. The counters wrap at 2^32 and are cleared by a core reset only. A read during a core reset returns the values from before it or after it.
+* STATUS and the counters are sampled in the core and sent back over the crossing, so a read returns values that the core held at some ``clk`` edge at most 20 ``reg_clk`` cycles before ``reg_ack``. They may be newer than that bound requires, and no master may depend on their age. The counters wrap at 2^32 and are cleared by a core reset only. A read during a core reset returns the values from before it or after it.
 * ``STATUS.IDLE`` is 1 when no request is queued, no move is in flight and no R beat or B response is still due to the engine. ``STATUS.READY`` is 1 once the core is out of reset and has cleared its tags. ``STATUS.APPLIED`` is 1 when the configuration that the core uses equals the register file.
 
 The configuration (``META_BASE``, ``OVF_BASE``, ``HOME_SECTORS``, ``HZ_DRAIN``) reaches the core over a request and acknowledge handshake with held data. When the core sees a configuration that differs from its own, it stops dispatching, lets every move in flight complete, and then takes the new one. If ``META_BASE`` or ``HOME_SECTORS`` changed, the cache is dropped. Each move therefore runs wholly under one configuration. Moves whose requests are sent after ``STATUS.APPLIED`` reads 1 run under the new one. A written acknowledge may still be awaited across the change.

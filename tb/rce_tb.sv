@@ -3104,6 +3104,49 @@ module rce_tb;
     end
     drain();
     check_counters();
+    test_status_age();
+  endtask
+
+  // MOVES_DONE read during a stream of completions is at most 20 reg_clk cycles old at its acknowledge
+  int ok_history [RING];
+  int status_age_max = 0;
+
+  always @(posedge clk) ok_history[cyc % RING] = completed_ok;
+
+  task automatic counter_age(int reads);
+    logic [31:0] data;
+    int age;
+    for (int i = 0; i < reads; i++) begin
+      wait_reg_cycles(random_range(0, 7));
+      reg_read(16'h20, data);
+      if (int'(data) > completed_ok)
+        fail($sformatf("MOVES_DONE reads %0d, ahead of the %0d OK completions", data, completed_ok));
+      age = 0;
+      while (age < 4 * 20 + 8 && ok_history[(cyc - age) % RING] > int'(data)) age++;
+      if (age > 4 * 20)
+        fail($sformatf("MOVES_DONE reads %0d, a count older than 20 reg_clk cycles at its acknowledge", data));
+      if (age > status_age_max) status_age_max = age;
+    end
+  endtask
+
+  task automatic test_status_age();
+    int pages [4];
+    int index;
+    slave_profile(100, 100, 100, 10, 20, 0, 4, 0, 0, 0);
+    for (int i = 0; i < 4; i++) new_page(8'h90 + i, random_vector(2, 6), pages[i]);
+    status_age_max = 0;
+    fork
+      for (int i = 0; i < 300; i++) begin
+        wait_outstanding_below(12);
+        if (i % 8 == 5) grow(pages[i % 4], random_below(64), 1, index);
+        else invalidate(pages[i % 4], index);
+      end
+      counter_age(40);
+    join
+    drain();
+    $display("MOVES_DONE read during completions: at most %0d clk cycles old at the acknowledge", status_age_max);
+    require(status_age_max > 0, "a MOVES_DONE read that lagged the completions");
+    check_counters();
   endtask
 
   task automatic reset_traffic(int count);

@@ -3111,7 +3111,8 @@ module rce_tb;
   int ok_history [RING];
   int status_age_max = 0;
 
-  always @(posedge clk) ok_history[cyc % RING] = completed_ok;
+  // written at the falling edge, so that the entries before the current edge are steady when a read ends
+  always @(negedge clk) ok_history[cyc % RING] = completed_ok;
 
   task automatic counter_age(int reads);
     logic [31:0] data;
@@ -3121,7 +3122,7 @@ module rce_tb;
       reg_read(16'h20, data);
       if (int'(data) > completed_ok)
         fail($sformatf("MOVES_DONE reads %0d, ahead of the %0d OK completions", data, completed_ok));
-      age = 0;
+      age = 1;
       while (age < 4 * 20 + 8 && ok_history[(cyc - age) % RING] > int'(data)) age++;
       if (age > 4 * 20)
         fail($sformatf("MOVES_DONE reads %0d, a count older than 20 reg_clk cycles at its acknowledge", data));

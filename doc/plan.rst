@@ -267,12 +267,12 @@ run                 content
 ``cache``           fills and hits, both ways busy, a third page in a full set, failed requests on cached pages, records rewritten by another agent, invalidates
 ``order``           back-to-back requests for one page with reordered B responses, the written acknowledge and its table of eight
 ``errors``          SLVERR and DECERR on every kind of access, every illegal size code at every line, every reserved bit, failures among many moves in flight
-``registers``       reset values, ignored writes, every field, configuration written during traffic, status and counters past 4,096
+``registers``       reset values, ignored writes, every field, configuration written during traffic, status and counters past 4,096, the age of ``MOVES_DONE`` read during a stream of completions
 ``reset``           each reset alone and both together in mid-traffic and at idle, an access in the first cycle after each reset
 ``resetsweep``      resets at their minimum length in each cycle of a configuration transfer between the clocks
 ==================  ==========================================================================================
 
-The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, and the vector write's order and B responses reordered across IDs) and the workload with R beats alternating between IDs at every beat. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 16), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 28 are caught. The survivors are a stuck compare of a move context's last read burst (``rce_slot.sv``), a write flag's reset value, and the register handshake's status reload, which changes only the staleness that the interface allows. The first two have no sharper test yet.
+The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, the vector write's order and B responses reordered across IDs, and every context reading a span across H at once) and the workload with R beats alternating between IDs at every beat. Every run checks that the span ARs of one move come without another move's between them. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 16), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught. The stuck compare of a move context's last read burst (``rce_slot.sv:234``) lets another move's span AR in between the home and overflow bursts of a move, which the check of unbroken span reads catches. Two survivors change nothing that the interface states. The write-done flag of ``rce_slot.sv:243`` held at 1 lets a move leave its write phase before its vector write's W beat, but the move still waits for that write's B response, which an AXI4 slave sends only after the W beat. In the simulator every run gives the same output with this mutant as without it. The status reload of ``rce_regs.sv:269`` without its acknowledge term keeps reloading the status until the register side takes it, so reads return newer values (``MOVES_DONE`` at most 32 instead of 38 ``clk`` cycles old in the ``registers`` run), which the interface's bound on their age allows.
 
 The ECO's bench, ``eco/tb.patch``, which make applies to a copy of the bench beside the patched RTL, holds the reference model to the ECO's rule: windows to min(E + d + 8, 512), dropped at the completion. It adds ``tailwrite``, also run at the end of ``hazard``: for a move whose span ends in the home frame, in the overflow chunk, and exactly at H, a processor write and read of the tail line are first presented at one edge a move, swept from before the move's last data W beat to past its completion, with the vector write's B held back so that memory keeps the old record for a while after its W. Each access is translated with the record as it is in memory and asks for its block until it is answered 0, and the tail line and the whole memory image are checked after each move. It passes on the patched RTL and fails on the frozen RTL with a lost write, in both simulators; the ECO configuration plants the frozen rule back in the patched copy as a fault (``eco_frozen_hazard``), which the hazard run must catch.
 

@@ -96,7 +96,7 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
 
 - With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
-- Mutant survivors, the same three in both configurations in run 23: `rce_slot.sv:234` (a move context's last read burst compare stuck at 1, which changes only when an AR is presented, a timing that the interface leaves free), `rce_slot.sv:243` (a write-done flag set at bind, which the slot's other state makes redundant) and `rce_regs.sv:269` (the register handshake's status reload, which changes only the staleness that the interface allows). None has a sharper test yet.
+- Mutant survivors: run 23 left the same three in both configurations. The bench now checks that a move's span ARs come without a break, which catches `rce_slot.sv:234` (a move context's last read burst compare stuck at 1) in the frozen configuration. Two stay, and neither changes anything that the interface states: `rce_slot.sv:243` (a write-done flag held at 1, which the wait for the vector write's B response makes redundant under AXI4) and `rce_regs.sv:269` (the register handshake's status reload, which makes reads newer within the interface's bound on their age). The ECO configuration's mutants were not run again.
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
 - DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. On the delivered layout four draws passed (seed 1 in the whole run, seeds 2 to 4 alone), and none of them covers the pins on the notch's edges. The kit has no antenna rules or device-level LVS deck.

@@ -1,6 +1,6 @@
 diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
---- a/tb/rce_ref_pkg.sv	2026-12-24 15:49:03.870170687 +0000
-+++ b/tb/rce_ref_pkg.sv	2026-12-24 15:49:03.874572623 +0000
+--- a/tb/rce_ref_pkg.sv	2026-12-25 04:36:35.245004739 +0000
++++ b/tb/rce_ref_pkg.sv	2026-12-25 04:36:35.250946002 +0000
 @@ -138,22 +138,10 @@
      return stream_address(cfg, page, ovf, 4 * beat);
    endfunction
@@ -63,9 +63,9 @@ diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
      logic [31:0] strobe;
      int sector;
 diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
---- a/tb/rce_tb.sv	2026-12-24 15:49:03.870206414 +0000
-+++ b/tb/rce_tb.sv	2026-12-24 15:49:03.874206767 +0000
-@@ -539,6 +539,9 @@
+--- a/tb/rce_tb.sv	2026-12-25 04:36:35.244728300 +0000
++++ b/tb/rce_tb.sv	2026-12-25 04:36:35.251082979 +0000
+@@ -562,6 +562,9 @@
    bit mv_vector_w [MAX_PAGES];
    bit mv_vector_b [MAX_PAGES];
    bit mv_vector_error [MAX_PAGES];
@@ -75,7 +75,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    int mv_outstanding [MAX_PAGES];
    int mv_window [MAX_PAGES];
    bit mv_table_full [MAX_PAGES];
-@@ -557,7 +560,6 @@
+@@ -580,7 +583,6 @@
    int win_drain [MAX_WINDOWS];
    int win_last_zero [MAX_WINDOWS];
    int win_first_one [MAX_WINDOWS];
@@ -83,7 +83,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
  
    // lookups
    int lookup_rate = 30;
-@@ -573,6 +575,20 @@
+@@ -596,6 +598,20 @@
    int lookups_blocked = 0;
    int lookups_total = 0;
  
@@ -104,7 +104,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // AXI slave
    int ar_ready_percent = 100;
    int aw_ready_percent = 100;
-@@ -581,6 +597,7 @@
+@@ -604,6 +620,7 @@
    int read_latency_high = 64;
    int b_delay_low = 4;
    int b_delay_high = 4;
@@ -112,7 +112,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    int r_gap_percent = 0;
    localparam int R_BURSTS = 0;
    localparam int R_RANDOM = 1;
-@@ -714,7 +731,6 @@
+@@ -737,7 +754,6 @@
          win_drain[k] = mv_config[page].hz_drain;
          win_last_zero[k] = -1;
          win_first_one[k] = NEVER;
@@ -120,7 +120,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
          return k;
        end
      end
-@@ -726,10 +742,6 @@
+@@ -749,10 +765,6 @@
      if (k < 0) return;
      if (win_drop[k] >= 0) return;
      win_drop[k] = when;
@@ -131,7 +131,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endfunction
  
    function automatic void window_first_ar(int k, int when);
-@@ -767,11 +779,7 @@
+@@ -790,11 +802,7 @@
          if (win_first_ar[k] < 0) begin
            if (sample > win_last_zero[k]) win_last_zero[k] = sample;
          end else if (sample >= win_first_ar[k] - win_drain[k] && (win_drop[k] < 0 || sample <= win_drop[k])) begin
@@ -144,7 +144,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
          end
        end
        if (sample <= win_start[k]) continue;
-@@ -849,6 +857,9 @@
+@@ -872,6 +880,9 @@
      mv_vector_w[page] = 0;
      mv_vector_b[page] = 0;
      mv_vector_error[page] = 0;
@@ -154,7 +154,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      mv_outstanding[page] = 0;
      mv_window[page] = -1;
      mv_table_full[page] = 0;
-@@ -895,8 +906,8 @@
+@@ -918,8 +929,8 @@
        end else begin
          mv_stale[page] = code_of(mv_vector[page], request.line) != request.old_code;
          if (!mv_stale[page]) begin
@@ -165,7 +165,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
            for (int k = mv_plan[page].span_start; k < mv_plan[page].span_end; k++)
              mv_snapshot[page][k] = memory_read(stream_address(cfg_core, page_number[page], mv_ovf[page], k));
            if (want == FAULT_READ && mv_plan[page].read_last >= mv_plan[page].read_first) begin
-@@ -1220,7 +1231,7 @@
+@@ -1243,7 +1254,7 @@
      if (last != (index == wb_length[slot])) fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", last, index, wb_length[slot] + 1));
      if (wb_got[slot] == wb_length[slot] + 1) begin
        void'(w_order.pop_front());
@@ -174,7 +174,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
      page = wb_page[slot];
      if (page < 0 || !mv_active[page]) return;
-@@ -1230,7 +1241,7 @@
+@@ -1253,7 +1264,7 @@
        if (data != mv_plan[page].new_vector)
          fail($sformatf("vector write of page %07h carries %064h, expected %064h", page_number[page], data, mv_plan[page].new_vector));
        mv_vector_w[page] = 1;
@@ -183,7 +183,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end else begin
        classify(wb_address[slot] + 40'(32 * index), page, region, beat);
        if (page != wb_page[slot]) return;
-@@ -1246,6 +1257,7 @@
+@@ -1269,6 +1280,7 @@
          end
        end
        mv_write_data[page][beat] = 1;
@@ -191,7 +191,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
    endfunction
  
-@@ -1285,6 +1297,7 @@
+@@ -1308,6 +1320,7 @@
      mv_outstanding[page]--;
      if (wb_region[slot] == REGION_RECORD) begin
        mv_vector_b[page] = 1;
@@ -199,7 +199,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
        if (wb_resp[slot] != RESP_OKAY) mv_vector_error[page] = 1;
      end else begin
        mv_write_acked[page] += wb_length[slot] + 1;
-@@ -1386,8 +1399,7 @@
+@@ -1409,8 +1422,7 @@
      if (rq_expected[index % MAX_REQUESTS] >= 0 && status != rq_expected[index % MAX_REQUESTS])
        fail($sformatf("request %02h completed with status %0d, the model gives %0d", id, status, rq_expected[index % MAX_REQUESTS]));
  
@@ -209,7 +209,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (mv_window[page] >= 0 && win_used[mv_window[page]] && win_page[mv_window[page]] == page)
        window_dropped(mv_window[page], when);
  
-@@ -1562,13 +1574,11 @@
+@@ -1585,13 +1597,11 @@
      if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast})) fail("unknown W");
    endfunction
  
@@ -224,7 +224,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
      return 0;
    endfunction
-@@ -1595,6 +1605,7 @@
+@@ -1618,6 +1628,7 @@
          if (answer !== 1'b0) fail($sformatf("%s block 1 with no lookup at edge %0d", port ? "write" : "read", sample));
        end else begin
          judge_lookup(port, sample, lk_block[port][sample % 16], answer);
@@ -232,7 +232,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
        end
      end
    endfunction
-@@ -1634,6 +1645,10 @@
+@@ -1657,6 +1668,10 @@
    function automatic void drive_lookups(int now);
      logic [33:0] block;
      bit paired;
@@ -243,7 +243,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      for (int port = 0; port < 2; port++) begin
        lk_valid[port][(now + 1) % 16] = 0;
        if (chance(lookup_rate)) begin
-@@ -1651,6 +1666,92 @@
+@@ -1674,6 +1689,92 @@
      hz_wr_valid = lk_valid[1][(now + 1) % 16];
    endfunction
  
@@ -336,7 +336,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    function automatic bit r_waiting(int id, int now);
      return fifo_count[FIFO_READ + id] > 0 && rb_ready[fifo_front(FIFO_READ + id)] <= now + 1 && id_hold_until[id] <= now + 1;
    endfunction
-@@ -2582,8 +2683,8 @@
+@@ -2679,8 +2780,8 @@
      sync_prediction(page);
      vector = page_predicted[page];
      old_code = code_of(vector, line);
@@ -347,7 +347,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      lookup_targets.delete();
      if (plan.home_valid) begin
        lookup_targets.push_back(plan.home_first - 1);
-@@ -2698,6 +2799,10 @@
+@@ -2795,6 +2896,10 @@
      lookup_rate = 90;
      ack_delay_high = 10;
      random_traffic(40, 10, 5, 5, 25);
@@ -358,7 +358,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endtask
  
    task automatic test_cache();
-@@ -3556,8 +3661,8 @@
+@@ -3717,8 +3822,8 @@
      plan_t plan;
      int index;
      fetch_vector(page, vector);
@@ -369,7 +369,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
      home_targets.delete();
      ovf_targets.delete();
-@@ -3771,6 +3876,151 @@
+@@ -4026,6 +4131,151 @@
      check_counters();
    endtask
  
@@ -439,13 +439,13 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
 +    post(page, line, code_of(vector, line) + growth, code_of(vector, line), OP_GROW, 0, FAULT_NONE, 0, index);
 +    rq_expected[index % MAX_REQUESTS] = STATUS_OK;
 +    limit = cyc + 4000;
-+    while (!(mv_active[page] && mv_request[page] == index && mv_first_ar[page] >= 0) && cyc < limit) @(negedge clk);
++    while (!(mv_active[page] && mv_request[page] == index && mv_first_ar[page] >= 0) && cyc < limit) @(core_edge_done);
 +    require(mv_active[page] && mv_first_ar[page] >= 0, "the move's first span AR");
 +    px_from[0] = mv_first_ar[page] + delay;
 +    px_from[1] = mv_first_ar[page] + delay;
 +    wait_request(index);
 +    limit = cyc + 400;
-+    while ((px_pending[0] || px_pending[1]) && cyc < limit) @(negedge clk);
++    while ((px_pending[0] || px_pending[1]) && cyc < limit) @(core_edge_done);
 +    if (px_pending[0] || px_pending[1]) fail($sformatf("processor access of page %07h still blocked after the completion",
 +                                                       page_number[page]));
 +    px_pending[0] = 0;
@@ -521,7 +521,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // the directed runs of the move contexts and the staging pool, one after another
    task automatic test_contexts();
      test_read_error();
-@@ -3913,6 +4163,7 @@
+@@ -4187,6 +4437,7 @@
        "bothwindows": test_both_windows();
        "setbusy": test_set_busy();
        "border": test_b_order();

@@ -2276,6 +2276,7 @@ module rce_tb;
   localparam int SERVICE_FETCH = 6;
   localparam int SERVICE_STORE = 7;
   localparam int SERVICE_MOVE = 8;
+  localparam int SERVICE_FRAME_PAGE = 9;
 
   int service_op;
   int service_args [8];
@@ -2300,6 +2301,7 @@ module rce_tb;
       SERVICE_SYNC: sync_now(service_args[0]);
       SERVICE_FETCH: service_vector = read_vector(service_args[0]);
       SERVICE_STORE: write_record(service_from, service_args[0], service_vector, service_beat);
+      SERVICE_FRAME_PAGE: service_result = add_page(service_from[27:0], fresh_ovf(), service_vector);
       default: copy_record(service_args[0], service_from, service_to);
     endcase
     service_completed = service_requested;
@@ -2354,6 +2356,14 @@ module rce_tb;
     service_args[0] = set;
     service_vector = vector;
     service(SERVICE_NEW_PAGE);
+    page = service_result;
+  endtask
+
+  // a page of a chosen frame number
+  task automatic frame_page(logic [27:0] number, logic [255:0] vector, output int page);
+    service_from = {12'd0, number};
+    service_vector = vector;
+    service(SERVICE_FRAME_PAGE);
     page = service_result;
   endtask
 
@@ -3860,11 +3870,40 @@ module rce_tb;
   endtask
 
   // eight moves await the acknowledge while four more are in flight: their OK completions wait for an entry
+  // each page's grow, and its next one as soon as it completes, in three rounds of shuffled order
+  task automatic follow_early(ref int pages [$], output int early);
+    int first;
+    int index;
+    int limit;
+    bit [63:0] followed;
+    early = 0;
+    for (int round = 0; round < 3; round++) begin
+      shuffle_queue(pages);
+      first = request_count;
+      foreach (pages[i]) grow(pages[i], 48 - round, 1, index);
+      followed = '0;
+      limit = cyc + 20000;
+      while (followed != (64'd1 << pages.size()) - 64'd1 && cyc < limit) begin
+        @(core_edge_done);
+        foreach (pages[i]) begin
+          if (!followed[i] && rq_state[(first + i) % MAX_REQUESTS] >= RQ_COMPLETED) begin
+            if (page_await[pages[i]] >= 0) early++;
+            grow(pages[i], 44 - round, 1, index);
+            followed[i] = 1'b1;
+          end
+        end
+      end
+      wait_all(first, request_count - 1);
+    end
+  endtask
+
   task automatic test_ack_full();
     int pages [$];
     int first;
     int index;
+    int page;
     int pairs [$];
+    int sparse [$];
     bit [63:0] followed;
     int early_followers;
     int held;
@@ -3908,30 +3947,24 @@ module rce_tb;
     // A page's next grow, sent between the completion and the acknowledge of the one before, finds only the
     // acknowledge table to hold it, on every context in turn.
     short_pages(4 * moves, -1, pairs);
-    early_followers = 0;
     ack_delay_low = 150;
     ack_delay_high = 250;
     slave_profile(100, 100, 100, 40, 80, 2, 10, 0, 1, 1);
-    for (int round = 0; round < 3; round++) begin
-      shuffle_queue(pairs);
-      first = request_count;
-      foreach (pairs[i]) grow(pairs[i], 48 - round, 1, index);
-      followed = '0;
-      limit = cyc + 20000;
-      while (followed != (64'd1 << pairs.size()) - 64'd1 && cyc < limit) begin
-        @(core_edge_done);
-        foreach (pairs[i]) begin
-          if (!followed[i] && rq_state[(first + i) % MAX_REQUESTS] >= RQ_COMPLETED) begin
-            if (page_await[pairs[i]] >= 0) early_followers++;
-            grow(pairs[i], 44 - round, 1, index);
-            followed[i] = 1'b1;
-          end
-        end
-      end
-      wait_all(first, request_count - 1);
-    end
+    follow_early(pairs, early_followers);
     $display("%0d grows sent while the acknowledge of their page's previous move was awaited", early_followers);
     require(early_followers > 2 * moves, "grows sent between a completion and its acknowledge");
+    drain();
+
+    // The same on pages whose frame numbers are 0 from bit 5 up, so that a bit of the table's page that one context
+    // sets wrongly lets that page's next grow out before its acknowledge.
+    sparse.delete();
+    for (int i = 1; i <= 4 * moves; i++) begin
+      frame_page(28'(i), crossing_vector(), page);
+      sparse.push_back(page);
+    end
+    follow_early(sparse, early_followers);
+    $display("%0d grows on pages of low frame numbers sent while the previous acknowledge was awaited", early_followers);
+    require(early_followers > 2 * moves, "grows on pages of low frame numbers sent between a completion and its acknowledge");
     drain();
     check_counters();
   endtask

@@ -1,6 +1,6 @@
 diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
---- a/tb/rce_ref_pkg.sv	2026-12-25 04:36:35.245004739 +0000
-+++ b/tb/rce_ref_pkg.sv	2026-12-25 04:36:35.250946002 +0000
+--- a/tb/rce_ref_pkg.sv	2026-12-25 04:45:13.856370204 +0000
++++ b/tb/rce_ref_pkg.sv	2026-12-25 04:45:13.863287748 +0000
 @@ -138,22 +138,10 @@
      return stream_address(cfg, page, ovf, 4 * beat);
    endfunction
@@ -63,8 +63,8 @@ diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
      logic [31:0] strobe;
      int sector;
 diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
---- a/tb/rce_tb.sv	2026-12-25 04:36:35.244728300 +0000
-+++ b/tb/rce_tb.sv	2026-12-25 04:36:35.251082979 +0000
+--- a/tb/rce_tb.sv	2026-12-25 04:45:13.856092674 +0000
++++ b/tb/rce_tb.sv	2026-12-25 04:45:13.863799098 +0000
 @@ -562,6 +562,9 @@
    bit mv_vector_w [MAX_PAGES];
    bit mv_vector_b [MAX_PAGES];
@@ -336,7 +336,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    function automatic bit r_waiting(int id, int now);
      return fifo_count[FIFO_READ + id] > 0 && rb_ready[fifo_front(FIFO_READ + id)] <= now + 1 && id_hold_until[id] <= now + 1;
    endfunction
-@@ -2679,8 +2780,8 @@
+@@ -2689,8 +2790,8 @@
      sync_prediction(page);
      vector = page_predicted[page];
      old_code = code_of(vector, line);
@@ -347,7 +347,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      lookup_targets.delete();
      if (plan.home_valid) begin
        lookup_targets.push_back(plan.home_first - 1);
-@@ -2795,6 +2896,10 @@
+@@ -2805,6 +2906,10 @@
      lookup_rate = 90;
      ack_delay_high = 10;
      random_traffic(40, 10, 5, 5, 25);
@@ -358,7 +358,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endtask
  
    task automatic test_cache();
-@@ -3717,8 +3822,8 @@
+@@ -3727,8 +3832,8 @@
      plan_t plan;
      int index;
      fetch_vector(page, vector);
@@ -369,7 +369,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
      home_targets.delete();
      ovf_targets.delete();
-@@ -4026,6 +4131,151 @@
+@@ -4059,6 +4164,151 @@
      check_counters();
    endtask
  
@@ -521,7 +521,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // the directed runs of the move contexts and the staging pool, one after another
    task automatic test_contexts();
      test_read_error();
-@@ -4187,6 +4437,7 @@
+@@ -4220,6 +4470,7 @@
        "bothwindows": test_both_windows();
        "setbusy": test_set_busy();
        "border": test_b_order();

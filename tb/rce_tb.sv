@@ -3,7 +3,7 @@
 module rce_tb;
   import rce_ref_pkg::*;
 
-  localparam int MAX_PAGES = 224;
+  localparam int MAX_PAGES = 320;
   localparam int MAX_REQUESTS = 4096;
   localparam int MAX_BURSTS = 256;
   localparam int MAX_WINDOWS = 64;

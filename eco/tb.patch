@@ -1,6 +1,6 @@
 diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
---- a/tb/rce_ref_pkg.sv	2026-12-25 04:45:13.856370204 +0000
-+++ b/tb/rce_ref_pkg.sv	2026-12-25 04:45:13.863287748 +0000
+--- a/tb/rce_ref_pkg.sv	2026-12-25 04:53:19.880584242 +0000
++++ b/tb/rce_ref_pkg.sv	2026-12-25 04:53:19.886633217 +0000
 @@ -138,22 +138,10 @@
      return stream_address(cfg, page, ovf, 4 * beat);
    endfunction
@@ -63,8 +63,8 @@ diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
      logic [31:0] strobe;
      int sector;
 diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
---- a/tb/rce_tb.sv	2026-12-25 04:45:13.856092674 +0000
-+++ b/tb/rce_tb.sv	2026-12-25 04:45:13.863799098 +0000
+--- a/tb/rce_tb.sv	2026-12-25 04:53:19.880293928 +0000
++++ b/tb/rce_tb.sv	2026-12-25 04:53:19.887199159 +0000
 @@ -562,6 +562,9 @@
    bit mv_vector_w [MAX_PAGES];
    bit mv_vector_b [MAX_PAGES];

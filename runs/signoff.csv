@@ -9,7 +9,7 @@ rce,exceptions,14
 rce,hold_slack_ns,0.006686
 rce,max_delays_ns,1.25
 rce,period_ns,1.25
-rce,power_mw,110.676
+rce,power_mw,110.669
 rce,setup_slack_ns,0.083548
 rce,synth_cells,60574
 rce,timed_endpoints,60878
@@ -25,7 +25,7 @@ rce_eco,exceptions,14
 rce_eco,hold_slack_ns,0.005531
 rce_eco,max_delays_ns,1.25
 rce_eco,period_ns,1.25
-rce_eco,power_mw,110.68
+rce_eco,power_mw,110.675
 rce_eco,setup_slack_ns,0.083591
 rce_eco,synth_cells,60560
 rce_eco,timed_endpoints,60878

@@ -4,18 +4,16 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 ![delivered layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23, the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east.
+The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east.
 
 ## Release 1.1
 
-Release 1.1 is the design after the ECO in the outline of the second freeze, built from commit 023249d. One `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder (run 23, 86 minutes on 8 cores, [runs/second_outline.rst](runs/second_outline.rst)) gave:
+Release 1.1 is the design after the ECO in the outline of the second freeze. Its RTL, constraints, flow and layouts are those of commit 023249d, first signed off in runs 23 and 24 ([runs/second_outline.rst](runs/second_outline.rst)), and they have not changed since. The testbench then changed: the register clock has a period of its own, no result depends any longer on the order in which a simulator runs the blocks of one clock edge, and the mutant survivors have sharper tests ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The workload's activity gives the power and the bench feeds the function checks, so the release was signed off again. One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 52b5d38 (run 26, 90 minutes on 8 cores) gave:
 
-- the frozen design: `SIGNOFF PASS rce: 28 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, record), and the project's checks passed;
+- the frozen design: `SIGNOFF PASS rce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record; the lock compared), and the project's checks passed;
 - the ECO: `SIGNOFF PASS rce_eco: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), and the project's checks passed on its layout, the instance count among them.
 
-The clone stood where the locked limits' folder could not be found, so run 23's own frozen run did not compare the lock. The release runs on run 23's build (run 24, from a checkout that can see the lock) gave `SIGNOFF PASS rce: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 38 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 37 minutes), both marked as releases, with the lock and the record compared, so the sign-off command's release bars are met for both configurations.
-
-**Release 1.1 is signed off.** Both configurations pass the sign-off command, with and without its release bars, the project's own checks pass on both layouts, and no target stands open (`signoff/pending` is gone). The items under Open below are limits of the checks and tests, not missed targets. The commits after 023249d change only documents, records (the sign-off figures of run 23 among them), the generated table and picture, and a make target outside `make signoff` (`contexts-moves6`).
+**Release 1.1 is signed off.** Both configurations pass the sign-off command, with and without its release bars, the project's own checks pass on both layouts, and no target stands open (`signoff/pending` is gone). The items under Open below are limits of the checks and tests, not missed targets. The commits after 52b5d38 change only documents, records (the sign-off figures of run 26 among them) and the tools' notes.
 
 Release 1.0 (commit cb783dc, runs 18 and 19) was the same RTL and ECO in the first freeze's outline, 260.442 x 260.550 um less a 104.166 x 117.180 um notch. It passed the sign-off command in both configurations but started at 51.67% of the L against 46%, so it was not signed off. Its record is [runs/eco_signoff.rst](runs/eco_signoff.rst).
 
@@ -29,11 +27,11 @@ The outline is fixed from the second freeze's synthesized cell area (8,787.5 um2
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 23 (commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout.
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout.
 
-| target | required | frozen design, run 23 | after the ECO, run 23 |
+| target | required | frozen design, run 26 | after the ECO, run 26 |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
 | setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) |
 | hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps |
 | `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps |
@@ -44,13 +42,13 @@ Runs are recorded in [runs/](runs/index.rst), each with the commit it was made f
 | starting utilization of the L | 46% | 45.97% | the same outline |
 | outline | fixed at the second freeze, `die_area_um2` at most 76,200 | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) |
 | SLVT share | at most 25% of cells | 3.71% routed | 3.71% |
-| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4) |
+| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) |
 | LVS | every pin on its net | passed (the kit has no device-level deck) | passed |
 | static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW |
 | scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops |
 | reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known |
 | coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) |
-| mutants | 85% of all, 70% of control | 93.3% and 95% | 93.3% and 95% |
+| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% |
 | planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) |
 | hold buffers | | 1,021 (430 on scan inputs) | |
 | throughput `bench_axi_gbps` | at least 48.6 GB/s | 51.05 GB/s | 51.05 GB/s |
@@ -70,7 +68,7 @@ The whole sign-off of both configurations, from a clean checkout or after `make 
 
     make signoff
 
-It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Each check runs even after another has failed, and the target fails if either configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both. Run 23 took 86 minutes on 8 cores.
+It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Each check runs even after another has failed, and the target fails if either configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both. Run 26 took 90 minutes on 8 cores.
 
 The hand-off views of the delivered design, the layout after the ECO:
 
@@ -91,15 +89,13 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 ## Open
 
-## Open
-
 No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
 
 - With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
-- Mutant survivors: run 23 left the same three in both configurations. The bench now checks that a move's span ARs come without a break, which catches `rce_slot.sv:234` (a move context's last read burst compare stuck at 1) in the frozen configuration. Two stay, and neither changes anything that the interface states: `rce_slot.sv:243` (a write-done flag held at 1, which the wait for the vector write's B response makes redundant under AXI4) and `rce_regs.sv:269` (the register handshake's status reload, which makes reads newer within the interface's bound on their age). The ECO configuration's mutants were not run again.
+- Mutant survivors: two of the draw, the same in both configurations in run 26, and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
 - DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. On the delivered layout four draws passed (seed 1 in the whole run, seeds 2 to 4 alone), and none of them covers the pins on the notch's edges. The kit has no antenna rules or device-level LVS deck.
 - Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.
 - The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections). MOVES = 6 is run in Verilator only by `make contexts-moves6` (the contexts run), outside CI and sign-off.
-- Built for that target, the simulator's Verilator front end warns of a possible race in the bench at `tb/rce_tb.sv:1838`, where the negative-edge driver stores with blocking assignments what other negative-edge blocks read. It was not looked into.
+- The simulator's Verilator front end still reports a possible race at the bench's core driver (its message is in tools/README.rst), `tb/rce_tb.sv:1866`, without naming the reader. The results no longer depend on the order of the blocks of one edge: all 12 runs give the same counts in both simulators at 1.25, 1.111 and 1.0 ns, and the same as a copy of the bench whose driver runs last ([runs/bench_clocks.rst](runs/bench_clocks.rst)).

@@ -1,7 +1,7 @@
 The bench's clocks, ordering and survivors
 ==========================================
 
-These runs prepare the testbench for the 900 MHz grade, which will lock it. The RTL, constraints, flow and layouts are unchanged, so release 1.1's design stands. The figures below come from the team's four-state simulator and from the sign-off command's Verilator build of the bench (``signoff run signoff/rce.toml --only bench``), on the commits named. They make run 25 in the runs table.
+These runs prepare the testbench for the 900 MHz grade, which will lock it. The RTL, constraints, flow and layouts are unchanged, so release 1.1's design stands. The figures below come from the team's four-state simulator and from the sign-off command's Verilator build of the bench (``signoff run signoff/rce.toml --only bench``), on the commits named. They make run 25 in the runs table, and the sign-off runs below are runs 26 and 27.
 
 Register clock
 --------------
@@ -112,5 +112,7 @@ setup SS / hold FF           +83.5 / +6.7 ps   +83.5 / +6.7 ps
 ===========================  ================  ================
 
 The ECO configuration gives the same mutant scores with the same two survivors on the patched copies.
+
+Run 27 is ``signoff run --release`` on run 26's build, from the clone moved on to commit 9aab91e (which adds only the renewed ``runs/signoff.csv`` and documents). It printed ``SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` in 27 minutes and ``SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels`` in 28 minutes, both with ``release`` true in their reports, the lock and the record compared.
 
 Not run here: the ECO configuration's DRC with other seeds (the layout is the one of run 23, whose seeds 2 to 4 passed), a formal proof for ``rce_slot.sv:243``, and the 900 MHz grade itself.

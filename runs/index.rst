@@ -39,4 +39,6 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 25    52b5d38  bench at 1.25, 1.111, 1.0 ns     \-           \-        \-         \-        \-    \-      \-          :doc:`bench_clocks`
 26    52b5d38  whole sign-off: PASS, frozen     +83.5        0         +6.7 (FF)  0         0     70,602  62,411      :doc:`bench_clocks`
 26    52b5d38  whole sign-off: PASS, ECO        +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`bench_clocks`
+27    9aab91e  release sign-off: PASS, frozen   +83.5        0         +6.7 (FF)  0         0     70,602  62,411      :doc:`bench_clocks`
+27    9aab91e  release sign-off: PASS, ECO      +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`bench_clocks`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

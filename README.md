@@ -13,6 +13,8 @@ Release 1.1 is the design after the ECO in the outline of the second freeze. Its
 - the frozen design: `SIGNOFF PASS rce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record; the lock compared), and the project's checks passed;
 - the ECO: `SIGNOFF PASS rce_eco: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), and the project's checks passed on its layout, the instance count among them.
 
+The release runs on run 26's build (run 27, commit 9aab91e, whose later commits change only documents and records) gave `SIGNOFF PASS rce: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), both marked as releases, with the lock and the record compared, so the sign-off command's release bars are met for both configurations.
+
 **Release 1.1 is signed off.** Both configurations pass the sign-off command, with and without its release bars, the project's own checks pass on both layouts, and no target stands open (`signoff/pending` is gone). The items under Open below are limits of the checks and tests, not missed targets. The commits after 52b5d38 change only documents, records (the sign-off figures of run 26 among them) and the tools' notes.
 
 Release 1.0 (commit cb783dc, runs 18 and 19) was the same RTL and ECO in the first freeze's outline, 260.442 x 260.550 um less a 104.166 x 117.180 um notch. It passed the sign-off command in both configurations but started at 51.67% of the L against 46%, so it was not signed off. Its record is [runs/eco_signoff.rst](runs/eco_signoff.rst).

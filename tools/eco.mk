@@ -47,7 +47,7 @@ $(ECO_DIR)/bench.done: $(ECO_TB_PATCH) $(BENCH_FILES)
 # frozen one only where the RTL does. The choices come from a second run of the frozen synthesis,
 # which must give the frozen netlist byte for byte.
 ECO_CHOICES := $(ECO_DIR)/frozen_synth/choices.txt
-eco_synth_run = $(GATESYN) --run-record $(1)/run.json -e "set argv [list $(1) $(SYNTH_THREADS) $(SYNTH_SDC) $(2)]; \
+eco_synth_run = $(GATESYN) --run-record $(1)/run.json -e "set argv [list $(1) $(SYNTH_THREADS) $(or $(4),$(SYNTH_SDC)) $(2)]; \
 	set argc [llength \$$argv]; rename synthesize frozen_synthesize; proc synthesize {args} { $(3) }; source tools/synth.tcl" \
 	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log >&2; exit 1; }
 
@@ -221,28 +221,33 @@ eco-reset-xcheck: $(ECO_ROUTED_DEF)
 
 # hand-off views of the delivered (ECO) design, each Liberty corner in a session of its own, from constraints without driving cells
 VIEWS_DIR ?= build/views
+VIEWS_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
+VIEWS_FUNC_SDC ?= constraints/rce_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/rce_shift.sdc
+VIEWS_SETTINGS ?=
+VIEWS_ROUTED_DEF := $(VIEWS_LAYOUT_DIR)/rce.def
 VIEW_SDC := $(VIEWS_DIR)/rce_views.sdc
 
 .PHONY: views
 views: $(VIEWS_DIR)/rce.gds $(VIEWS_DIR)/rce.def $(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib $(VIEWS_DIR)/rce.v \
 	$(VIEWS_DIR)/rce.spef $(VIEW_SDC_FILES) views-sdc-check views-sdc-broken
 
-$(VIEW_SDC): constraints/rce_func.sdc
+$(VIEW_SDC): $(VIEWS_FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/rce.gds: $(ECO_LAYOUT_DIR)/rce.gds
+$(VIEWS_DIR)/rce.gds: $(VIEWS_LAYOUT_DIR)/rce.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # the routed DEF, whose die area is the L as a polygon, which the abstract's SIZE cannot give
-$(VIEWS_DIR)/rce.def: $(ECO_ROUTED_DEF)
+$(VIEWS_DIR)/rce.def: $(VIEWS_ROUTED_DEF)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/rce.v: $(ECO_ROUTED_DEF)
+$(VIEWS_DIR)/rce.v: $(VIEWS_ROUTED_DEF)
 	mkdir -p $(VIEWS_DIR)
-	cp $(ECO_LAYOUT_DIR)/rce_routed.v $@
+	cp $(VIEWS_LAYOUT_DIR)/rce_routed.v $@
 
 # The constraints of each mode and corner as the timer resolves them on the routed design, with the
 # reasons of the project's SDC as comments. There is one file a corner, because each port budget
@@ -252,10 +257,10 @@ VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rce_$(mode)_$(corner).sdc))
 VIEW_CHECK_DIR := $(VIEWS_DIR)/sdc_check
-view_session = VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(ECO_LAYOUT_DIR) $(2) $(LAYPNR) -exit $(1) > $(3) 2>&1
+view_session = VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(VIEWS_LAYOUT_DIR) GRADE_SETTINGS=$(VIEWS_SETTINGS) $(2) $(LAYPNR) -exit $(1) > $(3) 2>&1
 
 # the routed session also records its timing with the project's SDC, which the read-back must equal
-$(VIEW_SDC_FILES): $(VIEWS_DIR)/rce_%.sdc: $(addprefix constraints/rce_,$(addsuffix .sdc,$(VIEW_MODES))) $(ECO_ROUTED_DEF) \
+$(VIEW_SDC_FILES): $(VIEWS_DIR)/rce_%.sdc: $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_ROUTED_DEF) \
 		$(VIEWS_DIR)/rce.spef flow/views.tcl flow/common.tcl scripts/view_sdc.py
 	mkdir -p $(VIEW_CHECK_DIR)
 	rm -f $(VIEW_CHECK_DIR)/$*_routed.txt
@@ -263,7 +268,7 @@ $(VIEW_SDC_FILES): $(VIEWS_DIR)/rce_%.sdc: $(addprefix constraints/rce_,$(addsuf
 	$(call view_session,flow/views.tcl,VIEW=sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 		VIEW_FIGURES=$(VIEW_CHECK_DIR)/$*_routed.txt VIEW_WRITTEN_SDC=$(VIEW_CHECK_DIR)/$*_written.sdc,$(VIEW_CHECK_DIR)/$*_routed.log) \
 		|| { tail -30 $(VIEW_CHECK_DIR)/$*_routed.log >&2; exit 1; }; \
-	$(PYTHON) scripts/view_sdc.py write --source constraints/rce_$$mode.sdc --written $(VIEW_CHECK_DIR)/$*_written.sdc -o $@
+	$(PYTHON) scripts/view_sdc.py write --source $$( [ $$mode = func ] && echo $(VIEWS_FUNC_SDC) || echo $(VIEWS_SHIFT_SDC) ) --written $(VIEW_CHECK_DIR)/$*_written.sdc -o $@
 
 # Each SDC read back at its corner on the views' netlist and parasitics alone: the worst setup and
 # hold slack must equal the routed session's, no endpoint may be unconstrained, and the same inputs
@@ -301,11 +306,11 @@ views-sdc-broken: views-sdc-check
 	done
 	@echo "views-sdc-broken: PASS the check failed on each SDC with a port delay taken out"
 
-$(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce.spef &: $(ECO_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
-	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+$(VIEWS_DIR)/rce.lef $(VIEWS_DIR)/rce.spef &: $(VIEWS_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(VIEWS_LAYOUT_DIR) GRADE_SETTINGS=$(VIEWS_SETTINGS) \
 		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log >&2; exit 1; }
 
-$(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib: $(VIEWS_DIR)/rce_%.lib: $(ECO_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
-	VIEW=liberty VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+$(VIEWS_DIR)/rce_ss.lib $(VIEWS_DIR)/rce_ff.lib: $(VIEWS_DIR)/rce_%.lib: $(VIEWS_ROUTED_DEF) flow/views.tcl $(VIEW_SDC)
+	VIEW=liberty VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(VIEW_SDC) RESULTS_DIR=$(VIEWS_LAYOUT_DIR) GRADE_SETTINGS=$(VIEWS_SETTINGS) \
 		$(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/liberty_$*.log >&2; exit 1; }
 

@@ -2,6 +2,12 @@
 LAYPNR ?= laypnr
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+# a speed grade gives its own constraints and a settings file read over flow/settings.tcl
+LAYOUT_FUNC_SDC ?= constraints/rce_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/rce_shift.sdc
+LAYOUT_SETTINGS ?=
+layout_env = NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=$(LAYOUT_FUNC_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) GRADE_SETTINGS=$(LAYOUT_SETTINGS) \
+	RESULTS_DIR=$(LAYOUT_DIR)
 LAYOUT_STAGES := floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place
 PLACED_DEF := $(LAYOUT_DIR)/10_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/rce_placed.v
@@ -10,17 +16,15 @@ PLACED_NETLIST := $(LAYOUT_DIR)/rce_placed.v
 place: $(PLACED_NETLIST)
 
 $(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) common settings check_placed regions)) \
-		constraints/rce_func.sdc tools/placed_checks.tcl
+		$(LAYOUT_FUNC_SDC) $(LAYOUT_SETTINGS) tools/placed_checks.tcl
 	mkdir -p $(LAYOUT_DIR)
 	for stage in $(LAYOUT_STAGES); do \
 		echo "layout: $$stage"; \
-		NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=constraints/rce_func.sdc RESULTS_DIR=$(LAYOUT_DIR) \
-			$(LAYPNR) -exit flow/$$stage.tcl > $(LAYOUT_DIR)/$$stage.log 2>&1 \
+		$(layout_env) $(LAYPNR) -exit flow/$$stage.tcl > $(LAYOUT_DIR)/$$stage.log 2>&1 \
 			|| { tail -30 $(LAYOUT_DIR)/$$stage.log >&2; exit 1; }; \
 	done
 	# the checks of the placed design run under --no-guess, which also stops at a constraint that matches nothing
-	FUNC_SDC=constraints/rce_func.sdc RESULTS_DIR=$(LAYOUT_DIR) \
-		$(LAYPNR) --no-guess -exit tools/placed_checks.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1 \
+	$(layout_env) $(LAYPNR) --no-guess -exit tools/placed_checks.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1 \
 		|| { tail -30 $(LAYOUT_DIR)/check_placed.log >&2; exit 1; }
 	grep -E '^(tns|wns)' $(LAYOUT_DIR)/detail_place.log
 
@@ -29,13 +33,12 @@ $(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT
 ROUTE_STAGES := spares cts global_route detail_route finish
 ROUTED_DEF := $(LAYOUT_DIR)/rce.def
 LAYOUT_GDS := $(LAYOUT_DIR)/rce.gds
-STAGE_INPUTS := flow/common.tcl flow/settings.tcl tools/routed_repair.tcl constraints/rce_func.sdc constraints/rce_shift.sdc
+STAGE_INPUTS := flow/common.tcl flow/settings.tcl tools/routed_repair.tcl $(LAYOUT_FUNC_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_SETTINGS)
 
 define route_stage
 $(LAYOUT_DIR)/$(3)_$(2).odb: $(1) flow/$(2).tcl $(STAGE_INPUTS)
 	@echo "layout: $(2)"
-	NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=constraints/rce_func.sdc RESULTS_DIR=$(LAYOUT_DIR) \
-		$(LAYPNR) -exit flow/$(2).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	$(layout_env) $(LAYPNR) -exit flow/$(2).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
 		|| { tail -30 $(LAYOUT_DIR)/$(2).log >&2; exit 1; }
 	grep -E '^timing ' $(LAYOUT_DIR)/$(2).log || true
 endef

@@ -3,6 +3,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/gate.mk
 include tools/eco.mk
+include tools/grade.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/rce.toml
@@ -13,7 +14,8 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci function early check-floorplan pytest signoff model clean eco-record layout-picture
 
 # everything CI runs, in the order that fails soonest
-ci: function eco-function place equiv-placed early check-floorplan pytest
+ci: function eco-function place equiv-placed early check-floorplan grade-function grade-place grade-equiv-placed grade-early \
+	grade-check-floorplan pytest
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
@@ -31,10 +33,11 @@ check-floorplan: $(PLACED_NETLIST)
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-# The whole sign-off of both configurations: the frozen design to GDS, the sign-off command and the
-# project's own checks of what it does not measure; then the ECO on that layout to GDS, its sign-off
-# and the same checks on it. Each check runs even after another has failed, and the target fails
-# if either configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
+# The whole sign-off of the three configurations: the frozen design to GDS, the sign-off command and
+# the project's own checks of what it does not measure; then the ECO on that layout to GDS, its
+# sign-off and the same checks on it; then the 900 MHz grade from the patched copies to GDS, its
+# sign-off and its checks. Each check runs even after another has failed, and the target fails if
+# any configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
 PROJECT_CHECKS := check-floorplan slvt-share clock-report scan-shift reset-xcheck
 
 signoff: gds
@@ -46,6 +49,8 @@ signoff: gds
 	done; \
 	echo "signoff: the ECO"; \
 	$(MAKE) --no-print-directory eco-signoff-whole || { echo "signoff: the ECO failed"; status=1; }; \
+	echo "signoff: the 900 MHz grade"; \
+	$(MAKE) --no-print-directory grade-signoff-whole || { echo "signoff: the 900 MHz grade failed"; status=1; }; \
 	exit $$status
 
 # protocol models, outside CI

@@ -172,3 +172,9 @@ set routed_hold_margin 12
 # finish
 # each threshold flavour has its own implant, so its rows need fillers of the same flavour
 set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# a speed grade's own settings, read over these
+set grade_settings [setting_from_env GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -323,13 +323,11 @@ class Checker:
         return area_l(self.width - 2 * margin, self.height - 2 * margin, self.width - self.corner_x,
                       self.height - self.corner_y)
 
-    def check_utilization(self):
-        target = float(self.value("utilization"))
-        tolerance = float(self.value("utilization_tolerance"))
+    def netlist_area(self, path):
         cell_area = 0.0
         macro_area = 0.0
         unknown = set()
-        for name in netlist_cells(self.args.netlist):
+        for name in netlist_cells(path):
             if name not in self.masters:
                 unknown.add(name)
                 continue
@@ -338,7 +336,20 @@ class Checker:
                 macro_area += width * height
             else:
                 cell_area += width * height
+        return cell_area, macro_area, unknown
+
+    def check_utilization(self):
+        target = float(self.value("utilization"))
+        tolerance = float(self.value("utilization_tolerance"))
+        cell_area, macro_area, unknown = self.netlist_area(self.args.netlist)
         failures = ["netlist cell %s has no LEF" % name for name in sorted(unknown)]
+        # a layout of the same outline may start from no more cell area than the netlist that set it
+        if self.args.no_larger_than:
+            limit, _, unknown = self.netlist_area(self.args.no_larger_than)
+            failures += ["netlist cell %s of %s has no LEF" % (name, self.args.no_larger_than) for name in sorted(unknown)]
+            if cell_area > limit + 0.005:
+                failures.append("netlist cell area %.1f um2 is over the %.1f um2 of %s"
+                                % (cell_area, limit, self.args.no_larger_than))
         core = self.core_area()
         starting = 100.0 * (cell_area + macro_area) / core
         if abs(starting - target) > tolerance:
@@ -675,6 +686,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF files; default the platform's")
     parser.add_argument("--pending", default="signoff/pending", help="pending list whose rows may hold a miss open")
+    parser.add_argument("--no-larger-than", metavar="NETLIST", help="netlist whose standard-cell area the netlist may not exceed")
     args = parser.parse_args()
     try:
         return Checker(args).run()

@@ -67,3 +67,20 @@ def test_pending_row_over_a_met_target_fails(tmp_path):
     result = check("floorplan_good", pending)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "signoff/pending lists starting_utilization, which is met" in result.stdout
+
+
+def test_netlist_over_the_reference_area_fails(tmp_path):
+    folder = CASES / "floorplan_good"
+    lines = (folder / "netlist.v").read_text().splitlines(keepends=True)
+    cell = next(index for index, line in enumerate(lines) if "_ASAP7_75t_" in line and "(" in line)
+    smaller = tmp_path / "smaller.v"
+    smaller.write_text("".join(lines[:cell] + lines[cell + 1:]))
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(folder / "placed.def"),
+               "--netlist", str(folder / "netlist.v"), "--settings", str(folder / "settings.tcl"), "--pending", ""]
+    same = subprocess.run(command + ["--no-larger-than", str(folder / "netlist.v")],
+                          capture_output=True, text=True, cwd=ROOT, timeout=120)
+    assert same.returncode == 0, same.stdout + same.stderr
+    over = subprocess.run(command + ["--no-larger-than", str(smaller)], capture_output=True, text=True, cwd=ROOT, timeout=120)
+    assert over.returncode == 1, over.stdout + over.stderr
+    assert any(line.startswith("FAIL  utilization") for line in over.stdout.splitlines())
+    assert "netlist cell area" in over.stdout and "is over the" in over.stdout

@@ -132,3 +132,8 @@ GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 grade-views: grade-gds
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \
 		VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEWS_SETTINGS=$(GRADE_SETTINGS)
+
+# the record's picture of the grade's routed layout, units in colours
+.PHONY: grade-layout-picture
+grade-layout-picture: grade-gds
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(GRADE_ROUTED_DEF) -o runs/grade_900.png

@@ -153,7 +153,7 @@ The rebuilt slot was reviewed the same way, after the first sign-off had measure
 Findings on the 900 MHz grade
 -----------------------------
 
-One reviewer worked the grade's budgets, limits and mode changes by arithmetic. Only S1 has been run so far. The grade's own layout and sign-off, which cover S2 to S5, have not been run yet.
+One reviewer worked the grade's budgets, limits and mode changes by arithmetic. Each finding is now covered by the grade's own runs (runs 28 and 29, records in runs/grade_900.rst).
 
 .. list-table::
    :header-rows: 1
@@ -168,24 +168,24 @@ One reviewer worked the grade's budgets, limits and mode changes by arithmetic. 
      - The testbench set the register clock to four core periods. With ``+period_ns=1.111`` it ran ``reg_clk`` at 4.444 ns, so no run applied the mode's 5.0 ns, and the sign-off power check refuses a clock faster than its mode's period.
      - serious
      - The testbench takes the register clock's period from ``+reg_period_ns`` (5.0 ns by default). Every minimum-length reset lasts 16 ``clk`` cycles or 4 ``reg_clk`` cycles at the nominal periods, whichever is longer, which is 20 ns at 900 MHz.
-     - every run at ``+period_ns=1.111`` with ``reg_clk`` at 5.0 ns, in both simulators (run 25); the grade's bench and power checks, not yet run
+     - every run at ``+period_ns=1.111`` with ``reg_clk`` at 5.0 ns, in both simulators (run 25); the grade's bench check (16 of 16 at 1.111 ns) and power check on the workload at 1.111 ns (run 29)
    * - S2
      - The starting utilization was left free. The 800 MHz netlist starts at 45.97%, and a netlist synthesized 5% larger for 900 MHz would start at 46.7% in the same outline.
      - serious
      - The grade starts from a netlist no larger than the 800 MHz one (about 8,804 um2 of cells at most) and closes timing after the start of placement.
-     - ``make check-floorplan`` on the grade's layout, not yet run
+     - ``make grade-check-floorplan`` and ``make grade-check-routed`` on the grade's layout, which also hold its netlist to the delivered one's cell area: 8,781.7 um2 against 8,785.4 um2, starting at 45.96% (runs 28 and 29)
    * - S3
      - The port budgets were scaled with the period. 440, 560 and 625 ps became 392, 498 and 556 ps, 48 to 69 ps kinder to the block, while a neighbour's clock-to-output and wire do not shrink.
      - serious
      - The specification's 440, 560 and 625 ps and 2.5 ns stay. The block's own share loses the whole 139 ps.
-     - the grade's locked limits and its sign-off run, not yet run
+     - the grade's locked limits and the sign-off command's sdc and slack checks, which passed in runs 28 and 29
    * - S4
      - The throughput goal was rounded down. 95% of 64 bytes a 1.111 ns cycle is 54.73 GB/s, and the draft gave 54.7.
      - minor
      - The goal is 54.73 GB/s.
-     - ``bench_axi_gbps`` in the grade's sign-off, not yet run (the workload at ``+period_ns=1.111`` gave 57.43 GB/s in run 25)
+     - ``bench_axi_gbps`` at least 54.73 in the grade's sign-off: 57.43 GB/s (runs 28 and 29)
    * - S5
      - The scan ports' budgets in ``func`` were 30% of the shift period, 3.0 ns of output delay on the core chains' ports against a 1.111 ns clock.
      - minor
      - Scan ports keep 30% of their own clock's period in each mode (333 ps in ``func`` for the core chains).
-     - the grade's timing check of the scan ports, not yet run
+     - the grade's functional constraints (333 ps on the core chains' ports) and the sign-off command's sdc and slack checks (runs 28 and 29)

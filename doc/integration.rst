@@ -303,3 +303,68 @@ Scan
 ----
 
 There are 8 chains, 7 on ``clk`` and one on ``reg_clk``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The kit's scan flop has only an inverted output, so the data inverts at each flop along a chain. The chains follow the clock tree's leaves, and the layout's ``scan_chains.txt`` lists their flops in order.
+
+The 900 MHz grade
+-----------------
+
+The grade ``rce_900`` is the delivered design (the RTL after the ECO) laid out again for a 900 MHz memory controller, and it takes the place of the 800 MHz block on the die. ``make grade-views`` builds its views in ``build/rce_900/views/``, with the same files and the same rules as ``make views``. Its abstract has the same SIZE and the same 995 pins as the 800 MHz abstract, with identical shapes, layers and order, and the sign-off command's ``frozen`` check holds its outline, pins, pin order and ports to the 800 MHz frozen layout. Its macros stand at the same places and orientations (``make grade-macros``), and its power grid and bumps are the same, so the chip's grid and bumps serve either block.
+
+Everything in the sections above holds for the grade with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - 800 MHz
+     - 900 MHz grade
+   * - ``clk`` in ``func``
+     - 1250 ps
+     - 1111 ps
+   * - ``reg_clk`` in ``func``, both clocks in ``shift``
+     - 5000 ps, 10,000 ps
+     - the same
+   * - port budgets of ``req_*``, ``cpl_*``, ``hz_*``, ``axi_*``, ``reg_*``
+     - 440, 560, 625 and 2500 ps
+     - the same, since they are the neighbours' times
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` in ``func``
+     - 375 ps
+     - 333 ps
+   * - reset pins and the crossing between the clocks
+     - 1250 ps, without clock latency
+     - 1111 ps, without clock latency
+   * - minimum reset length, both resets
+     - 20 ns
+     - 20 ns (4 ``reg_clk`` cycles, more than 16 ``clk`` cycles)
+   * - ``HZ_DRAIN`` at its reset value of 16 cycles
+     - 20.0 ns
+     - 17.8 ns, since it counts ``clk`` cycles, as the processor pipeline's ordering does
+
+The views of run 28's layout read back with these worst slacks (``make grade-views``, on the layout flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - worst setup slack, routed and read back
+     - worst hold slack, routed and read back
+   * - func
+     - SS
+     - 38.45 ps
+     - 25.77 ps
+   * - func
+     - FF
+     - 227.46 ps
+     - 6.92 ps
+   * - shift
+     - SS
+     - 821.78 ps
+     - 25.77 ps
+   * - shift
+     - FF
+     - 978.52 ps
+     - 6.92 ps
+
+Sign-off's own extraction of the same layout reads setup at SS +47.8 ps and hold at FF +5.0 ps (an R data input to its capture register), the worst output path at SS +98.6 ps (``axi_awaddr[15]``) and the worst output hold at FF +61.1 ps. The port registers of ``clk`` lie within 16.4 ps of the mean arrival of 267.4 ps at SS (run 29).

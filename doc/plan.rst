@@ -151,6 +151,74 @@ The vector and tag macros stand in the west arm against the notch's west edge, n
 
 Macros are placed R0 or MY, since all their pins are on one edge in M4. Signals route on M1 to M7, and M8 and M9 carry only power.
 
+Speed grade: 900 MHz
+--------------------
+
+The block is also built for DDR5-7200 channels, whose memory controller runs at 900 MHz. The grade, configuration ``rce_900``, is the delivered function (the second freeze's RTL with the ECO's patch, MOVES = 4, all 18 macros) with ``clk`` at 1.111 ns. It keeps the 800 MHz block's outline, pins and their order, macro places, power grid and bumps, so that it drops into the same place on the die. ``reg_clk`` stays at 5.0 ns, ``shift`` runs both clocks at 10 ns, and the uncertainty, the 5% OCV and the macros' 10% derate are those of the 800 MHz block. The RTL is not changed for the grade.
+
+The port budgets are the neighbours' clock-to-output and wire, which do not shrink with the clock, so they stay at the specification's times and the block's own share of each cycle loses the whole 139 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - budget
+     - 800 MHz
+     - 900 MHz
+     - rule
+   * - cycle less setup uncertainty
+     - 1,210 ps
+     - 1,071 ps
+     - period - 40 ps
+   * - the same with 5% OCV on both clocks
+     - about 1,150 ps
+     - about 1,017 ps
+     - hazard compare (about 650 ps) and vector cycle (about 640 ps) fit
+   * - compressor ports, the block's share
+     - 770 ps
+     - 631 ps
+     - period - 440 - 40 ps
+   * - hazard ports, the block's share
+     - 650 ps
+     - 511 ps
+     - period - 560 - 40 ps
+   * - AXI ports and the READY paths, the block's share
+     - 585 ps
+     - 446 ps
+     - period - 625 - 40 ps (about 240 ps used at SS at 800 MHz)
+   * - register port
+     - 2.5 ns on ``reg_clk``
+     - 2.5 ns on ``reg_clk``
+     - unchanged
+   * - scan ports of chains 0 to 6 in ``func``
+     - 375 ps
+     - 333 ps
+     - 30% of the period
+   * - crossing and reset-pin bounds
+     - 1,250 ps
+     - 1,111 ps
+     - one ``clk`` cycle
+   * - hazard answer after the lookup arrives
+     - 2.50 ns
+     - 2.22 ns
+     - two cycles, within the processor pipeline's 4 cycles (4.44 ns at 900 MHz)
+   * - minimum reset length
+     - 20 ns
+     - 20 ns
+     - 4 ``reg_clk`` cycles, more than 16 ``clk`` cycles (17.8 ns)
+
+Throughput
+   One R and one W beat a cycle are 64 bytes each 1.111 ns, 57.61 GB/s. The workload run at ``+period_ns=1.111`` must reach 95% of it, ``bench_axi_gbps`` at least 54.73. The register clock stays at 5.0 ns in that run, so that every clock runs at its mode's period.
+
+Starting area
+   The grade starts at the specification's 46% in the same L. The core L of 60,046.1 um2 at 46% holds 27,621.2 um2, of which the macros take 18,816.8 um2, which leaves 8,804.4 um2 for the cells. The grade's netlist may also be no larger than the delivered 800 MHz netlist, the ECO's, of 8,785.4 um2. Synthesis at 1.111 ns is used only as far as that area allows, and timing is closed from placement on.
+
+Power for IR
+   The macro figures scale with the clock: 3.375 mW for each active 64x256 or 256x64 macro and 1.125 mW for each 256x34 macro, 56.25 mW for the 18 macros, plus the logic at the workload's activity at 1.111 ns. The static drop must stay within 3% on VDD and VSS at the same bumps.
+
+Closure levers
+   In this order: placement and sizing, SLVT up to 25% of the cells, useful skew, then placement regions, with synthesis at the new period only within the area above. Each attempt is one layout run with every fix that its path report supports.
+
 Protocol models
 ---------------
 

@@ -163,6 +163,8 @@ eco-timing: eco-instances
 
 # the workload at MOVES = 2 on the patched copies, as throughput-moves2 does for the frozen design
 ECO_MOVES2_DIR := $(ECO_DIR)/moves2
+MOVES2_PERIOD_NS ?= 1.25
+MOVES2_GOAL_GBPS ?= 48.6
 
 .PHONY: eco-throughput-moves2
 eco-throughput-moves2: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
@@ -171,11 +173,12 @@ eco-throughput-moves2: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	grep -q 'parameter int MOVES = 2' $(ECO_MOVES2_DIR)/rce.sv
 	$(POPPY) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
 		$(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES)) $(ECO_MOVES2_DIR)/rce.sv $(MACRO_MODELS) $(ECO_BENCH_FILES) \
-		+test=workload +moves=2 +period_ns=1.25 > $(ECO_MOVES2_DIR)/workload.log 2>&1 || true
+		+test=workload +moves=2 +period_ns=$(MOVES2_PERIOD_NS) > $(ECO_MOVES2_DIR)/workload.log 2>&1 || true
 	tail -3 $(ECO_MOVES2_DIR)/workload.log
 	grep -E '^FIGURE axi_gbps' $(ECO_MOVES2_DIR)/workload.log > $(ECO_MOVES2_DIR)/figure.txt
 	cat $(ECO_MOVES2_DIR)/figure.txt
-	awk '{ if ($$3 < 48.6) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.6"; exit 1 } }' $(ECO_MOVES2_DIR)/figure.txt
+	awk '{ if ($$3 < $(MOVES2_GOAL_GBPS)) { print "MOVES = 2 reaches", $$3, "GB/s, under the required $(MOVES2_GOAL_GBPS)"; exit 1 } }' \
+		$(ECO_MOVES2_DIR)/figure.txt
 
 # The ECO's whole sign-off and the project's checks on the ECO layout, as make signoff runs them
 # for the frozen design. Each check runs even after another has failed.

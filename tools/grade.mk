@@ -137,3 +137,11 @@ grade-views: grade-gds
 .PHONY: grade-layout-picture
 grade-layout-picture: grade-gds
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(GRADE_ROUTED_DEF) -o runs/grade_900.png
+
+# the workload at MOVES = 2 on the patched copies at the grade's period, against 95% of its two channels
+GRADE_MOVES2_GOAL_GBPS ?= 54.73
+
+.PHONY: grade-throughput-moves2
+grade-throughput-moves2:
+	$(MAKE) --no-print-directory eco-throughput-moves2 ECO_MOVES2_DIR=$(GRADE_DIR)/moves2 MOVES2_PERIOD_NS=$(GRADE_PERIOD_NS) \
+		MOVES2_GOAL_GBPS=$(GRADE_MOVES2_GOAL_GBPS)

@@ -14,6 +14,21 @@ rce,setup_slack_ns,0.083548
 rce,synth_cells,60574
 rce,timed_endpoints,60878
 rce,wire_length_um,882900
+rce_900,bench_axi_gbps,57.43
+rce_900,bench_cycles,10093
+rce_900,cell_area_um2,10542
+rce_900,core_area_um2,73748.1
+rce_900,die_area_um2,76113.1
+rce_900,excepted_endpoints,608
+rce_900,exceptions,14
+rce_900,hold_slack_ns,0.005033
+rce_900,max_delays_ns,1.111
+rce_900,period_ns,1.111
+rce_900,power_mw,124.314
+rce_900,setup_slack_ns,0.047832
+rce_900,synth_cells,60182
+rce_900,timed_endpoints,60878
+rce_900,wire_length_um,898056
 rce_eco,bench_axi_gbps,51.05
 rce_eco,bench_cycles,10102
 rce_eco,cell_area_um2,10521.7

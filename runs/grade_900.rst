@@ -1,7 +1,7 @@
 The 900 MHz grade
 =================
 
-The grade ``rce_900`` is the delivered function, the second freeze's RTL with the ECO's patch, laid out again with ``clk`` at 1.111 ns in the 800 MHz block's outline, pins, macro places and grid. The testbench and the ECO's bench patch are the locked ones of commit 924f958, and no test was changed for the grade. These are runs 28 to 31 of the runs table.
+The grade ``rce_900`` is the delivered function, the second freeze's RTL with the ECO's patch, laid out again with ``clk`` at 1.111 ns in the 800 MHz block's outline, pins, macro places and grid. The testbench and the ECO's bench patch are the locked ones of commit 924f958, and no test was changed for the grade. These are runs 28 to 31 of the runs table. The workload at MOVES = 2 comes last.
 
 .. image:: grade_900.png
    :alt: routed layout of the 900 MHz grade
@@ -102,3 +102,21 @@ mutants all / control           96.7% / 95%              96.7% / 95%
 ==============================  =======================  =======================
 
 The power grows by 12% at the 11% faster clock, and the static drop with it, both within the 3% on each rail with the locked macro power of 56.25 mW. The mutant survivors are those of the 800 MHz configurations, ``rce_slot.sv:243`` and ``rce_regs.sv:269`` in the patched copy, with the reasons given in runs/bench_clocks.rst. The DRC check ran on the 157 windows of its default draw only.
+
+Run 30: make signoff of the three configurations
+------------------------------------------------
+
+Run 30 is ``make signoff SIGNOFF_ARGS=--record`` at commit b13715a, in a fresh clone beside the lock with an empty build folder and an empty home folder, in 118 minutes on 8 cores. It rebuilt every layout from the committed files and signed off all three configurations:
+
+::
+
+    SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS rce_900: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The project's checks passed on the three layouts, and the target exited with 0. The frozen and ECO layouts' routed DEFs and the frozen netlist are byte for byte those of run 23, and the grade's routed DEF is run 28's, so every figure above stands for run 30 as well. ``runs/signoff.csv`` gained the grade's row, and the rows of the 800 MHz configurations did not change.
+
+Throughput at MOVES = 2
+-----------------------
+
+The grade is built at MOVES = 4. ``make grade-throughput-moves2`` runs the workload on the patched copies at MOVES = 2 and 1.111 ns in the four-state simulator, as ``make eco-throughput-moves2`` does at 1.25 ns, and holds it to the grade's 54.73 GB/s: ``FIGURE axi_gbps 55.96``, 11,081 cycles for 280 completions. The bench counts its latency in cycles, so the figure is the 800 MHz one (49.74 GB/s) times 1.25 / 1.111. The rule failed as it should with its goal set to 60 GB/s.

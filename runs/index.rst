@@ -43,4 +43,7 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 27    9aab91e  release sign-off: PASS, ECO      +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`bench_clocks`
 28    5b27559  900 MHz: fill, sign-off timing   +47.8        0         +5.0 (FF)  0         \-    70,308  62,411      :doc:`grade_900`
 29    23af0a5  900 MHz: whole sign-off: FAIL    +47.8        0         +5.0 (FF)  0         0     70,308  62,411      :doc:`grade_900`
+30    b13715a  whole sign-off: PASS, frozen     +83.5        0         +6.7 (FF)  0         0     70,602  62,411      :doc:`grade_900`
+30    b13715a  whole sign-off: PASS, ECO        +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`grade_900`
+30    b13715a  whole sign-off: PASS, 900 MHz    +47.8        0         +5.0 (FF)  0         0     70,308  62,411      :doc:`grade_900`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

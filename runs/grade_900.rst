@@ -116,6 +116,19 @@ Run 30 is ``make signoff SIGNOFF_ARGS=--record`` at commit b13715a, in a fresh c
 
 The project's checks passed on the three layouts, and the target exited with 0. The frozen and ECO layouts' routed DEFs and the frozen netlist are byte for byte those of run 23, and the grade's routed DEF is run 28's, so every figure above stands for run 30 as well. ``runs/signoff.csv`` gained the grade's row, and the rows of the 800 MHz configurations did not change.
 
+Run 31: the release runs
+------------------------
+
+Run 31 is ``signoff run --release`` on each configuration, on run 30's build in the same clone after it took commit b94740d. Since b13715a that commit changed ``runs/signoff.csv``, documents, and the period and goal variables of the MOVES = 2 workload rule, which no sign-off check runs, and the later commits change only documents and records. Each run compared the lock and the record:
+
+::
+
+    SIGNOFF PASS rce_900: 31 passed; not applicable: antenna, rebuilt, levels     (34 minutes)
+    SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels  (31 minutes)
+    SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels     (30 minutes)
+
+Every configuration is marked as a release in its report, so the sign-off command's release bars are met for all three.
+
 Throughput at MOVES = 2
 -----------------------
 

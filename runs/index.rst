@@ -46,4 +46,7 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 30    b13715a  whole sign-off: PASS, frozen     +83.5        0         +6.7 (FF)  0         0     70,602  62,411      :doc:`grade_900`
 30    b13715a  whole sign-off: PASS, ECO        +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`grade_900`
 30    b13715a  whole sign-off: PASS, 900 MHz    +47.8        0         +5.0 (FF)  0         0     70,308  62,411      :doc:`grade_900`
+31    b94740d  release sign-off: PASS, frozen   +83.5        0         +6.7 (FF)  0         0     70,602  62,411      :doc:`grade_900`
+31    b94740d  release sign-off: PASS, ECO      +83.6        0         +5.5 (FF)  0         0     70,592  62,411      :doc:`grade_900`
+31    b94740d  release sign-off: PASS, 900 MHz  +47.8        0         +5.0 (FF)  0         0     70,308  62,411      :doc:`grade_900`
 ====  =======  ===============================  ===========  ========  =========  ========  ====  ======  ==========  ======================

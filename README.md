@@ -1,21 +1,31 @@
 # Plateau-RCE
 
-Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4).
+Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4). The same design is also built at 900 MHz for DDR5-7200 channels, as the speed grade `rce_900`, in the same outline and with the same pins.
 
 ![delivered layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east.
+The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst).
+
+## Release 1.2
+
+Release 1.2 adds the 900 MHz grade, `rce_900`: the design after the ECO (the second freeze's RTL with `eco/rtl.patch`, MOVES = 4, all 18 macros) synthesized and laid out again with `clk` at 1.111 ns. It keeps the 800 MHz block's outline, pins and pin order, macro places, power grid and bumps, so that it drops into the same place on the die. The RTL is unchanged, and the testbench and its ECO patch are the locked ones of commit 924f958. The grade has its own constraints (`constraints/rce_900_func.sdc`, `constraints/rce_900_shift.sdc`), a settings file read over the 800 MHz one (`flow/settings_900.tcl`), and its sign-off configuration `signoff/rce_900.toml` with the locked limits and a `[frozen]` table on the 800 MHz frozen layout. Its record is [runs/grade_900.rst](runs/grade_900.rst).
+
+One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit b13715a (run 30, 118 minutes on 8 cores) rebuilt the three configurations and gave `SIGNOFF PASS rce_900: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), beside `SIGNOFF PASS` for `rce` and `rce_eco` as in release 1.1. The project's checks passed on the grade's layout: the floorplan with the netlist's area bound, the macro places, the SLVT share, the clock report, the scan shift and the reset check. The grade closed on its first layout (run 28) with the flow's own placement, sizing and repair: setup at SS +47.8 ps, hold at FF +5.0 ps. No SLVT beyond what repair chose (5.29% of cells), useful skew or placement region was needed.
+
+The release runs on run 30's build (run 31, commit b94740d, whose later commits change only documents and records) gave `SIGNOFF PASS rce_900: 31 passed` (not applicable: antenna, rebuilt, levels; 34 minutes), `SIGNOFF PASS rce: 30 passed` (31 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (30 minutes), each marked as a release, with the lock and the record compared.
+
+**Release 1.2 is signed off.** All three configurations pass the sign-off command, with and without its release bars, the project's own checks pass on the three layouts, and no target stands open (there is no `signoff/pending`). The items under Open below are limits of the checks and tests, not missed targets.
 
 ## Release 1.1
 
-Release 1.1 is the design after the ECO in the outline of the second freeze. Its RTL, constraints, flow and layouts are those of commit 023249d, first signed off in runs 23 and 24 ([runs/second_outline.rst](runs/second_outline.rst)), and they have not changed since. The testbench then changed: the register clock has a period of its own, no result depends any longer on the order in which a simulator runs the blocks of one clock edge, and the mutant survivors have sharper tests ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The workload's activity gives the power and the bench feeds the function checks, so the release was signed off again. One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 52b5d38 (run 26, 90 minutes on 8 cores) gave:
+Release 1.1 is the design after the ECO in the outline of the second freeze. Its RTL, constraints, flow and layouts are those of commit 023249d, first signed off in runs 23 and 24 ([runs/second_outline.rst](runs/second_outline.rst)). The testbench then changed: the register clock has a period of its own, no result depends any longer on the order in which a simulator runs the blocks of one clock edge, and the mutant survivors have sharper tests ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The workload's activity gives the power and the bench feeds the function checks, so the release was signed off again. One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 52b5d38 (run 26, 90 minutes on 8 cores) gave:
 
 - the frozen design: `SIGNOFF PASS rce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record; the lock compared), and the project's checks passed;
 - the ECO: `SIGNOFF PASS rce_eco: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), and the project's checks passed on its layout, the instance count among them.
 
 The release runs on run 26's build (run 27, commit 9aab91e, whose later commits change only documents and records) gave `SIGNOFF PASS rce: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), both marked as releases, with the lock and the record compared, so the sign-off command's release bars are met for both configurations.
 
-**Release 1.1 is signed off.** Both configurations pass the sign-off command, with and without its release bars, the project's own checks pass on both layouts, and no target stands open (`signoff/pending` is gone). The items under Open below are limits of the checks and tests, not missed targets. The commits after 52b5d38 change only documents, records (the sign-off figures of run 26 among them) and the tools' notes.
+**Release 1.1 is signed off.** Both configurations pass the sign-off command, with and without its release bars, the project's own checks pass on both layouts, and no target stands open (`signoff/pending` is gone). The items under Open below are limits of the checks and tests, not missed targets. Release 1.2 added a settings file read over the flow's settings and make variables for the grade's constraints, which leave the 800 MHz layouts as they were: run 30 (release 1.2's `make signoff`) rebuilt the routed DEFs of both 800 MHz configurations byte for byte as run 23 had them, and signed both off again with the same figures.
 
 Release 1.0 (commit cb783dc, runs 18 and 19) was the same RTL and ECO in the first freeze's outline, 260.442 x 260.550 um less a 104.166 x 117.180 um notch. It passed the sign-off command in both configurations but started at 51.67% of the L against 46%, so it was not signed off. Its record is [runs/eco_signoff.rst](runs/eco_signoff.rst).
 
@@ -23,40 +33,40 @@ Release 1.0 (commit cb783dc, runs 18 and 19) was the same RTL and ECO in the fir
 
 The RTL was first frozen at commit a668eca, and its layout of run 7 was signed off.
 
-The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/. The only one since is the ECO, which a stress test of processor writes to a move's tail line called for: it stays a patch (`eco/rtl.patch`, with the bench's in `eco/tb.patch`) that make applies to a copy, so that the frozen RTL and its database are rebuilt unchanged.
+The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/. The only one since is the ECO, which a stress test of processor writes to a move's tail line called for: it stays a patch (`eco/rtl.patch`, with the bench's in `eco/tb.patch`) that make applies to a copy, so that the frozen RTL and its database are rebuilt unchanged. The 900 MHz grade changes no RTL: it is built from the same patched copy.
 
 The outline is fixed from the second freeze's synthesized cell area (8,787.5 um2) and the macros (18,816.8 um2) at 46% starting utilization of the L's core: a bounding box of 275.832 x 275.940 um (76,113 um2, the locked goal `die_area_um2` at most 76,200) less a notch of 110.322 x 124.200 um, an L of 62,411 um2, which the netlist starts at 45.97% (doc/plan.rst, sizes and margins).
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout.
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The 800 MHz figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout. Run 30 (commit b13715a) rebuilt those layouts byte for byte and gave the same sign-off figures. The 900 MHz grade's figures are those of run 30, whose layout equals run 28's and whose sign-off figures equal run 29's ([runs/grade_900.rst](runs/grade_900.rst)).
 
-| target | required | frozen design, run 26 | after the ECO, run 26 |
-|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
-| setup, `clk` 1.25 ns | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) |
-| hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps |
-| `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.0 ps at SS |
-| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 220.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 221.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT |
-| cells | about 50,000 | 60,574 after synthesis, 70,602 placed (MOVES = 4) | 60,560 after synthesis, 70,592 placed |
-| SRAM macros | 18 | 18 | 18, not moved |
-| starting utilization of the L | 46% | 45.97% | the same outline |
-| outline | fixed at the second freeze, `die_area_um2` at most 76,200 | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) |
-| SLVT share | at most 25% of cells | 3.71% routed | 3.71% |
-| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) |
-| LVS | every pin on its net | passed (the kit has no device-level deck) | passed |
-| static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW |
-| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops |
-| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known |
-| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) |
-| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% |
-| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) |
-| hold buffers | | 1,021 (430 on scan inputs) | |
-| throughput `bench_axi_gbps` | at least 48.6 GB/s | 51.05 GB/s | 51.05 GB/s |
-| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) |
-| ECO | at most 3% of instances moved or resized | | 19 of 77,916 (0.02%; the command's figure 0.028%): all of them spares (18 resized, 2 moved, one of them both); 38 spares used, 156 new, 166 removed |
-| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL |
+| target | required | frozen design, run 26 | after the ECO, run 26 | 900 MHz grade, run 30 |
+| --- | --- | --- | --- | --- |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed |
+| setup, `clk` 1.25 ns (900 MHz grade 1.111 ns) | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) | +47.8 ps (TT +173.4, FF +226.9) |
+| hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps | SS +25.7 ps, FF +5.0 ps |
+| `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps | setup +829.0 ps, hold +5.0 ps |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.0 ps at SS | met; port skew 16.4 ps at SS |
+| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 220.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 221.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 222.3 to 305.8 ps and skew 40.6 ps at SS, slew 43.5 ps at TT |
+| cells | about 50,000 | 60,574 after synthesis, 70,602 placed (MOVES = 4) | 60,560 after synthesis, 70,592 placed | 60,541 after synthesis (8,781.7 um2, no more than the delivered 8,785.4 um2), 70,308 placed |
+| SRAM macros | 18 | 18 | 18, not moved | 18, at the 800 MHz places and orientations |
+| starting utilization of the L | 46% | 45.97% | the same outline | 45.96% |
+| outline | fixed at the second freeze, `die_area_um2` at most 76,200 | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) |
+| SLVT share | at most 25% of cells | 3.71% routed | 3.71% | 5.29% routed |
+| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) |
+| LVS | every pin on its net | passed (the kit has no device-level deck) | passed | passed |
+| static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.69%, VSS 1.51% at 124.3 mW (macros at 56.25 mW) |
+| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops |
+| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known | 10 control outputs known |
+| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) | 99.7% and 99.6% (patched bench at 1.111 ns) |
+| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% |
+| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) | 3 of 3 |
+| hold buffers |  | 1,021 (430 on scan inputs) |  | 1,226 (583 on scan inputs) |
+| throughput `bench_axi_gbps` | at least 48.6 GB/s (grade: 54.73 GB/s) | 51.05 GB/s | 51.05 GB/s | 57.43 GB/s at 1.111 ns |
+| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 55.96 GB/s at 1.111 ns, against 54.73 (`make grade-throughput-moves2`) |
+| ECO | at most 3% of instances moved or resized |  | 19 of 77,916 (0.02%; the command's figure 0.028%): all of them spares (18 resized, 2 moved, one of them both); 38 spares used, 156 new, 166 removed | the ECO is in the grade's RTL |
+| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL (`make grade-equiv-placed`) |
 
 ## Using it
 
@@ -64,21 +74,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), then on the ECO configuration's lock, design description and bench, on the patched RTL and bench copies (`make eco-function`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF, holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the project's Python tests.
+It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), then on the ECO configuration's lock, design description and bench, on the patched RTL and bench copies (`make eco-function`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF and holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`). It then does the same for the 900 MHz grade: the lock, design description and bench at 1.111 ns (`make grade-function`), its synthesis and placement, the placed netlist proved equal to the patched RTL, the early sign-off on its placed DEF and the floorplan check with the netlist's area bound. Last come the project's Python tests.
 
-The whole sign-off of both configurations, from a clean checkout or after `make clean`:
+`.ci/run` from a fresh clone with an empty home folder passed in 16 minutes at commit 783b671, beside a sign-off run on the same machine; nothing of the grade's CI part was left out.
+
+The whole sign-off of the three configurations, from a clean checkout or after `make clean`:
 
     make signoff
 
-It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Each check runs even after another has failed, and the target fails if either configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both. Run 26 took 90 minutes on 8 cores.
+It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Last it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all three. Run 30 took 118 minutes on 8 cores.
 
 The hand-off views of the delivered design, the layout after the ECO:
 
     make views
 
-It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them.
+It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them. `make grade-views` builds the same files for the 900 MHz grade in `build/rce_900/views/`.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), all outside CI.
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), and for the grade `make grade-synth`, `grade-place`, `grade-route`, `grade-gds`, `grade-signoff GRADE_ONLY=...`, `grade-macros`, `grade-throughput-moves2` and `grade-layout-picture`, all outside CI.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the GDS merge and the pictures, Python 3 with pytest, Tcl, the z3 SMT solver for the ECO's cone proofs, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
 
@@ -94,10 +106,11 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
 
 - With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
-- Mutant survivors: two of the draw, the same in both configurations in run 26, and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
+- Mutant survivors: two of the draw, the same in all three configurations in run 30 (and in both 800 MHz ones in run 26), and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
-- DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. On the delivered layout four draws passed (seed 1 in the whole run, seeds 2 to 4 alone), and none of them covers the pins on the notch's edges. The kit has no antenna rules or device-level LVS deck.
+- DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. On the delivered layout four draws passed (seed 1 in the whole run, seeds 2 to 4 alone), and none of them covers the pins on the notch's edges. The 900 MHz grade's layout was judged in the default draw (seed 1) only. The kit has no antenna rules or device-level LVS deck.
+- The 900 MHz grade's hold slack at FF is +5.0 ps (an R data input to its capture register at the south edge), against +5.5 ps for the 800 MHz block after the ECO. Both margins are small, and the block's views carry its own timing only, so the chip's flat timing of either block at FF must be read at the R data inputs, where hold buffers at the top would mend a miss ([runs/grade_900.rst](runs/grade_900.rst)).
 - Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.
 - The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections). MOVES = 6 is run in Verilator only by `make contexts-moves6` (the contexts run), outside CI and sign-off.
-- The simulator's Verilator front end still reports a possible race at the bench's core driver (its message is in tools/README.rst), `tb/rce_tb.sv:1866`, without naming the reader. The results no longer depend on the order of the blocks of one edge: all 12 runs give the same counts in both simulators at 1.25, 1.111 and 1.0 ns, and the same as a copy of the bench whose driver runs last ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
+- The simulator's Verilator front end still reports a possible race at the bench's core driver (its message is in tools/README.rst), `tb/rce_tb.sv:1866`, without naming the reader. The results no longer depend on the order of the blocks of one edge: all 12 runs give the same counts in both simulators at 1.25, 1.111 and 1.0 ns, and the same as a copy of the bench whose driver runs last ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The bench is now locked for the 900 MHz grade, so the note stays with it.

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--remove-port", action="append", default=[], help="an output that is not compared")
+    parser.add_argument("--key", action="append", default=[], metavar="NAME=VALUE", help="a job key that the hints ask for")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="budget_wall_s")
     args = parser.parse_args()
@@ -80,6 +81,7 @@ def main():
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
     if hints:
         lines.append(f"hints: {listed(hints)}")
+    lines += [f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.key)]
     lines += [f"threads: {args.threads}", f"budget_wall_s: {args.wall}", "report_json: 'report.json'", "log_file: 'eqcheck.log'"]
     (args.work / "job.yaml").write_text("\n".join(lines) + "\n")
 

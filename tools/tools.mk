@@ -33,6 +33,9 @@ EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= build/eqcheck
 EQCHECK_REMOVE ?=
 EQCHECK_THREADS ?= 4
+# the folder of stages or hints that guides the proof, and job keys that the hints ask for
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+EQCHECK_KEYS ?=
 
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_NETLIST)
@@ -41,8 +44,8 @@ eqcheck: $(EQCHECK_NETLIST)
 	$(GATESYN) ref --top rce $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) $(addprefix --remove-port ,$(EQCHECK_REMOVE)) \
 		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck_job.py --work $(EQCHECK_DIR) --reference $(EQCHECK_DIR)/in/ref.v --netlist $(EQCHECK_NETLIST) \
-		--libraries $(SYNTH_DIR)/libraries.txt --stages $(SYNTH_DIR)/stages --clock clk --clock reg_clk --constant scan_en=0 \
-		--threads $(EQCHECK_THREADS) $(addprefix --remove-port ,$(EQCHECK_REMOVE))
+		--libraries $(SYNTH_DIR)/libraries.txt --stages $(EQCHECK_HINTS) --clock clk --clock reg_clk --constant scan_en=0 \
+		--threads $(EQCHECK_THREADS) $(addprefix --remove-port ,$(EQCHECK_REMOVE)) $(addprefix --key ,$(EQCHECK_KEYS))
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
 
 # simulation

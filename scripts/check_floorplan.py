@@ -352,23 +352,35 @@ class Checker:
                                 % (cell_area, limit, self.args.no_larger_than))
         core = self.core_area()
         starting = 100.0 * (cell_area + macro_area) / core
-        if abs(starting - target) > tolerance:
-            failures.append("starting utilization %.2f%% is not %.1f%% within %.1f" % (starting, target, tolerance))
+        # the target is that of the netlist that fixed the outline: by default the netlist itself, or the
+        # one --outline-netlist names, beside which the netlist's own figure is only reported
+        judged = (starting, cell_area, macro_area)
+        source = ""
+        own = ""
+        if self.args.outline_netlist:
+            outline_cells, outline_macros, unknown = self.netlist_area(self.args.outline_netlist)
+            failures += ["netlist cell %s of %s has no LEF" % (name, self.args.outline_netlist) for name in sorted(unknown)]
+            judged = (100.0 * (outline_cells + outline_macros) / core, outline_cells, outline_macros)
+            source = " of the outline netlist %s" % self.args.outline_netlist
+            own = ", this netlist %.2f%% (cells %.1f um2, macros %.1f um2)" % (starting, cell_area, macro_area)
+        if abs(judged[0] - target) > tolerance:
+            failures.append("starting utilization %.2f%%%s is not %.1f%% within %.1f" % (judged[0], source, target, tolerance))
         pending = self.pending("starting_utilization")
         if pending is not None and not failures:
             failures.append("signoff/pending lists starting_utilization, which is met")
         elif pending is not None and not [f for f in failures if not f.startswith("starting utilization")]:
             self.results.append(("utilization", True))
-            print("OPEN  %-12s starting %.2f%% in the fixed outline (cells %.1f um2, macros %.1f um2, core L %.1f um2), "
-                  "specified %.1f%%; pending: %s" % ("utilization", starting, cell_area, macro_area, core, target, pending))
+            print("OPEN  %-12s starting %.2f%%%s in the fixed outline (cells %.1f um2, macros %.1f um2, core L %.1f um2), "
+                  "specified %.1f%%%s; pending: %s" % ("utilization", judged[0], source, judged[1], judged[2], core, target,
+                                                      own, pending))
             return
         placed = 0.0
         for component in self.design["components"].values():
             width, height = self.master(component)["size"]
             placed += width * height
         self.report("utilization", failures,
-                    "starting %.2f%% (cells %.1f um2, macros %.1f um2, core L %.1f um2), placed %.2f%% with taps and repairs"
-                    % (starting, cell_area, macro_area, core, 100.0 * placed / core))
+                    "starting %.2f%%%s (cells %.1f um2, macros %.1f um2, core L %.1f um2)%s, placed %.2f%% with taps and repairs"
+                    % (judged[0], source, judged[1], judged[2], core, own, 100.0 * placed / core))
 
     def check_macros(self):
         components = self.design["components"]
@@ -564,6 +576,16 @@ class Checker:
             if source and source[0] != "PIN" and components[source[0]]["master"].startswith("TIELO"):
                 spares.add(name)
         flops -= spares
+        # clock gates need their test enable on the scan enable as the flops do, so that shift clocks every
+        # flop behind them; a gate whose enable is on a tie cell is a spare and is left alone
+        gates = {name for name, c in components.items() if c["master"].startswith("ICG")}
+        spare_gates = set()
+        for name in gates:
+            enable = self.net_of(name, "ENA")
+            source = self.driver(enable) if enable else None
+            if source and source[0] != "PIN" and components[source[0]]["master"].startswith("TIE"):
+                spare_gates.add(name)
+        gates -= spare_gates
         others = sorted(name for name, c in components.items()
                         if re.match(r"(DFF|DHL|DLL)", c["master"]) and not c["master"].startswith("DFFASRHQN"))
         chains = int(self.value("scan_chains"))
@@ -635,11 +657,16 @@ class Checker:
             missing = sum(1 for name in flops if (name, "SE") not in reached)
             if missing:
                 failures.append("%d scan flops have no scan enable from %s" % (missing, enable))
+            for name in sorted(gates):
+                if (name, "SE") not in reached:
+                    test_enable = self.net_of(name, "SE")
+                    failures.append("clock gate %s has its test enable on %s, not %s"
+                                    % (name, "net %s" % test_enable if test_enable else "no net", enable))
             direct = len(self.design["nets"][enable_net]["connections"]) - 1
             if direct > fanout:
                 failures.append("%s drives %d pins unbuffered, more than %d" % (enable, direct, fanout))
-        self.report("scan", failures, "%d chains of %s flops, %d scan flops, %d spares" % (
-            len(lengths), "/".join(str(n) for n in lengths), len(flops), len(spares)))
+        self.report("scan", failures, "%d chains of %s flops, %d scan flops, %d spares, %d clock gates, %d spare gates" % (
+            len(lengths), "/".join(str(n) for n in lengths), len(flops), len(spares), len(gates), len(spare_gates)))
 
     def check_layers(self):
         failures = []
@@ -682,11 +709,15 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("def_file", metavar="DEF", help="placed (or later) DEF of the block")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist that set the outline")
+    parser.add_argument("--netlist", required=True,
+                        help="synthesized netlist the layout starts from; the one that set the outline unless --outline-netlist")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF files; default the platform's")
     parser.add_argument("--pending", default="signoff/pending", help="pending list whose rows may hold a miss open")
     parser.add_argument("--no-larger-than", metavar="NETLIST", help="netlist whose standard-cell area the netlist may not exceed")
+    parser.add_argument("--outline-netlist", metavar="NETLIST",
+                        help="netlist that fixed the outline, held to the starting utilization in place of --netlist, "
+                             "whose own figure is then only reported")
     args = parser.parse_args()
     try:
         return Checker(args).run()

@@ -49,6 +49,7 @@ def test_cases_match_their_generator(tmp_path):
     for case in ("floorplan_good", "floorplan_bad"):
         for name in ("placed.def", "netlist.v", "settings.tcl"):
             assert filecmp.cmp(tmp_path / case / name, CASES / case / name, shallow=False), f"{case}/{name}"
+    assert filecmp.cmp(tmp_path / "floorplan_good" / "outline.v", CASES / "floorplan_good" / "outline.v", shallow=False)
 
 
 def test_pending_row_holds_only_its_own_miss(tmp_path):
@@ -84,3 +85,97 @@ def test_netlist_over_the_reference_area_fails(tmp_path):
     assert over.returncode == 1, over.stdout + over.stderr
     assert any(line.startswith("FAIL  utilization") for line in over.stdout.splitlines())
     assert "netlist cell area" in over.stdout and "is over the" in over.stdout
+
+
+def run(def_file, *options):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(def_file),
+         "--settings", str(CASES / "floorplan_good" / "settings.tcl")] + [str(option) for option in options],
+        capture_output=True, text=True, cwd=ROOT, timeout=120)
+
+
+def line_of(result, name):
+    return next(line for line in result.stdout.splitlines() if line[6:].startswith(name))
+
+
+def test_clock_gate_on_the_scan_enable_passes():
+    result = check("floorplan_good")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line_of(result, "scan").startswith("PASS  scan")
+    assert "1 clock gates, 0 spare gates" in line_of(result, "scan")
+    assert "clock gate" not in result.stdout.replace("clock gates", "")
+
+
+def test_clock_gate_with_its_test_enable_tied_low_fails():
+    result = check("floorplan_bad")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert line_of(result, "scan").startswith("FAIL  scan")
+    assert "clock gate cg_f2 has its test enable on net cg_f2_te, not scan_en" in result.stdout
+
+
+def test_clock_gate_with_its_enable_tied_is_a_spare(tmp_path):
+    # the bad case's gate, its enable moved onto the tie cell that holds its test enable low
+    text = (CASES / "floorplan_bad" / "placed.def").read_text()
+    assert " ( cg_f2 ENA )" in text and "( tie_cg_f2 L ) ( cg_f2 SE )" in text
+    text = text.replace(" ( cg_f2 ENA )", "").replace("( tie_cg_f2 L ) ( cg_f2 SE )", "( tie_cg_f2 L ) ( cg_f2 SE ) ( cg_f2 ENA )")
+    spare = tmp_path / "placed.def"
+    spare.write_text(text)
+    result = run(spare, "--netlist", CASES / "floorplan_bad" / "netlist.v", "--pending", "")
+    assert "0 clock gates, 1 spare gates" in line_of(result, "scan"), result.stdout
+    assert "clock gate cg_f2" not in result.stdout
+
+
+def test_outline_netlist_holds_the_target_and_the_netlist_is_reported():
+    good = CASES / "floorplan_good"
+    alone = run(good / "placed.def", "--netlist", good / "netlist.v", "--pending", "")
+    assert line_of(alone, "utilization").startswith("PASS  utilization  starting 13.95% (cells 2.2 um2,"), alone.stdout
+    result = run(good / "placed.def", "--netlist", good / "netlist.v", "--outline-netlist", good / "outline.v",
+                 "--pending", "")
+    assert result.returncode == 0, result.stdout + result.stderr
+    line = line_of(result, "utilization")
+    assert line.startswith("PASS  utilization  starting 13.96%% of the outline netlist %s (cells 2.7 um2," % (good / "outline.v"))
+    assert "this netlist 13.95% (cells 2.2 um2, macros 750.1 um2)" in line
+    # the netlist's own figure is reported, not held to the target: one that fails it alone passes here
+    over = run(good / "placed.def", "--netlist", CASES / "floorplan_bad" / "netlist.v", "--outline-netlist", good / "outline.v",
+               "--pending", "")
+    assert over.returncode == 0, over.stdout + over.stderr
+    assert "this netlist 20.90%" in line_of(over, "utilization")
+
+
+def test_outline_netlist_off_target_fails(tmp_path):
+    good, bad = CASES / "floorplan_good", CASES / "floorplan_bad"
+    options = ["--netlist", good / "netlist.v", "--outline-netlist", bad / "netlist.v"]
+    result = run(good / "placed.def", *options, "--pending", "")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert line_of(result, "utilization").startswith("FAIL  utilization")
+    assert "starting utilization 20.90%% of the outline netlist %s is not 14.0%%" % (bad / "netlist.v") in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLOORPLAN FAIL: utilization"
+    # a pending row holds the outline netlist's miss open, and fails once it is met
+    pending = tmp_path / "pending"
+    pending.write_text("starting_utilization   over the specified figure in the fixed outline\n")
+    held = run(good / "placed.def", *options, "--pending", pending)
+    assert held.returncode == 0, held.stdout + held.stderr
+    assert line_of(held, "utilization").startswith("OPEN  utilization  starting 20.90% of the outline netlist")
+    met = run(good / "placed.def", "--netlist", good / "netlist.v", "--outline-netlist", good / "outline.v", "--pending", pending)
+    assert met.returncode == 1, met.stdout + met.stderr
+    assert "signoff/pending lists starting_utilization, which is met" in met.stdout
+
+
+def test_outline_netlist_with_the_area_bound():
+    good = CASES / "floorplan_good"
+    within = run(good / "placed.def", "--netlist", good / "netlist.v", "--outline-netlist", good / "outline.v",
+                 "--no-larger-than", good / "outline.v", "--pending", "")
+    assert within.returncode == 0, within.stdout + within.stderr
+    over = run(good / "placed.def", "--netlist", good / "outline.v", "--outline-netlist", good / "outline.v",
+               "--no-larger-than", good / "netlist.v", "--pending", "")
+    assert over.returncode == 1, over.stdout + over.stderr
+    assert line_of(over, "utilization").startswith("FAIL  utilization")
+    assert "netlist cell area 2.7 um2 is over the 2.2 um2 of %s" % (good / "netlist.v") in over.stdout
+
+
+def test_missing_outline_netlist_fails():
+    good = CASES / "floorplan_good"
+    result = run(good / "placed.def", "--netlist", good / "netlist.v", "--outline-netlist", good / "absent.v", "--pending", "")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert line_of(result, "utilization") == "FAIL  utilization  could not be checked"
+    assert "no netlist %s" % (good / "absent.v") in result.stdout

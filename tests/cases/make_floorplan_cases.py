@@ -2,6 +2,8 @@
 # Writes the small placed designs that tests/test_check_floorplan.py holds the floorplan check to:
 # floorplan_good, which meets every target of its own settings, and floorplan_bad, the same design
 # with one deliberate fault for each of utilization, orientation, keep-outs, pins, scan and layers.
+# floorplan_good also holds outline.v, the larger netlist before clock gating that fixed the outline,
+# for the check's --outline-netlist.
 # Run from the project's root: python3 tests/cases/make_floorplan_cases.py [FOLDER]
 import copy
 import os
@@ -51,6 +53,7 @@ DESIGN = {
         ("r0", "SDFHx1_ASAP7_75t_R", "PLACED", 5400, 75060, "FS", None),
         ("r1", "SDFHx1_ASAP7_75t_R", "PLACED", 8100, 75060, "FS", None),
         ("s0", "DFFASRHQNx1_ASAP7_75t_R", "PLACED", 13500, 55080, "N", None),
+        ("cg_f2", "ICGx1_ASAP7_75t_R", "PLACED", 16200, 55080, "N", None),
         ("b_se", "BUFx2_ASAP7_75t_R", "PLACED", 5400, 65070, "FS", None),
         ("b_cpl", "BUFx2_ASAP7_75t_R", "PLACED", 45360, 55080, "N", None),
         ("b_out", "BUFx2_ASAP7_75t_R", "PLACED", 2700, 80190, "FS", None),
@@ -76,11 +79,14 @@ DESIGN = {
         ("cpl_valid", "OUTPUT", "M5", 60012, 47478),
     ],
     "nets": [
-        ("clk", [("PIN", "clk"), ("f0", "CLK"), ("f1", "CLK"), ("f2", "CLK"), ("s0", "CLK")], []),
+        ("clk", [("PIN", "clk"), ("f0", "CLK"), ("f1", "CLK"), ("cg_f2", "CLK"), ("s0", "CLK")], []),
+        # a clock gate in front of f2, enabled by the request, its test enable on the buffered scan enable
+        ("gclk_f2", [("cg_f2", "GCLK"), ("f2", "CLK")], []),
         ("reg_clk", [("PIN", "reg_clk"), ("r0", "CLK"), ("r1", "CLK")], []),
         ("rst_n", [("PIN", "rst_n"), ("s0", "RESETN")], []),
         ("scan_en", [("PIN", "scan_en"), ("b_se", "A")], []),
-        ("scan_enable", [("b_se", "Y"), ("f0", "SE"), ("f1", "SE"), ("f2", "SE"), ("r0", "SE"), ("r1", "SE")], []),
+        ("scan_enable", [("b_se", "Y"), ("f0", "SE"), ("f1", "SE"), ("f2", "SE"), ("r0", "SE"), ("r1", "SE"),
+                         ("cg_f2", "SE")], []),
         ("scan_in[0]", [("PIN", "scan_in[0]"), ("f0", "SI")], []),
         ("q0", [("f0", "QN"), ("f1", "SI"), ("f2", "D")], []),
         ("q1", [("f1", "QN"), ("f2", "SI"), ("b_cpl", "A")], []),
@@ -90,18 +96,24 @@ DESIGN = {
         ("r1q", [("r1", "QN"), ("r0", "SI"), ("r0", "D")], []),
         ("r0q", [("r0", "QN"), ("b_out", "A")], []),
         ("scan_out[1]", [("b_out", "Y"), ("PIN", "scan_out[1]")], []),
-        ("req_valid", [("PIN", "req_valid"), ("f0", "D")], []),
+        ("req_valid", [("PIN", "req_valid"), ("f0", "D"), ("cg_f2", "ENA")], []),
         ("hz_rd_valid", [("PIN", "hz_rd_valid"), ("f1", "D")], []),
         ("reg_req", [("PIN", "reg_req")], []),
         ("axi_rvalid", [("PIN", "axi_rvalid")], []),
         ("test_mode", [("PIN", "test_mode")], []),
     ],
-    # synthesized netlist: plain flops before the scan swap, no repair buffers
+    # synthesized netlist: plain flops and the clock gate before the scan swap, no repair buffers
     "netlist": [("fakeram7_256x34", "u_tag_w0"), ("fakeram7_256x34", "u_tag_w1"),
                 ("DFFHQNx1_ASAP7_75t_R", "f0"), ("DFFHQNx1_ASAP7_75t_R", "f1"), ("DFFHQNx1_ASAP7_75t_R", "f2"),
                 ("DFFHQNx1_ASAP7_75t_R", "r0"), ("DFFHQNx1_ASAP7_75t_R", "r1"),
-                ("DFFASRHQNx1_ASAP7_75t_R", "s0"), ("BUFx2_ASAP7_75t_R", "b_cpl"), ("BUFx2_ASAP7_75t_R", "b_out")],
+                ("DFFASRHQNx1_ASAP7_75t_R", "s0"), ("BUFx2_ASAP7_75t_R", "b_cpl"), ("BUFx2_ASAP7_75t_R", "b_out"),
+                ("ICGx1_ASAP7_75t_R", "cg_f2")],
 }
+
+# the netlist that fixed the outline, before clock gating: no clock gate, and the enables of the
+# registers held in feedback muxes instead, so more cell area than the gated netlist
+OUTLINE_NETLIST = [cell for cell in DESIGN["netlist"] if not cell[0].startswith("ICG")] + [
+    ("AO22x2_ASAP7_75t_R", "m_%s" % flop) for flop in ("f0", "f1", "f2", "r0", "r1")]
 
 
 def faulty(design):
@@ -126,6 +138,12 @@ def faulty(design):
     bad["nets"][nets["clk"]] = (clk[0], [c for c in clk[1] if c != ("f1", "CLK")], clk[2])
     reg_clk = bad["nets"][nets["reg_clk"]]
     bad["nets"][nets["reg_clk"]] = (reg_clk[0], reg_clk[1] + [("f1", "CLK")], reg_clk[2])
+
+    # scan: the clock gate's test enable tied low, as synthesis leaves it, its enable still on the request
+    enable = bad["nets"][nets["scan_enable"]]
+    bad["nets"][nets["scan_enable"]] = (enable[0], [c for c in enable[1] if c != ("cg_f2", "SE")], enable[2])
+    bad["components"].append(("tie_cg_f2", "TIELOx1_ASAP7_75t_R", "PLACED", 17280, 55080, "N", None))
+    bad["nets"].append(("cg_f2_te", [("tie_cg_f2", "L"), ("cg_f2", "SE")], []))
 
     # layers: a signal net routed on M8
     req = bad["nets"][nets["req_valid"]]
@@ -176,9 +194,9 @@ def write_def(path, design):
         handle.write("\n".join(lines))
 
 
-def write_netlist(path, design):
+def write_netlist(path, cells):
     lines = ["// generated by tests/cases/make_floorplan_cases.py", "module small ();"]
-    for master, name in design["netlist"]:
+    for master, name in cells:
         lines.append("  %s %s ();" % (master, name))
     lines += ["endmodule", ""]
     with open(path, "w") as handle:
@@ -191,9 +209,10 @@ def main():
         folder = os.path.join(root, case)
         os.makedirs(folder, exist_ok=True)
         write_def(os.path.join(folder, "placed.def"), design)
-        write_netlist(os.path.join(folder, "netlist.v"), design)
+        write_netlist(os.path.join(folder, "netlist.v"), design["netlist"])
         with open(os.path.join(folder, "settings.tcl"), "w") as handle:
             handle.write(SETTINGS)
+    write_netlist(os.path.join(root, "floorplan_good", "outline.v"), OUTLINE_NETLIST)
 
 
 if __name__ == "__main__":

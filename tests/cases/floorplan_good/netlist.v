@@ -10,4 +10,5 @@ module small ();
   DFFASRHQNx1_ASAP7_75t_R s0 ();
   BUFx2_ASAP7_75t_R b_cpl ();
   BUFx2_ASAP7_75t_R b_out ();
+  ICGx1_ASAP7_75t_R cg_f2 ();
 endmodule

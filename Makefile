@@ -4,6 +4,7 @@ include tools/layout.mk
 include tools/gate.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/lp.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/rce.toml
@@ -13,9 +14,25 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci function early check-floorplan pytest signoff model clean eco-record layout-picture
 
-# everything CI runs, in the order that fails soonest
-ci: function eco-function place equiv-placed early check-floorplan grade-function grade-place grade-equiv-placed grade-early \
-	grade-check-floorplan pytest
+# Everything CI runs. The inputs that the configurations share are built first, then each
+# configuration's part runs in order, side by side with the others, each tool at its own pinned
+# thread count, and the project's tests last.
+CI_PARTS := ci-delivered ci-grade ci-low-power
+ci: ci-inputs
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=recurse $(CI_PARTS)
+	$(MAKE) --no-print-directory pytest
+
+.PHONY: ci-inputs $(CI_PARTS)
+ci-inputs: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done $(ECO_DESIGN) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+
+ci-delivered:
+	$(MAKE) --no-print-directory -j 1 function eco-function place equiv-placed early check-floorplan
+
+ci-grade:
+	$(MAKE) --no-print-directory -j 1 grade-function grade-place grade-equiv-placed grade-early grade-check-floorplan
+
+ci-low-power:
+	$(MAKE) --no-print-directory -j 1 lp-description lp-place lp-equiv-placed lp-early lp-check-floorplan
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function

@@ -16,6 +16,11 @@ report_corner_timing routed
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists power_setup_floor]} {
+  # cells on paths with slack are made smaller, down to the setup floor
+  repair_timing -recover_power 100 -setup_margin $power_setup_floor
+  report_corner_timing recovered
+}
 # The tree stage left hold a few ps in hand, so only ends that the routes took under a
 # smaller margin are padded again, rather than every end near the first margin.
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent

@@ -41,6 +41,47 @@ foreach inst [$block getInsts] {
   [$new findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Clock gates that synthesis inferred come with their test enable tied low. It is joined to the scan
+# enable, so that shift clocks every flop behind them, and tie cells left without a load are removed.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      }
+    }
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+foreach inst [lsort -unique $ties] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+if {$joined > 0} {
+  puts "scan swap: $joined clock gates joined to $scan_enable_port"
+}
 global_connect
 
 # every other register must already be a scan flop or a synchronizer's clearing flop

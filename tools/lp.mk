@@ -92,6 +92,11 @@ $(LP_DESIGN): $(ECO_DESIGN) tools/lp.mk
 
 lp_signoff = $(SIGNOFF) run $(LP_CONFIG) -D lp=$(LP_DIR) -D eco=$(ECO_DIR) -D frozen=$(LAYOUT_DIR)
 
+# what CI runs on the revision: its lock and design description, since its bench is the ECO's
+.PHONY: lp-description
+lp-description: $(LP_DESIGN)
+	$(lp_signoff) --only lock,design --out $(LP_SIGNOFF_DIR)/description
+
 # a group at a time while working: make lp-signoff LP_ONLY=timing
 LP_ONLY ?= timing
 lp-signoff: $(LP_DESIGN) lp-gds

@@ -33,7 +33,7 @@ $(PLACED_NETLIST): $(LAYOUT_NETLIST) $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT
 ROUTE_STAGES := spares cts global_route detail_route finish
 ROUTED_DEF := $(LAYOUT_DIR)/rce.def
 LAYOUT_GDS := $(LAYOUT_DIR)/rce.gds
-STAGE_INPUTS := flow/common.tcl flow/settings.tcl tools/routed_repair.tcl $(LAYOUT_FUNC_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_SETTINGS)
+STAGE_INPUTS := flow/common.tcl flow/settings.tcl tools/routed_repair.tcl tools/power_test.tcl $(LAYOUT_FUNC_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_SETTINGS)
 
 define route_stage
 $(LAYOUT_DIR)/$(3)_$(2).odb: $(1) flow/$(2).tcl $(STAGE_INPUTS)
@@ -47,7 +47,7 @@ $(eval $(call route_stage,$(LAYOUT_DIR)/11_spares.odb,cts,12))
 $(eval $(call route_stage,$(LAYOUT_DIR)/12_cts.odb,global_route,13))
 $(eval $(call route_stage,$(LAYOUT_DIR)/13_global_route.odb,detail_route,14))
 $(eval $(call route_stage,$(LAYOUT_DIR)/14_detail_route.odb,finish,15))
-$(LAYOUT_DIR)/12_cts.odb: flow/scan_leaves.tcl
+$(LAYOUT_DIR)/12_cts.odb: flow/scan_leaves.tcl flow/clock_gates.tcl
 
 $(ROUTED_DEF): $(LAYOUT_DIR)/15_finish.odb
 

@@ -56,6 +56,9 @@ lp-route: $(LP_SYNTH_NETLIST)
 lp-gds: $(LP_SYNTH_NETLIST)
 	$(call lp_layout,gds)
 
+# power recovery at global routing prices the workload's activity
+$(LP_LAYOUT_DIR)/13_global_route.odb: $(LP_ACTIVITY)
+
 # the placed design at the start of the signoff command's checks, as CI runs it
 lp-early: lp-place $(LP_DESIGN)
 	$(SIGNOFF) run $(LP_CONFIG) -D lp=$(LP_DIR) -D eco=$(ECO_DIR) -D frozen=$(LAYOUT_DIR) --early $(LP_PLACED_DEF) \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. tools routed_repair.tcl]
+source [file join [file dirname [info script]] .. tools power_test.tcl]
 
 set_thread_count $threads
 file mkdir $results_dir

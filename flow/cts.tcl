@@ -23,19 +23,13 @@ detailed_placement
 # Clock wires keep the estimate from the extraction rules. A fixed clock wire value (set_wire_rc
 # -clock on M5) replaces that estimate, and the tree then balanced at placement came apart at
 # global routing (113 ps of skew at SS against 78 ps without it).
-set tree_options {}
-if {[info exists gate_cluster_size]} {
+if {[info exists gate_sizes]} {
   source [file join [file dirname [info script]] clock_gates.tcl]
-  # gates that drive their leaves as they stand have the tree built on the clock ports' nets alone
-  if {$gate_leaves} {
-    lappend tree_options -clk_nets [lmap clock [all_clocks] {[[$block findBTerm [get_name $clock]] getNet] getName}]
-  }
 }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_inverters \
   -max_skew $cts_max_skew -max_slew $cts_max_slew \
-  -sink_clustering_size $cts_sink_cluster_size -sink_clustering_max_diameter $cts_sink_cluster_diameter {*}$tree_options
-
-if {[info exists gate_cluster_size]} {
+  -sink_clustering_size $cts_sink_cluster_size -sink_clustering_max_diameter $cts_sink_cluster_diameter
+if {[info exists gate_sizes]} {
   size_clock_gates $block $gate_sizes
 }
 

@@ -17,7 +17,8 @@ global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists power_setup_floor]} {
-  # cells on paths with slack are made smaller, down to the setup floor
+  # cells on paths with slack are made smaller by the workload's power, down to the setup floor
+  price_workload_power $power_activity $power_scope
   repair_timing -recover_power 100 -setup_margin $power_setup_floor
   report_corner_timing recovered
 }

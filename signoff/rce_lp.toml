@@ -123,6 +123,13 @@ says = "scan-shift: FAIL"
 needs = ["build/rce_lp/layout/rce_routed.v", "build/rce_lp/layout/scan_chains.txt"]
 
 [[fault]]
+name = "gate_test_enable_low"
+build = "python3 tests/cases/break_netlist.py gate-test-enable --netlist build/rce_lp/layout/rce_routed.v --out build/rce_lp/layout/rce_routed.v"
+command = "make lp-scan-shift"
+says = "scan-shift: FAIL"
+needs = ["build/rce_lp/layout/rce_routed.v", "build/rce_lp/layout/scan_chains.txt"]
+
+[[fault]]
 name = "output_without_reset"
 build = "python3 tests/cases/break_netlist.py hold-output --port cpl_valid --netlist build/rce_lp/layout/rce_routed.v --out build/rce_lp/layout/rce_routed.v"
 command = "make lp-reset-xcheck"

@@ -4,6 +4,8 @@
 #     predecessor and leaves the chain one flop short.
 #   hold-output: the flop behind a control output loads its own value through a new inverter, as a
 #     register without reset that is never loaded would, so it stays unknown from an unknown start.
+#   gate-test-enable: a clock gate's test enable is tied low, as synthesis leaves an inferred gate,
+#     so its flops shift only while its enable happens to be high.
 # Run from the project's root, as tools/gate.mk does for scan-shift-broken and reset-xcheck-broken.
 import argparse
 import re
@@ -110,14 +112,29 @@ def hold_output(netlist, port):
     return f"{flop} behind {port} now holds its own value"
 
 
+def gate_test_enable(netlist, gate):
+    if gate is None:
+        gates = sorted(name for name, (_, master, _) in netlist.instances.items()
+                       if master.startswith("ICG") and name.startswith("clockgate"))
+        if not gates:
+            fail("no inferred clock gate in the netlist")
+        gate = gates[0]
+    _, master, _ = netlist.instance(gate)
+    if not master.startswith("ICG"):
+        fail(f"{gate} is a {master}, not a clock gate")
+    netlist.reconnect(gate, "SE", "1'b0")
+    return f"{gate} has its test enable tied low"
+
+
 def main():
     parser = argparse.ArgumentParser(description="netlist copy with one fault")
-    parser.add_argument("fault", choices=["scan-link", "hold-output"])
+    parser.add_argument("fault", choices=["scan-link", "hold-output", "gate-test-enable"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", help="chain list, for scan-link")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--port", default="cpl_valid")
+    parser.add_argument("--gate", help="clock gate, for gate-test-enable; default the first inferred one")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -125,8 +142,10 @@ def main():
         if not args.chains:
             fail("scan-link needs --chains")
         message = scan_link(netlist, args.chains, args.chain)
-    else:
+    elif args.fault == "hold-output":
         message = hold_output(netlist, args.port)
+    else:
+        message = gate_test_enable(netlist, args.gate)
     netlist.write(args.out)
     print(f"break netlist: {message}")
 

@@ -83,6 +83,7 @@ proc size_clock_gates {block sizes_by_load} {
   foreach {name most} $sizes_by_load {
     dict set sizes $name 0
   }
+  set over {}
   foreach gate [gate_instances $block] {
     set load [get_property [get_nets [[[$gate findITerm GCLK] getNet] getName]] capacitance]
     foreach {name most} $sizes_by_load {
@@ -90,10 +91,16 @@ proc size_clock_gates {block sizes_by_load} {
         break
       }
     }
+    if {$load > $most} {
+      lappend over [format "%s (%.1f fF)" [$gate getName] $load]
+    }
     $gate swapMaster [[ord::get_db] findMaster $name]
     $gate setDoNotTouch 1
     dict incr sizes $name
   }
   detailed_placement
   puts "clock gates: [llength [gate_instances $block]] gates, by size [join [lmap {name count} $sizes {format %s=%d $name $count}] {, }]"
+  if {[llength $over] > 0} {
+    puts "clock gates: over the largest gate's load: [join $over {, }]"
+  }
 }

@@ -8,8 +8,11 @@ set results_dir [setting_from_env RESULTS_DIR build/rce_lp/layout]
 # Gates that share an enable are merged into one at the centre of its flops, so that the tree above
 # reaches one gate a bank and all of the tree below stops with it. Once the tree stands, each gate
 # is sized by its load and keeps that size: the LVT gates of drive 2 and up, each with the most load
-# that keeps 60 ps of slew at SS, read from the kit's Liberty at 20 ps of input slew.
-set gate_sizes {ICGx2_ASAP7_75t_L 9.7 ICGx3_ASAP7_75t_L 14.3 ICGx4_ASAP7_75t_L 18.9 ICGx5_ASAP7_75t_L 22.9}
+# that keeps 50 ps of slew at SS at 20 ps of input slew, read from the kit's Liberty. The 10 ps below
+# the tree's own aim of 60 ps cover the wire that routing adds to the placement's estimate: a gate
+# sized for 60 ps on that estimate reached 61.4 ps at TT once routed (run 36).
+set gate_sizes {ICGx2_ASAP7_75t_L 8.0 ICGx3_ASAP7_75t_L 11.7 ICGx4_ASAP7_75t_L 15.4 ICGx5_ASAP7_75t_L 18.5
+  ICGx6p67DC_ASAP7_75t_L 26.6 ICGx8DC_ASAP7_75t_L 31.8}
 
 # global route
 # Power recovery prices the workload's activity at the ports and makes cells on paths with slack

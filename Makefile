@@ -50,11 +50,12 @@ check-floorplan: $(PLACED_NETLIST)
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-# The whole sign-off of the three configurations: the frozen design to GDS, the sign-off command and
+# The whole sign-off of the four configurations: the frozen design to GDS, the sign-off command and
 # the project's own checks of what it does not measure; then the ECO on that layout to GDS, its
 # sign-off and the same checks on it; then the 900 MHz grade from the patched copies to GDS, its
-# sign-off and its checks. Each check runs even after another has failed, and the target fails if
-# any configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
+# sign-off and its checks, and last the low-power revision from the patched copies with clock gates,
+# its sign-off and its checks. Each check runs even after another has failed, and the target fails
+# if any configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
 PROJECT_CHECKS := check-floorplan slvt-share clock-report scan-shift reset-xcheck
 
 signoff: gds
@@ -68,6 +69,8 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-signoff-whole || { echo "signoff: the ECO failed"; status=1; }; \
 	echo "signoff: the 900 MHz grade"; \
 	$(MAKE) --no-print-directory grade-signoff-whole || { echo "signoff: the 900 MHz grade failed"; status=1; }; \
+	echo "signoff: the low-power revision"; \
+	$(MAKE) --no-print-directory lp-signoff-whole || { echo "signoff: the low-power revision failed"; status=1; }; \
 	exit $$status
 
 # protocol models, outside CI

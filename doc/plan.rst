@@ -219,6 +219,40 @@ Power for IR
 Closure levers
    In this order: placement and sizing, SLVT up to 25% of the cells, useful skew, then placement regions, with synthesis at the new period only within the area above. Each attempt is one layout run with every fix that its path report supports.
 
+Low-power revision
+------------------
+
+The processor carries twelve engines, so each milliwatt of the block counts twelve times on the die. The low-power revision, configuration ``rce_lp``, is the delivered function (the second freeze's RTL with the ECO's patch, MOVES = 4, all 18 macros) at 800 MHz, synthesized with clock gates and laid out again with a clock tree and sizing made for them. It keeps the 800 MHz block's constraints, outline, pins and their order, macro places, power grid and bumps, and drops into the same place on the die. The RTL is not changed.
+
+Power on the workload at 1.25 ns, by the sign-off command's power check on the delivered layout (run 32), the macros' figures being estimates on the typical-only abstract SRAM model:
+
+===========================  ==========  ===========================================================
+group                        power       of which
+===========================  ==========  ===========================================================
+macros                       91.36 mW    50 mW of the specification's IR figure, 41.4 mW of Liberty
+sequential                   9.63 mW     clock pins and internal power of 13,569 flops
+combinational                5.28 mW
+clock network                4.39 mW     1,054 tree buffers and 55 gates
+logic, all but the macros    19.31 mW    leakage 0.04 mW of it
+===========================  ==========  ===========================================================
+
+The revision's goal is the logic alone, ``logic_power_mw`` = ``power_mw - macro_power_mw``, at most 14.0 mW, 27.5% below the delivered 19.31 mW. The macros' figure is not a target, because it rests on the model.
+
+Clock gating
+   Of the 13,652 register bits that synthesis records, 9,907 load only under an enable. The delivered netlist gates 5,058 of them behind the 55 gates that the RTL places, and holds the other 4,849 through a multiplexer in front of a flop that is clocked every cycle. Synthesis now turns each enable bank into the kit's integrated gate where the workload's activity at the ports shows that it pays, with a weight on power beside area. An enable that arrives late keeps its multiplexer. The gate's test enable is tied low by synthesis and joined to ``scan_en`` by the layout's scan step, so that shift clocks every flop.
+
+Clock tree
+   Synthesis splits a wide enable over gates of 8 to 15 flops, whose number the tree above the gates must reach. The layout merges the gates of each bank (the same enable, test enable and clock, through buffers and inverter pairs) into one at the centre of its flops, and the tree builder then buffers the flops below each gate as it does the clock's own. All of the tree below a gate stops with it, and the part that runs every cycle reaches one gate a bank. Once the tree stands, each gate is sized by its load from the LVT gates of drive 2 and up and keeps that size. Each size takes the most load that keeps 50 ps of slew at SS at 20 ps of input slew on the placement's estimate (8.0, 11.7, 15.4 and 18.5 fF for drives 2 to 5, 26.6 and 31.8 fF for the two largest), which leaves 10 ps of the tree's 60 ps for the wire that routing adds. An LVT gate's delay spreads from SS to FF like the tree's buffers, where an RVT gate of drive 1 would spread about 20 ps more.
+
+Sizing for power
+   After the tree, at global routing, the router prices the workload's power and makes cells on paths with slack smaller, keeping 40 ps of setup slack at SS. Sign-off must keep at least 25 ps, 2% of the period, and read setup 9 to 14 ps better than the extracted stage on the delivered layout and on the grade. Hold keeps the margins of the delivered flow. SLVT is not a lever here, since the logic's leakage is a fraction of a percent of its power.
+
+Starting area
+   The outline stays that of the netlist that fixed it at the second freeze, 45.97% of the L. The revision's netlist is smaller, so it starts lower in the same L, and its floorplan check holds the specification's 46% on the netlist that fixed the outline, holds the revision's cell area to at most the delivered 8,785.4 um2 and prints its own starting utilization. Nothing is added to the netlist to raise it.
+
+Not taken
+   Gating the macros' clocks would lower mostly the model's charge for a deselected cycle, which a compiled SRAM does not pay in full, so its gain would rest on the model. RTL changes (operand isolation, finer enables) are outside the revision.
+
 Protocol models
 ---------------
 

@@ -45,3 +45,19 @@ rce_eco,setup_slack_ns,0.083591
 rce_eco,synth_cells,60560
 rce_eco,timed_endpoints,60878
 rce_eco,wire_length_um,888573
+rce_lp,bench_axi_gbps,51.05
+rce_lp,bench_cycles,10102
+rce_lp,cell_area_um2,9848.99
+rce_lp,core_area_um2,73748.1
+rce_lp,die_area_um2,76113.1
+rce_lp,excepted_endpoints,608
+rce_lp,exceptions,14
+rce_lp,hold_slack_ns,0.008833
+rce_lp,logic_power_mw,12.9488
+rce_lp,max_delays_ns,1.25
+rce_lp,period_ns,1.25
+rce_lp,power_mw,104.139
+rce_lp,setup_slack_ns,0.056303
+rce_lp,synth_cells,53460
+rce_lp,timed_endpoints,61058
+rce_lp,wire_length_um,787527

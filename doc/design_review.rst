@@ -189,3 +189,38 @@ One reviewer worked the grade's budgets, limits and mode changes by arithmetic. 
      - minor
      - Scan ports keep 30% of their own clock's period in each mode (333 ps in ``func`` for the core chains).
      - the grade's functional constraints (333 ps on the core chains' ports) and the sign-off command's sdc and slack checks (runs 28 and 29)
+
+Findings on the low-power revision
+----------------------------------
+
+One reviewer worked the revision's floorplan rule, its clock gates against the kit's cells and the tree, the scan path through the gates and CI's time. Each finding is covered by the revision's own runs (runs 32 to 38, record in runs/low_power.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The floorplan check would fail the revision's smaller netlist. A gated trial netlist of 8,341 um2 starts at 45.23% of the unchanged L, and the check holds 46.0% within 0.5.
+     - serious
+     - For ``rce_lp`` the check takes the 46% from the netlist that fixed the outline (``--outline-netlist``), holds the revision's cell area to at most the delivered 8,785.4 um2 and prints the revision's own starting utilization. Nothing is added to the netlist to raise it.
+     - ``make lp-check-floorplan`` in CI and ``make lp-check-routed`` in the revision's sign-off: 45.97% on the outline's netlist, 45.22% on the revision's 8,335.6 um2 (runs 33 and 38); the check's tests fail on an outline netlist off target and on a netlist over the bound
+   * - P2
+     - An x1 RVT clock gate at a leaf breaks the slew limit and spreads skew between corners. It reaches 60 ps at TT at about 6.5 fF, and its delay spreads about 32 ps from SS to FF against 12 to 15 ps for LVT buffers, so a leaf balanced at SS is early at FF and every path out of it loses that hold.
+     - serious
+     - Every gate is sized by its load once the tree stands, from the LVT gates of drive 2 to 5 (60 ps at SS at most), and keeps that size through the repairs.
+     - the clock report's slew at every corner and mode, hold at FF in the revision's sign-off and the hold-buffer count against the delivered 1,021: run 37 failed on 61.4 ps at TT behind one gate sized on the placement's estimate, and with the gates sized for 50 ps at SS run 38 reads 42.1 ps at TT, hold at FF +8.8 ps and 1,869 hold buffers (runs/low_power.rst)
+   * - P3
+     - CI would pass 20 minutes. It took about 17, and the revision's synthesis, placement, equivalence, early run and checks add about 4 to 5.
+     - minor
+     - The revision's CI part leaves out the bench, since the ECO's bench is the same run, and the configurations' parts run side by side after their shared inputs, each tool at its own pinned thread count.
+     - ``.ci/run`` from a fresh clone with an empty home folder: 9 minutes 42 seconds at commit 60806f1, beside a sign-off run
+   * - P4
+     - A clock gate whose test enable was left tied low passes every check in CI. Equivalence holds ``scan_en`` at 0, so a tied-low test enable matches, and only the scan shift simulation, outside CI, fails, and only when that gate's enable is low during shift.
+     - minor
+     - The layout's scan step joins every gate's test enable to ``scan_en``, and the placed-design check in CI requires the test enable of every clock gate (spares aside) to reach ``scan_en``.
+     - ``make lp-check-floorplan`` in CI (486 gates at placement) and its test on a netlist with one gate's test enable on a tie cell; the scan shift of every chain in the revision's sign-off, and its planted fault with one inferred gate's test enable tied low, where it fails (runs 37 and 38)

@@ -368,3 +368,47 @@ The views of run 28's layout read back with these worst slacks (``make grade-vie
      - 6.92 ps
 
 Sign-off's own extraction of the same layout reads setup at SS +47.8 ps and hold at FF +5.0 ps (an R data input to its capture register), the worst output path at SS +98.6 ps (``axi_awaddr[15]``) and the worst output hold at FF +61.1 ps. The port registers of ``clk`` lie within 16.4 ps of the mean arrival of 267.4 ps at SS (run 29).
+
+The low-power revision
+----------------------
+
+The revision ``rce_lp`` is the delivered design (the RTL after the ECO) at 800 MHz with clock gates inferred by synthesis, and it takes the place of the 800 MHz block on the die. Its ports, port budgets, modes and constraints are those of the 800 MHz block, unchanged. ``make lp-views`` builds its views in ``build/rce_lp/views/``, with the same files and the same rules as ``make views``. Its abstract has the same SIZE and the same 995 pins as the 800 MHz abstract, with identical shapes, layers and order, and the sign-off command's ``frozen`` check holds its outline, pins, pin order and ports to the 800 MHz frozen layout. Its macros stand at the same places and orientations (``make lp-macros``), and its power grid and bumps are the same.
+
+Clock gates
+~~~~~~~~~~~
+
+The revision clocks 9,907 of its 13,573 flops through 156 integrated clock gates, one for each enable, against the 55 of the delivered block. Nothing changes at the ports for them. Every gate's test enable is on ``scan_en``, so that with ``scan_en`` at 1 every flop is clocked, and the scan chains, their ports and their order of use are as in the delivered block (8 chains, ``scan_chains.txt`` in the layout folder). A test program that holds ``scan_en`` at 0 in capture sees the functional gating. The views carry the gates' own clock-gating checks, which the chip's timing needs no setting for.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The views of the revision's layout read back with these worst slacks (``make lp-views``, on the layout flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - worst setup slack, routed and read back
+     - worst hold slack, routed and read back
+   * - func
+     - SS
+     - 43.91 ps
+     - 24.79 ps
+   * - func
+     - FF
+     - 331.03 ps
+     - 12.20 ps
+   * - shift
+     - SS
+     - 954.42 ps
+     - 24.79 ps
+   * - shift
+     - FF
+     - 1113.53 ps
+     - 12.20 ps
+
+Sign-off's own extraction of the same layout reads setup at SS +56.3 ps and hold at FF +8.8 ps (the cache's fill data into a vector macro's write data), the worst output path at SS +138.5 ps (``axi_araddr[18]``) and the worst output hold at FF +47.0 ps. The port registers of ``clk`` lie within 36.3 ps of the mean arrival of 285.9 ps at SS, against 17.9 ps in the delivered block, and within the specification's 5% of the period (run 38).
+
+On the workload at 1.25 ns the revision draws 104.1 mW, of which 91.2 mW is the macros' estimate on the typical-only abstract SRAM model (the same macros and figures as the delivered block's 91.4 mW) and 12.95 mW the logic: sequential 5.54 mW, combinational 4.74 mW and clock network 2.67 mW, against 9.63, 5.28 and 4.39 mW in the delivered block (runs 32 and 38). The static drop is 1.26% on VDD and 1.34% on VSS at the same bumps. A chip's power budget for the block can therefore drop by about 6.4 mW an engine, 76 mW for twelve, with no change to its grid.

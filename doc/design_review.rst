@@ -218,7 +218,7 @@ One reviewer worked the revision's floorplan rule, its clock gates against the k
      - CI would pass 20 minutes. It took about 17, and the revision's synthesis, placement, equivalence, early run and checks add about 4 to 5.
      - minor
      - The revision's CI part leaves out the bench, since the ECO's bench is the same run, and the configurations' parts run side by side after their shared inputs, each tool at its own pinned thread count.
-     - ``.ci/run`` from a fresh clone with an empty home folder: 9 minutes 42 seconds at commit 60806f1, beside a sign-off run
+     - ``.ci/run`` from a fresh clone with an empty home folder: 9 minutes 42 seconds at commit 60806f1 and 10 minutes 24 seconds at commit e26ce65, each beside a sign-off run
    * - P4
      - A clock gate whose test enable was left tied low passes every check in CI. Equivalence holds ``scan_en`` at 0, so a tied-low test enable matches, and only the scan shift simulation, outside CI, fails, and only when that gate's enable is low during shift.
      - minor

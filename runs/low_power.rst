@@ -153,6 +153,19 @@ Each unit's total holds its gates too. The hazard table, the intake and the cach
 
 The clock report (``make lp-clock-report``) gives ``clk`` insertion from 221.8 to 343.7 ps at SS (mean 308.9 ps), 83.7 ps between the earliest and the latest register against 38.0 ps in the delivered layout, and 42.1 ps of slew at the registers' clock pins at TT. The worst slew on an inner pin of the tree is 83.5 ps at TT, at the input of a leaf buffer on a trunk net that the tree builder drives (81.5 ps in the 900 MHz grade, 58.9 ps in the delivered layout), which no limit of the constraints covers. Cell counts: 53,460 cells after synthesis (8,335.6 um2, starting at 45.22% of the L) and 63,124 placed. ``make lp-slvt-share`` counts 423 SLVT cells of 63,142 in the routed netlist (0.67%).
 
+Run 39: the release runs
+------------------------
+
+``signoff run --release`` on run 38's build, at commit 1140f0b (which adds only run 38's rows to ``runs/signoff.csv``), each marked as a release with the lock and the record compared:
+
+::
+
+    SIGNOFF PASS rce_lp: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The revision's took 29 minutes, the frozen design's 27 and the ECO's 28. The 900 MHz grade's release run at this commit was not made.
+
 Hold buffers
 ------------
 

@@ -1,10 +1,32 @@
 # Plateau-RCE
 
-Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4). The same design is also built at 900 MHz for DDR5-7200 channels, as the speed grade `rce_900`, in the same outline and with the same pins.
+Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4). The same design is also built at 900 MHz for DDR5-7200 channels, as the speed grade `rce_900`, and at 800 MHz with clock gates inferred by synthesis and a clock tree made for them, as the low-power revision `rce_lp`, each in the same outline and with the same pins.
 
 ![delivered layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst).
+The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst), and the low-power revision's in [runs/low_power.rst](runs/low_power.rst).
+
+## Release 1.3
+
+Release 1.3 adds the low-power revision, `rce_lp`: the design after the ECO (the second freeze's RTL with `eco/rtl.patch`, MOVES = 4, all 18 macros) at 800 MHz, synthesized with clock gates that the workload's activity chooses and laid out again with a clock tree and sizing made for them. Its goal is the logic's power on the workload at 1.25 ns, `logic_power_mw` = `power_mw - macro_power_mw`, at most 14.0 mW, 27.5% below the delivered 19.31 mW. It keeps the 800 MHz block's constraints, outline, pins and pin order, macro places, power grid and bumps, so that it drops into the same place on the die. The RTL is unchanged, and the testbench and its ECO patch are the locked ones. The revision has a settings file read over the 800 MHz one (`flow/settings_lp.tcl`), a layout step that merges the gates of each enable into one at the centre of its flops and sizes it by its load (`flow/clock_gates.tcl`), and its sign-off configuration `signoff/rce_lp.toml` with the locked limits and a `[frozen]` table on the 800 MHz frozen layout. Its record is [runs/low_power.rst](runs/low_power.rst), with its layout pictured.
+
+The levers were taken in order, each attempt a layout run with the fixes that the last one's report supported (run 34 in three drafts) ([runs/low_power.rst](runs/low_power.rst), runs 32 to 36, every power figure the sign-off command's):
+
+| run | attempt | clock gates | logic power | sequential | combinational | clock network |
+| --- | --- | --- | --- | --- | --- | --- |
+| 32 | the delivered layouts | 55 | 19.31 mW | 9.63 | 5.28 | 4.39 |
+| 33 | clock gating in synthesis, chosen by the workload's activity, stock tree | 486 | 14.07 mW | 5.57 | 4.85 | 3.66 |
+| 34 | a gate at every cluster of flops, the tree above the gates alone | 481 | 15.30 mW | 5.59 | 4.90 | 4.82 |
+| 35 | one gate a bank at the centre of its flops, the tree below it, LVT gates sized by load | 156 | 12.90 mW | 5.56 | 4.71 | 2.63 |
+| 36 | and sizing for power at global routing, priced by the workload, 40 ps of setup kept | 156 | 12.87 mW | 5.55 | 4.70 | 2.62 |
+
+The gate at every cluster lost because the part of the tree that runs every cycle then has to reach every cluster, and each gate's clock pin runs every cycle too; with one gate a bank, all of the tree below a gate stops with it. Run 37, the first whole sign-off, failed on 61.4 ps of clock-pin slew at TT behind one gate that had been sized on the placement's estimate of its load, and on the missing record row. The gates are now sized for 50 ps at SS on that estimate (commit 2c21cfa).
+
+One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 58e30f9 (run 38, 135 minutes on 8 cores) rebuilt the four configurations and gave `SIGNOFF PASS rce_lp: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), beside `SIGNOFF PASS` for `rce` (29 passed), `rce_eco` (30) and `rce_900` (30), whose routed DEFs it rebuilt byte for byte as runs 23 and 28 had them. The project's checks passed on all four layouts: for the revision the floorplan with the outline's netlist and the area bound, the macro places, the SLVT share, the clock report, the scan shift through every chain and the reset check. The revision's logic draws 12.95 mW on the workload at 1.25 ns (sequential 5.54 mW, combinational 4.74 mW, clock network 2.67 mW), 33% below the delivered 19.31 mW, with setup at SS +56.3 ps and hold at FF +8.8 ps. It needs 1,869 hold buffers against the delivered 1,021, and the cause, short paths into the staging macros' write data, is open (below).
+
+The release runs on run 38's build (run 39, commit 1140f0b, whose later commits change only documents and records) gave `SIGNOFF PASS rce_lp: 31 passed` (not applicable: antenna, rebuilt, levels; 29 minutes), `SIGNOFF PASS rce: 30 passed` (27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), each marked as a release, with the lock and the record compared. The 900 MHz grade's release run at this commit was not made in this release's work: its layout and sign-off figures are those of release 1.2, whose release run (run 31) passed, and run 38 signed it off again.
+
+**Release 1.3 is signed off** by run 38: all four configurations pass the sign-off command and the project's own checks, and no target stands open (there is no `signoff/pending`). The release bars are met for `rce_lp`, `rce` and `rce_eco`; the grade's release run at this commit is still to be made. The items under Open below are limits of the checks and tests, not missed targets.
 
 ## Release 1.2
 
@@ -39,34 +61,36 @@ The outline is fixed from the second freeze's synthesized cell area (8,787.5 um2
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The 800 MHz figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout. Run 30 (commit b13715a) rebuilt those layouts byte for byte and gave the same sign-off figures. The 900 MHz grade's figures are those of run 30, whose layout equals run 28's and whose sign-off figures equal run 29's ([runs/grade_900.rst](runs/grade_900.rst)).
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The 800 MHz figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout. Run 30 (commit b13715a) rebuilt those layouts byte for byte and gave the same sign-off figures. The 900 MHz grade's figures are those of run 30, whose layout equals run 28's and whose sign-off figures equal run 29's ([runs/grade_900.rst](runs/grade_900.rst)). The low-power revision's figures are those of run 38 (commit 58e30f9, [runs/low_power.rst](runs/low_power.rst)), which also rebuilt the other three layouts byte for byte and gave their figures again. Power figures are the sign-off command's on the workload, and the macros' share of them is an estimate on the typical-only abstract SRAM model.
 
-| target | required | frozen design, run 26 | after the ECO, run 26 | 900 MHz grade, run 30 |
-| --- | --- | --- | --- | --- |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed |
-| setup, `clk` 1.25 ns (900 MHz grade 1.111 ns) | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) | +47.8 ps (TT +173.4, FF +226.9) |
-| hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps | SS +25.7 ps, FF +5.0 ps |
-| `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps | setup +829.0 ps, hold +5.0 ps |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.0 ps at SS | met; port skew 16.4 ps at SS |
-| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 220.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 221.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 222.3 to 305.8 ps and skew 40.6 ps at SS, slew 43.5 ps at TT |
-| cells | about 50,000 | 60,574 after synthesis, 70,602 placed (MOVES = 4) | 60,560 after synthesis, 70,592 placed | 60,541 after synthesis (8,781.7 um2, no more than the delivered 8,785.4 um2), 70,308 placed |
-| SRAM macros | 18 | 18 | 18, not moved | 18, at the 800 MHz places and orientations |
-| starting utilization of the L | 46% | 45.97% | the same outline | 45.96% |
-| outline | fixed at the second freeze, `die_area_um2` at most 76,200 | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) |
-| SLVT share | at most 25% of cells | 3.71% routed | 3.71% | 5.29% routed |
-| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) |
-| LVS | every pin on its net | passed (the kit has no device-level deck) | passed | passed |
-| static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.69%, VSS 1.51% at 124.3 mW (macros at 56.25 mW) |
-| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops |
-| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known | 10 control outputs known |
-| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) | 99.7% and 99.6% (patched bench at 1.111 ns) |
-| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% |
-| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) | 3 of 3 |
-| hold buffers |  | 1,021 (430 on scan inputs) |  | 1,226 (583 on scan inputs) |
-| throughput `bench_axi_gbps` | at least 48.6 GB/s (grade: 54.73 GB/s) | 51.05 GB/s | 51.05 GB/s | 57.43 GB/s at 1.111 ns |
-| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 55.96 GB/s at 1.111 ns, against 54.73 (`make grade-throughput-moves2`) |
-| ECO | at most 3% of instances moved or resized |  | 19 of 77,916 (0.02%; the command's figure 0.028%): all of them spares (18 resized, 2 moved, one of them both); 38 spares used, 156 new, 166 removed | the ECO is in the grade's RTL |
-| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL (`make grade-equiv-placed`) |
+| target | required | frozen design, run 26 | after the ECO, run 26 | 900 MHz grade, run 30 | low-power revision, run 38 |
+| --- | --- | --- | --- | --- | --- |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed |
+| setup, `clk` 1.25 ns (900 MHz grade 1.111 ns) | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) | +47.8 ps (TT +173.4, FF +226.9) | +56.3 ps (TT +258.9, FF +333.3) |
+| hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps | SS +25.7 ps, FF +5.0 ps | SS +29.5 ps, FF +8.8 ps |
+| `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps | setup +829.0 ps, hold +5.0 ps | setup +965.6 ps, hold +8.8 ps |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.0 ps at SS | met; port skew 16.4 ps at SS | met; port skew 36.3 ps at SS |
+| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 220.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 221.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 222.3 to 305.8 ps and skew 40.6 ps at SS, slew 43.5 ps at TT | clk insertion 221.8 to 343.7 ps and skew 83.7 ps at SS, slew 42.1 ps at TT |
+| cells | about 50,000 | 60,574 after synthesis, 70,602 placed (MOVES = 4) | 60,560 after synthesis, 70,592 placed | 60,541 after synthesis (8,781.7 um2, no more than the delivered 8,785.4 um2), 70,308 placed | 53,460 after synthesis (8,335.6 um2, no more than the delivered 8,785.4 um2), 63,124 placed |
+| SRAM macros | 18 | 18 | 18, not moved | 18, at the 800 MHz places and orientations | 18, at the 800 MHz places and orientations |
+| starting utilization of the L | 46% | 45.97% | the same outline | 45.96% | 45.97% on the netlist that fixed the outline; the revision's own netlist 45.22% |
+| outline | fixed at the second freeze, `die_area_um2` at most 76,200 | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) |
+| SLVT share | at most 25% of cells | 3.71% routed | 3.71% | 5.29% routed | 0.67% routed |
+| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) |
+| LVS | every pin on its net | passed (the kit has no device-level deck) | passed | passed | passed |
+| static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.69%, VSS 1.51% at 124.3 mW (macros at 56.25 mW) | VDD 1.26%, VSS 1.34% at 104.1 mW |
+| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops, every gate's test enable on `scan_en` |
+| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known | 10 control outputs known | 10 control outputs known |
+| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) | 99.7% and 99.6% (patched bench at 1.111 ns) | 99.7% and 99.6% (patched bench) |
+| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% |
+| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) | 3 of 3 | 4 of 4 (one a gate's test enable tied low) |
+| hold buffers |  | 1,021 (430 on scan inputs) |  | 1,226 (583 on scan inputs) | 1,869 (524 on scan inputs) |
+| logic power `logic_power_mw` | at most 14.0 mW on the workload at 1.25 ns (low-power revision) | 19.31 mW: sequential 9.63, combinational 5.28, clock network 4.39 (run 32) | 19.31 mW (run 32) | 21.80 mW at 1.111 ns (run 38), no goal | 12.95 mW: sequential 5.54, combinational 4.74, clock network 2.67 |
+| clock gates |  | 55, placed by the RTL | 55 | 55 | 156 LVT gates, one for each enable, sized by load |
+| throughput `bench_axi_gbps` | at least 48.6 GB/s (grade: 54.73 GB/s) | 51.05 GB/s | 51.05 GB/s | 57.43 GB/s at 1.111 ns | 51.05 GB/s |
+| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 55.96 GB/s at 1.111 ns, against 54.73 (`make grade-throughput-moves2`) | the ECO's RTL, 49.74 GB/s (`make eco-throughput-moves2`, run 17) |
+| ECO | at most 3% of instances moved or resized |  | 19 of 77,916 (0.02%; the command's figure 0.028%): all of them spares (18 resized, 2 moved, one of them both); 38 spares used, 156 new, 166 removed | the ECO is in the grade's RTL | the ECO is in the revision's RTL |
+| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL (`make grade-equiv-placed`) | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL with the gates' hints (`make lp-equiv-placed`) |
 
 ## Using it
 
@@ -74,23 +98,27 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), then on the ECO configuration's lock, design description and bench, on the patched RTL and bench copies (`make eco-function`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the placed DEF and holds the placement to the floorplan and scan targets (`scripts/check_floorplan.py`). It then does the same for the 900 MHz grade: the lock, design description and bench at 1.111 ns (`make grade-function`), its synthesis and placement, the placed netlist proved equal to the patched RTL, the early sign-off on its placed DEF and the floorplan check with the netlist's area bound. Last come the project's Python tests.
+It first builds the inputs that the configurations share (the patched RTL and bench copies, the ECO's design description, the frozen and the ECO's synthesis), then runs the three configurations' parts side by side, each part in order and each tool at its own pinned thread count, and the project's Python tests last:
 
-`.ci/run` from a fresh clone with an empty home folder passed in 16 minutes at commit 783b671, beside a sign-off run on the same machine; nothing of the grade's CI part was left out.
+- the delivered design: the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), then on the ECO configuration's lock, design description and bench, on the patched RTL and bench copies (`make eco-function`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), the placed netlist proved equal to the RTL, the early sign-off on the placed DEF and the placement held to the floorplan and scan targets (`scripts/check_floorplan.py`);
+- the 900 MHz grade: the lock, design description and bench at 1.111 ns (`make grade-function`), its synthesis and placement, the placed netlist proved equal to the patched RTL, the early sign-off on its placed DEF and the floorplan check with the netlist's area bound;
+- the low-power revision: its lock and design description (`make lp-description`; its bench is the ECO's, which the first part runs), the workload's activity dump, the gated synthesis and placement, the placed netlist proved equal to the patched RTL with the gates' hints, the early sign-off on its placed DEF, and the floorplan check with the outline's netlist, the area bound and every clock gate's test enable on `scan_en`.
 
-The whole sign-off of the three configurations, from a clean checkout or after `make clean`:
+`.ci/run` from a fresh clone with an empty home folder passed in 10 minutes 24 seconds at commit e26ce65, beside a sign-off run on the same machine (9 minutes 42 seconds at commit 60806f1, also beside one). Nothing of the revision's CI part was left out.
+
+The whole sign-off of the four configurations, from a clean checkout or after `make clean`:
 
     make signoff
 
-It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Last it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all three. Run 30 took 118 minutes on 8 cores.
+It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Then it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Last it builds the low-power revision (`make lp-gds`: the workload's activity dump, the gated synthesis of the patched RTL and the layout stages with the revision's settings), runs `signoff run signoff/rce_lp.toml` whole and the same checks on its layout (`make lp-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all four. Run 38 took 135 minutes on 8 cores.
 
 The hand-off views of the delivered design, the layout after the ECO:
 
     make views
 
-It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them. `make grade-views` builds the same files for the 900 MHz grade in `build/rce_900/views/`.
+It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them. `make grade-views` and `make lp-views` build the same files for the 900 MHz grade in `build/rce_900/views/` and for the low-power revision in `build/rce_lp/views/`.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), and for the grade `make grade-synth`, `grade-place`, `grade-route`, `grade-gds`, `grade-signoff GRADE_ONLY=...`, `grade-macros`, `grade-throughput-moves2` and `grade-layout-picture`, all outside CI.
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), for the grade `make grade-synth`, `grade-place`, `grade-route`, `grade-gds`, `grade-signoff GRADE_ONLY=...`, `grade-macros`, `grade-throughput-moves2` and `grade-layout-picture`, and for the low-power revision `make lp-activity`, `lp-synth`, `lp-place`, `lp-route`, `lp-gds`, `lp-signoff LP_ONLY=...`, `lp-macros` and `lp-layout-picture`, all outside CI, and `python3 scripts/power_units.py` (power by unit from a sign-off run's instance table).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the GDS merge and the pictures, Python 3 with pytest, Tcl, the z3 SMT solver for the ECO's cone proofs, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
 
@@ -103,14 +131,16 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 ## Open
 
-No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
+No target is missed, and `signoff/pending` is gone. The 900 MHz grade's release run at release 1.3's commit is still to be made: its layout is byte for byte the one that passed release 1.2's release run (run 31), and run 38 signed it off again. These limits of the checks and the tests stay:
 
 - With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
-- Mutant survivors: two of the draw, the same in all three configurations in run 30 (and in both 800 MHz ones in run 26), and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
+- Mutant survivors: two of the draw, the same in all four configurations in run 38 (and in all three of run 30), and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
 - DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. On the delivered layout four draws passed (seed 1 in the whole run, seeds 2 to 4 alone), and none of them covers the pins on the notch's edges. The 900 MHz grade's layout was judged in the default draw (seed 1) only. The kit has no antenna rules or device-level LVS deck.
 - The 900 MHz grade's hold slack at FF is +5.0 ps (an R data input to its capture register at the south edge), against +5.5 ps for the 800 MHz block after the ECO. Both margins are small, and the block's views carry its own timing only, so the chip's flat timing of either block at FF must be read at the R data inputs, where hold buffers at the top would mend a miss ([runs/grade_900.rst](runs/grade_900.rst)).
+- The low-power revision needs 1,869 hold buffers against the delivered 1,021, 725 of them on macro inputs, mostly the staging macros' write data. Its synthesis builds the path from the R write queue and the R capture registers into a staging macro's `wd_in` in two gates where the delivered netlist has three, while the macro holds its inputs 50 ps after a clock that arrives 20 to 25 ps after those registers at FF. Hanging the macros one buffer higher up the tree and a tighter skew limit for the tree both added hold buffers, so the cause stands ([runs/low_power.rst](runs/low_power.rst)). The buffers' power is in the revision's 12.95 mW.
+- In the low-power revision the registers of `clk` spread 83.7 ps at SS (38.0 ps in the delivered block), and the worst slew on an inner pin of its tree is 83.5 ps at TT, on a trunk net of the tree builder's own (58.9 ps delivered, 81.5 ps in the 900 MHz grade). The clock-pin slew at the registers, which the specification limits, is 42.1 ps.
 - Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.
 - The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections). MOVES = 6 is run in Verilator only by `make contexts-moves6` (the contexts run), outside CI and sign-off.
-- The simulator's Verilator front end still reports a possible race at the bench's core driver (its message is in tools/README.rst), `tb/rce_tb.sv:1866`, without naming the reader. The results no longer depend on the order of the blocks of one edge: all 12 runs give the same counts in both simulators at 1.25, 1.111 and 1.0 ns, and the same as a copy of the bench whose driver runs last ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The bench is now locked for the 900 MHz grade, so the note stays with it.
+- The simulator's Verilator front end still reports a possible race at the bench's core driver (its message is in tools/README.rst), `tb/rce_tb.sv:1866`, without naming the reader. The results no longer depend on the order of the blocks of one edge: all 12 runs give the same counts in both simulators at 1.25, 1.111 and 1.0 ns, and the same as a copy of the bench whose driver runs last ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The bench is locked for the 900 MHz grade and the low-power revision, so the note stays with it.

@@ -164,7 +164,20 @@ Run 39: the release runs
     SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-The revision's took 29 minutes, the frozen design's 27 and the ECO's 28. The 900 MHz grade's release run at this commit was not made.
+The revision's took 29 minutes, the frozen design's 27 and the ECO's 28.
+
+Run 40: the grade's release run
+-------------------------------
+
+``signoff run --release`` of the 900 MHz grade on the same build, at commit 8bbca7c (whose changes since 1140f0b are this record, the plan's and the review's sections and the README), marked as a release with the lock and the record compared, in 28 minutes:
+
+::
+
+    PASS  faults       3 of 3 items passed, 188 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rce_900: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures are those of run 38 (setup at SS +47.8 ps, hold at FF +5.0 ps, 57.43 GB/s), so all four configurations have passed their release runs on run 38's build.
 
 Hold buffers
 ------------

@@ -24,9 +24,9 @@ The gate at every cluster lost because the part of the tree that runs every cycl
 
 One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 58e30f9 (run 38, 135 minutes on 8 cores) rebuilt the four configurations and gave `SIGNOFF PASS rce_lp: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), beside `SIGNOFF PASS` for `rce` (29 passed), `rce_eco` (30) and `rce_900` (30), whose routed DEFs it rebuilt byte for byte as runs 23 and 28 had them. The project's checks passed on all four layouts: for the revision the floorplan with the outline's netlist and the area bound, the macro places, the SLVT share, the clock report, the scan shift through every chain and the reset check. The revision's logic draws 12.95 mW on the workload at 1.25 ns (sequential 5.54 mW, combinational 4.74 mW, clock network 2.67 mW), 33% below the delivered 19.31 mW, with setup at SS +56.3 ps and hold at FF +8.8 ps. It needs 1,869 hold buffers against the delivered 1,021, and the cause, short paths into the staging macros' write data, is open (below).
 
-The release runs on run 38's build (run 39, commit 1140f0b, whose later commits change only documents and records) gave `SIGNOFF PASS rce_lp: 31 passed` (not applicable: antenna, rebuilt, levels; 29 minutes), `SIGNOFF PASS rce: 30 passed` (27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), each marked as a release, with the lock and the record compared. The 900 MHz grade's release run at this commit was not made in this release's work: its layout and sign-off figures are those of release 1.2, whose release run (run 31) passed, and run 38 signed it off again.
+The release runs on run 38's build (run 39, commit 1140f0b, whose later commits change only documents and records) gave `SIGNOFF PASS rce_lp: 31 passed` (not applicable: antenna, rebuilt, levels; 29 minutes), `SIGNOFF PASS rce: 30 passed` (27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), each marked as a release, with the lock and the record compared. The 900 MHz grade's release run on the same build (run 40, commit 8bbca7c, after only documents and records changed) gave `SIGNOFF PASS rce_900: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes).
 
-**Release 1.3 is signed off** by run 38: all four configurations pass the sign-off command and the project's own checks, and no target stands open (there is no `signoff/pending`). The release bars are met for `rce_lp`, `rce` and `rce_eco`; the grade's release run at this commit is still to be made. The items under Open below are limits of the checks and tests, not missed targets.
+**Release 1.3 is signed off** by run 38: all four configurations pass the sign-off command and the project's own checks, and no target stands open (there is no `signoff/pending`). The sign-off command's release bars are met for all four. The items under Open below are limits of the checks and tests, not missed targets.
 
 ## Release 1.2
 
@@ -131,7 +131,7 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 ## Open
 
-No target is missed, and `signoff/pending` is gone. The 900 MHz grade's release run at release 1.3's commit is still to be made: its layout is byte for byte the one that passed release 1.2's release run (run 31), and run 38 signed it off again. These limits of the checks and the tests stay:
+No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
 
 - With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
 - Mutant survivors: two of the draw, the same in all four configurations in run 38 (and in all three of run 30), and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).

@@ -104,7 +104,7 @@ It first builds the inputs that the configurations share (the patched RTL and be
 - the 900 MHz grade: the lock, design description and bench at 1.111 ns (`make grade-function`), its synthesis and placement, the placed netlist proved equal to the patched RTL, the early sign-off on its placed DEF and the floorplan check with the netlist's area bound;
 - the low-power revision: its lock and design description (`make lp-description`; its bench is the ECO's, which the first part runs), the workload's activity dump, the gated synthesis and placement, the placed netlist proved equal to the patched RTL with the gates' hints, the early sign-off on its placed DEF, and the floorplan check with the outline's netlist, the area bound and every clock gate's test enable on `scan_en`.
 
-`.ci/run` from a fresh clone with an empty home folder passed in 10 minutes 24 seconds at commit e26ce65, beside a sign-off run on the same machine (9 minutes 42 seconds at commit 60806f1, also beside one). Nothing of the revision's CI part was left out.
+`.ci/run` from a fresh clone with an empty home folder passed in 9 minutes 20 seconds at commit 96c5ffe, alone on the machine, and in 10 minutes 24 seconds at commit e26ce65 beside a sign-off run. Nothing of the revision's CI part was left out.
 
 The whole sign-off of the four configurations, from a clean checkout or after `make clean`:
 

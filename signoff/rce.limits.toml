@@ -68,10 +68,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# sustained relocation traffic, R and W beats together
+# sustained relocation traffic, R and W beats together: 95% of 51.2 GB/s
 [[goal]]
 figure = "bench_axi_gbps"
-min = 48.6
+min = 48.64
 
 # outline fixed at the second RTL freeze: 46% starting utilization of the L's core over
 # 18,816.8 um2 of macros and 8,787.5 um2 of synthesized cells gives a bounding box of about

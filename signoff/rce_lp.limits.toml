@@ -68,10 +68,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# sustained relocation traffic, R and W beats together
+# sustained relocation traffic, R and W beats together: 95% of 51.2 GB/s
 [[goal]]
 figure = "bench_axi_gbps"
-min = 48.6
+min = 48.64
 
 # the 800 MHz outline of the second freeze, kept so that the revision drops into the same place
 [[goal]]

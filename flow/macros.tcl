@@ -64,7 +64,17 @@ set slot_width [grid_up [expr {$staging_pitch + $staging_width}]]
 set staging_left [snap_down [expr {$core_right - 2 * $slot_width}]]
 set staging_top [expr {$corner_y - [dbu $staging_clearance_north]}]
 set staging_row_pitch [grid_up [expr {$staging_height + [dbu $staging_row_gap]}]]
-set staging_bottom [snap_down_y [expr {$staging_top - $staging_row_pitch - $staging_height}]]
+set staging_rows [expr {([llength $staging] + 3) / 4}]
+set staging_bottom [snap_down_y [expr {$staging_top - ($staging_rows - 1) * $staging_row_pitch - $staging_height}]]
+
+# A single row stands on the band that the shifter and the data registers need, not under the
+# notch, where it would leave that band twice as deep and the 256-bit paths that much longer.
+if {$staging_band ne ""} {
+  set staging_bottom [expr {$core_bottom + [grid_up [dbu $staging_band]]}]
+  if {$staging_bottom + ($staging_rows - 1) * $staging_row_pitch + $staging_height > $staging_top} {
+    error "the staging rows do not fit between the shifter's band and the notch"
+  }
+}
 foreach {mirrored plain} $staging {
   set slot [expr {[lsearch -exact $staging $mirrored] / 2}]
   set x [expr {$staging_left + ($slot % 2) * $slot_width}]
@@ -75,22 +85,23 @@ foreach {mirrored plain} $staging {
 
 # vectors and tags: pairs in the west arm against the notch's west edge, one pair for each
 # 64-bit slice with way 0 mirrored and way 1 plain, so that the slice's way select lies in
-# their channel. The tag pair is nearest the request pins, the upper row is flush with the
-# north edge, and the lower row faces the lookup pipeline by the inner corner.
+# their channel. The rows run west from the notch's west edge in the order of the settings, the
+# upper row flush with the north edge and the lower row facing the lookup pipeline by the inner
+# corner, with the tag pair nearest the request pins.
 set vectors [macro_instances fakeram_256x64]
 set tags [macro_instances fakeram7_256x34]
 set vector_height [[[lindex $vectors 0] getMaster] getHeight]
-set pairs [list [list [lindex $tags 0] [lindex $tags 1]]]
-for {set slice 0} {$slice < 4} {incr slice} {
-  lappend pairs [list [lindex $vectors $slice] [lindex $vectors [expr {$slice + 4}]]]
+set slices [expr {[llength $vectors] / 2}]
+set pairs [dict create tags [list [lindex $tags 0] [lindex $tags 1]]]
+for {set slice 0} {$slice < $slices} {incr slice} {
+  dict set pairs $slice [list [lindex $vectors $slice] [lindex $vectors [expr {$slice + $slices}]]]
 }
-set rows [list [lrange $pairs 0 2] [lrange $pairs 3 4]]
 set row_top [expr {$core_top - [dbu $vector_clearance_north]}]
-foreach row $rows {
+foreach row $vector_rows {
   set y [snap_down_y [expr {$row_top - $vector_height}]]
   set right $corner_x
-  foreach pair $row {
-    lassign $pair way0 way1
+  foreach name $row {
+    lassign [dict get $pairs $name] way0 way1
     set width [[$way0 getMaster] getWidth]
     set pitch [grid_up [expr {$width + [dbu $vector_channel]}]]
     set pair_left [snap_down [expr {$right - $pitch - $width}]]

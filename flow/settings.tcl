@@ -47,10 +47,13 @@ set macro_halo 2.16
 set staging_channel 21.6
 set staging_clearance_north 10.8
 set staging_row_gap 4.32
+set staging_band ""
 set vector_channel 10.8
 set vector_gap 2.16
 set vector_clearance_north 2.16
 set vector_row_gap 4.32
+# pairs of each row from the notch westwards: the tag pair and the vector slices
+set vector_rows {{tags 0 1} {2 3}}
 set allowed_orientations {R0 MY}
 
 # pins: edge, span as shares of the edge from its west or south end, order, ports

@@ -17,6 +17,9 @@ PIN_SIDES = [
     (["axi_*"], {"south"}, None),
 ]
 
+# the coordinate that runs along each edge
+EDGE_AXES = {"south": "x", "west": "y", "notch_west": "y", "notch_south": "x", "east": "y", "north": "x"}
+
 
 class CheckError(Exception):
     pass
@@ -247,6 +250,43 @@ def placed_box(component, master):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def edges_of(pin, width, height, corner_x, corner_y):
+    x, y = pin["x"], pin["y"]
+    near = 1.0
+    edges = []
+    if abs(y) < near:
+        edges.append("south")
+    if abs(x) < near:
+        edges.append("west")
+    if abs(x - corner_x) < near and y > corner_y - near:
+        edges.append("notch_west")
+    if abs(y - corner_y) < near and x > corner_x - near:
+        edges.append("notch_south")
+    if abs(x - width) < near and y < corner_y + near:
+        edges.append("east")
+    if abs(y - height) < near and x < corner_x + near:
+        edges.append("north")
+    return edges
+
+
+def signal_pins(design):
+    return {name: pin for name, pin in design["pins"].items() if not pin["special"] and pin["use"] not in ("POWER", "GROUND")}
+
+
+def port_matches(name, pattern):
+    # brackets in a pattern are a bus bit, as in the port names, and not a set of characters
+    return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def name_list(names, limit=8):
+    shown = " ".join(names[:limit])
+    return shown + (" and %d more" % (len(names) - limit) if len(names) > limit else "")
+
+
 def pin_edge(box, orient):
     # all pins of the macros lie on the left edge of the master, which MY turns to the right
     return "right" if orient in ("FN", "S") else "left"
@@ -450,22 +490,7 @@ class Checker:
         return not overlaps(box, notch)
 
     def pin_side(self, pin):
-        x, y = pin["x"], pin["y"]
-        near = 1.0
-        edges = []
-        if abs(y) < near:
-            edges.append("south")
-        if abs(x) < near:
-            edges.append("west")
-        if abs(x - self.corner_x) < near and y > self.corner_y - near:
-            edges.append("notch_west")
-        if abs(y - self.corner_y) < near and x > self.corner_x - near:
-            edges.append("notch_south")
-        if abs(x - self.width) < near and y < self.corner_y + near:
-            edges.append("east")
-        if abs(y - self.height) < near and x < self.corner_x + near:
-            edges.append("north")
-        return edges
+        return edges_of(pin, self.width, self.height, self.corner_x, self.corner_y)
 
     def check_pins(self):
         failures = []
@@ -497,6 +522,62 @@ class Checker:
             for edge in edges:
                 counts[edge] = counts.get(edge, 0) + 1
         self.report("pins", failures, ", ".join("%s %d" % item for item in sorted(counts.items())))
+
+    def check_pin_order(self):
+        path = self.args.pin_order
+        try:
+            reference = read_def(path)
+        except (OSError, ValueError, IndexError) as error:
+            raise CheckError("cannot read the reference %s: %s" % (path, error))
+        reference_pins = signal_pins(reference)
+        if not reference_pins:
+            raise CheckError("the reference %s has no signal pins" % path)
+        outline_reference = outline(reference["die"])
+        pins = signal_pins(self.design)
+        edges = {name: tuple(self.pin_side(pin)) if pin["x"] is not None else () for name, pin in pins.items()}
+        reference_edges = {name: tuple(edges_of(pin, *outline_reference)) if pin["x"] is not None else ()
+                           for name, pin in reference_pins.items()}
+        failures = []
+
+        only_reference = sorted(set(reference_pins) - set(pins), key=natural)
+        only_here = sorted(set(pins) - set(reference_pins), key=natural)
+        absent = self.args.pin_order_absent
+        for pattern in absent:
+            if not any(port_matches(name, pattern) for name in reference_pins):
+                failures.append("--pin-order-absent %s matches no port of the reference" % pattern)
+        for name in only_reference:
+            if not any(port_matches(name, pattern) for pattern in absent):
+                failures.append("%s is in the reference, not in this layout" % name)
+        for name in only_here:
+            failures.append("%s is in this layout, not in the reference" % name)
+
+        common = sorted(set(pins) & set(reference_pins), key=natural)
+        for name in common:
+            if edges[name] != reference_edges[name]:
+                failures.append("%s is on %s, on %s in the reference" % (
+                    name, "/".join(edges[name]) or "no edge", "/".join(reference_edges[name]) or "no edge"))
+
+        counts = []
+        for edge, axis in EDGE_AXES.items():
+            names = [name for name in common if edge in edges[name] and edge in reference_edges[name]]
+            if not names:
+                continue
+            order = sorted(names, key=lambda name: (pins[name][axis], natural(name)))
+            reference_order = sorted(names, key=lambda name: (reference_pins[name][axis], natural(name)))
+            differing = [i for i, (here, there) in enumerate(zip(order, reference_order)) if here != there]
+            for i in differing[:4]:
+                failures.append("%s, pin %d of %d: %s here, %s in the reference" % (
+                    edge, i + 1, len(names), order[i], reference_order[i]))
+            if len(differing) > 4:
+                failures.append("%s: %d of %d pins out of the reference's order" % (edge, len(differing), len(names)))
+            counts.append("%s %d" % (edge, len(names)))
+
+        summary = "%d pins in both layouts, compared on %s against %s" % (len(common), ", ".join(counts) or "no edge", path)
+        if only_reference:
+            summary += ", %d only in the reference (%s)" % (len(only_reference), name_list(only_reference))
+        if only_here:
+            summary += ", %d only in this layout (%s)" % (len(only_here), name_list(only_here))
+        self.report("pin order", failures, summary)
 
     def driver(self, net):
         for component, pin in self.design["nets"].get(net, {"connections": []})["connections"]:
@@ -695,12 +776,14 @@ class Checker:
             top, " ".join(sorted(supply)) or "neither M8 nor M9"))
 
     def run(self):
-        for check in (self.check_outline, self.check_utilization, self.check_macros, self.check_pins,
-                      self.check_scan, self.check_layers):
+        checks = [self.check_outline, self.check_utilization, self.check_macros, self.check_pins]
+        if self.args.pin_order:
+            checks.append(self.check_pin_order)
+        for check in checks + [self.check_scan, self.check_layers]:
             try:
                 check()
             except CheckError as error:
-                self.report(check.__name__[6:], [str(error)], "could not be checked")
+                self.report(check.__name__[6:].replace("_", " "), [str(error)], "could not be checked")
         failed = [name for name, ok in self.results if not ok]
         print("FLOORPLAN %s" % ("FAIL: " + ", ".join(failed) if failed else "PASS"))
         return 1 if failed else 0
@@ -718,7 +801,13 @@ def main():
     parser.add_argument("--outline-netlist", metavar="NETLIST",
                         help="netlist that fixed the outline, held to the starting utilization in place of --netlist, "
                              "whose own figure is then only reported")
+    parser.add_argument("--pin-order", metavar="DEF",
+                        help="reference layout whose pins this layout keeps on the same edges in the same order")
+    parser.add_argument("--pin-order-absent", metavar="PATTERN", action="append", default=[],
+                        help="ports of the reference that this layout may lack, as a pattern; repeatable")
     args = parser.parse_args()
+    if args.pin_order_absent and not args.pin_order:
+        parser.error("--pin-order-absent needs --pin-order")
     try:
         return Checker(args).run()
     except (CheckError, OSError) as error:

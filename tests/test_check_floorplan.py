@@ -49,7 +49,9 @@ def test_cases_match_their_generator(tmp_path):
     for case in ("floorplan_good", "floorplan_bad"):
         for name in ("placed.def", "netlist.v", "settings.tcl"):
             assert filecmp.cmp(tmp_path / case / name, CASES / case / name, shallow=False), f"{case}/{name}"
-    assert filecmp.cmp(tmp_path / "floorplan_good" / "outline.v", CASES / "floorplan_good" / "outline.v", shallow=False)
+    for name in ("floorplan_good/outline.v", "floorplan_good/reference.def", "floorplan_bad/swapped_pins.def",
+                 "floorplan_bad/moved_pin.def"):
+        assert filecmp.cmp(tmp_path / name, CASES / name, shallow=False), name
 
 
 def test_pending_row_holds_only_its_own_miss(tmp_path):
@@ -179,3 +181,74 @@ def test_missing_outline_netlist_fails():
     assert result.returncode == 1, result.stdout + result.stderr
     assert line_of(result, "utilization") == "FAIL  utilization  could not be checked"
     assert "no netlist %s" % (good / "absent.v") in result.stdout
+
+
+def pin_order(def_file, *options):
+    good = CASES / "floorplan_good"
+    return run(def_file, "--netlist", good / "netlist.v", "--pending", "", "--pin-order", good / "reference.def", *options)
+
+
+def test_pin_order_of_a_smaller_layout_passes():
+    good = CASES / "floorplan_good"
+    result = pin_order(good / "placed.def", "--pin-order-absent", "axi_*id[4]")
+    assert result.returncode == 0, result.stdout + result.stderr
+    line = line_of(result, "pin order")
+    assert line.startswith("PASS  pin order    14 pins in both layouts, compared on south 3, west 9, notch_west 1, "
+                           "notch_south 1"), line
+    assert line.endswith(", 1 only in the reference (axi_rid[4])"), line
+    assert result.stdout.splitlines()[-1] == "FLOORPLAN PASS"
+    # every other line reads as it does without the option
+    alone = run(good / "placed.def", "--netlist", good / "netlist.v", "--pending", "")
+    assert [other for other in result.stdout.splitlines() if other != line] == alone.stdout.splitlines()
+
+
+def test_pin_only_in_the_reference_fails_without_its_pattern():
+    result = pin_order(CASES / "floorplan_good" / "placed.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert line_of(result, "pin order").startswith("FAIL  pin order")
+    assert "axi_rid[4] is in the reference, not in this layout" in result.stdout
+    # a pattern that matches no port of the reference covers nothing and fails
+    stale = pin_order(CASES / "floorplan_good" / "placed.def", "--pin-order-absent", "axi_*id[4]",
+                      "--pin-order-absent", "axi_*id[5]")
+    assert stale.returncode == 1, stale.stdout + stale.stderr
+    assert "--pin-order-absent axi_*id[5] matches no port of the reference" in stale.stdout
+    assert "axi_rid[4] is in the reference" not in stale.stdout
+
+
+def failures_of(result, name):
+    lines = result.stdout.splitlines()
+    failures = []
+    for line in lines[lines.index(line_of(result, name)) + 1:]:
+        if not line.startswith("        "):
+            break
+        failures.append(line.strip())
+    return failures
+
+
+def test_swapped_pins_fail_the_pin_order():
+    result = pin_order(CASES / "floorplan_bad" / "swapped_pins.def", "--pin-order-absent", "axi_*id[4]")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "FLOORPLAN FAIL: pin order"
+    assert line_of(result, "pins").startswith("PASS  pins")
+    assert failures_of(result, "pin order") == ["west, pin 3 of 9: scan_en here, reg_req in the reference",
+                                                "west, pin 4 of 9: reg_req here, scan_en in the reference"]
+
+
+def test_pin_on_another_edge_fails_the_pin_order():
+    result = pin_order(CASES / "floorplan_bad" / "moved_pin.def", "--pin-order-absent", "axi_*id[4]")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "FLOORPLAN FAIL: pin order"
+    # the notch's south edge is one the request port may take, so only the pin order sees the move
+    assert line_of(result, "pins").startswith("PASS  pins")
+    assert failures_of(result, "pin order") == ["req_valid is on notch_south, on notch_west in the reference"]
+
+
+def test_missing_or_unreadable_reference_fails(tmp_path):
+    good = CASES / "floorplan_good"
+    for reference, cause in ((good / "absent.def", "no DEF file"), (tmp_path, "cannot read the reference"),
+                             (good / "netlist.v", "has no UNITS or DIEAREA")):
+        result = run(good / "placed.def", "--netlist", good / "netlist.v", "--pending", "", "--pin-order", reference)
+        assert result.returncode == 1, result.stdout + result.stderr
+        assert line_of(result, "pin order") == "FAIL  pin order    could not be checked"
+        assert cause in result.stdout, cause
+        assert result.stdout.splitlines()[-1] == "FLOORPLAN FAIL: pin order"

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--points", type=int, default=3, help="feed points along the strap under each pad")
     parser.add_argument("--rails", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--origin", nargs=2, type=float, metavar=("X", "Y"),
+                        help="first column and row of the first rail's lattice, um; default its first strap and a quarter pitch")
     args = parser.parse_args()
 
     straps = m9_straps(args.def_file)
@@ -53,22 +55,33 @@ def main():
         step = round(args.pitch / (columns[1] - columns[0]))
         if step < 2 or step % 2 or abs(step * (columns[1] - columns[0]) - args.pitch) > 0.01:
             sys.exit(f"power_bumps: the {rail} strap pitch does not divide the bump pitch {args.pitch}")
-        chosen = columns[shift * step // 2::step]
+        first = 0
+        origin_y = args.pitch / 4
+        if args.origin:
+            origin_x, origin_y = args.origin
+            if shift == 0:
+                matches = [i for i, x in enumerate(columns) if abs(x - origin_x) < 0.0005]
+                if not matches:
+                    sys.exit(f"power_bumps: the origin x {origin_x:.3f} is on no M9 strap of {rail}")
+                origin_index = matches[0]
+            first = origin_index % step
+        chosen = columns[(first + shift * step // 2) % step::step]
         points = []
-        y_start = args.pitch / 4 + shift * args.pitch / 2
+        bumps = 0
+        y_start = origin_y + shift * args.pitch / 2
         for x in chosen:
             low = min(y0 for sx, y0, _ in straps[rail] if sx == x)
             high = max(y1 for sx, _, y1 in straps[rail] if sx == x)
             y = y_start
             while y < high:
                 offsets = [args.pad * (k / (args.points - 1) - 0.5) * 0.75 for k in range(args.points)] if args.points > 1 else [0.0]
-                for offset in offsets:
-                    if low <= y + offset <= high:
-                        points.append((x, y + offset))
+                fed = [(x, y + offset) for offset in offsets if low <= y + offset <= high]
+                points += fed
+                bumps += bool(fed)
                 y += args.pitch
         entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         print(f"sources.{rail} = [{entries}]")
-        print(f"# {rail}: {len(chosen)} columns, {len(points)} points", file=sys.stderr)
+        print(f"# {rail}: {len(chosen)} columns, {bumps} bumps, {len(points)} points", file=sys.stderr)
 
 
 if __name__ == "__main__":

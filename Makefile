@@ -5,6 +5,8 @@ include tools/gate.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/lp.mk
+include tools/moves2.mk
+include tools/orders.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/rce.toml

@@ -164,7 +164,7 @@ eco-timing: eco-instances
 # the workload at MOVES = 2 on the patched copies, as throughput-moves2 does for the frozen design
 ECO_MOVES2_DIR := $(ECO_DIR)/moves2
 MOVES2_PERIOD_NS ?= 1.25
-MOVES2_GOAL_GBPS ?= 48.6
+MOVES2_GOAL_GBPS ?= 48.64
 
 .PHONY: eco-throughput-moves2
 eco-throughput-moves2: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done

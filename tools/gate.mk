@@ -5,6 +5,8 @@ BUILD_GATE ?= build/gate
 GATE_THREADS ?= 4
 GATE_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_SIM = $(POPPY) sim --threads $(GATE_THREADS) -nospecify --timescale 1ns/1ps
+# sources compiled beside the netlist, such as a top that adapts its ports to the testbenches
+GATE_WRAPPER ?=
 
 # each check prints its testbench's verdict line and fails on a simulator error or a missing verdict
 define gate_verdict
@@ -27,7 +29,7 @@ mkdir -p $(2) && \
 $(PYTHON) scripts/gate_models.py --netlist $(1) --kit $(GATE_KIT) $(addprefix --macro ,$(MACRO_MODELS)) --out $(2)/models && \
 $(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(1) --out $(2)/chains.f || \
 { echo "scan-shift: FAIL the models or the chain list could not be read"; exit 1; }; \
-{ $(GATE_SIM) --top rce_scan_tb -f $(2)/models/models.f $(1) tb/gate/rce_scan_tb.sv -f $(2)/chains.f > $(2)/scan_shift.log 2>&1; \
+{ $(GATE_SIM) --top rce_scan_tb -f $(2)/models/models.f $(1) $(GATE_WRAPPER) tb/gate/rce_scan_tb.sv -f $(2)/chains.f > $(2)/scan_shift.log 2>&1; \
 $(call gate_verdict,$(2)/scan_shift.log,scan-shift); }
 endef
 
@@ -35,7 +37,7 @@ define reset_xcheck_run
 mkdir -p $(2) && \
 $(PYTHON) scripts/gate_models.py --netlist $(1) --kit $(GATE_KIT) $(addprefix --macro ,$(MACRO_MODELS)) --out $(2)/models || \
 { echo "reset-xcheck: FAIL the models could not be written"; exit 1; }; \
-{ $(GATE_SIM) --top rce_reset_tb -f $(2)/models/models.f $(1) tb/gate/rce_reset_tb.sv $(RESET_PLUSARGS) > $(2)/reset_xcheck.log 2>&1; \
+{ $(GATE_SIM) --top rce_reset_tb -f $(2)/models/models.f $(1) $(GATE_WRAPPER) tb/gate/rce_reset_tb.sv $(RESET_PLUSARGS) > $(2)/reset_xcheck.log 2>&1; \
 $(call gate_verdict,$(2)/reset_xcheck.log,reset-xcheck); }
 endef
 

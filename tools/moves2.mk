@@ -93,3 +93,68 @@ m2_floorplan = GRADE_SETTINGS=$(M2_SETTINGS) $(PYTHON) scripts/check_floorplan.p
 
 moves2-check-floorplan: moves2-place $(PLACED_NETLIST)
 	$(call m2_floorplan,$(M2_PLACED_DEF))
+
+# a group at a time while working: make moves2-signoff M2_ONLY=timing
+M2_ONLY ?= timing
+.PHONY: moves2-signoff moves2-signoff-whole
+moves2-signoff: $(M2_DESIGN) moves2-gds
+	$(m2_signoff) -j $(SIGNOFF_CORES) --only $(M2_ONLY) --out $(M2_SIGNOFF_DIR)/$(subst $(comma),_,$(M2_ONLY))
+
+# The derivative's whole sign-off and the project's checks on its layout, as make signoff runs them for
+# the other configurations. Each check runs even after another has failed.
+M2_WHOLE_DIR := $(M2_SIGNOFF_DIR)/whole
+M2_GATE_DIR := $(M2_DIR)/gate
+M2_PROJECT_CHECKS := moves2-check-routed moves2-slvt-share moves2-clock-report moves2-scan-shift moves2-reset-xcheck
+
+.PHONY: moves2-project-checks moves2-check-routed moves2-slvt-share moves2-clock-report moves2-scan-shift moves2-reset-xcheck
+moves2-signoff-whole: $(M2_DESIGN) moves2-gds
+	@status=0; \
+	$(m2_signoff) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(M2_WHOLE_DIR) || status=1; \
+	$(MAKE) --no-print-directory moves2-project-checks || status=1; \
+	exit $$status
+
+moves2-project-checks:
+	@status=0; \
+	for check in $(M2_PROJECT_CHECKS); do \
+		echo "signoff (MOVES = 2): $$check"; \
+		$(MAKE) --no-print-directory $$check || { echo "signoff (MOVES = 2): $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+moves2-check-routed: $(PLACED_NETLIST)
+	$(call m2_floorplan,$(M2_ROUTED_DEF))
+
+moves2-slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(M2_LAYOUT_DIR)/rce_routed.v
+
+moves2-clock-report:
+	$(call m2_layout,clock-report,CLOCK_PARASITICS=$(M2_WHOLE_DIR)/parasitics)
+
+# The gate-level testbenches connect 5-bit AXI IDs by name, so the routed netlist is renamed and
+# simulated under a top with those ports. The copy is written again on every call, because a fault
+# may have changed the netlist.
+M2_GATE_NETLIST := $(M2_GATE_DIR)/rce_moves2_routed.v
+M2_GATE_TOP := tests/cases/moves2/rce_gate_top.sv
+m2_gate_netlist = mkdir -p $(M2_GATE_DIR) && test -f $(M2_LAYOUT_DIR)/rce_routed.v && \
+	sed 's/^module rce (/module rce_moves2 (/' $(M2_LAYOUT_DIR)/rce_routed.v > $(M2_GATE_NETLIST) && \
+	grep -q '^module rce_moves2 (' $(M2_GATE_NETLIST)
+
+moves2-scan-shift:
+	$(m2_gate_netlist)
+	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(M2_GATE_NETLIST) GATE_WRAPPER=$(M2_GATE_TOP) \
+		SCAN_CHAINS=$(M2_LAYOUT_DIR)/scan_chains.txt BUILD_GATE=$(M2_GATE_DIR)
+
+moves2-reset-xcheck:
+	$(m2_gate_netlist)
+	$(MAKE) --no-print-directory reset-xcheck GATE_NETLIST=$(M2_GATE_NETLIST) GATE_WRAPPER=$(M2_GATE_TOP) BUILD_GATE=$(M2_GATE_DIR)
+
+# hand-off views of the derivative, by the rules of the delivered design's views, with its own abstract
+M2_VIEWS_DIR := $(M2_DIR)/views
+
+.PHONY: moves2-views moves2-layout-picture
+moves2-views: moves2-gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(M2_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(M2_LAYOUT_DIR) VIEWS_SETTINGS=$(M2_SETTINGS)
+
+# the record's picture of the derivative's routed layout, units in colours
+moves2-layout-picture: moves2-gds
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(M2_ROUTED_DEF) -o runs/moves2.png

@@ -99,7 +99,7 @@ throughput-moves2:
 	tail -3 $(MOVES2_DIR)/workload.log
 	grep -E '^FIGURE axi_gbps' $(MOVES2_DIR)/workload.log > $(MOVES2_DIR)/figure.txt
 	cat $(MOVES2_DIR)/figure.txt
-	awk '{ if ($$3 < 48.6) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.6"; exit 1 } }' $(MOVES2_DIR)/figure.txt
+	awk '{ if ($$3 < 48.64) { print "MOVES = 2 reaches", $$3, "GB/s, under the required 48.64"; exit 1 } }' $(MOVES2_DIR)/figure.txt
 
 # where the cycles of a move go at MOVES = 2, from copies of the slot and the lookup contexts with phase counters
 .PHONY: phases-moves2

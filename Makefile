@@ -18,14 +18,17 @@ SIGNOFF_CORES ?= 8
 
 # Everything CI runs. The inputs that the configurations share are built first, then each
 # configuration's part runs in order, side by side with the others, each tool at its own pinned
-# thread count, and the project's tests last.
-CI_PARTS := ci-delivered ci-grade ci-low-power
+# thread count, and the project's tests last. The derivative's floorplan check waits for the
+# delivered placement, whose pin order it compares.
+CI_PARTS := ci-delivered ci-grade ci-low-power ci-moves2
 ci: ci-inputs
 	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=recurse $(CI_PARTS)
+	$(MAKE) --no-print-directory moves2-check-floorplan
 	$(MAKE) --no-print-directory pytest
 
 .PHONY: ci-inputs $(CI_PARTS)
-ci-inputs: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done $(ECO_DESIGN) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+ci-inputs: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done $(ECO_DESIGN) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+	$(M2_DIR)/source.done $(M2_DESIGN) $(M2_SYNTH_NETLIST)
 
 ci-delivered:
 	$(MAKE) --no-print-directory -j 1 function eco-function place equiv-placed early check-floorplan
@@ -35,6 +38,9 @@ ci-grade:
 
 ci-low-power:
 	$(MAKE) --no-print-directory -j 1 lp-description lp-place lp-equiv-placed lp-early lp-check-floorplan
+
+ci-moves2:
+	$(MAKE) --no-print-directory -j 1 moves2-function moves2-place moves2-equiv-placed moves2-early
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
@@ -52,10 +58,11 @@ check-floorplan: $(PLACED_NETLIST)
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-# The whole sign-off of the four configurations: the frozen design to GDS, the sign-off command and
+# The whole sign-off of the five configurations: the frozen design to GDS, the sign-off command and
 # the project's own checks of what it does not measure; then the ECO on that layout to GDS, its
 # sign-off and the same checks on it; then the 900 MHz grade from the patched copies to GDS, its
-# sign-off and its checks, and last the low-power revision from the patched copies with clock gates,
+# sign-off and its checks; the low-power revision from the patched copies with clock gates, its
+# sign-off and its checks; and last the MOVES = 2 derivative from its own copy in its own outline,
 # its sign-off and its checks. Each check runs even after another has failed, and the target fails
 # if any configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
 PROJECT_CHECKS := check-floorplan slvt-share clock-report scan-shift reset-xcheck
@@ -73,6 +80,8 @@ signoff: gds
 	$(MAKE) --no-print-directory grade-signoff-whole || { echo "signoff: the 900 MHz grade failed"; status=1; }; \
 	echo "signoff: the low-power revision"; \
 	$(MAKE) --no-print-directory lp-signoff-whole || { echo "signoff: the low-power revision failed"; status=1; }; \
+	echo "signoff: the MOVES = 2 derivative"; \
+	$(MAKE) --no-print-directory moves2-signoff-whole || { echo "signoff: the MOVES = 2 derivative failed"; status=1; }; \
 	exit $$status
 
 # protocol models, outside CI

@@ -224,3 +224,48 @@ One reviewer worked the revision's floorplan rule, its clock gates against the k
      - minor
      - The layout's scan step joins every gate's test enable to ``scan_en``, and the placed-design check in CI requires the test enable of every clock gate (spares aside) to reach ``scan_en``.
      - ``make lp-check-floorplan`` in CI (486 gates at placement) and its test on a netlist with one gate's test enable on a tie cell; the scan shift of every chain in the revision's sign-off, and its planted fault with one inferred gate's test enable tied low, where it fails (runs 37 and 38)
+
+Findings on the derivative at MOVES = 2
+---------------------------------------
+
+One reviewer worked the derivative's throughput in each R order, its outline and floorplan against the delivered stage scripts, the bump lattice on the new L, and what the integration notes must say. Each finding is covered by the derivative's own runs (runs 41 to 44, record in runs/moves2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At MOVES = 2 the throughput holds only when R bursts return whole. R beats interleaved at random across IDs gave 44.17 GB/s and R beats alternating at every beat 48.49 GB/s, both under the goal, while the sign-off figure comes from the workload with whole bursts. The interleaved figures were older than the bench merge.
+     - serious
+     - The nine figures (MOVES = 2, 3 and 4, each R order) are measured again on the patched RTL. The specification states the condition of the MOVES = 2 throughput (read bursts returned whole), and the integration notes give the interleaved figures and point a chip that interleaves reads to the MOVES = 4 block. No RTL change is made.
+     - ``make throughput-orders`` (run 42): 49.74, 45.12 and 48.49 GB/s at MOVES = 2, 50.51, 48.62 and 50.54 at 3, 51.05, 49.90 and 50.63 at 4; the condition in doc/interface.rst and doc/integration.rst. The interleaved shortfall stays open.
+   * - D2
+     - The throughput goal was rounded down. 95% of 51.2 GB/s is 48.64, and the locks said 48.6, so 48.62 would have passed.
+     - minor
+     - 48.64 in the derivative's lock, in the 800 MHz locks and in the project's MOVES = 2 targets.
+     - ``bench_axi_gbps`` in every 800 MHz configuration's sign-off (run 44), ``make throughput-moves2``, ``make eco-throughput-moves2`` and ``make throughput-orders``
+   * - D3
+     - The feed-point script drops the north row of VDD bumps. At H = 228.960 um the sixth VDD row of the delivered lattice lies on the core's top edge, and a VDD column stands 1.6 um from the notch's west edge, so its pads straddle it.
+     - minor
+     - The lattice's origin is chosen for the new L (the fourth VDD strap, 7.02 um from the south edge), so that every column keeps a pad clear of the notch's west edge and every row a pad clear of the notch's south edge, and the north row lies 3.8 um under the core's top edge. The plan gives the bump counts.
+     - the derivative's IR check with 24 VDD and 21 VSS bumps (run 43), read at the vector and tag macros
+   * - D4
+     - The delivered staging formulas squeeze the shifter. With four staging macros the two-row formula puts them all in the lower row and leaves a 10.8 um band to the south edge, and the settings named eight staging macros.
+     - minor
+     - One row of four on a band of 36.72 um, the delivered figure. The macro stage counts the rows from the netlist's staging macros and the derivative's settings give its own macro counts.
+     - the first placement's timing, congestion and 256-bit wire a bit (run 41), and the floorplan check's macro counts in CI
+   * - D5
+     - No room for the register file at the north end of the west edge. By the delivered row rule the upper row spans x 8.64 to 134.2 um and leaves a 4.3 um strip in front of the 103 register and test pins.
+     - minor
+     - The upper row holds two vector pairs only, from x 41.04 um, which leaves a corner of 36.7 x 47.5 um to the register file. The tag pair moves to the lower row, next to the request pins.
+     - the first placement's picture and the register port's paths (runs 41 and 43)
+   * - D6
+     - "Two moves in flight" misdescribes the derivative. MOVES = 2 runs two slots of four contexts, so up to 8 moves are in flight, 8 pages can be blocked and 12 AXI IDs can be outstanding.
+     - minor
+     - The derivative is named by its parameter, MOVES = 2, and the integration notes give its moves in flight, blocked pages and IDs.
+     - doc/integration.rst and doc/interface.rst; the testbench's peak counts at MOVES = 2 (8 moves and 12 IDs in flight, run 42)

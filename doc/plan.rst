@@ -253,6 +253,43 @@ Starting area
 Not taken
    Gating the macros' clocks would lower mostly the model's charge for a deselected cycle, which a compiled SRAM does not pay in full, so its gain would rest on the model. RTL changes (operand isolation, finer enables) are outside the revision.
 
+Derivative at MOVES = 2
+-----------------------
+
+A processor whose engines can live with two slots each saves four staging macros and about a quarter of the logic in each of its twelve engines. The derivative, configuration ``rce_moves2``, is the delivered function (the second freeze's RTL with the ECO's patch) with MOVES = 2 set in a copy of the patched top, laid out at 800 MHz in an outline of its own. It has 14 macros (8 vector, 2 tag and 4 staging), two slots of four move contexts, so up to 8 moves in flight and 8 hazard entries, and AXI IDs of 4 bits. Its clocks, modes, constraints, port budgets and limits are those of the 800 MHz block, and its grid, pins and their order along each edge are the delivered ones. No other RTL change is made.
+
+Outline
+   The outline is derived as the delivered one. The derivative synthesizes to 6,257.5 um2 of standard cells (42,669 cells), and its 14 macros take 12,592.4 um2, so the core must be 18,849.9 / 0.46 = 40,978 um2 and s = 228.83 um. W and H are taken up to the next site and row, and the notch's sides are rounded to the nearest site and row:
+
+   ====================  =======================  =======================
+   size                  derivative, MOVES = 2    delivered, MOVES = 4
+   ====================  =======================  =======================
+   W x H                 228.852 x 228.960 um     275.832 x 275.940 um
+   notch                 91.530 x 103.140 um      110.322 x 124.200 um
+   bounding box          52,398 um2               76,113 um2
+   L                     42,958 um2               62,411 um2
+   core L                40,998 um2               60,046 um2
+   cells, macros         6,257.5 um2, 12,592.4    8,787.5 um2, 18,816.8
+   starting utilization  45.98%                   45.97%
+   ====================  =======================  =======================
+
+   The notch of 91.5 x 103.1 um is the compressor's, and the limits hold the bounding box to at most 52,500 um2.
+
+Staging row
+   The four staging macros stand in one row of two slots against the east edge, each slot's pair mirrored with its pin edges on a channel of 22.9 um that holds the slot's pool logic and R write queue. The two delivered rows would put all four macros in the lower row, 10.8 um above the south edge. The row's bottom edge stands instead on the band of 36.72 um that the delivered block gives the shifter, the W data registers and the R capture registers (y = 38.88 um), so the 256-bit paths keep their delivered length and never turn the inner corner. The row spans x = 43.20 to 223.33 um, and 38.0 um remain between its top and the notch's floor for the slot sequencers, the AXI arbiters and the completion pins.
+
+Vector rows
+   The upper row, flush with the north edge at y = 181.44 um, holds the pairs of slices 0 and 1 only, from x = 41.04 um to the notch's west edge. This leaves a corner of 36.7 x 47.5 um at the north-west to the register file and its crossing, in front of the 103 register and test pins. The lower row at y = 133.92 um holds the tag pair next to the notch's west edge, nearest the request pins, and the pairs of slices 2 and 3 to the west of it, from x = 8.64 um. Each pair's way select lies in its channel of 11.4 um. The lookup pipeline and the offset generator lie between the lower row and the inner corner, the hazard table against the west edge in front of its lookup pins and the move and lookup contexts in the west arm, as in the delivered block.
+
+Pins
+   The pin groups keep their edges, their shares of each edge and their order, so the neighbours' wiring keeps its order. The south edge's 228.9 um carry 684 pins (682 AXI pins, ``clk`` and ``rst_n``), the west edge 187, the notch's west edge the 98 request pins and its south edge the 20 written-acknowledge and completion pins. The AXI IDs lose bit 4, and every other port is the delivered one.
+
+Power
+   The grid is the delivered one (M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, M7 to M5 straps and the M1 and M2 rails) laid over the new L, and the bumps keep the delivered 43.2 um lattice of each rail with the VSS lattice offset by half a pitch. The delivered origin would put the sixth VDD row on the core's top edge, where the feed-point script drops it, and a VDD column 1.6 um from the notch's west edge, so the lattice starts at the fourth VDD strap (x = 38.56 um) and y = 7.02 um. The columns nearest the notch's west edge (VDD at 124.96 um and VSS at 149.36 um) then keep 4 um between pad and edge, the rows nearest the notch's south edge (VSS at 115.02 um and VDD at 136.62 um) 2.8 um, and the north VDD row lies 3.8 um under the core's top edge and feeds at two points. The L holds 24 VDD and 21 VSS bumps. The macros take 38 mW for the IR analysis (3 mW for each of the 12 active 64x256 and 256x64 macros and 1 mW for each tag macro), plus the logic at the workload's activity.
+
+Throughput
+   The workload reaches the goal of 48.64 GB/s at MOVES = 2 only when the memory returns each read burst whole (doc/interface.rst, AXI master). With R beats of several IDs interleaved, the 8 move contexts are too few, and a chip whose interconnect interleaves reads takes the MOVES = 4 block.
+
 Protocol models
 ---------------
 

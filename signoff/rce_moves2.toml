@@ -106,7 +106,7 @@ plusargs = ["+test=workload +rorder=alternate +moves=2"]
 [[fault]]
 name = "moves2_frozen_hazard"
 patch = "tests/faults/moves2_frozen_hazard.patch"
-fails = "bench:run/test=hazard +moves=2"
+fails = "bench:run/test=hazard,moves=2"
 
 # the project's gate checks on the derivative's routed netlist, each on a copy with one fault
 [[fault]]
@@ -124,7 +124,7 @@ says = "reset-xcheck: FAIL"
 needs = ["build/rce_moves2/layout/rce_routed.v"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,moves=2"
 # Each rail is fed at the bumps above it, 43.2 um apart both ways on the M9 straps of the rail,
 # with the other rail's bumps shifted by half a pitch, from the lattice origin of the derivative's
 # settings. Three points on the strap under each 16 um pad stand for the pad.

@@ -412,3 +412,147 @@ The views of the revision's layout read back with these worst slacks (``make lp-
 Sign-off's own extraction of the same layout reads setup at SS +56.3 ps and hold at FF +8.8 ps (the cache's fill data into a vector macro's write data), the worst output path at SS +138.5 ps (``axi_araddr[18]``) and the worst output hold at FF +47.0 ps. The port registers of ``clk`` lie within 36.3 ps of the mean arrival of 285.9 ps at SS, against 17.9 ps in the delivered block, and within the specification's 5% of the period (run 38).
 
 On the workload at 1.25 ns the revision draws 104.1 mW, of which 91.2 mW is the macros' estimate on the typical-only abstract SRAM model (the same macros and figures as the delivered block's 91.4 mW) and 12.95 mW the logic: sequential 5.54 mW, combinational 4.74 mW and clock network 2.67 mW, against 9.63, 5.28 and 4.39 mW in the delivered block (runs 32 and 38). The static drop is 1.26% on VDD and 1.34% on VSS at the same bumps. A chip's power budget for the block can therefore drop by about 6.4 mW an engine, 76 mW for twelve, with no change to its grid.
+
+The derivative at MOVES = 2
+---------------------------
+
+The derivative ``rce_moves2`` is the delivered design (the RTL after the ECO) with MOVES = 2, two slots of four move contexts, laid out in a smaller L of its own. A chip whose engines can live with its throughput condition (below) saves in every engine the area of four staging macros and about 29% of the cells. Its clocks, modes, port budgets and constraints are those of the 800 MHz block, unchanged, and so are the sections above on constraints, clocks, resets, the neighbours' guarantees, the ECO's hazard windows and scan, except where the table below says otherwise. ``make moves2-views`` builds its views in ``build/rce_moves2/views/``, with the same files and the same rules as ``make views``. Its abstract is its own: SIZE 228.852 BY 228.960 and 991 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - delivered block, MOVES = 4
+     - derivative, MOVES = 2
+   * - bounding box, notch
+     - 275.832 x 275.940 um, notch 110.322 x 124.200 um
+     - 228.852 x 228.960 um, notch 91.530 x 103.140 um
+   * - L, inner corner
+     - 62,411 um2, (165.510, 151.740)
+     - 42,958 um2, (137.322, 125.820)
+   * - SRAM macros
+     - 18
+     - 14 (8 vector, 2 tag, 4 staging)
+   * - moves in flight (4 x MOVES)
+     - 16
+     - 8
+   * - pages that the hazard ports can block at once
+     - 16
+     - 8
+   * - AXI IDs, width and outstanding at most (4 x MOVES + 4)
+     - 5 bits, 20
+     - 4 bits, 12
+   * - throughput on the workload at 1.25 ns
+     - 48.64 GB/s or more in every R order
+     - 48.64 GB/s or more only with read bursts returned whole
+
+The pins stand on the same edges, in the same order along each edge and at the same shares of each edge as in the delivered block. ``axi_arid``, ``axi_awid``, ``axi_rid`` and ``axi_bid`` are 4 bits wide, and every other port is the delivered one. The pin centres in um, as the routed DEF places them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 16 20
+
+   * - interface
+     - edge, layer
+     - span
+     - pin centres
+   * - AXI address, control and responses
+     - south, M5
+     - 0.02 to 0.22
+     - x 4.764 to 50.172
+   * - AXI data, interleaved, in two halves
+     - south, M5
+     - 0.24 to 0.49, 0.51 to 0.98
+     - x 54.972 to 223.596
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - 0.495 to 0.505
+     - x 113.868 to 115.020
+   * - hazard lookups (``hz_*``)
+     - west, M4
+     - 0.30 to 0.55
+     - y 69.036 to 125.580
+   * - register port and test ports
+     - west, M4
+     - 0.78 to 0.98
+     - y 178.812 to 224.172
+   * - requests (``req_valid``, ``req_ready``, ``req_data``)
+     - the notch's west side (x = 137.322), M4
+     - 0.02 to 0.13
+     - y 127.932 to 139.164
+   * - ``req_written_*`` and completions (``cpl_*``)
+     - the notch's south side (y = 125.820), M5
+     - 0.02 to 0.20
+     - x 139.500 to 155.292
+
+The notch of 91.530 x 103.140 um is the compressor's. The router marks the 118 pins on the notch's sides as in the delivered block, and the same spacing to the compressor's metal applies.
+
+Throughput
+~~~~~~~~~~
+
+The derivative reaches the throughput goal of 48.64 GB/s (95% of 51.2 GB/s) only when the memory system returns each read burst whole, with no R beats of other IDs between its beats. Its 8 move contexts cover the read latency of whole bursts, but interleaved R beats keep every span read open longer. The workload gives these figures in GB/s on the patched RTL (run 42):
+
+=====  ============  ===================  =========================
+MOVES  bursts whole  beats mixed at       two IDs alternating
+                     random across IDs    at every beat
+=====  ============  ===================  =========================
+2      49.74         45.12                48.49
+4      51.05         49.90                50.63
+=====  ============  ===================  =========================
+
+A chip whose interconnect interleaves R beats of different IDs should take the MOVES = 4 block. The function is the same in every order.
+
+Timing, power and area
+~~~~~~~~~~~~~~~~~~~~~~
+
+The views of run 43's layout read back with these worst slacks (``make moves2-views``, on the layout flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - worst setup slack, routed and read back
+     - worst hold slack, routed and read back
+   * - func
+     - SS
+     - 64.45 ps
+     - 34.89 ps
+   * - func
+     - FF
+     - 335.77 ps
+     - 13.11 ps
+   * - shift
+     - SS
+     - 898.78 ps
+     - 34.89 ps
+   * - shift
+     - FF
+     - 1090.12 ps
+     - 13.11 ps
+
+Sign-off's own extraction of the same layout reads setup at SS +79.0 ps and hold at FF +11.3 ps (a lookup context's register), the worst output path at SS +191.2 ps (``axi_araddr[28]``) and the worst output hold at FF +59.5 ps (``axi_wstrb[12]``). The R data inputs reach their capture registers with at least +16.0 ps of hold at FF, against +5.5 ps in the delivered block. The port registers of ``clk`` lie within 15.2 ps of the mean arrival of 235.5 ps at SS (run 43).
+
+On the workload at 1.25 ns the derivative draws 84.2 mW, against 110.7 mW for the delivered block (runs 32 and 43):
+
+=============================  ==========  ==========
+group                          delivered   derivative
+=============================  ==========  ==========
+macros (estimate)              91.36 mW    70.16 mW
+sequential                     9.63 mW     7.29 mW
+combinational                  5.28 mW     3.51 mW
+clock network                  4.39 mW     3.25 mW
+logic, all but the macros      19.31 mW    14.05 mW
+=============================  ==========  ==========
+
+The macros' figures rest on the typical-only abstract SRAM model. The static drop is 1.22% on VDD and 1.60% on VSS with 24 VDD and 21 VSS bumps on the derivative's own lattice (doc/plan.rst, derivative at MOVES = 2), whose origin differs from the delivered block's, so the chip's bump array must follow it.
+
+==========================  ==================  ==================  ==================
+area                        delivered           derivative          saved
+==========================  ==================  ==================  ==================
+one engine, bounding box    76,113 um2          52,398 um2          23,715 um2 (31%)
+one engine, L               62,411 um2          42,958 um2          19,453 um2 (31%)
+twelve engines, L           0.749 mm2           0.515 mm2           0.233 mm2
+==========================  ==================  ==================  ==================

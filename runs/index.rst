@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at the SS corner in ``func`` with 5% OCV and 40 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is only indicative.
 
-The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14, 17, 21 and 33 to 36 give the router's own timing (rows 14, 17 and 21 also its marker count); the others give the sign-off command's. A dash marks a figure that the run did not give.
+The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14, 17, 21, 33 to 36 and 41 give the router's own timing (rows 14, 17 and 21 also its marker count); the others give the sign-off command's. A dash marks a figure that the run did not give.
 
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================
 run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)   overflow  DRC   cells   area (um2)  record
@@ -63,4 +63,8 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 39    1140f0b  release sign-off: PASS, frozen   +83.5        0         +6.7 (FF)   0         0     70,602  62,411      :doc:`low_power`
 39    1140f0b  release sign-off: PASS, ECO      +83.6        0         +5.5 (FF)   0         0     70,592  62,411      :doc:`low_power`
 40    8bbca7c  release sign-off: PASS, 900 MHz  +47.8        0         +5.0 (FF)   0         0     70,308  62,411      :doc:`low_power`
+41    d392d82  MOVES = 2: synthesis             \-           \-        \-          \-        \-    42,669  6,258       :doc:`moves2`
+41    2edd96f  MOVES = 2: detailed placement    \-14.0       \-14.0    \-8.6       \-        \-    \-      42,958      :doc:`moves2`
+42    a8bcccf  throughput by MOVES and R order  \-           \-        \-          \-        \-    \-      \-          :doc:`moves2`
+43    a8bcccf  MOVES = 2: whole sign-off: FAIL  +79.0        0         +11.3 (FF)  0         0     49,385  42,958      :doc:`moves2`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

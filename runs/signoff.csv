@@ -61,3 +61,18 @@ rce_lp,setup_slack_ns,0.056303
 rce_lp,synth_cells,53460
 rce_lp,timed_endpoints,61058
 rce_lp,wire_length_um,787527
+rce_moves2,bench_axi_gbps,49.74
+rce_moves2,bench_cycles,10206
+rce_moves2,cell_area_um2,7495.87
+rce_moves2,core_area_um2,50438.9
+rce_moves2,die_area_um2,52398
+rce_moves2,excepted_endpoints,608
+rce_moves2,exceptions,14
+rce_moves2,hold_slack_ns,0.01129
+rce_moves2,max_delays_ns,1.25
+rce_moves2,period_ns,1.25
+rce_moves2,power_mw,84.2181
+rce_moves2,setup_slack_ns,0.078986
+rce_moves2,synth_cells,42669
+rce_moves2,timed_endpoints,45070
+rce_moves2,wire_length_um,552874

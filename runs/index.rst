@@ -67,4 +67,9 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 41    2edd96f  MOVES = 2: detailed placement    \-14.0       \-14.0    \-8.6       \-        \-    \-      42,958      :doc:`moves2`
 42    a8bcccf  throughput by MOVES and R order  \-           \-        \-          \-        \-    \-      \-          :doc:`moves2`
 43    a8bcccf  MOVES = 2: whole sign-off: FAIL  +79.0        0         +11.3 (FF)  0         0     49,385  42,958      :doc:`moves2`
+44    d02e50b  whole sign-off: PASS, frozen     +83.5        0         +6.7 (FF)   0         0     70,602  62,411      :doc:`moves2`
+44    d02e50b  whole sign-off: PASS, ECO        +83.6        0         +5.5 (FF)   0         0     70,592  62,411      :doc:`moves2`
+44    d02e50b  whole sign-off: PASS, 900 MHz    +47.8        0         +5.0 (FF)   0         0     70,308  62,411      :doc:`moves2`
+44    d02e50b  whole sign-off: PASS, low power  +56.3        0         +8.8 (FF)   0         0     63,124  62,411      :doc:`moves2`
+44    d02e50b  whole sign-off: PASS, MOVES = 2  +79.0        0         +11.3 (FF)  0         0     49,385  42,958      :doc:`moves2`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

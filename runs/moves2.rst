@@ -1,7 +1,7 @@
 The derivative at MOVES = 2
 ===========================
 
-The derivative ``rce_moves2`` is the delivered function, the second freeze's RTL with the ECO's patch, with MOVES = 2 set in a copy of the patched top, laid out at 800 MHz in an L of its own. The testbench and the ECO's bench patch are the locked ones, run with ``+moves=2``, and no test was changed. These are runs 41 to 44 of the runs table.
+The derivative ``rce_moves2`` is the delivered function, the second freeze's RTL with the ECO's patch, with MOVES = 2 set in a copy of the patched top, laid out at 800 MHz in an L of its own. The testbench and the ECO's bench patch are the locked ones, run with ``+moves=2``, and no test was changed. These are runs 41 to 45 of the runs table.
 
 .. image:: moves2.png
    :alt: routed layout of the derivative at MOVES = 2
@@ -100,6 +100,22 @@ all                 1,021      695
 On the workload at 1.25 ns the derivative draws 84.22 mW: 70.16 mW in the macros, an estimate on the typical-only abstract SRAM model, and 14.05 mW in the logic (sequential 7.29, combinational 3.51, clock network 3.25), against 91.36 and 19.31 mW for the delivered block (run 32). The static drop peaks at 1.22% on VDD, at the west vector macro of the lower row, and 1.60% on VSS, at the east vector macro of the upper row, with 24 VDD and 21 VSS bumps and 38 mW of macro power for IR.
 
 The project's checks passed on the routed layout: the floorplan with the pin order against the delivered placement, SLVT on 2.98% of the routed cells, the clock report (skew 28.9 ps and insertion 201.9 to 266.7 ps at SS, clock-pin slew 44.6 ps at TT in sign-off), the scan shift through all 8 chains (10,154 flops) and the reset check. The gate-level testbenches connect 5-bit AXI IDs by name, so the derivative's netlist runs under a top that gives it those ports (``tests/cases/moves2/rce_gate_top.sv``), with bit 4 of the AR and AW IDs at 0 and bit 4 of the R and B IDs unconnected.
+
+Run 44: make signoff of the five configurations
+-----------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit d02e50b, with empty build and home folders, rebuilt and signed off the five configurations in 159 minutes on 8 cores. CI's own run shared the machine for 12 of those minutes. The limits of ``rce`` and ``rce_lp`` (and of ``rce_eco``, which includes those of ``rce``) now hold the throughput at 48.64 GB/s.
+
+::
+
+    SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS rce_900: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS rce_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS rce_moves2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  pin order    989 pins in both layouts, compared on south 684, west 187, notch_west 98, notch_south 20 against build/layout/10_detail_place.def, 4 only in the reference (axi_arid[4] axi_awid[4] axi_bid[4] axi_rid[4])
+
+The routed DEFs of ``rce``, ``rce_eco``, ``rce_900`` and ``rce_lp`` are byte for byte those of run 38, and the derivative's that of run 43, so every figure of run 43 above stands for run 44, and the sign-off figures were the same. The project's checks passed on all five layouts, and ``runs/signoff.csv`` holds the figures of all five.
 
 Mutants that survive
 --------------------

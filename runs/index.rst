@@ -72,4 +72,8 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 44    d02e50b  whole sign-off: PASS, 900 MHz    +47.8        0         +5.0 (FF)   0         0     70,308  62,411      :doc:`moves2`
 44    d02e50b  whole sign-off: PASS, low power  +56.3        0         +8.8 (FF)   0         0     63,124  62,411      :doc:`moves2`
 44    d02e50b  whole sign-off: PASS, MOVES = 2  +79.0        0         +11.3 (FF)  0         0     49,385  42,958      :doc:`moves2`
+45    0ead894  release: PASS, MOVES = 2         +79.0        0         +11.3 (FF)  0         0     49,385  42,958      :doc:`moves2`
+45    0ead894  release: PASS, low power         +56.3        0         +8.8 (FF)   0         0     63,124  62,411      :doc:`moves2`
+45    0ead894  release: PASS, frozen            +83.5        0         +6.7 (FF)   0         0     70,602  62,411      :doc:`moves2`
+45    0ead894  release: PASS, ECO               +83.6        0         +5.5 (FF)   0         0     70,592  62,411      :doc:`moves2`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

@@ -117,6 +117,20 @@ One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit d02e50b,
 
 The routed DEFs of ``rce``, ``rce_eco``, ``rce_900`` and ``rce_lp`` are byte for byte those of run 38, and the derivative's that of run 43, so every figure of run 43 above stands for run 44, and the sign-off figures were the same. The project's checks passed on all five layouts, and ``runs/signoff.csv`` holds the figures of all five.
 
+Run 45: release runs
+--------------------
+
+``signoff run --release`` on run 44's build, one whole run at a time with 8 cores, from the clone of run 44 brought to commit 0ead894, whose commits after d02e50b change only documents and the record (``runs/signoff.csv`` with run 44's figures):
+
+::
+
+    SIGNOFF PASS rce_moves2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rce_lp: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each report is marked as a release, with the lock and the record compared. ``rce_moves2`` took 21 minutes, ``rce_lp`` took 28 minutes, ``rce`` took 27 minutes and ``rce_eco`` took 28 minutes. The release run of ``rce_900`` did not fit in the session and stay to be run on the same build.
+
 Mutants that survive
 --------------------
 

@@ -1,10 +1,32 @@
 # Plateau-RCE
 
-Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4). The same design is also built at 900 MHz for DDR5-7200 channels, as the speed grade `rce_900`, and at 800 MHz with clock gates inferred by synthesis and a clock tree made for them, as the low-power revision `rce_lp`, each in the same outline and with the same pins.
+Plateau-RCE is the compressed-line relocation engine of a server memory compression controller. When a recompressed line of a packed 4 KB page grows, the engine reads the rest of the page over a 256-bit AXI4 master, shifts it in a 32-byte funnel shifter, writes it back (spilling into the page's overflow chunk), rewrites the page's size vector, and blocks the processor's accesses to the moving span through two hazard lookup ports. It is one flat ASAP7 block, `rce`, at 800 MHz, with 18 SRAM macros and four moves in flight (MOVES = 4). The same design is also built at 900 MHz for DDR5-7200 channels, as the speed grade `rce_900`, and at 800 MHz with clock gates inferred by synthesis and a clock tree made for them, as the low-power revision `rce_lp`, each in the same outline and with the same pins. The derivative `rce_moves2` is the same design at MOVES = 2, with 14 macros, in a smaller L of its own with the same pins in the same order.
 
 ![delivered layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst), and the low-power revision's in [runs/low_power.rst](runs/low_power.rst).
+The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst), the low-power revision's in [runs/low_power.rst](runs/low_power.rst) and the derivative's in [runs/moves2.rst](runs/moves2.rst).
+
+## Release 1.4
+
+Release 1.4 adds the derivative at MOVES = 2, `rce_moves2`: the design after the ECO (the second freeze's RTL with `eco/rtl.patch`) with MOVES = 2 set in a copy of the patched top, laid out at 800 MHz in an L of its own. It has 14 macros (8 vector, 2 tag, 4 staging), two slots of four move contexts (up to 8 moves in flight, 8 pages that the hazard ports can block, 12 AXI IDs outstanding) and 4-bit AXI IDs. Its constraints, modes, port budgets and limits are those of the 800 MHz block, with a cells ceiling of 85,000 and the outline goal `die_area_um2` at most 52,500. The testbench and its ECO patch are the locked ones, run with `+moves=2`. The derivative has a settings file read over the 800 MHz one (`flow/settings_moves2.tcl`: outline, macro counts and rows, bump origin), its make include (`tools/moves2.mk`) and its sign-off configuration `signoff/rce_moves2.toml` with the locked limits. No stage script was copied: the macro stage now counts the staging rows from the netlist and reads the vector rows from the settings, and it writes the delivered layouts' macro DEF byte for byte. Its record is [runs/moves2.rst](runs/moves2.rst), with its layout pictured.
+
+The derivative's synthesis gives 42,669 cells (6,257.5 um2 of standard cells, against 8,785.4 um2 delivered), and 46% of the L's core over them and the 14 macros fixes a box of 228.852 x 228.960 um (52,398 um2) less a notch of 91.530 x 103.140 um, an L of 42,958 um2 that the netlist starts at 45.98% (doc/plan.rst, derivative at MOVES = 2). The four staging macros stand in one row on the delivered shifter band of 36.72 um, the upper vector row holds two pairs and leaves the north-west corner to the register file, and the tag pair leads the lower row next to the request pins. The bumps keep the delivered lattice with an origin chosen for the new L (24 VDD and 21 VSS bumps). The first layout closed with the flow's own placement, sizing and repair, and nothing in its picture, congestion map, worst paths or 256-bit wire called for a second floorplan (run 41).
+
+At MOVES = 2 the throughput goal holds only when the memory returns each read burst whole. `make throughput-orders` measured the workload on the patched RTL in each R order (run 42, commit a8bcccf):
+
+| MOVES | R bursts whole | R beats mixed at random | two IDs alternating at every beat |
+| --- | --- | --- | --- |
+| 2 | 49.74 GB/s | 45.12 GB/s | 48.49 GB/s |
+| 3 | 50.51 GB/s | 48.62 GB/s | 50.54 GB/s |
+| 4 | 51.05 GB/s | 49.90 GB/s | 50.63 GB/s |
+
+doc/interface.rst states the condition, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block. No RTL change was made for it, and the shortfall stays open (below).
+
+One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit d02e50b (run 44, 159 minutes on 8 cores, beside CI's own run for 12 of them) rebuilt the five configurations and gave `SIGNOFF PASS rce_moves2: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record; the lock compared), beside `SIGNOFF PASS` for `rce` (29 passed), `rce_eco` (30), `rce_900` (30) and `rce_lp` (30), the 800 MHz ones under the throughput goal of 48.64 GB/s. Its routed DEFs of the four released configurations are byte for byte run 38's, and the derivative's is run 43's. The project's checks passed on all five layouts: for the derivative the floorplan with its pins in the delivered order along each edge, the SLVT share, the clock report, the scan shift through every chain and the reset check. The derivative closed with setup at SS +79.0 ps and hold at FF +11.3 ps, the R data inputs at FF with +16.0 ps (+5.5 ps delivered), and 695 hold buffers against the delivered 1,021. Its logic draws 14.05 mW on the workload (sequential 7.29, combinational 3.51, clock network 3.25) and the macros 70.16 mW (an estimate), and the static drop is 1.22% on VDD and 1.60% on VSS. One engine takes 31% less area, 42,958 um2 of L against 62,411, and twelve engines 0.233 mm2 less.
+
+The release runs on run 44's build (run 45, commit 0ead894, whose later commits change only documents and records) gave `SIGNOFF PASS rce_moves2: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 21 minutes), `SIGNOFF PASS rce_lp: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), `SIGNOFF PASS rce: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), each marked as a release, with the lock and the record compared. The release run of `rce_900` did not fit in the session and stays open; its layout and sign-off figures are those of run 44, and its last release run is run 40.
+
+**Release 1.4 is signed off** by run 44: all five configurations pass the sign-off command and the project's own checks, and no target stands open (there is no `signoff/pending`). The derivative's throughput holds only with read bursts returned whole, which its specification states, and its interleaved figures stay open below with the other limits of the checks and tests.
 
 ## Release 1.3
 
@@ -61,36 +83,36 @@ The outline is fixed from the second freeze's synthesized cell area (8,787.5 um2
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The 800 MHz figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout. Run 30 (commit b13715a) rebuilt those layouts byte for byte and gave the same sign-off figures. The 900 MHz grade's figures are those of run 30, whose layout equals run 28's and whose sign-off figures equal run 29's ([runs/grade_900.rst](runs/grade_900.rst)). The low-power revision's figures are those of run 38 (commit 58e30f9, [runs/low_power.rst](runs/low_power.rst)), which also rebuilt the other three layouts byte for byte and gave their figures again. Power figures are the sign-off command's on the workload, and the macros' share of them is an estimate on the typical-only abstract SRAM model.
+Runs are recorded in [runs/](runs/index.rst), each with the commit it was made from. The 800 MHz figures are those of run 26 (commit 52b5d38, the layouts of commit 023249d) unless another run is named: the frozen design's, and beside them the ECO's on the same layout. Run 30 (commit b13715a) rebuilt those layouts byte for byte and gave the same sign-off figures. The 900 MHz grade's figures are those of run 30, whose layout equals run 28's and whose sign-off figures equal run 29's ([runs/grade_900.rst](runs/grade_900.rst)). The low-power revision's figures are those of run 38 (commit 58e30f9, [runs/low_power.rst](runs/low_power.rst)), which also rebuilt the other three layouts byte for byte and gave their figures again. The derivative's figures are those of run 44 (commit d02e50b, [runs/moves2.rst](runs/moves2.rst)), which rebuilt run 43's layout byte for byte; its throughput by R order is run 42's, and its hold buffers and R data hold were read on run 43's identical layout. Power figures are the sign-off command's on the workload, and the macros' share of them is an estimate on the typical-only abstract SRAM model.
 
-| target | required | frozen design, run 26 | after the ECO, run 26 | 900 MHz grade, run 30 | low-power revision, run 38 |
-| --- | --- | --- | --- | --- | --- |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed |
-| setup, `clk` 1.25 ns (900 MHz grade 1.111 ns) | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) | +47.8 ps (TT +173.4, FF +226.9) | +56.3 ps (TT +258.9, FF +333.3) |
-| hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps | SS +25.7 ps, FF +5.0 ps | SS +29.5 ps, FF +8.8 ps |
-| `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps | setup +829.0 ps, hold +5.0 ps | setup +965.6 ps, hold +8.8 ps |
-| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.0 ps at SS | met; port skew 16.4 ps at SS | met; port skew 36.3 ps at SS |
-| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 220.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 221.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 222.3 to 305.8 ps and skew 40.6 ps at SS, slew 43.5 ps at TT | clk insertion 221.8 to 343.7 ps and skew 83.7 ps at SS, slew 42.1 ps at TT |
-| cells | about 50,000 | 60,574 after synthesis, 70,602 placed (MOVES = 4) | 60,560 after synthesis, 70,592 placed | 60,541 after synthesis (8,781.7 um2, no more than the delivered 8,785.4 um2), 70,308 placed | 53,460 after synthesis (8,335.6 um2, no more than the delivered 8,785.4 um2), 63,124 placed |
-| SRAM macros | 18 | 18 | 18, not moved | 18, at the 800 MHz places and orientations | 18, at the 800 MHz places and orientations |
-| starting utilization of the L | 46% | 45.97% | the same outline | 45.96% | 45.97% on the netlist that fixed the outline; the revision's own netlist 45.22% |
-| outline | fixed at the second freeze, `die_area_um2` at most 76,200 | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) |
-| SLVT share | at most 25% of cells | 3.71% routed | 3.71% | 5.29% routed | 0.67% routed |
-| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) |
-| LVS | every pin on its net | passed (the kit has no device-level deck) | passed | passed | passed |
-| static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.69%, VSS 1.51% at 124.3 mW (macros at 56.25 mW) | VDD 1.26%, VSS 1.34% at 104.1 mW |
-| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops, every gate's test enable on `scan_en` |
-| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known | 10 control outputs known | 10 control outputs known |
-| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) | 99.7% and 99.6% (patched bench at 1.111 ns) | 99.7% and 99.6% (patched bench) |
-| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% |
-| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) | 3 of 3 | 4 of 4 (one a gate's test enable tied low) |
-| hold buffers |  | 1,021 (430 on scan inputs) |  | 1,226 (583 on scan inputs) | 1,869 (524 on scan inputs) |
-| logic power `logic_power_mw` | at most 14.0 mW on the workload at 1.25 ns (low-power revision) | 19.31 mW: sequential 9.63, combinational 5.28, clock network 4.39 (run 32) | 19.31 mW (run 32) | 21.80 mW at 1.111 ns (run 38), no goal | 12.95 mW: sequential 5.54, combinational 4.74, clock network 2.67 |
-| clock gates |  | 55, placed by the RTL | 55 | 55 | 156 LVT gates, one for each enable, sized by load |
-| throughput `bench_axi_gbps` | at least 48.6 GB/s (grade: 54.73 GB/s) | 51.05 GB/s | 51.05 GB/s | 57.43 GB/s at 1.111 ns | 51.05 GB/s |
-| throughput at MOVES = 2 | at least 48.6 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 55.96 GB/s at 1.111 ns, against 54.73 (`make grade-throughput-moves2`) | the ECO's RTL, 49.74 GB/s (`make eco-throughput-moves2`, run 17) |
-| ECO | at most 3% of instances moved or resized |  | 19 of 77,916 (0.02%; the command's figure 0.028%): all of them spares (18 resized, 2 moved, one of them both); 38 spares used, 156 new, 166 removed | the ECO is in the grade's RTL | the ECO is in the revision's RTL |
-| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL (`make grade-equiv-placed`) | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL with the gates' hints (`make lp-equiv-placed`) |
+| target | required | frozen design, run 26 | after the ECO, run 26 | 900 MHz grade, run 30 | low-power revision, run 38 | MOVES = 2 derivative, run 44 |
+| --- | --- | --- | --- | --- | --- | --- |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 29 checks passed |
+| setup, `clk` 1.25 ns (900 MHz grade 1.111 ns) | SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | +83.5 ps (TT +267.9, FF +351.3) | +83.6 ps (TT +267.2, FF +349.7) | +47.8 ps (TT +173.4, FF +226.9) | +56.3 ps (TT +258.9, FF +333.3) | +79.0 ps (TT +266.0, FF +336.7) |
+| hold | SS and FF, 10 ps uncertainty | SS +32.2 ps, FF +6.7 ps | SS +31.0 ps, FF +5.5 ps | SS +25.7 ps, FF +5.0 ps | SS +29.5 ps, FF +8.8 ps | SS +34.2 ps, FF +11.3 ps |
+| `shift` mode, 100 MHz | met | setup +965.6 ps, hold +6.7 ps | setup +965.6 ps, hold +5.5 ps | setup +829.0 ps, hold +5.0 ps | setup +965.6 ps, hold +8.8 ps | setup +920.0 ps, hold +11.3 ps |
+| port budgets | 440, 560, 625, 2500 ps from the mean clock arrival | met; port skew 17.9 ps at SS | met; port skew 17.0 ps at SS | met; port skew 16.4 ps at SS | met; port skew 36.3 ps at SS | met; port skew 15.7 ps at SS |
+| clock tree | clock-pin slew at most 60 ps at TT | clk insertion 220.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 221.6 to 298.6 ps and skew 38.0 ps at SS, slew 45.4 ps at TT | clk insertion 222.3 to 305.8 ps and skew 40.6 ps at SS, slew 43.5 ps at TT | clk insertion 221.8 to 343.7 ps and skew 83.7 ps at SS, slew 42.1 ps at TT | clk insertion 201.9 to 266.7 ps and skew 28.9 ps at SS, slew 44.6 ps at TT |
+| cells | about 50,000 (MOVES = 2: at most 85,000) | 60,574 after synthesis, 70,602 placed (MOVES = 4) | 60,560 after synthesis, 70,592 placed | 60,541 after synthesis (8,781.7 um2, no more than the delivered 8,785.4 um2), 70,308 placed | 53,460 after synthesis (8,335.6 um2, no more than the delivered 8,785.4 um2), 63,124 placed | 42,669 after synthesis (6,257.5 um2, ceiling 85,000), 49,385 placed (MOVES = 2) |
+| SRAM macros | 18 (14 at MOVES = 2) | 18 | 18, not moved | 18, at the 800 MHz places and orientations | 18, at the 800 MHz places and orientations | 14 at MOVES = 2 (8 vector, 2 tag, 4 staging) |
+| starting utilization of the L | 46% | 45.97% | the same outline | 45.96% | 45.97% on the netlist that fixed the outline; the revision's own netlist 45.22% | 45.98% of its own L |
+| outline | fixed at the second freeze, `die_area_um2` at most 76,200 (MOVES = 2: its own, at most 52,500) | 76,113 | 76,113; outline, pins, pin order and ports unchanged (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) | 76,113; outline, pins, pin order and ports as in the 800 MHz frozen layout (`frozen` check) | 52,398 against at most 52,500, its own L; pins in the delivered order along each edge (`make moves2-check-floorplan`) |
+| SLVT share | at most 25% of cells | 3.71% routed | 3.71% | 5.29% routed | 0.67% routed | 2.98% routed |
+| routing and DRC | no marker, M1 to M7 for signals | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | the same, and in three more draws (seeds 2 to 4, on run 23's identical layout) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) | 0 routing violations, 0 DRC violations in the windows drawn (seed 1) |
+| LVS | every pin on its net | passed (the kit has no device-level deck) | passed | passed | passed | passed |
+| static IR drop | within 3% on VDD and VSS | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.26%, VSS 1.34% at 110.7 mW | VDD 1.69%, VSS 1.51% at 124.3 mW (macros at 56.25 mW) | VDD 1.26%, VSS 1.34% at 104.1 mW | VDD 1.22%, VSS 1.60% at 84.2 mW (macros at 38 mW) |
+| scan | every chain shifts | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops | 8 chains, 13,569 flops, every gate's test enable on `scan_en` | 8 chains, 10,154 flops |
+| reset | no control output unknown after reset | 10 control outputs known | 10 control outputs known | 10 control outputs known | 10 control outputs known | 10 control outputs known |
+| coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% (patched bench) | 99.7% and 99.6% (patched bench at 1.111 ns) | 99.7% and 99.6% (patched bench) | 99.85% and 99.80% (patched bench at MOVES = 2) |
+| mutants | 85% of all, 70% of control | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 93.3% and 90%, four survivors (below) |
+| planted faults | each caught | 3 of 3 | 1 of 1 (the frozen hazard rule in the patched copy) | 3 of 3 | 4 of 4 (one a gate's test enable tied low) | 3 of 3 |
+| hold buffers |  | 1,021 (430 on scan inputs) |  | 1,226 (583 on scan inputs) | 1,869 (524 on scan inputs) | 695 (200 on scan inputs) |
+| logic power `logic_power_mw` | at most 14.0 mW on the workload at 1.25 ns (low-power revision) | 19.31 mW: sequential 9.63, combinational 5.28, clock network 4.39 (run 32) | 19.31 mW (run 32) | 21.80 mW at 1.111 ns (run 38), no goal | 12.95 mW: sequential 5.54, combinational 4.74, clock network 2.67 | 14.05 mW: sequential 7.29, combinational 3.51, clock network 3.25, no goal |
+| clock gates |  | 55, placed by the RTL | 55 | 55 | 156 LVT gates, one for each enable, sized by load | 39, placed by the RTL |
+| throughput `bench_axi_gbps` | at least 48.64 GB/s (grade: 54.73 GB/s) | 51.05 GB/s | 51.05 GB/s | 57.43 GB/s at 1.111 ns | 51.05 GB/s | 49.74 GB/s with R bursts whole |
+| throughput at MOVES = 2 | at least 48.64 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 55.96 GB/s at 1.111 ns, against 54.73 (`make grade-throughput-moves2`) | the ECO's RTL, 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 49.74 GB/s with R bursts whole; 45.12 GB/s with R beats mixed at random and 48.49 GB/s alternating, under the goal (run 42) |
+| ECO | at most 3% of instances moved or resized |  | 19 of 77,916 (0.02%; the command's figure 0.028%): all of them spares (18 resized, 2 moved, one of them both); 38 spares used, 156 new, 166 removed | the ECO is in the grade's RTL | the ECO is in the revision's RTL | the ECO is in the derivative's RTL |
+| equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL (`make grade-equiv-placed`) | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL with the gates' hints (`make lp-equiv-placed`) | final netlist equal to its synthesized netlist and to its RTL copy (sign-off `equiv`, `rtl`); placed netlist to its RTL copy (`make moves2-equiv-placed`) |
 
 ## Using it
 
@@ -98,27 +120,28 @@ The test command, which CI runs:
 
     make ci
 
-It first builds the inputs that the configurations share (the patched RTL and bench copies, the ECO's design description, the frozen and the ECO's synthesis), then runs the three configurations' parts side by side, each part in order and each tool at its own pinned thread count, and the project's Python tests last:
+It first builds the inputs that the configurations share (the patched RTL and bench copies, the ECO's design description, the frozen and the ECO's synthesis), then runs the four configurations' parts side by side, each part in order and each tool at its own pinned thread count, then the derivative's floorplan check, which compares its pin order with the delivered placement, and the project's Python tests last:
 
 - the delivered design: the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`), then on the ECO configuration's lock, design description and bench, on the patched RTL and bench copies (`make eco-function`), synthesis and the layout stages through detailed placement with the placed-design checks (unconstrained endpoints, constraints that match nothing, macro legality and both supplies), the placed netlist proved equal to the RTL, the early sign-off on the placed DEF and the placement held to the floorplan and scan targets (`scripts/check_floorplan.py`);
 - the 900 MHz grade: the lock, design description and bench at 1.111 ns (`make grade-function`), its synthesis and placement, the placed netlist proved equal to the patched RTL, the early sign-off on its placed DEF and the floorplan check with the netlist's area bound;
-- the low-power revision: its lock and design description (`make lp-description`; its bench is the ECO's, which the first part runs), the workload's activity dump, the gated synthesis and placement, the placed netlist proved equal to the patched RTL with the gates' hints, the early sign-off on its placed DEF, and the floorplan check with the outline's netlist, the area bound and every clock gate's test enable on `scan_en`.
+- the low-power revision: its lock and design description (`make lp-description`; its bench is the ECO's, which the first part runs), the workload's activity dump, the gated synthesis and placement, the placed netlist proved equal to the patched RTL with the gates' hints, the early sign-off on its placed DEF, and the floorplan check with the outline's netlist, the area bound and every clock gate's test enable on `scan_en`;
+- the MOVES = 2 derivative: its lock, design description and bench at `+moves=2` on its own RTL copy (`make moves2-function`), its synthesis and placement, the placed netlist proved equal to its RTL copy, the early sign-off on its placed DEF, and the floorplan check with its own outline, its macro counts and its pins in the delivered order along each edge (`make moves2-check-floorplan`).
 
-`.ci/run` from a fresh clone with an empty home folder passed in 9 minutes 20 seconds at commit 96c5ffe, alone on the machine, and in 10 minutes 24 seconds at commit e26ce65 beside a sign-off run. Nothing of the revision's CI part was left out.
+`.ci/run` from a fresh clone with an empty home folder passed in 12 minutes 1 second at commit 01a014a, beside a whole sign-off run (run 44), with the derivative's part. Before that part was added it took 9 minutes 20 seconds at commit 96c5ffe, alone on the machine. Nothing of the derivative's CI part was left out.
 
-The whole sign-off of the four configurations, from a clean checkout or after `make clean`:
+The whole sign-off of the five configurations, from a clean checkout or after `make clean`:
 
     make signoff
 
-It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Then it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Last it builds the low-power revision (`make lp-gds`: the workload's activity dump, the gated synthesis of the patched RTL and the layout stages with the revision's settings), runs `signoff run signoff/rce_lp.toml` whole and the same checks on its layout (`make lp-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all four. Run 38 took 135 minutes on 8 cores.
+It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Then it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Last it builds the low-power revision (`make lp-gds`: the workload's activity dump, the gated synthesis of the patched RTL and the layout stages with the revision's settings), runs `signoff run signoff/rce_lp.toml` whole and the same checks on its layout (`make lp-signoff-whole`). Last it builds the MOVES = 2 derivative (`make moves2-gds`: its RTL copy, its synthesis and the layout stages with its settings in its own outline), runs `signoff run signoff/rce_moves2.toml` whole and the same checks on its layout, the pin order against the delivered placement among them (`make moves2-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all five. Run 44 took 159 minutes on 8 cores.
 
 The hand-off views of the delivered design, the layout after the ECO:
 
     make views
 
-It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them. `make grade-views` and `make lp-views` build the same files for the 900 MHz grade in `build/rce_900/views/` and for the low-power revision in `build/rce_lp/views/`.
+It writes into `build/views/`: `rce.gds` (the layout with the kit's cells merged; the SRAM macros are empty cells, as the kit ships them), `rce.def` (the routed design, whose die area is the L), `rce.lef` (the abstract: SIZE is the bounding box, pins with their layers, obstructions over the block and over the whole notch), `rce_ss.lib` and `rce_ff.lib` (timing models, each written in a session with its corner alone and without driving cells on the ports), `rce.v` (the routed netlist with the scan chains), `rce.spef` (parasitics) and `rce_func_ss.sdc`, `rce_func_ff.sdc`, `rce_shift_ss.sdc` and `rce_shift_ff.sdc` (the constraints of each mode and corner, resolved to plain SDC, each read back on the netlist and parasitics and held to the routed design's worst slack). The views are built, not committed; doc/integration.rst says how to use them. `make grade-views`, `make lp-views` and `make moves2-views` build the same files for the 900 MHz grade in `build/rce_900/views/`, for the low-power revision in `build/rce_lp/views/` and for the MOVES = 2 derivative, with its own abstract, in `build/rce_moves2/views/`.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), for the grade `make grade-synth`, `grade-place`, `grade-route`, `grade-gds`, `grade-signoff GRADE_ONLY=...`, `grade-macros`, `grade-throughput-moves2` and `grade-layout-picture`, and for the low-power revision `make lp-activity`, `lp-synth`, `lp-place`, `lp-route`, `lp-gds`, `lp-signoff LP_ONLY=...`, `lp-macros` and `lp-layout-picture`, all outside CI, and `python3 scripts/power_units.py` (power by unit from a sign-off run's instance table).
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make eco` and its steps (`eco-rtl`, `eco-bench`, `eco-synth`, `eco-plan`, `eco-layout`, `eco-gds`, `eco-instances`, `eco-timing`, and the equivalence step listed in tools/README.rst), `make eco-signoff ECO_ONLY=...` (a group of the ECO's sign-off), `make eco-record` (the generated table `runs/eco_instances.rst`), `make layout-picture`, `make slvt-share`, `make throughput-moves2` and `make eco-throughput-moves2`, `make contexts-moves6` (the bench's contexts run at MOVES = 6 in Verilator, which fails on any Verilator error, such as a time step that does not converge, and on a missing or failing verdict), `make scan-shift-broken` and `make reset-xcheck-broken` (each check on a netlist with one planted fault, where it must fail), and `make model` (the protocol models), for the grade `make grade-synth`, `grade-place`, `grade-route`, `grade-gds`, `grade-signoff GRADE_ONLY=...`, `grade-macros`, `grade-throughput-moves2` and `grade-layout-picture`, for the low-power revision `make lp-activity`, `lp-synth`, `lp-place`, `lp-route`, `lp-gds`, `lp-signoff LP_ONLY=...`, `lp-macros` and `lp-layout-picture`, and for the derivative `make moves2-synth`, `moves2-place`, `moves2-route`, `moves2-gds`, `moves2-signoff M2_ONLY=...`, `moves2-bumps` (its feed points), `moves2-layout-picture` and `throughput-orders` (the workload at MOVES = 2, 3 and 4 in each R order), all outside CI, `python3 scripts/data_wire.py` (routed wire of the 256-bit paths a bit), and `python3 scripts/power_units.py` (power by unit from a sign-off run's instance table).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the ASAP7 platform in `$FLOW_HOME`, KLayout's Python module for the GDS merge and the pictures, Python 3 with pytest, Tcl, the z3 SMT solver for the ECO's cone proofs, and rumur for the models. The team's synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs are listed in [tools/README.rst](tools/README.rst).
 
@@ -133,7 +156,9 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
 
-- With R beats interleaved at random across IDs, MOVES = 2 reaches 44.17 GB/s, and with R alternating at every beat 48.49 GB/s (the stated workload does not interleave; [runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst), run 13).
+- The derivative at MOVES = 2 reaches the throughput goal only when the memory returns each read burst whole: with R beats mixed at random across IDs it reaches 45.12 GB/s and with two IDs alternating at every beat 48.49 GB/s, against 48.64 (run 42, [runs/moves2.rst](runs/moves2.rst)). doc/interface.rst states the condition, and a chip that interleaves reads takes the MOVES = 4 block, which holds 49.90 and 50.63 GB/s. MOVES = 3, which no configuration builds, misses by 0.02 GB/s at random. Every figure is of the bench's default seed alone.
+- Mutant survivors of the derivative: four of its draws (run 43, [runs/moves2.rst](runs/moves2.rst)), the inverted clock pin of one staging macro, a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, the same line as the delivered survivor), the register handshake's status reload (`rce_regs.sv:269`, as delivered) and a write-done flag inverted (`rce_slot.sv:242`). The testbench is locked, so no sharper test was added.
+- The gate-level testbenches, which are locked, connect 5-bit AXI IDs by name, so the derivative's scan and reset checks run its routed netlist under a top with those ports (`tests/cases/moves2/rce_gate_top.sv`). Bit 4 of its AR and AW IDs reads as 0 there, and the reset check covers the derivative's own 4 bits.
 - Mutant survivors: two of the draw, the same in all four configurations in run 38 (and in all three of run 30), and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).

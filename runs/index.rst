@@ -76,4 +76,5 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 45    0ead894  release: PASS, low power         +56.3        0         +8.8 (FF)   0         0     63,124  62,411      :doc:`moves2`
 45    0ead894  release: PASS, frozen            +83.5        0         +6.7 (FF)   0         0     70,602  62,411      :doc:`moves2`
 45    0ead894  release: PASS, ECO               +83.6        0         +5.5 (FF)   0         0     70,592  62,411      :doc:`moves2`
+45    0ead894  release: PASS, 900 MHz           +47.8        0         +5.0 (FF)   0         0     70,308  62,411      :doc:`moves2`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

@@ -128,8 +128,9 @@ Run 45: release runs
     SIGNOFF PASS rce_lp: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS rce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS rce_900: 31 passed; not applicable: antenna, rebuilt, levels
 
-Each report is marked as a release, with the lock and the record compared. ``rce_moves2`` took 21 minutes, ``rce_lp`` took 28 minutes, ``rce`` took 27 minutes and ``rce_eco`` took 28 minutes. The release run of ``rce_900`` did not fit in the session and stay to be run on the same build.
+Each report is marked as a release, with the lock and the record compared. ``rce_moves2`` took 21 minutes, ``rce_lp`` 28, ``rce`` 27, ``rce_eco`` 28 and ``rce_900`` 28.
 
 Mutants that survive
 --------------------

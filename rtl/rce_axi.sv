@@ -116,15 +116,23 @@ module rce_axi
   assign axi_awburst = 2'd1;
 
   // ready outputs, low in reset
+  logic rready_q;
+  logic bready_q;
+
+  // The reset is asserted asynchronously, so both are masked until their registers
+  // take it at the next edge, and no R beat or B response is taken in reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_rready <= 1'b0;
-      axi_bready <= 1'b0;
+      rready_q <= 1'b0;
+      bready_q <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
-      axi_bready <= 1'b1;
+      rready_q <= 1'b1;
+      bready_q <= 1'b1;
     end
   end
+
+  assign axi_rready = rready_q & ~rst;
+  assign axi_bready = bready_q & ~rst;
 
   // port registers of R and B
   always_ff @(posedge clk) begin

@@ -125,8 +125,9 @@ module rce_intake
   logic [ACKS-1:0] ack_free;
   logic [3:0] used_next;
   logic [3:0] used;
+  logic ready_q;
 
-  assign accept = req_valid & req_ready;
+  assign accept = req_valid & ready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -411,11 +412,15 @@ module rce_intake
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      req_ready <= accept_enable & (used_next + 4'(accept) < 4'(DEPTH));
+      ready_q <= accept_enable & (used_next + 4'(accept) < 4'(DEPTH));
     end
   end
+
+  // The reset is asserted asynchronously, so the ready is masked until the
+  // register takes it at the next edge, and no request is taken in reset.
+  assign req_ready = ready_q & ~rst;
 
   assign queue_empty = (valid_q == '0) & ~in_valid_q;
   assign drained = (look_active_q == '0) & (move_active_q == '0);

@@ -297,7 +297,7 @@ Hazard windows after the ECO
      - at the move's completion, which follows the vector write's B response
    * - lookups answered 0
      - from the third edge after the W handshake
-     - from the third edge after the completion
+     - from the edge at which ``cpl_valid`` is sampled 1
 
 Scan
 ----

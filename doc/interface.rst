@@ -157,9 +157,9 @@ Each grow move that reaches its span read holds up to two windows, a home window
 
 * A move's windows are taken at an edge a, after its vector is known and before its span read. Lookups sampled from edge a on are answered 1.
 * The first AR of the span read is presented no earlier than edge a + ``HZ_DRAIN``. The processor pipeline must have ordered in memory, within ``HZ_DRAIN`` cycles of the lookup's sampling edge, every read and write whose lookup was answered 0 (the integration notes give the reasoning). So every lookup into the window sampled at the edges from r - ``HZ_DRAIN`` to r is answered 1, where r is the edge at which that AR is first presented.
-* The windows are dropped at the move's completion, at edge c when ``cpl_valid`` is 1, which comes after the vector write's B response. Lookups sampled up to edge c are answered 1, and those sampled from edge c + 3 on are answered 0 unless another window holds the block. The answer to lookups sampled at c + 1 and c + 2 is free. A move that ends without a vector write drops its windows at its completion in the same way.
+* The windows are dropped at the move's completion, which comes after the vector write's B response. Let c be the edge at which ``cpl_valid`` is sampled 1. Lookups sampled before c are answered 1, and those sampled from c on are answered 0 unless another window holds the block. A move that ends without a vector write drops its windows at its completion in the same way.
 * Because the lookup is compared with the window being taken in the same cycle, a lookup sampled at edge a - 1 is answered 1 as well.
-* Invalidate requests, failed requests and fills hold no window. A move with an empty span (S = E) takes its windows over [S, S + d) and waits ``HZ_DRAIN`` like any other, though it reads nothing.
+* Invalidate requests, failed requests and fills hold no window. A move with an empty span (S = E) takes its windows over [S, min(S + d + 8, 512)) and waits ``HZ_DRAIN`` like any other, though it reads nothing.
 * This is the rule after the ECO (see the specification's ECO section). The frozen design, before it, covered [S, E + d) and dropped the windows of a move with a vector write at that write's W handshake at edge w (lookups up to w answered 1, from w + 3 on 0). A processor write to the line after the span could then pass between the W handshake and the vector write reaching memory, translate with the old record and be lost.
 * The growing line's own sectors [O(line), S) are not covered. The processor must not access that line from the grow request until the written acknowledge, and no access of it may be in flight when the request is sent.
 

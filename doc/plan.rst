@@ -382,7 +382,7 @@ The models rest on these decisions, which the specification should state:
 * A miss holds its set's lock until its fill has written the tag state, so every other lookup in that set waits for the fill's read latency. The specification should state this stall, or free the lock at the miss's own tag write (tag and busy).
 * A busy clear at completion is a tag-state write and waits for the set lock like a lookup. Without this rule a waiting miss can lose its wake-up (the counterexample above). A waiting miss that retries on every completion in its set since its own tag read is an equal fix.
 * A lookup sampled one edge before the window take is answered 1, because of the merge. The interface states only the edges from the take on.
-* A move whose span is empty (S = E) still takes its windows over [S, S + d) and waits the drain. The pipeline model includes such moves, and the protocol model leaves them out.
+* A move whose span is empty (S = E) still takes its windows over [S, min(S + d + 8, 512)) and waits the drain. The pipeline model includes such moves, and the protocol model leaves them out.
 
 ECO
 ---

@@ -250,7 +250,7 @@ Port budgets count from the mean clock arrival at the block's registers, with a 
      - rule
    * - ``rst_n``
      - 16 ``clk`` and 4 ``reg_clk`` cycles, whichever is longer
-     - only while the engine is idle or together with the AXI interconnect's reset, because AXI cannot cancel a burst
+     - only while the engine is idle (``STATUS.IDLE`` at 1 in a read whose ``reg_ack`` comes more than 20 ``reg_clk`` cycles after the last request was taken, and no request sent since) or together with the AXI interconnect's reset, because AXI cannot cancel a burst
    * - ``reg_rst_n``
      - 4 ``reg_clk`` and 16 ``clk`` cycles, whichever is longer
      - at any time

@@ -25,17 +25,17 @@ Minimum reset lengths:
 
 A core reset alone:
 
-* Clears the request queue, every move, the hazard table, the written-acknowledge table and the counters.
+* Clears the request queue, every move, the hazard table, the written-acknowledge table and the counters. Awaited acknowledges are forgotten, so after a core reset the compressor holds a page's next request until that page's grown line is ordered in memory.
 * Clears both tag macros (256 writes), so the cache is empty.
 * Copies the configuration from the register file, which keeps its values.
 * ``req_ready`` stays low from the start of the reset until the tag clear and the copy are done (about 300 cycles).
 * ``hz_rd_block`` and ``hz_wr_block`` are 1 during the reset. A lookup sampled while the core is in reset is answered 1.
 * ``axi_rready`` and ``axi_bready`` are 0 during the reset and every valid output is 0.
-* AXI cannot cancel a burst, so ``rst_n`` may be asserted only while the engine is idle (``STATUS.IDLE`` read as 1 and no request sent since) or together with the reset of the AXI interconnect.
+* AXI cannot cancel a burst, so ``rst_n`` may be asserted only while the engine is idle, or together with the reset of the AXI interconnect. The engine is idle when ``STATUS.IDLE`` reads 1 in a read whose ``reg_ack`` comes more than 20 ``reg_clk`` cycles after the last request was taken, and no request has been sent since.
 
 A register reset alone:
 
-* Returns every register to its reset value, and ``reg_ack`` stays low until the domain leaves reset.
+* Returns every RW register to its reset value, and ``reg_ack`` stays low until the domain leaves reset. STATUS and the counters read 0 until the core's values arrive, at most 20 ``reg_clk`` cycles after both domains are out of reset.
 * The core keeps running. Its configuration follows the register file, so it takes the reset values at its next idle point, as if they had been written.
 
 Compressor ports
@@ -261,7 +261,7 @@ Other addresses read 0 and ignore writes.
 * A write to a LO register is held until the matching HI register is written, and the 40-bit base then changes at once. A read of a LO register returns the value last written to it.
 * A write to ``HOME_SECTORS`` of a value that is not a multiple of 4 from 128 to 512 is ignored.
 * STATUS and the counters are sampled in the core and sent back over the crossing, so a read returns values that the core held at some ``clk`` edge at most 20 ``reg_clk`` cycles before ``reg_ack``. They may be newer than that bound requires, and no master may depend on their age. The counters wrap at 2^32 and are cleared by a core reset only. A read during a core reset returns the values from before it or after it.
-* ``STATUS.IDLE`` is 1 when no request is queued, no move is in flight and no R beat or B response is still due to the engine. ``STATUS.READY`` is 1 once the core is out of reset and has cleared its tags. ``STATUS.APPLIED`` is 1 when the configuration that the core uses equals the register file.
+* ``STATUS.IDLE`` is 1 when no request is queued, no move is in flight (a move that awaits only its written acknowledge is not) and no R beat or B response is still due to the engine. ``STATUS.READY`` is 1 once the core is out of reset and has cleared its tags. ``STATUS.APPLIED`` is 1 when the configuration that the core uses equals the register file.
 
 The configuration (``META_BASE``, ``OVF_BASE``, ``HOME_SECTORS``, ``HZ_DRAIN``) reaches the core over a request and acknowledge handshake with held data. When the core sees a configuration that differs from its own, it stops dispatching, lets every move in flight complete, and then takes the new one. If ``META_BASE`` or ``HOME_SECTORS`` changed, the cache is dropped. Each move therefore runs wholly under one configuration. Moves whose requests are sent after ``STATUS.APPLIED`` reads 1 run under the new one. A written acknowledge may still be awaited across the change.
 

@@ -237,7 +237,7 @@ port               dir    width  function
 ``reg_rdata``      out    32     read data, valid while ``reg_ack`` is 1
 =================  =====  =====  ==============================================
 
-The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it samples ``reg_ack`` at 1. It then drops ``reg_req`` for at least one cycle before the next transfer. ``reg_ack`` is 1 for exactly one cycle per transfer, 2 to 4 cycles after ``reg_req`` is first sampled at 1.
+The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it samples ``reg_ack`` at 1. It then drops ``reg_req`` for at least one cycle before the next transfer. ``reg_ack`` is 1 for exactly one cycle per transfer, after edge n + 2 to n + 4, where n is the edge at which ``reg_req`` is first sampled at 1.
 
 Registers:
 
@@ -256,10 +256,10 @@ address   name              type  reset        content
 0x24      MOVES_FAILED      RO    0            completions with any other status
 ========  ================  ====  ===========  ============================================================
 
-Other addresses read 0 and ignore writes.
+Bits outside the listed fields read 0 and are ignored on write, apart from the check of a ``HOME_SECTORS`` write below. Other addresses read 0 and ignore writes.
 
 * A write to a LO register is held until the matching HI register is written, and the 40-bit base then changes at once. A read of a LO register returns the value last written to it.
-* A write to ``HOME_SECTORS`` of a value that is not a multiple of 4 from 128 to 512 is ignored.
+* A write to ``HOME_SECTORS`` whose 32-bit value is not a multiple of 4 from 128 to 512 is ignored.
 * STATUS and the counters are sampled in the core and sent back over the crossing, so a read returns values that the core held at some ``clk`` edge at most 20 ``reg_clk`` cycles before ``reg_ack``. They may be newer than that bound requires, and no master may depend on their age. The counters wrap at 2^32 and are cleared by a core reset only. A read during a core reset returns the values from before it or after it.
 * ``STATUS.IDLE`` is 1 when no request is queued, no move is in flight (a move that awaits only its written acknowledge is not) and no R beat or B response is still due to the engine. ``STATUS.READY`` is 1 once the core is out of reset and has cleared its tags. ``STATUS.APPLIED`` is 1 when the configuration that the core uses equals the register file.
 

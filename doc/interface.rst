@@ -70,7 +70,7 @@ bits       name   meaning
 [95:52]    rsvd   must be 0
 =========  =====  ==========================================================
 
-A grow request makes room for line ``line`` to grow from ``old`` to ``new`` sectors. An invalidate request drops the page's cached size vector, so that a record written by another agent is read again by the next move. It touches no memory.
+A grow request makes room for line ``line`` to grow from ``old`` to ``new`` sectors. An invalidate request drops the page's cached size vector, so that a record written by another agent is read again by the next move. It ignores ``line``, ``new`` and ``old``, and touches no memory.
 
 Completion status:
 
@@ -78,7 +78,7 @@ Completion status:
 code   name       cause
 =====  =========  ================================================================
 0      OK         the move is done, or the page is invalidated
-1      REQUEST    ``rsvd`` is not 0, ``op`` is reserved, ``new`` is above 8, ``new`` is not above ``old``, or ``old`` differs from the cached code of the line
+1      REQUEST    ``rsvd`` is not 0 or ``op`` is reserved, or, for a grow, ``new`` is above 8 or not above ``old`` (these are found before any fill and make no memory access), or ``old`` differs from the line's code
 2      RECORD     the fill read had a response other than OKAY, or the record holds a code above 8 or a reserved byte that is not 0
 3      BUS        a span read or a write had a response other than OKAY
 =====  =========  ================================================================
@@ -133,7 +133,7 @@ An invalidate request on a page that has no move in flight clears the cached vec
 The size-vector cache
 ---------------------
 
-The cache holds 512 vectors, 256 sets of 2 ways. The set of page p is p[7:0] and its tag p[27:8]. A miss fills the least recently used way of the set that has no move in flight. A miss whose set has both ways in flight waits until one of them completes. Two pages in one set may be in flight at once. A third waits. Which of two waiting requests to one set goes first is free, but each page keeps its own order.
+The cache holds 512 vectors, 256 sets of 2 ways. The set of page p is p[7:0] and its tag p[27:8]. A miss fills the least recently used way of the set that has no move in flight. An invalidate, a failed fill and a vector dropped on a B response other than OKAY each make their way the least recently used of the set. A miss whose set has both ways in flight waits until one of them completes. Two pages in one set may be in flight at once. A third waits. Which of two waiting requests to one set goes first is free, but each page keeps its own order.
 
 A change of ``META_BASE`` or ``HOME_SECTORS``, a core reset, an invalidate request on the page, and a B response other than OKAY on a move of the page each drop the cached vector. The engine trusts every other cached vector, so another agent that rewrites a record must send an invalidate request for the page first, and wait for its completion.
 

@@ -103,7 +103,7 @@ Port paths
    Every input is registered at the port and every output leaves a register, so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
 
 Throughput
-   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.4 span beats and writes 32.3 span beats on average. With the fills on R and the vector write on W, R carries 32.7 beats a move and W 33.3, so with W saturated the figure is (32.7 + 33.3) / (2 x 33.3) = 99.1%. W may be idle for only about 1.4 cycles a move.
+   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. B responses come 4 cycles after a burst's last W beat, written acknowledges 1 to 4 cycles after the completion, and the goal's figure is taken with each read burst returned whole. The figure counts the R and W beats between the completions at one eighth and at seven eighths of the run, over the time between them. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.4 span beats and writes 32.3 span beats on average. With the fills on R and the vector write on W, R carries 32.7 beats a move and W 33.3, so with W saturated the figure is (32.7 + 33.3) / (2 x 33.3) = 99.1%. W may be idle for only about 1.4 cycles a move.
 
    A move context lives from the take to the completion: ``HZ_DRAIN`` (16 cycles), the read latency and the span read (97), a wait for the W channel (about 22), the writes (34), the B responses (about 20) and the handovers between steps (about 18), near 207 cycles. At 95% the two channels carry 1.9 beats a cycle, one move each 66 / 1.9 = 34.7 cycles, so 207 / 34.7 = 6.0 contexts are busy on average. MOVES = 2 gives 8 and MOVES = 4 gives 16. The lookup, the fill and the offsets run in the lookup contexts and add nothing to this life. These figures are estimates, and the phase probe (``make phases-moves2``) measures where the cycles go.
 

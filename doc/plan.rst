@@ -413,7 +413,7 @@ run                 content
 
 Each run takes the core clock's period from ``+period_ns`` (1.25 ns by default) and the register clock's from ``+reg_period_ns`` (5.0 ns by default), so the register port stays at 200 MHz whatever the core clock. Every reset that a test applies at its minimum length lasts 16 ``clk`` cycles or 4 ``reg_clk`` cycles at the nominal periods, whichever is longer (20 ns for every core period from 1.0 to 1.25 ns). The runs pass at any core period in that range. In ``resetsweep`` the register clock runs 36 ps slow, so that its edges walk across the core clock's, and its 20 ns resets are 3.97 of its own cycles.
 
-The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, the vector write's order and B responses reordered across IDs, every context reading a span across H at once, and each page's next grow sent as soon as its move completes, also on pages whose frame numbers are 0 from bit 5 up) and the workload with R beats alternating between IDs at every beat. Every run checks that the span ARs of one move come without another move's between them. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 26), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught in run 26. The stuck compare of a move context's last read burst (``rce_slot.sv:234``) lets another move's span AR in between the home and overflow bursts of a move, which the check of unbroken span reads catches. A bit of one context's page stuck at 1 where a completion enters the written-acknowledge table (``rce_intake.sv:254``) lets that page's next grow out before its acknowledge, which the early followers on pages of low frame numbers catch. Two survivors change nothing that the interface states. The write-done flag of ``rce_slot.sv:243`` held at 1 lets a move leave its write phase before its vector write's W beat, but the move still waits for that write's B response, which an AXI4 slave sends only after the W beat. With this mutant every run of the bench of commit 24a3b60 printed the same lines as without it in the team's simulator, and a formal comparison of the slot with the mutant did not finish, so this rests on simulation. The status reload of ``rce_regs.sv:269`` without its acknowledge term keeps reloading the status until the register side takes it, so reads return newer values (the largest lag of ``MOVES_DONE`` in the ``registers`` run is 40 ``clk`` cycles, and the mutant only shortens it), which the interface's bound on their age allows.
+The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, the vector write's order and B responses reordered across IDs, every context reading a span across H at once, and each page's next grow sent as soon as its move completes, also on pages whose frame numbers are 0 from bit 5 up) and the workload with R beats alternating between IDs at every beat. Every run checks that the span ARs of one move come without another move's between them. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 26), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught in run 26. The stuck compare of a move context's last read burst (``rce_slot.sv:234``) lets another move's span AR in between the home and overflow bursts of a move, which the check of unbroken span reads catches. A bit of one context's page stuck at 1 where a completion enters the written-acknowledge table (``rce_intake.sv:254``) lets that page's next grow out before its acknowledge, which the early followers on pages of low frame numbers catch. Two survivors remain. The write-done flag of ``rce_slot.sv:243`` held at 1 lets a move leave its write phase before its vector write's W beat, but the move still waits for that write's B response, which an AXI4 slave sends only after the W beat. With this mutant every run of the bench of commit 24a3b60 printed the same lines as without it in the team's simulator, and a formal comparison of the slot with the mutant did not finish, so this rests on simulation. The status reload of ``rce_regs.sv:269`` without its acknowledge term makes the core reload the held status word on every ``clk`` edge until it sees the request fall, while the register side captures that word on the ``reg_clk`` edge where the acknowledge arrives. On silicon a read can then return a counter torn between two values (0x0000FFFF stepping to 0x00010000 read as 0x0001FFFF or 0) or a STATUS word mixed from two cycles, with a flop that may go metastable. The mutant breaks the crossing's held data (Clocks, resets and modes), which zero-delay simulation cannot show.
 
 The ECO's bench, ``eco/tb.patch``, which make applies to a copy of the bench beside the patched RTL, holds the reference model to the ECO's rule: windows to min(E + d + 8, 512), dropped at the completion. It adds ``tailwrite``, also run at the end of ``hazard``: for a move whose span ends in the home frame, in the overflow chunk, and exactly at H, a processor write and read of the tail line are first presented at one edge a move, swept from before the move's last data W beat to past its completion, with the vector write's B held back so that memory keeps the old record for a while after its W. Each access is translated with the record as it is in memory and asks for its block until it is answered 0, and the tail line and the whole memory image are checked after each move. It passes on the patched RTL and fails on the frozen RTL with a lost write, in both simulators; the ECO configuration plants the frozen rule back in the patched copy as a fault (``eco_frozen_hazard``), which the hazard run must catch.
 

@@ -157,9 +157,9 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
 
 - The derivative at MOVES = 2 reaches the throughput goal only when the memory returns each read burst whole: with R beats mixed at random across IDs it reaches 45.12 GB/s and with two IDs alternating at every beat 48.49 GB/s, against 48.64 (run 42, [runs/moves2.rst](runs/moves2.rst)). doc/interface.rst states the condition, and a chip that interleaves reads takes the MOVES = 4 block, which holds 49.90 and 50.63 GB/s. MOVES = 3, which no configuration builds, misses by 0.02 GB/s at random. Every figure is of the bench's default seed alone.
-- Mutant survivors of the derivative: four of its draws (run 43, [runs/moves2.rst](runs/moves2.rst)), the inverted clock pin of one staging macro, a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, the same line as the delivered survivor), the register handshake's status reload (`rce_regs.sv:269`, as delivered) and a write-done flag inverted (`rce_slot.sv:242`). The testbench is locked, so no sharper test was added.
+- Mutant survivors of the derivative: four of its draws (run 43, [runs/moves2.rst](runs/moves2.rst)), the inverted clock pin of one staging macro, a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, the same line as the delivered survivor), the register handshake's status reload (`rce_regs.sv:269`, as delivered, a break of the status crossing that zero-delay simulation cannot show, below) and a write-done flag inverted (`rce_slot.sv:242`). The testbench is locked, so no sharper test was added.
 - The gate-level testbenches, which are locked, connect 5-bit AXI IDs by name, so the derivative's scan and reset checks run its routed netlist under a top with those ports (`tests/cases/moves2/rce_gate_top.sv`). Bit 4 of its AR and AW IDs reads as 0 there, and the reset check covers the derivative's own 4 bits.
-- Mutant survivors: two of the draw, the same in all four configurations in run 38 (and in all three of run 30), and neither changes anything that the interface states. `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload) only makes reads newer, within the interface's bound on their age. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
+- Mutant survivors: two of the draw, the same in all four configurations in run 38 (and in all three of run 30). `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload without its acknowledge term) makes the core reload the held status word on every `clk` edge until it sees the request fall, while the register side captures that word on the `reg_clk` edge where the acknowledge arrives. On silicon a read can then return a counter torn between two values (0x0000FFFF stepping to 0x00010000 read as 0x0001FFFF or 0) or a STATUS word mixed from two cycles, with a flop that may go metastable. The mutant breaks the held-data crossing that the specification states (Plateau-RCE specification, Clocks, resets and modes), and zero-delay simulation cannot show it. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
 - DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. On the delivered layout four draws passed (seed 1 in the whole run, seeds 2 to 4 alone), and none of them covers the pins on the notch's edges. The 900 MHz grade's layout was judged in the default draw (seed 1) only. The kit has no antenna rules or device-level LVS deck.

@@ -1,20 +1,23 @@
-# the workload on the patched copies at MOVES = 2, 3 and 4, with each order of R beats
+# the workload on the patched copies at MOVES = 2, 3 and 4, with each order of R beats and several seeds
 ORDERS_DIR ?= build/orders
 ORDERS_MOVES ?= 2 3 4
 ORDERS_R ?= bursts random alternate
+ORDERS_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 ORDERS_PERIOD_NS ?= 1.25
 ORDERS_GOAL_GBPS ?= 48.64
 ORDERS_SIM_THREADS ?= 2
 ORDERS_TABLE := $(ORDERS_DIR)/figures.tsv
-ORDERS_RUNS := $(foreach moves,$(ORDERS_MOVES),$(foreach order,$(ORDERS_R),moves$(moves)_$(order)))
+ORDERS_SUMMARY := $(ORDERS_DIR)/summary.tsv
+ORDERS_RUNS := $(foreach moves,$(ORDERS_MOVES),$(foreach order,$(ORDERS_R),$(foreach seed,$(ORDERS_SEEDS),moves$(moves)_$(order)_seed$(seed))))
 ORDERS_TARGETS := $(addprefix orders-,$(ORDERS_RUNS))
-orders_moves = $(patsubst moves%,%,$(firstword $(subst _, ,$(1))))
-orders_order = $(lastword $(subst _, ,$(1)))
+orders_moves = $(patsubst moves%,%,$(word 1,$(subst _, ,$(1))))
+orders_order = $(word 2,$(subst _, ,$(1)))
+orders_seed = $(patsubst seed%,%,$(word 3,$(subst _, ,$(1))))
 
 # one run a target, so that make -j runs them side by side
 # A failing bench does not stop its target here, because the table must cover every run. The
 # table step below reads each run's status and log and fails then.
-.PHONY: throughput-orders $(ORDERS_TARGETS)
+.PHONY: throughput-orders orders-table $(ORDERS_TARGETS)
 $(ORDERS_TARGETS): orders-%: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	rm -rf $(ORDERS_DIR)/$*
 	mkdir -p $(ORDERS_DIR)/$*
@@ -23,27 +26,33 @@ $(ORDERS_TARGETS): orders-%: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	start=$$(date +%s.%N); \
 	$(POPPY) sim --threads $(ORDERS_SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
 		$(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES)) $(ORDERS_DIR)/$*/rce.sv $(MACRO_MODELS) $(ECO_BENCH_FILES) \
-		+test=workload +moves=$(call orders_moves,$*) +rorder=$(call orders_order,$*) +period_ns=$(ORDERS_PERIOD_NS) \
-		> $(ORDERS_DIR)/$*/workload.log 2>&1; \
+		+test=workload +moves=$(call orders_moves,$*) +rorder=$(call orders_order,$*) +seed=$(call orders_seed,$*) \
+		+period_ns=$(ORDERS_PERIOD_NS) > $(ORDERS_DIR)/$*/workload.log 2>&1; \
 	echo $$? > $(ORDERS_DIR)/$*/status; \
 	echo $$start $$(date +%s.%N) | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(ORDERS_DIR)/$*/seconds
 	tail -3 $(ORDERS_DIR)/$*/workload.log
 
-# the table of every run, then the verdicts
-# A figure under the goal is marked but passes, since the interleaved orders at MOVES = 2 are
-# known to fall short. Only a failing bench or a missing figure fails the target.
 throughput-orders: $(ORDERS_TARGETS)
+	@$(MAKE) --no-print-directory orders-table
+
+# the table of every run, its summary, then the verdicts
+# A figure under the goal is marked but passes, since the interleaved orders at MOVES = 2, and
+# some seeds of the random order at MOVES = 3, are known to fall short. A failing bench, a missing figure or one that does not read as a number
+# fails the target. This target reads the logs already in ORDERS_DIR and runs nothing.
+orders-table:
 	@rm -f $(ORDERS_DIR)/failures.txt; \
-	printf 'moves\torder\taxi_gbps\tgoal\tseconds\tverdict\n' > $(ORDERS_TABLE); \
+	printf 'moves\torder\tseed\taxi_gbps\tgoal\tseconds\tverdict\n' > $(ORDERS_TABLE); \
 	for run in $(ORDERS_RUNS); do \
 		log=$(ORDERS_DIR)/$$run/workload.log; \
-		moves=$${run%%_*}; moves=$${moves#moves}; order=$${run#*_}; \
+		moves=$${run%%_*}; moves=$${moves#moves}; order=$${run#*_}; order=$${order%_*}; seed=$${run##*_seed}; \
 		gbps=$$(awk '/^FIGURE axi_gbps / { print $$3; exit }' $$log 2>/dev/null); \
 		status=$$(cat $(ORDERS_DIR)/$$run/status 2>/dev/null || echo none); \
 		seconds=$$(cat $(ORDERS_DIR)/$$run/seconds 2>/dev/null || echo none); \
 		verdict=$$(tail -1 $$log 2>/dev/null || echo "no log"); \
 		if [ -z "$$gbps" ]; then \
 			goal=none; echo "throughput-orders: $$run printed no FIGURE axi_gbps line" >> $(ORDERS_DIR)/failures.txt; \
+		elif ! echo "$$gbps" | grep -Eq '^[0-9]+(\.[0-9]+)?$$'; then \
+			goal=none; echo "throughput-orders: $$run printed '$$gbps' as its figure, not a number" >> $(ORDERS_DIR)/failures.txt; \
 		elif awk -v gbps=$$gbps 'BEGIN { exit !(gbps < $(ORDERS_GOAL_GBPS)) }'; then \
 			goal="under $(ORDERS_GOAL_GBPS)"; \
 		else \
@@ -52,7 +61,29 @@ throughput-orders: $(ORDERS_TARGETS)
 		if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -q '^BENCH PASS'; then \
 			echo "throughput-orders: $$run ended with status $$status and '$$verdict', see $$log" >> $(ORDERS_DIR)/failures.txt; \
 		fi; \
-		printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$moves $$order "$${gbps:-none}" "$$goal" $$seconds "$$verdict" >> $(ORDERS_TABLE); \
+		printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$moves $$order $$seed "$${gbps:-none}" "$$goal" $$seconds "$$verdict" >> $(ORDERS_TABLE); \
 	done; \
 	cat $(ORDERS_TABLE); \
-	if [ -s $(ORDERS_DIR)/failures.txt ]; then cat $(ORDERS_DIR)/failures.txt; exit 1; fi
+	echo; \
+	summary=0; \
+	awk -F '\t' -v goal=$(ORDERS_GOAL_GBPS) ' \
+		NR == 1 { next } \
+		{ key = $$1 "\t" $$2; if (!(key in seeds)) { keys[++count] = key; seeds[key] = 0; figures[key] = 0; under[key] = 0 } seeds[key]++ } \
+		$$4 !~ /^[0-9]+(\.[0-9]+)?$$/ { \
+			printf "throughput-orders: no figure to summarize at MOVES = %s, %s, seed %s\n", $$1, $$2, $$3 > "/dev/stderr"; \
+			bad = 1; next } \
+		{ figure = $$4 + 0; figures[key]++; under[key] += (figure < goal); \
+		  if (figures[key] == 1 || figure < low[key]) low[key] = figure; \
+		  if (figures[key] == 1 || figure > high[key]) high[key] = figure } \
+		END { \
+			printf "moves\torder\tseeds\tfigures\tlowest\thighest\tunder %s\n", goal; \
+			for (k = 1; k <= count; k++) { \
+				key = keys[k]; \
+				if (figures[key] == 0) printf "%s\t%d\t0\tnone\tnone\tnone\n", key, seeds[key]; \
+				else printf "%s\t%d\t%d\t%.2f\t%.2f\t%d\n", key, seeds[key], figures[key], low[key], high[key], under[key] } \
+			exit bad }' $(ORDERS_TABLE) > $(ORDERS_SUMMARY) || summary=1; \
+	cat $(ORDERS_SUMMARY); \
+	result=0; \
+	if [ -s $(ORDERS_DIR)/failures.txt ]; then cat $(ORDERS_DIR)/failures.txt; result=1; fi; \
+	if [ $$summary != 0 ]; then echo "throughput-orders: the summary found runs without a figure"; result=1; fi; \
+	exit $$result

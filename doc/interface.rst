@@ -28,9 +28,8 @@ A core reset alone:
 * Clears the request queue, every move, the hazard table, the written-acknowledge table and the counters. Awaited acknowledges are forgotten, so after a core reset the compressor holds a page's next request until that page's grown line is ordered in memory.
 * Clears both tag macros (256 writes), so the cache is empty.
 * Copies the configuration from the register file, which keeps its values.
-* ``req_ready`` stays low from the start of the reset until the tag clear and the copy are done (about 300 cycles).
-* ``hz_rd_block`` and ``hz_wr_block`` are 1 during the reset. A lookup sampled while the core is in reset is answered 1.
-* ``axi_rready`` and ``axi_bready`` are 0 during the reset and every valid output is 0.
+* ``req_ready``, ``axi_rready`` and ``axi_bready`` are 0 from the fall of ``rst_n``, because each is masked by the core reset after its register, as ``reg_ack`` is by the register reset. No request, R beat or B response is taken at a ``clk`` edge after the fall of ``rst_n``. ``req_ready`` stays 0 until the tag clear and the copy are done (about 300 cycles), and a request offered meanwhile is taken after them.
+* ``hz_rd_block`` and ``hz_wr_block`` are 1 and every valid output is 0 after each edge from the first edge after ``rst_n`` falls until the core leaves reset. Up to that edge they keep their values from before the reset, which take in no transfer, because the engine is then idle or the AXI interconnect is in reset with it (below). A lookup sampled while the core is in reset is answered 1.
 * AXI cannot cancel a burst, so ``rst_n`` may be asserted only while the engine is idle, or together with the reset of the AXI interconnect. The engine is idle when ``STATUS.IDLE`` reads 1 in a read whose ``reg_ack`` comes more than 20 ``reg_clk`` cycles after the last request was taken, and no request has been sent since.
 
 A register reset alone:
@@ -54,7 +53,7 @@ port                     dir    width  function
 ``cpl_status``           out    2      the completion status
 =======================  =====  =====  =====================================================
 
-A request is transferred at every edge at which ``req_valid`` and ``req_ready`` are both 1. ``req_ready`` leaves a register and does not depend on ``req_valid``. The queue holds 8 requests.
+A request is transferred at every edge at which ``req_valid`` and ``req_ready`` are both 1. ``req_ready`` leaves a register, masked only by the core reset, and does not depend on ``req_valid``. The queue holds 8 requests.
 
 Request format:
 

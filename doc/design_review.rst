@@ -242,8 +242,8 @@ One reviewer worked the derivative's throughput in each R order, its outline and
    * - D1
      - At MOVES = 2 the throughput holds only when R bursts return whole. R beats interleaved at random across IDs gave 44.17 GB/s and R beats alternating at every beat 48.49 GB/s, both under the goal, while the sign-off figure comes from the workload with whole bursts. The interleaved figures were older than the bench merge.
      - serious
-     - The nine figures (MOVES = 2, 3 and 4, each R order) are measured again on the patched RTL. The specification states the condition of the MOVES = 2 throughput (read bursts returned whole), and the integration notes give the interleaved figures and point a chip that interleaves reads to the MOVES = 4 block. No RTL change is made.
-     - ``make throughput-orders`` (run 42): 49.74, 45.12 and 48.49 GB/s at MOVES = 2, 50.51, 48.62 and 50.54 at 3, 51.05, 49.90 and 50.63 at 4; the condition in doc/interface.rst and doc/integration.rst. The interleaved shortfall stays open.
+     - None in the RTL. The figures of MOVES = 2, 3 and 4 in each R order are measured on the patched RTL over 12 seeds, and the interleaved figures at MOVES = 2 stand as a miss of the goal, listed in ``signoff/pending``. The integration notes point a chip that interleaves reads to the MOVES = 4 block.
+     - ``make throughput-orders`` over seeds 1 to 12 (run 46), lowest figures: 49.74, 42.65 and 48.49 GB/s at MOVES = 2, 50.51, 48.51 and 50.54 at 3, 51.04, 49.85 and 50.63 at 4 (bursts whole, mixed at random, alternating). The miss stays open.
    * - D2
      - The throughput goal was rounded down. 95% of 51.2 GB/s is 48.64, and the locks said 48.6, so 48.62 would have passed.
      - minor

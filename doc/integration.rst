@@ -445,7 +445,7 @@ The derivative ``rce_moves2`` is the delivered design (the RTL after the ECO) wi
      - 4 bits, 12
    * - throughput on the workload at 1.25 ns
      - 48.64 GB/s or more in every R order
-     - 48.64 GB/s or more only with read bursts returned whole
+     - 48.64 GB/s or more only with read bursts returned whole, 42.65 GB/s at the lowest with R beats interleaved (a miss)
 
 The pins stand on the same edges, in the same order along each edge and at the same shares of each edge as in the delivered block. ``axi_arid``, ``axi_awid``, ``axi_rid`` and ``axi_bid`` are 4 bits wide, and every other port is the delivered one. The pin centres in um, as the routed DEF places them:
 
@@ -491,14 +491,14 @@ The notch of 91.530 x 103.140 um is the compressor's. The router marks the 118 p
 Throughput
 ~~~~~~~~~~
 
-The derivative reaches the throughput goal of 48.64 GB/s (95% of 51.2 GB/s) only when the memory system returns each read burst whole, with no R beats of other IDs between its beats. Its 8 move contexts cover the read latency of whole bursts, but interleaved R beats keep every span read open longer. The workload gives these figures in GB/s on the patched RTL (run 42):
+The derivative reaches the throughput goal of 48.64 GB/s (95% of 51.2 GB/s) only when the memory system returns each read burst whole, and misses it when R beats of several IDs are interleaved, which the AXI rules and the specification allow. This miss is open. Its 8 move contexts cover the read latency of whole bursts, but interleaved R beats keep every span read open longer. The workload gives these lowest figures over seeds 1 to 12, in GB/s on the patched RTL, with the orders of R beats as doc/interface.rst (AXI4 master) describes them (``make throughput-orders``, run 46):
 
 =====  ============  ===================  =========================
 MOVES  bursts whole  beats mixed at       two IDs alternating
                      random across IDs    at every beat
 =====  ============  ===================  =========================
-2      49.74         45.12                48.49
-4      51.05         49.90                50.63
+2      49.74         42.65                48.49
+4      51.04         49.85                50.63
 =====  ============  ===================  =========================
 
 A chip whose interconnect interleaves R beats of different IDs should take the MOVES = 4 block. The function is the same in every order.

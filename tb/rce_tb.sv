@@ -510,6 +510,7 @@ module rce_tb;
   int id_request [256];
   int send_queue [$];
   int offer = -1;
+  bit request_held = 0;
   int awaiting = 0;
   int ack_auto = 1;
   int ack_delay_low = 1;
@@ -1559,7 +1560,7 @@ module rce_tb;
 
   // core side, at the falling edge between edges cyc and cyc + 1
   function automatic void drive_core_idle();
-    req_valid = 0;
+    if (!request_held) req_valid = 0;
     req_written_valid = 0;
     axi_rvalid = 0;
     axi_bvalid = 0;
@@ -1834,7 +1835,9 @@ module rce_tb;
     end
   endfunction
 
+  // While a test holds the request port, the driver neither drops req_valid nor predicts a transfer.
   function automatic void drive_requests(int now);
+    if (request_held) return;
     if (offer < 0 && send_queue.size() > 0) offer = send_queue.pop_front();
     req_valid = offer >= 0;
     if (offer < 0) return;
@@ -3278,6 +3281,101 @@ module rce_tb;
     for (int page = 0; page < page_count; page++) page_synced[page] = 0;
   endtask
 
+  // The request port and the AXI readies are read 50 ps before each clk edge, so that the value is the one the
+  // edge samples, whichever order a simulator gives the blocks of the edge itself.
+  bit edge_watch = 0;
+  int watch_request;
+  int watch_high;
+  int watch_release;
+  int watch_reset_edges;
+  int watch_transfers;
+  int watch_taken_at;
+
+  function automatic void watch_edge(int number);
+    bit in_reset;
+    logic [7:0] id;
+    id = decode_request(rq_word[watch_request % MAX_REQUESTS]).id;
+    in_reset = !rst_n || watch_high < 2;
+    if (rst_n) begin
+      if (watch_high == 0) watch_release = number;
+      watch_high++;
+    end
+    if (in_reset) begin
+      watch_reset_edges++;
+      if (req_valid !== 1'b1 || req_data !== rq_word[watch_request % MAX_REQUESTS])
+        fail("bench: the request was not held through the reset");
+      if (req_valid === 1'b1 && req_ready !== 1'b0)
+        fail($sformatf("request %02h transferred at clk edge %0d in core reset (req_valid 1, req_ready %b)", id, number,
+                       req_ready));
+      if (axi_rready !== 1'b0 || axi_bready !== 1'b0)
+        fail($sformatf("axi_rready %b and axi_bready %b at clk edge %0d in core reset", axi_rready, axi_bready, number));
+    end
+    if (req_valid === 1'b1 && req_ready === 1'b1) begin
+      watch_transfers++;
+      if (watch_transfers == 1) watch_taken_at = number;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (edge_watch) begin
+      #(clk_period - 0.05);
+      if (edge_watch) watch_edge(cyc + 1);
+    end
+  end
+
+  // A grow request is offered just after an edge with req_ready at 1, and rst_n falls before the next edge at the
+  // given fraction of the period. No edge of the reset may take it, and after the tag clear it is taken once.
+  task automatic reset_across_offer(real fraction);
+    int page;
+    int index;
+    check_status_idle();
+    if (!all_done()) fail("bench: requests outstanding before the reset across an offer");
+    page = random_below(page_count);
+    watch_request = 0;
+    watch_high = 0;
+    watch_release = -1;
+    watch_reset_edges = 0;
+    watch_transfers = 0;
+    watch_taken_at = -1;
+    @(core_edge_done);
+    edge_watch = 1;
+
+    // offer just after an edge
+    // The scoreboard takes the reset before the request is made, because its reset drops every request offered.
+    @(posedge clk);
+    #(0.02);
+    if (req_ready !== 1'b1) fail("bench: req_ready not 1 after the edge before the reset");
+    request_held = 1;
+    scoreboard_reset(0);
+    grow(page, random_below(64), 1, index);
+    watch_request = index;
+    req_data = rq_word[index % MAX_REQUESTS];
+    req_valid = 1;
+
+    // reset of the minimum length, clear of edges k and k + 1
+    #(fraction * clk_period - 0.02);
+    off_edges();
+    rst_n = 0;
+    #(reset_ns);
+    off_edges();
+    rst_n = 1;
+    cfg_core = rf_config();
+
+    // the driver takes the offer over once the core is out of reset
+    while (core_in_reset(cyc)) @(core_edge_done);
+    if (req_ready !== 1'b0) fail("req_ready 1 as the core left reset, before the tag clear");
+    request_held = 0;
+    expect_status(index, STATUS_OK);
+    edge_watch = 0;
+    require(watch_reset_edges >= 18, "every edge of the reset read");
+    if (watch_transfers != 1)
+      fail($sformatf("request %02h offered across the reset was transferred %0d times, expected once",
+                     decode_request(rq_word[index % MAX_REQUESTS]).id, watch_transfers));
+    else if (watch_taken_at - watch_release < 256)
+      fail($sformatf("request taken %0d cycles after the reset, before the tag clear", watch_taken_at - watch_release));
+    drain();
+  endtask
+
   task automatic test_reset();
     int index;
     int low_cycles;
@@ -3361,6 +3459,14 @@ module rce_tb;
     standard_config(256, 20);
     reset_traffic(8);
     drain();
+    check_counters();
+    check_status_idle();
+
+    // core reset at idle with a request offered across the fall of rst_n, early and late in the cycle
+    reset_across_offer(0.24);
+    reset_across_offer(0.4);
+    reset_across_offer(0.56);
+    reset_across_offer(0.64);
     check_counters();
     check_status_idle();
   endtask

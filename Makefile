@@ -65,7 +65,7 @@ pytest:
 # sign-off and its checks; and last the MOVES = 2 derivative from its own copy in its own outline,
 # its sign-off and its checks. Each check runs even after another has failed, and the target fails
 # if any configuration fails. From a clean checkout, or after make clean, everything is rebuilt.
-PROJECT_CHECKS := check-floorplan slvt-share clock-report scan-shift reset-xcheck
+PROJECT_CHECKS := check-floorplan slvt-share clock-report reset-path scan-shift reset-xcheck
 
 signoff: gds
 	@status=0; \

@@ -28,13 +28,13 @@ A core reset alone:
 * Clears the request queue, every move, the hazard table, the written-acknowledge table and the counters. Awaited acknowledges are forgotten, so after a core reset the compressor holds a page's next request until that page's grown line is ordered in memory.
 * Clears both tag macros (256 writes), so the cache is empty.
 * Copies the configuration from the register file, which keeps its values.
-* ``req_ready``, ``axi_rready`` and ``axi_bready`` are 0 from the fall of ``rst_n``, because each is masked by the core reset after its register, as ``reg_ack`` is by the register reset. No request, R beat or B response is taken at a ``clk`` edge after the fall of ``rst_n``. ``req_ready`` stays 0 until the tag clear and the copy are done (about 300 cycles), and a request offered meanwhile is taken after them.
+* ``req_ready``, ``axi_rready`` and ``axi_bready`` are 0 from the fall of ``rst_n``, because each is masked by the core reset after its register, as ``reg_ack`` is by the register reset. The fall reaches the three ports within 1.0 ns, so no request, R beat or B response is taken at a ``clk`` edge that comes 1.0 ns or more, plus the neighbour's input time, after the fall of ``rst_n``. ``req_ready`` stays 0 until the tag clear and the copy are done (about 300 cycles), and a request offered meanwhile is taken after them.
 * ``hz_rd_block`` and ``hz_wr_block`` are 1 and every valid output is 0 after each edge from the first edge after ``rst_n`` falls until the core leaves reset. Up to that edge they keep their values from before the reset, which take in no transfer, because the engine is then idle or the AXI interconnect is in reset with it (below). A lookup sampled while the core is in reset is answered 1.
 * AXI cannot cancel a burst, so ``rst_n`` may be asserted only while the engine is idle, or together with the reset of the AXI interconnect. The engine is idle when ``STATUS.IDLE`` reads 1 in a read whose ``reg_ack`` comes more than 20 ``reg_clk`` cycles after the last request was taken, and no request has been sent since.
 
 A register reset alone:
 
-* Returns every RW register to its reset value, and ``reg_ack`` stays low until the domain leaves reset. STATUS and the counters read 0 until the core's values arrive, at most 20 ``reg_clk`` cycles after both domains are out of reset.
+* Returns every RW register to its reset value. ``reg_ack`` is 0 within 1.0 ns of the fall of ``reg_rst_n`` and stays low until the domain leaves reset. STATUS and the counters read 0 until the core's values arrive, at most 20 ``reg_clk`` cycles after both domains are out of reset.
 * The core keeps running. Its configuration follows the register file, so it takes the reset values at its next idle point, as if they had been written.
 
 Compressor ports

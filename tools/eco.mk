@@ -185,9 +185,10 @@ eco-throughput-moves2: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff/whole
 ECO_GATE_DIR := $(ECO_DIR)/gate
 ECO_PROJECT_CHECKS := eco-instances eco-instances-broken eco-check-floorplan eco-slvt-share eco-clock-report \
-	eco-scan-shift eco-reset-xcheck
+	eco-reset-path eco-scan-shift eco-reset-xcheck
 
-.PHONY: eco-signoff-whole eco-project-checks eco-check-floorplan eco-slvt-share eco-clock-report eco-scan-shift eco-reset-xcheck
+.PHONY: eco-signoff-whole eco-project-checks eco-check-floorplan eco-slvt-share eco-clock-report eco-reset-path eco-scan-shift \
+	eco-reset-xcheck
 eco-signoff-whole: eco
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_LAYOUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
@@ -212,6 +213,10 @@ eco-slvt-share: $(ECO_ROUTED_DEF)
 
 eco-clock-report: $(ECO_ROUTED_DEF)
 	$(MAKE) --no-print-directory clock-report ROUTED_DEF=$(ECO_ROUTED_DEF) CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR)/clock_report \
+		CLOCK_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics
+
+eco-reset-path: $(ECO_ROUTED_DEF)
+	$(MAKE) --no-print-directory reset-path ROUTED_DEF=$(ECO_ROUTED_DEF) RESET_PATH_DIR=$(ECO_LAYOUT_DIR)/reset_path \
 		CLOCK_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics
 
 # the ECO keeps every flop and the chains of the frozen layout

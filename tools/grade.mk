@@ -91,9 +91,9 @@ grade-signoff: $(GRADE_DESIGN) grade-gds
 # the 800 MHz configurations. Each check runs even after another has failed.
 GRADE_WHOLE_DIR := $(GRADE_SIGNOFF_DIR)/whole
 GRADE_GATE_DIR := $(GRADE_DIR)/gate
-GRADE_PROJECT_CHECKS := grade-check-routed grade-macros grade-slvt-share grade-clock-report grade-scan-shift grade-reset-xcheck
+GRADE_PROJECT_CHECKS := grade-check-routed grade-macros grade-slvt-share grade-clock-report grade-reset-path grade-scan-shift grade-reset-xcheck
 
-.PHONY: grade-project-checks grade-check-routed grade-slvt-share grade-clock-report grade-scan-shift grade-reset-xcheck
+.PHONY: grade-project-checks grade-check-routed grade-slvt-share grade-clock-report grade-reset-path grade-scan-shift grade-reset-xcheck
 grade-signoff-whole: $(GRADE_DESIGN) grade-gds $(LAYOUT_DIR)/15_finish.odb
 	@status=0; \
 	$(grade_signoff) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(GRADE_WHOLE_DIR) || status=1; \
@@ -117,6 +117,9 @@ grade-slvt-share:
 grade-clock-report:
 	$(call grade_layout,clock-report,CLOCK_PARASITICS=$(GRADE_WHOLE_DIR)/parasitics \
 		CLOCK_MODES="func=$(GRADE_FUNC_SDC) shift=$(GRADE_SHIFT_SDC)")
+
+grade-reset-path:
+	$(call grade_layout,reset-path,CLOCK_PARASITICS=$(GRADE_WHOLE_DIR)/parasitics)
 
 grade-scan-shift:
 	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(GRADE_LAYOUT_DIR)/rce_routed.v \

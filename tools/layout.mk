@@ -83,3 +83,13 @@ clock-report: $(LAYOUT_DIR)/15_finish.odb
 
 slvt-share: $(LAYOUT_DIR)/15_finish.odb
 	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/rce_routed.v
+
+# the fall of each reset at the outputs that it masks, through the synchronizers' clears, which
+# sign-off does not time; the bound is the specification's
+RESET_PATH_MAX_NS ?= 1.0
+RESET_PATH_DIR ?= $(LAYOUT_DIR)/reset_path
+
+.PHONY: reset-path
+reset-path: $(LAYOUT_DIR)/15_finish.odb
+	RESET_TIMER="$(LAYPNR) -exit" $(PYTHON) scripts/reset_path.py --def $(ROUTED_DEF) --sdc $(LAYOUT_FUNC_SDC) \
+		--spef $(CLOCK_PARASITICS)/SS.spef --max-ns $(RESET_PATH_MAX_NS) --out $(RESET_PATH_DIR)

@@ -109,9 +109,9 @@ lp-signoff: $(LP_DESIGN) lp-gds
 # the other configurations. Each check runs even after another has failed.
 LP_WHOLE_DIR := $(LP_SIGNOFF_DIR)/whole
 LP_GATE_DIR := $(LP_DIR)/gate
-LP_PROJECT_CHECKS := lp-check-routed lp-macros lp-slvt-share lp-clock-report lp-scan-shift lp-reset-xcheck
+LP_PROJECT_CHECKS := lp-check-routed lp-macros lp-slvt-share lp-clock-report lp-reset-path lp-scan-shift lp-reset-xcheck
 
-.PHONY: lp-project-checks lp-check-routed lp-slvt-share lp-clock-report lp-scan-shift lp-reset-xcheck
+.PHONY: lp-project-checks lp-check-routed lp-slvt-share lp-clock-report lp-reset-path lp-scan-shift lp-reset-xcheck
 lp-signoff-whole: $(LP_DESIGN) lp-gds $(LAYOUT_DIR)/15_finish.odb
 	@status=0; \
 	$(lp_signoff) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(LP_WHOLE_DIR) || status=1; \
@@ -134,6 +134,9 @@ lp-slvt-share:
 
 lp-clock-report:
 	$(call lp_layout,clock-report,CLOCK_PARASITICS=$(LP_WHOLE_DIR)/parasitics)
+
+lp-reset-path:
+	$(call lp_layout,reset-path,CLOCK_PARASITICS=$(LP_WHOLE_DIR)/parasitics)
 
 lp-scan-shift:
 	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(LP_LAYOUT_DIR)/rce_routed.v \

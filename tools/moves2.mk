@@ -104,9 +104,9 @@ moves2-signoff: $(M2_DESIGN) moves2-gds
 # the other configurations. Each check runs even after another has failed.
 M2_WHOLE_DIR := $(M2_SIGNOFF_DIR)/whole
 M2_GATE_DIR := $(M2_DIR)/gate
-M2_PROJECT_CHECKS := moves2-check-routed moves2-slvt-share moves2-clock-report moves2-scan-shift moves2-reset-xcheck
+M2_PROJECT_CHECKS := moves2-check-routed moves2-slvt-share moves2-clock-report moves2-reset-path moves2-scan-shift moves2-reset-xcheck
 
-.PHONY: moves2-project-checks moves2-check-routed moves2-slvt-share moves2-clock-report moves2-scan-shift moves2-reset-xcheck
+.PHONY: moves2-project-checks moves2-check-routed moves2-slvt-share moves2-clock-report moves2-reset-path moves2-scan-shift moves2-reset-xcheck
 moves2-signoff-whole: $(M2_DESIGN) moves2-gds
 	@status=0; \
 	$(m2_signoff) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(M2_WHOLE_DIR) || status=1; \
@@ -129,6 +129,9 @@ moves2-slvt-share:
 
 moves2-clock-report:
 	$(call m2_layout,clock-report,CLOCK_PARASITICS=$(M2_WHOLE_DIR)/parasitics)
+
+moves2-reset-path:
+	$(call m2_layout,reset-path,CLOCK_PARASITICS=$(M2_WHOLE_DIR)/parasitics)
 
 # The gate-level testbenches connect 5-bit AXI IDs by name, so the routed netlist is renamed and
 # simulated under a top with those ports. The copy is written again on every call, because a fault

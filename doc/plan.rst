@@ -84,7 +84,7 @@ clock         func      shift    domain
 
 The clocks are asynchronous. The configuration crosses to the core, and the status back, over a four-phase request and acknowledge handshake with held data. The request and the acknowledge each pass a two-flop synchronizer, and nothing else crosses.
 
-Each reset is asserted asynchronously into a two-flop synchronizer and released synchronously. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``test_mode`` bypasses both synchronizers.
+Each reset is asserted asynchronously into a two-flop synchronizer and released synchronously. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``test_mode`` bypasses both synchronizers. Because the synchronous resets act only at the next edge, the outputs that accept a transfer (``req_ready``, ``axi_rready``, ``axi_bready`` and ``reg_ack``) are masked by their domain's reset after their registers, so that each falls with the reset pin. That path runs through the synchronizer's clear, which static timing does not cover, so ``make reset-path`` bounds it to 1.0 ns at SS on the routed layout.
 
 The minimum lengths follow from what each reset must clear. The core reset must pass its synchronizer (2 cycles) and reach every flop (1 cycle), and it must also hold the core's acknowledge low long enough for the register side to see it fall (2 ``reg_clk`` cycles through the synchronizer) so that a transfer cut by the reset restarts cleanly. With margin this gives 16 ``clk`` cycles and 4 ``reg_clk`` cycles, whichever is longer. The register reset is bounded the same way from the other side. A transfer cut by either reset is repeated whole, since the register side sends the full configuration on every round and the core takes it only when it differs from its own.
 
@@ -100,7 +100,7 @@ Vector cycle
    The tag and vector macros are read in one cycle, and the next cycle holds the tag compare and the 256-bit way select into registers: 218 ps of macro clock-to-output plus 10%, two 20-bit compares and a 2:1 select, about 640 ps.
 
 Port paths
-   Every input is registered at the port and every output leaves a register, so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
+   Every input is registered at the port and every output leaves a register (the four outputs masked by a reset pass one AND gate after it), so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
 
 Throughput
    One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. B responses come 4 cycles after a burst's last W beat, written acknowledges 1 to 4 cycles after the completion, and the goal's figure is taken with each read burst returned whole. The figure counts the R and W beats between the completions at one eighth and at seven eighths of the run, over the time between them. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.4 span beats and writes 32.3 span beats on average. With the fills on R and the vector write on W, R carries 32.7 beats a move and W 33.3, so with W saturated the figure is (32.7 + 33.3) / (2 x 33.3) = 99.1%. W may be idle for only about 1.4 cycles a move.

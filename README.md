@@ -4,80 +4,25 @@ Plateau-RCE is the compressed-line relocation engine of a server memory compress
 
 ![delivered layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 23 (run 26 rebuilt the same routed DEF, byte for byte), the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst), the low-power revision's in [runs/low_power.rst](runs/low_power.rst) and the derivative's in [runs/moves2.rst](runs/moves2.rst).
+The picture, drawn by `scripts/layout_picture.py` (`make layout-picture`), is the delivered design of run 48, the routed layout after the ECO, with its units in colours and the ECO's added and changed cells in black: staging macros in two rows of four in the south band with each slot's pool logic in its channel, vector and tag macros in the north of the west arm, the hazard table against the west edge (where most of the ECO's cells lie), the move contexts of all slots in the west arm, and the compressor's notch at the north-east. The 900 MHz grade's layout is pictured in its record, [runs/grade_900.rst](runs/grade_900.rst), the low-power revision's in [runs/low_power.rst](runs/low_power.rst) and the derivative's in [runs/moves2.rst](runs/moves2.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 adds the derivative at MOVES = 2, `rce_moves2`: the design after the ECO (the second freeze's RTL with `eco/rtl.patch`) with MOVES = 2 set in a copy of the patched top, laid out at 800 MHz in an L of its own. It has 14 macros (8 vector, 2 tag, 4 staging), two slots of four move contexts (up to 8 moves in flight, 8 pages that the hazard ports can block, 12 AXI IDs outstanding) and 4-bit AXI IDs. Its constraints, modes, port budgets and limits are those of the 800 MHz block, with a cells ceiling of 85,000 and the outline goal `die_area_um2` at most 52,500. The testbench and its ECO patch are the locked ones, run with `+moves=2`. The derivative has a settings file read over the 800 MHz one (`flow/settings_moves2.tcl`: outline, macro counts and rows, bump origin), its make include (`tools/moves2.mk`) and its sign-off configuration `signoff/rce_moves2.toml` with the locked limits. No stage script was copied: the macro stage now counts the staging rows from the netlist and reads the vector rows from the settings, and it writes the delivered layouts' macro DEF byte for byte. Its record is [runs/moves2.rst](runs/moves2.rst), with its layout pictured.
+Release 1.5 mends the core reset's ready outputs in all five configurations. `rst_n` is asserted asynchronously, but the registers behind `req_ready`, `axi_rready` and `axi_bready` take their synchronous reset only at the next `clk` edge, so up to that edge they kept their values from before the reset. A request offered in the cycle in which `rst_n` fell was taken at that edge and then dropped by the intake's reset, and an R beat or a B response could be taken the same way. The three outputs are now masked by the core reset after their registers, as `reg_ack` already was by the register reset (commit 98b78f5). The testbench's reset run offers a grow request as `rst_n` falls at four points of the cycle, checks that nothing is taken until the tag clear is done and that the request is taken once after it, and fails on the RTL before the mend ([runs/core_reset.rst](runs/core_reset.rst)). The fall reaches the ports through the clear of the reset synchronizer, which the sign-off command does not time, so `make reset-path` times that path at SS on sign-off's parasitics and holds it to the specification's 1.0 ns.
 
-The derivative's synthesis gives 42,669 cells (6,257.5 um2 of standard cells, against 8,785.4 um2 delivered), and 46% of the L's core over them and the 14 macros fixes a box of 228.852 x 228.960 um (52,398 um2) less a notch of 91.530 x 103.140 um, an L of 42,958 um2 that the netlist starts at 45.98% (doc/plan.rst, derivative at MOVES = 2). The four staging macros stand in one row on the delivered shifter band of 36.72 um, the upper vector row holds two pairs and leaves the north-west corner to the register file, and the tag pair leads the lower row next to the request pins. The bumps keep the delivered lattice with an origin chosen for the new L (24 VDD and 21 VSS bumps). The first layout closed with the flow's own placement, sizing and repair, and nothing in its picture, congestion map, worst paths or 256-bit wire called for a second floorplan (run 41).
+The mend is in the RTL of the second freeze, and every configuration was laid out again from it with its flow unchanged, the ECO taken again on the new frozen layout. No ECO script, patch or metal change was written for the mend. The layouts of release 1.4 are rebuilt by `make signoff` at commit 6c1c2cc.
 
-At MOVES = 2 the throughput goal holds only when the memory returns each read burst whole. `make throughput-orders` measured the workload on the patched RTL in each R order (run 42, commit a8bcccf):
+@@RUN48@@
 
-| MOVES | R bursts whole | R beats mixed at random | two IDs alternating at every beat |
-| --- | --- | --- | --- |
-| 2 | 49.74 GB/s | 45.12 GB/s | 48.49 GB/s |
-| 3 | 50.51 GB/s | 48.62 GB/s | 50.54 GB/s |
-| 4 | 51.05 GB/s | 49.90 GB/s | 50.63 GB/s |
+The derivative at MOVES = 2 misses the throughput goal when R beats of several IDs are interleaved. Over seeds 1 to 12 of the workload it reaches at the lowest 42.65 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, against 48.64 GB/s, and 49.74 GB/s with read bursts returned whole, which is the order of the sign-off figure (`make throughput-orders`, run 46). Release 1.4 had stated the goal at MOVES = 2 only for whole bursts, a condition that the requirements do not give. The miss stands in `signoff/pending`, and the derivative is not signed off on that target. doc/interface.rst gives the lowest figure of each R order and how the testbench interleaves the beats, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block, which meets the goal in every order and seed.
 
-doc/interface.rst states the condition, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block. No RTL change was made for it, and the shortfall stays open (below).
-
-One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit d02e50b (run 44, 159 minutes on 8 cores, beside CI's own run for 12 of them) rebuilt the five configurations and gave `SIGNOFF PASS rce_moves2: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record; the lock compared), beside `SIGNOFF PASS` for `rce` (29 passed), `rce_eco` (30), `rce_900` (30) and `rce_lp` (30), the 800 MHz ones under the throughput goal of 48.64 GB/s. Its routed DEFs of the four released configurations are byte for byte run 38's, and the derivative's is run 43's. The project's checks passed on all five layouts: for the derivative the floorplan with its pins in the delivered order along each edge, the SLVT share, the clock report, the scan shift through every chain and the reset check. The derivative closed with setup at SS +79.0 ps and hold at FF +11.3 ps, the R data inputs at FF with +16.0 ps (+5.5 ps delivered), and 695 hold buffers against the delivered 1,021. Its logic draws 14.05 mW on the workload (sequential 7.29, combinational 3.51, clock network 3.25) and the macros 70.16 mW (an estimate), and the static drop is 1.22% on VDD and 1.60% on VSS. One engine takes 31% less area, 42,958 um2 of L against 62,411, and twelve engines 0.233 mm2 less.
-
-The release runs on run 44's build (run 45, commit 0ead894, whose later commits change only documents and records) gave `SIGNOFF PASS rce_moves2: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 21 minutes), `SIGNOFF PASS rce_lp: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), `SIGNOFF PASS rce: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 27 minutes), `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes) and `SIGNOFF PASS rce_900: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), each marked as a release, with the lock and the record compared. The sign-off command's release bars are met for all five.
-
-**Release 1.4 is signed off** by run 44: all five configurations pass the sign-off command and the project's own checks, and no target stands open (there is no `signoff/pending`). The derivative's throughput holds only with read bursts returned whole, which its specification states, and its interleaved figures stay open below with the other limits of the checks and tests.
-
-## Release 1.3
-
-Release 1.3 adds the low-power revision, `rce_lp`: the design after the ECO (the second freeze's RTL with `eco/rtl.patch`, MOVES = 4, all 18 macros) at 800 MHz, synthesized with clock gates that the workload's activity chooses and laid out again with a clock tree and sizing made for them. Its goal is the logic's power on the workload at 1.25 ns, `logic_power_mw` = `power_mw - macro_power_mw`, at most 14.0 mW, 27.5% below the delivered 19.31 mW. It keeps the 800 MHz block's constraints, outline, pins and pin order, macro places, power grid and bumps, so that it drops into the same place on the die. The RTL is unchanged, and the testbench and its ECO patch are the locked ones. The revision has a settings file read over the 800 MHz one (`flow/settings_lp.tcl`), a layout step that merges the gates of each enable into one at the centre of its flops and sizes it by its load (`flow/clock_gates.tcl`), and its sign-off configuration `signoff/rce_lp.toml` with the locked limits and a `[frozen]` table on the 800 MHz frozen layout. Its record is [runs/low_power.rst](runs/low_power.rst), with its layout pictured.
-
-The levers were taken in order, each attempt a layout run with the fixes that the last one's report supported (run 34 in three drafts) ([runs/low_power.rst](runs/low_power.rst), runs 32 to 36, every power figure the sign-off command's):
-
-| run | attempt | clock gates | logic power | sequential | combinational | clock network |
-| --- | --- | --- | --- | --- | --- | --- |
-| 32 | the delivered layouts | 55 | 19.31 mW | 9.63 | 5.28 | 4.39 |
-| 33 | clock gating in synthesis, chosen by the workload's activity, stock tree | 486 | 14.07 mW | 5.57 | 4.85 | 3.66 |
-| 34 | a gate at every cluster of flops, the tree above the gates alone | 481 | 15.30 mW | 5.59 | 4.90 | 4.82 |
-| 35 | one gate a bank at the centre of its flops, the tree below it, LVT gates sized by load | 156 | 12.90 mW | 5.56 | 4.71 | 2.63 |
-| 36 | and sizing for power at global routing, priced by the workload, 40 ps of setup kept | 156 | 12.87 mW | 5.55 | 4.70 | 2.62 |
-
-The gate at every cluster lost because the part of the tree that runs every cycle then has to reach every cluster, and each gate's clock pin runs every cycle too; with one gate a bank, all of the tree below a gate stops with it. Run 37, the first whole sign-off, failed on 61.4 ps of clock-pin slew at TT behind one gate that had been sized on the placement's estimate of its load, and on the missing record row. The gates are now sized for 50 ps at SS on that estimate (commit 2c21cfa).
-
-One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 58e30f9 (run 38, 135 minutes on 8 cores) rebuilt the four configurations and gave `SIGNOFF PASS rce_lp: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), beside `SIGNOFF PASS` for `rce` (29 passed), `rce_eco` (30) and `rce_900` (30), whose routed DEFs it rebuilt byte for byte as runs 23 and 28 had them. The project's checks passed on all four layouts: for the revision the floorplan with the outline's netlist and the area bound, the macro places, the SLVT share, the clock report, the scan shift through every chain and the reset check. The revision's logic draws 12.95 mW on the workload at 1.25 ns (sequential 5.54 mW, combinational 4.74 mW, clock network 2.67 mW), 33% below the delivered 19.31 mW, with setup at SS +56.3 ps and hold at FF +8.8 ps. It needs 1,869 hold buffers against the delivered 1,021, and the cause, short paths into the staging macros' write data, is open (below).
-
-The release runs on run 38's build (run 39, commit 1140f0b, whose later commits change only documents and records) gave `SIGNOFF PASS rce_lp: 31 passed` (not applicable: antenna, rebuilt, levels; 29 minutes), `SIGNOFF PASS rce: 30 passed` (27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), each marked as a release, with the lock and the record compared. The 900 MHz grade's release run on the same build (run 40, commit 8bbca7c, after only documents and records changed) gave `SIGNOFF PASS rce_900: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes).
-
-**Release 1.3 is signed off** by run 38: all four configurations pass the sign-off command and the project's own checks, and no target stands open (there is no `signoff/pending`). The sign-off command's release bars are met for all four. The items under Open below are limits of the checks and tests, not missed targets.
-
-## Release 1.2
-
-Release 1.2 adds the 900 MHz grade, `rce_900`: the design after the ECO (the second freeze's RTL with `eco/rtl.patch`, MOVES = 4, all 18 macros) synthesized and laid out again with `clk` at 1.111 ns. It keeps the 800 MHz block's outline, pins and pin order, macro places, power grid and bumps, so that it drops into the same place on the die. The RTL is unchanged, and the testbench and its ECO patch are the locked ones of commit 924f958. The grade has its own constraints (`constraints/rce_900_func.sdc`, `constraints/rce_900_shift.sdc`), a settings file read over the 800 MHz one (`flow/settings_900.tcl`), and its sign-off configuration `signoff/rce_900.toml` with the locked limits and a `[frozen]` table on the 800 MHz frozen layout. Its record is [runs/grade_900.rst](runs/grade_900.rst).
-
-One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit b13715a (run 30, 118 minutes on 8 cores) rebuilt the three configurations and gave `SIGNOFF PASS rce_900: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), beside `SIGNOFF PASS` for `rce` and `rce_eco` as in release 1.1. The project's checks passed on the grade's layout: the floorplan with the netlist's area bound, the macro places, the SLVT share, the clock report, the scan shift and the reset check. The grade closed on its first layout (run 28) with the flow's own placement, sizing and repair: setup at SS +47.8 ps, hold at FF +5.0 ps. No SLVT beyond what repair chose (5.29% of cells), useful skew or placement region was needed.
-
-The release runs on run 30's build (run 31, commit b94740d, whose later commits change only documents and records) gave `SIGNOFF PASS rce_900: 31 passed` (not applicable: antenna, rebuilt, levels; 34 minutes), `SIGNOFF PASS rce: 30 passed` (31 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (30 minutes), each marked as a release, with the lock and the record compared.
-
-**Release 1.2 is signed off.** All three configurations pass the sign-off command, with and without its release bars, the project's own checks pass on the three layouts, and no target stands open (there is no `signoff/pending`). The items under Open below are limits of the checks and tests, not missed targets.
-
-## Release 1.1
-
-Release 1.1 is the design after the ECO in the outline of the second freeze. Its RTL, constraints, flow and layouts are those of commit 023249d, first signed off in runs 23 and 24 ([runs/second_outline.rst](runs/second_outline.rst)). The testbench then changed: the register clock has a period of its own, no result depends any longer on the order in which a simulator runs the blocks of one clock edge, and the mutant survivors have sharper tests ([runs/bench_clocks.rst](runs/bench_clocks.rst)). The workload's activity gives the power and the bench feeds the function checks, so the release was signed off again. One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 52b5d38 (run 26, 90 minutes on 8 cores) gave:
-
-- the frozen design: `SIGNOFF PASS rce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record; the lock compared), and the project's checks passed;
-- the ECO: `SIGNOFF PASS rce_eco: 30 passed` (not applicable: antenna, rebuilt, levels, record; the lock and the `frozen` check compared), and the project's checks passed on its layout, the instance count among them.
-
-The release runs on run 26's build (run 27, commit 9aab91e, whose later commits change only documents and records) gave `SIGNOFF PASS rce: 30 passed` (not applicable: frozen, antenna, rebuilt, levels; 27 minutes) and `SIGNOFF PASS rce_eco: 31 passed` (not applicable: antenna, rebuilt, levels; 28 minutes), both marked as releases, with the lock and the record compared, so the sign-off command's release bars are met for both configurations.
-
-**Release 1.1 is signed off.** Both configurations pass the sign-off command, with and without its release bars, the project's own checks pass on both layouts, and no target stands open (`signoff/pending` is gone). The items under Open below are limits of the checks and tests, not missed targets. Release 1.2 added a settings file read over the flow's settings and make variables for the grade's constraints, which leave the 800 MHz layouts as they were: run 30 (release 1.2's `make signoff`) rebuilt the routed DEFs of both 800 MHz configurations byte for byte as run 23 had them, and signed both off again with the same figures.
-
-Release 1.0 (commit cb783dc, runs 18 and 19) was the same RTL and ECO in the first freeze's outline, 260.442 x 260.550 um less a 104.166 x 117.180 um notch. It passed the sign-off command in both configurations but started at 51.67% of the L against 46%, so it was not signed off. Its record is [runs/eco_signoff.rst](runs/eco_signoff.rst).
+The releases before this one are recorded in [runs/releases.rst](runs/releases.rst).
 
 ## RTL freeze
 
 The RTL was first frozen at commit a668eca, and its layout of run 7 was signed off.
 
-The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/. The only one since is the ECO, which a stress test of processor writes to a move's tail line called for: it stays a patch (`eco/rtl.patch`, with the bench's in `eco/tb.patch`) that make applies to a copy, so that the frozen RTL and its database are rebuilt unchanged. The 900 MHz grade changes no RTL: it is built from the same patched copy.
+The RTL is frozen again at commit 8d80ef4. The reason is a failing test: `make throughput-moves2` measured 34.08 GB/s against 48.6 (review case C4, [runs/moves2_limit.rst](runs/moves2_limit.rst)). The rebuilt slot runs the lookup ahead in four lookup contexts, four move contexts a slot with one hazard entry and one AXI ID each, and a staging pool of 128 beats a slot (review findings A1 to A5). The rebuilt RTL passes every bench run in the team's simulator and in Verilator, reaches 49.74 GB/s at MOVES = 2 and 51.04 GB/s at MOVES = 4 ([runs/moves2_rebuilt.rst](runs/moves2_rebuilt.rst)), and synthesizes at MOVES = 2 to 6 ([runs/synthesis_rebuilt.rst](runs/synthesis_rebuilt.rst)). Later RTL changes need a reason from a report, a review finding or a failing test, and each is recorded in runs/. The first is the ECO, which a stress test of processor writes to a move's tail line called for: it stays a patch (`eco/rtl.patch`, with the bench's in `eco/tb.patch`) that make applies to a copy, so that the frozen RTL and its database are rebuilt unchanged. The 900 MHz grade, the low-power revision and the derivative are built from the same patched copy. The second is the core reset's mask of the ready outputs (release 1.5), called for by a failing test of a request offered as `rst_n` falls. It is in the frozen RTL, because every configuration needs it, and every layout was built again from it.
 
 The outline is fixed from the second freeze's synthesized cell area (8,787.5 um2) and the macros (18,816.8 um2) at 46% starting utilization of the L's core: a bounding box of 275.832 x 275.940 um (76,113 um2, the locked goal `die_area_um2` at most 76,200) less a notch of 110.322 x 124.200 um, an L of 62,411 um2, which the netlist starts at 45.97% (doc/plan.rst, sizes and margins).
 
@@ -133,7 +78,7 @@ The whole sign-off of the five configurations, from a clean checkout or after `m
 
     make signoff
 
-It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Then it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Last it builds the low-power revision (`make lp-gds`: the workload's activity dump, the gated synthesis of the patched RTL and the layout stages with the revision's settings), runs `signoff run signoff/rce_lp.toml` whole and the same checks on its layout (`make lp-signoff-whole`). Last it builds the MOVES = 2 derivative (`make moves2-gds`: its RTL copy, its synthesis and the layout stages with its settings in its own outline), runs `signoff run signoff/rce_moves2.toml` whole and the same checks on its layout, the pin order against the delivered placement among them (`make moves2-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all five. Run 44 took 159 minutes on 8 cores.
+It builds the frozen design's layout to GDS, runs `signoff run signoff/rce.toml` whole and the project's checks of what the command does not measure: the floorplan and utilization of the L, the SLVT share, skew and insertion delay of each clock at each corner and mode (`make clock-report`), the fall of each reset at the outputs that it masks (`make reset-path`), the scan shift through every chain (`make scan-shift`) and the four-state reset check (`make reset-xcheck`). It then makes the ECO on that layout (`make eco`: the patched RTL copy, its guided synthesis, the edit plan with every cone pairing proved, the ECO's layout session, GDS, the instance count against 3% and that count seen to fail on bad inputs, timing before and after, equivalence with the patched RTL), runs `signoff run signoff/rce_eco.toml` whole and the same project checks on the ECO layout. Then it builds the 900 MHz grade (`make grade-gds`: its guided synthesis of the patched RTL at 1.111 ns and the layout stages with the grade's constraints and settings), runs `signoff run signoff/rce_900.toml` whole and the project's checks on the grade's layout, the macro places against the 800 MHz layout among them (`make grade-signoff-whole`). Last it builds the low-power revision (`make lp-gds`: the workload's activity dump, the gated synthesis of the patched RTL and the layout stages with the revision's settings), runs `signoff run signoff/rce_lp.toml` whole and the same checks on its layout (`make lp-signoff-whole`). Last it builds the MOVES = 2 derivative (`make moves2-gds`: its RTL copy, its synthesis and the layout stages with its settings in its own outline), runs `signoff run signoff/rce_moves2.toml` whole and the same checks on its layout, the pin order against the delivered placement among them (`make moves2-signoff-whole`). Each check runs even after another has failed, and the target fails if any configuration fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for all five. Run 44 took 159 minutes on 8 cores.
 
 The hand-off views of the delivered design, the layout after the ECO:
 
@@ -151,13 +96,18 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 - [doc/interface.rst](doc/interface.rst): ports, registers and every ordering outcome
 - [doc/integration.rst](doc/integration.rst): integration notes
 - [doc/design_review.rst](doc/design_review.rst): the review table
+- [runs/index.rst](runs/index.rst): the runs table and records, with [runs/releases.rst](runs/releases.rst), the releases before this one
 
 ## Open
 
-No target is missed, and `signoff/pending` is gone. These limits of the checks and the tests stay:
+One target is missed, and it stands in `signoff/pending`:
 
-- The derivative at MOVES = 2 reaches the throughput goal only when the memory returns each read burst whole: with R beats mixed at random across IDs it reaches 45.12 GB/s and with two IDs alternating at every beat 48.49 GB/s, against 48.64 (run 42, [runs/moves2.rst](runs/moves2.rst)). doc/interface.rst states the condition, and a chip that interleaves reads takes the MOVES = 4 block, which holds 49.90 and 50.63 GB/s. MOVES = 3, which no configuration builds, misses by 0.02 GB/s at random. Every figure is of the bench's default seed alone.
-- Mutant survivors of the derivative: four of its draws (run 43, [runs/moves2.rst](runs/moves2.rst)), the inverted clock pin of one staging macro, a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, the same line as the delivered survivor), the register handshake's status reload (`rce_regs.sv:269`, as delivered, a break of the status crossing that zero-delay simulation cannot show, below) and a write-done flag inverted (`rce_slot.sv:242`). The testbench is locked, so no sharper test was added.
+- The derivative at MOVES = 2 misses the throughput goal of 48.64 GB/s when R beats of several IDs are interleaved: 42.65 GB/s at the lowest with beats mixed at random and 48.49 GB/s with two IDs alternating, over seeds 1 to 12 (run 46, [runs/core_reset.rst](runs/core_reset.rst)). With whole read bursts it reaches 49.74 GB/s. Its 8 move contexts are too few when interleaving keeps each span read open, and no RTL change was made for it. A chip that interleaves reads takes the MOVES = 4 block, whose lowest figures are 49.85 and 50.63 GB/s. MOVES = 3, which no configuration builds, falls under the goal at 2 of 12 seeds with beats mixed at random (48.51 GB/s at the lowest).
+
+These limits of the checks and the tests stay:
+
+- The fall of `rst_n` reaches `req_ready`, `axi_rready` and `axi_bready`, and that of `reg_rst_n` reaches `reg_ack`, through the clear pin of the reset synchronizer, an arc that the sign-off command does not time. `make reset-path` times it with the router's timer on sign-off's parasitics at SS and holds it to 1.0 ns, and the testbench checks the outputs at zero delay.
+- Mutant survivors of the derivative: four of its draws (run 43, [runs/moves2.rst](runs/moves2.rst)), the inverted clock pin of one staging macro, a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, the same line as the delivered survivor), the register handshake's status reload (`rce_regs.sv:269`, as delivered, a break of the status crossing that zero-delay simulation cannot show, below) and a write-done flag inverted (`rce_slot.sv:242`). The testbench was opened for the core reset's test alone, so no sharper test was added.
 - The gate-level testbenches, which are locked, connect 5-bit AXI IDs by name, so the derivative's scan and reset checks run its routed netlist under a top with those ports (`tests/cases/moves2/rce_gate_top.sv`). Bit 4 of its AR and AW IDs reads as 0 there, and the reset check covers the derivative's own 4 bits.
 - Mutant survivors: two of the draw, the same in all four configurations in run 38 (and in all three of run 30). `rce_slot.sv:243` (a write-done flag held at 1) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload without its acknowledge term) makes the core reload the held status word on every `clk` edge until it sees the request fall, while the register side captures that word on the `reg_clk` edge where the acknowledge arrives. On silicon a read can then return a counter torn between two values (0x0000FFFF stepping to 0x00010000 read as 0x0001FFFF or 0) or a STATUS word mixed from two cycles, with a flop that may go metastable. The mutant breaks the held-data crossing that the specification states (Plateau-RCE specification, Clocks, resets and modes), and zero-delay simulation cannot show it. `rce_slot.sv:234`, a survivor of run 23, and `rce_intake.sv:254`, a survivor of the bench's new draws, are now caught ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).

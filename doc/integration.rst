@@ -416,7 +416,7 @@ On the workload at 1.25 ns the revision draws 104.1 mW, of which 91.2 mW is the 
 The derivative at MOVES = 2
 ---------------------------
 
-The derivative ``rce_moves2`` is the delivered design (the RTL after the ECO) with MOVES = 2, two slots of four move contexts, laid out in a smaller L of its own. A chip whose engines can live with its throughput condition (below) saves in every engine the area of four staging macros and about 29% of the cells. Its clocks, modes, port budgets and constraints are those of the 800 MHz block, unchanged, and so are the sections above on constraints, clocks, resets, the neighbours' guarantees, the ECO's hazard windows and scan, except where the table below says otherwise. ``make moves2-views`` builds its views in ``build/rce_moves2/views/``, with the same files and the same rules as ``make views``. Its abstract is its own: SIZE 228.852 BY 228.960 and 991 pins.
+The derivative ``rce_moves2`` is the delivered design (the RTL after the ECO) with MOVES = 2, two slots of four move contexts, laid out in a smaller L of its own. A chip whose interconnect returns each read burst whole, where the derivative meets the throughput goal (below), saves in every engine the area of four staging macros and about 29% of the cells. Its clocks, modes, port budgets and constraints are those of the 800 MHz block, unchanged, and so are the sections above on constraints, clocks, resets, the neighbours' guarantees, the ECO's hazard windows and scan, except where the table below says otherwise. ``make moves2-views`` builds its views in ``build/rce_moves2/views/``, with the same files and the same rules as ``make views``. Its abstract is its own: SIZE 228.852 BY 228.960 and 991 pins.
 
 .. list-table::
    :header-rows: 1

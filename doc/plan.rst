@@ -288,7 +288,7 @@ Power
    The grid is the delivered one (M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, M7 to M5 straps and the M1 and M2 rails) laid over the new L, and the bumps keep the delivered 43.2 um lattice of each rail with the VSS lattice offset by half a pitch. The delivered origin would put the sixth VDD row on the core's top edge, where the feed-point script drops it, and a VDD column 1.6 um from the notch's west edge, so the lattice starts at the fourth VDD strap (x = 38.56 um) and y = 7.02 um. The columns nearest the notch's west edge (VDD at 124.96 um and VSS at 149.36 um) then keep 4 um between pad and edge, the rows nearest the notch's south edge (VSS at 115.02 um and VDD at 136.62 um) 2.8 um, and the north VDD row lies 3.8 um under the core's top edge and feeds at two points. The L holds 24 VDD and 21 VSS bumps. The macros take 38 mW for the IR analysis (3 mW for each of the 12 active 64x256 and 256x64 macros and 1 mW for each tag macro), plus the logic at the workload's activity. At the workload's 84.2 mW about 120 mA flows in each rail, 5.0 mA a VDD bump and 5.7 mA a VSS bump, and the static drop peaks at 1.22% on VDD at the west vector macro of the lower row and at 1.60% on VSS at the east vector macro of the upper row (run 43).
 
 Throughput
-   The workload reaches the goal of 48.64 GB/s at MOVES = 2 only when the memory returns each read burst whole (doc/interface.rst, AXI master). With R beats of several IDs interleaved, the 8 move contexts are too few, and a chip whose interconnect interleaves reads takes the MOVES = 4 block.
+   The requirements ask for the throughput goal of 48.64 GB/s in every R order that AXI allows. At MOVES = 2 the workload reaches it only when the memory returns each read burst whole, and with R beats of several IDs interleaved the 8 move contexts are too few: 42.65 GB/s at the lowest with beats mixed at random and 48.49 GB/s alternating, over 12 seeds (doc/interface.rst, AXI4 master). This miss of the derivative is open, and a chip whose interconnect interleaves reads takes the MOVES = 4 block.
 
 Protocol models
 ---------------

@@ -121,6 +121,11 @@ set route_clock_layers M4-M7
 set place_density 0.60
 set random_seed 1
 
+# reset synchronizers
+# Pairs of a synchronizer's instance prefix and its reset pin. Each listed synchronizer, with its
+# select, is placed in the core row nearest its pin before global placement and held there.
+set reset_sync_at_pin {}
+
 # placement regions
 # The hazard table is held against the west edge in front of its lookup pins, and the lookup
 # contexts under the lower row of vector macros beside the cache's lookup pipeline. Regions that

@@ -4,6 +4,11 @@
 set netlist [setting_from_env NETLIST build/rce_lp/synth/rce.v]
 set results_dir [setting_from_env RESULTS_DIR build/rce_lp/layout]
 
+# reset synchronizers
+# Left to the placer, the core reset's synchronizer sat 290 um from rst_n, and the reset's fall
+# reached req_ready 1.32 ns after the pin, over the specification's 1.0 ns (run 48).
+set reset_sync_at_pin {u_core_reset rst_n}
+
 # clock tree
 # Gates that share an enable are merged into one at the centre of its flops, so that the tree above
 # reaches one gate a bank and all of the tree below stops with it. Once the tree stands, each gate

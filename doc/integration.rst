@@ -122,7 +122,7 @@ Every port delay is a maximum as below and a minimum of 0, at inputs and outputs
 
 A port delay counts from the clock pin of one register (``-reference_pin``), the register whose clock arrival at that corner is nearest the mean of its clock's registers, because the port budgets count from the mean arrival. No register lies nearest the mean at both corners: read at FF, the SS file's budgets start 3.4 ps early, which showed as 3.4 ps less hold slack at an AXI input on the release 1.0 layout. Each corner therefore has a file of its own, which differs from the other only in the two reference pins. A top that drives the ports with its own cells can drop ``set_driving_cell``, which the Liberty views leave out.
 
-``make views`` writes each file from the routed design after reading the project's constraints at its corner, and reads it back at the same corner on ``rce.v`` and ``rce.spef`` alone. The read-back must give the worst setup and hold slack of the routed design timed with the project's constraints, leave no endpoint unconstrained, and leave the same inputs without input delay (``rst_n`` and ``reg_rst_n`` in the functional mode). The 14 address inputs that the block ignores (``hz_rd_addr[5:0]``, ``hz_wr_addr[5:0]``, ``reg_addr[1:0]``) drive nothing and are listed apart. The step fails otherwise, and it is also run on the functional file at SS with the delays of one output (``cpl_valid``) and of one input (``req_valid``) taken out, where it must fail. On the layout of run 23 after the ECO it gave:
+``make views`` writes each file from the routed design after reading the project's constraints at its corner, and reads it back at the same corner on ``rce.v`` and ``rce.spef`` alone. The read-back must give the worst setup and hold slack of the routed design timed with the project's constraints, leave no endpoint unconstrained, and leave the same inputs without input delay (``rst_n`` and ``reg_rst_n`` in the functional mode). The 14 address inputs that the block ignores (``hz_rd_addr[5:0]``, ``hz_wr_addr[5:0]``, ``reg_addr[1:0]``) drive nothing and are listed apart. The step fails otherwise, and it is also run on the functional file at SS with the delays of one output (``cpl_valid``) and of one input (``req_valid``) taken out, where it must fail. On the layout after the ECO of run 47 (the routed DEF of run 48) it gave:
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +134,22 @@ A port delay counts from the clock pin of one register (``-reference_pin``), the
      - worst hold slack, routed and read back
    * - func
      - SS
-     - 69.34 ps
-     - 29.83 ps
+     - 40.06 ps
+     - 22.47 ps
    * - func
      - FF
-     - 337.05 ps
-     - 8.37 ps
+     - 335.28 ps
+     - 9.52 ps
    * - shift
      - SS
-     - 947.36 ps
-     - 29.83 ps
+     - 955.36 ps
+     - 22.47 ps
    * - shift
      - FF
-     - 1111.00 ps
-     - 8.37 ps
+     - 1113.85 ps
+     - 9.52 ps
 
-These figures rest on ``rce.spef``, extracted with the layout flow's rules. Sign-off extracts its own parasitics and reads 83.6 ps of setup slack at SS for the same layout and constraints, so timing at the top on ``rce.spef`` is the more pessimistic.
+These figures rest on ``rce.spef``, extracted with the layout flow's rules. Sign-off extracts its own parasitics and reads 65.9 ps of setup slack at SS for the same layout and constraints (run 48), so timing at the top on ``rce.spef`` is the more pessimistic.
 
 Outline and pins
 ----------------
@@ -222,7 +222,7 @@ Clocks, resets and port budgets
      - the register port and register file
      - asynchronous to ``clk``
 
-Port budgets count from the mean clock arrival at the block's registers, with a BUFx4 driver and a 10 fF load at every port. Every budget is met at SS and FF in both modes, in the frozen design and after the ECO (run 23).
+Port budgets count from the mean clock arrival at the block's registers, with a BUFx4 driver and a 10 fF load at every port. Every budget is met at SS and FF in both modes, in the frozen design and after the ECO (run 48).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,8 @@ Port budgets count from the mean clock arrival at the block's registers, with a 
    * - ``reg_rst_n``
      - 4 ``reg_clk`` and 16 ``clk`` cycles, whichever is longer
      - at any time
+
+``req_ready``, ``axi_rready`` and ``axi_bready`` fall with ``rst_n``, and ``reg_ack`` with ``reg_rst_n``, through the clear pin of the reset's synchronizer, an arc that static timing leaves out and that the views do not carry. ``make reset-path`` times it at SS on sign-off's parasitics and holds it to the specification's 1.0 ns. In the released layouts the slowest fall reaches ``req_ready`` in 0.845 ns in the frozen design and after the ECO, 0.986 ns at 900 MHz, 0.687 ns in the low-power revision and 0.654 ns in the derivative (runs 48 and 49), and ``reg_ack`` in at most 0.863 ns. A neighbour that must see no transfer at a ``clk`` edge asserts the reset at least 1.0 ns plus its own input time before that edge.
 
 What the neighbours must guarantee
 ----------------------------------
@@ -340,7 +342,7 @@ Everything in the sections above holds for the grade with these differences:
      - 20.0 ns
      - 17.8 ns, since it counts ``clk`` cycles, as the processor pipeline's ordering does
 
-The views of run 28's layout read back with these worst slacks (``make grade-views``, on the layout flow's extraction):
+The views of run 47's layout (the routed DEF of run 48) read back with these worst slacks (``make grade-views``, on the layout flow's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -352,22 +354,22 @@ The views of run 28's layout read back with these worst slacks (``make grade-vie
      - worst hold slack, routed and read back
    * - func
      - SS
-     - 38.45 ps
-     - 25.77 ps
+     - 44.73 ps
+     - 21.57 ps
    * - func
      - FF
-     - 227.46 ps
-     - 6.92 ps
+     - 235.44 ps
+     - 10.43 ps
    * - shift
      - SS
-     - 821.78 ps
-     - 25.77 ps
+     - 753.69 ps
+     - 21.57 ps
    * - shift
      - FF
-     - 978.52 ps
-     - 6.92 ps
+     - 950.94 ps
+     - 10.43 ps
 
-Sign-off's own extraction of the same layout reads setup at SS +47.8 ps and hold at FF +5.0 ps (an R data input to its capture register), the worst output path at SS +98.6 ps (``axi_awaddr[15]``) and the worst output hold at FF +61.1 ps. The port registers of ``clk`` lie within 16.4 ps of the mean arrival of 267.4 ps at SS (run 29).
+Sign-off's own extraction of the same layout reads setup at SS +57.2 ps and hold at FF +8.3 ps (an R data input to its capture register), the worst output path at SS +105.1 ps (``axi_araddr[35]``) and the worst output hold at FF +63.0 ps. The port registers of ``clk`` lie within 21.6 ps of the mean arrival of 272.7 ps at SS (run 48).
 
 The low-power revision
 ----------------------
@@ -382,7 +384,7 @@ The revision clocks 9,907 of its 13,573 flops through 156 integrated clock gates
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The views of the revision's layout read back with these worst slacks (``make lp-views``, on the layout flow's extraction):
+The views of the revision's layout of run 49 read back with these worst slacks (``make lp-views``, on the layout flow's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -394,24 +396,24 @@ The views of the revision's layout read back with these worst slacks (``make lp-
      - worst hold slack, routed and read back
    * - func
      - SS
-     - 43.91 ps
-     - 24.79 ps
+     - 40.77 ps
+     - 27.78 ps
    * - func
      - FF
-     - 331.03 ps
-     - 12.20 ps
+     - 340.21 ps
+     - 9.16 ps
    * - shift
      - SS
-     - 954.42 ps
-     - 24.79 ps
+     - 926.36 ps
+     - 27.78 ps
    * - shift
      - FF
-     - 1113.53 ps
-     - 12.20 ps
+     - 1102.50 ps
+     - 9.16 ps
 
-Sign-off's own extraction of the same layout reads setup at SS +56.3 ps and hold at FF +8.8 ps (the cache's fill data into a vector macro's write data), the worst output path at SS +138.5 ps (``axi_araddr[18]``) and the worst output hold at FF +47.0 ps. The port registers of ``clk`` lie within 36.3 ps of the mean arrival of 285.9 ps at SS, against 17.9 ps in the delivered block, and within the specification's 5% of the period (run 38).
+Sign-off's own extraction of the same layout reads setup at SS +58.1 ps and hold at FF +9.6 ps (a lookup context's register), the worst output path at SS +144.0 ps (``axi_araddr[21]``) and the worst output hold at FF +51.4 ps. The port registers of ``clk`` lie within 30.3 ps of the mean arrival of 272.0 ps at SS, against 20.1 ps in the delivered block, and within the specification's 5% of the period (run 49).
 
-On the workload at 1.25 ns the revision draws 104.1 mW, of which 91.2 mW is the macros' estimate on the typical-only abstract SRAM model (the same macros and figures as the delivered block's 91.4 mW) and 12.95 mW the logic: sequential 5.54 mW, combinational 4.74 mW and clock network 2.67 mW, against 9.63, 5.28 and 4.39 mW in the delivered block (runs 32 and 38). The static drop is 1.26% on VDD and 1.34% on VSS at the same bumps. A chip's power budget for the block can therefore drop by about 6.4 mW an engine, 76 mW for twelve, with no change to its grid.
+On the workload at 1.25 ns the revision draws 104.4 mW, of which 91.2 mW is the macros' estimate on the typical-only abstract SRAM model (the same macros and figures as the delivered block's 91.4 mW) and 13.24 mW the logic: sequential 5.54 mW, combinational 4.85 mW and clock network 2.85 mW, against 9.65, 5.09 and 4.43 mW in the delivered block (runs 48 and 49). The static drop is 1.26% on VDD and 1.34% on VSS at the same bumps. A chip's power budget for the block can therefore drop by about 5.9 mW an engine, 71 mW for twelve, with no change to its grid.
 
 The derivative at MOVES = 2
 ---------------------------
@@ -506,7 +508,7 @@ A chip whose interconnect interleaves R beats of different IDs should take the M
 Timing, power and area
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views of run 43's layout read back with these worst slacks (``make moves2-views``, on the layout flow's extraction):
+The views of run 47's layout (the routed DEF of run 48) read back with these worst slacks (``make moves2-views``, on the layout flow's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -518,36 +520,36 @@ The views of run 43's layout read back with these worst slacks (``make moves2-vi
      - worst hold slack, routed and read back
    * - func
      - SS
-     - 64.45 ps
-     - 34.89 ps
+     - 45.34 ps
+     - 27.05 ps
    * - func
      - FF
-     - 335.77 ps
-     - 13.11 ps
+     - 346.15 ps
+     - 11.87 ps
    * - shift
      - SS
-     - 898.78 ps
-     - 34.89 ps
+     - 885.60 ps
+     - 27.05 ps
    * - shift
      - FF
-     - 1090.12 ps
-     - 13.11 ps
+     - 1086.01 ps
+     - 11.87 ps
 
-Sign-off's own extraction of the same layout reads setup at SS +79.0 ps and hold at FF +11.3 ps (a lookup context's register), the worst output path at SS +191.2 ps (``axi_araddr[28]``) and the worst output hold at FF +59.5 ps (``axi_wstrb[12]``). The R data inputs reach their capture registers with at least +16.0 ps of hold at FF, against +5.5 ps in the delivered block. The port registers of ``clk`` lie within 15.2 ps of the mean arrival of 235.5 ps at SS (run 43).
+Sign-off's own extraction of the same layout reads setup at SS +53.4 ps and hold at FF +10.0 ps (the cache's fill data into a vector macro's write data), the worst output path at SS +182.7 ps (``axi_wvalid``) and the worst output hold at FF +58.7 ps (``axi_wstrb[10]``). The R data inputs therefore keep at least +10.0 ps of hold at FF, against +8.1 ps at an R data input in the delivered block. The port registers of ``clk`` lie within 16.2 ps of the mean arrival of 224.0 ps at SS (run 48).
 
-On the workload at 1.25 ns the derivative draws 84.2 mW, against 110.7 mW for the delivered block (runs 32 and 43):
+On the workload at 1.25 ns the derivative draws 84.4 mW, against 110.5 mW for the delivered block (run 48):
 
 =============================  ==========  ==========
 group                          delivered   derivative
 =============================  ==========  ==========
-macros (estimate)              91.36 mW    70.16 mW
-sequential                     9.63 mW     7.29 mW
-combinational                  5.28 mW     3.51 mW
-clock network                  4.39 mW     3.25 mW
-logic, all but the macros      19.31 mW    14.05 mW
+macros (estimate)              91.36 mW    70.12 mW
+sequential                     9.65 mW     7.31 mW
+combinational                  5.09 mW     3.55 mW
+clock network                  4.43 mW     3.38 mW
+logic, all but the macros      19.17 mW    14.24 mW
 =============================  ==========  ==========
 
-The macros' figures rest on the typical-only abstract SRAM model. The static drop is 1.22% on VDD and 1.60% on VSS with 24 VDD and 21 VSS bumps on the derivative's own lattice (doc/plan.rst, derivative at MOVES = 2), whose origin differs from the delivered block's, so the chip's bump array must follow it.
+The macros' figures rest on the typical-only abstract SRAM model. The static drop is 1.22% on VDD and 1.61% on VSS with 24 VDD and 21 VSS bumps on the derivative's own lattice (doc/plan.rst, derivative at MOVES = 2), whose origin differs from the delivered block's, so the chip's bump array must follow it.
 
 ==========================  ==================  ==================  ==================
 area                        delivered           derivative          saved

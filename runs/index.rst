@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at the SS corner in ``func`` with 5% OCV and 40 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is only indicative.
 
-The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14, 17, 21, 33 to 36 and 41 give the router's own timing (rows 14, 17 and 21 also its marker count); the others give the sign-off command's. A dash marks a figure that the run did not give.
+The cells of a synthesis row are those of its synthesized netlist (at MOVES = 4 for run 1), and its area is that netlist's standard-cell area without the macros. The cells of a layout row are the placed cells, and its area is the die's L. Rows 14, 17, 21, 33 to 36, 41 and 47 give the router's own timing (rows 14, 17 and 21 also its marker count); the others give the sign-off command's. A dash marks a figure that the run did not give.
 
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================
 run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)   overflow  DRC   cells   area (um2)  record
@@ -77,4 +77,16 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 45    0ead894  release: PASS, frozen            +83.5        0         +6.7 (FF)   0         0     70,602  62,411      :doc:`moves2`
 45    0ead894  release: PASS, ECO               +83.6        0         +5.5 (FF)   0         0     70,592  62,411      :doc:`moves2`
 45    0ead894  release: PASS, 900 MHz           +47.8        0         +5.0 (FF)   0         0     70,308  62,411      :doc:`moves2`
+46    403ad13  throughput, 12 seeds a order     \-           \-        \-          \-        \-    \-      \-          :doc:`core_reset`
+47    a814453  fill, GDS, frozen                +51.6        0         +12.2 (FF)  0         \-    \-      62,411      :doc:`core_reset`
+47    a814453  ECO, GDS                         +41.0        0         +12.3 (FF)  0         \-    \-      62,411      :doc:`core_reset`
+47    a814453  fill, GDS, 900 MHz               +44.7        0         +12.1 (FF)  0         \-    \-      62,411      :doc:`core_reset`
+47    a814453  fill, GDS, low power             +52.0        0         +12.2 (FF)  0         \-    \-      62,411      :doc:`core_reset`
+47    a814453  fill, GDS, MOVES = 2             +45.3        0         +12.5 (FF)  0         \-    \-      42,958      :doc:`core_reset`
+48    a814453  whole sign-off: PASS, frozen     +65.9        0         +8.1 (FF)   0         0     69,837  62,411      :doc:`core_reset`
+48    a814453  whole sign-off: PASS, ECO        +65.9        0         +8.4 (FF)   0         0     69,870  62,411      :doc:`core_reset`
+48    a814453  whole sign-off: PASS, 900 MHz    +57.2        0         +8.3 (FF)   0         0     69,601  62,411      :doc:`core_reset`
+48    a814453  low power: reset-path FAIL       +71.0        0         +2.8 (FF)   0         0     63,860  62,411      :doc:`core_reset`
+48    a814453  whole sign-off: PASS, MOVES = 2  +53.4        0         +10.0 (FF)  0         0     49,172  42,958      :doc:`core_reset`
+49    22ddfec  whole sign-off: PASS, low power  +58.1        0         +9.6 (FF)   0         0     62,465  62,411      :doc:`core_reset`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

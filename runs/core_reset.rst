@@ -1,7 +1,7 @@
 The core reset's ready outputs and throughput by seed
 =====================================================
 
-Release 1.5 mends the core reset's ready outputs in the RTL of every configuration, lays all five out again, and measures the throughput of each R order over twelve seeds. These are runs 46 to 48 of the runs table.
+Release 1.5 mends the core reset's ready outputs in the RTL of every configuration, lays all five out again, and measures the throughput of each R order over twelve seeds. These are runs 46 to 50 of the runs table.
 
 The failing case
 ----------------
@@ -142,4 +142,4 @@ The register reset's synchronizer was left to the placer, and its fall at ``reg_
 Not run
 -------
 
-The release bars (``signoff run --release``) were not run on these layouts. The hand-off views of the revision were written again from run 49's layout. DRC was judged in the sign-off command's default draw of windows (seed 1) only.
+The release bars (``signoff run --release``) were run on the frozen design alone (run 50, commit bcf152e, on the working build whose layouts are run 48's): ``SIGNOFF PASS rce: 30 passed`` (not applicable: frozen, antenna, rebuilt, levels; 27 minutes), marked as a release, with the lock and the record compared. They were not run on the other four configurations. The hand-off views of the revision were written again from run 49's layout. DRC was judged in the sign-off command's default draw of windows (seed 1) only.

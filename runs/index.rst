@@ -89,4 +89,5 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 48    a814453  low power: reset-path FAIL       +71.0        0         +2.8 (FF)   0         0     63,860  62,411      :doc:`core_reset`
 48    a814453  whole sign-off: PASS, MOVES = 2  +53.4        0         +10.0 (FF)  0         0     49,172  42,958      :doc:`core_reset`
 49    22ddfec  whole sign-off: PASS, low power  +58.1        0         +9.6 (FF)   0         0     62,465  62,411      :doc:`core_reset`
+50    bcf152e  release: PASS, frozen            +65.9        0         +8.1 (FF)   0         0     69,837  62,411      :doc:`core_reset`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

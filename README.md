@@ -16,7 +16,7 @@ One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit a814453 (r
 
 The derivative at MOVES = 2 misses the throughput goal when R beats of several IDs are interleaved. Over seeds 1 to 12 of the workload it reaches at the lowest 42.65 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, against 48.64 GB/s, and 49.74 GB/s with read bursts returned whole, which is the order of the sign-off figure (`make throughput-orders`, run 46). Release 1.4 had stated the goal at MOVES = 2 only for whole bursts, a condition that the requirements do not give. The miss stands in `signoff/pending`, and the derivative is not signed off on that target. doc/interface.rst gives the lowest figure of each R order and how the testbench interleaves the beats, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block, which meets the goal in every order and seed.
 
-**Release 1.5 is signed off** for `rce`, `rce_eco`, `rce_900` and `rce_lp` (runs 48 and 49): each passes the sign-off command and the project's own checks. The derivative `rce_moves2` passes both as well, but it misses the throughput goal with interleaved reads, so it is not signed off (`signoff/pending`). The sign-off command's release bars (`--release`) were not run on these layouts.
+**Release 1.5 is signed off** for `rce`, `rce_eco`, `rce_900` and `rce_lp` (runs 48 and 49): each passes the sign-off command and the project's own checks. The derivative `rce_moves2` passes both as well, but it misses the throughput goal with interleaved reads, so it is not signed off (`signoff/pending`). The sign-off command's release bars (`--release`) were run on the frozen design alone, and passed (run 50, `SIGNOFF PASS rce: 30 passed`, with the lock and the record compared); they were not run on the other four.
 
 The releases before this one are recorded in [runs/releases.rst](runs/releases.rst).
 

@@ -2,10 +2,10 @@
 ORDERS_DIR ?= build/orders
 ORDERS_MOVES ?= 2 3 4
 ORDERS_R ?= bursts random alternate
-ORDERS_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+ORDERS_SEEDS ?= $(shell seq 1 1000)
 ORDERS_PERIOD_NS ?= 1.25
 ORDERS_GOAL_GBPS ?= 48.64
-ORDERS_SIM_THREADS ?= 2
+ORDERS_SIM_THREADS ?= 1
 ORDERS_TABLE := $(ORDERS_DIR)/figures.tsv
 ORDERS_SUMMARY := $(ORDERS_DIR)/summary.tsv
 ORDERS_RUNS := $(foreach moves,$(ORDERS_MOVES),$(foreach order,$(ORDERS_R),$(foreach seed,$(ORDERS_SEEDS),moves$(moves)_$(order)_seed$(seed))))

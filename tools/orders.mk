@@ -6,6 +6,7 @@ ORDERS_SEEDS ?= $(shell seq 1 1000)
 ORDERS_PERIOD_NS ?= 1.25
 ORDERS_GOAL_GBPS ?= 48.64
 ORDERS_SIM_THREADS ?= 1
+ORDERS_ACK_DELAY ?=
 ORDERS_TABLE := $(ORDERS_DIR)/figures.tsv
 ORDERS_SUMMARY := $(ORDERS_DIR)/summary.tsv
 ORDERS_RUNS := $(foreach moves,$(ORDERS_MOVES),$(foreach order,$(ORDERS_R),$(foreach seed,$(ORDERS_SEEDS),moves$(moves)_$(order)_seed$(seed))))
@@ -13,6 +14,17 @@ ORDERS_TARGETS := $(addprefix orders-,$(ORDERS_RUNS))
 orders_moves = $(patsubst moves%,%,$(word 1,$(subst _, ,$(1))))
 orders_order = $(word 2,$(subst _, ,$(1)))
 orders_seed = $(patsubst seed%,%,$(word 3,$(subst _, ,$(1))))
+orders_testbench = $(filter %/rce_tb.sv,$(ECO_BENCH_FILES))
+orders_bench = $(if $(ORDERS_ACK_DELAY),$(filter-out %/rce_tb.sv,$(ECO_BENCH_FILES)) $(ORDERS_DIR)/$(1)/rce_tb.sv,$(ECO_BENCH_FILES))
+
+# With ORDERS_ACK_DELAY set, a copy of the testbench gives every written acknowledge of the
+# workload that delay in place of one drawn from 1 to 4, so that a figure can be taken at each end
+# of the range. The copy must show the new delay at both bounds, or the run stops.
+define orders_fixed_ack
+sed '/task automatic test_workload/,/endtask/{s/ack_delay_low = 1;/ack_delay_low = $(ORDERS_ACK_DELAY);/;s/ack_delay_high = 4;/ack_delay_high = $(ORDERS_ACK_DELAY);/}' \
+		$(orders_testbench) > $(ORDERS_DIR)/$*/rce_tb.sv
+	test "$$(awk '/task automatic test_workload/,/endtask/' $(ORDERS_DIR)/$*/rce_tb.sv | grep -cE 'ack_delay_(low|high) = $(ORDERS_ACK_DELAY);')" = 2
+endef
 
 # one run a target, so that make -j runs them side by side
 # A failing bench does not stop its target here, because the table must cover every run. The
@@ -23,9 +35,10 @@ $(ORDERS_TARGETS): orders-%: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	mkdir -p $(ORDERS_DIR)/$*
 	sed 's/parameter int MOVES = 4/parameter int MOVES = $(call orders_moves,$*)/' $(ECO_RTL_DIR)/rtl/rce.sv > $(ORDERS_DIR)/$*/rce.sv
 	grep -q 'parameter int MOVES = $(call orders_moves,$*)' $(ORDERS_DIR)/$*/rce.sv
+	$(if $(ORDERS_ACK_DELAY),$(orders_fixed_ack))
 	start=$$(date +%s.%N); \
 	$(POPPY) sim --threads $(ORDERS_SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
-		$(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES)) $(ORDERS_DIR)/$*/rce.sv $(MACRO_MODELS) $(ECO_BENCH_FILES) \
+		$(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES)) $(ORDERS_DIR)/$*/rce.sv $(MACRO_MODELS) $(call orders_bench,$*) \
 		+test=workload +moves=$(call orders_moves,$*) +rorder=$(call orders_order,$*) +seed=$(call orders_seed,$*) \
 		+period_ns=$(ORDERS_PERIOD_NS) > $(ORDERS_DIR)/$*/workload.log 2>&1; \
 	echo $$? > $(ORDERS_DIR)/$*/status; \
@@ -65,6 +78,7 @@ orders-table:
 	done; \
 	cat $(ORDERS_TABLE); \
 	echo; \
+	$(if $(ORDERS_ACK_DELAY),echo "every written acknowledge $(ORDERS_ACK_DELAY) cycles after its completion, in a copy of the testbench";) \
 	summary=0; \
 	awk -F '\t' -v goal=$(ORDERS_GOAL_GBPS) ' \
 		NR == 1 { next } \

@@ -78,7 +78,7 @@ orders-table:
 	done; \
 	cat $(ORDERS_TABLE); \
 	echo; \
-	$(if $(ORDERS_ACK_DELAY),echo "every written acknowledge $(ORDERS_ACK_DELAY) cycles after its completion, in a copy of the testbench";) \
+	$(if $(ORDERS_ACK_DELAY),echo "written acknowledges $(ORDERS_ACK_DELAY) cycles after each completion in a copy of the testbench";) \
 	summary=0; \
 	awk -F '\t' -v goal=$(ORDERS_GOAL_GBPS) ' \
 		NR == 1 { next } \

@@ -11,11 +11,18 @@ ORDERS_TABLE := $(ORDERS_DIR)/figures.tsv
 ORDERS_SUMMARY := $(ORDERS_DIR)/summary.tsv
 ORDERS_RUNS := $(foreach moves,$(ORDERS_MOVES),$(foreach order,$(ORDERS_R),$(foreach seed,$(ORDERS_SEEDS),moves$(moves)_$(order)_seed$(seed))))
 ORDERS_TARGETS := $(addprefix orders-,$(ORDERS_RUNS))
+
+# The file lists come from design.json through a shell call, so they are taken once here: expanded in
+# every one of thousands of recipes, they held make to about two runs a second.
+orders_rtl_files := $(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES))
+orders_bench_files := $(ECO_BENCH_FILES)
+orders_bench_top := $(BENCH_TOP)
+orders_cell_models := $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v))
 orders_moves = $(patsubst moves%,%,$(word 1,$(subst _, ,$(1))))
 orders_order = $(word 2,$(subst _, ,$(1)))
 orders_seed = $(patsubst seed%,%,$(word 3,$(subst _, ,$(1))))
-orders_testbench = $(filter %/rce_tb.sv,$(ECO_BENCH_FILES))
-orders_bench = $(if $(ORDERS_ACK_DELAY),$(filter-out %/rce_tb.sv,$(ECO_BENCH_FILES)) $(ORDERS_DIR)/$(1)/rce_tb.sv,$(ECO_BENCH_FILES))
+orders_testbench = $(filter %/rce_tb.sv,$(orders_bench_files))
+orders_bench = $(if $(ORDERS_ACK_DELAY),$(filter-out %/rce_tb.sv,$(orders_bench_files)) $(ORDERS_DIR)/$(1)/rce_tb.sv,$(orders_bench_files))
 
 # With ORDERS_ACK_DELAY set, a copy of the testbench gives every written acknowledge of the
 # workload that delay in place of one drawn from 1 to 4, so that a figure can be taken at each end
@@ -37,8 +44,8 @@ $(ORDERS_TARGETS): orders-%: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	grep -q 'parameter int MOVES = $(call orders_moves,$*)' $(ORDERS_DIR)/$*/rce.sv
 	$(if $(ORDERS_ACK_DELAY),$(orders_fixed_ack))
 	start=$$(date +%s.%N); \
-	$(POPPY) sim --threads $(ORDERS_SIM_THREADS) --top $(BENCH_TOP) $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v)) \
-		$(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES)) $(ORDERS_DIR)/$*/rce.sv $(MACRO_MODELS) $(call orders_bench,$*) \
+	$(POPPY) sim --threads $(ORDERS_SIM_THREADS) --top $(orders_bench_top) $(orders_cell_models) \
+		$(orders_rtl_files) $(ORDERS_DIR)/$*/rce.sv $(MACRO_MODELS) $(call orders_bench,$*) \
 		+test=workload +moves=$(call orders_moves,$*) +rorder=$(call orders_order,$*) +seed=$(call orders_seed,$*) \
 		+period_ns=$(ORDERS_PERIOD_NS) > $(ORDERS_DIR)/$*/workload.log 2>&1; \
 	echo $$? > $(ORDERS_DIR)/$*/status; \

@@ -1,4 +1,4 @@
-# the workload on the patched copies at MOVES = 2, 3 and 4, with each order of R beats and several seeds
+# the workload on the patched copies (or the frozen RTL) at MOVES = 2, 3 and 4, with each order of R beats and many seeds
 ORDERS_DIR ?= build/orders
 ORDERS_MOVES ?= 2 3 4
 ORDERS_R ?= bursts random alternate
@@ -7,6 +7,7 @@ ORDERS_PERIOD_NS ?= 1.25
 ORDERS_GOAL_GBPS ?= 48.64
 ORDERS_SIM_THREADS ?= 1
 ORDERS_ACK_DELAY ?=
+ORDERS_RTL ?= eco
 ORDERS_TABLE := $(ORDERS_DIR)/figures.tsv
 ORDERS_SUMMARY := $(ORDERS_DIR)/summary.tsv
 ORDERS_RUNS := $(foreach moves,$(ORDERS_MOVES),$(foreach order,$(ORDERS_R),$(foreach seed,$(ORDERS_SEEDS),moves$(moves)_$(order)_seed$(seed))))
@@ -14,8 +15,11 @@ ORDERS_TARGETS := $(addprefix orders-,$(ORDERS_RUNS))
 
 # The file lists come from design.json through a shell call, so they are taken once here: expanded in
 # every one of thousands of recipes, they held make to about two runs a second.
-orders_rtl_files := $(filter-out $(ECO_RTL_DIR)/rtl/rce.sv,$(ECO_RTL_FILES))
-orders_bench_files := $(ECO_BENCH_FILES)
+# ORDERS_RTL = frozen runs the frozen RTL with its own testbench in place of the patched copies.
+orders_frozen := $(filter frozen,$(ORDERS_RTL))
+orders_rtl_top := $(if $(orders_frozen),rtl/rce.sv,$(ECO_RTL_DIR)/rtl/rce.sv)
+orders_rtl_files := $(filter-out $(orders_rtl_top),$(if $(orders_frozen),$(RTL_FILES),$(ECO_RTL_FILES)))
+orders_bench_files := $(if $(orders_frozen),$(BENCH_FILES),$(ECO_BENCH_FILES))
 orders_bench_top := $(BENCH_TOP)
 orders_cell_models := $(addprefix -v ,$(wildcard $(STDCELL_MODELS)/*_RVT_TT_*.v))
 orders_moves = $(patsubst moves%,%,$(word 1,$(subst _, ,$(1))))
@@ -40,7 +44,7 @@ endef
 $(ORDERS_TARGETS): orders-%: $(ECO_DIR)/source.done $(ECO_DIR)/bench.done
 	rm -rf $(ORDERS_DIR)/$*
 	mkdir -p $(ORDERS_DIR)/$*
-	sed 's/parameter int MOVES = 4/parameter int MOVES = $(call orders_moves,$*)/' $(ECO_RTL_DIR)/rtl/rce.sv > $(ORDERS_DIR)/$*/rce.sv
+	sed 's/parameter int MOVES = 4/parameter int MOVES = $(call orders_moves,$*)/' $(orders_rtl_top) > $(ORDERS_DIR)/$*/rce.sv
 	grep -q 'parameter int MOVES = $(call orders_moves,$*)' $(ORDERS_DIR)/$*/rce.sv
 	$(if $(ORDERS_ACK_DELAY),$(orders_fixed_ack))
 	start=$$(date +%s.%N); \

@@ -90,4 +90,8 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 48    a814453  whole sign-off: PASS, MOVES = 2  +53.4        0         +10.0 (FF)  0         0     49,172  42,958      :doc:`core_reset`
 49    22ddfec  whole sign-off: PASS, low power  +58.1        0         +9.6 (FF)   0         0     62,465  62,411      :doc:`core_reset`
 50    bcf152e  release: PASS, frozen            +65.9        0         +8.1 (FF)   0         0     69,837  62,411      :doc:`core_reset`
+51    cff921d  workload, R orders, 1000 seeds   \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
+52    406bbd6  workload, fixed acknowledges     \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
+53    406bbd6  workload, R orders at 1.111 ns   \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
+54    3fe90e2  workload, R orders, frozen RTL   \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

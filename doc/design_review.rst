@@ -242,8 +242,8 @@ One reviewer worked the derivative's throughput in each R order, its outline and
    * - D1
      - At MOVES = 2 the throughput holds only when R bursts return whole. R beats interleaved at random across IDs gave 44.17 GB/s and R beats alternating at every beat 48.49 GB/s, both under the goal, while the sign-off figure comes from the workload with whole bursts. The interleaved figures were older than the bench merge.
      - serious
-     - None in the RTL. The figures of MOVES = 2, 3 and 4 in each R order are measured on the patched RTL over 12 seeds, and the interleaved figures at MOVES = 2 stand as a miss of the goal, listed in ``signoff/pending``. The integration notes point a chip that interleaves reads to the MOVES = 4 block.
-     - ``make throughput-orders`` over seeds 1 to 12 (run 46), lowest figures: 49.74, 42.65 and 48.49 GB/s at MOVES = 2, 50.51, 48.51 and 50.54 at 3, 51.04, 49.85 and 50.63 at 4 (bursts whole, mixed at random, alternating). The miss stays open.
+     - None in the RTL. The figures of MOVES = 2, 3 and 4 in each R order are measured on the patched RTL over 1000 seeds and at each fixed written-acknowledge delay from 1 to 4 cycles. The interleaved figures at MOVES = 2, and the few seeds at MOVES = 4 with beats mixed at random, stand as misses of the goal, listed in ``signoff/pending``. The integration notes point a chip that interleaves reads to the MOVES = 4 block.
+     - ``make throughput-orders`` over seeds 1 to 1000 (run 51), lowest figures: 49.74, 41.06 and 48.49 GB/s at MOVES = 2, 50.51, 46.60 and 50.54 at 3, 51.04, 48.26 and 50.63 at 4 (bursts whole, mixed at random, alternating), with 3 seeds at MOVES = 4 under the goal. With each fixed acknowledge delay (run 52) the alternating figure at MOVES = 2 stays 48.49. The misses stay open.
    * - D2
      - The throughput goal was rounded down. 95% of 51.2 GB/s is 48.64, and the locks said 48.6, so 48.62 would have passed.
      - minor

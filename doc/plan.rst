@@ -208,7 +208,7 @@ The port budgets are the neighbours' clock-to-output and wire, which do not shri
      - 4 ``reg_clk`` cycles, more than 16 ``clk`` cycles (17.8 ns)
 
 Throughput
-   One R and one W beat a cycle are 64 bytes each 1.111 ns, 57.61 GB/s. The workload run at ``+period_ns=1.111`` must reach 95% of it, ``bench_axi_gbps`` at least 54.73. The register clock stays at 5.0 ns in that run, so that every clock runs at its mode's period.
+   One R and one W beat a cycle are 64 bytes each 1.111 ns, 57.61 GB/s. The workload run at ``+period_ns=1.111`` must reach 95% of it, ``bench_axi_gbps`` at least 54.73. The register clock stays at 5.0 ns in that run, so that every clock runs at its mode's period. With R beats mixed at random the grade falls under the goal at 2 of seeds 1 to 1000 (54.63 GB/s at the lowest, ``make throughput-orders`` at 1.111 ns, run 53), a miss that is open, and at MOVES = 2 it misses it with R beats interleaved at every seed.
 
 Starting area
    The grade starts at the specification's 46% in the same L. The core L of 60,046.1 um2 at 46% holds 27,621.2 um2, of which the macros take 18,816.8 um2, which leaves 8,804.4 um2 for the cells. The grade's netlist may also be no larger than the delivered 800 MHz netlist, the ECO's, of 8,785.4 um2. Synthesis at 1.111 ns is used only as far as that area allows, and timing is closed from placement on.
@@ -288,7 +288,7 @@ Power
    The grid is the delivered one (M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, M7 to M5 straps and the M1 and M2 rails) laid over the new L, and the bumps keep the delivered 43.2 um lattice of each rail with the VSS lattice offset by half a pitch. The delivered origin would put the sixth VDD row on the core's top edge, where the feed-point script drops it, and a VDD column 1.6 um from the notch's west edge, so the lattice starts at the fourth VDD strap (x = 38.56 um) and y = 7.02 um. The columns nearest the notch's west edge (VDD at 124.96 um and VSS at 149.36 um) then keep 4 um between pad and edge, the rows nearest the notch's south edge (VSS at 115.02 um and VDD at 136.62 um) 2.8 um, and the north VDD row lies 3.8 um under the core's top edge and feeds at two points. The L holds 24 VDD and 21 VSS bumps. The macros take 38 mW for the IR analysis (3 mW for each of the 12 active 64x256 and 256x64 macros and 1 mW for each tag macro), plus the logic at the workload's activity. At the workload's 84.2 mW about 120 mA flows in each rail, 5.0 mA a VDD bump and 5.7 mA a VSS bump, and the static drop peaks at 1.22% on VDD at the west vector macro of the lower row and at 1.60% on VSS at the east vector macro of the upper row (run 43).
 
 Throughput
-   The requirements ask for the throughput goal of 48.64 GB/s in every R order that AXI allows. At MOVES = 2 the workload reaches it only when the memory returns each read burst whole, and with R beats of several IDs interleaved the 8 move contexts are too few: 42.65 GB/s at the lowest with beats mixed at random and 48.49 GB/s alternating, over 12 seeds (doc/interface.rst, AXI4 master). This miss of the derivative is open, and a chip whose interconnect interleaves reads takes the MOVES = 4 block.
+   The requirements ask for the throughput goal of 48.64 GB/s in every R order that AXI allows. At MOVES = 2 the workload reaches it only when the memory returns each read burst whole, and with R beats of several IDs interleaved the 8 move contexts are too few. Over seeds 1 to 1000 the lowest figures are 41.06 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, which is the figure at every seed, with the written-acknowledge delays drawn and with each fixed delay from 1 to 4 cycles (doc/interface.rst, AXI4 master). The 16 contexts at MOVES = 4 meet the goal with whole bursts and with two IDs alternating, and miss it at 3 of the 1000 seeds with beats mixed at random (48.26 GB/s at the lowest). Both misses are open. A chip whose interconnect interleaves reads takes the MOVES = 4 block.
 
 Protocol models
 ---------------

@@ -14,9 +14,9 @@ The mend is in the RTL of the second freeze, and every configuration was laid ou
 
 One `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit a814453 (run 48, 196 minutes on 8 cores) rebuilt the five configurations and gave `SIGNOFF PASS` for all five: `rce` (29 passed), `rce_eco` (30), `rce_900` (30), `rce_lp` (30) and `rce_moves2` (29). The project's checks passed on every layout but one: in the low-power revision the core reset's fall reached `req_ready` in 1.319 ns against 1.0 ns, because the placer had put its synchronizer 290 um from `rst_n`. The placement stage now places a listed synchronizer in the row by its reset pin, and the revision's settings list the core reset (commit 22ddfec). Its layout was built again and signed off (run 49, `make lp-signoff-whole SIGNOFF_ARGS=--record`): `SIGNOFF PASS rce_lp: 30 passed`, with every project check passed and the fall at 0.687 ns. The other four configurations leave the list empty, and their layouts are run 48's. The closure of every configuration came from the flow's own placement, sizing and repair: setup at SS is +65.9 ps in the frozen design and after the ECO, +57.2 ps at 900 MHz, +58.1 ps in the revision and +53.4 ps in the derivative, and hold at FF +8.1 to +10.0 ps. The revision's logic draws 13.24 mW on the workload, within its goal of 14.0 mW. The ECO moved or resized 9 of 77,151 instances.
 
-The derivative at MOVES = 2 misses the throughput goal when R beats of several IDs are interleaved. Over seeds 1 to 12 of the workload it reaches at the lowest 42.65 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, against 48.64 GB/s, and 49.74 GB/s with read bursts returned whole, which is the order of the sign-off figure (`make throughput-orders`, run 46). Release 1.4 had stated the goal at MOVES = 2 only for whole bursts, a condition that the requirements do not give. The miss stands in `signoff/pending`, and the derivative is not signed off on that target. doc/interface.rst gives the lowest figure of each R order and how the testbench interleaves the beats, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block, which meets the goal in every order and seed.
+The workload misses the throughput goal in some orders of R beats that AXI allows, and release 1.5 lists both misses in `signoff/pending`. At MOVES = 2, in the derivative and in the RTL of every other configuration, it misses the goal whenever R beats of several IDs are interleaved. Over seeds 1 to 1000 it reaches at the lowest 41.06 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, against 48.64 GB/s, and 49.74 GB/s with read bursts returned whole, which is the order of the sign-off figure (`make throughput-orders`, run 51). The alternating figure is the same at every seed and with every written acknowledge fixed at 1, 2, 3 or 4 cycles (run 52). At MOVES = 4 the workload meets the goal with whole bursts and with two IDs alternating at every seed, and misses it with beats mixed at random at 3 of the 1000 seeds on the ECO's RTL (48.26 GB/s at the lowest), at 2 on the frozen RTL (48.45 GB/s, run 54) and at 2 in the 900 MHz grade (54.63 GB/s against 54.73 at 1.111 ns, run 53). doc/interface.rst gives the lowest figure of each R order and how the testbench interleaves the beats, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block.
 
-**Release 1.5 is signed off** for `rce`, `rce_eco`, `rce_900` and `rce_lp` (runs 48 and 49): each passes the sign-off command and the project's own checks. The derivative `rce_moves2` passes both as well, but it misses the throughput goal with interleaved reads, so it is not signed off (`signoff/pending`). The sign-off command's release bars (`--release`) were run on the frozen design alone, and passed (run 50, `SIGNOFF PASS rce: 30 passed`, with the lock and the record compared); they were not run on the other four.
+**Release 1.5 is not signed off on throughput.** All five configurations pass the sign-off command and the project's own checks (runs 48 and 49), and the sign-off figure, taken with whole read bursts, meets the goal in each. The throughput goal in every R order is missed at MOVES = 2 with interleaved reads, in every configuration's RTL, and at MOVES = 4 at a few seeds with beats mixed at random (`signoff/pending`). The sign-off command's release bars (`--release`) were run on the frozen design alone, and passed (run 50, `SIGNOFF PASS rce: 30 passed`, with the lock and the record compared); they were not run on the other four.
 
 The releases before this one are recorded in [runs/releases.rst](runs/releases.rst).
 
@@ -58,7 +58,8 @@ Runs are recorded in [runs/](runs/index.rst), each with the commit it was made f
 | logic power `logic_power_mw` | at most 14.0 mW on the workload at 1.25 ns (low-power revision) | 19.17 mW: sequential 9.65, combinational 5.09, clock network 4.43 | 19.18 mW: sequential 9.65, combinational 5.09, clock network 4.43 | 21.48 mW: sequential 10.85, combinational 5.58, clock network 5.06 at 1.111 ns, no goal | 13.24 mW: sequential 5.54, combinational 4.85, clock network 2.85 | 14.24 mW: sequential 7.31, combinational 3.55, clock network 3.38, no goal |
 | clock gates |  | 55, placed by the RTL | 55 | 55 | 156 LVT gates, one for each enable, sized by load | 39, placed by the RTL |
 | throughput `bench_axi_gbps` | at least 48.64 GB/s (grade: 54.73 GB/s) | 51.05 GB/s | 51.05 GB/s | 57.43 GB/s at 1.111 ns | 51.05 GB/s | 49.74 GB/s with R bursts whole |
-| throughput at MOVES = 2 | at least 48.64 GB/s | 49.74 GB/s (`make throughput-moves2`, run 13) | 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 55.96 GB/s at 1.111 ns, against 54.73 (`make grade-throughput-moves2`) | the ECO's RTL, 49.74 GB/s (`make eco-throughput-moves2`, run 17) | 49.74 GB/s with R bursts whole; **missed** with R beats interleaved: 42.65 GB/s at the lowest mixed at random and 48.49 GB/s alternating, over seeds 1 to 12 (run 46, `signoff/pending`) |
+| throughput at MOVES = 2, every R order | at least 48.64 GB/s (grade: 54.73 GB/s) | 49.74 GB/s with R bursts whole (`make throughput-moves2`, run 13); **missed** with R beats interleaved: 41.02 GB/s at the lowest mixed at random and 48.49 GB/s alternating (`make throughput-orders ORDERS_RTL=frozen`, seeds 1 to 1000, run 54) | 49.74 GB/s with R bursts whole (`make eco-throughput-moves2`, run 17); **missed** with R beats interleaved: 41.06 GB/s at the lowest mixed at random and 48.49 GB/s alternating (`make throughput-orders`, seeds 1 to 1000, run 51) | 55.96 GB/s at 1.111 ns with R bursts whole (`make grade-throughput-moves2`); **missed** with R beats interleaved: 46.71 GB/s at the lowest mixed at random and 54.56 GB/s alternating (seeds 1 to 1000, run 53) | the ECO's RTL, as after the ECO | 49.74 GB/s with R bursts whole; **missed** with R beats interleaved: 41.06 GB/s at the lowest mixed at random and 48.49 GB/s alternating at every seed (seeds 1 to 1000, run 51; `signoff/pending`) |
+| throughput at MOVES = 4, every R order | at least 48.64 GB/s (grade: 54.73 GB/s) | **missed** with R beats mixed at random at 2 of seeds 1 to 1000, 48.45 GB/s at the lowest; 51.04 GB/s with R bursts whole and 50.63 GB/s alternating at the lowest (`make throughput-orders ORDERS_RTL=frozen`, run 54; `signoff/pending`) | **missed** with R beats mixed at random at 3 of seeds 1 to 1000, 48.26 GB/s at the lowest; 51.04 GB/s with R bursts whole and 50.63 GB/s alternating at the lowest (`make throughput-orders`, run 51; `signoff/pending`) | **missed** with R beats mixed at random at 2 of seeds 1 to 1000, 54.63 GB/s at the lowest; 57.42 GB/s with R bursts whole and 56.97 GB/s alternating at the lowest (run 53; `signoff/pending`) | the ECO's RTL, as after the ECO | MOVES = 2, the row above |
 | ECO | at most 3% of instances moved or resized |  | 9 of 77,151 (0.01%): 9 resized, none moved; 17 spares used, 166 added, 133 removed (`make eco-instances`) | the ECO is in the grade's RTL | the ECO is in the revision's RTL | the ECO is in the derivative's RTL |
 | equivalence | netlist equal to its RTL | routed netlist equal to the frozen RTL | routed ECO netlist equal to the patched RTL | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL (`make grade-equiv-placed`) | final netlist equal to its synthesized netlist and to the patched RTL (sign-off `equiv`, `rtl`); placed netlist to the patched RTL with the gates' hints (`make lp-equiv-placed`) | final netlist equal to its synthesized netlist and to its RTL copy (sign-off `equiv`, `rtl`); placed netlist to its RTL copy (`make moves2-equiv-placed`) |
 
@@ -103,9 +104,10 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD with the 
 
 ## Open
 
-One target is missed, and it stands in `signoff/pending`:
+Two targets are missed, and they stand in `signoff/pending` ([runs/throughput_seeds.rst](runs/throughput_seeds.rst)):
 
-- The derivative at MOVES = 2 misses the throughput goal of 48.64 GB/s when R beats of several IDs are interleaved: 42.65 GB/s at the lowest with beats mixed at random and 48.49 GB/s with two IDs alternating, over seeds 1 to 12 (run 46, [runs/core_reset.rst](runs/core_reset.rst)). With whole read bursts it reaches 49.74 GB/s. Its 8 move contexts are too few when interleaving keeps each span read open, and no RTL change was made for it. A chip that interleaves reads takes the MOVES = 4 block, whose lowest figures are 49.85 and 50.63 GB/s. MOVES = 3, which no configuration builds, falls under the goal at 2 of 12 seeds with beats mixed at random (48.51 GB/s at the lowest).
+- At MOVES = 2 the workload misses the throughput goal of 48.64 GB/s when R beats of several IDs are interleaved, in the derivative and in the RTL of every other configuration: 41.06 GB/s at the lowest with beats mixed at random and 48.49 GB/s with two IDs alternating over seeds 1 to 1000 (run 51), 41.02 and 48.49 GB/s on the frozen RTL (run 54). The alternating figure holds at every seed and with every written acknowledge fixed at 1 to 4 cycles (run 52). With whole read bursts it reaches 49.74 GB/s. Its 8 move contexts are too few when interleaving keeps each span read open, and no RTL change was made for it. A chip that interleaves reads takes the MOVES = 4 block.
+- At MOVES = 4 the workload falls under the goal at a few seeds with R beats mixed at random: 3 of 1000 on the ECO's RTL (48.26 GB/s at the lowest, run 51), 2 on the frozen RTL (48.45 GB/s, run 54), and 2 in the 900 MHz grade (54.63 GB/s against 54.73, run 53). With whole bursts and with two IDs alternating every seed meets it. The cause was not traced, and no RTL change was made for it.
 
 These limits of the checks and the tests stay:
 

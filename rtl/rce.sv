@@ -255,6 +255,8 @@ module rce
   logic [1:0] b_resp;
   logic [CONTEXTS-1:0] wq_req;
   logic [CONTEXTS-1:0] wq_grant;
+  logic w_queue_empty;
+  logic w_span_busy;
   logic w_job_valid;
   logic [CONTEXT_W-1:0] w_job_ctx;
   logic w_job_pop;
@@ -275,6 +277,7 @@ module rce
   logic w_read_valid;
   logic [SLOT_W-1:0] w_read_slot;
   logic [6:0] w_read_index;
+  logic [1:0] w_read_ctx;
   logic w_read_free;
   logic [2*MOVES-1:0][255:0] stage_rdata;
   logic [MOVES-1:0] stage_full;
@@ -648,6 +651,7 @@ module rce
       .r_data(r_data),
       .wq_req(wq_req[4*s +: 4]),
       .wq_grant(wq_grant[4*s +: 4]),
+      .w_queue_empty(w_queue_empty & ~w_span_busy),
       .aw_event_valid(aw_event_valid),
       .aw_event_ctx(aw_event_ctx),
       .aw_event_vector(aw_event_vector),
@@ -659,6 +663,7 @@ module rce
       .w_read_valid(w_read_valid),
       .w_read_slot(w_read_slot),
       .w_read_index(w_read_index),
+      .w_read_ctx(w_read_ctx),
       .w_read_free(w_read_free),
       .stage_rdata(stage_rdata[2*s +: 2]),
       .stage_full(stage_full[s]),
@@ -684,6 +689,7 @@ module rce
     .w_job_valid(w_job_valid),
     .w_job_ctx(w_job_ctx),
     .w_job_pop(w_job_pop),
+    .w_span_busy(w_span_busy),
     .ctx_has_span(ctx_has_span),
     .ctx_k_first(ctx_k_first),
     .ctx_w0(ctx_w0),
@@ -696,6 +702,7 @@ module rce
     .w_read_valid(w_read_valid),
     .w_read_slot(w_read_slot),
     .w_read_index(w_read_index),
+    .w_read_ctx(w_read_ctx),
     .w_read_free(w_read_free),
     .stage_rdata(stage_rdata),
     .stage_full(stage_full),
@@ -776,6 +783,7 @@ module rce
     .fill_grant(fill_grant),
     .wq_req(wq_req),
     .wq_grant(wq_grant),
+    .w_queue_empty(w_queue_empty),
     .w_job_valid(w_job_valid),
     .w_job_ctx(w_job_ctx),
     .w_job_pop(w_job_pop),

@@ -83,6 +83,7 @@ module rce_axi
   // write order
   input  logic [CONTEXTS-1:0] wq_req,
   output logic [CONTEXTS-1:0] wq_grant,
+  output logic w_queue_empty,
   output logic w_job_valid,
   output logic [CONTEXT_W-1:0] w_job_ctx,
   input  logic w_job_pop,
@@ -315,6 +316,7 @@ module rce_axi
   end
 
   assign w_job_valid = w_head_q != tail_q;
+  assign w_queue_empty = w_head_q == tail_q;
   assign w_job_ctx = ring_q[w_head_q[CONTEXT_W-1:0]];
 
   // write address sequencer

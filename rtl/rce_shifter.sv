@@ -16,6 +16,7 @@ module rce_shifter
   input  logic w_job_valid,
   input  logic [CONTEXT_W-1:0] w_job_ctx,
   output logic w_job_pop,
+  output logic w_span_busy,
 
   // span parameters of the move contexts
   input  logic [CONTEXTS-1:0] ctx_has_span,
@@ -32,6 +33,7 @@ module rce_shifter
   output logic w_read_valid,
   output logic [SLOT_W-1:0] w_read_slot,
   output logic [6:0] w_read_index,
+  output logic [1:0] w_read_ctx,
   output logic w_read_free,
   input  logic [2*MOVES-1:0][255:0] stage_rdata,
   input  logic [MOVES-1:0] stage_full,
@@ -80,6 +82,7 @@ module rce_shifter
   logic next_valid_q;
   logic next_prime_q;
   logic [SLOT_W-1:0] next_stage_q;
+  logic [1:0] next_ctx_q;
   logic [6:0] next_base_q;
   logic job_stall;
   logic span_issue;
@@ -129,6 +132,7 @@ module rce_shifter
   assign vector_issue = job_q & ~span_q & update_got_q & vector_full[slot_q] & advance;
   assign load = (~job_q | vector_issue) & w_job_valid;
   assign w_job_pop = load;
+  assign w_span_busy = job_q & span_q;
 
   // The vector beat reads no staging macro, so its cycle primes the funnel with beat 0 of the next
   // job. The next job's fields are taken a cycle ahead, which keeps the order queue's lookup off the
@@ -144,6 +148,7 @@ module rce_shifter
   always_ff @(posedge clk) begin
     next_prime_q <= ctx_has_span[w_job_ctx] & ctx_k_first[w_job_ctx];
     next_stage_q <= w_job_ctx[CONTEXT_W-1:2];
+    next_ctx_q <= w_job_ctx[1:0];
     next_base_q <= ctx_base[w_job_ctx];
   end
 
@@ -246,6 +251,7 @@ module rce_shifter
   assign w_read_valid = span_issue | prime;
   assign w_read_slot = prime ? next_stage_q : ctx_q[CONTEXT_W-1:2];
   assign w_read_index = prime ? next_base_q : (base_q + k_q[6:0]);
+  assign w_read_ctx = prime ? next_ctx_q : ctx_q[1:0];
   assign w_read_free = prime | (k_q < beats_q);
 
   always_ff @(posedge clk) begin

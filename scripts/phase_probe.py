@@ -6,7 +6,7 @@ import sys
 
 # Each anchor is a line that the file holds exactly once, and the probe goes in front of it.
 SLOT_CONTEXT_ANCHOR = "    assign phase[x] = phase_q;\n"
-SLOT_POOL_ANCHOR = "  // a move's write phase follows the older reservations of the slot\n"
+SLOT_POOL_ANCHOR = "  // The oldest reserved move whose span is all in staging asks for the write channel. It may pass an\n"
 LOOKUP_ANCHOR = "    // outputs\n    assign look_page[x] = page_q;"
 
 # cycles that each move context spends in each phase

@@ -518,6 +518,7 @@ module rce_tb;
   int ack_queue_request [$];
   int ack_queue_id [$];
   int ack_queue_edge [$];
+  int ack_queue_completion [$];
   int completed_ok = 0;
   int completed_failed = 0;
   int completions = 0;
@@ -1445,10 +1446,13 @@ module rce_tb;
       page_await[page] = index;
       awaiting++;
       if (awaiting > 8) fail("more than 8 moves await the written acknowledge");
+      // cpl_valid seen here is sampled at edge when + 1, and the delay counts from that edge, because the
+      // compressor cannot acknowledge a completion at its own edge
       if (ack_auto) begin
         ack_queue_request.push_back(index);
         ack_queue_id.push_back(request.id);
-        ack_queue_edge.push_back(when + random_range(ack_delay_low, ack_delay_high));
+        ack_queue_edge.push_back(when + 1 + random_range(ack_delay_low, ack_delay_high));
+        ack_queue_completion.push_back(when + 1);
       end
     end else begin
       id_request[id] = -1;
@@ -1516,6 +1520,7 @@ module rce_tb;
     ack_queue_request.delete();
     ack_queue_id.delete();
     ack_queue_edge.delete();
+    ack_queue_completion.delete();
     for (int k = 0; k < MAX_WINDOWS; k++) win_used[k] = 0;
     for (int id = 0; id < MAX_IDS; id++) begin
       id_holder[id] = -1;
@@ -1857,6 +1862,7 @@ module rce_tb;
     void'(ack_queue_request.pop_front());
     void'(ack_queue_id.pop_front());
     void'(ack_queue_edge.pop_front());
+    void'(ack_queue_completion.pop_front());
   endfunction
 
   bit core_started = 0;
@@ -2582,7 +2588,7 @@ module rce_tb;
     if (r_order_forced < 0 && seed % 2 == 0) r_order = R_ALTERNATE;
     lookup_rate = 60;
     lookup_pair_percent = 25;
-    ack_delay_low = 0;
+    ack_delay_low = 1;
     ack_delay_high = 40;
     standard_config(home, random_range(2, 24));
     $display("random traffic: H %0d, HZ_DRAIN %0d", cfg_core.home, cfg_core.hz_drain);
@@ -2786,10 +2792,10 @@ module rce_tb;
     standard_config(256, 200);
     hazard_move(pages[0], 25, 1, FAULT_NONE, 0);
 
-    // back-to-back moves of one page, acknowledged at once
+    // back-to-back moves of one page, acknowledged at the first edge after each completion
     standard_config(256, 8);
-    ack_delay_low = 0;
-    ack_delay_high = 0;
+    ack_delay_low = 1;
+    ack_delay_high = 1;
     target_move(pages[1], 33, 1);
     grow(pages[1], 33, 1, index);
     grow(pages[1], 34, 1, index);
@@ -2911,7 +2917,7 @@ module rce_tb;
     new_page(8'h08, random_vector(2, 6), q);
 
     // back-to-back requests for one page with delayed, reordered B responses
-    ack_delay_low = 0;
+    ack_delay_low = 1;
     ack_delay_high = 2;
     post(p, 10, 6, 4, OP_GROW, 0, FAULT_NONE, 0, index);
     page_predicted[p][4 * 10 +: 4] = 6;
@@ -2940,6 +2946,7 @@ module rce_tb;
       ack_queue_request.push_back(-1);
       ack_queue_id.push_back(free_id());
       ack_queue_edge.push_back(cyc);
+      ack_queue_completion.push_back(-1);
     end
     wait_cycles(200);
     if (rq_state[index % MAX_REQUESTS] >= RQ_COMPLETED) fail("an unmatched acknowledge released the page");
@@ -2966,6 +2973,7 @@ module rce_tb;
     ack_queue_request.push_back(index);
     ack_queue_id.push_back(decode_request(rq_word[index % MAX_REQUESTS]).id);
     ack_queue_edge.push_back(cyc);
+    ack_queue_completion.push_back(-1);
   endtask
 
   task automatic fault_case(int fault, int resp, int position, int expected, bit cached_after);
@@ -3954,7 +3962,7 @@ module rce_tb;
     int line;
     slave_profile(100, 90, 70, 10, 40, 0, 300, 0, 1, 1);
     lookup_rate = 40;
-    ack_delay_low = 0;
+    ack_delay_low = 1;
     ack_delay_high = 10;
     standard_config(256, 8);
     for (int i = 0; i < 12; i++) new_span_page(10, 60, 60, 0, 5, 150, 300, pages[i]);

@@ -519,6 +519,7 @@ module rce_tb;
   int ack_queue_id [$];
   int ack_queue_edge [$];
   int ack_queue_completion [$];
+  bit ack_range_check = 0;
   int completed_ok = 0;
   int completed_failed = 0;
   int completions = 0;
@@ -1854,10 +1855,22 @@ module rce_tb;
   endfunction
 
   function automatic void drive_acks(int now);
+    int delay;
     req_written_valid = 0;
     if (ack_queue_edge.size() == 0 || ack_queue_edge[0] > now + 1) return;
     req_written_valid = 1;
     req_written_id = 8'(ack_queue_id[0]);
+
+    // delay of an automatic acknowledge after its completion
+    if (ack_queue_completion[0] >= 0) begin
+      delay = now + 1 - ack_queue_completion[0];
+      if (delay < 1)
+        fail($sformatf("written acknowledge %02h at clk edge %0d, %0d cycles after its completion", ack_queue_id[0], now + 1,
+                       delay));
+      else if (ack_range_check && (delay < ack_delay_low || delay > ack_delay_high))
+        fail($sformatf("written acknowledge %02h at clk edge %0d, %0d cycles after its completion, outside %0d to %0d",
+                       ack_queue_id[0], now + 1, delay, ack_delay_low, ack_delay_high));
+    end
     if (ack_queue_request[0] >= 0) written(ack_queue_request[0], now + 1);
     void'(ack_queue_request.pop_front());
     void'(ack_queue_id.pop_front());
@@ -2528,6 +2541,7 @@ module rce_tb;
     lookup_rate = 25;
     ack_delay_low = 1;
     ack_delay_high = 4;
+    ack_range_check = 1;
     apply_config(header[89:50], header[129:90], int'(header[41:32]), int'(header[49:42]));
     first_page = page_count;
     for (int p = 0; p < pages; p++) begin

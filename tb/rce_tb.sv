@@ -2523,8 +2523,8 @@ module rce_tb;
     int first_page;
     int start;
     int finish;
-    int low;
-    int high;
+    int first;
+    int last;
     int index;
     int page;
     logic [95:0] word;
@@ -2567,14 +2567,17 @@ module rce_tb;
     drain();
     finish = cpl_edge_log.size() > 0 ? cpl_edge_log[cpl_edge_log.size() - 1] : cyc;
 
-    low = cpl_edge_log.size() / 8;
-    high = cpl_edge_log.size() * 7 / 8;
+    // the completions at one eighth and seven eighths of the run, counted from 1 (the 35th and 245th of 280)
+    first = cpl_edge_log.size() / 8;
+    last = cpl_edge_log.size() * 7 / 8;
+    if (first < 1) first = 1;
     if (completions != requests) fail($sformatf("%0d completions for %0d workload requests", completions, requests));
-    if (high > low && cpl_edge_log[high] > cpl_edge_log[low]) begin
-      gbps = (cpl_beat_log[high] - cpl_beat_log[low]) * 32.0 / ((cpl_edge_log[high] - cpl_edge_log[low]) * clk_period);
+    if (last > first && cpl_edge_log[last - 1] > cpl_edge_log[first - 1]) begin
+      gbps = (cpl_beat_log[last - 1] - cpl_beat_log[first - 1]) * 32.0
+             / ((cpl_edge_log[last - 1] - cpl_edge_log[first - 1]) * clk_period);
       $display("FIGURE axi_gbps %0.2f", gbps);
-      $display("steady state from edge %0d to %0d, %0d beats", cpl_edge_log[low], cpl_edge_log[high],
-               cpl_beat_log[high] - cpl_beat_log[low]);
+      $display("steady state from completion %0d at edge %0d to completion %0d at edge %0d, %0d beats", first,
+               cpl_edge_log[first - 1], last, cpl_edge_log[last - 1], cpl_beat_log[last - 1] - cpl_beat_log[first - 1]);
     end
     $display("FIGURE cycles %0d", finish - start);
 

@@ -2515,7 +2515,7 @@ module rce_tb;
     end
   endtask
 
-  task automatic test_workload();
+  task automatic test_workload(bit interleaved, output real gbps);
     logic [255:0] words [1024];
     logic [255:0] header;
     int pages;
@@ -2530,14 +2530,14 @@ module rce_tb;
     logic [95:0] word;
     logic [63:0] value;
     logic [39:0] address;
-    real gbps;
+    gbps = -1.0;
     for (int i = 0; i < 1024; i++) words[i] = '0;
     $readmemh("tb/vectors/workload.hex", words);
     header = words[0];
     pages = int'(header[15:0]);
     requests = int'(header[31:16]);
     if (pages == 0 || requests == 0 || 1 + 3 * pages + requests > 1024) fail("workload vectors missing or too long");
-    slave_profile(100, 100, 100, 64, 64, 4, 4, 0, 0, 0);
+    slave_profile(100, 100, 100, 64, 64, 4, 4, 0, interleaved, 0);
     lookup_rate = 25;
     ack_delay_low = 1;
     ack_delay_high = 4;
@@ -2594,6 +2594,20 @@ module rce_tb;
     end
     check_counters();
     check_status_idle();
+  endtask
+
+  // the workload with R beats mixed at random across IDs, held to 95% of one R and one W beat a cycle
+  task automatic test_interleaved();
+    real gbps;
+    string figure;
+    string goal;
+    test_workload(1, gbps);
+    figure = $sformatf("%0.2f", gbps);
+    goal = $sformatf("%0.2f", 0.95 * 2.0 * 32.0 / clk_period);
+    if (gbps < 0.0) fail("the interleaved workload gave no figure");
+    else if (figure.atoreal() < goal.atoreal())
+      fail($sformatf("%s GB/s with R beats mixed at random, under the goal of %s GB/s", figure, goal));
+    else $display("%s GB/s with R beats mixed at random, the goal is %s GB/s", figure, goal);
   endtask
 
   task automatic test_random();
@@ -4217,6 +4231,8 @@ module rce_tb;
     r_hold_cycles = 0;
   endtask
 
+  real workload_gbps;
+
   // run selection, clocks and watchdog
   initial begin
     rst_n = 1;
@@ -4333,7 +4349,8 @@ module rce_tb;
     $display("run %s seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period, reg_period);
     power_up();
     case (test_name)
-      "workload": test_workload();
+      "workload": test_workload(0, workload_gbps);
+      "interleaved": test_interleaved();
       "random": test_random();
       "grow": test_grow();
       "hazard": test_hazard();

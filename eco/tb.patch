@@ -1,6 +1,6 @@
 diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
---- a/tb/rce_ref_pkg.sv	2026-12-26 10:51:22.639611622 +0000
-+++ b/tb/rce_ref_pkg.sv	2026-12-26 10:51:22.649248885 +0000
+--- a/tb/rce_ref_pkg.sv	2026-12-26 19:09:59.785165280 +0000
++++ b/tb/rce_ref_pkg.sv	2026-12-26 19:09:59.788434973 +0000
 @@ -138,22 +138,10 @@
      return stream_address(cfg, page, ovf, 4 * beat);
    endfunction
@@ -63,9 +63,9 @@ diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
      logic [31:0] strobe;
      int sector;
 diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
---- a/tb/rce_tb.sv	2026-12-26 10:51:22.639645316 +0000
-+++ b/tb/rce_tb.sv	2026-12-26 10:51:22.649815141 +0000
-@@ -563,6 +563,9 @@
+--- a/tb/rce_tb.sv	2026-12-26 19:09:59.785181911 +0000
++++ b/tb/rce_tb.sv	2026-12-26 19:09:59.789756236 +0000
+@@ -565,6 +565,9 @@
    bit mv_vector_w [MAX_PAGES];
    bit mv_vector_b [MAX_PAGES];
    bit mv_vector_error [MAX_PAGES];
@@ -75,7 +75,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    int mv_outstanding [MAX_PAGES];
    int mv_window [MAX_PAGES];
    bit mv_table_full [MAX_PAGES];
-@@ -581,7 +584,6 @@
+@@ -583,7 +586,6 @@
    int win_drain [MAX_WINDOWS];
    int win_last_zero [MAX_WINDOWS];
    int win_first_one [MAX_WINDOWS];
@@ -83,7 +83,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
  
    // lookups
    int lookup_rate = 30;
-@@ -597,6 +599,20 @@
+@@ -599,6 +601,20 @@
    int lookups_blocked = 0;
    int lookups_total = 0;
  
@@ -104,7 +104,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // AXI slave
    int ar_ready_percent = 100;
    int aw_ready_percent = 100;
-@@ -605,6 +621,7 @@
+@@ -607,6 +623,7 @@
    int read_latency_high = 64;
    int b_delay_low = 4;
    int b_delay_high = 4;
@@ -112,7 +112,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    int r_gap_percent = 0;
    localparam int R_BURSTS = 0;
    localparam int R_RANDOM = 1;
-@@ -738,7 +755,6 @@
+@@ -740,7 +757,6 @@
          win_drain[k] = mv_config[page].hz_drain;
          win_last_zero[k] = -1;
          win_first_one[k] = NEVER;
@@ -120,7 +120,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
          return k;
        end
      end
-@@ -750,10 +766,6 @@
+@@ -752,10 +768,6 @@
      if (k < 0) return;
      if (win_drop[k] >= 0) return;
      win_drop[k] = when;
@@ -131,7 +131,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endfunction
  
    function automatic void window_first_ar(int k, int when);
-@@ -791,11 +803,7 @@
+@@ -793,11 +805,7 @@
          if (win_first_ar[k] < 0) begin
            if (sample > win_last_zero[k]) win_last_zero[k] = sample;
          end else if (sample >= win_first_ar[k] - win_drain[k] && (win_drop[k] < 0 || sample <= win_drop[k])) begin
@@ -144,7 +144,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
          end
        end
        if (sample <= win_start[k]) continue;
-@@ -873,6 +881,9 @@
+@@ -875,6 +883,9 @@
      mv_vector_w[page] = 0;
      mv_vector_b[page] = 0;
      mv_vector_error[page] = 0;
@@ -154,7 +154,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      mv_outstanding[page] = 0;
      mv_window[page] = -1;
      mv_table_full[page] = 0;
-@@ -919,8 +930,8 @@
+@@ -921,8 +932,8 @@
        end else begin
          mv_stale[page] = code_of(mv_vector[page], request.line) != request.old_code;
          if (!mv_stale[page]) begin
@@ -165,7 +165,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
            for (int k = mv_plan[page].span_start; k < mv_plan[page].span_end; k++)
              mv_snapshot[page][k] = memory_read(stream_address(cfg_core, page_number[page], mv_ovf[page], k));
            if (want == FAULT_READ && mv_plan[page].read_last >= mv_plan[page].read_first) begin
-@@ -1244,7 +1255,7 @@
+@@ -1246,7 +1257,7 @@
      if (last != (index == wb_length[slot])) fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", last, index, wb_length[slot] + 1));
      if (wb_got[slot] == wb_length[slot] + 1) begin
        void'(w_order.pop_front());
@@ -174,7 +174,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
      page = wb_page[slot];
      if (page < 0 || !mv_active[page]) return;
-@@ -1254,7 +1265,7 @@
+@@ -1256,7 +1267,7 @@
        if (data != mv_plan[page].new_vector)
          fail($sformatf("vector write of page %07h carries %064h, expected %064h", page_number[page], data, mv_plan[page].new_vector));
        mv_vector_w[page] = 1;
@@ -183,7 +183,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end else begin
        classify(wb_address[slot] + 40'(32 * index), page, region, beat);
        if (page != wb_page[slot]) return;
-@@ -1270,6 +1281,7 @@
+@@ -1272,6 +1283,7 @@
          end
        end
        mv_write_data[page][beat] = 1;
@@ -191,7 +191,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
    endfunction
  
-@@ -1309,6 +1321,7 @@
+@@ -1311,6 +1323,7 @@
      mv_outstanding[page]--;
      if (wb_region[slot] == REGION_RECORD) begin
        mv_vector_b[page] = 1;
@@ -199,7 +199,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
        if (wb_resp[slot] != RESP_OKAY) mv_vector_error[page] = 1;
      end else begin
        mv_write_acked[page] += wb_length[slot] + 1;
-@@ -1410,8 +1423,7 @@
+@@ -1412,8 +1425,7 @@
      if (rq_expected[index % MAX_REQUESTS] >= 0 && status != rq_expected[index % MAX_REQUESTS])
        fail($sformatf("request %02h completed with status %0d, the model gives %0d", id, status, rq_expected[index % MAX_REQUESTS]));
  
@@ -209,7 +209,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (mv_window[page] >= 0 && win_used[mv_window[page]] && win_page[mv_window[page]] == page)
        window_dropped(mv_window[page], when);
  
-@@ -1586,13 +1598,11 @@
+@@ -1592,13 +1604,11 @@
      if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast})) fail("unknown W");
    endfunction
  
@@ -224,7 +224,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
      return 0;
    endfunction
-@@ -1619,6 +1629,7 @@
+@@ -1625,6 +1635,7 @@
          if (answer !== 1'b0) fail($sformatf("%s block 1 with no lookup at edge %0d", port ? "write" : "read", sample));
        end else begin
          judge_lookup(port, sample, lk_block[port][sample % 16], answer);
@@ -232,7 +232,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
        end
      end
    endfunction
-@@ -1658,6 +1669,10 @@
+@@ -1664,6 +1675,10 @@
    function automatic void drive_lookups(int now);
      logic [33:0] block;
      bit paired;
@@ -243,7 +243,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      for (int port = 0; port < 2; port++) begin
        lk_valid[port][(now + 1) % 16] = 0;
        if (chance(lookup_rate)) begin
-@@ -1675,6 +1690,92 @@
+@@ -1681,6 +1696,92 @@
      hz_wr_valid = lk_valid[1][(now + 1) % 16];
    endfunction
  
@@ -336,7 +336,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    function automatic bit r_waiting(int id, int now);
      return fifo_count[FIFO_READ + id] > 0 && rb_ready[fifo_front(FIFO_READ + id)] <= now + 1 && id_hold_until[id] <= now + 1;
    endfunction
-@@ -2692,8 +2793,8 @@
+@@ -2729,8 +2830,8 @@
      sync_prediction(page);
      vector = page_predicted[page];
      old_code = code_of(vector, line);
@@ -347,7 +347,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      lookup_targets.delete();
      if (plan.home_valid) begin
        lookup_targets.push_back(plan.home_first - 1);
-@@ -2808,6 +2909,10 @@
+@@ -2845,6 +2946,10 @@
      lookup_rate = 90;
      ack_delay_high = 10;
      random_traffic(40, 10, 5, 5, 25);
@@ -358,7 +358,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endtask
  
    task automatic test_cache();
-@@ -3833,8 +3938,8 @@
+@@ -3872,8 +3977,8 @@
      plan_t plan;
      int index;
      fetch_vector(page, vector);
@@ -369,7 +369,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
      home_targets.delete();
      ovf_targets.delete();
-@@ -4165,6 +4270,151 @@
+@@ -4204,6 +4309,151 @@
      check_counters();
    endtask
  
@@ -521,7 +521,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // the directed runs of the move contexts and the staging pool, one after another
    task automatic test_contexts();
      test_read_error();
-@@ -4326,6 +4576,7 @@
+@@ -4368,6 +4618,7 @@
        "bothwindows": test_both_windows();
        "setbusy": test_set_busy();
        "border": test_b_order();

@@ -5,6 +5,7 @@ ORDERS_R ?= bursts random alternate
 ORDERS_SEEDS ?= $(shell seq 1 1000)
 ORDERS_PERIOD_NS ?= 1.25
 ORDERS_GOAL_GBPS ?= 48.64
+ORDERS_HELD_MOVES ?= 4
 ORDERS_SIM_THREADS ?= 1
 ORDERS_ACK_DELAY ?=
 ORDERS_RTL ?= eco
@@ -60,9 +61,11 @@ throughput-orders: $(ORDERS_TARGETS)
 	@$(MAKE) --no-print-directory orders-table
 
 # the table of every run, its summary, then the verdicts
-# A figure under the goal is marked but passes, since the interleaved orders at MOVES = 2, and
-# some seeds of the random order at MOVES = 3, are known to fall short. A failing bench, a missing figure or one that does not read as a number
-# fails the target. This target reads the logs already in ORDERS_DIR and runs nothing.
+# A figure under the goal fails the target at the MOVES of ORDERS_HELD_MOVES, the value that the
+# configurations build. Elsewhere it is marked but passes, since the interleaved orders at MOVES = 2
+# are a listed miss and MOVES = 3 is built by no configuration. A failing bench, a missing figure or
+# one that does not read as a number fails the target. This target reads the logs already in
+# ORDERS_DIR and runs nothing.
 orders-table:
 	@rm -f $(ORDERS_DIR)/failures.txt; \
 	printf 'moves\torder\tseed\taxi_gbps\tgoal\tseconds\tverdict\n' > $(ORDERS_TABLE); \
@@ -79,6 +82,9 @@ orders-table:
 			goal=none; echo "throughput-orders: $$run printed '$$gbps' as its figure, not a number" >> $(ORDERS_DIR)/failures.txt; \
 		elif awk -v gbps=$$gbps 'BEGIN { exit !(gbps < $(ORDERS_GOAL_GBPS)) }'; then \
 			goal="under $(ORDERS_GOAL_GBPS)"; \
+			if echo " $(ORDERS_HELD_MOVES) " | grep -q " $$moves "; then \
+				echo "throughput-orders: $$run reached $$gbps GB/s, under the goal of $(ORDERS_GOAL_GBPS) held at MOVES = $$moves" >> $(ORDERS_DIR)/failures.txt; \
+			fi; \
 		else \
 			goal=met; \
 		fi; \

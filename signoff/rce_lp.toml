@@ -100,12 +100,13 @@ scheme = "qualified"
 from = ["u_regs.xfer_config", "u_regs.xfer_status"]
 reason = "the configuration set and the status word are held from before their request or acknowledge rises until the other side has answered"
 
-# the workload with R beats of two IDs alternating at every beat, on the patched bench as in the other configurations
+# the workload with R beats of two IDs alternating at every beat, and mixed at random at a seed that
+# fell under the goal before write phases could pass, on the patched bench as in the other configurations
 [[extra_bench]]
 top = "rce_tb"
 files = ["$eco/bench/tb/rce_ref_pkg.sv", "$eco/bench/tb/rce_ref_check.sv", "$eco/bench/tb/rce_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload +rorder=alternate"]
+plusargs = ["+test=workload +rorder=alternate", "+test=interleaved +seed=208"]
 
 # The patched copy with the RTL change taken out again: the hazard run, which ends with the processor's write and
 # read of a tail line around the release, must fail on it.

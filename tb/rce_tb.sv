@@ -3832,6 +3832,172 @@ module rce_tb;
     check_status_idle();
   endtask
 
+  // A younger move of a slot writes ahead of an older one that is still reading, and the older one then fails on a
+  // later beat. The slave lets each older move's first span beat through and holds the rest on its ID until the
+  // younger move of the same slot has a W beat (round 0) or has completed (round 1).
+  task automatic pass_round(int round);
+    int older [$];
+    int younger [$];
+    int older_request [$];
+    int younger_request [$];
+    int partner [$];
+    int w_edge [$];
+    bit held [$];
+    bit released [$];
+    int page;
+    int index;
+    int set;
+    int limit;
+    int slot;
+    int freed;
+    int passes;
+    int older_first;
+    bit started;
+    bit sent;
+    set = random_below(256);
+    for (int i = 0; i < moves; i++) begin
+      new_page((set + 7 * i) % 256, span_vector(4, 20, 3, 80), page);
+      older.push_back(page);
+      new_page((set + 7 * i + 3) % 256, span_vector(4, 20, 3, 240), page);
+      younger.push_back(page);
+    end
+
+    // Every older move has the same span and is bound before the younger ones are sent, and binding takes the slot
+    // with the most free staging beats, so each slot holds one older and then one younger move.
+    foreach (older[i]) begin
+      send_grow(older[i], 4, 1, FAULT_READ, (2 + round) | (2 + round) << 2, STATUS_BUS, index);
+      older_request.push_back(index);
+      held.push_back(0);
+      released.push_back(0);
+    end
+    sent = 0;
+    freed = 0;
+    limit = cyc + 10000;
+    while (freed < moves && cyc < limit) begin
+      @(core_edge_done);
+      foreach (older[i]) begin
+        if (!held[i] && !released[i] && mv_read_returned[older[i]] > 0) begin
+          id_hold_until[mv_id[older[i]]] = NEVER;
+          held[i] = 1;
+        end
+      end
+      started = 1;
+      foreach (older[i]) begin
+        if (rq_state[older_request[i] % MAX_REQUESTS] < RQ_ACCEPTED || mv_first_ar[older[i]] < 0) started = 0;
+      end
+      if (started && !sent) begin
+        foreach (younger[i]) begin
+          send_grow(younger[i], 4, 1, FAULT_NONE, 0, STATUS_OK, index);
+          younger_request.push_back(index);
+          partner.push_back(-1);
+          w_edge.push_back(-1);
+        end
+        sent = 1;
+      end
+
+      // The older move of the slot is let go once the younger one has written, or has completed. A W beat that came
+      // ahead of its AW is seen only at the AW, so the edge taken is never earlier than the beat.
+      foreach (younger_request[i]) begin
+        if (w_edge[i] < 0 && mv_write_data[younger[i]] != 0) begin
+          w_edge[i] = cyc + 1;
+          slot = mv_id[younger[i]] / 4;
+          foreach (older[j]) if (mv_id[older[j]] >= 0 && mv_id[older[j]] / 4 == slot) partner[i] = j;
+        end
+        if (partner[i] >= 0 && !released[partner[i]]
+            && (round == 0 || rq_state[younger_request[i] % MAX_REQUESTS] >= RQ_COMPLETED)) begin
+          id_hold_until[mv_id[older[partner[i]]]] = 0;
+          released[partner[i]] = 1;
+          freed++;
+        end
+      end
+    end
+    if (freed < moves) begin
+      fail($sformatf("round %0d: %0d of %0d older moves still held after 10000 cycles, waiting for the younger move of their slot",
+                     round, moves - freed, moves));
+      foreach (older[i]) if (mv_id[older[i]] >= 0) id_hold_until[mv_id[older[i]]] = 0;
+    end
+    wait_all(older_request[0], request_count - 1);
+
+    // the pass as the ports show it
+    passes = 0;
+    older_first = 0;
+    foreach (younger_request[i]) begin
+      if (partner[i] < 0) continue;
+      page = older[partner[i]];
+      index = older_request[partner[i]] % MAX_REQUESTS;
+      if (w_edge[i] < mv_read_last_edge[page]) passes++;
+      if (rq_done_edge[index] < rq_done_edge[younger_request[i] % MAX_REQUESTS]) older_first++;
+      $display("round %0d, slot %0d: ID %0d wrote from edge %0d, ID %0d read its last beat at edge %0d and completed at %0d with status %0d, ID %0d at %0d",
+               round, mv_id[younger[i]] / 4, mv_id[younger[i]], w_edge[i], mv_id[page], mv_read_last_edge[page],
+               rq_done_edge[index], rq_status[index], mv_id[younger[i]], rq_done_edge[younger_request[i] % MAX_REQUESTS]);
+    end
+    $display("round %0d: %0d of %0d slots wrote a younger move ahead of an older one still reading, %0d older moves failed before the younger completed",
+             round, passes, moves, older_first);
+    require(passes == moves, "in every slot a younger move's first W beat before the last R beat of an older move of its slot");
+  endtask
+
+  // moves of 127 beats into every context, each needing a whole pool, so that any staging beat never returned stalls
+  task automatic whole_pools(output bit stalled);
+    int pages [$];
+    int first;
+    int index;
+    int page;
+    int set;
+    int limit;
+    int left;
+    bit [63:0] used;
+    set = random_below(256);
+    for (int i = 0; i < 4 * moves; i++) begin
+      new_page((set + 5 * i) % 256, span_vector(0, 0, 6, 504), page);
+      pages.push_back(page);
+    end
+    if (span_beats(span_vector(0, 0, 6, 504), 0) != 127) fail("bench: the whole-pool span is not 127 beats");
+    stalled = 0;
+
+    // the first grow of each page fills its vector and the second hits, so that every context is bound at once
+    for (int wave = 0; wave < 2; wave++) begin
+      first = request_count;
+      foreach (pages[i]) send_grow(pages[i], 0, 1, FAULT_NONE, 0, STATUS_OK, index);
+      limit = cyc + 20000;
+      do begin
+        @(core_edge_done);
+        left = 0;
+        for (int k = first; k < request_count; k++) left += int'(rq_state[k % MAX_REQUESTS] < RQ_COMPLETED);
+      end while (left > 0 && cyc < limit);
+      if (left > 0) begin
+        fail($sformatf("%0d of %0d moves of 127 beats did not complete in 20000 cycles from idle", left, pages.size()));
+        stalled = 1;
+        return;
+      end
+      used = '0;
+      for (int k = first; k < request_count; k++) begin
+        if (rq_state[k % MAX_REQUESTS] >= RQ_COMPLETED && rq_span_id[k % MAX_REQUESTS] >= 0)
+          used[rq_span_id[k % MAX_REQUESTS]] = 1'b1;
+      end
+      $display("wave %0d: %0d moves of 127 beats on %0d of %0d contexts", wave, pages.size(), $countones(used), 4 * moves);
+    end
+    require(used == (64'd1 << (4 * moves)) - 64'd1, "moves of 127 beats in every context");
+  endtask
+
+  task automatic test_write_pass();
+    bit stalled;
+    lookup_rate = 30;
+    ack_delay_low = 1;
+    ack_delay_high = 6;
+    standard_config(256, 8);
+    for (int round = 0; round < 2; round++) begin
+      slave_profile(100, 100, 100, 40, 60, 2, 10, 0, 0, 0);
+      pass_round(round);
+      drain();
+      slave_profile(100, 100, 100, 64, 64, 2, 10, 0, 0, 0);
+      whole_pools(stalled);
+      if (stalled) return;
+      drain();
+    end
+    check_counters();
+    check_status_idle();
+  endtask
+
   // a span of 127 beats among short moves
   task automatic test_long_span();
     int pages [$];
@@ -4206,6 +4372,8 @@ module rce_tb;
 
   // the directed runs of the move contexts and the staging pool, one after another
   task automatic test_contexts();
+    test_write_pass();
+    fresh_settings();
     test_read_error();
     fresh_settings();
     test_pool();
@@ -4364,6 +4532,7 @@ module rce_tb;
       "readerror": test_read_error();
       "ackfull": test_ack_full();
       "pool": test_pool();
+      "writepass": test_write_pass();
       "longspan": test_long_span();
       "bothwindows": test_both_windows();
       "setbusy": test_set_busy();

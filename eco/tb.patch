@@ -63,8 +63,8 @@ diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
      logic [31:0] strobe;
      int sector;
 diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
---- a/tb/rce_tb.sv	2026-12-26 19:09:59.785181911 +0000
-+++ b/tb/rce_tb.sv	2026-12-26 19:09:59.789756236 +0000
+--- a/tb/rce_tb.sv	2026-12-26 19:50:59.158067847 +0000
++++ b/tb/rce_tb.sv	2026-12-26 19:50:59.159696882 +0000
 @@ -565,6 +565,9 @@
    bit mv_vector_w [MAX_PAGES];
    bit mv_vector_b [MAX_PAGES];
@@ -358,7 +358,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endtask
  
    task automatic test_cache();
-@@ -3872,8 +3977,8 @@
+@@ -4038,8 +4143,8 @@
      plan_t plan;
      int index;
      fetch_vector(page, vector);
@@ -369,7 +369,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
      home_targets.delete();
      ovf_targets.delete();
-@@ -4204,6 +4309,151 @@
+@@ -4370,6 +4475,151 @@
      check_counters();
    endtask
  
@@ -520,8 +520,8 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
 +
    // the directed runs of the move contexts and the staging pool, one after another
    task automatic test_contexts();
-     test_read_error();
-@@ -4368,6 +4618,7 @@
+     test_write_pass();
+@@ -4537,6 +4787,7 @@
        "bothwindows": test_both_windows();
        "setbusy": test_set_busy();
        "border": test_b_order();

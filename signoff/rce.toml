@@ -113,6 +113,11 @@ patch = "tests/faults/no_drain_wait.patch"
 fails = "bench"
 
 [[fault]]
+name = "pass_release"
+patch = "tests/faults/pass_release.patch"
+fails = "bench:run/test=contexts"
+
+[[fault]]
 name = "broken_scan_link"
 build = "python3 tests/cases/break_netlist.py scan-link --chain 3 --chains build/layout/scan_chains.txt --netlist build/layout/rce_routed.v --out build/layout/rce_routed.v"
 command = "make scan-shift"

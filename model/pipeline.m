@@ -9,6 +9,8 @@ const
   QUEUE: 2;
   REQUESTS: 3;
   POOL: 3;
+  -- two live extents and two read out behind them
+  ORDER: 4;
   HZ_DRAIN: 2;
   READ_ERRORS: 1;
 
@@ -20,7 +22,7 @@ const
   RELEASE_AT_B: false;
   -- a read error ends a move or fill only after the last beat of every burst it issued
   WAIT_RLAST: true;
-  -- a move that ends without writes frees its extent only once every older extent is free
+  -- a move that ends without writes frees its extent only once it is the oldest
   FREE_AT_TAIL: true;
 
 type
@@ -35,8 +37,13 @@ type
   Request: 0..REQUESTS-1;
   Beat: 0..POOL-1;
   BeatCount: 0..POOL;
-  Rank: 0..CONTEXTS-1;
+  Place: 0..CONTEXTS-1;
   Burst: 0..2;
+  Entry: 0..ORDER-1;
+  EntryCount: 0..ORDER;
+
+  -- what holds a beat: a move context, nothing, or a read-out extent waiting for its turn
+  Holder: 0..CONTEXTS + 1;
 
   -- span read of a move: no beats, one beat, two beats in one burst, two beats in two bursts (across H)
   Shape: enum { Empty, One, TwoInOne, TwoInTwo };
@@ -67,14 +74,21 @@ type
     entry: boolean;
     count: 0..HZ_DRAIN;
     shape: Shape;
-    reserved: boolean;
-    base: Beat;
-    rank: Rank;
     bursts: Burst;
     lasts: Burst;
     beats: Burst;
     failed: boolean;
     written: Burst;
+    place: Place;
+  end;
+
+  -- one extent in reservation order; the context is dropped once the extent is read out
+  OrderEntry: record
+    context: Context;
+    beats: Burst;
+    reserved: boolean;
+    base: Beat;
+    done: boolean;
   end;
 
   QueueEntry: record
@@ -111,7 +125,11 @@ var
 
   head: Beat;
   free: BeatCount;
-  owner: array [Beat] of ContextOption;
+  owner: array [Beat] of Holder;
+  order: array [Entry] of OrderEntry;
+  order_count: EntryCount;
+  released: Burst;
+  channel_busy: boolean;
 
   fill_due: array [Lookup] of Due;
   move_due: array [Context] of Due;
@@ -149,47 +167,92 @@ end;
 
 -- pool
 
-function tail(): Beat;
+function nobody(): Holder;
 begin
-  return (head + free) % POOL;
+  return CONTEXTS;
 end;
 
-function live(m: MoveEntry; b: Beat): boolean;
+function waiting(): Holder;
 begin
-  if !m.reserved then return false; endif;
-  for i: Burst do
-    if i >= m.written & i < span(m.shape) & (m.base + i) % POOL = b then return true; endif;
+  return CONTEXTS + 1;
+end;
+
+function holder(i: Entry): Holder;
+begin
+  if order[i].done then return waiting(); endif;
+  return order[i].context;
+end;
+
+function entry_of(c: Context): EntryCount;
+begin
+  for i: Entry do
+    if i < order_count & !order[i].done & order[i].context = c then return i; endif;
+  endfor;
+  return ORDER;
+end;
+
+-- the oldest extent has returned its first released beats, the others none
+function unreturned(i: Entry; b: Beat): boolean;
+begin
+  if i >= order_count then return false; endif;
+  if !order[i].reserved then return false; endif;
+  for k: Burst do
+    if k < order[i].beats & (i != 0 | k >= released) & (order[i].base + k) % POOL = b then return true; endif;
   endfor;
   return false;
 end;
 
-function older_all_writing(c: Context): boolean;
+-- a pass is taken or refused by a free choice between edges, not by the model's own W state: while
+-- a pass is possible both contexts are in use, so only the other slots, which are left out, can have
+-- a job queued or a span being written
+function passing(): boolean;
+var reading: boolean;
 begin
-  for o: Context do
-    if o != c & moves[o].reserved & moves[o].rank < moves[c].rank & moves[o].state != Writing then
-      return false;
+  reading := false;
+  for i: Entry do
+    if i < order_count & order[i].reserved & !order[i].done then
+      switch moves[order[i].context].state
+      case WriteWait: return reading;
+      case Drain, Reading: reading := true;
+      else
+      endswitch;
     endif;
   endfor;
-  return true;
+  return false;
 end;
 
-procedure retire_extent(c: Context);
+-- the oldest reserved move whose span is all in staging
+function write_candidate(): ContextOption;
 begin
-  for o: Context do
-    if o != c & moves[o].reserved & moves[o].rank > moves[c].rank then
-      moves[o].rank := moves[o].rank - 1;
+  for i: Entry do
+    if i < order_count & order[i].reserved & !order[i].done then
+      if moves[order[i].context].state = WriteWait then return order[i].context; endif;
     endif;
   endfor;
-  moves[c].reserved := false;
-  undefine moves[c].base;
-  undefine moves[c].rank;
-  undefine moves[c].written;
+  return CONTEXTS;
 end;
 
-procedure free_beat(c: Context; b: Beat);
+procedure free_beat(h: Holder; b: Beat);
 begin
-  if owner[b] != c then error "a beat is freed twice or by a move that does not own it"; endif;
-  owner[b] := CONTEXTS;
+  if owner[b] != h then error "a beat is freed twice or by an extent that does not hold it"; endif;
+  owner[b] := nobody();
+end;
+
+procedure return_beats(i: Entry; first: Burst; last: Burst);
+begin
+  for k: Burst do
+    if k >= first & k < last then free_beat(holder(i), (order[i].base + k) % POOL); endif;
+  endfor;
+  free := free + last - first;
+end;
+
+procedure remove_entry(i: Entry);
+begin
+  for k: Entry do
+    if k >= i & k < order_count - 1 then order[k] := order[k + 1]; endif;
+  endfor;
+  undefine order[order_count - 1];
+  order_count := order_count - 1;
 end;
 
 -- ownership
@@ -287,7 +350,6 @@ begin
   undefine moves[c];
   moves[c].state := Idle;
   moves[c].entry := false;
-  moves[c].reserved := false;
 end;
 
 ruleset first: Page; second: Page; third: Page; first_set: CacheSet; other_set: CacheSet do
@@ -335,13 +397,17 @@ begin
   for p: Page do pass_age[p] := HZ_DRAIN + 1; endfor;
   head := 0;
   free := POOL;
-  for b: Beat do owner[b] := CONTEXTS; endfor;
+  for b: Beat do owner[b] := nobody(); endfor;
+  for i: Entry do undefine order[i]; endfor;
+  order_count := 0;
+  released := 0;
+  channel_busy := false;
   errors_left := READ_ERRORS;
   for r: Request do done[r] := false; endfor;
 end;
 endruleset;
 
--- choices made between edges: a request's arrival, its check and its span
+-- choices made between edges: a request's arrival, its check, its span and the write channel
 
 rule "request taken"
   sent < REQUESTS & !queue[QUEUE - 1].valid
@@ -369,12 +435,26 @@ ruleset l: Lookup; pass: boolean do
   end;
 endruleset;
 
+rule "write channel held by another slot"
+  !channel_busy & passing()
+==>
+begin
+  channel_busy := true;
+end;
+
 ruleset c: Context; shape: Shape do
   rule "span known"
     moves[c].state = Drain & isundefined(moves[c].shape)
   ==>
   begin
     moves[c].shape := shape;
+    if shape != Empty then
+      order[order_count].context := c;
+      order[order_count].beats := span(shape);
+      order[order_count].reserved := false;
+      order[order_count].done := false;
+      order_count := order_count + 1;
+    endif;
   end;
 endruleset;
 
@@ -395,7 +475,9 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
   var woken: array [CacheSet] of boolean;
   var x: CacheSet;
   var queue_before: array [Slot] of QueueEntry;
-  var tail_before: Beat;
+  var order_before: array [Entry] of OrderEntry;
+  var count_before: EntryCount;
+  var index: array [Context] of EntryCount;
   var take: LookupOption;
   var bound: ContextOption;
   var lookup_clear: LookupOption;
@@ -404,6 +486,12 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
   var vector_writer: ContextOption;
   var data_writer: ContextOption;
   var reserver: ContextOption;
+  var granted: ContextOption;
+  var finished: ContextOption;
+  var oldest_read: Burst;
+  var pop: boolean;
+  var drop: EntryCount;
+  var position: Entry;
   var dispatch: 0..QUEUE;
   var vacant: LookupOption;
   var ar_busy: boolean;
@@ -419,12 +507,20 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
     tags_before := tags;
     lock_before := lock;
     queue_before := queue;
-    tail_before := tail();
+    order_before := order;
+    count_before := order_count;
+    for c: Context do index[c] := entry_of(c); endfor;
 
-    -- entry take: the oldest ready lookup context binds the lowest idle move context
+    -- entry take: the oldest ready lookup context binds the lowest idle move context, none while the
+    -- order queue is full
     take := taker();
     bound := idle_context();
-    if bound = CONTEXTS then take := LOOKUPS; endif;
+    if bound = CONTEXTS | order_count = ORDER then take := LOOKUPS; endif;
+
+    -- write request
+    granted := write_candidate();
+    if channel_busy then granted := CONTEXTS; endif;
+    channel_busy := false;
 
     -- lookup answer for the lookup registered at the previous edge
     for p: Page do
@@ -631,7 +727,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
       if before[beat - LOOKUPS].state != Reading then error "an R beat arrives for no reading move"; endif;
     endif;
 
-    -- the W channel: a vector write ahead of span data, span data from the oldest extent
+    -- the W channel: a vector write ahead of span data, span data of the first job queued
     vector_writer := CONTEXTS;
     data_writer := CONTEXTS;
     for c: Context do
@@ -639,18 +735,19 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
     endfor;
     if vector_writer = CONTEXTS then
       for c: Context do
-        if before[c].state = Writing & before[c].rank = 0 then data_writer := c; endif;
+        if before[c].state = Writing & before[c].place = 0 then data_writer := c; endif;
       endfor;
     endif;
 
-    -- one reservation a cycle, in context order
+    -- one reservation a cycle, in bind order
     reserver := CONTEXTS;
-    for c: Context do
-      if reserver = CONTEXTS & before[c].state = Drain & !before[c].reserved
-         & before[c].shape != Empty & span(before[c].shape) <= free then
-        reserver := c;
+    for i: Entry do
+      if i < count_before & !order_before[i].reserved & (i = 0 | order_before[i - 1].reserved) then
+        if order_before[i].beats <= free then reserver := order_before[i].context; endif;
       endif;
     endfor;
+    finished := CONTEXTS;
+    drop := ORDER;
 
     -- move contexts
     for c: Context do
@@ -660,16 +757,12 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
           for i: Burst do
             if i < span(before[c].shape) then
               b := (head + i) % POOL;
-              if owner[b] != CONTEXTS then error "a reservation overlaps beats not yet read out"; endif;
+              if owner[b] != nobody() then error "a reservation overlaps beats not yet returned"; endif;
               owner[b] := c;
             endif;
           endfor;
-          moves[c].base := head;
-          moves[c].rank := 0;
-          for o: Context do
-            if o != c & moves[o].reserved then moves[c].rank := moves[c].rank + 1; endif;
-          endfor;
-          moves[c].reserved := true;
+          order[index[c]].base := head;
+          order[index[c]].reserved := true;
           moves[c].written := 0;
           head := (head + span(before[c].shape)) % POOL;
           free := free - span(before[c].shape);
@@ -679,7 +772,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
         elsif before[c].shape = Empty then
           undefine moves[c].count;
           moves[c].state := VectorWrite;
-        elsif before[c].reserved & !ar_busy then
+        elsif index[c] != ORDER & order_before[index[c]].reserved & !ar_busy then
           if pass_age[before[c].page] <= HZ_DRAIN then
             error "first span AR within HZ_DRAIN of a lookup that passed";
           endif;
@@ -705,7 +798,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
           move_due[c].beats := move_due[c].beats - 1;
           if last then move_due[c].bursts := move_due[c].bursts - 1; endif;
           if move_due[c].beats = 0 then undefine move_due[c].owner; endif;
-          if owner[(before[c].base + before[c].beats) % POOL] != c then
+          if owner[(order_before[index[c]].base + before[c].beats) % POOL] != c then
             error "an R beat is written outside its move's extent";
           endif;
           if bad then errors_left := errors_left - 1; endif;
@@ -735,19 +828,35 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
         endif;
 
       case WriteWait:
-        if older_all_writing(c) then
+        if granted = c then
+          moves[c].place := 0;
+          for o: Context do
+            if before[o].state = Writing then moves[c].place := moves[c].place + 1; endif;
+          endfor;
           moves[c].state := Writing;
         endif;
 
       case Writing:
         if data_writer = c then
-          if before[c].rank != 0 then error "a staging read out of reservation order"; endif;
-          free_beat(c, (before[c].base + before[c].written) % POOL);
-          free := free + 1;
+          position := index[c];
+          if owner[(order_before[position].base + before[c].written) % POOL] != c then
+            error "a staging read is out of order within its move";
+          endif;
           moves[c].written := before[c].written + 1;
           if moves[c].written = span(before[c].shape) then
-            retire_extent(c);
+            finished := c;
+            undefine moves[c].written;
+            undefine moves[c].place;
             moves[c].state := VectorWrite;
+
+            -- a read-out extent behind an older one waits in the queue without its context
+            if position != 0 then
+              for k: Burst do
+                if k < order[position].beats then owner[(order[position].base + k) % POOL] := waiting(); endif;
+              endfor;
+              order[position].done := true;
+              undefine order[position].context;
+            endif;
           endif;
         endif;
 
@@ -764,12 +873,11 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
         endif;
 
       case ErrorWait:
-        if !FREE_AT_TAIL | before[c].base = tail_before then
-          for i: Burst do
-            if i < span(before[c].shape) then free_beat(c, (before[c].base + i) % POOL); endif;
-          endfor;
-          free := free + span(before[c].shape);
-          retire_extent(c);
+        if index[c] = 0 then
+          moves[c].state := ClearBusy;
+        elsif !FREE_AT_TAIL then
+          return_beats(index[c], 0, order[index[c]].beats);
+          drop := index[c];
           moves[c].state := ClearBusy;
         endif;
 
@@ -784,6 +892,37 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
       endswitch;
     endfor;
 
+    -- pool return: the oldest extent returns the beats its write phase has read, or all of them once
+    -- read out or failed, and one extent leaves the queue a cycle
+    pop := false;
+    if count_before > 0 & order_before[0].reserved then
+      if order_before[0].done then
+        oldest_read := order_before[0].beats;
+      elsif before[order_before[0].context].state = ErrorWait then
+        oldest_read := order_before[0].beats;
+      elsif finished = order_before[0].context then
+        oldest_read := order_before[0].beats;
+      else
+        oldest_read := moves[order_before[0].context].written;
+      endif;
+      return_beats(0, released, oldest_read);
+      if oldest_read = order_before[0].beats then
+        pop := true;
+        released := 0;
+      else
+        released := oldest_read;
+      endif;
+    endif;
+    if drop != ORDER then remove_entry(drop); endif;
+    if pop then remove_entry(0); endif;
+
+    -- the write queue moves up behind a finished span
+    if finished != CONTEXTS then
+      for c: Context do
+        if moves[c].state = Writing then moves[c].place := moves[c].place - 1; endif;
+      endfor;
+    endif;
+
     -- bind the taking lookup context to its move context
     if take != LOOKUPS then
       moves[bound].state := Drain;
@@ -793,7 +932,6 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
       moves[bound].entry := true;
       moves[bound].count := 1;
       undefine moves[bound].shape;
-      moves[bound].reserved := false;
       moves[bound].failed := false;
     endif;
 
@@ -878,15 +1016,24 @@ invariant "a move holds its entry from the take to its release"
 
 -- pool
 
+invariant "extents return to the ring in reservation order"
+  forall i: Entry do
+    (i > 0 & i < order_count & order[i].reserved)
+    -> (order[i - 1].reserved & order[i].base = (order[i - 1].base + order[i - 1].beats) % POOL)
+  endforall
+  & forall i: Entry do forall b: Beat do
+    unreturned(i, b) -> owner[b] = holder(i)
+  endforall endforall;
+
 invariant "no two live extents overlap"
-  forall c1: Context do forall c2: Context do forall b: Beat do
-    c1 = c2 | !live(moves[c1], b) | !live(moves[c2], b)
+  forall i: Entry do forall j: Entry do forall b: Beat do
+    i = j | !unreturned(i, b) | !unreturned(j, b)
   endforall endforall endforall;
 
-invariant "every live beat belongs to its move"
-  forall c: Context do forall b: Beat do
-    live(moves[c], b) -> owner[b] = c
-  endforall endforall;
+invariant "every held beat belongs to an extent in the order queue"
+  forall b: Beat do
+    owner[b] != nobody() -> exists i: Entry do unreturned(i, b) endexists
+  endforall;
 
 -- ID
 

@@ -24,6 +24,8 @@ const
   WAIT_RLAST: true;
   -- a move that ends without writes frees its extent only once it is the oldest
   FREE_AT_TAIL: true;
+  -- a read-out extent returns only once every older extent has returned
+  RETURN_IN_ORDER: true;
 
 type
   Lookup: 0..LOOKUPS-1;
@@ -851,11 +853,16 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
 
             -- a read-out extent behind an older one waits in the queue without its context
             if position != 0 then
-              for k: Burst do
-                if k < order[position].beats then owner[(order[position].base + k) % POOL] := waiting(); endif;
-              endfor;
-              order[position].done := true;
-              undefine order[position].context;
+              if RETURN_IN_ORDER then
+                for k: Burst do
+                  if k < order[position].beats then owner[(order[position].base + k) % POOL] := waiting(); endif;
+                endfor;
+                order[position].done := true;
+                undefine order[position].context;
+              else
+                return_beats(position, 0, order[position].beats);
+                drop := position;
+              endif;
             endif;
           endif;
         endif;

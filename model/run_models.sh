@@ -21,6 +21,7 @@ if [ $# -eq 0 ]; then
   jobs+=("pipeline_no_merge|$here/pipeline.m|MERGE_TAKE=false|fail:a lookup passes in the cycle its page's entry is taken")
   jobs+=("pipeline_no_rlast_wait|$here/pipeline.m|WAIT_RLAST=false|fail:no R beat is due on an ID without the move or fill that issued it")
   jobs+=("pipeline_early_free|$here/pipeline.m|FREE_AT_TAIL=false|fail:a reservation overlaps beats not yet returned")
+  jobs+=("pipeline_passed_free|$here/pipeline.m|RETURN_IN_ORDER=false|fail:a reservation overlaps beats not yet returned|no two live extents overlap")
 else
   for argument in "$@"; do
     case $argument in

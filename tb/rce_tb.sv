@@ -673,6 +673,10 @@ module rce_tb;
 
   int r_beats = 0;
   int w_beats = 0;
+  bit w_logging = 0;
+  int w_log_page [$];
+  bit w_log_vector [$];
+  int w_log_edge [$];
   int cpl_edge_log [$];
   int cpl_beat_log [$];
 
@@ -1240,6 +1244,11 @@ module rce_tb;
     logic [31:0] expected;
     logic [63:0] want;
     index = wb_got[slot];
+    if (w_logging) begin
+      w_log_page.push_back(wb_page[slot]);
+      w_log_vector.push_back(wb_region[slot] == REGION_RECORD);
+      w_log_edge.push_back(when);
+    end
     wb_data[slot][index] = data;
     wb_strobe[slot][index] = strobe;
     wb_got[slot]++;
@@ -3998,6 +4007,140 @@ module rce_tb;
     check_status_idle();
   endtask
 
+  // In every slot a long older move returns its span whole and first, and a short younger move of the slot has its span
+  // in staging while the older one writes. The younger move must ask for the W channel at once, so its first W beat
+  // follows the older move's vector write. The moves of the other slots are held on their IDs meanwhile.
+  task automatic test_write_follow();
+    int older [$];
+    int younger [$];
+    int older_request [$];
+    int younger_request [$];
+    bit held [MAX_PAGES];
+    int page;
+    int index;
+    int set;
+    int limit;
+    int a;
+    int b;
+    int beats;
+    int last_older;
+    int first_younger;
+    int last_data;
+    int gap;
+    int gap_bound;
+    int checked;
+    bit started;
+    bit sent;
+    lookup_rate = 30;
+    ack_delay_low = 1;
+    ack_delay_high = 6;
+    standard_config(256, 8);
+    slave_profile(100, 100, 100, 40, 40, 4, 4, 0, 0, 0);
+    set = random_below(256);
+    for (int i = 0; i < moves; i++) begin
+      new_page((set + 11 * i) % 256, span_vector(4, 20, 3, 400), page);
+      older.push_back(page);
+      new_page((set + 11 * i + 5) % 256, span_vector(4, 20, 3, 60), page);
+      younger.push_back(page);
+    end
+    foreach (held[i]) held[i] = 0;
+
+    // the older moves are bound first, so each slot holds one older and then one younger move
+    foreach (older[i]) begin
+      send_grow(older[i], 4, 1, FAULT_NONE, 0, STATUS_OK, index);
+      older_request.push_back(index);
+    end
+    sent = 0;
+    limit = cyc + 10000;
+    do begin
+      @(core_edge_done);
+      foreach (older[i]) begin
+        if (!held[older[i]] && rq_state[older_request[i] % MAX_REQUESTS] >= RQ_ACCEPTED && mv_id[older[i]] >= 0) begin
+          id_hold_until[mv_id[older[i]]] = NEVER;
+          held[older[i]] = 1;
+        end
+      end
+      foreach (younger_request[i]) begin
+        if (!held[younger[i]] && rq_state[younger_request[i] % MAX_REQUESTS] >= RQ_ACCEPTED && mv_id[younger[i]] >= 0) begin
+          id_hold_until[mv_id[younger[i]]] = NEVER;
+          held[younger[i]] = 1;
+        end
+      end
+      started = 1;
+      foreach (older[i]) if (!held[older[i]]) started = 0;
+      if (started && !sent) begin
+        foreach (younger[i]) begin
+          send_grow(younger[i], 4, 1, FAULT_NONE, 0, STATUS_OK, index);
+          younger_request.push_back(index);
+        end
+        sent = 1;
+      end
+      foreach (younger_request[i]) if (!held[younger[i]]) started = 0;
+    end while (!(sent && started) && cyc < limit);
+    require(sent && started, "every older and younger move held on its ID");
+
+    // The frozen RTL and the ECO copy both put the younger move's first W beat on the edge after the older move's last, at
+    // 1.25 and 1.111 ns, so the bound allows no idle edge between them.
+    gap_bound = 1;
+    checked = 0;
+
+    // one slot at a time: the older move's reads, then the younger move's, then both complete
+    for (int slot = 0; slot < moves && sent && started; slot++) begin
+      a = -1;
+      b = -1;
+      foreach (older[i]) if (mv_id[older[i]] / 4 == slot) a = i;
+      foreach (younger[i]) if (mv_id[younger[i]] / 4 == slot) b = i;
+      if (a < 0 || b < 0) begin
+        fail($sformatf("slot %0d holds no older and younger move pair", slot));
+        break;
+      end
+      w_log_page.delete();
+      w_log_vector.delete();
+      w_log_edge.delete();
+      w_logging = 1;
+      id_hold_until[mv_id[older[a]]] = 0;
+      beats = mv_plan[older[a]].read_last - mv_plan[older[a]].read_first + 1;
+      limit = cyc + 5000;
+      while (mv_read_returned[older[a]] < beats && cyc < limit) @(core_edge_done);
+      id_hold_until[mv_id[younger[b]]] = 0;
+      wait_request(older_request[a]);
+      wait_request(younger_request[b]);
+      w_logging = 0;
+
+      last_older = -1;
+      first_younger = -1;
+      last_data = -1;
+      foreach (w_log_page[k]) begin
+        if (w_log_page[k] == older[a]) begin
+          last_older = k;
+          if (!w_log_vector[k]) last_data = w_log_edge[k];
+        end
+        if (w_log_page[k] == younger[b] && first_younger < 0) first_younger = k;
+      end
+      require(last_older >= 0 && first_younger >= 0 && mv_read_last_edge[younger[b]] < last_data,
+              $sformatf("slot %0d: the younger move's span in staging before the older move's last span W beat", slot));
+      if (last_older < 0 || first_younger < 0) break;
+      checked++;
+      gap = w_log_edge[first_younger] - w_log_edge[last_older];
+      $display("slot %0d: ID %0d wrote its span to edge %0d and its last W beat (%s) at %0d; ID %0d read its last beat at %0d and wrote from %0d, %0d edges on",
+               slot, mv_id[older[a]], last_data, w_log_vector[last_older] ? "vector write" : "span", w_log_edge[last_older],
+               mv_id[younger[b]], mv_read_last_edge[younger[b]], w_log_edge[first_younger], gap);
+      if (first_younger != last_older + 1)
+        fail($sformatf("slot %0d: %0d W beats of other moves between ID %0d and ID %0d", slot, first_younger - last_older - 1,
+                       mv_id[older[a]], mv_id[younger[b]]));
+      else if (gap > gap_bound)
+        fail($sformatf("slot %0d: ID %0d wrote %0d edges after the last W beat of ID %0d, more than %0d",
+                       slot, mv_id[younger[b]], gap, mv_id[older[a]], gap_bound));
+    end
+    w_logging = 0;
+    foreach (older[i]) if (mv_id[older[i]] >= 0) id_hold_until[mv_id[older[i]]] = 0;
+    foreach (younger_request[i]) if (mv_id[younger[i]] >= 0) id_hold_until[mv_id[younger[i]]] = 0;
+    require(checked == moves, "in every slot an older and a younger move writing one after the other");
+    drain();
+    check_counters();
+    check_status_idle();
+  endtask
+
   // a span of 127 beats among short moves
   task automatic test_long_span();
     int pages [$];
@@ -4374,6 +4517,8 @@ module rce_tb;
   task automatic test_contexts();
     test_write_pass();
     fresh_settings();
+    test_write_follow();
+    fresh_settings();
     test_read_error();
     fresh_settings();
     test_pool();
@@ -4533,6 +4678,7 @@ module rce_tb;
       "ackfull": test_ack_full();
       "pool": test_pool();
       "writepass": test_write_pass();
+      "writefollow": test_write_follow();
       "longspan": test_long_span();
       "bothwindows": test_both_windows();
       "setbusy": test_set_busy();

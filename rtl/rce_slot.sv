@@ -116,15 +116,12 @@ module rce_slot
   logic [3:0] reserved_q;
   logic [3:0][6:0] base_q;
 
-  // Order of the reservations, in which extents return to the pool. An entry keeps its extent's
-  // length and a read-out flag, so that a context whose extent waits behind an older one can take
-  // a new move.
-  logic [7:0][1:0] order_q;
-  logic [7:0][7:0] order_beats_q;
-  logic [7:0] order_done_q;
-  logic [3:0] order_head_q;
-  logic [3:0] order_reserve_q;
-  logic [3:0] order_tail_q;
+  // Order of the reservations, in which extents return to the pool. A context whose extent waits
+  // behind an older one stays bound until it returns, so the queue needs one entry a context.
+  logic [3:0][1:0] order_q;
+  logic [2:0] order_head_q;
+  logic [2:0] order_reserve_q;
+  logic [2:0] order_tail_q;
 
   // per context
   move_phase_t [3:0] phase;
@@ -133,8 +130,7 @@ module rce_slot
   logic [3:0][1:0] write_count;
   logic [3:0] error_free;
   logic [3:0][7:0] read_out;
-  logic [3:0][2:0] entry_q;
-  logic order_full;
+  logic [3:0] queued_q;
   logic [7:0] released_q;
   logic read_freed;
 
@@ -375,7 +371,7 @@ module rce_slot
     assign drained_reads[x] = (reads_out_q == 4'd0) & (arrived_q == written_q);
 
     // outputs
-    assign move_free[x] = (phase_q == MOVE_IDLE) & ~order_full;
+    assign move_free[x] = (phase_q == MOVE_IDLE) & ~queued_q[x];
 
     assign ctx_page[x] = page_q;
     assign ctx_line[x] = line_q;
@@ -429,13 +425,8 @@ module rce_slot
   // reservations, in bind order
   logic order_push;
   logic [1:0] push_index;
-  logic [2:0] reserve_entry;
   logic [1:0] reserve_index;
-  logic [2:0] head_entry;
   logic [1:0] head_index;
-  logic head_live;
-  logic [1:0] done_index;
-  logic read_done;
   logic head_valid;
   logic reserve_take;
   logic [7:0] reserve_beats;
@@ -456,19 +447,15 @@ module rce_slot
   end
 
   assign order_push = (bind_select != 4'd0) & bind_has_span;
-  assign reserve_entry = order_reserve_q[2:0];
-  assign reserve_index = order_q[reserve_entry];
-  assign head_entry = order_head_q[2:0];
-  assign head_index = order_q[head_entry];
-  assign head_live = ~order_done_q[head_entry];
+  assign reserve_index = order_q[order_reserve_q[1:0]];
+  assign head_index = order_q[order_head_q[1:0]];
   assign head_valid = order_head_q != order_tail_q;
-  assign order_full = (order_tail_q - order_head_q) == 4'd8;
   assign reserve_take = (order_reserve_q != order_tail_q) & (pool_free_q >= ctx_read_beats[reserve_index]);
   assign reserve_beats = reserve_take ? ctx_read_beats[reserve_index] : 8'd0;
 
   // a move that failed frees its extent once it is the oldest one in the pool
   for (genvar x = 0; x < 4; x++) begin : g_error_free
-    assign error_free[x] = (phase[x] == MOVE_ERROR) & drained_reads[x] & head_valid & head_live & (head_index == 2'(x)) & (pool_tail_q == base_q[x]);
+    assign error_free[x] = (phase[x] == MOVE_ERROR) & drained_reads[x] & head_valid & (head_index == 2'(x)) & (pool_tail_q == base_q[x]);
   end
 
   assign read_freed = w_read_valid & (w_read_slot == SLOT_W'(INDEX)) & w_read_free;
@@ -476,13 +463,9 @@ module rce_slot
   // Write phases can run out of reservation order, so beats read out of a younger extent are only
   // counted, and return to the pool once every older extent has returned.
   assign head_reserved = head_valid & (order_head_q != order_reserve_q);
-  assign head_read = head_live ? (read_out[head_index] + 8'(read_freed & (w_read_ctx == head_index))) : order_beats_q[head_entry];
+  assign head_read = read_out[head_index] + 8'(read_freed & (w_read_ctx == head_index));
   assign head_release = head_reserved ? (head_read - released_q) : 8'd0;
-  assign head_done = head_reserved & (head_read == order_beats_q[head_entry]);
-
-  // the last beat of an extent marks its entry read out
-  assign done_index = w_read_ctx;
-  assign read_done = read_freed & ((read_out[done_index] + 8'd1) == ctx_read_beats[done_index]);
+  assign head_done = head_reserved & (head_read == ctx_read_beats[head_index]);
   assign order_pop = head_done | (error_free != 4'd0);
 
   always_comb begin
@@ -501,10 +484,11 @@ module rce_slot
       pool_free_q <= 8'd128;
       promised_q <= 9'd0;
       reserved_q <= 4'd0;
+      queued_q <= 4'd0;
       released_q <= 8'd0;
-      order_head_q <= 4'd0;
-      order_reserve_q <= 4'd0;
-      order_tail_q <= 4'd0;
+      order_head_q <= 3'd0;
+      order_reserve_q <= 3'd0;
+      order_tail_q <= 3'd0;
     end else begin
       pool_head_q <= pool_head_q + reserve_beats[6:0];
       pool_tail_q <= pool_tail_q + freed[6:0];
@@ -512,36 +496,31 @@ module rce_slot
       promised_q <= promised_q + (order_push ? 9'(bind_read_beats) : 9'd0) - 9'(reserve_beats);
       reserved_q <= reserved_q & ~bind_select;
       released_q <= order_pop ? 8'd0 : (released_q + head_release);
-      if (reserve_take) begin
-        reserved_q[reserve_index] <= 1'b1;
-        order_reserve_q <= order_reserve_q + 4'd1;
+      if (order_pop) begin
+        queued_q[head_index] <= 1'b0;
       end
       if (order_push) begin
-        order_tail_q <= order_tail_q + 4'd1;
+        queued_q[push_index] <= 1'b1;
+      end
+      if (reserve_take) begin
+        reserved_q[reserve_index] <= 1'b1;
+        order_reserve_q <= order_reserve_q + 3'd1;
+      end
+      if (order_push) begin
+        order_tail_q <= order_tail_q + 3'd1;
       end
       if (order_pop) begin
-        order_head_q <= order_head_q + 4'd1;
+        order_head_q <= order_head_q + 3'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_done_q[order_tail_q[2:0]] <= 1'b0;
-    end
-    if (read_done) begin
-      order_done_q[entry_q[done_index]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reserve_take) begin
       base_q[reserve_index] <= pool_head_q;
-      order_beats_q[reserve_entry] <= ctx_read_beats[reserve_index];
     end
     if (order_push) begin
-      order_q[order_tail_q[2:0]] <= push_index;
-      entry_q[push_index] <= order_tail_q[2:0];
+      order_q[order_tail_q[1:0]] <= push_index;
     end
   end
 
@@ -553,11 +532,10 @@ module rce_slot
   // older move that is still reading only while no write job is queued, so that the write channel
   // is not left idle when the memory interleaves R beats of many IDs, and the pool otherwise
   // returns in order.
-  logic [3:0] reserved_count;
+  logic [2:0] reserved_count;
   logic ready_any;
   logic ready_passes;
   logic [1:0] ready_index;
-  logic [2:0] scan_entry;
   logic [1:0] scan_index;
 
   assign reserved_count = order_reserve_q - order_head_q;
@@ -566,10 +544,9 @@ module rce_slot
     ready_any = 1'b0;
     ready_passes = 1'b0;
     ready_index = 2'd0;
-    for (int k = 7; k >= 0; k--) begin
-      scan_entry = order_head_q[2:0] + 3'(k);
-      scan_index = order_q[scan_entry];
-      if ((4'(k) < reserved_count) & ~order_done_q[scan_entry]) begin
+    for (int k = 3; k >= 0; k--) begin
+      scan_index = order_q[2'(order_head_q[1:0] + 2'(k))];
+      if (3'(k) < reserved_count) begin
         if (phase[scan_index] == MOVE_ORDER) begin
           ready_any = 1'b1;
           ready_passes = 1'b0;

@@ -123,8 +123,10 @@ set random_seed 1
 
 # reset synchronizers
 # Pairs of a synchronizer's instance prefix and its reset pin. Each listed synchronizer, with its
-# select, is placed in the core row nearest its pin before global placement and held there.
-set reset_sync_at_pin {}
+# select, is placed in the core row nearest its pin before global placement and held there. Left to
+# the placer, the core reset's fall reached req_ready 1.118 ns after rst_n in the frozen design (run
+# 59), over the specification's 1.0 ns.
+set reset_sync_at_pin {u_core_reset rst_n}
 
 # placement regions
 # The hazard table is held against the west edge in front of its lookup pins, and the lookup

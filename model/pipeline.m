@@ -9,8 +9,6 @@ const
   QUEUE: 2;
   REQUESTS: 3;
   POOL: 3;
-  -- two live extents and two read out behind them
-  ORDER: 4;
   HZ_DRAIN: 2;
   READ_ERRORS: 1;
 
@@ -41,11 +39,9 @@ type
   BeatCount: 0..POOL;
   Place: 0..CONTEXTS-1;
   Burst: 0..2;
-  Entry: 0..ORDER-1;
-  EntryCount: 0..ORDER;
-
-  -- what holds a beat: a move context, nothing, or a read-out extent waiting for its turn
-  Holder: 0..CONTEXTS + 1;
+  -- one order entry a context
+  Entry: 0..CONTEXTS-1;
+  EntryCount: 0..CONTEXTS;
 
   -- span read of a move: no beats, one beat, two beats in one burst, two beats in two bursts (across H)
   Shape: enum { Empty, One, TwoInOne, TwoInTwo };
@@ -84,13 +80,13 @@ type
     place: Place;
   end;
 
-  -- one extent in reservation order; the context is dropped once the extent is read out
+  -- one extent in reservation order; its context stays bound until the extent returns
   OrderEntry: record
     context: Context;
     beats: Burst;
     reserved: boolean;
     base: Beat;
-    done: boolean;
+    read_out: boolean;
   end;
 
   QueueEntry: record
@@ -127,7 +123,7 @@ var
 
   head: Beat;
   free: BeatCount;
-  owner: array [Beat] of Holder;
+  owner: array [Beat] of ContextOption;
   order: array [Entry] of OrderEntry;
   order_count: EntryCount;
   released: Burst;
@@ -169,28 +165,17 @@ end;
 
 -- pool
 
-function nobody(): Holder;
+function nobody(): ContextOption;
 begin
   return CONTEXTS;
-end;
-
-function waiting(): Holder;
-begin
-  return CONTEXTS + 1;
-end;
-
-function holder(i: Entry): Holder;
-begin
-  if order[i].done then return waiting(); endif;
-  return order[i].context;
 end;
 
 function entry_of(c: Context): EntryCount;
 begin
   for i: Entry do
-    if i < order_count & !order[i].done & order[i].context = c then return i; endif;
+    if i < order_count & order[i].context = c then return i; endif;
   endfor;
-  return ORDER;
+  return CONTEXTS;
 end;
 
 -- the oldest extent has returned its first released beats, the others none
@@ -212,7 +197,7 @@ var reading: boolean;
 begin
   reading := false;
   for i: Entry do
-    if i < order_count & order[i].reserved & !order[i].done then
+    if i < order_count & order[i].reserved then
       switch moves[order[i].context].state
       case WriteWait: return reading;
       case Drain, Reading: reading := true;
@@ -227,14 +212,14 @@ end;
 function write_candidate(): ContextOption;
 begin
   for i: Entry do
-    if i < order_count & order[i].reserved & !order[i].done then
+    if i < order_count & order[i].reserved then
       if moves[order[i].context].state = WriteWait then return order[i].context; endif;
     endif;
   endfor;
   return CONTEXTS;
 end;
 
-procedure free_beat(h: Holder; b: Beat);
+procedure free_beat(h: Context; b: Beat);
 begin
   if owner[b] != h then error "a beat is freed twice or by an extent that does not hold it"; endif;
   owner[b] := nobody();
@@ -243,7 +228,7 @@ end;
 procedure return_beats(i: Entry; first: Burst; last: Burst);
 begin
   for k: Burst do
-    if k >= first & k < last then free_beat(holder(i), (order[i].base + k) % POOL); endif;
+    if k >= first & k < last then free_beat(order[i].context, (order[i].base + k) % POOL); endif;
   endfor;
   free := free + last - first;
 end;
@@ -276,7 +261,7 @@ begin
   for c: Context do
     if moves[c].state != Idle then return false; endif;
   endfor;
-  return true;
+  return order_count = 0;
 end;
 
 -- arbitration
@@ -289,10 +274,12 @@ begin
   return LOOKUPS;
 end;
 
-function idle_context(): ContextOption;
+-- A context that has completed its move is not free while its extent is still in the order queue,
+-- because the queue holds one entry a context.
+function free_context(): ContextOption;
 begin
   for c: Context do
-    if moves[c].state = Idle then return c; endif;
+    if moves[c].state = Idle & entry_of(c) = CONTEXTS then return c; endif;
   endfor;
   return CONTEXTS;
 end;
@@ -454,7 +441,7 @@ ruleset c: Context; shape: Shape do
       order[order_count].context := c;
       order[order_count].beats := span(shape);
       order[order_count].reserved := false;
-      order[order_count].done := false;
+      order[order_count].read_out := false;
       order_count := order_count + 1;
     endif;
   end;
@@ -513,11 +500,10 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
     count_before := order_count;
     for c: Context do index[c] := entry_of(c); endfor;
 
-    -- entry take: the oldest ready lookup context binds the lowest idle move context, none while the
-    -- order queue is full
+    -- entry take: the oldest ready lookup context binds the lowest free move context
     take := taker();
-    bound := idle_context();
-    if bound = CONTEXTS | order_count = ORDER then take := LOOKUPS; endif;
+    bound := free_context();
+    if bound = CONTEXTS then take := LOOKUPS; endif;
 
     -- write request
     granted := write_candidate();
@@ -749,7 +735,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
       endif;
     endfor;
     finished := CONTEXTS;
-    drop := ORDER;
+    drop := CONTEXTS;
 
     -- move contexts
     for c: Context do
@@ -774,7 +760,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
         elsif before[c].shape = Empty then
           undefine moves[c].count;
           moves[c].state := VectorWrite;
-        elsif index[c] != ORDER & order_before[index[c]].reserved & !ar_busy then
+        elsif index[c] != CONTEXTS & order_before[index[c]].reserved & !ar_busy then
           if pass_age[before[c].page] <= HZ_DRAIN then
             error "first span AR within HZ_DRAIN of a lookup that passed";
           endif;
@@ -851,14 +837,10 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
             undefine moves[c].place;
             moves[c].state := VectorWrite;
 
-            -- a read-out extent behind an older one waits in the queue without its context
+            -- a read-out extent behind an older one waits in the queue, and its context with it
             if position != 0 then
               if RETURN_IN_ORDER then
-                for k: Burst do
-                  if k < order[position].beats then owner[(order[position].base + k) % POOL] := waiting(); endif;
-                endfor;
-                order[position].done := true;
-                undefine order[position].context;
+                order[position].read_out := true;
               else
                 return_beats(position, 0, order[position].beats);
                 drop := position;
@@ -903,7 +885,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
     -- read out or failed, and one extent leaves the queue a cycle
     pop := false;
     if count_before > 0 & order_before[0].reserved then
-      if order_before[0].done then
+      if order_before[0].read_out then
         oldest_read := order_before[0].beats;
       elsif before[order_before[0].context].state = ErrorWait then
         oldest_read := order_before[0].beats;
@@ -920,7 +902,7 @@ ruleset asked: Source; beat: Source; bad: boolean; response: ContextOption do
         released := oldest_read;
       endif;
     endif;
-    if drop != ORDER then remove_entry(drop); endif;
+    if drop != CONTEXTS then remove_entry(drop); endif;
     if pop then remove_entry(0); endif;
 
     -- the write queue moves up behind a finished span
@@ -1029,7 +1011,7 @@ invariant "extents return to the ring in reservation order"
     -> (order[i - 1].reserved & order[i].base = (order[i - 1].base + order[i - 1].beats) % POOL)
   endforall
   & forall i: Entry do forall b: Beat do
-    unreturned(i, b) -> owner[b] = holder(i)
+    unreturned(i, b) -> owner[b] = order[i].context
   endforall endforall;
 
 invariant "no two live extents overlap"
@@ -1040,6 +1022,16 @@ invariant "no two live extents overlap"
 invariant "every held beat belongs to an extent in the order queue"
   forall b: Beat do
     owner[b] != nobody() -> exists i: Entry do unreturned(i, b) endexists
+  endforall;
+
+invariant "a context has at most one extent in the order queue"
+  forall i: Entry do forall j: Entry do
+    i = j | i >= order_count | j >= order_count | order[i].context != order[j].context
+  endforall endforall;
+
+invariant "a move ends ahead of its extent only once read out"
+  forall i: Entry do
+    (i < order_count & moves[order[i].context].state = Idle) -> order[i].read_out
   endforall;
 
 -- ID

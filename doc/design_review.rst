@@ -242,8 +242,8 @@ One reviewer worked the derivative's throughput in each R order, its outline and
    * - D1
      - At MOVES = 2 the throughput holds only when R bursts return whole. R beats interleaved at random across IDs gave 44.17 GB/s and R beats alternating at every beat 48.49 GB/s, both under the goal, while the sign-off figure comes from the workload with whole bursts. The interleaved figures were older than the bench merge.
      - serious
-     - None in the RTL. The figures of MOVES = 2, 3 and 4 in each R order are measured on the patched RTL over 1000 seeds and at each fixed written-acknowledge delay from 1 to 4 cycles. The interleaved figures at MOVES = 2, and the few seeds at MOVES = 4 with beats mixed at random, stand as misses of the goal, listed in ``signoff/pending``. The integration notes point a chip that interleaves reads to the MOVES = 4 block.
-     - ``make throughput-orders`` over seeds 1 to 1000 (run 51), lowest figures: 49.74, 41.06 and 48.49 GB/s at MOVES = 2, 50.51, 46.60 and 50.54 at 3, 51.04, 48.26 and 50.63 at 4 (bursts whole, mixed at random, alternating), with 3 seeds at MOVES = 4 under the goal. With each fixed acknowledge delay (run 52) the alternating figure at MOVES = 2 stays 48.49. The misses stay open.
+     - The figures of MOVES = 2, 3 and 4 in each R order are measured on the patched RTL over 1000 seeds and at each fixed written-acknowledge delay from 1 to 4 cycles after the completion. A slot's move may write ahead of an older move still reading (W1 to W5), which brings MOVES = 4 over the goal in every order at every seed. The interleaved figures at MOVES = 2 stand as a miss of the goal, listed in ``signoff/pending``. The integration notes point a chip that interleaves reads to the MOVES = 4 block.
+     - ``make throughput-orders`` over seeds 1 to 1000 (run 61), lowest figures: 49.72, 41.07 and 47.88 GB/s at MOVES = 2, 50.48, 46.71 and 50.52 at 3, 51.05, 48.71 and 50.63 at 4 (bursts whole, mixed at random, alternating), none under the goal at MOVES = 4, which the target now holds. With each fixed acknowledge delay from 1 to 4 cycles (run 62) the alternating figure at MOVES = 2 is 48.13, 48.13, 48.13 and 47.88 GB/s at every seed. The miss at MOVES = 2 stays open.
    * - D2
      - The throughput goal was rounded down. 95% of 51.2 GB/s is 48.64, and the locks said 48.6, so 48.62 would have passed.
      - minor
@@ -269,3 +269,45 @@ One reviewer worked the derivative's throughput in each R order, its outline and
      - minor
      - The derivative is named by its parameter, MOVES = 2, and the integration notes give its moves in flight, blocked pages and IDs.
      - doc/integration.rst and doc/interface.rst; the testbench's peak counts at MOVES = 2 (8 moves and 12 IDs in flight, run 42)
+
+Findings on the write order
+---------------------------
+
+One reviewer worked the change that lets a slot's move write ahead of an older move still reading, and the return of extents to the staging ring, through the plan alone: the ring and the order queue, error moves, deadlock, hazards and completion, AXI order and the budgets. Each finding is covered by the runs of the change (record in runs/write_order.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A move passes, then the older one fails. A reserves beats 0 to 9 and B beats 10 to 49. B passes and has read beats 10 to 24 when A's read fails and A frees its extent whole. The plan freed the oldest extent's beats as they are read, and a younger extent whole once read out, so beats 10 to 24 were never freed, and a later span of more than 113 beats would wait for ever.
+     - serious
+     - The ring's tail is the first beat of the oldest extent that its write phase has not yet read, so an extent that becomes the oldest during or after its write phase frees the beats already read at once. The RTL counts the beats each context has read and frees them when its extent becomes the oldest.
+     - the write-pass case of ``contexts`` in every slot, with the older move's read failing while the younger one writes and after it completes, then a 127-beat span in every context, and the planted fault ``pass_release``, on which ``contexts`` fails in the sign-off command (run 59); the pipeline model's ring checks (``make model``)
+   * - W2
+     - The pipeline model still checked the old rule. Its order check required staging reads in the order of the reservations, and its choices said that a write phase starts once every older move has started writing, so its pass was a pass of the old rule.
+     - serious
+     - The pipeline model takes the new rule: the pass condition, the read-out flags and an order queue that can fill. Its order check is replaced by checks on the ring.
+     - ``make model``: all eight runs as expected, ``pipeline`` passing with the new rule (964,033 states) and ``pipeline_passed_free`` giving its counterexample
+   * - W3
+     - The bound on the order queue was wrong. With A's R beats held back, the other three contexts can pass A seven times, so the queue fills with A and 7 read-out extents and binding stops with three contexts idle. An entry taken at the reservation, with binding checked against a full queue, would let a second move bind into a queue that the first one fills.
+     - minor
+     - The queue has one entry a context, taken at binding, and a context whose extent waits behind an older one stays bound until the extent returns, so the queue cannot fill and a bound move never waits for an entry. A queue of 8 that let such a context take a new move added 504 um2 of cells and took the frozen netlist's starting utilization to 46.83% of the fixed L (run 59).
+     - the pipeline model, whose order queue has one entry a context and whose contexts stay bound until their extents return (``make model``); the floorplan check of the frozen layout at 46.33% (run 60)
+   * - W4
+     - The hold of a passing move's extent was stated too short. B passes A at t0, the other three slots then queue 127-beat jobs, and A, read out only after them, holds B's extent about 440 cycles, not the rest of its read and its writes.
+     - minor
+     - The plan bounds the hold by the older move's remaining read, its wait in the write job queue (up to one span of each other slot) and its writes, and the phase probe measures the pool's occupancy.
+     - ``make phases-moves2``: 171.9 of 256 staging beats reserved on average at MOVES = 2 (run 55)
+   * - W5
+     - The longest span could be starved. A holds 60 beats of a slot and C, bound next, needs 127. If later short moves could reserve past C, they would pass, complete and bind again while the pool never empties.
+     - minor
+     - Reservations follow the order queue, so a move that waits for room holds back every later reservation of its slot. The RTL reserves only at the queue's reservation pointer, and the plan now says so.
+     - the 127-beat span among short moves in ``contexts``, and the pipeline model, which takes reservations in bind order
+
+Checked and found sound by the reviewer: the ring's contiguity and its wrap at 128 beats with even and odd beats in the two macros, the longest span of 127 beats, error moves (a failed younger move waits for the older extents, a failed older move frees at once, and no R beat lands in a freed extent), empty spans, deadlock (the oldest extent always belongs to a failed move, freed at once, or to a live move that can progress), the oldest staged move offered first, hazards and completion (release after the vector write's B does not depend on the write order, moves in flight are of different pages, same-page order and the written acknowledge are unchanged), one span written at a time with W in AW order, each vector write after its own span's last AW, B responses counted by ID, and the throughput arithmetic (99.1%, 34.7 cycles a move, 6.0 busy contexts, 127 beats reserved).

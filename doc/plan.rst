@@ -25,7 +25,7 @@ A grow request for line L of page p from size ``old`` to ``new`` is carried out 
 4. The offset generator forms S = O(L + 1), E = O(64) and d = new - old. The span [S, E) moves to [S + d, E + d). The lookup context then holds the move, with its way busy, until a move context is free.
 5. The move is bound to a free move context. In the same cycle its hazard entry is taken, with a home window and an overflow window that cover stream sectors [S, min(E + d + 8, 512)) in the home frame and in the overflow chunk, each only where that range has sectors. The window ends one line past the shifted span, so that a write to the line after the span is held too.
 6. The move reserves the beats of its span in its slot's staging pool. From ``HZ_DRAIN`` cycles after the take, the span read fetches every beat that holds a sector of [S, E) into the reserved beats, in bursts of up to 16 beats under the context's AXI ID.
-7. Once every read beat has returned OKAY and has been written into the pool, and the slot's older moves have started their writes, the write phase reads the beats in order through the funnel shifter and writes every beat that holds a sector of [S + d, E + d), with strobes on exactly the new span's sectors. Each beat is freed as it is read. A read error ends the move with no write, once the last beat of every burst that the move issued has arrived.
+7. Once every read beat has returned OKAY and has been written into the pool, the write phase reads the beats in order through the funnel shifter and writes every beat that holds a sector of [S + d, E + d), with strobes on exactly the new span's sectors. A read error ends the move with no write, once the last beat of every burst that the move issued has arrived.
 8. The new vector is written into the busy way and to the record, with the context's AXI ID, after the span's last AW.
 9. The hazard entry is released at the move's completion, which follows the vector write's B response. In the frozen design, before the ECO, it was released at the vector write's W handshake, and its windows ended at E + d.
 10. Once every B response of the move has arrived the way's busy bit is cleared, the completion is sent and the move context is free. After an OK completion the page waits for the compressor's written acknowledge before its next request is dispatched.
@@ -55,7 +55,9 @@ module                 function
 
 A request whose vector is ready waits in its lookup context for a move context, so the read latency of a fill and the checks never hold a move context. Each slot runs four move contexts, 4 x MOVES in all. A move context is bound from the take of its hazard entry to its completion, and holds the move's sequencer, its AXI ID, its hazard entry and its extent of the staging pool. At MOVES = 4 there are 16 move contexts and 16 hazard entries, and 20 AXI IDs with the four fill IDs.
 
-The staging pool of a slot is its two macros taken as one ring of 128 beats (4 KB, the longest span), even beats in one macro and odd beats in the other. A move reserves exactly the beats of its span before its first AR and frees them in order as its write phase reads them, so the write phases of a slot follow the order of their reservations. A move that ends without writes frees its whole extent once every older extent of the slot is free. A move with an empty span reserves nothing. An R beat is never refused. It is written into its macro at once, or, when the write phase reads that macro in the same cycle, into the slot's short R write queue, which writes it in a later cycle. The write phase of a move starts only when every beat of its span is in the macros.
+The staging pool of a slot is its two macros taken as one ring of 128 beats (4 KB, the longest span), even beats in one macro and odd beats in the other. A move with a span takes an entry of the slot's order queue when it is bound, one entry a context, in binding order. Reservations follow the queue, so a move that waits for room in the pool holds back every later reservation of its slot, and a long span is never passed by short ones. A move reserves exactly the beats of its span before its first AR. Extents return to the ring in the queue's order. The ring's tail is the first beat of the oldest extent that its write phase has not yet read, so the oldest extent's beats are freed as they are read, and an extent that becomes the oldest during or after its write phase frees the beats already read at once. A move that ends without writes frees its whole extent once every older extent of the slot is free. A move with an empty span reserves nothing and takes no entry. An R beat is never refused. It is written into its macro at once, or, when the write phase reads that macro in the same cycle, into the slot's short R write queue, which writes it in a later cycle.
+
+The write phase of a move starts only when every beat of its span is in the macros. Each slot offers the write channel its oldest move whose span is all in staging. That move may pass an older move of its slot that is still reading only while no write job is queued and the shifter is not writing a span, that is, when the write channel would otherwise stand idle. With R beats of many IDs mixed at random the oldest move of every slot can finish its read after younger ones, and the write channel then stood idle while R ran at a beat a cycle. A passing move completes, but its context takes no new move until its extent has returned, so the queue never holds more entries than the slot has contexts. Moves of one slot may therefore write in any order. Every move is of a different page, and each move's vector write follows its own data writes on its own ID, so the order between moves is free at the AXI port.
 
 Memories
 --------
@@ -103,12 +105,12 @@ Port paths
    Every input is registered at the port and every output leaves a register (the four outputs masked by a reset pass one AND gate after it), so each budget leaves at least 440 ps for the wire and the port's buffer. The exceptions are ``axi_arready``, ``axi_awready`` and ``axi_wready``, which load their channel's output register through a two-entry skid buffer. They have 1250 - 625 - 40 = 585 ps to the register enables, of which about 240 ps is used at SS.
 
 Throughput
-   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. B responses come 4 cycles after a burst's last W beat, written acknowledges 1 to 4 cycles after the completion, and the goal's figure is taken with each read burst returned whole. The figure counts the R and W beats between the completions at one eighth and at seven eighths of the run, over the time between them. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.4 span beats and writes 32.3 span beats on average. With the fills on R and the vector write on W, R carries 32.7 beats a move and W 33.3, so with W saturated the figure is (32.7 + 33.3) / (2 x 33.3) = 99.1%. W may be idle for only about 1.4 cycles a move.
+   One R beat and one W beat a cycle are 51.2 GB/s together, and the workload must reach 95% of it. The workload (``workload`` in the testbench, written by ``model/make_vectors.py``) moves random lines of 40 pages, one in each of 40 cache sets, in 7 rounds of one request a page in shuffled order, 280 requests in all. Its codes are uniform from 0 to 8, the read latency is 64 cycles and the memory applies no backpressure. B responses come 4 cycles after a burst's last W beat, written acknowledges 1 to 4 cycles after the edge at which ``cpl_valid`` is sampled 1, and the goal's figure is taken with each read burst returned whole. The figure counts the R and W beats between the completions at one eighth and at seven eighths of the run (the 35th and the 245th of 280), over the time between them. Each page misses once, in the first round, so 40 of 280 requests miss (14%) and the steady state that the figure measures has next to no misses. A move reads 32.4 span beats and writes 32.3 span beats on average. With the fills on R and the vector write on W, R carries 32.7 beats a move and W 33.3, so with W saturated the figure is (32.7 + 33.3) / (2 x 33.3) = 99.1%. W may be idle for only about 1.4 cycles a move.
 
    A move context lives from the take to the completion: ``HZ_DRAIN`` (16 cycles), the read latency and the span read (97), a wait for the W channel (about 22), the writes (34), the B responses (about 20) and the handovers between steps (about 18), near 207 cycles. At 95% the two channels carry 1.9 beats a cycle, one move each 66 / 1.9 = 34.7 cycles, so 207 / 34.7 = 6.0 contexts are busy on average. MOVES = 2 gives 8 and MOVES = 4 gives 16. The lookup, the fill and the offsets run in the lookup contexts and add nothing to this life. These figures are estimates, and the phase probe (``make phases-moves2``) measures where the cycles go.
 
 Staging pool
-   A move holds its reserved beats from the reservation, before its first AR, until the write phase reads them, on average the latency, the reads, the wait for W and half the writes, about 136 cycles for 32.7 beats. One move each 34.7 cycles gives 32.4 x 136 / 34.7 = 127 beats reserved on average, of 256 at MOVES = 2 and 512 at MOVES = 4. The longest span, 127 beats, fits one slot's 128.
+   A move holds its reserved beats from the reservation, before its first AR, until the write phase reads them, on average the latency, the reads, the wait for W and half the writes, about 136 cycles for 32.7 beats. One move each 34.7 cycles gives 32.4 x 136 / 34.7 = 127 beats reserved on average, of 256 at MOVES = 2 and 512 at MOVES = 4. The longest span, 127 beats, fits one slot's 128. A move that passes an older one keeps its extent until the older extent has been read out: the rest of the older move's read, its wait in the write job queue (up to one span of each other slot) and its writes. The figures above are estimates, and the phase probe measures the pool's occupancy.
 
 Hazard entries
    One entry a move context, 4 x MOVES entries. An entry is held from the take to the vector write's W handshake, about 169 cycles, so 4.9 entries are held on average under the frozen release rule and about 5.4 with the ECO's release after the B response, of 8 at MOVES = 2.
@@ -135,7 +137,7 @@ Outline
    starting utilization  45.97%                51.67% at the second freeze
    ====================  ====================  ===========================
 
-   The first freeze's outline came from 5,744 um2 of cells and stays only in release 1.0. The floorplan stage prints the outline and the starting utilization, and ``make check-floorplan`` holds both to these figures.
+   The first freeze's outline came from 5,744 um2 of cells and stays only in release 1.0. The write order of release 1.6 adds about 205 um2 of cells to the frozen RTL, which then starts at 46.33% of the same L (9,002.0 um2 of cells), within the 0.5 point that the floorplan check allows. The outline is not derived again, because the locked goal and the processor's floorplan hold it. The floorplan stage prints the outline and the starting utilization, and ``make check-floorplan`` holds both to these figures.
 
 Power
    For the IR analysis each active 64x256 or 256x64 macro takes 3 mW and each 256x34 macro 1 mW, 50 mW at MOVES = 4, plus the logic at the workload's activity. The static drop must stay within 3% of the supply on VDD and on VSS, with the feed points where the die's bumps would be.
@@ -208,7 +210,7 @@ The port budgets are the neighbours' clock-to-output and wire, which do not shri
      - 4 ``reg_clk`` cycles, more than 16 ``clk`` cycles (17.8 ns)
 
 Throughput
-   One R and one W beat a cycle are 64 bytes each 1.111 ns, 57.61 GB/s. The workload run at ``+period_ns=1.111`` must reach 95% of it, ``bench_axi_gbps`` at least 54.73. The register clock stays at 5.0 ns in that run, so that every clock runs at its mode's period. With R beats mixed at random the grade falls under the goal at 2 of seeds 1 to 1000 (54.63 GB/s at the lowest, ``make throughput-orders`` at 1.111 ns, run 53), a miss that is open, and at MOVES = 2 it misses it with R beats interleaved at every seed.
+   One R and one W beat a cycle are 64 bytes each 1.111 ns, 57.61 GB/s. The workload run at ``+period_ns=1.111`` must reach 95% of it, ``bench_axi_gbps`` at least 54.73. The register clock stays at 5.0 ns in that run, so that every clock runs at its mode's period. The workload meets it in every R order at each of seeds 1 to 1000, with 55.04 GB/s at the lowest with R beats mixed at random (``make throughput-orders`` at 1.111 ns, run 63), and at MOVES = 2 it misses it with R beats interleaved at every seed.
 
 Starting area
    The grade starts at the specification's 46% in the same L. The core L of 60,046.1 um2 at 46% holds 27,621.2 um2, of which the macros take 18,816.8 um2, which leaves 8,804.4 um2 for the cells. The grade's netlist may also be no larger than the delivered 800 MHz netlist, the ECO's, of 8,785.4 um2. Synthesis at 1.111 ns is used only as far as that area allows, and timing is closed from placement on.
@@ -288,7 +290,7 @@ Power
    The grid is the delivered one (M9 and M8 straps 1.8 um wide, a VDD and VSS pair every 10.8 um, M7 to M5 straps and the M1 and M2 rails) laid over the new L, and the bumps keep the delivered 43.2 um lattice of each rail with the VSS lattice offset by half a pitch. The delivered origin would put the sixth VDD row on the core's top edge, where the feed-point script drops it, and a VDD column 1.6 um from the notch's west edge, so the lattice starts at the fourth VDD strap (x = 38.56 um) and y = 7.02 um. The columns nearest the notch's west edge (VDD at 124.96 um and VSS at 149.36 um) then keep 4 um between pad and edge, the rows nearest the notch's south edge (VSS at 115.02 um and VDD at 136.62 um) 2.8 um, and the north VDD row lies 3.8 um under the core's top edge and feeds at two points. The L holds 24 VDD and 21 VSS bumps. The macros take 38 mW for the IR analysis (3 mW for each of the 12 active 64x256 and 256x64 macros and 1 mW for each tag macro), plus the logic at the workload's activity. At the workload's 84.2 mW about 120 mA flows in each rail, 5.0 mA a VDD bump and 5.7 mA a VSS bump, and the static drop peaks at 1.22% on VDD at the west vector macro of the lower row and at 1.60% on VSS at the east vector macro of the upper row (run 43).
 
 Throughput
-   The requirements ask for the throughput goal of 48.64 GB/s in every R order that AXI allows. At MOVES = 2 the workload reaches it only when the memory returns each read burst whole, and with R beats of several IDs interleaved the 8 move contexts are too few. Over seeds 1 to 1000 the lowest figures are 41.06 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, which is the figure at every seed, with the written-acknowledge delays drawn and with each fixed delay from 1 to 4 cycles (doc/interface.rst, AXI4 master). The 16 contexts at MOVES = 4 meet the goal with whole bursts and with two IDs alternating, and miss it at 3 of the 1000 seeds with beats mixed at random (48.26 GB/s at the lowest). Both misses are open. A chip whose interconnect interleaves reads takes the MOVES = 4 block.
+   The requirements ask for the throughput goal of 48.64 GB/s in every R order that AXI allows. At MOVES = 2 the workload reaches it only when the memory returns each read burst whole, and with R beats of several IDs interleaved the 8 move contexts are too few. Over seeds 1 to 1000 the lowest figures are 41.07 GB/s with beats mixed at random and 47.88 GB/s with two IDs alternating, which holds at every seed, with the written-acknowledge delays drawn and with each fixed delay from 1 to 4 cycles (doc/interface.rst, AXI4 master). The 16 contexts at MOVES = 4 meet the goal in every order at every seed (48.71 GB/s at the lowest, with beats mixed at random). The miss at MOVES = 2 is open. A chip whose interconnect interleaves reads takes the MOVES = 4 block.
 
 Protocol models
 ---------------
@@ -298,21 +300,22 @@ Two Murphi models check the engine's protocol. ``model/protocol.m`` holds the me
 Results
 ~~~~~~~
 
-``make model`` passes all seven runs (3 minutes):
+``make model`` passes all eight runs (4 minutes):
 
 ===========================  ==============================  ===========  ==========  ========  ================================================
 run                          release rule                    states       rules       time      expected
 ===========================  ==============================  ===========  ==========  ========  ================================================
-``protocol``                 W handshake (frozen)            931          \-          < 1 s     counterexample: windows dropped while data moves
-``protocol_eco``             B response, window + 1 block    46,326       111,159     2 s       pass
-``pipeline``                 W handshake                     877,654      2,557,922   140 s     pass
+``protocol``                 W handshake (frozen)            1,563        \-          < 1 s     counterexample: windows dropped while data moves
+``protocol_eco``             B response, window + 1 block    46,326       111,159     1 s       pass
+``pipeline``                 W handshake                     964,033      2,776,420   159 s     pass
 ``protocol_no_drain``        B response, no HZ_DRAIN wait    \-           \-          < 1 s     counterexample: a read returns moved data
 ``pipeline_no_merge``        no merge of the take            \-           \-          < 1 s     counterexample: a lookup passes as its entry is taken
 ``pipeline_no_rlast_wait``   no wait for the last beat       \-           \-          < 1 s     counterexample: a beat due on a reused ID
-``pipeline_early_free``      failed extent freed at once     \-           \-          < 1 s     counterexample: a reservation over unread beats
+``pipeline_early_free``      failed extent freed at once     \-           \-          < 10 s    counterexample: a reservation over beats not returned
+``pipeline_passed_free``     read-out extent freed at once   \-           \-          < 10 s    counterexample: a reservation over beats not returned
 ===========================  ==============================  ===========  ==========  ========  ================================================
 
-The frozen release rule fails the protocol model, which is the failure that the ECO addresses. The pipeline model with the ECO's release also passes (877,654 states, 131 s, run by hand). The busy clear without the set lock still fails the pipeline model by liveness (884,729 states, 142 s, run by hand), and is left out of ``make model`` for its run time.
+The frozen release rule fails the protocol model, which is the failure that the ECO addresses. The pipeline model with the ECO's release also passes (964,033 states, 169 s, run by hand). The busy clear without the set lock still fails the pipeline model by liveness (971,347 states, 165 s, run by hand), and is left out of ``make model`` for its run time. The times were taken beside other jobs on the machine, and the state counts of the counterexamples vary from run to run because the search uses 4 threads.
 
 The protocol model
 ~~~~~~~~~~~~~~~~~~
@@ -331,20 +334,20 @@ Left out: the overflow chunk (one region only), bursts and strobes (one sector a
 The pipeline model
 ~~~~~~~~~~~~~~~~~~
 
-One rule is one rising edge of ``clk``. The model has 2 lookup contexts, each with its own fill ID, one slot of 2 move contexts with a staging ring of 3 beats, 3 pages in 2 sets of 2 ways (all three in one set, or one alone), a queue of 2 and 3 requests in all, one lookup port, HZ_DRAIN = 2 and at most one read error a run. Spans are empty, 1 beat, 2 beats in one burst or 2 beats in two bursts. A second set is needed because with one set of 2 ways the ways run out before the move contexts, and a ready move never waits for a context. The model holds the queue, every context's state, page, way, extent and bursts due, the tag state of the ways, the replacement bits, the set locks, the ring, the registered lookup and the entries. It was checked once, with cover properties that were not kept, that it reaches both ways busy, a move waiting for the pool, a younger move waiting to write, a failed move's extent away from the ring's tail, a burst still due after an error, R beats of two IDs interleaved, the ring wrapping, and a lookup one cycle before the take.
+One rule is one rising edge of ``clk``. The model has 2 lookup contexts, each with its own fill ID, one slot of 2 move contexts with a staging ring of 3 beats, 3 pages in 2 sets of 2 ways (all three in one set, or one alone), a queue of 2 and 3 requests in all, one lookup port, HZ_DRAIN = 2 and at most one read error a run. Spans are empty, 1 beat, 2 beats in one burst or 2 beats in two bursts. A second set is needed because with one set of 2 ways the ways run out before the move contexts, and a ready move never waits for a context. The model holds the queue, every context's state, page, way, extent and bursts due, the tag state of the ways, the replacement bits, the set locks, the ring, the registered lookup and the entries. It was checked once, with cover properties that were not kept, that it reaches both ways busy, a move waiting for the pool, a younger move waiting to write, a younger move writing while an older one still reads, a pass refused, both contexts' extents in the order queue, a read-out extent waiting behind an older one while its context is idle and held, that context freed and bound to a new move once the older extent has returned, a failed move's extent away from the ring's tail, a burst still due after an error, R beats of two IDs due at once, the ring wrapping, and a lookup one cycle before the take.
 
 The checks are:
 
 * Ownership: a page is never in two contexts, two moves never hold one way, a held way is busy and tagged with its page, and a move holds its entry from the take to its release.
-* Pool: no two live extents overlap, no beat is freed twice, a reservation never overlaps beats not yet read out, and an R beat lands inside its own move's extent.
-* Order: completions of one page keep arrival order, and staging reads follow the order of the reservations.
+* Pool: no two live extents overlap, every held beat belongs to an extent in the order queue, a context has at most one extent in the order queue, no beat is freed twice, a reservation never overlaps beats not yet returned, and an R beat lands inside its own move's extent.
+* Order: completions of one page keep arrival order, extents return to the ring in reservation order, a move ends ahead of its extent only once it is read out, and the staging reads of one move are in order.
 * Hazards: the lookup merges the entry taken in its cycle, and no lookup into an entry passes within HZ_DRAIN of the first span AR.
 * IDs: no R beat is due on an ID without the move or fill that issued it.
-* Deadlock: every request completes (a liveness property).
+* Deadlock: every request completes and the order queue empties (a liveness property).
 
-The model rests on these choices, which the RTL follows or which the interface leaves free. A failed fill leaves its way invalid, clears busy at its last beat and wakes the waiting misses of its set. A failed request check clears busy through the set lock. A write phase starts once every older extent's move has started writing. The vector write goes out before the next move's data. One busy clear and one reservation are taken a cycle, and a fill AR goes ahead of span ARs. A move with an empty span reserves nothing. The model keeps issuing a failing move's ARs after the error, which the RTL does not, and the interface leaves free.
+The model rests on these choices, which the RTL follows or which the interface leaves free. A failed fill leaves its way invalid, clears busy at its last beat and wakes the waiting misses of its set. A failed request check clears busy through the set lock. Reservations are taken in bind order. The oldest reserved move whose span is all in staging asks for the W channel. It may go ahead of an older move that is still reading only while no write job is queued and no span is being written, and an older move that has failed does not hold it back. While such a pass is possible both contexts of the slot are in use, so only the other slots can keep the channel busy, and the model takes or refuses each pass by a free choice before every edge. Extents return to the ring in reservation order through an order queue of one entry a context, 2 in the model. The oldest extent returns its beats as its write phase reads them, and a read-out or failed extent returns whole once it is the oldest. One extent leaves the queue a cycle. A context whose extent is read out behind an older one completes its move, but it is not free for a new bind until its entry has left the queue. The queue therefore never holds two extents of one context and cannot fill. The vector write goes out before the next move's data. One busy clear and one reservation are taken a cycle, and a fill AR goes ahead of span ARs. A move with an empty span reserves nothing. The model keeps issuing a failing move's ARs after the error, which the RTL does not, and the interface leaves free.
 
-Left out: windows are whole pages (each entry covers both frames, and the block compare is in the protocol model), the offset generator takes 1 cycle instead of 3, spans of more than 2 beats and the split at 16 beats, the R write queue and the macros' port conflicts (an R beat is written in the cycle it arrives), a second slot, backpressure on AR, AW and W, B errors (the B responses of a move are one event), records that fail their check (the same path as a fill error), invalidate requests, the written acknowledge table, configuration changes, resets, the second lookup port, and data, which the protocol model checks.
+Left out: windows are whole pages (each entry covers both frames, and the block compare is in the protocol model), the offset generator takes 1 cycle instead of 3, spans of more than 2 beats and the split at 16 beats, the R write queue and the macros' port conflicts (an R beat is written in the cycle it arrives), a second slot (its jobs on the W channel appear only as the choice that refuses a pass), backpressure on AR, AW and W, B errors (the B responses of a move are one event), records that fail their check (the same path as a fill error), invalidate requests, the written acknowledge table, configuration changes, resets, the second lookup port, and data, which the protocol model checks.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -364,6 +367,8 @@ No merge (``MERGE_TAKE`` false). A lookup of page 1 is sampled at edge a - 1 and
 No wait for the last beat after a read error (``pipeline_no_rlast_wait``). A fill (``arlen`` 1) returns SLVERR on beat 0. If the completion and the fill's ID were freed then, the next miss that reuses the ID would take beat 1 as its record. The same holds for a span burst of two beats.
 
 Failed extent freed at once (``pipeline_early_free``). Older move A (1 beat) and younger move B (1 beat) share a slot, and A's R beat is held back. B's read returns SLVERR and B frees its extent. Move C then reserves over A's unread beat, and A writes C's data.
+
+Passed extent freed at once (``pipeline_passed_free``). Move A reserves beat 0 and waits for its R beat. Move B reserves beat 1, reads it, passes A on an idle W channel and is read out. Returning B's beat at once counts 2 beats free, so the free run from the ring's head (beat 2) takes in beat 0, which A has not yet read out. B's entry leaves the order queue with its beat, so B's context is free as soon as its move completes. It takes a 2-beat move whose reservation covers beats 2 and 0 in the cycle that A reads beat 0. Returning extents in reservation order keeps beat 0 out of the free run until A has read it, and keeps B's context bound until then.
 
 Model error found on the way. A processor write of line 3 was in flight when the compressor sent a grow request for line 3. The compressor's grown line landed first and the processor write then overwrote part of it. This is a rule of the processor side, listed below, and the model now keeps it.
 
@@ -413,7 +418,7 @@ run                 content
 
 Each run takes the core clock's period from ``+period_ns`` (1.25 ns by default) and the register clock's from ``+reg_period_ns`` (5.0 ns by default), so the register port stays at 200 MHz whatever the core clock. Every reset that a test applies at its minimum length lasts 16 ``clk`` cycles or 4 ``reg_clk`` cycles at the nominal periods, whichever is longer (20 ns for every core period from 1.0 to 1.25 ns). The runs pass at any core period in that range. In ``resetsweep`` the register clock runs 36 ps slow, so that its edges walk across the core clock's, and its 20 ns resets are 3.97 of its own cycles.
 
-The bench also has ``contexts`` (read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, the vector write's order and B responses reordered across IDs, every context reading a span across H at once, and each page's next grow sent as soon as its move completes, also on pages whose frame numbers are 0 from bit 5 up) and the workload with R beats alternating between IDs at every beat. Every run checks that the span ARs of one move come without another move's between them. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 26), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught in run 26. The stuck compare of a move context's last read burst (``rce_slot.sv:234``) lets another move's span AR in between the home and overflow bursts of a move, which the check of unbroken span reads catches. A bit of one context's page stuck at 1 where a completion enters the written-acknowledge table (``rce_intake.sv:254``) lets that page's next grow out before its acknowledge, which the early followers on pages of low frame numbers catch. Two survivors remain. The write-done flag of ``rce_slot.sv:243`` held at 1 lets a move leave its write phase before its vector write's W beat, but the move still waits for that write's B response, which an AXI4 slave sends only after the W beat. With this mutant every run of the bench of commit 24a3b60 printed the same lines as without it in the team's simulator, and a formal comparison of the slot with the mutant did not finish, so this rests on simulation. The status reload of ``rce_regs.sv:269`` without its acknowledge term makes the core reload the held status word on every ``clk`` edge until it sees the request fall, while the register side captures that word on the ``reg_clk`` edge where the acknowledge arrives. On silicon a read can then return a counter torn between two values (0x0000FFFF stepping to 0x00010000 read as 0x0001FFFF or 0) or a STATUS word mixed from two cycles, with a flop that may go metastable. The mutant breaks the crossing's held data (Clocks, resets and modes), which zero-delay simulation cannot show.
+The bench also has ``contexts`` (in every slot a younger move writing ahead of an older one still reading, whose read then fails while the younger one writes or after it completes, followed by a 127-beat span in every context, read errors on the first, a middle and the last beat of spans and fills with the ID reused after, failing moves in every context followed by spans that need a whole pool, a 127-beat span among short moves, both windows of one move, every context busy with both ways of a set busy, the vector write's order and B responses reordered across IDs, every context reading a span across H at once, and each page's next grow sent as soon as its move completes, also on pages whose frame numbers are 0 from bit 5 up) and the workload with R beats alternating between IDs at every beat, and ``interleaved``, the workload with R beats mixed at random, which fails under 95% of two beats a cycle (run at seed 208 by the sign-off command). Every run checks that the span ARs of one move come without another move's between them. The sign-off command adds coverage (99.7% of the RTL's lines and 99.6% of its branches in run 26), 30 mutants of the RTL, and the bench on the synthesized and routed netlists from random and all-ones starts. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught in run 26. The stuck compare of a move context's last read burst (``rce_slot.sv:234``) lets another move's span AR in between the home and overflow bursts of a move, which the check of unbroken span reads catches. A bit of one context's page stuck at 1 where a completion enters the written-acknowledge table (``rce_intake.sv:254``) lets that page's next grow out before its acknowledge, which the early followers on pages of low frame numbers catch. Two survivors remain. The write-done flag of ``rce_slot.sv:243`` (line 252 since release 1.6) held at 1 lets a move leave its write phase before its vector write's W beat, but the move still waits for that write's B response, which an AXI4 slave sends only after the W beat. With this mutant every run of the bench of commit 24a3b60 printed the same lines as without it in the team's simulator, and a formal comparison of the slot with the mutant did not finish, so this rests on simulation. The status reload of ``rce_regs.sv:269`` without its acknowledge term makes the core reload the held status word on every ``clk`` edge until it sees the request fall, while the register side captures that word on the ``reg_clk`` edge where the acknowledge arrives. On silicon a read can then return a counter torn between two values (0x0000FFFF stepping to 0x00010000 read as 0x0001FFFF or 0) or a STATUS word mixed from two cycles, with a flop that may go metastable. The mutant breaks the crossing's held data (Clocks, resets and modes), which zero-delay simulation cannot show. The draw of release 1.6 (run 60) catches 28 of 30 mutants and 18 of 20 in control logic. It leaves two more in the slot's write request, and neither can change a port. With ``ready_any`` held at 1 (``rce_slot.sv:550``), a context is still asked for only when it is in MOVE_ORDER, and a move with a span in MOVE_ORDER always has a live reserved entry in that phase, which sets ``ready_any`` anyway. With the bound of the scan held open (``rce_slot.sv:549``), the scan also reads entries past the reserved ones, but those belong to moves that have not reserved, which are never in MOVE_ORDER, or to contexts whose live entry lies earlier in the scan and is taken first. Both rest on this reasoning and on runs of the bench with the first mutant planted, whose logs matched the unmutated ones line for line.
 
 The ECO's bench, ``eco/tb.patch``, which make applies to a copy of the bench beside the patched RTL, holds the reference model to the ECO's rule: windows to min(E + d + 8, 512), dropped at the completion. It adds ``tailwrite``, also run at the end of ``hazard``: for a move whose span ends in the home frame, in the overflow chunk, and exactly at H, a processor write and read of the tail line are first presented at one edge a move, swept from before the move's last data W beat to past its completion, with the vector write's B held back so that memory keeps the old record for a while after its W. Each access is translated with the record as it is in memory and asks for its block until it is answered 0, and the tail line and the whole memory image are checked after each move. It passes on the patched RTL and fails on the frozen RTL with a lost write, in both simulators; the ECO configuration plants the frozen rule back in the patched copy as a fault (``eco_frozen_hazard``), which the hazard run must catch.
 

@@ -342,8 +342,8 @@ Everything in the sections above holds for the grade with these differences:
      - 20.0 ns
      - 17.8 ns, since it counts ``clk`` cycles, as the processor pipeline's ordering does
    * - throughput on the workload, goal 95% of one R and one W beat a cycle
-     - 48.64 GB/s or more with read bursts whole and with two IDs alternating, 48.26 GB/s at the lowest with R beats mixed at random, 3 of 1000 seeds under (run 51)
-     - 54.73 GB/s or more with read bursts whole and with two IDs alternating, 54.63 GB/s at the lowest with R beats mixed at random, 2 of 1000 seeds under (run 53)
+     - 48.64 GB/s or more in every R order at each of seeds 1 to 1000, 48.71 GB/s at the lowest with R beats mixed at random (run 61)
+     - 54.73 GB/s or more in every R order at each of seeds 1 to 1000, 55.04 GB/s at the lowest with R beats mixed at random (run 63)
 
 The views of run 47's layout (the routed DEF of run 48) read back with these worst slacks (``make grade-views``, on the layout flow's extraction):
 
@@ -449,8 +449,8 @@ The derivative ``rce_moves2`` is the delivered design (the RTL after the ECO) wi
      - 5 bits, 20
      - 4 bits, 12
    * - throughput on the workload at 1.25 ns
-     - 48.64 GB/s or more with read bursts returned whole and with two IDs alternating, 48.26 GB/s at the lowest with R beats mixed at random, under the goal at 3 of 1000 seeds (a miss)
-     - 48.64 GB/s or more only with read bursts returned whole, 41.06 GB/s at the lowest with R beats interleaved (a miss)
+     - 48.64 GB/s or more in every R order, 48.71 GB/s at the lowest with R beats mixed at random
+     - 48.64 GB/s or more only with read bursts returned whole, 41.07 GB/s at the lowest with R beats interleaved (a miss)
 
 The pins stand on the same edges, in the same order along each edge and at the same shares of each edge as in the delivered block. ``axi_arid``, ``axi_awid``, ``axi_rid`` and ``axi_bid`` are 4 bits wide, and every other port is the delivered one. The pin centres in um, as the routed DEF places them:
 
@@ -496,17 +496,17 @@ The notch of 91.530 x 103.140 um is the compressor's. The router marks the 118 p
 Throughput
 ~~~~~~~~~~
 
-The derivative reaches the throughput goal of 48.64 GB/s (95% of 51.2 GB/s) only when the memory system returns each read burst whole, and misses it when R beats of several IDs are interleaved, which the AXI rules and the specification allow. This miss is open. Its 8 move contexts cover the read latency of whole bursts, but interleaved R beats keep every span read open longer. The workload gives these lowest figures over seeds 1 to 1000, in GB/s on the patched RTL, with the orders of R beats as doc/interface.rst (AXI4 master) describes them, and in parentheses the number of seeds under the goal (``make throughput-orders``, run 51):
+The derivative reaches the throughput goal of 48.64 GB/s (95% of 51.2 GB/s) only when the memory system returns each read burst whole, and misses it when R beats of several IDs are interleaved, which the AXI rules and the specification allow. This miss is open. Its 8 move contexts cover the read latency of whole bursts, but interleaved R beats keep every span read open longer. The workload gives these lowest figures over seeds 1 to 1000, in GB/s on the patched RTL, with the orders of R beats as doc/interface.rst (AXI4 master) describes them, and in parentheses the number of seeds under the goal (``make throughput-orders``, run 61):
 
 =====  ============  ===================  =========================
 MOVES  bursts whole  beats mixed at       two IDs alternating
                      random across IDs    at every beat
 =====  ============  ===================  =========================
-2      49.74 (0)     41.06 (1000)         48.49 (1000)
-4      51.04 (0)     48.26 (3)            50.63 (0)
+2      49.72 (0)     41.07 (1000)         47.88 (1000)
+4      51.05 (0)     48.71 (0)            50.63 (0)
 =====  ============  ===================  =========================
 
-The MOVES = 4 block also misses the goal at a few seeds with beats mixed at random, but it stays within 0.4 GB/s of it, where the derivative falls up to 7.6 GB/s short. A chip whose interconnect interleaves R beats of different IDs should take the MOVES = 4 block. The function is the same in every order.
+The MOVES = 4 block meets the goal in every order at every seed, where the derivative falls up to 7.6 GB/s short. A chip whose interconnect interleaves R beats of different IDs should take the MOVES = 4 block. The function is the same in every order.
 
 Timing, power and area
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -211,7 +211,7 @@ The master follows AXI4 with these limits:
 * The slave may interleave R beats of different IDs at any beat, and may return B responses of different IDs in any order. Beats and responses of one ID must come in the order of their requests.
 * ``axi_rready`` and ``axi_bready`` stay high outside reset, because every AR is issued with staging space reserved. The slave may hold ``axi_arready``, ``axi_awready`` and ``axi_wready`` low for any time.
 
-One R beat and one W beat a cycle carry 51.2 GB/s at 800 MHz, and the engine must sustain 95% of it, 48.64 GB/s, on the workload of the testbench (random lines of 40 pages packed to about half, 64 cycles of read latency, no backpressure) in every R order that the rules above allow. At MOVES = 4 it does so with whole bursts and with two IDs alternating, and it misses the goal at a few seeds of beats mixed at random. At MOVES = 2 it does so only when the memory returns each read burst whole, and it misses the goal when R beats of several IDs are interleaved, because each span read then stays open longer and the 4 x MOVES move contexts are too few to cover it. The function is the same in every order. In the workload, B responses come 4 cycles after a burst's last W beat, written acknowledges 1 to 4 cycles after the completion, and the figure that sign-off reads is taken with each read burst returned whole. Each figure counts the R and W beats between the completions at one eighth and at seven eighths of the run, over the time between them.
+One R beat and one W beat a cycle carry 51.2 GB/s at 800 MHz, and the engine must sustain 95% of it, 48.64 GB/s, on the workload of the testbench (random lines of 40 pages packed to about half, 64 cycles of read latency, no backpressure) in every R order that the rules above allow. At MOVES = 4 it does so in each of the three orders below at every seed tried. At MOVES = 2 it does so only when the memory returns each read burst whole, and it misses the goal when R beats of several IDs are interleaved, because each span read then stays open longer and the 4 x MOVES move contexts are too few to cover it. The function is the same in every order. In the workload, B responses come 4 cycles after a burst's last W beat, written acknowledges 1 to 4 cycles after the edge at which ``cpl_valid`` is sampled 1, and the figure that sign-off reads is taken with each read burst returned whole. Each figure counts the R and W beats between the completions at one eighth and at seven eighths of the run (the 35th and the 245th of 280), over the time between them.
 
 The testbench's memory returns R beats in one of three orders. An ID is waiting when the data of its oldest burst is ready, 64 cycles after its AR.
 
@@ -219,18 +219,18 @@ The testbench's memory returns R beats in one of three orders. An ID is waiting 
 * Beats mixed at random: at each beat the current burst continues with a chance of one half, and otherwise one waiting ID is chosen uniformly, which may be the current one again.
 * Two IDs alternating: at each beat a waiting ID other than the one of the last beat is taken if there is one, the earliest ready first, so the two oldest waiting bursts trade beats.
 
-The seed of a run changes the random R order, the written-acknowledge delays and the hazard lookups, and the requests stay those of the workload's vectors. The table gives the lowest figure of each order over seeds 1 to 1000 on the patched RTL, in GB/s, and in parentheses the number of those seeds under 48.64 GB/s (``make throughput-orders``, run 51):
+The seed of a run changes the random R order, the written-acknowledge delays and the hazard lookups, and the requests stay those of the workload's vectors. The table gives the lowest figure of each order over seeds 1 to 1000 on the patched RTL, in GB/s, and in parentheses the number of those seeds under 48.64 GB/s (``make throughput-orders``, run 61):
 
 =====  ============  ===================  =========================
 MOVES  bursts whole  beats mixed at       two IDs alternating
                      random across IDs    at every beat
 =====  ============  ===================  =========================
-2      49.74 (0)     41.06 (1000)         48.49 (1000)
-3      50.51 (0)     46.60 (339)          50.54 (0)
-4      51.04 (0)     48.26 (3)            50.63 (0)
+2      49.72 (0)     41.07 (1000)         47.88 (1000)
+3      50.48 (0)     46.71 (108)          50.52 (0)
+4      51.05 (0)     48.71 (0)            50.63 (0)
 =====  ============  ===================  =========================
 
-Whole bursts and two IDs alternating give the same figure at every seed within 0.01 GB/s. The written-acknowledge delay does not lower the alternating figure: with every acknowledge 1, 2, 3 or 4 cycles after its completion, MOVES = 2 gives 48.49 GB/s at every seed, and MOVES = 4 gives at least 50.63 GB/s at 1 and at 4 cycles. With beats mixed at random and a fixed delay the lowest figures are 41.06 to 41.54 GB/s at MOVES = 2, and 48.39 GB/s (1 cycle) and 48.69 GB/s (4 cycles) at MOVES = 4 (``ORDERS_ACK_DELAY``, run 52). MOVES = 3 is built by no configuration.
+At MOVES = 2 the alternating figure lies between 47.88 and 48.13 GB/s over the seeds, with the acknowledge delays drawn. With every written acknowledge fixed at 1, 2 or 3 cycles after its completion it is 48.13 GB/s at every seed, and at 4 cycles 47.88 GB/s (``ORDERS_ACK_DELAY``, run 62). MOVES = 3 is built by no configuration.
 
 Register port
 -------------

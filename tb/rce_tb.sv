@@ -589,6 +589,8 @@ module rce_tb;
   int lookup_rate = 30;
   int lookup_mode = 0;
   int lookup_pair_percent = 0;
+  localparam int LOOKUP_BOUND = 5;
+  int lookup_past_port = 0;
   bit lk_valid [2][16];
   logic [33:0] lk_block [2][16];
   logic [33:0] lookup_targets [$];
@@ -1643,6 +1645,7 @@ module rce_tb;
     int tries;
     int page;
     plan_t plan;
+    if (lookup_mode == LOOKUP_BOUND && lookup_targets.size() > 0) return lookup_targets[0] + 34'(port == lookup_past_port);
     if (lookup_mode == 2 && lookup_targets.size() > 0) return lookup_targets[random_below(lookup_targets.size())];
     if (lookup_mode == 3 && port == 0 && home_targets.size() > 0) return home_targets[random_below(home_targets.size())];
     if (lookup_mode == 3 && port == 1 && ovf_targets.size() > 0) return ovf_targets[random_below(ovf_targets.size())];
@@ -2773,10 +2776,27 @@ module rce_tb;
     wait_cycles(random_range(20, 40));
   endtask
 
+  // all lines 4 sectors, and lines from 40 on grown so that the new span ends the given sectors past H = 256 once
+  // line 20 grows by one
+  function automatic logic [255:0] bound_vector(int past);
+    logic [255:0] vector;
+    int extra;
+    int step;
+    for (int i = 0; i < line_count; i++) vector[4 * i +: 4] = 4'd4;
+    extra = past - 1;
+    for (int i = 40; extra > 0; i++) begin
+      step = extra < 4 ? extra : 4;
+      vector[4 * i +: 4] = 4'(4 + step);
+      extra -= step;
+    end
+    return vector;
+  endfunction
+
   task automatic test_hazard();
     int pages [8];
     int index;
     int other;
+    int bound_page;
     logic [255:0] vector;
     slave_profile(100, 100, 100, 16, 40, 2, 10, 0, 0, 0);
     standard_config(256, 16);
@@ -2847,6 +2867,19 @@ module rce_tb;
     lookup_pair_percent = 100;
     ack_delay_high = 3;
     for (int i = 0; i < 8; i++) hazard_move(pages[i], 6 + 7 * i, 1 + i % 3, FAULT_NONE, 0);
+
+    // The last block of the overflow window on one port and the block past it on the other, in every cycle from the
+    // request on. The windows end 3 to 6 blocks into the chunk, so the bound's bit 2 decides the answer past it in
+    // the cycle that the window is taken.
+    lookup_mode = LOOKUP_BOUND;
+    lookup_pair_percent = 0;
+    for (int past = 20; past <= 36; past += 8) begin
+      new_page(random_below(256), bound_vector(past), bound_page);
+      for (int port = 0; port < 2; port++) begin
+        lookup_past_port = port;
+        hazard_move(bound_page, 20, 1, FAULT_NONE, 0);
+      end
+    end
 
     // random lookups against concurrent moves
     lookup_mode = 0;

@@ -1,6 +1,6 @@
 diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
---- a/tb/rce_ref_pkg.sv	2026-12-26 21:10:21.705928985 +0000
-+++ b/tb/rce_ref_pkg.sv	2026-12-26 21:10:21.708598973 +0000
+--- a/tb/rce_ref_pkg.sv	2026-12-26 23:34:00.406353428 +0000
++++ b/tb/rce_ref_pkg.sv	2026-12-26 23:34:00.409113884 +0000
 @@ -138,22 +138,10 @@
      return stream_address(cfg, page, ovf, 4 * beat);
    endfunction
@@ -63,8 +63,8 @@ diff -ru a/tb/rce_ref_pkg.sv b/tb/rce_ref_pkg.sv
      logic [31:0] strobe;
      int sector;
 diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
---- a/tb/rce_tb.sv	2026-12-26 21:10:21.705789622 +0000
-+++ b/tb/rce_tb.sv	2026-12-26 21:10:21.707226484 +0000
+--- a/tb/rce_tb.sv	2026-12-26 23:34:00.406439468 +0000
++++ b/tb/rce_tb.sv	2026-12-26 23:34:00.409236884 +0000
 @@ -565,6 +565,9 @@
    bit mv_vector_w [MAX_PAGES];
    bit mv_vector_b [MAX_PAGES];
@@ -83,7 +83,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
  
    // lookups
    int lookup_rate = 30;
-@@ -599,6 +601,20 @@
+@@ -601,6 +603,20 @@
    int lookups_blocked = 0;
    int lookups_total = 0;
  
@@ -104,7 +104,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // AXI slave
    int ar_ready_percent = 100;
    int aw_ready_percent = 100;
-@@ -607,6 +623,7 @@
+@@ -609,6 +625,7 @@
    int read_latency_high = 64;
    int b_delay_low = 4;
    int b_delay_high = 4;
@@ -112,7 +112,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    int r_gap_percent = 0;
    localparam int R_BURSTS = 0;
    localparam int R_RANDOM = 1;
-@@ -744,7 +761,6 @@
+@@ -746,7 +763,6 @@
          win_drain[k] = mv_config[page].hz_drain;
          win_last_zero[k] = -1;
          win_first_one[k] = NEVER;
@@ -120,7 +120,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
          return k;
        end
      end
-@@ -756,10 +772,6 @@
+@@ -758,10 +774,6 @@
      if (k < 0) return;
      if (win_drop[k] >= 0) return;
      win_drop[k] = when;
@@ -131,7 +131,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endfunction
  
    function automatic void window_first_ar(int k, int when);
-@@ -797,11 +809,7 @@
+@@ -799,11 +811,7 @@
          if (win_first_ar[k] < 0) begin
            if (sample > win_last_zero[k]) win_last_zero[k] = sample;
          end else if (sample >= win_first_ar[k] - win_drain[k] && (win_drop[k] < 0 || sample <= win_drop[k])) begin
@@ -144,7 +144,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
          end
        end
        if (sample <= win_start[k]) continue;
-@@ -879,6 +887,9 @@
+@@ -881,6 +889,9 @@
      mv_vector_w[page] = 0;
      mv_vector_b[page] = 0;
      mv_vector_error[page] = 0;
@@ -154,7 +154,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      mv_outstanding[page] = 0;
      mv_window[page] = -1;
      mv_table_full[page] = 0;
-@@ -925,8 +936,8 @@
+@@ -927,8 +938,8 @@
        end else begin
          mv_stale[page] = code_of(mv_vector[page], request.line) != request.old_code;
          if (!mv_stale[page]) begin
@@ -165,7 +165,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
            for (int k = mv_plan[page].span_start; k < mv_plan[page].span_end; k++)
              mv_snapshot[page][k] = memory_read(stream_address(cfg_core, page_number[page], mv_ovf[page], k));
            if (want == FAULT_READ && mv_plan[page].read_last >= mv_plan[page].read_first) begin
-@@ -1255,7 +1266,7 @@
+@@ -1257,7 +1268,7 @@
      if (last != (index == wb_length[slot])) fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", last, index, wb_length[slot] + 1));
      if (wb_got[slot] == wb_length[slot] + 1) begin
        void'(w_order.pop_front());
@@ -174,7 +174,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
      page = wb_page[slot];
      if (page < 0 || !mv_active[page]) return;
-@@ -1265,7 +1276,7 @@
+@@ -1267,7 +1278,7 @@
        if (data != mv_plan[page].new_vector)
          fail($sformatf("vector write of page %07h carries %064h, expected %064h", page_number[page], data, mv_plan[page].new_vector));
        mv_vector_w[page] = 1;
@@ -183,7 +183,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end else begin
        classify(wb_address[slot] + 40'(32 * index), page, region, beat);
        if (page != wb_page[slot]) return;
-@@ -1281,6 +1292,7 @@
+@@ -1283,6 +1294,7 @@
          end
        end
        mv_write_data[page][beat] = 1;
@@ -191,7 +191,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
    endfunction
  
-@@ -1320,6 +1332,7 @@
+@@ -1322,6 +1334,7 @@
      mv_outstanding[page]--;
      if (wb_region[slot] == REGION_RECORD) begin
        mv_vector_b[page] = 1;
@@ -199,7 +199,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
        if (wb_resp[slot] != RESP_OKAY) mv_vector_error[page] = 1;
      end else begin
        mv_write_acked[page] += wb_length[slot] + 1;
-@@ -1421,8 +1434,7 @@
+@@ -1423,8 +1436,7 @@
      if (rq_expected[index % MAX_REQUESTS] >= 0 && status != rq_expected[index % MAX_REQUESTS])
        fail($sformatf("request %02h completed with status %0d, the model gives %0d", id, status, rq_expected[index % MAX_REQUESTS]));
  
@@ -209,7 +209,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (mv_window[page] >= 0 && win_used[mv_window[page]] && win_page[mv_window[page]] == page)
        window_dropped(mv_window[page], when);
  
-@@ -1601,13 +1613,11 @@
+@@ -1603,13 +1615,11 @@
      if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast})) fail("unknown W");
    endfunction
  
@@ -224,7 +224,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      end
      return 0;
    endfunction
-@@ -1634,6 +1644,7 @@
+@@ -1636,6 +1646,7 @@
          if (answer !== 1'b0) fail($sformatf("%s block 1 with no lookup at edge %0d", port ? "write" : "read", sample));
        end else begin
          judge_lookup(port, sample, lk_block[port][sample % 16], answer);
@@ -232,7 +232,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
        end
      end
    endfunction
-@@ -1673,6 +1684,10 @@
+@@ -1676,6 +1687,10 @@
    function automatic void drive_lookups(int now);
      logic [33:0] block;
      bit paired;
@@ -243,7 +243,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      for (int port = 0; port < 2; port++) begin
        lk_valid[port][(now + 1) % 16] = 0;
        if (chance(lookup_rate)) begin
-@@ -1690,6 +1705,92 @@
+@@ -1693,6 +1708,92 @@
      hz_wr_valid = lk_valid[1][(now + 1) % 16];
    endfunction
  
@@ -336,7 +336,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    function automatic bit r_waiting(int id, int now);
      return fifo_count[FIFO_READ + id] > 0 && rb_ready[fifo_front(FIFO_READ + id)] <= now + 1 && id_hold_until[id] <= now + 1;
    endfunction
-@@ -2738,8 +2839,8 @@
+@@ -2741,8 +2842,8 @@
      sync_prediction(page);
      vector = page_predicted[page];
      old_code = code_of(vector, line);
@@ -347,7 +347,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      lookup_targets.delete();
      if (plan.home_valid) begin
        lookup_targets.push_back(plan.home_first - 1);
-@@ -2854,6 +2955,10 @@
+@@ -2887,6 +2988,10 @@
      lookup_rate = 90;
      ack_delay_high = 10;
      random_traffic(40, 10, 5, 5, 25);
@@ -358,7 +358,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    endtask
  
    task automatic test_cache();
-@@ -4181,8 +4286,8 @@
+@@ -4214,8 +4319,8 @@
      plan_t plan;
      int index;
      fetch_vector(page, vector);
@@ -369,7 +369,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
      if (!plan.home_valid || !plan.ovf_valid) fail("bench: the span does not cross H");
      home_targets.delete();
      ovf_targets.delete();
-@@ -4513,6 +4618,151 @@
+@@ -4546,6 +4651,151 @@
      check_counters();
    endtask
  
@@ -521,7 +521,7 @@ diff -ru a/tb/rce_tb.sv b/tb/rce_tb.sv
    // the directed runs of the move contexts and the staging pool, one after another
    task automatic test_contexts();
      test_write_pass();
-@@ -4683,6 +4933,7 @@
+@@ -4716,6 +4966,7 @@
        "bothwindows": test_both_windows();
        "setbusy": test_set_busy();
        "border": test_b_order();

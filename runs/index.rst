@@ -94,4 +94,14 @@ run   commit   stage reached                    WNS (ps)     TNS (ps)  hold (ps)
 52    406bbd6  workload, fixed acknowledges     \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
 53    406bbd6  workload, R orders at 1.111 ns   \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
 54    3fe90e2  workload, R orders, frozen RTL   \-           \-        \-          \-        \-    \-      \-          :doc:`throughput_seeds`
+55    6d70a5a  workload, R orders, write pass   \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+56    6d70a5a  workload, fixed acknowledges     \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+57    6d70a5a  workload, R orders at 1.111 ns   \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+58    6d70a5a  workload, R orders, frozen RTL   \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+59    5a7f6f2  whole sign-off, rce only         +44.2        0         +9.2 (FF)   0         0     \-      76,113      :doc:`write_order`
+60    41ebfe8  whole sign-off, rce, ECO, grade  +70.1        0         +8.8 (FF)   0         0     71,687  76,113      :doc:`write_order`
+61    41ebfe8  workload, R orders               \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+62    41ebfe8  workload, fixed acknowledges     \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+63    41ebfe8  workload, R orders at 1.111 ns   \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
+64    41ebfe8  workload, R orders, frozen RTL   \-           \-        \-          \-        \-    \-      \-          :doc:`write_order`
 ====  =======  ===============================  ===========  ========  ==========  ========  ====  ======  ==========  ======================

@@ -3,6 +3,19 @@ Releases
 
 Each release before the current one, as its sign-off run left it. The README gives the current release and its targets table.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the core reset's ready outputs in all five configurations. ``rst_n`` is asserted asynchronously, but the registers behind ``req_ready``, ``axi_rready`` and ``axi_bready`` take their synchronous reset only at the next ``clk`` edge, so up to that edge they kept their values from before the reset. A request offered in the cycle in which ``rst_n`` fell was taken at that edge and then dropped by the intake's reset, and an R beat or a B response could be taken the same way. The three outputs are now masked by the core reset after their registers, as ``reg_ack`` already was by the register reset (commit 98b78f5). The testbench's reset run offers a grow request as ``rst_n`` falls at four points of the cycle, checks that nothing is taken until the tag clear is done and that the request is taken once after it, and fails on the RTL before the mend (:doc:`core_reset`). The fall reaches the ports through the clear of the reset synchronizer, which the sign-off command does not time, so ``make reset-path`` times that path at SS on sign-off's parasitics and holds it to the specification's 1.0 ns.
+
+The mend is in the RTL of the second freeze, and every configuration was laid out again from it, the ECO taken again on the new frozen layout. Only the low-power revision's placement changed, as below. No ECO script, patch or metal change was written for the mend. The layouts of release 1.4 are rebuilt by ``make signoff`` at commit 6c1c2cc.
+
+One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit a814453 (run 48, 196 minutes on 8 cores) rebuilt the five configurations and gave ``SIGNOFF PASS`` for all five: ``rce`` (29 passed), ``rce_eco`` (30), ``rce_900`` (30), ``rce_lp`` (30) and ``rce_moves2`` (29). The project's checks passed on every layout but one: in the low-power revision the core reset's fall reached ``req_ready`` in 1.319 ns against 1.0 ns, because the placer had put its synchronizer 290 um from ``rst_n``. The placement stage now places a listed synchronizer in the row by its reset pin, and the revision's settings list the core reset (commit 22ddfec). Its layout was built again and signed off (run 49, ``make lp-signoff-whole SIGNOFF_ARGS=--record``): ``SIGNOFF PASS rce_lp: 30 passed``, with every project check passed and the fall at 0.687 ns. The other four configurations leave the list empty, and their layouts are run 48's. The closure of every configuration came from the flow's own placement, sizing and repair: setup at SS is +65.9 ps in the frozen design and after the ECO, +57.2 ps at 900 MHz, +58.1 ps in the revision and +53.4 ps in the derivative, and hold at FF +8.1 to +10.0 ps. The revision's logic draws 13.24 mW on the workload, within its goal of 14.0 mW. The ECO moved or resized 9 of 77,151 instances.
+
+The workload misses the throughput goal in some orders of R beats that AXI allows, and release 1.5 lists both misses in ``signoff/pending``. At MOVES = 2, in the derivative and in the RTL of every other configuration, it misses the goal whenever R beats of several IDs are interleaved. Over seeds 1 to 1000 it reaches at the lowest 41.06 GB/s with beats mixed at random and 48.49 GB/s with two IDs alternating, against 48.64 GB/s, and 49.74 GB/s with read bursts returned whole, which is the order of the sign-off figure (``make throughput-orders``, run 51). The alternating figure is the same at every seed and with every written acknowledge fixed at 1, 2, 3 or 4 cycles (run 52). At MOVES = 4 the workload meets the goal with whole bursts and with two IDs alternating at every seed, and misses it with beats mixed at random at 3 of the 1000 seeds on the ECO's RTL (48.26 GB/s at the lowest), at 2 on the frozen RTL (48.45 GB/s, run 54) and at 2 in the 900 MHz grade (54.63 GB/s against 54.73 at 1.111 ns, run 53). doc/interface.rst gives the lowest figure of each R order and how the testbench interleaves the beats, and doc/integration.rst points a chip whose interconnect interleaves reads to the MOVES = 4 block.
+
+Release 1.5 is not signed off on throughput. All five configurations pass the sign-off command and the project's own checks (runs 48 and 49), and the sign-off figure, taken with whole read bursts, meets the goal in each. The throughput goal in every R order is missed at MOVES = 2 with interleaved reads, in every configuration's RTL, and at MOVES = 4 at a few seeds with beats mixed at random (``signoff/pending``). The sign-off command's release bars (``--release``) were run on the frozen design alone, and passed (run 50, ``SIGNOFF PASS rce: 30 passed``, with the lock and the record compared); they were not run on the other four.
+
 Release 1.4
 -----------
 

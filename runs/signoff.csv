@@ -1,50 +1,50 @@
 name,figure,value
 rce,bench_axi_gbps,51.05
 rce,bench_cycles,10102
-rce,cell_area_um2,10460.5
+rce,cell_area_um2,10690.8
 rce,core_area_um2,73748.1
 rce,die_area_um2,76113.1
 rce,excepted_endpoints,608
 rce,exceptions,14
-rce,hold_slack_ns,0.008056
+rce,hold_slack_ns,0.008844
 rce,max_delays_ns,1.25
 rce,period_ns,1.25
-rce,power_mw,110.534
-rce,setup_slack_ns,0.065918
-rce,synth_cells,60616
-rce,timed_endpoints,60878
-rce,wire_length_um,860709
-rce_900,bench_axi_gbps,57.43
+rce,power_mw,110.708
+rce,setup_slack_ns,0.070076
+rce,synth_cells,62368
+rce,timed_endpoints,61590
+rce,wire_length_um,877943
+rce_900,bench_axi_gbps,57.44
 rce_900,bench_cycles,10093
-rce_900,cell_area_um2,10444.5
+rce_900,cell_area_um2,10691.4
 rce_900,core_area_um2,73748.1
 rce_900,die_area_um2,76113.1
 rce_900,excepted_endpoints,608
 rce_900,exceptions,14
-rce_900,hold_slack_ns,0.008276
+rce_900,hold_slack_ns,0.010229
 rce_900,max_delays_ns,1.111
 rce_900,period_ns,1.111
-rce_900,power_mw,123.996
-rce_900,setup_slack_ns,0.057224
-rce_900,synth_cells,60672
-rce_900,timed_endpoints,60878
-rce_900,wire_length_um,868112
+rce_900,power_mw,124.16
+rce_900,setup_slack_ns,0.030084
+rce_900,synth_cells,61912
+rce_900,timed_endpoints,61590
+rce_900,wire_length_um,885194
 rce_eco,bench_axi_gbps,51.05
 rce_eco,bench_cycles,10102
-rce_eco,cell_area_um2,10463.2
+rce_eco,cell_area_um2,10691.8
 rce_eco,core_area_um2,73748.1
 rce_eco,die_area_um2,76113.1
-rce_eco,eco_moved_or_resized_pct,0.0128811
+rce_eco,eco_moved_or_resized_pct,0.0432405
 rce_eco,excepted_endpoints,608
 rce_eco,exceptions,14
-rce_eco,hold_slack_ns,0.008408
+rce_eco,hold_slack_ns,0.008694
 rce_eco,max_delays_ns,1.25
 rce_eco,period_ns,1.25
-rce_eco,power_mw,110.539
-rce_eco,setup_slack_ns,0.065865
-rce_eco,synth_cells,60745
-rce_eco,timed_endpoints,60878
-rce_eco,wire_length_um,866064
+rce_eco,power_mw,110.722
+rce_eco,setup_slack_ns,0.069569
+rce_eco,synth_cells,62234
+rce_eco,timed_endpoints,61590
+rce_eco,wire_length_um,883856
 rce_lp,bench_axi_gbps,51.05
 rce_lp,bench_cycles,10102
 rce_lp,cell_area_um2,9837.21

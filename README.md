@@ -115,15 +115,15 @@ Two configurations are not signed off in release 1.6. The low-power revision `rc
 These limits of the checks and the tests stay:
 
 - The fall of `rst_n` reaches `req_ready`, `axi_rready` and `axi_bready`, and that of `reg_rst_n` reaches `reg_ack`, through the clear pin of the reset synchronizer, an arc that the sign-off command does not time. `make reset-path` times it with the router's timer on sign-off's parasitics at SS and holds it to 1.0 ns, and the testbench checks the outputs at zero delay.
-- Mutant survivors of the derivative: three of its draws in run 48 ([runs/core_reset.rst](runs/core_reset.rst)), the inverted clock pin of one staging macro (`rce_sram_64x256.sv:10`), a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, the same line as the delivered survivor) and the register handshake's status reload (`rce_regs.sv:269`, as delivered, a break of the status crossing that zero-delay simulation cannot show, below). The testbench was opened for the core reset's test alone, so no sharper test was added.
+- Mutant survivors of the derivative, whose mutants release 1.6 did not run again: three of its draws in run 48 ([runs/core_reset.rst](runs/core_reset.rst)), the inverted clock pin of one staging macro (`rce_sram_64x256.sv:10`), a write-done flag held at 1 in its bind branch (`rce_slot.sv:243`, now line 252, the same line as the delivered survivor) and the register handshake's status reload (`rce_regs.sv:269`, as delivered, a break of the status crossing that zero-delay simulation cannot show, below). The testbench was opened for the core reset's test alone, so no sharper test was added.
 - The gate-level testbenches, which are locked, connect 5-bit AXI IDs by name, so the derivative's scan and reset checks run its routed netlist under a top with those ports (`tests/cases/moves2/rce_gate_top.sv`). Bit 4 of its AR and AW IDs reads as 0 there, and the reset check covers the derivative's own 4 bits.
 - Mutant survivors of the frozen design's draw in run 60: four of 30. `rce_slot.sv:252` (a write-done flag held at 1, line 243 before release 1.6) is made redundant by the wait for the vector write's B response under AXI4, which rests on simulation, because a formal comparison did not finish. `rce_regs.sv:269` (the register handshake's status reload without its acknowledge term) makes the core reload the held status word on every `clk` edge until it sees the request fall, while the register side captures that word on the `reg_clk` edge where the acknowledge arrives. On silicon a read can then return a counter torn between two values (0x0000FFFF stepping to 0x00010000 read as 0x0001FFFF or 0) or a STATUS word mixed from two cycles, with a flop that may go metastable. The mutant breaks the held-data crossing that the specification states (Plateau-RCE specification, Clocks, resets and modes), and zero-delay simulation cannot show it. `rce_slot.sv:550` (the slot's `ready_any` held at 1) and `rce_slot.sv:549` (the bound of the write-request scan held open) cannot change a port by the reasoning in doc/plan.rst (Verification), which rests on that reasoning and on bench runs with the first planted. A fifth, the scan's read-phase term held at 1, survived the first draw of the write pass (run 59) and is now caught by the `contexts` run's check that a younger move's writes follow an older move's at once. The ECO's draw in run 60 also left `rce_hazard.sv:121` of the patched copy alive (bit 2 of the write port's block stuck at 0 in its compare with the upper bound of the overflow window taken in its cycle). The `hazard` run now looks up the last block of that window and the block past it in the cycle it is taken, and fails with the mutant planted by hand (commit 8a91616), but the sign-off command's mutants were not run again on the ECO with it.
 - The router marks each of the 118 pins on the notch's edges twice against its own blockage of the notch (236 markers, counted apart by the routing stages). The GDS holds no such shape, and the sign-off command's routing and DRC checks find none (runs/second_outline.rst, doc/integration.rst).
 - The abstract LEF cannot mark the notch as free for another block: the kit's technology LEF has no OVERLAP layer, so the L is given by `rce.def` and the GDS (doc/integration.rst).
 - DRC is judged on the windows that the sign-off command draws, 157 of 784 in each draw. The layouts of release 1.6 were judged in the default draw (seed 1) only, and no draw covers the pins on the notch's edges. The kit has no antenna rules or device-level LVS deck.
-- The 900 MHz grade's hold slack at FF is +8.3 ps (an R data input to its capture register at the south edge), against +8.4 ps for the 800 MHz block after the ECO (run 48). Both margins are small, and the block's views carry its own timing only, so the chip's flat timing of either block at FF must be read at the R data inputs, where hold buffers at the top would mend a miss ([runs/grade_900.rst](runs/grade_900.rst)).
-- The low-power revision needs 1,486 hold buffers against the delivered 873 (run 49 against run 48), 502 of them on macro inputs, mostly the staging macros' write data. Its synthesis builds the path from the R write queue and the R capture registers into a staging macro's `wd_in` in two gates where the delivered netlist has three, while the macro holds its inputs 50 ps after a clock that arrives 20 to 25 ps after those registers at FF. Hanging the macros one buffer higher up the tree and a tighter skew limit for the tree both added hold buffers (run 36), so the cause stands ([runs/low_power.rst](runs/low_power.rst)). The buffers' power is in the revision's 13.24 mW.
-- In the low-power revision the registers of `clk` spread 61.8 ps at SS (42.6 ps in the delivered block), and the worst slew on an inner pin of its tree is 75.4 ps at TT, on a trunk net of the tree builder's own (65.0 ps delivered, 68.5 ps in the 900 MHz grade; runs 48 and 49). The clock-pin slew at the registers, which the specification limits, is 48.7 ps.
+- The hold slack at FF is +10.2 ps in the 900 MHz grade and +8.7 ps in the 800 MHz block after the ECO (run 60; +8.3 and +8.4 ps at an R data input to its capture register at the south edge in run 48). Both margins are small, and the block's views carry its own timing only, so the chip's flat timing of either block at FF must be read at the R data inputs, where hold buffers at the top would mend a miss ([runs/grade_900.rst](runs/grade_900.rst)).
+- In release 1.5's layouts, which release 1.6 has not signed off again, the low-power revision needs 1,486 hold buffers against the delivered 873 (run 49 against run 48), 502 of them on macro inputs, mostly the staging macros' write data. Its synthesis builds the path from the R write queue and the R capture registers into a staging macro's `wd_in` in two gates where the delivered netlist has three, while the macro holds its inputs 50 ps after a clock that arrives 20 to 25 ps after those registers at FF. Hanging the macros one buffer higher up the tree and a tighter skew limit for the tree both added hold buffers (run 36), so the cause stands ([runs/low_power.rst](runs/low_power.rst)). The buffers' power is in the revision's 13.24 mW.
+- In the low-power revision of release 1.5 the registers of `clk` spread 61.8 ps at SS (42.6 ps in the delivered block), and the worst slew on an inner pin of its tree is 75.4 ps at TT, on a trunk net of the tree builder's own (65.0 ps delivered, 68.5 ps in the 900 MHz grade; runs 48 and 49). The clock-pin slew at the registers, which the specification limits, is 48.7 ps.
 - Gate-level checks are zero-delay; the reset check runs one scenario; the scan check shifts only.
 - The bench's ID nets are 8 bits wide and take the design's width at the port (Verilator warns at those connections). MOVES = 6 is run in Verilator only by `make contexts-moves6` (the contexts run), outside CI and sign-off.
 - The simulator's Verilator front end reported a possible race at the bench's core driver, without naming the reader, on the bench of commit 52b5d38 (its message is in tools/README.rst). The driver is now at `tb/rce_tb.sv:1888`, and the note was not looked for again on the mended bench. The results no longer depend on the order of the blocks of one edge: all 12 runs give the same counts in both simulators at 1.25, 1.111 and 1.0 ns, and the same as a copy of the bench whose driver runs last ([runs/bench_clocks.rst](runs/bench_clocks.rst)). With the write-pass case added (commit b6f3f28, on the RTL with the order queue of 8), the twelve runs printed the same lines in both simulators on the frozen RTL and on the ECO's copy at 1.25 ns. The delivered bench and RTL were run in Verilator only by the sign-off command, which passes them but compares no lines.

@@ -78,7 +78,7 @@ It first builds the inputs that the configurations share (the patched RTL and be
 - the low-power revision: its lock and design description (`make lp-description`; its bench is the ECO's, which the first part runs), the workload's activity dump, the gated synthesis and placement, the placed netlist proved equal to the patched RTL with the gates' hints, the early sign-off on its placed DEF, and the floorplan check with the outline's netlist, the area bound and every clock gate's test enable on `scan_en`;
 - the MOVES = 2 derivative: its lock, design description and bench at `+moves=2` on its own RTL copy (`make moves2-function`), its synthesis and placement, the placed netlist proved equal to its RTL copy, the early sign-off on its placed DEF, and the floorplan check with its own outline, its macro counts and its pins in the delivered order along each edge (`make moves2-check-floorplan`).
 
-`.ci/run` from a fresh clone with an empty home folder passed in 21 minutes 53 seconds at commit 78cfd94, beside the ECO's whole sign-off and the throughput runs of release 1.6. The bench that it runs with coverage and mutants grew with the write-pass and write-follow cases and the interleaved run. Nothing of the configurations' CI parts was left out.
+`.ci/run` from a fresh clone with an empty home folder passed in 14 minutes 49 seconds at commit 8ac056e with the machine otherwise idle, and in 21 minutes 53 seconds at commit 78cfd94 beside the ECO's whole sign-off and the throughput runs of release 1.6. The bench that it runs with coverage and mutants grew with the write-pass and write-follow cases and the interleaved run. Nothing of the configurations' CI parts was left out.
 
 The whole sign-off of the five configurations, from a clean checkout or after `make clean`:
 
